@@ -1,0 +1,526 @@
+Zorilla-RSP interface
+=====================
+
+Zorilla-RSP collects the snoop responses of one home agent and packs completions into 512-bit link flits.
+This page gives everything that can be seen at the ports of the top ``zorilla_rsp`` and of the partition ``collector_bank``, and at the AHB-Lite registers.
+A testbench is written from it alone.
+
+Conventions
+-----------
+
+Every port of the core domain is sampled and driven on the rising edge of ``clk``, and every AHB-Lite port on the rising edge of ``hclk``.
+A valid and ready pair transfers in a cycle in which both are high.
+A credit port carries one credit in each cycle in which it is high.
+Agents are numbered 0 to 15 and a sharer or agent mask has bit *n* for agent *n*.
+A transaction is named by its transaction ID (TID, 0 to 255).
+
+Ports of ``zorilla_rsp``
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Edge
+     - Meaning
+   * - ``clk``
+     - in
+     - 1
+     - north
+     - core clock, 800 MHz
+   * - ``rst_n``
+     - in
+     - 1
+     - north
+     - core reset, active low, asserted asynchronously
+   * - ``hclk``
+     - in
+     - 1
+     - north
+     - fabric clock, 200 MHz, asynchronous to ``clk``
+   * - ``hresetn``
+     - in
+     - 1
+     - north
+     - register reset, active low, asserted asynchronously
+   * - ``dir_valid``, ``dir_ready``
+     - in, out
+     - 1, 1
+     - north
+     - directory request handshake
+   * - ``dir_tid``
+     - in
+     - 8
+     - north
+     - TID of the request
+   * - ``dir_addr``
+     - in
+     - 46
+     - north
+     - line address
+   * - ``dir_requester``
+     - in
+     - 4
+     - north
+     - requesting agent
+   * - ``dir_sharers``
+     - in
+     - 16
+     - north
+     - every agent that holds the line, the owner included
+   * - ``dir_owner_valid``, ``dir_owner``
+     - in
+     - 1, 4
+     - north
+     - the agent that will forward the line, if any
+   * - ``dir_late``
+     - in
+     - 1
+     - north
+     - a late sharer update will follow for this TID
+   * - ``upd_valid``, ``upd_ready``
+     - in, out
+     - 1, 1
+     - north
+     - late sharer update handshake
+   * - ``upd_tid``
+     - in
+     - 8
+     - north
+     - TID that the update belongs to
+   * - ``upd_add``
+     - in
+     - 16
+     - north
+     - agents added to the snoop set
+   * - ``upd_last``
+     - in
+     - 1
+     - north
+     - the last update for this TID
+   * - ``rsp0_valid``, ``rsp1_valid``
+     - in
+     - 1
+     - south
+     - a response beat is on the port
+   * - ``rsp0_header``, ``rsp1_header``
+     - in
+     - 32
+     - south
+     - response header, see `Response beats`_
+   * - ``rsp0_data``, ``rsp1_data``
+     - in
+     - 256
+     - south
+     - half of a forwarded line (data responses only)
+   * - ``rsp0_credit``, ``rsp1_credit``
+     - out
+     - 1
+     - south
+     - returns one response credit to the sender
+   * - ``cmp_valid``
+     - out
+     - 1
+     - south
+     - a flit is on ``cmp_flit``
+   * - ``cmp_flit``
+     - out
+     - 512
+     - south
+     - completion flit, see `Completion flits`_
+   * - ``cmp_credit``
+     - in
+     - 1
+     - south
+     - returns one link credit to the block
+   * - ``pass_in``
+     - in
+     - 576
+     - west
+     - mesh stop bus, entering
+   * - ``pass_out``
+     - out
+     - 576
+     - east
+     - mesh stop bus, leaving
+   * - ``hsel``, ``haddr``, ``htrans``, ``hwrite``, ``hsize``, ``hwdata``, ``hready``
+     - in
+     - 1, 12, 2, 1, 3, 32, 1
+     - north
+     - AHB-Lite slave inputs
+   * - ``hreadyout``, ``hrdata``, ``hresp``
+     - out
+     - 1, 32, 1
+     - north
+     - AHB-Lite slave outputs
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 1, 1
+     - north
+     - scan shift enable, test mode
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 40, 40
+     - north
+     - scan chains: bank *k* at bits 8k to 8k+7, the top's own at 32 to 39 (39 on ``hclk``)
+
+In functional mode ``scan_en`` and ``test_mode`` are low. ``scan_out`` is low until the chains are stitched.
+
+Directory requests
+------------------
+
+A request is taken in a cycle in which ``dir_valid`` and ``dir_ready`` are high.
+``dir_ready`` comes from a register.
+It is high only while every one of the four banks has a tracker entry reserved for one more request, so a request that has been taken is never refused later.
+A request to one nearly full bank therefore also holds back requests to the other banks.
+
+The line address is hashed to a bank:
+
+``bank = dir_addr[1:0] ^ dir_addr[3:2] ^ dir_addr[5:4] ^ dir_addr[7:6]``
+
+The directory must keep these rules.
+The block's behaviour is not specified when one is broken.
+
+* The TID of a request is not live. A TID is live from its request transfer until the header flit of its completion has left on ``cmp_flit``.
+* ``dir_sharers`` contains the owner when ``dir_owner_valid`` is high, and the owner is not the requester.
+* A late update and every response for a TID come after the cycle of that TID's request transfer.
+* A late update names only agents that were not yet snooped for that TID (neither in ``dir_sharers`` nor in an earlier update), and never the requester.
+* A request with ``dir_late`` low gets no update.
+
+Late sharer updates
+-------------------
+
+An update is taken in a cycle in which ``upd_valid`` and ``upd_ready`` are high.
+``upd_ready`` comes from a register and is high in every cycle out of reset, because the banks take one update in every cycle.
+An update adds the agents in ``upd_add`` to the transaction's snoop set.
+It may arrive before or after the responses of the agents that it adds.
+The update with ``upd_last`` high ends the updates of a TID.
+
+Response beats
+--------------
+
+A response beat is present in a cycle in which ``rspN_valid`` is high.
+The sender holds a credit counter for each port, which is zero while ``rst_n`` is low, grows by one in each cycle in which ``rspN_credit`` is high, and falls by one for each beat sent.
+A beat may be sent only while the counter is above zero, and a credit seen in one cycle may be spent in the next.
+After the core reset ends the block grants four credits on each port, one a cycle, within eight cycles, and then one credit for each beat that leaves its port's queue, whether the beat was used or dropped.
+It never holds more than four beats of one port.
+
+An acknowledgment is one beat.
+A data response is two beats on one port in consecutive cycles: beat 0 carries bits 255 to 0 of the line and beat 1 bits 511 to 256.
+Both beats carry the same header except for the beat bit.
+
+.. list-table:: Response header
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 7:0
+     - ``tid``
+     - TID
+   * - 11:8
+     - ``agent``
+     - responding agent
+   * - 12
+     - ``data``
+     - 0 for an acknowledgment, 1 for a data response
+   * - 13
+     - ``beat``
+     - beat number of a data response, 0 for an acknowledgment
+   * - 14
+     - ``dirty``
+     - the forwarded line is modified
+   * - 15
+     - ``shared``
+     - the responder keeps a shared copy
+   * - 17:16
+     - ``error``
+     - error reported by the responder (0 for none)
+   * - 18
+     - ``trace``
+     - trace tag
+   * - 31:19
+     - reserved
+     - must be zero
+
+Each beat is judged alone, in this order.
+
+#. A beat whose reserved field is not zero is dropped and counted in ``ERR_HEADER``.
+#. A beat whose TID is not live, or whose transaction has already completed, is dropped and counted in ``ERR_UNKNOWN``.
+#. An acknowledgment, or beat 1 of a data response, from an agent whose bit is already set in the transaction's acknowledged mask is dropped and counted in ``ERR_DUPLICATE``. The mask starts with the requester's bit set, so a response from the requester is a duplicate.
+#. Beat 1 of a data response from an agent other than the recorded owner, or for a transaction without an owner, is dropped and counted in ``ERR_OWNER``.
+#. Otherwise an acknowledgment, or beat 1 of a data response, is counted: the agent's bit is set in the acknowledged mask, the outstanding count falls by one, and the header's ``dirty``, ``shared``, ``error`` and ``trace`` are ORed into the transaction's completion header.
+
+Beat 0 of a data response is not counted.
+Its data is kept only if it passes rules 1 and 2 and comes from the recorded owner while the owner's bit is still clear, and beat 1's data the same way.
+A rejected beat never changes the held line.
+If beat 0 alone is dropped and beat 1 is counted, the first half of the completion's line is not specified.
+
+A transaction carries data if one data response was counted for it.
+
+Counting and completion
+-----------------------
+
+A transaction's outstanding count starts at the number of agents in ``dir_sharers`` other than the requester.
+A counted response lowers it by one and an update raises it by the number of agents in ``upd_add``.
+The count is signed, because an update may come after the responses of the agents that it adds.
+A response and an update for one transaction in one cycle are both applied in that cycle, and the outcome is the same as in either order.
+
+A transaction completes when its count is zero and no update is awaited.
+An update is awaited from a request with ``dir_late`` until an update with ``upd_last`` has been taken.
+Once it has completed, further beats and updates for its TID are unknown (rule 2), until the TID is used again.
+
+Completions to one line
+-----------------------
+
+Requests to one line address go to one bank and complete in the order in which they were taken, whatever the order of their responses.
+A request whose line has a transaction in the bank whose completion has not yet been selected waits, once its own count is zero, until that completion has gone to the packer.
+Completions to different lines may leave in any order.
+
+Completion flits
+----------------
+
+The block sends a flit in a cycle in which ``cmp_valid`` is high.
+It holds a link credit counter, which is zero while the core is in reset and for the first cycle after, grows by one in each cycle in which ``cmp_credit`` is high, and falls by one for each flit sent.
+``cmp_valid`` is high only while the counter is above zero.
+The link may hold at most 127 credits outstanding at the block, and must not return a credit before the third rising edge of ``clk`` after ``rst_n`` rises.
+
+A flit is a header flit or a data flit.
+A header flit holds one to twelve completion headers of 42 bits, three to each 128-bit slot.
+Header *i* (0 to 11) of a flit lies in slot *s* = *i* / 3 at position *p* = *i* mod 3, at bits ``128*s + 42*p + 41`` down to ``128*s + 42*p``.
+Headers fill positions 0 upwards with no gap, and every position after the last and bits 127 and 126 of each slot are zero.
+The flits that follow a header flit are one data flit for each data completion in it, in position order, with nothing between them.
+The next flit after them is a header flit.
+A data flit carries a line, with bits 255 to 0 from the owner's beat 0 and bits 511 to 256 from beat 1.
+
+.. list-table:: Completion header
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 0
+     - ``valid``
+     - 1 in every header
+   * - 2:1
+     - ``kind``
+     - 0 data-less completion, 1 data completion; 2 and 3 are not used in this revision
+   * - 10:3
+     - ``tid``
+     - TID
+   * - 14:11
+     - ``requester``
+     - requesting agent, from the request
+   * - 30:15
+     - ``acked``
+     - acknowledged mask: the requester and every agent whose response was counted
+   * - 31
+     - ``dirty``
+     - OR of the counted responses' ``dirty``
+   * - 32
+     - ``shared``
+     - OR of the counted responses' ``shared``
+   * - 34:33
+     - ``error``
+     - OR of the counted responses' ``error``
+   * - 35
+     - ``trace``
+     - OR of the counted responses' ``trace``
+   * - 37:36
+     - ``bank``
+     - bank that held the transaction
+   * - 41:38
+     - reserved
+     - zero
+
+How completions are grouped into header flits is free.
+A flit that waits for a link credit is held in the flit buffer of 64 flits, and flits leave in the order in which the packer formed them.
+When the buffer is full the packer stops taking completions, so the banks hold theirs, and new requests are held off once a bank's entries are all in use.
+
+Throughput and latency
+----------------------
+
+The block takes a response beat in every cycle on each port while the two ports' beats go to different banks.
+Two ports that send to one bank share it, and a data response holds the bank for both beats.
+The block sends a flit in every cycle while it has one and holds a credit.
+Without contention, the last flit of a completion leaves at most 12 cycles after its last response beat is on the port.
+
+Pass-through
+------------
+
+``pass_out`` is ``pass_in`` two cycles of ``clk`` earlier.
+It has no reset and keeps running while ``rst_n`` is low.
+
+Registers
+---------
+
+The registers are an AHB-Lite slave on ``hclk``.
+A transfer is taken when ``hsel``, ``hready`` and ``htrans[1]`` are high.
+Only word transfers are served: a transfer with ``hsize`` other than 2, with ``haddr[1:0]`` not zero or to an offset that is not in the table gets the two-cycle ERROR response.
+ID and STATUS answer with no wait state.
+The other registers are in the core domain, and their transfers have wait states while the access crosses to ``clk`` and back.
+While the core is in reset, a transfer to a core register gets the ERROR response, and one that is waiting when the core reset is asserted ends with the ERROR response.
+A write to a read-only register is ignored with an OKAY response.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Contents
+   * - 0x000
+     - ID
+     - RO
+     - 0x5A52_0001
+     - block and revision
+   * - 0x004
+     - STATUS
+     - RO
+     - 1
+     - bit 0 is high while the core is in reset, as seen in ``hclk``
+   * - 0x008
+     - CONTROL
+     - RW
+     - 0
+     - bits 3:0 hold completions: while bit *k* is set bank *k* selects no completion
+   * - 0x00C
+     - ERR_HEADER
+     - RC
+     - 0
+     - beats dropped for a reserved field, 16 bits, saturating
+   * - 0x010
+     - ERR_UNKNOWN
+     - RC
+     - 0
+     - beats and updates dropped for an unknown TID, 16 bits, saturating
+   * - 0x014
+     - ERR_DUPLICATE
+     - RC
+     - 0
+     - responses dropped as a second acknowledgment, 16 bits, saturating
+   * - 0x018
+     - ERR_OWNER
+     - RC
+     - 0
+     - data responses dropped as not from the owner, 16 bits, saturating
+   * - 0x01C
+     - LIVE
+     - RO
+     - 0
+     - tracker entries in use: bank 0 in bits 6:0, bank 1 in 14:8, bank 2 in 22:16, bank 3 in 30:24
+   * - 0x020
+     - FLITS
+     - RO
+     - 0
+     - flits in the flit buffer in bits 6:0, link credits held in bits 22:16
+   * - 0x024
+     - COMPLETIONS
+     - RC
+     - 0
+     - completion headers sent, 32 bits, wrapping
+
+RC registers are read-only and cleared by a write of any value.
+Other bits read as zero.
+Counts are exact in the core domain and are read through the crossing, so a read returns the value of one cycle of ``clk`` during the transfer.
+
+Resets
+------
+
+Each reset is asserted asynchronously and released through a two-stage synchronizer on its own clock.
+The core reset ends at the second rising edge of ``clk`` after ``rst_n`` rises, and the register reset at the second rising edge of ``hclk`` after ``hresetn`` rises.
+``test_mode`` bypasses the synchronizers.
+
+Core reset alone
+~~~~~~~~~~~~~~~~
+
+``dir_ready``, ``upd_ready``, ``rsp0_credit``, ``rsp1_credit`` and ``cmp_valid`` fall in the cycle in which ``rst_n`` falls, so no transfer is taken in the cycle in which the reset is asserted, and stay low until the core reset has ended.
+Every transaction, queued beat and buffered flit is lost, every count and counter in the core domain is cleared, and CONTROL returns to zero.
+The link-layer ends of the three credit ports share ``rst_n``, so the senders' response credits and the block's link credits both start from zero.
+``pass_out`` keeps following ``pass_in``.
+On the AHB-Lite side STATUS bit 0 rises within three cycles of ``hclk``, transfers to core registers end with the ERROR response, and ID and STATUS are served as usual.
+In the first cycle after the core reset ends, ``dir_ready`` and ``upd_ready`` may already be high and a request can be taken.
+A transfer to a core register is served once STATUS bit 0 has fallen.
+
+Register reset alone
+~~~~~~~~~~~~~~~~~~~~
+
+While ``hresetn`` is low, ``hreadyout`` is high, ``hresp`` is low and no transfer is taken.
+The core domain is not affected: CONTROL and the counts keep their values and traffic goes on.
+A write that was waiting for the crossing when ``hresetn`` fell may or may not take effect.
+In the first cycle after the register reset ends a transfer is taken and served as usual.
+
+Ports of ``collector_bank``
+---------------------------
+
+The bank is the partition placed four times as ``u_bank0`` to ``u_bank3``.
+Its ports are registered on both sides of the boundary, and it runs on ``clk`` with the core reset already synchronized.
+``rst_n`` is sampled synchronously.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``clk``, ``rst_n``
+     - in
+     - 1, 1
+     - core clock and synchronized core reset
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - in, in, out
+     - 1, 8, 8
+     - scan
+   * - ``dir_valid``, ``dir_tid``, ``dir_addr``, ``dir_requester``, ``dir_sharers``, ``dir_owner_valid``, ``dir_owner``, ``dir_late``
+     - in
+     - 1, 8, 46, 4, 16, 1, 4, 1
+     - a request for this bank
+   * - ``dir_credit``
+     - out
+     - 1
+     - one entry credit, returned as an entry is released
+   * - ``upd_valid``, ``upd_tid``, ``upd_add``, ``upd_last``
+     - in
+     - 1, 8, 16, 1
+     - an update for this bank
+   * - ``rsp_valid``, ``rsp_tid``, ``rsp_agent``, ``rsp_data_kind``, ``rsp_beat``, ``rsp_dirty``, ``rsp_shared``, ``rsp_error``, ``rsp_trace``
+     - in
+     - 1, 8, 4, 1, 1, 1, 1, 2, 1
+     - a response beat for this bank, header fields as at the top
+   * - ``rsp_data``
+     - in
+     - 256
+     - beat data
+   * - ``cmp_valid``, ``cmp_data_kind``, ``cmp_tid``, ``cmp_requester``, ``cmp_acked``, ``cmp_dirty``, ``cmp_shared``, ``cmp_error``, ``cmp_trace``
+     - out
+     - 1, 1, 8, 4, 16, 1, 1, 2, 1
+     - a completion to the packer, header fields as at the top
+   * - ``cmp_data``
+     - out
+     - 512
+     - the held line of a data completion
+   * - ``cmp_credit``
+     - in
+     - 1
+     - one packer input credit
+   * - ``cfg_hold``
+     - in
+     - 1
+     - select no completion
+   * - ``sts_live``
+     - out
+     - 7
+     - tracker entries in use
+   * - ``sts_unknown``, ``sts_duplicate``, ``sts_owner``
+     - out
+     - 1, 1, 1
+     - one dropped beat or update of each kind
+
+The top starts with ``N_ENTRIES`` entry credits for each bank and sends a request only while it holds one.
+The bank starts with as many packer credits as the packer's input buffer has entries (two) and sends a completion only while it holds one.
+A bank takes one request, one update and one response beat in every cycle.
+An update or beat for a TID reaches the bank's TID match in the same cycle as a request taken at the top one cycle earlier would reach allocation.
