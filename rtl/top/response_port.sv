@@ -1,0 +1,137 @@
+module response_port
+  import zorilla_pkg::*;
+(
+  input  logic                   clk,
+  input  logic                   rst_n,
+  input  logic                   scan_en,
+
+  input  logic                   rsp_valid,
+  input  logic [31:0]            rsp_header,
+  input  logic [BEAT_WIDTH-1:0]  rsp_data,
+  output logic                   rsp_credit,
+
+  output logic [7:0]             lookup_tid,
+  input  logic                   lookup_known,
+  input  logic [1:0]             lookup_bank,
+
+  output logic                   head_forward,
+  output queued_beat_t           head,
+  input  logic                   head_taken,
+
+  output logic                   dropped_header,
+  output logic                   dropped_unknown
+);
+
+  localparam int POINTER_WIDTH = 2;
+
+  logic                                            arrived;
+  logic [31:0]                                     arrived_header;
+  logic [BEAT_WIDTH-1:0]                           arrived_data;
+  queued_beat_t                                    arrival;
+  queued_beat_t                                    queue [RESPONSE_QUEUE_DEPTH];
+  logic [RESPONSE_QUEUE_DEPTH-1:0]                 entry_clock;
+  logic [POINTER_WIDTH-1:0]                        write_pointer;
+  logic [POINTER_WIDTH-1:0]                        read_pointer;
+  logic [POINTER_WIDTH:0]                          queued;
+  logic                                            queue_empty;
+  logic                                            head_valid;
+  logic                                            head_drop;
+  logic                                            head_leaves;
+  logic                                            push;
+  logic                                            pop;
+  logic [2:0]                                      credits_owed;
+  logic                                            credit_pulse;
+
+  // port register
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      arrived <= 1'b0;
+    end else begin
+      arrived <= rsp_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    arrived_header <= rsp_header;
+    arrived_data <= rsp_data;
+  end
+
+  // header check and map lookup on arrival
+  assign lookup_tid = arrived_header[7:0];
+
+  always_comb begin
+    arrival.bad_header = arrived_header[31:19] != '0;
+    arrival.unknown = ~lookup_known;
+    arrival.bank = lookup_bank;
+    arrival.header = beat_header_t'(arrived_header[18:0]);
+    arrival.data = arrived_data;
+  end
+
+  // queue, bypassed when empty
+  assign queue_empty = queued == '0;
+  assign head_valid = arrived | ~queue_empty;
+  assign head = queue_empty ? arrival : queue[read_pointer];
+  assign head_drop = head.bad_header | head.unknown;
+  assign head_forward = head_valid & ~head_drop;
+  assign head_leaves = head_valid & (head_drop | head_taken);
+  assign push = arrived & ~(queue_empty & head_leaves);
+  assign pop = ~queue_empty & head_leaves;
+
+  // Every arrival is written to the free entry at the write pointer, and
+  // the pointer moves only on a push. This keeps the crossbar grant off the
+  // clock-gate enables. The credits leave that entry free whenever a beat arrives.
+  for (genvar entry = 0; entry < RESPONSE_QUEUE_DEPTH; entry++) begin : g_entry
+    clock_gate u_entry_gate (
+      .clk       (clk),
+      .rst_n     (rst_n),
+      .scan_en   (scan_en),
+      .enable    (arrived & (write_pointer == entry[POINTER_WIDTH-1:0])),
+      .gated_clk (entry_clock[entry])
+    );
+
+    queued_beat_t stored;
+
+    always_ff @(posedge entry_clock[entry]) begin
+      stored <= arrival;
+    end
+
+    assign queue[entry] = stored;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_pointer <= '0;
+      read_pointer <= '0;
+      queued <= '0;
+    end else begin
+      write_pointer <= write_pointer + POINTER_WIDTH'(push);
+      read_pointer <= read_pointer + POINTER_WIDTH'(pop);
+      queued <= queued + (POINTER_WIDTH + 1)'(push) - (POINTER_WIDTH + 1)'(pop);
+    end
+  end
+
+  // credit return: the full depth after reset, then one per beat that leaves
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      credits_owed <= 3'(RESPONSE_QUEUE_DEPTH);
+      credit_pulse <= 1'b0;
+    end else begin
+      credits_owed <= credits_owed - 3'(credits_owed != '0) + 3'(head_leaves);
+      credit_pulse <= credits_owed != '0;
+    end
+  end
+
+  assign rsp_credit = credit_pulse & rst_n;
+
+  // drops for the error counters
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      dropped_header <= 1'b0;
+      dropped_unknown <= 1'b0;
+    end else begin
+      dropped_header <= head_valid & head.bad_header;
+      dropped_unknown <= head_valid & ~head.bad_header & head.unknown;
+    end
+  end
+
+endmodule
