@@ -123,7 +123,8 @@ module zorilla_rsp
 
   // The copy of the core reset on hclk stretches a short reset pulse to at
   // least a cycle, and the synchronizer after it keeps its asynchronous
-  // assertion out of the register state machine.
+  // assertion out of the register state machine. That synchronizer takes no
+  // reset, because a register reset alone must not show the core in reset.
   reset_synchronizer u_core_reset_fabric (
     .clk         (hclk),
     .rst_async_n (rst_n),
@@ -135,7 +136,7 @@ module zorilla_rsp
     .RESET_VALUE (1'b1)
   ) u_core_state_sync (
     .clk   (hclk),
-    .rst_n (fabric_rst_n),
+    .rst_n (1'b1),
     .d     (~core_rst_n_fabric),
     .q     (core_in_reset)
   );
