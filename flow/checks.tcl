@@ -1,0 +1,56 @@
+# checks that stop the flow
+
+# every macro inside the core, on the manufacturing grid, clear of the others, and fixed
+proc check_macros {} {
+    set block [ord::get_db_block]
+    set core [$block getCoreArea]
+    set grid [[ord::get_db_tech] getManufacturingGrid]
+    set macros {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} { lappend macros $inst }
+    }
+    set faults {}
+    foreach inst $macros {
+        set box [$inst getBBox]
+        set name [$inst getName]
+        if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} { lappend faults "$name is not fixed" }
+        if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+            lappend faults "$name lies outside the core"
+        }
+        lassign [$inst getOrigin] x y
+        if {$x % $grid || $y % $grid} { lappend faults "$name is off the manufacturing grid" }
+        foreach other $macros {
+            if {$other eq $inst || [$other getName] < $name} continue
+            set them [$other getBBox]
+            if {[$box xMin] < [$them xMax] && [$them xMin] < [$box xMax] && [$box yMin] < [$them yMax] && [$them yMin] < [$box yMax]} {
+                lappend faults "$name overlaps [$other getName]"
+            }
+        }
+    }
+    if {[llength $faults]} { error "illegal macro placement: [join $faults {; }]" }
+    return [llength $macros]
+}
+
+# every supply pin of every instance on a supply net
+proc check_supplies {} {
+    set faults 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        foreach iterm [$inst getITerms] {
+            set type [[$iterm getMTerm] getSigType]
+            if {$type ni {POWER GROUND}} continue
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ne $type} {
+                incr faults
+                if {$faults <= 20} { puts "unconnected supply: [$inst getName]/[[$iterm getMTerm] getName]" }
+            }
+        }
+    }
+    if {$faults} { error "$faults supply pins are not on a supply net" }
+}
+
+# every timing endpoint constrained
+proc check_constrained {} {
+    sta::with_output_to_variable text {check_setup -unconstrained_endpoints}
+    puts $text
+    if {[string trim $text] ne ""} { error "unconstrained endpoints" }
+}

@@ -1,0 +1,23 @@
+source flow/$::env(LEVEL).tcl
+source flow/checks.tcl
+read_db $::env(IN)
+source flow/libraries.tcl
+read_sdc $::env(SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_routing_layers -signal $min_routing_layer-$max_routing_layer
+set_dont_use $dont_use
+check_constrained
+
+# ports and electrical repair
+estimate_parasitics -placement
+buffer_ports -buffer_cell $port_buffer
+repair_design
+
+# legal placement
+detailed_placement
+check_placement -verbose
+check_macros
+global_connect
+check_supplies
+
+write_db $::env(OUT)

@@ -1,0 +1,108 @@
+source flow/$::env(LEVEL).tcl
+source flow/checks.tcl
+read_db $::env(IN)
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# the port behind a clock pin, through buffers, inverters and clock gates
+proc clock_source {iterm} {
+    while {1} {
+        set net [$iterm getNet]
+        if {$net eq "NULL"} { return "" }
+        foreach bterm [$net getBTerms] { return [$bterm getName] }
+        set driver ""
+        foreach other [$net getITerms] { if {[$other isOutputSignal]} { set driver $other } }
+        if {$driver eq ""} { return "" }
+        set inst [$driver getInst]
+        set iterm ""
+        foreach pin {CLK A} {
+            set input [$inst findITerm $pin]
+            if {$input ne "NULL"} { set iterm $input; break }
+        }
+        if {$iterm eq ""} { return "" }
+    }
+}
+
+# a net on a port, made when the port has none
+proc port_net {name} {
+    set bterm [[ord::get_db_block] findBTerm $name]
+    if {$bterm eq "NULL"} { error "no port $name" }
+    set net [$bterm getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create [ord::get_db_block] $name]
+        $bterm connect $net
+    }
+    return $net
+}
+
+# scan flops by clock
+set flops {}
+foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    set clock [clock_source [$inst findITerm CLK]]
+    if {$clock eq ""} { error "[$inst getName] has no clock from a port" }
+    dict lappend flops $clock $inst
+}
+
+# chains by location
+# each clock's flops are cut into bands of equal count from south to north, and each band is
+# walked in strips of ten rows, west to east and back, so that chain wires stay short
+set strip [expr {int(2.7 * $dbu)}]
+foreach {clock bits} $scan_chains {
+    if {![dict exists $flops $clock]} { error "no scan flops on $clock" }
+    set members [lsort -command {apply {{a b} {
+        expr {[lindex [$a getLocation] 1] - [lindex [$b getLocation] 1]}
+    }}} [dict get $flops $clock]]
+    set count [llength $members]
+    set chains [llength $bits]
+    for {set chain 0} {$chain < $chains} {incr chain} {
+        set band [lrange $members [expr {$chain * $count / $chains}] [expr {($chain + 1) * $count / $chains - 1}]]
+        set order {}
+        foreach inst $band {
+            lassign [$inst getLocation] x y
+            set row [expr {$y / $strip}]
+            lappend order [list $row [expr {$row % 2 ? -$x : $x}] $inst]
+        }
+        set order [lsort -integer -index 1 $order]
+        set order [lsort -integer -index 0 $order]
+        set bit [lindex $bits $chain]
+        set previous [port_net scan_in\[$bit\]]
+        foreach entry $order {
+            set inst [lindex $entry 2]
+            [$inst findITerm SI] connect $previous
+            set previous [[$inst findITerm QN] getNet]
+            if {$previous eq "NULL"} {
+                set previous [odb::dbNet_create $block [$inst getName]_scan]
+                [$inst findITerm QN] connect $previous
+            }
+        }
+
+        # the chain output replaces the tie that held the port low
+        [$block findBTerm scan_out\[$bit\]] connect $previous
+        puts "scan chain $bit on $clock: [llength $order] flops"
+    }
+}
+
+# ties and buffers left without loads
+set removed 1
+while {$removed} {
+    set removed 0
+    foreach inst [$block getInsts] {
+        if {![regexp {^(TIELO|TIEHI|BUF)} [[$inst getMaster] getName]]} continue
+        set loads 0
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+            set net [$iterm getNet]
+            incr loads [expr {[llength [$net getITerms]] - 1 + [llength [$net getBTerms]]}]
+        }
+        if {$loads} continue
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { odb::dbNet_destroy [$iterm getNet] }
+        }
+        odb::dbInst_destroy $inst
+        incr removed
+    }
+}
+
+write_db $::env(OUT)
