@@ -1,0 +1,88 @@
+{
+  "top": "zorilla_rsp",
+  "files": [
+    "rtl/top/zorilla_pkg.sv",
+    "rtl/bank/bank_data_store.sv",
+    "rtl/bank/bank_encode.sv",
+    "rtl/bank/bank_entry.sv",
+    "rtl/bank/bank_lowest_one.sv",
+    "rtl/bank/bank_onehot_mux.sv",
+    "rtl/bank/bank_ports.sv",
+    "rtl/bank/bank_round_robin.sv",
+    "rtl/bank/bank_select.sv",
+    "rtl/bank/bank_tracker.sv",
+    "rtl/bank/collector_bank.sv",
+    "rtl/lib/clock_gate.sv",
+    "rtl/lib/reset_synchronizer.sv",
+    "rtl/lib/sram_64x256.sv",
+    "rtl/lib/synchronizer.sv",
+    "rtl/top/ahb_registers.sv",
+    "rtl/top/completion_packer.sv",
+    "rtl/top/core_registers.sv",
+    "rtl/top/directory_ingress.sv",
+    "rtl/top/error_counter.sv",
+    "rtl/top/flit_queue.sv",
+    "rtl/top/packer_input_buffer.sv",
+    "rtl/top/pass_through.sv",
+    "rtl/top/response_crossbar.sv",
+    "rtl/top/response_port.sv",
+    "rtl/top/tid_map.sv",
+    "rtl/top/zorilla_rsp.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.25,
+      "target_ns": 1.25
+    },
+    {
+      "port": "hclk",
+      "period_ns": 5.0,
+      "target_ns": 5.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "hresetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "zorilla_rsp_tb",
+    "files": [
+      "tb/zorilla_model_pkg.sv",
+      "tb/zorilla_traffic_pkg.sv",
+      "tb/zorilla_ahb_pkg.sv",
+      "tb/zorilla_rsp_tb.sv"
+    ],
+    "inc": [],
+    "plusargs": [
+      "+test=workload"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": null,
+  "macros": [],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/flow.mk",
+    "sdc": [
+      "constraints/zorilla_rsp_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "area",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
