@@ -15,7 +15,7 @@ module directory_ingress
   output logic                   map_write,
   output logic [7:0]             map_write_tid,
   output logic [1:0]             map_write_bank,
-  output logic [7:0]             map_lookup_tid,
+  output tid_select_t            map_lookup_select,
   input  logic                   map_lookup_known,
   input  logic [1:0]             map_lookup_bank,
 
@@ -40,6 +40,7 @@ module directory_ingress
   logic [BANKS-1:0]                            bank_has_two;
   logic                                        update_valid;
   update_t                                     update;
+  tid_select_t                                 update_select;
 
   // ports fall with the reset pin through the synchronizer's output
   assign dir_ready = ready_held & rst_n;
@@ -132,9 +133,10 @@ module directory_ingress
 
   always_ff @(posedge clk) begin
     update <= upd_update;
+    update_select <= tid_select(upd_update.tid);
   end
 
-  assign map_lookup_tid = update.tid;
+  assign map_lookup_select = update_select;
 
   // update to its bank, or dropped for an unknown TID
   always_ff @(posedge clk) begin

@@ -13,50 +13,52 @@ module packer_input_buffer
   output completion_t head
 );
 
-  logic [PACKER_QUEUE_DEPTH-1:0] entry_valid;
-  logic [PACKER_QUEUE_DEPTH-1:0] entry_clock;
-  completion_t                   entry [PACKER_QUEUE_DEPTH];
-  logic                          write_pointer;
-  logic                          read_pointer;
+  logic        second_valid;
+  completion_t second;
+  logic        head_load;
+  logic        second_load;
+  logic        head_clock;
+  logic        second_clock;
 
-  for (genvar index = 0; index < PACKER_QUEUE_DEPTH; index++) begin : g_entry
-    clock_gate u_entry_gate (
-      .clk       (clk),
-      .rst_n     (rst_n),
-      .scan_en   (scan_en),
-      .enable    (write & (write_pointer == index[0])),
-      .gated_clk (entry_clock[index])
-    );
+  // The head always sits in the first entry, so the packer reads it with no
+  // mux. The first entry's source follows second_valid, a register, and only
+  // its clock enable waits for the pop.
+  assign head_load = (write & (~head_valid | (pop & ~second_valid))) | (pop & second_valid);
+  assign second_load = write & head_valid & (second_valid | ~pop);
 
-    completion_t stored;
+  clock_gate u_head_gate (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .scan_en   (scan_en),
+    .enable    (head_load),
+    .gated_clk (head_clock)
+  );
 
-    always_ff @(posedge entry_clock[index]) begin
-      stored <= write_completion;
-    end
+  clock_gate u_second_gate (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .scan_en   (scan_en),
+    .enable    (second_load),
+    .gated_clk (second_clock)
+  );
 
-    assign entry[index] = stored;
+  always_ff @(posedge head_clock) begin
+    head <= second_valid ? second : write_completion;
   end
 
-  // pointers and valid bits
+  always_ff @(posedge second_clock) begin
+    second <= write_completion;
+  end
+
+  // occupancy
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      entry_valid <= '0;
-      write_pointer <= 1'b0;
-      read_pointer <= 1'b0;
+      head_valid <= 1'b0;
+      second_valid <= 1'b0;
     end else begin
-      for (int index = 0; index < PACKER_QUEUE_DEPTH; index++) begin
-        if (write & (write_pointer == index[0])) begin
-          entry_valid[index] <= 1'b1;
-        end else if (pop & (read_pointer == index[0])) begin
-          entry_valid[index] <= 1'b0;
-        end
-      end
-      write_pointer <= write_pointer ^ write;
-      read_pointer <= read_pointer ^ pop;
+      head_valid <= write | second_valid | (head_valid & ~pop);
+      second_valid <= second_load | (second_valid & ~pop);
     end
   end
-
-  assign head_valid = entry_valid[read_pointer];
-  assign head = entry[read_pointer];
 
 endmodule

@@ -10,7 +10,7 @@ module response_port
   input  logic [BEAT_WIDTH-1:0]  rsp_data,
   output logic                   rsp_credit,
 
-  output logic [7:0]             lookup_tid,
+  output tid_select_t           lookup_select,
   input  logic                   lookup_known,
   input  logic [1:0]             lookup_bank,
 
@@ -26,6 +26,7 @@ module response_port
 
   logic                                            arrived;
   logic [31:0]                                     arrived_header;
+  tid_select_t                                     arrived_select;
   logic [BEAT_WIDTH-1:0]                           arrived_data;
   queued_beat_t                                    arrival;
   queued_beat_t                                    queue [RESPONSE_QUEUE_DEPTH];
@@ -37,9 +38,10 @@ module response_port
   logic                                            head_valid;
   logic                                            head_drop;
   logic                                            head_leaves;
-  logic                                            push;
-  logic                                            pop;
+  logic [POINTER_WIDTH:0]                          queued_with_arrival;
+  logic [POINTER_WIDTH:0]                          queued_after_leave;
   logic [2:0]                                      credits_owed;
+  logic [2:0]                                      credits_left;
   logic                                            credit_pulse;
 
   // port register
@@ -53,11 +55,12 @@ module response_port
 
   always_ff @(posedge clk) begin
     arrived_header <= rsp_header;
+    arrived_select <= tid_select(rsp_header[7:0]);
     arrived_data <= rsp_data;
   end
 
   // header check and map lookup on arrival
-  assign lookup_tid = arrived_header[7:0];
+  assign lookup_select = arrived_select;
 
   always_comb begin
     arrival.bad_header = arrived_header[31:19] != '0;
@@ -74,12 +77,10 @@ module response_port
   assign head_drop = head.bad_header | head.unknown;
   assign head_forward = head_valid & ~head_drop;
   assign head_leaves = head_valid & (head_drop | head_taken);
-  assign push = arrived & ~(queue_empty & head_leaves);
-  assign pop = ~queue_empty & head_leaves;
 
-  // Every arrival is written to the free entry at the write pointer, and
-  // the pointer moves only on a push. This keeps the crossbar grant off the
-  // clock-gate enables. The credits leave that entry free whenever a beat arrives.
+  // Every arrival is written at the write pointer, and a bypassed beat is
+  // read back out in the same cycle. The crossbar grant then only selects
+  // between counts worked out ahead of it.
   for (genvar entry = 0; entry < RESPONSE_QUEUE_DEPTH; entry++) begin : g_entry
     clock_gate u_entry_gate (
       .clk       (clk),
@@ -98,25 +99,34 @@ module response_port
     assign queue[entry] = stored;
   end
 
+  assign queued_with_arrival = queued + (POINTER_WIDTH + 1)'(arrived);
+  assign queued_after_leave = queued_with_arrival - (POINTER_WIDTH + 1)'(1);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_pointer <= '0;
       read_pointer <= '0;
       queued <= '0;
     end else begin
-      write_pointer <= write_pointer + POINTER_WIDTH'(push);
-      read_pointer <= read_pointer + POINTER_WIDTH'(pop);
-      queued <= queued + (POINTER_WIDTH + 1)'(push) - (POINTER_WIDTH + 1)'(pop);
+      write_pointer <= write_pointer + POINTER_WIDTH'(arrived);
+      if (head_leaves) begin
+        read_pointer <= read_pointer + POINTER_WIDTH'(1);
+        queued <= queued_after_leave;
+      end else begin
+        queued <= queued_with_arrival;
+      end
     end
   end
 
   // credit return: the full depth after reset, then one per beat that leaves
+  assign credits_left = credits_owed - 3'(credits_owed != '0);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       credits_owed <= 3'(RESPONSE_QUEUE_DEPTH);
       credit_pulse <= 1'b0;
     end else begin
-      credits_owed <= credits_owed - 3'(credits_owed != '0) + 3'(head_leaves);
+      credits_owed <= head_leaves ? credits_left + 3'd1 : credits_left;
       credit_pulse <= credits_owed != '0;
     end
   end

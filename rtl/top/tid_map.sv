@@ -13,7 +13,7 @@ module tid_map
   input  logic [BANKS-1:0]               clear,
   input  logic [BANKS-1:0][7:0]          clear_tid,
 
-  input  logic [LOOKUPS-1:0][7:0]        lookup_tid,
+  input  tid_select_t [LOOKUPS-1:0]      lookup_select,
   output logic [LOOKUPS-1:0]             lookup_known,
   output logic [LOOKUPS-1:0][1:0]        lookup_bank
 );
@@ -51,11 +51,26 @@ module tid_map
     end
   end
 
-  // read ports
+  // Read ports select a row of sixteen entries and then one column, from
+  // one-hot selects that the port registers decode on the way in. This keeps
+  // the fanout of each select line to 48 and the tree shallow.
   always_comb begin
     for (int port = 0; port < LOOKUPS; port++) begin
-      lookup_known[port] = live[lookup_tid[port]];
-      lookup_bank[port] = bank[lookup_tid[port]];
+      logic [15:0]      row_live;
+      logic [15:0][1:0] row_bank;
+      for (int column = 0; column < 16; column++) begin
+        row_live[column] = 1'b0;
+        row_bank[column] = 2'd0;
+        for (int row = 0; row < 16; row++) begin
+          row_live[column] = row_live[column] | (lookup_select[port].row[row] & live[16*row + column]);
+          row_bank[column] = row_bank[column] | ({2{lookup_select[port].row[row]}} & bank[16*row + column]);
+        end
+      end
+      lookup_known[port] = |(lookup_select[port].column & row_live);
+      lookup_bank[port] = 2'd0;
+      for (int column = 0; column < 16; column++) begin
+        lookup_bank[port] = lookup_bank[port] | ({2{lookup_select[port].column[column]}} & row_bank[column]);
+      end
     end
   end
 

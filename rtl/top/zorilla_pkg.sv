@@ -12,7 +12,6 @@ package zorilla_pkg;
 
   // queues and credits
   localparam int RESPONSE_QUEUE_DEPTH = 4;
-  localparam int PACKER_QUEUE_DEPTH = 2;
   localparam int FLIT_BUFFER_DEPTH = 64;
   localparam int LINK_CREDIT_WIDTH = 7;
 
@@ -34,6 +33,21 @@ package zorilla_pkg;
   localparam logic [3:0] REG_LIVE = 4'd7;
   localparam logic [3:0] REG_FLITS = 4'd8;
   localparam logic [3:0] REG_COMPLETIONS = 4'd9;
+
+  // a TID is looked up by its row (bits 7:4) and column (bits 3:0), one-hot
+  function automatic logic [15:0] one_hot(input logic [3:0] value);
+    one_hot = 16'd1 << value;
+  endfunction
+
+  typedef struct packed {
+    logic [15:0] row;
+    logic [15:0] column;
+  } tid_select_t;
+
+  function automatic tid_select_t tid_select(input logic [7:0] tid);
+    tid_select.row = one_hot(tid[7:4]);
+    tid_select.column = one_hot(tid[3:0]);
+  endfunction
 
   // response header bits 18:0, as they lie on the port
   typedef struct packed {

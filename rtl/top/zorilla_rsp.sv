@@ -67,7 +67,7 @@ module zorilla_rsp
   logic [1:0]                               map_write_bank;
   logic [BANKS-1:0]                         map_clear;
   logic [BANKS-1:0][7:0]                    map_clear_tid;
-  logic [2:0][7:0]                          map_lookup_tid;
+  tid_select_t [2:0]                        map_lookup_select;
   logic [2:0]                               map_lookup_known;
   logic [2:0][1:0]                          map_lookup_bank;
   logic                                     update_unknown;
@@ -175,7 +175,7 @@ module zorilla_rsp
     .map_write          (map_write),
     .map_write_tid      (map_write_tid),
     .map_write_bank     (map_write_bank),
-    .map_lookup_tid     (map_lookup_tid[2]),
+    .map_lookup_select  (map_lookup_select[2]),
     .map_lookup_known   (map_lookup_known[2]),
     .map_lookup_bank    (map_lookup_bank[2]),
     .bank_request_valid (bank_request_valid),
@@ -196,7 +196,7 @@ module zorilla_rsp
     .write_bank   (map_write_bank),
     .clear        (map_clear),
     .clear_tid    (map_clear_tid),
-    .lookup_tid   (map_lookup_tid),
+    .lookup_select (map_lookup_select),
     .lookup_known (map_lookup_known),
     .lookup_bank  (map_lookup_bank)
   );
@@ -210,7 +210,7 @@ module zorilla_rsp
     .rsp_header      (rsp0_header),
     .rsp_data        (rsp0_data),
     .rsp_credit      (rsp0_credit),
-    .lookup_tid      (map_lookup_tid[0]),
+    .lookup_select   (map_lookup_select[0]),
     .lookup_known    (map_lookup_known[0]),
     .lookup_bank     (map_lookup_bank[0]),
     .head_forward    (head_forward[0]),
@@ -228,7 +228,7 @@ module zorilla_rsp
     .rsp_header      (rsp1_header),
     .rsp_data        (rsp1_data),
     .rsp_credit      (rsp1_credit),
-    .lookup_tid      (map_lookup_tid[1]),
+    .lookup_select   (map_lookup_select[1]),
     .lookup_known    (map_lookup_known[1]),
     .lookup_bank     (map_lookup_bank[1]),
     .head_forward    (head_forward[1]),
