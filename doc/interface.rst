@@ -523,4 +523,10 @@ Its ports are registered on both sides of the boundary, and it runs on ``clk`` w
 The top starts with ``N_ENTRIES`` entry credits for each bank and sends a request only while it holds one.
 The bank starts with as many packer credits as the packer's input buffer has entries (two) and sends a completion only while it holds one.
 A bank takes one request, one update and one response beat in every cycle.
-An update or beat for a TID reaches the bank's TID match in the same cycle as a request taken at the top one cycle earlier would reach allocation.
+Request, update and response beat each take the same number of cycles from their port at the top to the bank's pins.
+The bank writes a new entry at the end of the cycle after the request reaches its port registers, so an update or beat that reaches the bank's pins one cycle after its request is matched to that entry.
+The bank registers ``rst_n`` once, so it leaves reset one cycle after ``rst_n`` rises at its pin.
+``dir_credit`` is high for one cycle for each released entry, in the cycle after that entry's completion was on ``cmp_valid``.
+``cmp_data`` is valid only in a cycle in which ``cmp_valid`` and ``cmp_data_kind`` are high.
+``sts_unknown``, ``sts_duplicate`` and ``sts_owner`` are high for one cycle for each drop of their kind.
+An update and a beat can both be dropped as unknown in one cycle, and the second pulse of ``sts_unknown`` then follows in a later cycle.
