@@ -380,8 +380,8 @@ A write to a read-only register is ignored with an OKAY response.
    * - 0x004
      - STATUS
      - RO
-     - 1
-     - bit 0 is high while the core is in reset, as seen in ``hclk``
+     - 
+     - bit 0 is high while the core is in reset, as seen in ``hclk``; a register reset does not change it
    * - 0x008
      - CONTROL
      - RW
@@ -424,6 +424,8 @@ A write to a read-only register is ignored with an OKAY response.
      - completion headers sent, 32 bits, wrapping
 
 RC registers are read-only and cleared by a write of any value.
+An event in the cycle of the clearing write is counted after the clear.
+Only bits 3:0 of ``hwdata`` are used (by CONTROL), and ``htrans[0]`` is ignored, since a sequential transfer is served like a non-sequential one.
 Other bits read as zero.
 Counts are exact in the core domain and are read through the crossing, so a read returns the value of one cycle of ``clk`` during the transfer.
 
