@@ -23,8 +23,9 @@ export SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DHL* DLL* SDF*
 LAYOUT = $(PINNED) laypnr -exit -no_splash -threads $(THREADS)
 
 # equivalence
-PROVE = $(PINNED) eqcheck
-REFERENCE = gatesyn ref
+PROVE = tools/equivalence.sh
+export THREADS
+export WALL := 1200
 
 # simulation
 SIMULATE = poppy sim
