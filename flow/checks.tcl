@@ -54,3 +54,11 @@ proc check_constrained {} {
     puts $text
     if {[string trim $text] ne ""} { error "unconstrained endpoints" }
 }
+
+# constraints read in full, with no name that matches nothing
+proc read_constraints {file} {
+    sta::with_output_to_variable text [list read_sdc $file]
+    puts -nonewline $text
+    set faults [regexp -all -line {not found|does nothing|matches nothing} $text]
+    if {$faults} { error "$faults constraints in $file match nothing" }
+}

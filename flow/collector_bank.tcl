@@ -5,7 +5,6 @@ set pin_layer M4
 set sram_halo 1.0
 set sram_gap 2.7
 set sram_pin_strip 4.0
-set sram_pin_strip_density 30
 
 # power grid
 set top_grid_layer M5

@@ -9,7 +9,7 @@ read_lef $platform/lef/fakeram7_64x256.lef
 source flow/libraries.tcl
 read_verilog $::env(NETLIST)
 link_design $::env(LEVEL)
-read_sdc $::env(SDC)
+read_constraints $::env(SDC)
 
 # outline from the base netlist
 # utilization counts standard cells over the core less the SRAMs
@@ -63,21 +63,12 @@ tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_
     -halo_width_x $sram_halo -halo_width_y $sram_halo
 
 # room at the SRAM pins
-# a strip along each pin edge stays partly free for the hold buffers that the SRAM inputs need
-# it starts past the row-end caps, which may not lie under a blockage
+# a strip along each pin edge is kept free of the first placement for the hold buffers that the SRAM inputs need
 foreach inst $srams {
     set box [$inst getBBox]
-    set start [$box xMax]
-    foreach cap [$block getInsts] {
-        set edge [$cap getBBox]
-        if {[$edge xMin] >= [$box xMax] && [$edge xMin] < [$box xMax] + 2 * $dbu
-            && [$edge yMin] >= [$box yMin] && [$edge yMax] <= [$box yMax]} {
-            set start [expr {max($start, [$edge xMax])}]
-        }
-    }
-    set strip [odb::dbBlockage_create $block $start [$box yMin] \
-        [expr {$start + int($sram_pin_strip * $dbu)}] [$box yMax]]
-    $strip setMaxDensity $sram_pin_strip_density
+    set strip [odb::dbBlockage_create $block [$box xMax] [$box yMin] \
+        [expr {[$box xMax] + int($sram_pin_strip * $dbu)}] [$box yMax]]
+    $strip setSoft
 }
 
 # pins
@@ -85,7 +76,7 @@ foreach inst $srams {
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 set die_height [expr {[[$block getDieArea] yMax] / double($dbu)}]
 set die_width [expr {[[$block getDieArea] xMax] / double($dbu)}]
-place_pin -pin_name clk -layer $pin_layer -location [list $die_width [expr {$die_height / 2}]] -pin_size {0.096 0.024}
+place_pin -pin_name clk -layer $pin_layer -location [list [expr {$die_width - 0.048}] [expr {$die_height / 2}]] -pin_size {0.096 0.024}
 set_io_pin_constraint -region right:* -pin_names [get_ports *]
 place_pins -hor_layers $pin_layer -ver_layers M5 -min_distance 1 -min_distance_in_tracks
 

@@ -19,18 +19,22 @@ SRAM_LIB := $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
 collector_bank_ROLE := bank
 collector_bank_BLACKBOX :=
 collector_bank_RESETS := rst_n
+collector_bank_CLOCKS := clk
+collector_bank_CONSTANTS := scan_en
 collector_bank_BLOCK_LIBS :=
 collector_bank_BLOCK_LEFS :=
 zorilla_rsp_ROLE := top
 zorilla_rsp_BLACKBOX := $(BANK)
 zorilla_rsp_RESETS := rst_n hresetn
-zorilla_rsp_BLOCK_LIBS := $(BUILD)/$(BANK)/$(BANK).lib
+zorilla_rsp_CLOCKS := clk hclk
+zorilla_rsp_CONSTANTS := scan_en test_mode
+zorilla_rsp_BLOCK_LIBS := $(BUILD)/$(BANK)/$(BANK)_slow.lib
 zorilla_rsp_BLOCK_LEFS := $(BUILD)/$(BANK)/$(BANK).lef
 
 CELL_LEFS := $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 FLOW_COMMON := flow/libraries.tcl flow/checks.tcl tools/tools.mk
 
-.PHONY: FORCE synth-bank synth-top place-bank place-top units
+.PHONY: FORCE synth-bank synth-top place-bank place-top units check-floorplan-bank check-floorplan-top flow-cases early ci-flow
 .SECONDARY:
 
 synth-bank: $(BUILD)/$(BANK)/1_synth.v
@@ -60,9 +64,9 @@ $(BUILD)/%/units.csv: $(BUILD)/%/units/1_synth.v $(BUILD)/%/1_synth.v scripts/co
 	    --blocks $($*_BLACKBOX) > $@
 
 # layout stages
-# each stage's stamp holds the content of its inputs; the stage reruns only when that changes
-layout = LEVEL=$* NETLIST=$(BUILD)/$*/1_synth.v SDC=constraints/$*_func.sdc BLOCK_LIBS="$($*_BLOCK_LIBS)" \
-	BLOCK_LEFS="$($*_BLOCK_LEFS)" IN=$(BUILD)/$*/$(1).odb OUT=$@ $(LAYOUT) -log $(basename $@).log
+layout = LEVEL=$(or $(2),$*) NETLIST=$(BUILD)/$(or $(2),$*)/1_synth.v SDC=constraints/$(or $(2),$*)_func.sdc \
+	BLOCK_LIBS="$($(or $(2),$*)_BLOCK_LIBS)" BLOCK_LEFS="$($(or $(2),$*)_BLOCK_LEFS)" \
+	IN=$(BUILD)/$(or $(2),$*)/$(1).odb OUT=$@ $(LAYOUT) -log $(basename $@).log
 
 $(BUILD)/%/2_floorplan.sig: $(BUILD)/%/1_synth.v FORCE
 	@flow/stamp.sh $@ $< constraints/$*_func.sdc flow/floorplan_$($*_ROLE).tcl flow/$*.tcl \
@@ -107,8 +111,66 @@ $(BUILD)/%/7_legal.def: $(BUILD)/%/7_legal.odb flow/write_def.tcl
 $(BUILD)/%/timing.rpt: $(BUILD)/%/7_legal.odb flow/report.tcl constraints/%_func.sdc
 	$(call layout,7_legal) flow/report.tcl
 
+# equivalence of the placed netlist and the RTL
+$(BUILD)/%/7_legal_proof.v: $(BUILD)/%/7_legal.odb flow/write_netlist.tcl
+	$(call layout,7_legal) flow/write_netlist.tcl
+
+$(BUILD)/%/equivalence.txt: $(BUILD)/%/7_legal_proof.v
+	BLACKBOX="$($*_BLACKBOX)" CLOCKS="$($*_CLOCKS)" CONSTANTS="$($*_CONSTANTS)" \
+	CONTROL_RULE=$(if $(word 2,$($*_CLOCKS)),off,on) \
+	$(PROVE) $* $< $(BUILD)/$*/stages $@ $($*_RTL)
+
 # views of the placed bank for the top
 $(BUILD)/$(BANK)/$(BANK).lef: $(BUILD)/$(BANK)/7_legal.odb flow/abstract.tcl
-	$(call layout,7_legal) flow/abstract.tcl
+	$(call layout,7_legal,$(BANK)) flow/abstract.tcl
 
-$(BUILD)/$(BANK)/$(BANK).lib: $(BUILD)/$(BANK)/$(BANK).lef
+$(BUILD)/$(BANK)/$(BANK)_slow.lib: $(BUILD)/$(BANK)/$(BANK).lef
+
+# floorplan and scan targets
+check = env LEVEL=$(1) IN=$(2) NETLIST=$(BUILD)/$(1)/1_synth.v SETTINGS=$(3) $(LAYOUT) scripts/check_floorplan.tcl
+
+check-floorplan-bank: $(BUILD)/$(BANK)/7_legal.odb
+	$(call check,$(BANK),$<,flow/$(BANK).tcl) > $(BUILD)/$(BANK)/check_floorplan.log 2>&1 \
+	    || (grep FAIL $(BUILD)/$(BANK)/check_floorplan.log; exit 1)
+	@tail -1 $(BUILD)/$(BANK)/check_floorplan.log
+
+check-floorplan-top: $(BUILD)/$(TOP)/7_legal.odb
+	$(call check,$(TOP),$<,flow/$(TOP).tcl) > $(BUILD)/$(TOP)/check_floorplan.log 2>&1 \
+	    || (grep FAIL $(BUILD)/$(TOP)/check_floorplan.log; exit 1)
+	@tail -1 $(BUILD)/$(TOP)/check_floorplan.log
+
+# the flow's own checks, each seen to fail on its bad input
+cases := $(BUILD)/$(BANK)/cases
+case_layout = LEVEL=$(BANK) BLOCK_LIBS= BLOCK_LEFS= $(LAYOUT)
+
+flow-cases: $(BUILD)/$(BANK)/7_legal.odb
+	mkdir -p $(cases)
+	scripts/expect_failure.sh $(cases)/unconstrained.log "unconstrained endpoints" \
+	    env SDC=tests/cases/$(BANK)_unconstrained.sdc IN=$(BUILD)/$(BANK)/6_stitch.odb OUT=$(cases)/unconstrained.odb \
+	    $(case_layout) flow/legalize.tcl
+	scripts/expect_failure.sh $(cases)/unmatched.log "match nothing" \
+	    env SDC=tests/cases/$(BANK)_unmatched.sdc IN=$(BUILD)/$(BANK)/6_stitch.odb OUT=$(cases)/unmatched.odb \
+	    $(case_layout) flow/legalize.tcl
+	scripts/expect_failure.sh $(cases)/macro_overlap.log "illegal macro placement" \
+	    env IN=$(BUILD)/$(BANK)/2_floorplan.odb $(case_layout) tests/cases/macro_overlap.tcl
+	scripts/expect_failure.sh $(cases)/supply_cut.log "not on a supply net" \
+	    env IN=$(BUILD)/$(BANK)/3_grid.odb $(case_layout) tests/cases/supply_cut.tcl
+	scripts/expect_failure.sh $(cases)/settings.log "floorplan check failed" \
+	    $(call check,$(BANK),$(BUILD)/$(BANK)/7_legal.odb,tests/cases/$(BANK)_settings.tcl)
+	IN=$(BUILD)/$(BANK)/7_legal.odb OUT=$(cases)/misplaced.odb $(case_layout) tests/cases/$(BANK)_misplaced.tcl \
+	    > $(cases)/misplaced_build.log 2>&1
+	scripts/expect_failure.sh $(cases)/misplaced.log "floorplan check failed" \
+	    $(call check,$(BANK),$(cases)/misplaced.odb,flow/$(BANK).tcl)
+
+# early sign-off of each level: the bank as placed, the top as synthesized
+SIGNOFF = $(PINNED) signoff
+
+early: $(BUILD)/$(BANK)/7_legal.def $(BUILD)/$(TOP)/1_synth.v
+	$(SIGNOFF) run signoff/$(BANK).toml --early $(BUILD)/$(BANK)/7_legal.def > $(BUILD)/$(BANK)/early.log 2>&1 \
+	    || (tail -30 $(BUILD)/$(BANK)/early.log; exit 1)
+	$(SIGNOFF) run signoff/$(TOP).toml --early $(BUILD)/$(TOP)/1_synth.v > $(BUILD)/$(TOP)/early.log 2>&1 \
+	    || (tail -30 $(BUILD)/$(TOP)/early.log; exit 1)
+	@tail -1 $(BUILD)/$(BANK)/early.log $(BUILD)/$(TOP)/early.log
+
+# what CI runs: the bank through placement with its checks, its proof, and early sign-off
+ci-flow: place-bank check-floorplan-bank flow-cases $(BUILD)/$(BANK)/equivalence.txt early

@@ -2,7 +2,7 @@ source flow/$::env(LEVEL).tcl
 source flow/checks.tcl
 read_db $::env(IN)
 source flow/libraries.tcl
-read_sdc $::env(SDC)
+read_constraints $::env(SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 set_dont_use $dont_use

@@ -2,7 +2,7 @@ source flow/$::env(LEVEL).tcl
 source flow/checks.tcl
 read_db $::env(IN)
 source flow/libraries.tcl
-read_sdc $::env(SDC)
+read_constraints $::env(SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 
 # routing layers and cells

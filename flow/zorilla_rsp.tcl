@@ -1,0 +1,35 @@
+# floorplan
+set aspect 1.5
+set die_margin 5.0
+set core_margin 1.08
+set bank_channel 12.0
+set sram_bank_gap 15.0
+set sram_halo 1.0
+set sram_pin_strip 4.0
+set bank_halo 1.0
+
+# pins
+set north_ports {dir_* upd_* hsel haddr* htrans* hwrite hsize* hwdata* hready hreadyout hrdata* hresp
+    clk rst_n hclk hresetn scan_en test_mode scan_in* scan_out*}
+set south_ports {rsp0_* rsp1_* cmp_*}
+set west_ports {pass_in*}
+set east_ports {pass_out*}
+set edge_layer M6
+set spine_layer M5
+set pass_band 80.0
+
+# power grid
+set top_grid_layer M7
+
+# routing
+set min_routing_layer M2
+set max_routing_layer M7
+
+# placement
+set place_density 0.60
+set port_buffer BUFx2_ASAP7_75t_R
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL* ICG* SDFL*}
+
+# scan
+# clock and scan_in bits of each chain
+set scan_chains {clk {32 33 34 35 36 37 38} hclk {39}}
