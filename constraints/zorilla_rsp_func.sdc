@@ -71,8 +71,8 @@ set_output_delay {*}$fabric -min 0 $fabric_chain_out
 
 # asynchronous resets
 # each reset is released through a two-flop synchronizer, so its paths to the registers are bounded to one
-# core period and not held; its assertion reaches the ready and credit outputs through the synchronizers'
-# asynchronous clear, which takes no clock and is left untimed
+# core period and not held. Its assertion also reaches the ready and credit outputs through the synchronizers'
+# asynchronous clear, which has no clock and is left untimed.
 set_max_delay -ignore_clock_latency 1250 -from [get_ports {rst_n hresetn}] -to [all_registers]
 set_false_path -hold -from [get_ports {rst_n hresetn}] -to [all_registers]
 
