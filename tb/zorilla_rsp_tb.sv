@@ -1,0 +1,1493 @@
+module zorilla_rsp_tb;
+  import zorilla_model_pkg::*;
+  import zorilla_traffic_pkg::*;
+  import zorilla_ahb_pkg::*;
+
+  real period_ns = 1.25;
+  real hclk_half_ns = 2.5;
+  real hclk_phase_ns = 0.3;
+
+  logic clk = 1'b0;
+  logic hclk = 1'b0;
+  logic rst_n = 1'b0;
+  logic hresetn = 1'b0;
+
+  logic dir_valid = 1'b0;
+  logic dir_ready;
+  logic [7:0] dir_tid = '0;
+  logic [45:0] dir_addr = '0;
+  logic [3:0] dir_requester = '0;
+  logic [15:0] dir_sharers = '0;
+  logic dir_owner_valid = 1'b0;
+  logic [3:0] dir_owner = '0;
+  logic dir_late = 1'b0;
+
+  logic upd_valid = 1'b0;
+  logic upd_ready;
+  logic [7:0] upd_tid = '0;
+  logic [15:0] upd_add = '0;
+  logic upd_last = 1'b0;
+
+  logic rsp0_valid = 1'b0;
+  logic [31:0] rsp0_header = '0;
+  logic [255:0] rsp0_data = '0;
+  logic rsp0_credit;
+  logic rsp1_valid = 1'b0;
+  logic [31:0] rsp1_header = '0;
+  logic [255:0] rsp1_data = '0;
+  logic rsp1_credit;
+
+  logic cmp_valid;
+  logic [511:0] cmp_flit;
+  logic cmp_credit = 1'b0;
+
+  logic [575:0] pass_in = '0;
+  logic [575:0] pass_out;
+
+  logic hsel = 1'b0;
+  logic [11:0] haddr = '0;
+  logic [1:0] htrans = '0;
+  logic hwrite = 1'b0;
+  logic [2:0] hsize = '0;
+  logic [31:0] hwdata = '0;
+  logic hready;
+  logic hreadyout;
+  logic [31:0] hrdata;
+  logic hresp;
+
+  logic scan_en = 1'b0;
+  logic test_mode = 1'b0;
+  logic [39:0] scan_in = '0;
+  logic [39:0] scan_out;
+
+  logic phantom_active = 1'b0;
+  logic phantom_ready = 1'b1;
+
+  // another slave on the bus answers for itself while in its data phase
+  assign hready = phantom_active ? phantom_ready : hreadyout;
+
+  zorilla_rsp dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .hclk(hclk),
+    .hresetn(hresetn),
+    .dir_valid(dir_valid),
+    .dir_ready(dir_ready),
+    .dir_tid(dir_tid),
+    .dir_addr(dir_addr),
+    .dir_requester(dir_requester),
+    .dir_sharers(dir_sharers),
+    .dir_owner_valid(dir_owner_valid),
+    .dir_owner(dir_owner),
+    .dir_late(dir_late),
+    .upd_valid(upd_valid),
+    .upd_ready(upd_ready),
+    .upd_tid(upd_tid),
+    .upd_add(upd_add),
+    .upd_last(upd_last),
+    .rsp0_valid(rsp0_valid),
+    .rsp0_header(rsp0_header),
+    .rsp0_data(rsp0_data),
+    .rsp0_credit(rsp0_credit),
+    .rsp1_valid(rsp1_valid),
+    .rsp1_header(rsp1_header),
+    .rsp1_data(rsp1_data),
+    .rsp1_credit(rsp1_credit),
+    .cmp_valid(cmp_valid),
+    .cmp_flit(cmp_flit),
+    .cmp_credit(cmp_credit),
+    .pass_in(pass_in),
+    .pass_out(pass_out),
+    .hsel(hsel),
+    .haddr(haddr),
+    .htrans(htrans),
+    .hwrite(hwrite),
+    .hsize(hsize),
+    .hwdata(hwdata),
+    .hready(hready),
+    .hreadyout(hreadyout),
+    .hrdata(hrdata),
+    .hresp(hresp),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  random_source traffic_random;
+  random_source bus_random;
+  random_source noise;
+  zorilla_model model;
+  zorilla_scoreboard scoreboard;
+  zorilla_traffic traffic;
+  ahb_master ahb;
+
+  string test_name = "traffic";
+  int seed = 1;
+  longint watchdog_cycles = 200000;
+
+  // clocks
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever begin
+      #(period_ns / 2.0) clk = 1'b1;
+      #(period_ns / 2.0) clk = 1'b0;
+    end
+  end
+
+  initial begin
+    #(hclk_phase_ns);
+    forever begin
+      hclk = 1'b1;
+      #(hclk_half_ns) hclk = 1'b0;
+      #(hclk_half_ns);
+    end
+  end
+
+  // core clock state
+  longint cycle = 0;
+  int since_rise = 0;
+  int reset_edges = 0;
+  int grants[2] = '{0, 0};
+  logic [575:0] pass_history[2];
+  int pass_seen = 0;
+  longint flits_sent = 0;
+  longint first_flit_cycle = -1;
+  longint last_flit_cycle = -1;
+  realtime last_clk_edge = 0;
+
+  // per-cycle checks, the reference model and the drivers
+  always @(posedge clk) begin : engine
+    logic [31:0] header;
+    logic [255:0] data;
+    logic [7:0] tid;
+    logic [15:0] add;
+    bit last;
+    request_plan plan;
+    logic [63:0] junk;
+
+    cycle++;
+    bench_report::cycle = cycle;
+    last_clk_edge = $realtime;
+    if (cycle > watchdog_cycles) bench_report::fail($sformatf("watchdog: %s still running after %0d cycles", test_name, cycle));
+
+    // pass-through, in reset too
+    if (pass_seen >= 2 && pass_out !== pass_history[1])
+      bench_report::fail("pass_out is not pass_in of two cycles earlier");
+    pass_history[1] = pass_history[0];
+    pass_history[0] = pass_in;
+    if (pass_seen < 2) pass_seen++;
+
+    // core reset
+    if (rst_n !== 1'b1) begin
+      since_rise = 0;
+      reset_edges++;
+    end else if (since_rise < 1000000) begin
+      since_rise++;
+    end
+    if (reset_edges >= 2 && since_rise < 3 && (dir_ready !== 1'b0 || upd_ready !== 1'b0 || rsp0_credit !== 1'b0
+                                              || rsp1_credit !== 1'b0 || cmp_valid !== 1'b0))
+      bench_report::fail($sformatf("core reset %0d edges after rst_n rose: dir_ready %b upd_ready %b credits %b%b cmp_valid %b",
+                                   since_rise, dir_ready, upd_ready, rsp1_credit, rsp0_credit, cmp_valid));
+    if (since_rise >= 3 && $isunknown({dir_ready, upd_ready, rsp0_credit, rsp1_credit, cmp_valid}))
+      bench_report::fail("a control output is unknown out of reset");
+    if (since_rise >= 4 && upd_ready !== 1'b1)
+      bench_report::fail("upd_ready low out of reset");
+    if (since_rise == 10)
+      for (int port = 0; port < 2; port++)
+        if (grants[port] < RESPONSE_CREDITS)
+          bench_report::fail($sformatf("port %0d got %0d credits in the eight cycles after the core reset ended",
+                                       port, grants[port]));
+
+    // transfers of this cycle
+    if (since_rise >= 3) begin
+      if (cmp_valid === 1'b1) begin
+        if (traffic.link_counter <= 0) bench_report::fail("cmp_valid without a link credit");
+        traffic.link_counter--;
+        flits_sent++;
+        if (first_flit_cycle < 0) first_flit_cycle = cycle;
+        last_flit_cycle = cycle;
+        scoreboard.flit(cycle, cmp_flit);
+      end
+      if (cmp_credit) traffic.link_counter++;
+      if (rsp0_credit === 1'b1) begin
+        grants[0]++;
+        traffic.credit(0);
+      end
+      if (rsp1_credit === 1'b1) begin
+        grants[1]++;
+        traffic.credit(1);
+      end
+      if (dir_valid && dir_ready === 1'b1) begin
+        model.request(cycle, dir_tid, dir_addr, dir_requester, dir_sharers, dir_owner_valid, dir_owner, dir_late);
+        traffic.accepted(cycle);
+      end
+      if (upd_valid && upd_ready === 1'b1) void'(model.update(cycle, upd_tid, upd_add, upd_last));
+      if (rsp0_valid) void'(model.beat(cycle, 0, rsp0_header, rsp0_data));
+      if (rsp1_valid) void'(model.beat(cycle, 1, rsp1_header, rsp1_data));
+    end
+
+    if (rst_n !== 1'b1) begin
+      model.reset();
+      scoreboard.reset();
+      traffic.reset();
+      grants[0] = 0;
+      grants[1] = 0;
+    end
+
+    // drive the next cycle
+    traffic.tick(cycle);
+    junk = noise.next();
+    pass_in <= {noise.wide(), noise.wide(), junk};
+    if (since_rise >= 2) begin
+      plan = traffic.offer(cycle);
+      if (plan != null) begin
+        dir_valid <= 1'b1;
+        dir_tid <= 8'(plan.tid);
+        dir_addr <= plan.addr;
+        dir_requester <= plan.requester;
+        dir_sharers <= plan.sharers;
+        dir_owner_valid <= plan.owner_valid;
+        dir_owner <= plan.owner;
+        dir_late <= plan.late;
+      end else begin
+        dir_valid <= 1'b0;
+        dir_tid <= junk[7:0];
+        dir_addr <= junk[63:18];
+        dir_sharers <= junk[31:16];
+      end
+
+      if (upd_valid && !(upd_ready === 1'b1 && since_rise >= 3)) begin
+        upd_valid <= 1'b1;
+      end else if (traffic.next_update(cycle, tid, add, last)) begin
+        upd_valid <= 1'b1;
+        upd_tid <= tid;
+        upd_add <= add;
+        upd_last <= last;
+      end else begin
+        upd_valid <= 1'b0;
+        upd_tid <= junk[15:8];
+        upd_add <= junk[47:32];
+      end
+
+      if (traffic.next_beat(0, cycle, header, data)) begin
+        rsp0_valid <= 1'b1;
+        rsp0_header <= header;
+        rsp0_data <= data;
+      end else begin
+        rsp0_valid <= 1'b0;
+        rsp0_header <= junk[31:0];
+      end
+      if (traffic.next_beat(1, cycle, header, data)) begin
+        rsp1_valid <= 1'b1;
+        rsp1_header <= header;
+        rsp1_data <= data;
+      end else begin
+        rsp1_valid <= 1'b0;
+        rsp1_header <= junk[63:32];
+      end
+
+      cmp_credit <= traffic.next_link_credit();
+    end else begin
+      dir_valid <= 1'b0;
+      upd_valid <= 1'b0;
+      rsp0_valid <= 1'b0;
+      rsp1_valid <= 1'b0;
+      cmp_credit <= 1'b0;
+    end
+  end
+
+  // register bus
+  always @(posedge hclk) begin : bus
+    ahb.step(hresetn, hready, hreadyout, hresp, hrdata);
+    hsel <= ahb.hsel;
+    haddr <= ahb.haddr;
+    htrans <= ahb.htrans;
+    hwrite <= ahb.hwrite;
+    hsize <= ahb.hsize;
+    hwdata <= ahb.hwdata;
+    phantom_active <= ahb.phantom_active;
+    phantom_ready <= ahb.phantom_ready;
+  end
+
+  // waits
+
+  task automatic cycles(int n);
+    repeat (n) @(negedge clk);
+  endtask
+
+  task automatic wait_idle_directory(int limit = 2000);
+    int waited = 0;
+    while (traffic.directed.size() != 0 || traffic.offered != null) begin
+      @(negedge clk);
+      if (++waited > limit) begin
+        bench_report::fail("directed requests not taken");
+        return;
+      end
+    end
+  endtask
+
+  task automatic report_stuck(string what);
+    int shown = 0;
+    bench_report::fail($sformatf("%s: not drained (%0d live, %0d events pending, %0d data flits due)",
+                                 what, model.live_count(), traffic.events_pending, scoreboard.data_due.size()));
+    foreach (model.live[i]) begin
+      transaction t = model.live[i];
+      if (t != null && shown < 8) begin
+        $display("  TID %0d bank %0d line %h count %0d update %s %s since cycle %0d", t.tid, t.bank, t.addr, t.count,
+                 t.awaiting ? "awaited" : "in", t.complete ? "complete" : "open",
+                 t.complete ? t.complete_cycle : t.request_cycle);
+        shown++;
+      end
+    end
+  endtask
+
+  // every transaction completes and every flit arrives
+  task automatic drain(string what, int limit = 20000);
+    int waited = 0;
+    traffic.random_requests = 0;
+    while (traffic.busy() || model.live_count() != 0 || !scoreboard.idle()) begin
+      @(negedge clk);
+      if (++waited > limit) begin
+        report_stuck(what);
+        return;
+      end
+    end
+    cycles(48);
+    for (int port = 0; port < 2; port++)
+      if (traffic.credits[port] != RESPONSE_CREDITS)
+        bench_report::fail($sformatf("port %0d sender holds %0d credits at rest after %s, expected %0d", port,
+                                     traffic.credits[port], what, RESPONSE_CREDITS));
+  endtask
+
+  // register access
+
+  task automatic ahb_run(ahb_transfer t);
+    ahb.queue.push_back(t);
+    while (!t.done) @(negedge hclk);
+  endtask
+
+  function automatic bit core_register(logic [11:0] addr);
+    return addr != REG_ID && addr != REG_STATUS;
+  endfunction
+
+  function automatic string register_name(logic [11:0] addr);
+    case (addr)
+      REG_ID: return "ID";
+      REG_STATUS: return "STATUS";
+      REG_CONTROL: return "CONTROL";
+      REG_ERR_HEADER: return "ERR_HEADER";
+      REG_ERR_UNKNOWN: return "ERR_UNKNOWN";
+      REG_ERR_DUPLICATE: return "ERR_DUPLICATE";
+      REG_ERR_OWNER: return "ERR_OWNER";
+      REG_LIVE: return "LIVE";
+      REG_FLITS: return "FLITS";
+      REG_COMPLETIONS: return "COMPLETIONS";
+      default: return $sformatf("offset %h", addr);
+    endcase
+  endfunction
+
+  function automatic void check_okay(ahb_transfer t);
+    string name = register_name(t.addr);
+    if (t.aborted) bench_report::fail($sformatf("%s access abandoned", name));
+    else if (t.error) bench_report::fail($sformatf("%s %s got the ERROR response", name, t.write ? "write" : "read"));
+    else if (core_register(t.addr) && t.waits == 0)
+      bench_report::fail($sformatf("%s answered without crossing to the core clock", name));
+    else if (!core_register(t.addr) && t.waits != 0)
+      bench_report::fail($sformatf("%s answered with %0d wait states", name, t.waits));
+  endfunction
+
+  task automatic reg_read(logic [11:0] addr, output logic [31:0] value);
+    ahb_transfer t = new(0, addr);
+    ahb_run(t);
+    check_okay(t);
+    value = t.rdata;
+  endtask
+
+  task automatic expect_read(logic [11:0] addr, logic [31:0] expected, string where = "");
+    logic [31:0] value;
+    reg_read(addr, value);
+    if (value !== expected)
+      bench_report::fail($sformatf("%s reads %h, expected %h %s", register_name(addr), value, expected, where));
+  endtask
+
+  task automatic reg_write(logic [11:0] addr, logic [31:0] value);
+    ahb_transfer t = new(1, addr, value);
+    ahb_run(t);
+    check_okay(t);
+  endtask
+
+  task automatic expect_error(bit write, logic [11:0] addr, logic [2:0] size = 3'd2, logic [31:0] value = 0);
+    ahb_transfer t = new(write, addr, value, size);
+    ahb_run(t);
+    if (!t.error)
+      bench_report::fail($sformatf("%s of %s with size %0d got OKAY, expected ERROR", write ? "write" : "read",
+                                   register_name(addr), size));
+  endtask
+
+  // CONTROL in the model holds a bank from the write's end, and frees it from the write's start
+  task automatic write_control(logic [31:0] value);
+    model.control = model.control & value[3:0];
+    reg_write(REG_CONTROL, value);
+    for (int bank = 0; bank < BANKS; bank++)
+      if (value[bank] && !model.control[bank]) model.hold_since[bank] = cycle;
+    model.control = value[3:0];
+  endtask
+
+  function automatic logic [31:0] live_expected();
+    logic [31:0] value = 0;
+    for (int bank = 0; bank < BANKS; bank++) value[8*bank +: 7] = 7'(model.live_in_bank(bank));
+    return value;
+  endfunction
+
+  // only while nothing moves: every count is then exact
+  task automatic check_registers(string where);
+    int waited = 0;
+    int target = traffic.link_target < LINK_CREDITS_MAX ? traffic.link_target : LINK_CREDITS_MAX;
+    while (traffic.link_percent > 0 && traffic.link_counter < target && waited < 400) begin
+      @(negedge clk);
+      waited++;
+    end
+    expect_read(REG_ID, ID_VALUE, where);
+    expect_read(REG_STATUS, 32'h0, where);
+    expect_read(REG_CONTROL, {28'h0, model.control}, where);
+    expect_read(REG_ERR_HEADER, 32'(model.errors[DROP_HEADER]), where);
+    expect_read(REG_ERR_UNKNOWN, 32'(model.errors[DROP_UNKNOWN]), where);
+    expect_read(REG_ERR_DUPLICATE, 32'(model.errors[DROP_DUPLICATE]), where);
+    expect_read(REG_ERR_OWNER, 32'(model.errors[DROP_OWNER]), where);
+    expect_read(REG_LIVE, live_expected(), where);
+    expect_read(REG_FLITS, {9'h0, 7'(traffic.link_counter), 16'h0}, where);
+    expect_read(REG_COMPLETIONS, model.completions[31:0], where);
+  endtask
+
+  task automatic clear_counters();
+    reg_write(REG_ERR_HEADER, noise.next());
+    reg_write(REG_ERR_UNKNOWN, 32'h0);
+    reg_write(REG_ERR_DUPLICATE, 32'hFFFF_FFFF);
+    reg_write(REG_ERR_OWNER, 32'h1);
+    reg_write(REG_COMPLETIONS, 32'h0);
+    for (int i = 0; i < 4; i++) model.errors[i] = 0;
+    model.completions = 0;
+  endtask
+
+  // directed plans
+
+  function automatic logic [45:0] line_in_bank(int bank);
+    return traffic.address_in_bank(bank);
+  endfunction
+
+  function automatic request_plan make_plan(logic [45:0] addr, int requester, logic [15:0] sharers, int owner = -1,
+                                            bit late = 0, int gap = 0);
+    request_plan plan = new();
+    plan.addr = addr;
+    plan.requester = 4'(requester);
+    plan.sharers = sharers;
+    plan.owner_valid = owner >= 0;
+    plan.owner = owner >= 0 ? 4'(owner) : 4'd0;
+    plan.late = late;
+    plan.gap = gap;
+    return plan;
+  endfunction
+
+  function automatic snoop_event add_response(request_plan plan, int agent, bit data, int delay, int port = 0,
+                                              bit guarded = 0);
+    snoop_event e = traffic.response(plan, agent, data);
+    e.delay = delay;
+    e.port = port;
+    e.guarded = guarded;
+    e.group = 0;
+    plan.events.push_back(e);
+    return e;
+  endfunction
+
+  function automatic snoop_event add_update(request_plan plan, logic [15:0] add, bit last, int delay);
+    snoop_event e = traffic.update(delay, add, last);
+    plan.events.push_back(e);
+    return e;
+  endfunction
+
+  function automatic void send(request_plan plan);
+    traffic.directed.push_back(plan);
+  endfunction
+
+  // resets
+
+  task automatic core_reset(real phase, int length, real release_phase);
+    @(posedge clk);
+    #(phase * period_ns) rst_n = 1'b0;
+    repeat (length) @(posedge clk);
+    #(release_phase * period_ns) rst_n = 1'b1;
+  endtask
+
+  task automatic wait_core_up(string where);
+    logic [31:0] value = 1;
+    int reads = 0;
+    while (since_rise < 3) @(negedge clk);
+    while (value[0] !== 1'b0) begin
+      ahb_transfer t = new(0, REG_STATUS);
+      ahb_run(t);
+      value = t.rdata;
+      if (++reads > 8) begin
+        bench_report::fail($sformatf("STATUS bit 0 still high %0d reads after the core reset %s", reads, where));
+        return;
+      end
+    end
+  endtask
+
+  task automatic power_on();
+    rst_n = 1'b0;
+    hresetn = 1'b0;
+    cycles(10);
+    #(0.4 * period_ns) hresetn = 1'b1;
+    repeat (4) @(negedge hclk);
+    expect_read(REG_ID, ID_VALUE, "with the core in reset");
+    expect_read(REG_STATUS, 32'h1, "with the core in reset");
+    expect_error(0, REG_CONTROL);
+    @(posedge clk);
+    #(0.55 * period_ns) rst_n = 1'b1;
+    wait_core_up("at power-on");
+    check_registers("after power-on");
+  endtask
+
+  // the knobs of random traffic
+  task automatic mix(int requests = 50, int sharers = 6, int late = 20, int owner = 60, int data = 85, int hot = 10,
+                     int delay = 24, port_mode_e ports = PORT_RANDOM, int banks = 4'hF, int errors = 0);
+    traffic.request_percent = requests;
+    traffic.sharers_min = 0;
+    traffic.sharers_max = sharers;
+    traffic.late_percent = late;
+    traffic.owner_percent = owner;
+    traffic.data_percent = data;
+    traffic.hot_percent = hot;
+    traffic.delay_min = 1;
+    traffic.delay_max = delay;
+    traffic.update_delay_max = delay;
+    traffic.port_mode = ports;
+    traffic.bank_mask = banks;
+    traffic.error_percent = errors;
+    traffic.send_percent[0] = 100;
+    traffic.send_percent[1] = 100;
+    traffic.update_percent = 100;
+  endtask
+
+  task automatic new_hot_lines(int count, int banks = 4'hF);
+    traffic.hot_lines.delete();
+    for (int i = 0; i < count; i++) begin
+      int bank;
+      do bank = traffic_random.below(BANKS); while (!banks[bank]);
+      traffic.hot_lines.push_back(line_in_bank(bank));
+    end
+  endtask
+
+  task automatic link(int target, int chance = 100);
+    traffic.link_target = target;
+    traffic.link_percent = chance;
+  endtask
+
+  function automatic int pick(int low, int high);
+    return traffic_random.range(low, high);
+  endfunction
+
+  // random traffic, with knobs drawn from the seed
+  task automatic test_traffic();
+    int phases = 9;
+    watchdog_cycles = 60000;
+    for (int phase = 0; phase < phases; phase++) begin
+      mix(.requests(pick(20, 100)), .sharers(pick(0, 15)), .late(pick(0, 50)), .owner(pick(30, 100)),
+          .data(pick(40, 100)), .hot(pick(0, 60)), .delay(pick(2, 48)), .ports(port_mode_e'(pick(0, 3))),
+          .banks(pick(1, 15)), .errors(seed >= 3 ? pick(5, 40) : 0));
+      new_hot_lines(pick(1, 6));
+      traffic.send_percent[0] = pick(40, 100);
+      traffic.send_percent[1] = pick(40, 100);
+      traffic.update_percent = pick(50, 100);
+      case (pick(0, 3))
+        0: link(LINK_CREDITS_MAX);
+        1: link(pick(1, 8), pick(20, 100));
+        2: link(1, pick(10, 60));
+        default: link(pick(8, 64), pick(60, 100));
+      endcase
+      traffic.random_requests = 1;
+      cycles(pick(500, 1000));
+      if (pick(0, 3) == 0) begin
+        link(0);
+        cycles(pick(100, 400));
+        link(LINK_CREDITS_MAX);
+      end
+      if (phase % 3 == 2) begin
+        drain($sformatf("traffic phase %0d", phase));
+        link(LINK_CREDITS_MAX);
+        check_registers($sformatf("after traffic phase %0d", phase));
+        if (pick(0, 1) == 1) begin
+          clear_counters();
+          check_registers("after clearing the counters");
+        end
+      end
+    end
+  endtask
+
+  // a response and an update meeting on one entry, in every order
+  task automatic same_cycle_cases();
+    request_plan plan;
+    request_plan other;
+    logic [45:0] line;
+    int bank;
+    for (int offset = -3; offset <= 3; offset++) begin
+      bank = (offset + 3) % BANKS;
+
+      plan = make_plan(line_in_bank(bank), 0, 16'h0002, -1, 1);
+      void'(add_response(plan, 1, 0, 8, offset & 1));
+      void'(add_update(plan, 16'h0000, 1, 8 + offset));
+      send(plan);
+      wait_idle_directory();
+      drain("ack against the last update");
+
+      plan = make_plan(line_in_bank(bank), 3, 16'h0004, 2, 1);
+      void'(add_response(plan, 2, 1, 5, 0));
+      void'(add_update(plan, 16'h0100, 1, 6 + offset));
+      void'(add_response(plan, 8, 0, 6, 1));
+      send(plan);
+      wait_idle_directory();
+      drain("update adding an agent that answers in the same cycle");
+
+      plan = make_plan(line_in_bank(bank), 4, 16'h0000, -1, 1);
+      void'(add_response(plan, 9, 0, 3, offset & 1));
+      void'(add_update(plan, 16'h0200, 0, 5 + offset));
+      void'(add_update(plan, 16'h0000, 1, 9 + offset));
+      send(plan);
+      wait_idle_directory();
+      drain("response ahead of its update");
+
+      plan = make_plan(line_in_bank(bank), 5, 16'h0041, -1, 1);
+      void'(add_response(plan, 0, 0, 4, 0));
+      void'(add_response(plan, 6, 0, 4, 1));
+      void'(add_update(plan, 16'h8000, 0, 4 + offset));
+      void'(add_update(plan, 16'h0000, 1, 8));
+      void'(add_response(plan, 15, 0, 10 + offset, 0));
+      send(plan);
+      wait_idle_directory();
+      drain("two responses and an update on one entry");
+
+      // two entries of one bank, one with a response and one with an update
+      line = line_in_bank(bank);
+      plan = make_plan(line, 1, 16'h0001, -1, 0);
+      void'(add_response(plan, 0, 0, 6, 0));
+      other = make_plan(line_in_bank(bank), 2, 16'h0000, -1, 1);
+      void'(add_update(other, 16'h0000, 1, 5 + (offset > 0 ? offset : 0)));
+      void'(add_response(other, 7, 0, 5, 1));
+      other.events[1].delay = 3;
+      send(plan);
+      send(other);
+      wait_idle_directory();
+      drain("response and update to two entries of one bank");
+    end
+  endtask
+
+  task automatic test_late();
+    watchdog_cycles = 40000;
+
+    // updates ahead of the responses of the agents they add
+    mix(.requests(60), .sharers(4), .late(100), .delay(40));
+    traffic.delay_min = 12;
+    traffic.update_delay_max = 3;
+    traffic.late_max = 5;
+    traffic.random_requests = 1;
+    cycles(1500);
+
+    // updates after them
+    mix(.requests(60), .sharers(4), .late(100), .delay(4));
+    traffic.update_delay_max = 40;
+    traffic.late_max = 5;
+    traffic.random_requests = 1;
+    cycles(1500);
+    drain("late updates");
+
+    same_cycle_cases();
+    check_registers("after the same-cycle cases");
+
+    mix(.requests(80), .sharers(8), .late(70), .delay(12), .hot(30));
+    new_hot_lines(4);
+    traffic.late_max = 6;
+    traffic.random_requests = 1;
+    cycles(2000);
+  endtask
+
+  // three requests to one line, the first completing as the second is allocated
+  task automatic test_chain();
+    request_plan first;
+    request_plan second;
+    request_plan third;
+    logic [45:0] line;
+    watchdog_cycles = 60000;
+    for (int shape = 0; shape < 3; shape++)
+      for (int offset = -4; offset <= 6; offset++) begin
+        int last = shape == 0 ? 0 : 6;
+        int gap = last + offset - 1;
+        line = line_in_bank((offset + 4) % BANKS);
+        first = make_plan(line, 0, shape == 0 ? 16'h0001 : 16'h0003, shape == 2 ? 1 : -1);
+        if (shape != 0) void'(add_response(first, 1, shape == 2, last, offset & 1));
+        second = make_plan(line, 2, offset[0] ? 16'h0000 : 16'h0008, -1, 0, gap < 0 ? 0 : gap);
+        if (!offset[0]) void'(add_response(second, 3, 0, 1 + (shape & 1), 1));
+        third = make_plan(line, 4, offset[1] ? 16'h0000 : 16'h0020, offset[1] ? -1 : 5);
+        if (!offset[1]) void'(add_response(third, 5, 1, 2, 0));
+        send(first);
+        send(second);
+        send(third);
+        wait_idle_directory();
+        drain($sformatf("chain of shape %0d at offset %0d", shape, offset));
+      end
+
+    // a chain behind a held completion
+    line = line_in_bank(2);
+    write_control(32'h4);
+    for (int i = 0; i < 6; i++) begin
+      first = make_plan(line, i, 16'h0000, -1, 0);
+      send(first);
+    end
+    first = make_plan(line_in_bank(1), 7, 16'h0100, -1);
+    void'(add_response(first, 8, 0, 3, 0));
+    send(first);
+    wait_idle_directory();
+    cycles(100);
+    write_control(32'h0);
+    drain("chain behind a held completion");
+
+    // hot lines
+    mix(.requests(90), .sharers(3), .late(30), .hot(85), .delay(8));
+    new_hot_lines(2);
+    traffic.random_requests = 1;
+    cycles(2500);
+    mix(.requests(100), .sharers(2), .late(20), .hot(95), .delay(3));
+    new_hot_lines(1);
+    traffic.random_requests = 1;
+    cycles(1500);
+  endtask
+
+  // offers requests until the directory has taken none for a while
+  task automatic fill_banks(int banks, int stall);
+    longint taken = traffic.requests_sent;
+    int quiet = 0;
+    int next_bank = 0;
+    while (quiet < stall) begin
+      if (traffic.directed.size() == 0) begin
+        request_plan plan;
+        int delay = 1;
+        while (!banks[next_bank]) next_bank = (next_bank + 1) % BANKS;
+        traffic.bank_mask = 1 << next_bank;
+        plan = traffic.random_plan();
+        foreach (plan.events[i])
+          if (plan.events[i].kind == EVENT_UPDATE) plan.events[i].delay = delay++;
+        send(plan);
+        next_bank = (next_bank + 1) % BANKS;
+      end
+      @(negedge clk);
+      if (traffic.requests_sent != taken) quiet = 0;
+      else quiet++;
+      taken = traffic.requests_sent;
+    end
+  endtask
+
+  task automatic release_parked();
+    traffic.release_group(1, cycle);
+    if (traffic.offered != null) foreach (traffic.offered.events[i]) traffic.offered.events[i].group = 0;
+    foreach (traffic.directed[i]) foreach (traffic.directed[i].events[j]) traffic.directed[i].events[j].group = 0;
+    traffic.park_group = 0;
+  endtask
+
+  task automatic test_full();
+    int capacity = 0;
+    watchdog_cycles = 60000;
+
+    // every bank full of requests whose late update follows at once
+    mix(.requests(100), .sharers(3), .late(100), .owner(70), .data(100), .hot(0), .delay(6));
+    traffic.park_group = 1;
+    fill_banks(4'hF, 150);
+    for (int bank = 0; bank < BANKS; bank++)
+      if (model.live_in_bank(bank) > capacity) capacity = model.live_in_bank(bank);
+    $display("full: banks hold %0d %0d %0d %0d transactions when the directory stalls", model.live_in_bank(0),
+             model.live_in_bank(1), model.live_in_bank(2), model.live_in_bank(3));
+    if (capacity < ENTRIES_MIN || capacity > ENTRIES_MAX)
+      bench_report::fail($sformatf("a bank stalled the directory at %0d entries", capacity));
+    if (dir_ready !== 1'b0) bench_report::fail("dir_ready high with the banks full");
+    expect_read(REG_LIVE, live_expected(), "with the banks full");
+    release_parked();
+    drain("full banks");
+
+    // one full bank holds back requests to every bank
+    traffic.park_group = 1;
+    fill_banks(4'h1, 150);
+    if (model.live_in_bank(0) != capacity)
+      bench_report::fail($sformatf("bank 0 stalled at %0d entries, the others at %0d", model.live_in_bank(0), capacity));
+    traffic.bank_mask = 4'h2;
+    send(traffic.random_plan());
+    for (int i = 0; i < 60; i++) begin
+      @(negedge clk);
+      if (dir_ready !== 1'b0) bench_report::fail("dir_ready high while bank 0 has every entry in use");
+    end
+    release_parked();
+    drain("one full bank");
+
+    // hot lines in one bank, with late updates
+    mix(.requests(100), .sharers(4), .late(60), .hot(90), .delay(30), .banks(4'h4));
+    new_hot_lines(3, 4'h4);
+    traffic.update_delay_max = 2;
+    traffic.random_requests = 1;
+    cycles(3000);
+    drain("hot lines in one bank");
+    check_registers("after hot lines in one bank");
+  endtask
+
+  task automatic test_backpressure();
+    logic [31:0] value;
+    longint taken;
+    int quiet = 0;
+    watchdog_cycles = 60000;
+
+    // the link stops while every bank completes
+    mix(.requests(100), .sharers(2), .late(10), .owner(90), .data(100), .hot(5), .delay(6));
+    link(0);
+    traffic.random_requests = 1;
+    taken = traffic.requests_sent;
+    while (quiet < 300) begin
+      @(negedge clk);
+      if (traffic.requests_sent != taken) quiet = 0;
+      else quiet++;
+      taken = traffic.requests_sent;
+    end
+    if (traffic.link_counter != 0) bench_report::fail($sformatf("block kept %0d link credits unused", traffic.link_counter));
+    reg_read(REG_FLITS, value);
+    if (value !== {16'h0, 16'(FLIT_BUFFER_DEPTH)})
+      bench_report::fail($sformatf("FLITS reads %h with the link stopped, expected a full buffer", value));
+    reg_read(REG_LIVE, value);
+    for (int bank = 0; bank < BANKS; bank++)
+      if (value[8*bank +: 8] > 8'(model.live_in_bank(bank)))
+        bench_report::fail($sformatf("LIVE shows %0d entries in bank %0d, which has %0d transactions", value[8*bank +: 8],
+                                     bank, model.live_in_bank(bank)));
+
+    // a credit now and then, so that the buffer drains against the bypass
+    link(1, 20);
+    cycles(1500);
+    link(3, 50);
+    cycles(1000);
+
+    // bursts of credit
+    for (int i = 0; i < 8; i++) begin
+      link(0);
+      cycles(pick(50, 300));
+      link(pick(1, LINK_CREDITS_MAX), pick(50, 100));
+      cycles(pick(20, 200));
+    end
+    link(LINK_CREDITS_MAX);
+    drain("link back-pressure");
+    check_registers("after link back-pressure");
+  endtask
+
+  function automatic snoop_event orphan(int tid, event_kind_e kind, int port, int delay);
+    snoop_event e = new();
+    e.kind = kind;
+    e.tid = tid;
+    e.agent = 4'(traffic_random.below(AGENTS));
+    e.dirty = 0;
+    e.shared = 0;
+    e.error = 0;
+    e.trace = 0;
+    e.reserved_first = 0;
+    e.reserved_second = 0;
+    e.line = {noise.wide(), noise.wide()};
+    e.add = 16'h0010;
+    e.last = 1;
+    e.port = port;
+    e.delay = delay;
+    e.group = 0;
+    e.guarded = 1;
+    return e;
+  endfunction
+
+  function automatic int unused_tid();
+    int tid;
+    do tid = traffic_random.below(TIDS); while (!traffic.tid_free(tid, cycle));
+    return tid;
+  endfunction
+
+  // one case of the error rules, run alone
+  task automatic error_case(request_plan plan, string what);
+    send(plan);
+    wait_idle_directory();
+    drain(what);
+  endtask
+
+  task automatic test_errors();
+    request_plan plan;
+    snoop_event e;
+    int tid;
+    int counts[4];
+    watchdog_cycles = 120000;
+
+    // reserved header bits
+    plan = make_plan(line_in_bank(0), 0, 16'h0006, 1);
+    void'(add_response(plan, 1, 1, 4, 0));
+    e = add_response(plan, 2, 0, 10, 1, 1);
+    e.reserved_first = 13'h1000;
+    void'(add_response(plan, 2, 0, 30, 0));
+    error_case(plan, "reserved bits on an acknowledgment");
+
+    // unknown TIDs
+    traffic.inject(orphan(unused_tid(), EVENT_ACK, 0, 2), cycle);
+    traffic.inject(orphan(unused_tid(), EVENT_DATA, 1, 3), cycle);
+    traffic.inject(orphan(unused_tid(), EVENT_UPDATE, 0, 4), cycle);
+    e = orphan(unused_tid(), EVENT_ACK, 1, 5);
+    e.reserved_first = 13'h0001;
+    traffic.inject(e, cycle);
+    drain("unknown TIDs");
+
+    // a completed TID, sent and held
+    plan = make_plan(line_in_bank(1), 3, 16'h0010, -1);
+    void'(add_response(plan, 4, 0, 3, 0));
+    error_case(plan, "completion ahead of a late beat");
+    tid = plan.tid;
+    traffic.inject(orphan(tid, EVENT_ACK, 0, 2), cycle);
+    drain("beat for a completed TID");
+    write_control(32'h2);
+    plan = make_plan(line_in_bank(1), 3, 16'h0010, -1, 1);
+    void'(add_update(plan, 16'h0000, 1, 1));
+    void'(add_response(plan, 4, 0, 3, 0));
+    void'(add_response(plan, 4, 0, 30, 1, 1));
+    void'(add_response(plan, 6, 1, 50, 0, 1));
+    e = add_update(plan, 16'h0100, 1, 70);
+    e.guarded = 1;
+    send(plan);
+    wait_idle_directory();
+    cycles(120);
+    write_control(32'h0);
+    drain("beats and an update for a completed TID that is held");
+
+    // duplicates
+    plan = make_plan(line_in_bank(2), 0, 16'h000E, -1);
+    void'(add_response(plan, 1, 0, 3, 0));
+    void'(add_response(plan, 1, 0, 25, 1, 1));
+    void'(add_response(plan, 2, 0, 45, 0));
+    void'(add_response(plan, 3, 0, 46, 1));
+    error_case(plan, "second acknowledgment");
+    plan = make_plan(line_in_bank(3), 5, 16'h0060, -1);
+    void'(add_response(plan, 5, 0, 3, 0, 1));
+    void'(add_response(plan, 5, 1, 25, 1, 1));
+    void'(add_response(plan, 6, 0, 45, 1));
+    error_case(plan, "responses from the requester");
+
+    // data from others than the owner must not reach the held line
+    plan = make_plan(line_in_bank(0), 0, 16'h0006, 1);
+    void'(add_response(plan, 2, 1, 3, 1, 1));
+    void'(add_response(plan, 1, 1, 25, 0));
+    void'(add_response(plan, 2, 0, 45, 1));
+    error_case(plan, "other agent's data ahead of the owner's");
+    plan = make_plan(line_in_bank(1), 0, 16'h0006, 1);
+    void'(add_response(plan, 1, 1, 3, 0));
+    void'(add_response(plan, 2, 1, 25, 1, 1));
+    void'(add_response(plan, 9, 1, 45, 0, 1));
+    void'(add_response(plan, 2, 0, 65, 1));
+    error_case(plan, "other agents' data after the owner's");
+    plan = make_plan(line_in_bank(2), 0, 16'h0002, -1);
+    void'(add_response(plan, 1, 1, 3, 0, 1));
+    void'(add_response(plan, 1, 0, 25, 1));
+    error_case(plan, "data for a transaction without an owner");
+    plan = make_plan(line_in_bank(3), 0, 16'h0006, 1);
+    void'(add_response(plan, 2, 0, 3, 1));
+    void'(add_response(plan, 2, 1, 25, 0, 1));
+    void'(add_response(plan, 1, 1, 45, 1));
+    error_case(plan, "data from an agent that has acknowledged");
+    plan = make_plan(line_in_bank(0), 0, 16'h0006, 1);
+    void'(add_response(plan, 1, 1, 3, 0));
+    void'(add_response(plan, 1, 1, 25, 1, 1));
+    void'(add_response(plan, 2, 0, 45, 0));
+    error_case(plan, "second data response from the owner");
+
+    // a data response with a bad beat
+    plan = make_plan(line_in_bank(1), 0, 16'h0006, 1);
+    e = add_response(plan, 1, 1, 3, 0, 1);
+    e.reserved_first = 13'h0400;
+    void'(add_response(plan, 2, 0, 25, 1));
+    error_case(plan, "reserved bits on beat 0");
+    plan = make_plan(line_in_bank(2), 0, 16'h0006, 1);
+    e = add_response(plan, 1, 1, 3, 1, 1);
+    e.reserved_second = 13'h0002;
+    void'(add_response(plan, 1, 1, 25, 0, 1));
+    void'(add_response(plan, 2, 0, 45, 1));
+    error_case(plan, "reserved bits on beat 1");
+
+    for (int i = 0; i < 4; i++) counts[i] = model.errors[i];
+    if (counts[DROP_HEADER] != 5 || counts[DROP_UNKNOWN] != 6 || counts[DROP_DUPLICATE] != 4 || counts[DROP_OWNER] != 4)
+      bench_report::fail($sformatf("error cases judged %0d %0d %0d %0d by the model", counts[0], counts[1], counts[2],
+                                   counts[3]));
+    check_registers("after the error cases");
+    clear_counters();
+    check_registers("after clearing the counters");
+
+    // random errors in traffic
+    mix(.requests(70), .sharers(5), .late(30), .owner(80), .data(80), .hot(20), .delay(20), .errors(60));
+    new_hot_lines(4);
+    traffic.random_requests = 1;
+    cycles(3000);
+    drain("random errors");
+    check_registers("after random errors");
+
+    // the header error count saturates
+    tid = unused_tid();
+    for (int i = 0; i < 33000; i++) begin
+      for (int port = 0; port < 2; port++) begin
+        e = orphan(tid, EVENT_ACK, port, 1);
+        e.reserved_first = 13'h0800;
+        e.guarded = 0;
+        traffic.inject(e, cycle);
+      end
+      @(negedge clk);
+    end
+    drain("flood of bad headers", 200000);
+    check_registers("after the flood");
+    clear_counters();
+    check_registers("after clearing the saturated counter");
+  endtask
+
+  // both ports stream data responses into one bank
+  task automatic test_one_bank();
+    watchdog_cycles = 40000;
+    for (int bank = 0; bank < BANKS; bank += 3) begin
+      mix(.requests(100), .sharers(3), .late(0), .owner(100), .data(100), .hot(10), .delay(4), .banks(1 << bank));
+      traffic.sharers_min = 1;
+      traffic.requester_share_percent = 0;
+      new_hot_lines(2, 1 << bank);
+      scoreboard.bound = 64;
+      scoreboard.bound_from = cycle;
+      traffic.random_requests = 1;
+      cycles(2500);
+      drain($sformatf("data into bank %0d from both ports", bank));
+      scoreboard.bound = 0;
+    end
+    check_registers("after one-bank streaming");
+  endtask
+
+  // rst_n alone, at several phases and lengths, in mid-traffic
+  task automatic test_resets();
+    real phases[4] = '{0.1, 0.35, 0.6, 0.85};
+    int lengths[4] = '{1, 3, 9, 96};
+    ahb_transfer waiting;
+    ahb_transfer t;
+    realtime fall;
+    realtime second_edge;
+    longint taken;
+    watchdog_cycles = 60000;
+
+    for (int i = 0; i < 4; i++) begin
+      mix(.requests(90), .sharers(4), .late(20), .data(80), .delay(6), .hot(20));
+      new_hot_lines(3);
+      link(LINK_CREDITS_MAX);
+      traffic.random_requests = 1;
+      if (i % 2 == 1) write_control(32'h5);
+      cycles(200 + 37 * i);
+
+      // a core register read still crossing when the reset falls
+      waiting = new(0, REG_CONTROL);
+      fork
+        ahb_run(waiting);
+      join_none
+      while (waiting.address_time == 0) @(negedge clk);
+
+      @(posedge clk);
+      #(phases[i] * period_ns) rst_n = 1'b0;
+      fall = $realtime;
+      if (i == 3) begin
+        // the register side while the core is in reset
+        repeat (4) @(posedge hclk);
+        while (!waiting.done) @(negedge hclk);
+        expect_read(REG_ID, ID_VALUE, "in a core reset");
+        expect_read(REG_STATUS, 32'h1, "in a core reset");
+        expect_error(0, REG_CONTROL);
+        expect_error(1, REG_CONTROL, 3'd2, 32'hF);
+        expect_error(0, REG_ERR_HEADER);
+        expect_error(1, REG_COMPLETIONS);
+        expect_error(0, REG_LIVE);
+      end
+      repeat (lengths[i]) @(posedge clk);
+      #(phases[(i + 1) % 4] * period_ns) rst_n = 1'b1;
+      second_edge = last_clk_edge + 2.0 * period_ns;
+      while (!waiting.done) @(negedge hclk);
+      if (!waiting.error && waiting.rdata !== {28'h0, (i % 2 == 1) ? 4'h5 : 4'h0})
+        bench_report::fail($sformatf("CONTROL read across the reset returned %h", waiting.rdata));
+
+      // first cycle after the reset: a request, and a register access
+      taken = traffic.requests_sent;
+      send(make_plan(line_in_bank(i), 1, 16'h0000, -1));
+      t = new(0, REG_CONTROL);
+      t.not_before = second_edge - 2.0 * hclk_half_ns;
+      ahb_run(t);
+      if (!t.error && t.rdata !== 32'h0) bench_report::fail($sformatf("CONTROL reads %h just after the core reset", t.rdata));
+      traffic.random_requests = 0;
+      for (int wait_cycles = 0; traffic.requests_sent == taken; wait_cycles++) begin
+        @(negedge clk);
+        if (wait_cycles > 32) begin
+          bench_report::fail("no request taken in the 32 cycles after the core reset");
+          break;
+        end
+      end
+      wait_core_up("in mid-traffic");
+      drain($sformatf("core reset %0d", i));
+      check_registers($sformatf("after core reset %0d", i));
+
+      // full rate on both ports, counting credits against the queue depth
+      mix(.requests(100), .sharers(15), .late(10), .data(90), .delay(2));
+      traffic.random_requests = 1;
+      cycles(400);
+      drain($sformatf("full rate after core reset %0d", i));
+    end
+
+    // hresetn alone, with the core running
+    mix(.requests(60), .sharers(4), .late(20), .delay(10), .errors(30));
+    traffic.random_requests = 1;
+    cycles(500);
+    for (int i = 0; i < 3; i++) begin
+      logic [31:0] earlier = {28'h0, model.control};
+      logic [31:0] written = 32'h0000_0006 >> i;
+      waiting = new(1, REG_CONTROL, written);
+      fork
+        ahb_run(waiting);
+      join_none
+      while (waiting.address_time == 0) @(negedge hclk);
+      model.control = model.control & written[3:0];
+      ahb.junk_in_reset = 1;
+      ahb.junk_data = 32'hFFFF_FFFF;
+      @(posedge hclk);
+      #(phases[i] * 2.0 * hclk_half_ns) hresetn = 1'b0;
+      repeat (3 + i) @(posedge hclk);
+      #(phases[i + 1] * 2.0 * hclk_half_ns) hresetn = 1'b1;
+      t = new(0, REG_CONTROL);
+      ahb.queue.push_back(t);
+      while (!t.done) @(negedge hclk);
+      ahb.junk_in_reset = 0;
+      check_okay(t);
+      if (t.rdata !== earlier && t.rdata !== written)
+        bench_report::fail($sformatf("CONTROL reads %h after the register reset, expected %h or %h", t.rdata, earlier,
+                                     written));
+      for (int bank = 0; bank < BANKS; bank++)
+        if (t.rdata[bank] && !model.control[bank]) model.hold_since[bank] = cycle;
+      model.control = t.rdata[3:0];
+      expect_read(REG_ID, ID_VALUE, "after the register reset");
+      expect_read(REG_STATUS, 32'h0, "after the register reset");
+      cycles(300);
+    end
+    write_control(32'h0);
+    drain("register resets");
+    check_registers("after the register resets");
+  endtask
+
+  task automatic test_registers();
+    ahb_transfer t;
+    ahb_transfer behind;
+    ahb_transfer burst[4];
+    logic [31:0] value;
+    logic [11:0] misaligned[5] = '{12'h001, 12'h002, 12'h003, 12'h00A, 12'h025};
+    logic [11:0] unmapped[7] = '{12'h028, 12'h02C, 12'h040, 12'h0FC, 12'h100, 12'h7FC, 12'hFFC};
+    watchdog_cycles = 60000;
+
+    // read-only registers ignore writes
+    reg_write(REG_ID, 32'h0);
+    reg_write(REG_STATUS, 32'hFFFF_FFFF);
+    reg_write(REG_LIVE, 32'hFFFF_FFFF);
+    reg_write(REG_FLITS, 32'hFFFF_FFFF);
+    check_registers("after writes to read-only registers");
+
+    // CONTROL keeps bits 3:0
+    write_control(32'hFFFF_FFF5);
+    expect_read(REG_CONTROL, 32'h5);
+    write_control(32'h0000_000A);
+    expect_read(REG_CONTROL, 32'hA);
+    write_control(32'h0);
+
+    // size, alignment and offset
+    for (int size = 0; size < 8; size++)
+      if (size != 2) begin
+        expect_error(0, REG_CONTROL, 3'(size));
+        expect_error(1, REG_CONTROL, 3'(size), 32'hF);
+        expect_error(0, REG_ID, 3'(size));
+        expect_error(1, REG_ERR_OWNER, 3'(size));
+      end
+    foreach (misaligned[i]) begin
+      expect_error(0, misaligned[i]);
+      expect_error(1, misaligned[i], 3'd2, 32'hF);
+    end
+    foreach (unmapped[i]) begin
+      expect_error(0, unmapped[i]);
+      expect_error(1, unmapped[i], 3'd2, 32'hF);
+    end
+    expect_read(REG_CONTROL, 32'h0, "after refused writes");
+
+    // transfers that are not taken
+    t = new(1, REG_CONTROL, 32'hF);
+    t.trans = 2'b00;
+    ahb_run(t);
+    t = new(1, REG_CONTROL, 32'hF);
+    t.trans = 2'b01;
+    ahb_run(t);
+    t = new(1, REG_CONTROL, 32'hF);
+    t.sel = 0;
+    ahb_run(t);
+    expect_read(REG_CONTROL, 32'h0, "after transfers not for it");
+
+    // SEQ is taken like NONSEQ
+    t = new(1, REG_CONTROL, 32'h3);
+    t.trans = 2'b11;
+    ahb_run(t);
+    check_okay(t);
+    model.control = 4'h3;
+    model.hold_since[0] = cycle;
+    model.hold_since[1] = cycle;
+    expect_read(REG_CONTROL, 32'h3);
+    write_control(32'h0);
+
+    // another slave's wait states hold the address phase
+    for (int waits = 0; waits < 4; waits++) begin
+      t = new(1, REG_CONTROL, 32'hF);
+      t.sel = 0;
+      t.phantom_waits = waits;
+      behind = new(1, REG_CONTROL, 32'(waits + 4));
+      behind.pipelined = 1;
+      ahb.queue.push_back(t);
+      ahb_run(behind);
+      check_okay(behind);
+      model.control = 4'(waits + 4);
+      for (int bank = 0; bank < BANKS; bank++) model.hold_since[bank] = cycle;
+      expect_read(REG_CONTROL, 32'(waits + 4), "after a write behind another slave's wait states");
+    end
+    write_control(32'h0);
+
+    // back-to-back transfers, one behind an ERROR
+    t = new(0, 12'h030);
+    behind = new(0, REG_ID);
+    behind.pipelined = 1;
+    ahb.queue.push_back(t);
+    ahb_run(behind);
+    if (!t.error) bench_report::fail("unmapped read ahead of a pipelined one got OKAY");
+    check_okay(behind);
+    if (behind.rdata !== ID_VALUE) bench_report::fail("ID read behind an ERROR response is wrong");
+    burst[0] = new(0, REG_CONTROL);
+    burst[1] = new(0, REG_ID);
+    burst[2] = new(0, REG_ERR_OWNER);
+    burst[3] = new(0, REG_STATUS);
+    foreach (burst[i]) begin
+      burst[i].pipelined = 1;
+      ahb.queue.push_back(burst[i]);
+    end
+    while (!burst[3].done) @(negedge hclk);
+    foreach (burst[i]) check_okay(burst[i]);
+    if (burst[0].rdata !== 32'h0 || burst[1].rdata !== ID_VALUE || burst[2].rdata !== 32'h0 || burst[3].rdata !== 32'h0)
+      bench_report::fail("back-to-back reads returned wrong values");
+
+    // each hold bit stops its bank alone
+    mix(.requests(70), .sharers(3), .late(20), .delay(8), .hot(10));
+    for (int bank = 0; bank < BANKS; bank++) begin
+      write_control(32'h1 << bank);
+      traffic.random_requests = 1;
+      cycles(600);
+      traffic.random_requests = 0;
+      settle_held();
+      check_registers($sformatf("with bank %0d held", bank));
+      write_control(32'h0);
+      drain($sformatf("release of bank %0d", bank));
+    end
+
+    // every bank held until the directory stalls
+    write_control(32'hF);
+    traffic.random_requests = 1;
+    cycles(2500);
+    traffic.random_requests = 0;
+    settle_held();
+    check_registers("with every bank held");
+    write_control(32'h0);
+    drain("release of every bank");
+
+    // counters
+    mix(.requests(70), .sharers(5), .late(30), .delay(20), .errors(70));
+    traffic.random_requests = 1;
+    cycles(1500);
+    drain("counter traffic");
+    check_registers("after counter traffic");
+    clear_counters();
+    check_registers("after clearing");
+  endtask
+
+  // everything has moved that can while some bank is held
+  task automatic settle_held(int limit = 20000);
+    int waited = 0;
+    bit moving = 1;
+    while (moving) begin
+      moving = traffic.busy() || model.incomplete_count() != 0 || !scoreboard.idle();
+      foreach (model.live[i])
+        if (model.live[i] != null && !model.control[model.live[i].bank]) moving = 1;
+      @(negedge clk);
+      if (++waited > limit) begin
+        report_stuck("held banks");
+        return;
+      end
+    end
+    cycles(48);
+  endtask
+
+  // the figures
+  task automatic fill_round_robin(int per_bank);
+    for (int i = 0; i < per_bank * BANKS; i++) begin
+      traffic.bank_mask = 1 << (i % BANKS);
+      send(traffic.random_plan());
+    end
+    wait_idle_directory(20000);
+  endtask
+
+  task automatic measure_responses(output real rate);
+    longint earlier;
+    int window = 400;
+    mix(.requests(100), .owner(100), .data(50), .hot(0), .delay(1), .late(0), .ports(PORT_BY_BANK));
+    traffic.sharers_min = 16;
+    traffic.sharers_max = 16;
+    traffic.park_group = 1;
+    fill_round_robin(30);
+    traffic.park_group = 0;
+    traffic.release_group(1, cycle);
+    cycles(20);
+    earlier = traffic.beats_sent[0] + traffic.beats_sent[1];
+    cycles(window);
+    rate = real'(traffic.beats_sent[0] + traffic.beats_sent[1] - earlier) / real'(window);
+    drain("response rate");
+  endtask
+
+  task automatic measure_flits(output real rate);
+    longint earlier;
+    int window = 80;
+    write_control(32'hF);
+    mix(.requests(100), .owner(100), .data(100), .hot(0), .delay(4), .late(0));
+    traffic.sharers_min = 1;
+    traffic.sharers_max = 1;
+    traffic.requester_share_percent = 0;
+    fill_round_robin(30);
+    settle_held();
+    link(LINK_CREDITS_MAX);
+    cycles(200);
+    earlier = flits_sent;
+    write_control(32'h0);
+    while (flits_sent == earlier) @(negedge clk);
+    cycles(window - 1);
+    rate = real'(flits_sent - earlier) / real'(window);
+    drain("flit rate");
+  endtask
+
+  task automatic measure_latency(output int latency);
+    request_plan plan;
+    model.timed_phase = 1;
+    for (int i = 0; i < 40; i++) begin
+      int bank = i % BANKS;
+      int port = (i / 4) % 2;
+      case (i % 5)
+        0: begin
+          plan = make_plan(line_in_bank(bank), 0, 16'h0006, -1);
+          void'(add_response(plan, 1, 0, 2, port));
+          void'(add_response(plan, 2, 0, 6, 1 - port));
+        end
+        1: begin
+          plan = make_plan(line_in_bank(bank), 3, 16'h0030, 4);
+          void'(add_response(plan, 5, 0, 2, port));
+          void'(add_response(plan, 4, 1, 5, port));
+        end
+        2: begin
+          plan = make_plan(line_in_bank(bank), 3, 16'h0030, 4);
+          void'(add_response(plan, 4, 1, 2, port));
+          void'(add_response(plan, 5, 0, 7, 1 - port));
+        end
+        3: begin
+          plan = make_plan(line_in_bank(bank), 7, 16'h0100, 8, 1);
+          void'(add_update(plan, 16'h0200, 1, 2));
+          void'(add_response(plan, 9, 0, 3, port));
+          void'(add_response(plan, 8, 1, 6, 1 - port));
+        end
+        default: begin
+          plan = make_plan(line_in_bank(bank), 11, 16'hF000, 12);
+          void'(add_response(plan, 13, 0, 2, 0));
+          void'(add_response(plan, 14, 0, 3, 1));
+          void'(add_response(plan, 15, 0, 4, 0));
+          void'(add_response(plan, 12, 1, 5, 1));
+        end
+      endcase
+      send(plan);
+      wait_idle_directory();
+      while (model.live_count() != 0 || !scoreboard.idle() || traffic.busy()) @(negedge clk);
+      cycles(4);
+    end
+    model.timed_phase = 0;
+    latency = scoreboard.latency_max;
+  endtask
+
+  task automatic test_workload();
+    real responses;
+    real flits;
+    int latency;
+    watchdog_cycles = 40000;
+    link(LINK_CREDITS_MAX);
+    measure_responses(responses);
+    measure_flits(flits);
+    measure_latency(latency);
+
+    // sustained mixed traffic
+    mix(.requests(80), .sharers(8), .late(20), .owner(70), .data(80), .hot(15), .delay(16));
+    new_hot_lines(4);
+    traffic.random_requests = 1;
+    cycles(3000);
+    drain("sustained traffic");
+
+    if (responses < 1.98) bench_report::fail($sformatf("%0.3f response beats per cycle, under 1.98", responses));
+    if (flits < 0.99) bench_report::fail($sformatf("%0.3f flits per cycle, under 0.99", flits));
+    if (scoreboard.timed_completions == 0) bench_report::fail("no completion was timed");
+    $display("FIGURE responses_per_cycle %0.3f", responses);
+    $display("FIGURE flits_per_cycle %0.3f", flits);
+    $display("FIGURE completion_latency_cycles %0d", latency);
+  endtask
+
+  initial begin : main
+    int limit = 1;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    if ($value$plusargs("max_fail=%d", limit)) bench_report::limit = limit;
+    traffic_random = new(64'(seed) * 64'd1000003 + 64'(test_name.len()));
+    bus_random = new(64'(seed) + 64'd77);
+    noise = new(64'(seed) + 64'd991);
+    model = new();
+    scoreboard = new(model);
+    traffic = new(traffic_random, model);
+    ahb = new(bus_random);
+    for (int i = 0; i < 2; i++) pass_history[i] = '0;
+
+    power_on();
+    case (test_name)
+      "traffic": test_traffic();
+      "late": test_late();
+      "chain": test_chain();
+      "full": test_full();
+      "backpressure": test_backpressure();
+      "errors": test_errors();
+      "onebank": test_one_bank();
+      "resets": test_resets();
+      "registers": test_registers();
+      "workload": test_workload();
+      default: bench_report::fail($sformatf("no test named %s", test_name));
+    endcase
+
+    drain("end of test");
+    link(LINK_CREDITS_MAX);
+    cycles(200);
+    check_registers("at the end");
+    if (!ahb.idle()) bench_report::fail("register bus still busy at the end");
+    if (traffic.credits[0] != RESPONSE_CREDITS || traffic.credits[1] != RESPONSE_CREDITS)
+      bench_report::fail($sformatf("senders hold %0d and %0d credits at rest, expected %0d each",
+                                   traffic.credits[0], traffic.credits[1], RESPONSE_CREDITS));
+    $display("%s: %0d requests, %0d and %0d beats, %0d header flits, %0d data flits, %0d cycles", test_name,
+             traffic.requests_sent, traffic.beats_sent[0], traffic.beats_sent[1], scoreboard.header_flits,
+             scoreboard.data_flits, cycle);
+    if (bench_report::failures == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL after %0d failed checks", bench_report::failures);
+    $finish;
+  end
+
+endmodule
