@@ -7,7 +7,8 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 estimate_parasitics -placement
 
-# views for the top
+# views for the top, one corner to a session
 # the clock is still ideal here, so the top's figures that rest on these views are estimates
-write_abstract_lef -bloat_occupied_layers [file rootname $::env(OUT)].lef
-write_timing_model -library_name $::env(LEVEL)_slow -cell_name $::env(LEVEL) [file rootname $::env(OUT)]_slow.lib
+set name [dict get {SS slow TT typical FF fast} $corner]
+if {$corner eq "SS"} { write_abstract_lef -bloat_occupied_layers [file rootname $::env(OUT)].lef }
+write_timing_model -library_name $::env(LEVEL)_$name -cell_name $::env(LEVEL) [file rootname $::env(OUT)]_$name.lib

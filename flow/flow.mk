@@ -122,9 +122,11 @@ $(BUILD)/%/equivalence.txt: $(BUILD)/%/7_legal_proof.v
 
 # views of the placed bank for the top
 $(BUILD)/$(BANK)/$(BANK).lef: $(BUILD)/$(BANK)/7_legal.odb flow/abstract.tcl
-	$(call layout,7_legal,$(BANK)) flow/abstract.tcl
+	CORNER=FF $(call layout,7_legal,$(BANK)) flow/abstract.tcl
+	CORNER=TT $(call layout,7_legal,$(BANK)) flow/abstract.tcl
+	CORNER=SS $(call layout,7_legal,$(BANK)) flow/abstract.tcl
 
-$(BUILD)/$(BANK)/$(BANK)_slow.lib: $(BUILD)/$(BANK)/$(BANK).lef
+$(BUILD)/$(BANK)/$(BANK)_slow.lib $(BUILD)/$(BANK)/$(BANK)_typical.lib $(BUILD)/$(BANK)/$(BANK)_fast.lib: $(BUILD)/$(BANK)/$(BANK).lef
 
 # floorplan and scan targets
 check = env LEVEL=$(1) IN=$(2) NETLIST=$(BUILD)/$(1)/1_synth.v SETTINGS=$(3) $(LAYOUT) scripts/check_floorplan.tcl
@@ -165,7 +167,7 @@ flow-cases: $(BUILD)/$(BANK)/7_legal.odb
 # early sign-off of each level: the bank as placed, the top as synthesized
 SIGNOFF = $(PINNED) signoff
 
-early: $(BUILD)/$(BANK)/7_legal.def $(BUILD)/$(TOP)/1_synth.v
+early: $(BUILD)/$(BANK)/7_legal.def $(BUILD)/$(TOP)/1_synth.v $(BUILD)/$(BANK)/$(BANK).lef
 	$(SIGNOFF) run signoff/$(BANK).toml --early $(BUILD)/$(BANK)/7_legal.def > $(BUILD)/$(BANK)/early.log 2>&1 \
 	    || (tail -30 $(BUILD)/$(BANK)/early.log; exit 1)
 	$(SIGNOFF) run signoff/$(TOP).toml --early $(BUILD)/$(TOP)/1_synth.v > $(BUILD)/$(TOP)/early.log 2>&1 \

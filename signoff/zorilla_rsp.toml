@@ -28,6 +28,19 @@ lef = "build/collector_bank/collector_bank.lef"
 lib = { slow = "build/collector_bank/collector_bank_slow.lib", typical = "build/collector_bank/collector_bank_typical.lib", fast = "build/collector_bank/collector_bank_fast.lib" }
 gds = "build/collector_bank/final.gds"
 
+# the chain ports in functional mode, where the specification gives them no budget
+[[timing.port]]
+name = ["scan_in[39]", "scan_out[39]"]
+modes = ["func"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -1,0 +1,9 @@
+set platform $::env(PLATFORM_DIR)
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {R L SL} { read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef }
+read_lef $platform/lef/fakeram7_64x256.lef
+foreach lef $::env(BLOCK_LEFS) { read_lef $lef }
+read_def $::env(IN)
+
+# cells and macros without the supply grid
+save_image -resolution 0.5 -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(OUT)
