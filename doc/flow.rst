@@ -1,0 +1,93 @@
+Implementation flow
+===================
+
+The flow takes each level from RTL to a legal global placement with scan, one Tcl script per stage, each saving a database under ``build/LEVEL/``.
+It is driven by ``flow/flow.mk``, which the top Makefile includes, and calls its tools through ``tools/tools.mk`` (see the tools page in ``tools/``).
+A stage's stamp holds a hash of the content of its inputs, so make redoes a stage when an input changes and not when a file is only newer.
+
+Stages
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Database
+     - Script
+     - Work
+   * - ``1_synth.v``
+     - ``tools/synth.tcl``
+     - synthesis at the slow corner with registers kept by name and polarity
+   * - ``2_floorplan.odb``
+     - ``flow/floorplan_bank.tcl``, ``flow/floorplan_top.tcl``
+     - outline, macros, rows and taps, keep-outs, pins
+   * - ``3_grid.odb``
+     - ``flow/grid_bank.tcl``, ``flow/grid_top.tcl``
+     - supply grid and its connectivity check
+   * - ``4_scan.odb``
+     - ``flow/scan_swap.tcl``
+     - every DFFHQN made an SDFH of the same drive and threshold, with its SE pin on ``scan_en``
+   * - ``5_place.odb``
+     - ``flow/place.tcl``
+     - timing-driven global placement
+   * - ``6_stitch.odb``
+     - ``flow/scan_stitch.tcl``
+     - scan chains stitched by location
+   * - ``7_legal.odb``
+     - ``flow/legalize.tcl``
+     - port buffers, electrical repair, detailed placement and the flow's checks
+
+``flow/report.tcl`` times the legal placement at the slow corner with the functional constraints, and ``flow/abstract.tcl`` writes the bank's LEF abstract and slow Liberty view from it, which the top places and times.
+The settings of each level stand by stage in ``flow/collector_bank.tcl`` and ``flow/zorilla_rsp.tcl``.
+
+The flow stops on a constraint that matches nothing, an unconstrained endpoint after stitching, a macro that is outside the core, off the manufacturing grid, unfixed or overlapping another, and a supply pin that is not on a supply net or a grid that is cut apart.
+
+Targets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Result
+   * - ``synth-bank``, ``synth-top``
+     - the synthesized netlist of a level
+   * - ``units``
+     - ``build/LEVEL/units.csv``, the cell count by unit of each level
+   * - ``place-bank``, ``place-top``
+     - the legal placement, its DEF and ``timing.rpt``
+   * - ``check-floorplan-bank``, ``check-floorplan-top``
+     - the floorplan and scan targets held on the placed level
+   * - ``flow-cases``
+     - each of the flow's checks and the floorplan check run on its bad input from ``tests/cases``, which must fail
+   * - ``build/LEVEL/equivalence.txt``
+     - the placed netlist proved equal to the RTL, with ``scan_en`` held low
+   * - ``early``
+     - early sign-off of the placed bank and of the synthesized top
+   * - ``ci-flow``
+     - all that CI runs for the layout: the bank through placement, its checks, its proof and early sign-off of both levels
+
+The top's targets need the bank's abstract, which ``place-top`` builds first.
+
+Floorplan
+---------
+
+The bank's outline is found from the base netlist.
+Its core is the standard-cell area over 51% plus the area of the two SRAMs, made square and rounded up to whole sites and rows, inside a margin of four rows.
+The core must also hold both SRAMs stacked with ten rows between them, because the rails of those rows join the straps over the SRAMs to the rest of the grid.
+Both SRAMs sit against the west edge of the core, one at each end, mirrored so that their pins face east.
+A strip 4 um wide along each SRAM's pin edge is a soft blockage, so that global placement leaves it free for the hold buffers that the SRAM inputs will need, and no row lies within 1 um of an SRAM.
+Every pin is on the east edge on M4, with the clock at its middle.
+
+The top's height is two banks, the channel between them and a margin of 5 um at each end, and its width is 1.5 times that.
+The banks are placed in two columns, with the north bank's row rounded down to the 48 nm pin pitch so that the channel stays within 12 um.
+The two flit-buffer SRAMs sit at the south end of the spine, each 15 um from the bank beside it so that the bank's pins can escape, and face each other across the packer.
+The north and south ports are on M5 over the spine, and the pass-through ports on M6 within 40 um of mid-height on the west and east edges.
+
+Scan
+----
+
+After global placement the scan flops of each clock are cut into chains of equal length by location.
+Each chain covers a band of the die from south to north and runs through it in strips of ten rows, alternately west to east and back.
+The bank has eight chains on ``clk`` (``scan_in[7:0]``).
+The top's own flops form seven chains on ``clk`` (bits 32 to 38) and one on ``hclk`` (bit 39), and bank *k*'s chains pass through the top at bits 8k to 8k+7.
+The reset synchronizers' flops keep their asynchronous clear and are not on a chain.
