@@ -33,20 +33,6 @@
     "top": "zorilla_rsp_tb",
     "files": [
       "rtl/top/zorilla_pkg.sv",
-      "rtl/bank/bank_data_store.sv",
-      "rtl/bank/bank_encode.sv",
-      "rtl/bank/bank_entry.sv",
-      "rtl/bank/bank_lowest_one.sv",
-      "rtl/bank/bank_onehot_mux.sv",
-      "rtl/bank/bank_ports.sv",
-      "rtl/bank/bank_round_robin.sv",
-      "rtl/bank/bank_select.sv",
-      "rtl/bank/bank_tracker.sv",
-      "rtl/bank/collector_bank.sv",
-      "rtl/lib/clock_gate.sv",
-      "rtl/lib/reset_synchronizer.sv",
-      "rtl/lib/sram_64x256.sv",
-      "rtl/lib/synchronizer.sv",
       "rtl/top/ahb_registers.sv",
       "rtl/top/completion_packer.sv",
       "rtl/top/core_registers.sv",
@@ -67,12 +53,23 @@
     "inc": [],
     "instance": "dut.u_bank0",
     "plusargs": [
+      "+test=traffic",
+      "+test=late",
+      "+test=chain",
+      "+test=full",
+      "+test=backpressure",
+      "+test=errors",
+      "+test=onebank",
+      "+test=resets",
+      "+test=registers",
       "+test=workload"
     ]
   },
   "spec": "doc/specification.rst",
   "model": null,
-  "macros": [],
+  "macros": [
+    "fakeram7_64x256"
+  ],
   "platform": "asap7",
   "flow": {
     "config": "flow/flow.mk",

@@ -64,12 +64,24 @@
     ],
     "inc": [],
     "plusargs": [
+      "+test=traffic",
+      "+test=late",
+      "+test=chain",
+      "+test=full",
+      "+test=backpressure",
+      "+test=errors",
+      "+test=onebank",
+      "+test=resets",
+      "+test=registers",
       "+test=workload"
     ]
   },
   "spec": "doc/specification.rst",
   "model": null,
-  "macros": [],
+  "macros": [
+    "fakeram7_64x256",
+    "collector_bank"
+  ],
   "platform": "asap7",
   "flow": {
     "config": "flow/flow.mk",
