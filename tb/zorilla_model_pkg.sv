@@ -135,6 +135,7 @@ package zorilla_model_pkg;
     bit [1:0] known;
     bit complete;
     longint complete_cycle;
+    longint ready_cycle;
     cause_e cause;
     bit timed;
   endclass
@@ -147,6 +148,10 @@ package zorilla_model_pkg;
     bit [3:0] control;
     longint hold_since[BANKS];
     bit timed_phase;
+    int trace_tid;
+    int trace_latency;
+    longint requests_in_bank[BANKS];
+    longint retired_in_bank[BANKS];
 
     // beat 0 kept on each port, for the first half of the line
     bit first_kept[2];
@@ -154,7 +159,13 @@ package zorilla_model_pkg;
     logic [3:0] first_agent[2];
 
     function new();
+      trace_tid = -1;
+      trace_latency = -1;
       reset();
+    endfunction
+
+    function void trace(longint cycle, logic [7:0] tid, string what);
+      if (trace_tid == int'(tid)) $display("trace cycle %0d TID %0d: %s", cycle, tid, what);
     endfunction
 
     function void reset();
@@ -216,8 +227,18 @@ package zorilla_model_pkg;
       t.awaiting = late;
       t.known = 0;
       t.line = 0;
+      t.dirty = 0;
+      t.shared = 0;
+      t.error = 0;
+      t.trace = 0;
+      t.has_data = 0;
+      t.complete = 0;
       live[tid] = t;
+      requests_in_bank[t.bank]++;
       settle(t, cycle, CAUSE_REQUEST);
+      trace(cycle, tid, $sformatf("request line %h bank %0d requester %0d sharers %h owner %0d/%0d late %0d count %0d%s",
+                                  addr, t.bank, requester, sharers, owner_valid, owner, late, t.count,
+                                  t.complete ? " complete" : ""));
     endfunction
 
     function verdict_e update(longint cycle, logic [7:0] tid, logic [15:0] add, bit last);
@@ -229,11 +250,21 @@ package zorilla_model_pkg;
       t.count += ones(add);
       if (last) t.awaiting = 0;
       settle(t, cycle, CAUSE_UPDATE);
+      trace(cycle, tid, $sformatf("update %h last %0d count %0d%s", add, last, t.count, t.complete ? " complete" : ""));
       return BEAT_COUNTED;
     endfunction
 
-    // the rules of the response beat, in their order
     function verdict_e beat(longint cycle, int port, logic [31:0] header, logic [255:0] data);
+      verdict_e verdict = judge(cycle, port, header, data);
+      transaction t = live[header[7:0]];
+      trace(cycle, header[7:0], $sformatf("port %0d agent %0d data %0d beat %0d reserved %h: %s, count %0d%s", port,
+                                          header[11:8], header[12], header[13], header[31:19], verdict.name(),
+                                          t == null ? 0 : t.count, t != null && t.complete ? " complete" : ""));
+      return verdict;
+    endfunction
+
+    // the rules of the response beat, in their order
+    function verdict_e judge(longint cycle, int port, logic [31:0] header, logic [255:0] data);
       logic [7:0] tid = header[7:0];
       logic [3:0] agent = header[11:8];
       bit is_data = header[12];
@@ -301,6 +332,7 @@ package zorilla_model_pkg;
     endfunction
 
     function void retire(transaction t);
+      retired_in_bank[t.bank]++;
       live[t.tid] = null;
       completions++;
     endfunction
@@ -317,6 +349,7 @@ package zorilla_model_pkg;
     int timed_completions;
     int bound;
     longint bound_from;
+    longint line_left[logic [45:0]];
 
     function new(zorilla_model model);
       this.model = model;
@@ -339,9 +372,12 @@ package zorilla_model_pkg;
 
     function void finish_completion(transaction t, longint cycle);
       int latency = int'(cycle - t.complete_cycle);
-      if (bound > 0 && t.complete_cycle >= bound_from && latency > bound)
+      if (model.trace_latency >= 0 && cycle - t.ready_cycle > model.trace_latency)
+        $display("latency cycle %0d TID %0d bank %0d: complete at %0d, ready at %0d, left after %0d", cycle, t.tid,
+                 t.bank, t.complete_cycle, t.ready_cycle, cycle - t.ready_cycle);
+      if (bound > 0 && t.complete_cycle >= bound_from && cycle - t.ready_cycle > bound)
         bench_report::fail($sformatf("TID %0d of bank %0d waited %0d cycles to leave, over the bench's bound of %0d",
-                                     t.tid, t.bank, latency, bound));
+                                     t.tid, t.bank, cycle - t.ready_cycle, bound));
       if (!t.timed || t.cause != CAUSE_BEAT) return;
       timed_completions++;
       if (latency > latency_max) latency_max = latency;
@@ -414,6 +450,11 @@ package zorilla_model_pkg;
       end
       if (model.control[t.bank] && t.complete_cycle > model.hold_since[t.bank])
         bench_report::fail($sformatf("bank %0d selected TID %0d while CONTROL held it", t.bank, tid));
+      // a chained completion is ready once its predecessor has left
+      t.ready_cycle = t.complete_cycle;
+      if (line_left.exists(t.addr) && line_left[t.addr] > t.ready_cycle) t.ready_cycle = line_left[t.addr];
+      line_left[t.addr] = cycle;
+      model.trace(cycle, tid, $sformatf("header at position %0d", position));
       expected = model.header_of(t);
       if (h !== expected)
         bench_report::fail($sformatf("header of TID %0d is %h, expected %h", tid, h, expected));

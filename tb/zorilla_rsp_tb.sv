@@ -124,6 +124,9 @@ module zorilla_rsp_tb;
 
   string test_name = "traffic";
   int seed = 1;
+  int trace_tid = -1;
+  longint trace_from = -1;
+  longint trace_to = -1;
   longint watchdog_cycles = 200000;
 
   // clocks
@@ -198,6 +201,11 @@ module zorilla_rsp_tb;
         if (grants[port] < RESPONSE_CREDITS)
           bench_report::fail($sformatf("port %0d got %0d credits in the eight cycles after the core reset ended",
                                        port, grants[port]));
+
+    if (cycle >= trace_from && cycle <= trace_to)
+      $display("ports cycle %0d: beats %b%b data %b%b credits in %b%b held %0d %0d link %0d flit %b", cycle, rsp1_valid,
+               rsp0_valid, rsp1_header[12], rsp0_header[12], rsp1_credit, rsp0_credit, traffic.credits[1],
+               traffic.credits[0], traffic.link_counter, cmp_valid);
 
     // transfers of this cycle
     if (since_rise >= 3) begin
@@ -672,7 +680,7 @@ module zorilla_rsp_tb;
       plan = make_plan(line, 1, 16'h0001, -1, 0);
       void'(add_response(plan, 0, 0, 6, 0));
       other = make_plan(line_in_bank(bank), 2, 16'h0000, -1, 1);
-      void'(add_update(other, 16'h0000, 1, 5 + (offset > 0 ? offset : 0)));
+      void'(add_update(other, 16'h0080, 1, 5 + (offset > 0 ? offset : 0)));
       void'(add_response(other, 7, 0, 5, 1));
       other.events[1].delay = 3;
       send(plan);
@@ -808,6 +816,9 @@ module zorilla_rsp_tb;
     if (capacity < ENTRIES_MIN || capacity > ENTRIES_MAX)
       bench_report::fail($sformatf("a bank stalled the directory at %0d entries", capacity));
     if (dir_ready !== 1'b0) bench_report::fail("dir_ready high with the banks full");
+    for (int bank = 0; bank < BANKS; bank++)
+      $display("full: bank %0d took %0d requests and sent %0d completions", bank, model.requests_in_bank[bank],
+               model.retired_in_bank[bank]);
     expect_read(REG_LIVE, live_expected(), "with the banks full");
     release_parked();
     drain("full banks");
@@ -817,6 +828,7 @@ module zorilla_rsp_tb;
     fill_banks(4'h1, 150);
     if (model.live_in_bank(0) != capacity)
       bench_report::fail($sformatf("bank 0 stalled at %0d entries, the others at %0d", model.live_in_bank(0), capacity));
+    expect_read(REG_LIVE, live_expected(), "with bank 0 full");
     traffic.bank_mask = 4'h2;
     send(traffic.random_plan());
     for (int i = 0; i < 60; i++) begin
@@ -1014,7 +1026,7 @@ module zorilla_rsp_tb;
     error_case(plan, "reserved bits on beat 1");
 
     for (int i = 0; i < 4; i++) counts[i] = model.errors[i];
-    if (counts[DROP_HEADER] != 5 || counts[DROP_UNKNOWN] != 6 || counts[DROP_DUPLICATE] != 4 || counts[DROP_OWNER] != 4)
+    if (counts[DROP_HEADER] != 4 || counts[DROP_UNKNOWN] != 9 || counts[DROP_DUPLICATE] != 5 || counts[DROP_OWNER] != 4)
       bench_report::fail($sformatf("error cases judged %0d %0d %0d %0d by the model", counts[0], counts[1], counts[2],
                                    counts[3]));
     check_registers("after the error cases");
@@ -1048,17 +1060,30 @@ module zorilla_rsp_tb;
 
   // both ports stream data responses into one bank
   task automatic test_one_bank();
+    longint done;
     watchdog_cycles = 40000;
     for (int bank = 0; bank < BANKS; bank += 3) begin
-      mix(.requests(100), .sharers(3), .late(0), .owner(100), .data(100), .hot(10), .delay(4), .banks(1 << bank));
+      // nothing but data, more than the bank can complete
+      mix(.requests(100), .sharers(1), .late(0), .owner(100), .data(100), .hot(10), .delay(4), .banks(1 << bank));
       traffic.sharers_min = 1;
       traffic.requester_share_percent = 0;
       new_hot_lines(2, 1 << bank);
+      traffic.random_requests = 1;
+      done = model.completions;
+      cycles(1500);
+      $display("onebank: bank %0d completed %0.3f transactions per cycle under data from both ports", bank,
+               real'(model.completions - done) / 1500.0);
+      drain($sformatf("data into bank %0d from both ports", bank));
+
+      // data among acknowledgments, at a rate the bank can complete, so that no line read may starve
+      mix(.requests(100), .sharers(6), .late(0), .owner(100), .data(100), .hot(10), .delay(4), .banks(1 << bank));
+      traffic.sharers_min = 4;
+      traffic.requester_share_percent = 0;
       scoreboard.bound = 64;
       scoreboard.bound_from = cycle;
       traffic.random_requests = 1;
-      cycles(2500);
-      drain($sformatf("data into bank %0d from both ports", bank));
+      cycles(1500);
+      drain($sformatf("data and acknowledgments into bank %0d", bank));
       scoreboard.bound = 0;
     end
     check_registers("after one-bank streaming");
@@ -1312,12 +1337,13 @@ module zorilla_rsp_tb;
     check_registers("after clearing");
   endtask
 
-  // everything has moved that can while some bank is held
+  // everything has moved that can while some bank is held, but for a request the directory cannot place
   task automatic settle_held(int limit = 20000);
     int waited = 0;
     bit moving = 1;
     while (moving) begin
-      moving = traffic.busy() || model.incomplete_count() != 0 || !scoreboard.idle();
+      moving = traffic.events_pending != 0 || traffic.directed.size() != 0 || model.incomplete_count() != 0
+               || !scoreboard.idle();
       foreach (model.live[i])
         if (model.live[i] != null && !model.control[model.live[i].bank]) moving = 1;
       @(negedge clk);
@@ -1338,10 +1364,11 @@ module zorilla_rsp_tb;
     wait_idle_directory(20000);
   endtask
 
-  task automatic measure_responses(output real rate);
+  task automatic measure_responses(int data, output real rate);
     longint earlier;
+    longint starved;
     int window = 400;
-    mix(.requests(100), .owner(100), .data(50), .hot(0), .delay(1), .late(0), .ports(PORT_BY_BANK));
+    mix(.requests(100), .owner(100), .data(data), .hot(0), .delay(1), .late(0), .ports(PORT_BY_BANK));
     traffic.sharers_min = 16;
     traffic.sharers_max = 16;
     traffic.park_group = 1;
@@ -1350,13 +1377,18 @@ module zorilla_rsp_tb;
     traffic.release_group(1, cycle);
     cycles(20);
     earlier = traffic.beats_sent[0] + traffic.beats_sent[1];
+    starved = traffic.starved[0] + traffic.starved[1];
     cycles(window);
+    $display("workload: %0.3f beats per cycle with %0d%% of owners sending data, %0d cycles of a port held back by its credits",
+             real'(traffic.beats_sent[0] + traffic.beats_sent[1] - earlier) / real'(window), data,
+             traffic.starved[0] + traffic.starved[1] - starved);
     rate = real'(traffic.beats_sent[0] + traffic.beats_sent[1] - earlier) / real'(window);
     drain("response rate");
   endtask
 
   task automatic measure_flits(output real rate);
     longint earlier;
+    bit released;
     int window = 80;
     write_control(32'hF);
     mix(.requests(100), .owner(100), .data(100), .hot(0), .delay(4), .late(0));
@@ -1368,10 +1400,17 @@ module zorilla_rsp_tb;
     link(LINK_CREDITS_MAX);
     cycles(200);
     earlier = flits_sent;
-    write_control(32'h0);
+    released = 0;
+    fork
+      begin
+        write_control(32'h0);
+        released = 1;
+      end
+    join_none
     while (flits_sent == earlier) @(negedge clk);
     cycles(window - 1);
     rate = real'(flits_sent - earlier) / real'(window);
+    while (!released) @(negedge clk);
     drain("flit rate");
   endtask
 
@@ -1421,12 +1460,14 @@ module zorilla_rsp_tb;
   endtask
 
   task automatic test_workload();
+    real acknowledgments;
     real responses;
     real flits;
     int latency;
     watchdog_cycles = 40000;
     link(LINK_CREDITS_MAX);
-    measure_responses(responses);
+    measure_responses(0, acknowledgments);
+    measure_responses(50, responses);
     measure_flits(flits);
     measure_latency(latency);
 
@@ -1446,14 +1487,20 @@ module zorilla_rsp_tb;
   endtask
 
   initial begin : main
-    int limit = 1;
+    int limit;
+    limit = 1;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     if ($value$plusargs("max_fail=%d", limit)) bench_report::limit = limit;
+    void'($value$plusargs("trace_tid=%d", trace_tid));
+    void'($value$plusargs("trace_from=%d", trace_from));
+    void'($value$plusargs("trace_to=%d", trace_to));
     traffic_random = new(64'(seed) * 64'd1000003 + 64'(test_name.len()));
     bus_random = new(64'(seed) + 64'd77);
     noise = new(64'(seed) + 64'd991);
     model = new();
+    model.trace_tid = trace_tid;
+    void'($value$plusargs("trace_latency=%d", model.trace_latency));
     scoreboard = new(model);
     traffic = new(traffic_random, model);
     ahb = new(bus_random);

@@ -116,6 +116,7 @@ package zorilla_traffic_pkg;
 
     // statistics
     longint beats_sent[2];
+    longint starved[2];
     longint requests_sent;
 
     function new(random_source rnd, zorilla_model model);
@@ -147,6 +148,8 @@ package zorilla_traffic_pkg;
       link_percent = 100;
       beats_sent[0] = 0;
       beats_sent[1] = 0;
+      starved[0] = 0;
+      starved[1] = 0;
       requests_sent = 0;
       for (int i = 0; i < TIDS; i++) begin
         tid_last_send[i] = -1000;
@@ -265,6 +268,7 @@ package zorilla_traffic_pkg;
     function void complete_plan(request_plan plan, logic [15:0] late_add, int updates);
       logic [15:0] others = plan.sharers & ~(16'h1 << plan.requester);
       logic [15:0] answering = others | late_add;
+      logic [15:0] parts[3];
       int delay = 0;
       for (int agent = 0; agent < AGENTS; agent++)
         if (answering[agent]) begin
@@ -273,15 +277,13 @@ package zorilla_traffic_pkg;
         end
       if (!plan.late) return;
       if (updates < 1) updates = 1;
-      begin
-        logic [15:0] parts[] = new[updates];
-        foreach (parts[i]) parts[i] = 0;
-        for (int agent = 0; agent < AGENTS; agent++)
-          if (late_add[agent]) parts[rnd.below(updates)][agent] = 1;
-        for (int i = 0; i < updates; i++) begin
-          delay += rnd.range(1, update_delay_max);
-          plan.events.push_back(update(delay, parts[i], i == updates - 1));
-        end
+      if (updates > 3) updates = 3;
+      for (int i = 0; i < 3; i++) parts[i] = 0;
+      for (int agent = 0; agent < AGENTS; agent++)
+        if (late_add[agent]) parts[rnd.below(updates)][agent] = 1;
+      for (int i = 0; i < updates; i++) begin
+        delay += rnd.range(1, update_delay_max);
+        plan.events.push_back(update(delay, parts[i], i == updates - 1));
       end
     endfunction
 
@@ -446,7 +448,7 @@ package zorilla_traffic_pkg;
 
     function void tick(longint cycle);
       int slot = int'(cycle % WHEEL);
-      foreach (wheel[slot][i]) begin
+      for (int i = 0; i < wheel[slot].size(); i++) begin
         snoop_event e = wheel[slot][i];
         if (e.kind == EVENT_UPDATE) update_queue.push_back(e);
         else port_queue[e.port].push_back(e);
@@ -519,6 +521,7 @@ package zorilla_traffic_pkg;
           return 1;
         end
       end
+      if (window > 0) starved[port]++;
       return 0;
     endfunction
 
