@@ -64,56 +64,63 @@ $(BUILD)/%/units.csv: $(BUILD)/%/units/1_synth.v $(BUILD)/%/1_synth.v scripts/co
 	    --blocks $($*_BLACKBOX) > $@
 
 # layout stages
+# a stage's own output goes to its log, which is shown only when the stage fails
 layout = LEVEL=$(or $(2),$*) NETLIST=$(BUILD)/$(or $(2),$*)/1_synth.v SDC=constraints/$(or $(2),$*)_func.sdc \
 	BLOCK_LIBS="$($(or $(2),$*)_BLOCK_LIBS)" BLOCK_LEFS="$($(or $(2),$*)_BLOCK_LEFS)" \
-	IN=$(BUILD)/$(or $(2),$*)/$(1).odb OUT=$@ $(LAYOUT) -log $(basename $@).log
+	IN=$(BUILD)/$(or $(2),$*)/$(1).odb OUT=$@ $(LAYOUT) -log $(basename $@)$(4).log $(3) > /dev/null \
+	|| (tail -20 $(basename $@)$(4).log; exit 1)
 
 $(BUILD)/%/2_floorplan.sig: $(BUILD)/%/1_synth.v FORCE
 	@flow/stamp.sh $@ $< constraints/$*_func.sdc flow/floorplan_$($*_ROLE).tcl flow/$*.tcl \
 	    $(FLOW_COMMON) $($*_BLOCK_LIBS) $($*_BLOCK_LEFS)
 
 $(BUILD)/%/2_floorplan.odb: $(BUILD)/%/2_floorplan.sig
-	$(call layout,none) flow/floorplan_$($*_ROLE).tcl
+	$(call layout,none,,flow/floorplan_$($*_ROLE).tcl)
 
 $(BUILD)/%/3_grid.sig: $(BUILD)/%/2_floorplan.odb FORCE
 	@flow/stamp.sh $@ $< flow/grid_$($*_ROLE).tcl flow/$*.tcl $(FLOW_COMMON)
 
 $(BUILD)/%/3_grid.odb: $(BUILD)/%/3_grid.sig
-	$(call layout,2_floorplan) flow/grid_$($*_ROLE).tcl
+	$(call layout,2_floorplan,,flow/grid_$($*_ROLE).tcl)
 
 $(BUILD)/%/4_scan.sig: $(BUILD)/%/3_grid.odb FORCE
 	@flow/stamp.sh $@ $< flow/scan_swap.tcl flow/$*.tcl $(FLOW_COMMON)
 
 $(BUILD)/%/4_scan.odb: $(BUILD)/%/4_scan.sig
-	$(call layout,3_grid) flow/scan_swap.tcl
+	$(call layout,3_grid,,flow/scan_swap.tcl)
 
 $(BUILD)/%/5_place.sig: $(BUILD)/%/4_scan.odb FORCE
 	@flow/stamp.sh $@ $< flow/place.tcl flow/$*.tcl constraints/$*_func.sdc $(FLOW_COMMON)
 
 $(BUILD)/%/5_place.odb: $(BUILD)/%/5_place.sig
-	$(call layout,4_scan) flow/place.tcl
+	$(call layout,4_scan,,flow/place.tcl)
 
 $(BUILD)/%/6_stitch.sig: $(BUILD)/%/5_place.odb FORCE
 	@flow/stamp.sh $@ $< flow/scan_stitch.tcl flow/$*.tcl $(FLOW_COMMON)
 
 $(BUILD)/%/6_stitch.odb: $(BUILD)/%/6_stitch.sig
-	$(call layout,5_place) flow/scan_stitch.tcl
+	$(call layout,5_place,,flow/scan_stitch.tcl)
 
 $(BUILD)/%/7_legal.sig: $(BUILD)/%/6_stitch.odb FORCE
 	@flow/stamp.sh $@ $< flow/legalize.tcl flow/$*.tcl constraints/$*_func.sdc $(FLOW_COMMON)
 
 $(BUILD)/%/7_legal.odb: $(BUILD)/%/7_legal.sig
-	$(call layout,6_stitch) flow/legalize.tcl
+	$(call layout,6_stitch,,flow/legalize.tcl)
 
 $(BUILD)/%/7_legal.def: $(BUILD)/%/7_legal.odb flow/write_def.tcl
-	$(call layout,7_legal) flow/write_def.tcl
+	$(call layout,7_legal,,flow/write_def.tcl)
 
 $(BUILD)/%/timing.rpt: $(BUILD)/%/7_legal.odb flow/report.tcl constraints/%_func.sdc
-	$(call layout,7_legal) flow/report.tcl
+	$(call layout,7_legal,,flow/report.tcl)
+
+# layout pictures
+$(BUILD)/%/layout.png: $(BUILD)/%/7_legal.def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen BLOCK_LEFS="$($*_BLOCK_LEFS)" IN=$< OUT=$(abspath $@) \
+	    $(PINNED) openroad -no_splash -exit flow/picture.tcl > $(BUILD)/$*/picture.log 2>&1
 
 # equivalence of the placed netlist and the RTL
 $(BUILD)/%/7_legal_proof.v: $(BUILD)/%/7_legal.odb flow/write_netlist.tcl
-	$(call layout,7_legal) flow/write_netlist.tcl
+	$(call layout,7_legal,,flow/write_netlist.tcl)
 
 $(BUILD)/%/equivalence.txt: $(BUILD)/%/7_legal_proof.v
 	BLACKBOX="$($*_BLACKBOX)" CLOCKS="$($*_CLOCKS)" CONSTANTS="$($*_CONSTANTS)" \
@@ -122,9 +129,9 @@ $(BUILD)/%/equivalence.txt: $(BUILD)/%/7_legal_proof.v
 
 # views of the placed bank for the top
 $(BUILD)/$(BANK)/$(BANK).lef: $(BUILD)/$(BANK)/7_legal.odb flow/abstract.tcl
-	CORNER=FF $(call layout,7_legal,$(BANK)) flow/abstract.tcl
-	CORNER=TT $(call layout,7_legal,$(BANK)) flow/abstract.tcl
-	CORNER=SS $(call layout,7_legal,$(BANK)) flow/abstract.tcl
+	CORNER=FF $(call layout,7_legal,$(BANK),flow/abstract.tcl,_fast)
+	CORNER=TT $(call layout,7_legal,$(BANK),flow/abstract.tcl,_typical)
+	CORNER=SS $(call layout,7_legal,$(BANK),flow/abstract.tcl,_slow)
 
 $(BUILD)/$(BANK)/$(BANK)_slow.lib $(BUILD)/$(BANK)/$(BANK)_typical.lib $(BUILD)/$(BANK)/$(BANK)_fast.lib: $(BUILD)/$(BANK)/$(BANK).lef
 
@@ -134,12 +141,12 @@ check = env LEVEL=$(1) IN=$(2) NETLIST=$(BUILD)/$(1)/1_synth.v SETTINGS=$(3) $(L
 check-floorplan-bank: $(BUILD)/$(BANK)/7_legal.odb
 	$(call check,$(BANK),$<,flow/$(BANK).tcl) > $(BUILD)/$(BANK)/check_floorplan.log 2>&1 \
 	    || (grep FAIL $(BUILD)/$(BANK)/check_floorplan.log; exit 1)
-	@tail -1 $(BUILD)/$(BANK)/check_floorplan.log
+	@tail -n 1 $(BUILD)/$(BANK)/check_floorplan.log
 
 check-floorplan-top: $(BUILD)/$(TOP)/7_legal.odb
 	$(call check,$(TOP),$<,flow/$(TOP).tcl) > $(BUILD)/$(TOP)/check_floorplan.log 2>&1 \
 	    || (grep FAIL $(BUILD)/$(TOP)/check_floorplan.log; exit 1)
-	@tail -1 $(BUILD)/$(TOP)/check_floorplan.log
+	@tail -n 1 $(BUILD)/$(TOP)/check_floorplan.log
 
 # the flow's own checks, each seen to fail on its bad input
 cases := $(BUILD)/$(BANK)/cases
@@ -172,7 +179,7 @@ early: $(BUILD)/$(BANK)/7_legal.def $(BUILD)/$(TOP)/1_synth.v $(BUILD)/$(BANK)/$
 	    || (tail -30 $(BUILD)/$(BANK)/early.log; exit 1)
 	$(SIGNOFF) run signoff/$(TOP).toml --early $(BUILD)/$(TOP)/1_synth.v > $(BUILD)/$(TOP)/early.log 2>&1 \
 	    || (tail -30 $(BUILD)/$(TOP)/early.log; exit 1)
-	@tail -1 $(BUILD)/$(BANK)/early.log $(BUILD)/$(TOP)/early.log
+	@tail -n 1 $(BUILD)/$(BANK)/early.log $(BUILD)/$(TOP)/early.log
 
 # what CI runs: the bank through placement with its checks, its proof, and early sign-off
 ci-flow: place-bank check-floorplan-bank flow-cases $(BUILD)/$(BANK)/equivalence.txt early

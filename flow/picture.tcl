@@ -6,4 +6,6 @@ foreach lef $::env(BLOCK_LEFS) { read_lef $lef }
 read_def $::env(IN)
 
 # cells and macros without the supply grid
-save_image -resolution 0.5 -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(OUT)
+set block [ord::get_db_block]
+set width [expr {[[$block getDieArea] dx] / double([$block getDbUnitsPerMicron])}]
+save_image -resolution [expr {$width / 400}] -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(OUT)

@@ -14,7 +14,7 @@ set kept {}
 foreach inst [$block getInsts] {
     set name [[$inst getMaster] getName]
     if {![regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} $name -> drive vt]} {
-        if {[[$inst getMaster] isSequential]} { lappend kept "[$inst getName] ($name)" }
+        if {[string match DFF* $name]} { lappend kept "[$inst getName] ($name)" }
         continue
     }
     set scan [$db findMaster SDFHx${drive}_ASAP7_75t_$vt]
