@@ -1,0 +1,6 @@
+run,level,rtl,stage reached,setup wns ps,setup tns ps,hold wns ps,route overflow,drc count,cell area um2,cells,utilization placed pct,notes
+first_placement,collector_bank,7dd487a,legal global placement,34.7,0.0,17.5,not routed,not routed,4077.9,23432,60.9,N_ENTRIES 48; ideal clocks; placement parasitics
+first_placement,zorilla_rsp,c5464a3,synthesis,-894,,,not routed,not routed,,26102,,hresetn to hreadyout through the synchronizer's clear under a 1.25 ns reset bound; bound moved to the registers
+first_placement,zorilla_rsp,feb7185,legal global placement,89.8,0.0,17.3,not routed,not routed,7059.5,43144,22.7,banks by the abstract of the placed bank (estimate)
+ci_placement,collector_bank,552465a,legal global placement,23.4,0.0,17.6,not routed,not routed,4181.8,24402,60.6,N_ENTRIES 48; base utilization 50.8%; SLVT 0.1%
+ci_placement,zorilla_rsp,552465a,legal global placement,57.3,0.0,16.9,not routed,not routed,7029.8,42841,22.6,banks by the abstract of the placed bank (estimate); SLVT 0.6%
