@@ -21,3 +21,5 @@ set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL* ICG*
 # scan
 # clock and scan_in bits of each chain
 set scan_chains {clk {0 1 2 3 4 5 6 7}}
+# edge of the scan pins, where every chain starts and ends
+set scan_exit east

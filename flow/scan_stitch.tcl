@@ -46,26 +46,24 @@ foreach inst [$block getInsts] {
 }
 
 # chains by location
-# each clock's flops are cut into bands of equal count from south to north, and each band is
-# walked in strips of ten rows, west to east and back, so that chain wires stay short
-set strip [expr {int(2.7 * $dbu)}]
+# each clock's flops are cut into bands of equal count across the edge that holds the scan pins; in each
+# band the chain runs away from that edge through one half of the band and back through the other,
+# so that both of its ends lie by the pins
+set along [dict get {east 0 north 1} $scan_exit]
+set across [expr {1 - $along}]
 foreach {clock bits} $scan_chains {
     if {![dict exists $flops $clock]} { error "no scan flops on $clock" }
-    set members [lsort -command {apply {{a b} {
-        expr {[lindex [$a getLocation] 1] - [lindex [$b getLocation] 1]}
-    }}} [dict get $flops $clock]]
+    set members {}
+    foreach inst [dict get $flops $clock] { lappend members [list {*}[$inst getLocation] $inst] }
+    set members [lsort -integer -index $across $members]
     set count [llength $members]
     set chains [llength $bits]
     for {set chain 0} {$chain < $chains} {incr chain} {
         set band [lrange $members [expr {$chain * $count / $chains}] [expr {($chain + 1) * $count / $chains - 1}]]
-        set order {}
-        foreach inst $band {
-            lassign [$inst getLocation] x y
-            set row [expr {$y / $strip}]
-            lappend order [list $row [expr {$row % 2 ? -$x : $x}] $inst]
-        }
-        set order [lsort -integer -index 1 $order]
-        set order [lsort -integer -index 0 $order]
+        set half [expr {[llength $band] / 2}]
+        set outbound [lsort -integer -decreasing -index $along [lrange $band 0 [expr {$half - 1}]]]
+        set inbound [lsort -integer -index $along [lrange $band $half end]]
+        set order [concat $outbound $inbound]
         set bit [lindex $bits $chain]
         set previous [port_net scan_in\[$bit\]]
         foreach entry $order {
