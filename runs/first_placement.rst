@@ -41,19 +41,19 @@ Results
      - Top, latest
    * - Setup WNS
      - +34.7 ps
-     - +23.4 ps
+     - +18.3 ps
      - +89.8 ps
-     - +57.3 ps
+     - +85.3 ps
    * - Hold WNS
      - +17.5 ps
-     - +17.6 ps
+     - +17.1 ps
      - +17.3 ps
      - +16.9 ps
    * - Cells after placement
      - 23,432
-     - 24,402
+     - 24,397
      - 43,144
-     - 42,841
+     - 42,896
    * - Base utilization
      - 51%
      - 50.8%
@@ -68,7 +68,15 @@ Results
 Both levels meet the placement target of -62 ps with margin.
 The bank's worst path runs from an entry's valid flop (``u_tracker.g_entry[33].u_entry.valid``) through the oldest-ready selection to ``u_select.slot_header[28]`` in 22 cells.
 The count loop itself has 259 ps of slack (``u_tracker.g_entry[29].u_entry.count[1]``), well above the 5% (62.5 ps) that the second revision needs, and the tag match into ``chain_wait`` has 45 ps.
-The top's worst path is a scan chain's last flop in the pass-through on the east edge driving ``scan_out[36]`` on the north edge through four slew buffers, because the chains are cut into bands without regard to where their outputs leave.
+The top's worst path was a scan chain's last flop in the pass-through on the east edge driving ``scan_out[36]`` on the north edge through four slew buffers, because the chains were cut into bands without regard to where their outputs leave::
+
+   u_pass.pass_out[573]$_DFF_P_/QN   133.0  133.0
+   load_slew15346/Y ... load_slew15349/Y   4 x 111 ps
+   scan_out[36] (out)                654.7   data arrival time
+                                      57.3   slack (MET)
+
+Each chain now runs away from its pin edge through half of its band and back through the other half, so that it starts and ends by its pins.
+The top's worst path is then ``pass_out[25]`` at +85.3 ps, and the bank moves within its run-to-run spread (+18.3 ps on the same selection path).
 
 Not checked
 -----------
