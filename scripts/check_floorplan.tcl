@@ -53,20 +53,15 @@ expect {[dict keys $supply_layers] eq [list [dict get $target top_layer]]} "supp
 # macros by kind
 set srams {}
 set banks {}
-set cell_area 0.0
-set cells 0
-set slvt 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[$master isBlock]} {
-        if {[string match fakeram* [$master getName]]} { lappend srams $inst } else { lappend banks $inst }
-        continue
-    }
-    if {[string match TAPCELL* [$master getName]]} continue
-    incr cells
-    if {[string match *_SL [$master getName]]} { incr slvt }
+    if {![$master isBlock]} continue
+    if {[string match fakeram* [$master getName]]} { lappend srams $inst } else { lappend banks $inst }
 }
-expect {$slvt <= $slvt_limit * $cells} [format "SLVT share %.1f%% of %d cells, at most %.0f%%" [expr {100.0 * $slvt / $cells}] $cells [expr {100 * $slvt_limit}]]
+
+# threshold mix
+source [file dirname [info script]]/slvt_share.tcl
+expect {$slvt_share <= $slvt_limit} [format "SLVT share %.1f%%, at most %.0f%%" [expr {100 * $slvt_share}] [expr {100 * $slvt_limit}]]
 
 # keep-outs
 # each SRAM has a soft blockage along its pin edge, and no standard cell inside its halo
@@ -105,22 +100,8 @@ proc edge_of {bterm} {
 
 if {$level eq "collector_bank"} {
     # square outline from 51% of the core less the SRAMs, on the base netlist
-    set areas {}
-    foreach lib [[ord::get_db] getLibs] {
-        foreach master [$lib getMasters] {
-            dict set areas [$master getName] [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
-        }
-    }
-    set base 0.0
-    set handle [open $::env(NETLIST)]
-    while {[gets $handle line] >= 0} {
-        if {[regexp {^\s*(\S+_ASAP7_75t_\w+)\s} $line -> name]} { set base [expr {$base + [dict get $areas $name]}] }
-    }
-    close $handle
-    set free [expr {[um [$core dx]] * [um [$core dy]]}]
-    foreach inst $srams { set free [expr {$free - [um [[$inst getBBox] dx]] * [um [[$inst getBBox] dy]]}] }
-    set measured [expr {$base / $free}]
-    expect {abs($measured - [dict get $target utilization]) <= 0.005} [format "base utilization %.1f%%, target 51%%" [expr {100 * $measured}]]
+    source [file dirname [info script]]/utilization.tcl
+    expect {abs($utilization_base - [dict get $target utilization]) <= 0.005} [format "base utilization %.1f%%, target 51%%" [expr {100 * $utilization_base}]]
     expect {$utilization == [dict get $target utilization]} "settings utilization $utilization"
     expect {abs([$die dx] - [$die dy]) <= int(0.3 * $dbu)} [format "square outline %.3f x %.3f um" [um [$die dx]] [um [$die dy]]]
 
