@@ -33,6 +33,8 @@ zorilla_rsp_BLOCK_LEFS := $(BUILD)/$(BANK)/$(BANK).lef
 
 CELL_LEFS := $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 FLOW_COMMON := flow/libraries.tcl flow/checks.tcl tools/tools.mk
+# every stage that times the top reads the bank's views, so they are among its inputs
+level_inputs = $(FLOW_COMMON) $($*_BLOCK_LIBS) $($*_BLOCK_LEFS)
 
 .PHONY: FORCE synth-bank synth-top place-bank place-top units check-floorplan-bank check-floorplan-top flow-cases early ci-flow
 .SECONDARY:
@@ -70,39 +72,40 @@ layout = LEVEL=$(or $(2),$*) NETLIST=$(BUILD)/$(or $(2),$*)/1_synth.v SDC=constr
 	IN=$(BUILD)/$(or $(2),$*)/$(1).odb OUT=$@ $(LAYOUT) -log $(basename $@)$(4).log $(3) > /dev/null \
 	|| (tail -20 $(basename $@)$(4).log; exit 1)
 
-$(BUILD)/%/2_floorplan.sig: $(BUILD)/%/1_synth.v FORCE
-	@flow/stamp.sh $@ $< constraints/$*_func.sdc flow/floorplan_$($*_ROLE).tcl flow/$*.tcl \
-	    $(FLOW_COMMON) $($*_BLOCK_LIBS) $($*_BLOCK_LEFS)
+# the top's floorplan waits for the placed bank's views
+.SECONDEXPANSION:
+$(BUILD)/%/2_floorplan.sig: $(BUILD)/%/1_synth.v $$($$*_BLOCK_LEFS) $$($$*_BLOCK_LIBS) FORCE
+	@flow/stamp.sh $@ $< constraints/$*_func.sdc flow/floorplan_$($*_ROLE).tcl flow/$*.tcl $(level_inputs)
 
 $(BUILD)/%/2_floorplan.odb: $(BUILD)/%/2_floorplan.sig
 	$(call layout,none,,flow/floorplan_$($*_ROLE).tcl)
 
 $(BUILD)/%/3_grid.sig: $(BUILD)/%/2_floorplan.odb FORCE
-	@flow/stamp.sh $@ $< flow/grid_$($*_ROLE).tcl flow/$*.tcl $(FLOW_COMMON)
+	@flow/stamp.sh $@ $< flow/grid_$($*_ROLE).tcl flow/$*.tcl $(level_inputs)
 
 $(BUILD)/%/3_grid.odb: $(BUILD)/%/3_grid.sig
 	$(call layout,2_floorplan,,flow/grid_$($*_ROLE).tcl)
 
 $(BUILD)/%/4_scan.sig: $(BUILD)/%/3_grid.odb FORCE
-	@flow/stamp.sh $@ $< flow/scan_swap.tcl flow/$*.tcl $(FLOW_COMMON)
+	@flow/stamp.sh $@ $< flow/scan_swap.tcl flow/$*.tcl $(level_inputs)
 
 $(BUILD)/%/4_scan.odb: $(BUILD)/%/4_scan.sig
 	$(call layout,3_grid,,flow/scan_swap.tcl)
 
 $(BUILD)/%/5_place.sig: $(BUILD)/%/4_scan.odb FORCE
-	@flow/stamp.sh $@ $< flow/place.tcl flow/$*.tcl constraints/$*_func.sdc $(FLOW_COMMON)
+	@flow/stamp.sh $@ $< flow/place.tcl flow/$*.tcl constraints/$*_func.sdc $(level_inputs)
 
 $(BUILD)/%/5_place.odb: $(BUILD)/%/5_place.sig
 	$(call layout,4_scan,,flow/place.tcl)
 
 $(BUILD)/%/6_stitch.sig: $(BUILD)/%/5_place.odb FORCE
-	@flow/stamp.sh $@ $< flow/scan_stitch.tcl flow/$*.tcl $(FLOW_COMMON)
+	@flow/stamp.sh $@ $< flow/scan_stitch.tcl flow/$*.tcl $(level_inputs)
 
 $(BUILD)/%/6_stitch.odb: $(BUILD)/%/6_stitch.sig
 	$(call layout,5_place,,flow/scan_stitch.tcl)
 
 $(BUILD)/%/7_legal.sig: $(BUILD)/%/6_stitch.odb FORCE
-	@flow/stamp.sh $@ $< flow/legalize.tcl flow/$*.tcl constraints/$*_func.sdc $(FLOW_COMMON)
+	@flow/stamp.sh $@ $< flow/legalize.tcl flow/$*.tcl constraints/$*_func.sdc $(level_inputs)
 
 $(BUILD)/%/7_legal.odb: $(BUILD)/%/7_legal.sig
 	$(call layout,6_stitch,,flow/legalize.tcl)
@@ -110,7 +113,7 @@ $(BUILD)/%/7_legal.odb: $(BUILD)/%/7_legal.sig
 $(BUILD)/%/7_legal.def: $(BUILD)/%/7_legal.odb flow/write_def.tcl
 	$(call layout,7_legal,,flow/write_def.tcl)
 
-$(BUILD)/%/timing.rpt: $(BUILD)/%/7_legal.odb flow/report.tcl constraints/%_func.sdc
+$(BUILD)/%/timing.rpt: $(BUILD)/%/7_legal.odb flow/report.tcl constraints/%_func.sdc $$($$*_BLOCK_LIBS)
 	$(call layout,7_legal,,flow/report.tcl)
 
 # layout pictures
