@@ -43,17 +43,17 @@ Results
      - +34.7 ps
      - +18.3 ps
      - +89.8 ps
-     - +85.3 ps
+     - +42.2 ps
    * - Hold WNS
      - +17.5 ps
      - +17.1 ps
      - +17.3 ps
-     - +16.9 ps
+     - +17.0 ps
    * - Cells after placement
      - 23,432
      - 24,397
      - 43,144
-     - 42,896
+     - 43,245
    * - Base utilization
      - 51%
      - 50.8%
@@ -76,7 +76,12 @@ The top's worst path was a scan chain's last flop in the pass-through on the eas
                                       57.3   slack (MET)
 
 Each chain now runs away from its pin edge through half of its band and back through the other half, so that it starts and ends by its pins.
-The top's worst path is then ``pass_out[25]`` at +85.3 ps, and the bank moves within its run-to-run spread (+18.3 ps on the same selection path).
+The bank moved within its spread between placements (+18.3 ps on the same selection path).
+
+The top's first figure after that change (+85.3 ps) was void.
+Its global placement, legalization and report did not count the bank's views among their inputs, so they kept the views of the bank's previous placement.
+The stamps of every stage now hold the bank's views, and the top's floorplan waits for them.
+With views of the current bank the top reaches +42.2 ps, the same figure to the bit in a fresh clone of the repository, and its worst path is the pass-through output ``pass_out[298]``, a second-stage flop driving an inverter and three buffers to the east edge.
 
 Not checked
 -----------
