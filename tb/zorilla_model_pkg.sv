@@ -64,10 +64,7 @@ package zorilla_model_pkg;
     static function void fail(string message);
       failures++;
       $display("BENCH FAIL cycle %0d: %s", cycle, message);
-      if (failures >= limit) begin
-        $display("BENCH FAIL after %0d failed checks", failures);
-        $finish;
-      end
+      if (failures >= limit) $fatal(1, "BENCH FAIL after %0d failed checks", failures);
     endfunction
   endclass
 

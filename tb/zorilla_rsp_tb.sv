@@ -848,7 +848,7 @@ module zorilla_rsp_tb;
     check_registers("after hot lines in one bank");
   endtask
 
-  task automatic test_backpressure();
+  task automatic test_nocredit();
     logic [31:0] value;
     longint taken;
     int quiet = 0;
@@ -1059,7 +1059,7 @@ module zorilla_rsp_tb;
   endtask
 
   // both ports stream data responses into one bank
-  task automatic test_one_bank();
+  task automatic test_contend();
     longint done;
     watchdog_cycles = 40000;
     for (int bank = 0; bank < BANKS; bank += 3) begin
@@ -1071,7 +1071,7 @@ module zorilla_rsp_tb;
       traffic.random_requests = 1;
       done = model.completions;
       cycles(1500);
-      $display("onebank: bank %0d completed %0.3f transactions per cycle under data from both ports", bank,
+      $display("contend: bank %0d completed %0.3f transactions per cycle under data from both ports", bank,
                real'(model.completions - done) / 1500.0);
       drain($sformatf("data into bank %0d from both ports", bank));
 
@@ -1090,7 +1090,7 @@ module zorilla_rsp_tb;
   endtask
 
   // rst_n alone, at several phases and lengths, in mid-traffic
-  task automatic test_resets();
+  task automatic test_reset();
     real phases[4] = '{0.1, 0.35, 0.6, 0.85};
     int lengths[4] = '{1, 3, 9, 96};
     ahb_transfer waiting;
@@ -1129,6 +1129,16 @@ module zorilla_rsp_tb;
         expect_error(0, REG_ERR_HEADER);
         expect_error(1, REG_COMPLETIONS);
         expect_error(0, REG_LIVE);
+
+        // a register reset inside the core reset leaves STATUS high
+        @(posedge hclk);
+        #(1.0) hresetn = 1'b0;
+        repeat (2) @(posedge hclk);
+        #(1.5) hresetn = 1'b1;
+        t = new(0, REG_STATUS);
+        ahb_run(t);
+        check_okay(t);
+        if (t.rdata !== 32'h1) bench_report::fail($sformatf("STATUS reads %h after a register reset in a core reset", t.rdata));
       end
       repeat (lengths[i]) @(posedge clk);
       #(phases[(i + 1) % 4] * period_ns) rst_n = 1'b1;
@@ -1512,10 +1522,10 @@ module zorilla_rsp_tb;
       "late": test_late();
       "chain": test_chain();
       "full": test_full();
-      "backpressure": test_backpressure();
+      "nocredit": test_nocredit();
       "errors": test_errors();
-      "onebank": test_one_bank();
-      "resets": test_resets();
+      "contend": test_contend();
+      "reset": test_reset();
       "registers": test_registers();
       "workload": test_workload();
       default: bench_report::fail($sformatf("no test named %s", test_name));
@@ -1532,8 +1542,8 @@ module zorilla_rsp_tb;
     $display("%s: %0d requests, %0d and %0d beats, %0d header flits, %0d data flits, %0d cycles", test_name,
              traffic.requests_sent, traffic.beats_sent[0], traffic.beats_sent[1], scoreboard.header_flits,
              scoreboard.data_flits, cycle);
-    if (bench_report::failures == 0) $display("BENCH PASS");
-    else $display("BENCH FAIL after %0d failed checks", bench_report::failures);
+    if (bench_report::failures != 0) $fatal(1, "BENCH FAIL after %0d failed checks", bench_report::failures);
+    $display("BENCH PASS");
     $finish;
   end
 

@@ -1,0 +1,211 @@
+Verification
+============
+
+The top-level testbench ``zorilla_rsp_tb`` drives every port of ``zorilla_rsp`` by the rules of the interface specification and checks every output against a reference model written from that page alone.
+It has no access to the design's internals, uses no DPI, writes no files and overrides no parameter.
+The banks are tested where they stand, through the top.
+
+Files
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``tb/zorilla_model_pkg.sv``
+     - reference model of the transactions, the register counts and the completion flit stream, the random source and the failure report
+   * - ``tb/zorilla_traffic_pkg.sv``
+     - directory, update sender, the two response senders with their credit counters, and the link partner
+   * - ``tb/zorilla_ahb_pkg.sv``
+     - AHB-Lite master with wait states, back-to-back transfers and a second slave that can hold ``hready`` low
+   * - ``tb/zorilla_rsp_tb.sv``
+     - clocks, resets, the design, the per-cycle checks and the runs
+
+Running
+-------
+
+Each run is selected by plusargs and ends with the line ``BENCH PASS``, or prints ``BENCH FAIL`` with the cycle and the reason of the first failed check.
+``clk`` takes its period from ``+period_ns`` (1.25 ns unless given) and ``hclk`` runs at 5.0 ns with a 0.3 ns offset, so the two never share an edge.
+Random choices come from the bench's own generator, seeded by ``+seed``, so a seed gives the same traffic in every simulator.
+A run fails at a fixed cycle count of its own (the watchdog), and every drain of traffic has a bound.
+For debugging, ``+max_fail=N`` keeps going to the Nth failure, ``+trace_tid=N`` prints every event of one TID, ``+trace_latency=N`` prints every completion that waited longer than N cycles, and ``+trace_from=A +trace_to=B`` prints the response and completion ports cycle by cycle.
+
+The sign-off command builds the bench with Verilator (``--binary --timing``) and runs it from the project's root.
+The same files also run in the team's simulator in four-state mode (tools/ names it and gives its command line).
+
+Reference model
+---------------
+
+The model takes each transfer at the clock edge at which it is seen on the pins.
+A request creates a transaction with its outstanding count (sharers other than the requester) and its acknowledged mask (the requester's bit).
+An update adds its agents to the count and ends the wait for updates when ``upd_last`` is set.
+Each response beat is judged alone by the five rules of the specification, in their order, and every drop is counted in the model's copy of the error register it belongs to, saturating at 65,535.
+Beat 0 of a data response is kept in the model's line only from the owner with its bit still clear, and beat 1 only when it is counted.
+When beat 0 of a counted data response was itself dropped, the first half of the line is marked unspecified and is not compared.
+A transaction completes in the model when its count is zero and no update is awaited.
+
+The model applies events in pin order, while the design applies them a few cycles later and may take two ports' beats for one bank in either order.
+The outcome is the same in every order for legal traffic, because a response and an update commute and each agent answers once.
+Beats that the design must drop could meet their transaction in a different state, so every such beat is sent alone: no other event for its TID is sent in the 16 cycles before or after it.
+An error beat is also always a duplicate of an answer that will come anyway, or one that can never be counted, so the count stays right whatever the order.
+
+Scoreboard
+~~~~~~~~~~
+
+Every flit on ``cmp_flit`` is checked when ``cmp_valid`` is high:
+
+- A header flit holds one to twelve headers filled from position 0 with no gap, every later position is zero, and bits 127 and 126 of each slot are zero.
+- Each header has its valid bit, kind 0 or 1, zero reserved bits, and exactly the model's TID, requester, acknowledged mask, ``dirty``, ``shared``, ``error``, ``trace`` and bank.
+- The TID is live and its transaction has completed, so a completion comes exactly once and never early.
+- No older live transaction on the same line remains, so completions to one line leave in request order. Completions to different lines and the grouping into flits are free.
+- One data flit follows for each data header, in position order, and matches the model's line in its specified halves.
+- While a CONTROL hold bit is set, no completion arrives for its bank from a transaction that completed after the write that set it.
+
+At the end of every drain the model must hold no live transaction, and each sender must hold exactly four credits.
+
+Drivers
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Behaviour
+   * - Directory
+     - offers a request with a TID that is not live and has no event pending, holds ``dir_valid`` until it is taken, and drops it at a core reset; the first request is offered in the first cycle after the core reset ends
+   * - Updates
+     - only after the request's cycle, only for requests with ``dir_late``, naming only agents not yet snooped and never the requester, the last one with ``upd_last``
+   * - Responses
+     - one counter per port, zero while ``rst_n`` is low; a credit seen at an edge is spent at the earliest on the beat of the next cycle; a data response starts only with two credits so that its beats are consecutive; each agent of the snoop set answers once, the owner with data or an acknowledgment
+   * - Link
+     - returns completion credits from the third rising edge of ``clk`` after ``rst_n`` rises, never more than 127 outstanding, at a rate and limit set by the run
+   * - AHB-Lite
+     - transfers on ``hclk`` with single or back-to-back address phases, IDLE, BUSY and SEQ transfers, transfers to another slave that inserts wait states, and a transfer left on the bus during a register reset
+   * - Other inputs
+     - ``pass_in`` and every idle data field carry new random values in every cycle; ``scan_en``, ``test_mode`` and ``scan_in`` are low
+
+Checks in every cycle
+---------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - When
+   * - ``pass_out`` equals ``pass_in`` of two ``clk`` edges earlier
+     - every edge after the second, in reset too
+   * - ``dir_ready``, ``upd_ready``, both ``rspN_credit`` and ``cmp_valid`` are low
+     - at every edge at which ``rst_n`` is low and the first two after it rises (the second is where the core reset ends)
+   * - the same outputs are known (not X)
+     - from the third edge after ``rst_n`` rises
+   * - ``upd_ready`` is high
+     - from the fourth edge after ``rst_n`` rises
+   * - each port has granted four credits
+     - by the eighth edge after the core reset ends
+   * - a sender never holds more than four credits
+     - every credit
+   * - ``cmp_valid`` only while the block holds a link credit by the specification's count
+     - every flit
+   * - ``hreadyout`` high and ``hresp`` low
+     - every ``hclk`` edge while ``hresetn`` is low
+   * - ERROR takes two cycles, the first with ``hreadyout`` low; an IDLE transfer to the slave gets a zero-wait OKAY
+     - every data phase
+   * - ID and STATUS answer with no wait state, other registers with at least one
+     - every OKAY transfer
+
+Register values are compared whole when the traffic has drained, because the counts are then exact: ID, STATUS, CONTROL, the four error counts, LIVE, FLITS (buffer empty, link credits as counted) and COMPLETIONS.
+Writes of any value to the RC registers must clear them.
+
+Runs
+----
+
+The runs are named by their plusargs, as the sign-off command names them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it does
+   * - ``test=traffic,seed=1`` to ``seed=3``
+     - nine phases of random traffic with knobs drawn from the seed: request rate, sharer count, late updates, owners and data, hot lines, response delays, port choice, bank mix, sender pauses and link credit (withheld, trickled or free); seed 3 adds error beats; registers are checked and cleared at drains
+   * - ``test=late``
+     - updates ahead of and after the responses they add; for offsets from -3 to +3 cycles a response and an update on one entry, two responses and an update on one entry, a response ahead of the update that adds its agent (count below zero), and a response and an update to two entries of one bank in one cycle
+   * - ``test=chain``
+     - three back-to-back requests to one line with the first completing from 5 cycles before to 5 cycles after the second is taken, in three shapes (no response, acknowledgment, owner data) and with the second and third completing before the first; a chain behind a held completion; hot-line traffic
+   * - ``test=full``
+     - every bank filled with requests whose late update follows in the next cycle while their responses wait, then released; one bank filled while a request to another waits, with ``dir_ready`` checked low; hot lines in one bank with late updates
+   * - ``test=nocredit``
+     - the link stops while all four banks complete until the directory stalls, with the flit buffer checked full; then single credits now and then, so that the buffer drains while the packer could bypass it, and bursts of credit
+   * - ``test=errors``
+     - each rule alone: reserved bits on an acknowledgment, on beat 0 and on beat 1 of the owner's data; unknown TIDs for beats, data and updates; beats and an update for a completed TID, sent and held; a second acknowledgment; responses from the requester; data from non-owners before and after the owner's, and for a transaction without an owner; data from an agent that has acknowledged; a second data response from the owner; then random errors in traffic and a flood of bad headers that saturates ERR_HEADER
+   * - ``test=contend``
+     - both ports stream data responses into bank 0, then bank 3: first data alone, faster than a bank completes, then data among acknowledgments with every completion bound to leave within 64 cycles of being ready
+   * - ``test=reset``
+     - ``rst_n`` alone four times in mid-traffic, falling at 0.1, 0.35, 0.6 and 0.85 of the period and held for 1, 3, 9 and 96 edges, with a CONTROL read crossing as it falls; AHB-Lite transfers during the longest; a request and a CONTROL access in the first cycle after each; full-rate traffic after each; then ``hresetn`` alone three times at three phases with a CONTROL write crossing as it falls, a write left on the bus during it and a read in the first cycle after
+   * - ``test=registers``
+     - writes to read-only registers; CONTROL bits; every wrong size, misaligned and unmapped offset for reads and writes; IDLE, BUSY, SEQ and unselected transfers; a write behind another slave's 0 to 3 wait states; back-to-back reads, one behind an ERROR; each hold bit alone with traffic, and all four until the directory stalls; counters read and cleared
+   * - ``test=workload``
+     - the three figures below, then sustained mixed traffic for the activity of power
+
+A failing check of the model or the bench itself is found the same way as one of the design, so a failure is first repeated with ``+max_fail`` and a trace before it is called a design fault.
+
+Design review coverage
+----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Run
+     - How it is shown
+   * - DR-1
+     - ``test=full``
+     - late updates one cycle behind requests that fill every bank, and hot lines in one bank; every completion and count must match the model
+   * - DR-2
+     - ``test=nocredit``, ``test=full``
+     - all banks completing with the link stopped and the flit buffer full; no completion may be lost or repeated
+   * - DR-3
+     - ``test=reset``
+     - four credits per port within eight cycles of each core reset, never more than four held, exactly four at rest after full-rate traffic
+   * - DR-4
+     - ``test=chain``
+     - the second request taken in each cycle around the first one's completion; the chain must complete in order
+   * - DR-5
+     - ``test=errors``
+     - non-owner and repeated owner data between the owner's data and the completion; the data flit must hold the owner's line
+   * - DR-6
+     - ``test=contend``
+     - both ports streaming data into one bank; completions must leave within the bench's bound of 64 cycles while data streams
+   * - DR-7
+     - ``test=workload``
+     - every uncontended completion must leave within 12 cycles of its last response beat
+   * - DR-8
+     - ``test=reset``
+     - transfers during a core reset end with ERROR, ID and STATUS are served, a transfer crossing as the reset falls ends, and one in the first cycle after ends
+   * - DR-9
+     - ``test=reset``
+     - at each of four phases the ready and credit outputs are low at the first edge with ``rst_n`` low, so nothing is counted as taken
+
+Figures
+-------
+
+The workload run prints three figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Window
+     - Limit
+   * - ``responses_per_cycle``
+     - 400 cycles in which port 0 answers 60 transactions in banks 0 and 1 and port 1 answers 60 in banks 2 and 3, each with 15 responders and half of the owners sending data; beats sent over both ports divided by the window
+     - at least 1.98
+   * - ``flits_per_cycle``
+     - all banks held by CONTROL while 120 data transactions complete, then released with 127 link credits held and one returned for each flit; flits in the 80 cycles from the first one
+     - at least 0.99
+   * - ``completion_latency_cycles``
+     - 40 transactions sent one at a time, in five shapes over all banks and both ports; edges from the last counted beat on its port to the last flit of the completion, the largest taken
+     - at most 12
+
+The run also prints the response rate with acknowledgments only, for comparison.
