@@ -788,7 +788,8 @@ module zorilla_rsp_tb;
         next_bank = (next_bank + 1) % BANKS;
       end
       @(negedge clk);
-      if (traffic.requests_sent != taken) quiet = 0;
+      // updates queue up at one a cycle, so the stall counts only once they are all out
+      if (traffic.requests_sent != taken || traffic.events_pending != traffic.parked.size()) quiet = 0;
       else quiet++;
       taken = traffic.requests_sent;
     end
@@ -803,6 +804,8 @@ module zorilla_rsp_tb;
 
   task automatic test_full();
     int capacity = 0;
+    logic [31:0] live_full;
+    logic [31:0] live_read;
     watchdog_cycles = 60000;
 
     // every bank full of requests whose late update follows at once
@@ -819,7 +822,10 @@ module zorilla_rsp_tb;
     for (int bank = 0; bank < BANKS; bank++)
       $display("full: bank %0d took %0d requests and sent %0d completions", bank, model.requests_in_bank[bank],
                model.retired_in_bank[bank]);
-    expect_read(REG_LIVE, live_expected(), "with the banks full");
+
+    // judged at the end, so that the rest of the run still goes ahead on a mismatch
+    live_full = live_expected();
+    reg_read(REG_LIVE, live_read);
     release_parked();
     drain("full banks");
 
@@ -846,6 +852,8 @@ module zorilla_rsp_tb;
     cycles(3000);
     drain("hot lines in one bank");
     check_registers("after hot lines in one bank");
+    if (live_read !== live_full)
+      bench_report::fail($sformatf("LIVE read %h with every bank full, expected %h", live_read, live_full));
   endtask
 
   task automatic test_nocredit();
@@ -861,7 +869,7 @@ module zorilla_rsp_tb;
     taken = traffic.requests_sent;
     while (quiet < 300) begin
       @(negedge clk);
-      if (traffic.requests_sent != taken) quiet = 0;
+      if (traffic.requests_sent != taken || traffic.events_pending != 0) quiet = 0;
       else quiet++;
       taken = traffic.requests_sent;
     end
