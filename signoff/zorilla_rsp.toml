@@ -41,6 +41,36 @@ modes = ["func"]
 input_ns = [0.0, 0.5]
 output_ns = [0.0, 0.5]
 
+# crossings in the scan modes, which come first because they leave out the functional mode
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "hresetn"]
+modes = ["shift", "capture"]
+reason = "test_mode bypasses the reset synchronizers, and the tester changes the resets only between its clock edges"
+
+[[crossing]]
+scheme = "other"
+from = ["u_ahb.access_index", "u_ahb.access_write", "u_ahb.access_write_data", "u_ahb.access_request", "u_core_registers.access_acknowledge", "u_core_registers.access_read_data"]
+modes = ["shift", "capture"]
+reason = "in the scan modes both clocks come from the tester in one phase at 10 ns"
+
+# register handshake between hclk and clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb.access_request", "u_core_registers.access_acknowledge"]
+reason = "request and acknowledge of the register handshake, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb.access_index", "u_ahb.access_write", "u_ahb.access_write_data", "u_core_registers.access_read_data"]
+reason = "the access and its read data are held stable while the handshake crosses and are taken only on the synchronized request or acknowledge"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "hresetn"]
+modes = ["func"]
+reason = "each reset is asserted asynchronously and released through its own two-flop reset synchronizer"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
