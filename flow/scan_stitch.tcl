@@ -64,6 +64,12 @@ foreach {clock bits} $scan_chains {
         set outbound [lsort -integer -decreasing -index $along [lrange $band 0 [expr {$half - 1}]]]
         set inbound [lsort -integer -index $along [lrange $band $half end]]
         set order [concat $outbound $inbound]
+
+        # a chain may not end on a synchronizer's first stage, so such a flop trades places with the one before
+        set last [lindex $order end 2]
+        if {[string match $synchronizer_first_stage [$last getName]] && [llength $order] > 1} {
+            set order [lreplace $order end-1 end [lindex $order end] [lindex $order end-1]]
+        }
         set bit [lindex $bits $chain]
         set previous [port_net scan_in\[$bit\]]
         foreach entry $order {

@@ -218,7 +218,7 @@ foreach {clock bits} $scan_chains {
         set ends [reaches_port $net scan_out\[$bit\]]
         expect {$length > 0 && $ends} "chain $bit on $clock: $length flops, ends on scan_out\[$bit\]"
         if {$last ne ""} {
-            expect {![string match *meta* [$last getName]]} "chain $bit does not end on a synchronizer's first stage"
+            expect {![string match $synchronizer_first_stage [$last getName]]} "chain $bit does not end on a synchronizer's first stage"
         }
         dict lappend lengths $clock $length
     }
