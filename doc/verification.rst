@@ -48,7 +48,8 @@ A transaction completes in the model when its count is zero and no update is awa
 The model applies events in pin order, while the design applies them a few cycles later and may take two ports' beats for one bank in either order.
 The outcome is the same in every order for legal traffic, because a response and an update commute and each agent answers once.
 Beats that the design must drop could meet their transaction in a different state, so every such beat is sent alone: no other event for its TID is sent in the 16 cycles before or after it.
-An error beat is also always a duplicate of an answer that will come anyway, or one that can never be counted, so the count stays right whatever the order.
+An error beat either can never be counted or repeats an answer that will come anyway, so the count stays right whatever the order.
+Of an answer and its repeat, either may arrive first and be counted, so the answer is sent alone too.
 
 Scoreboard
 ~~~~~~~~~~

@@ -937,6 +937,7 @@ module zorilla_rsp_tb;
 
   task automatic test_errors();
     request_plan plan;
+    request_plan other;
     snoop_event e;
     int tid;
     int counts[4];
@@ -958,6 +959,18 @@ module zorilla_rsp_tb;
     e.reserved_first = 13'h0001;
     traffic.inject(e, cycle);
     drain("unknown TIDs");
+
+    // three drops in one cycle, then two of each other kind
+    traffic.inject(orphan(unused_tid(), EVENT_ACK, 0, 3), cycle);
+    traffic.inject(orphan(unused_tid(), EVENT_ACK, 1, 3), cycle);
+    traffic.inject(orphan(unused_tid(), EVENT_UPDATE, 0, 3), cycle);
+    e = orphan(unused_tid(), EVENT_ACK, 0, 9);
+    e.reserved_first = 13'h0100;
+    traffic.inject(e, cycle);
+    e = orphan(unused_tid(), EVENT_ACK, 1, 9);
+    e.reserved_first = 13'h0010;
+    traffic.inject(e, cycle);
+    drain("drops in one cycle");
 
     // a completed TID, sent and held
     plan = make_plan(line_in_bank(1), 3, 16'h0010, -1);
@@ -1033,8 +1046,22 @@ module zorilla_rsp_tb;
     void'(add_response(plan, 2, 0, 45, 1));
     error_case(plan, "reserved bits on beat 1");
 
+    // a duplicate and a non-owner data response in one cycle, on two ports
+    plan = make_plan(line_in_bank(0), 0, 16'h0006, -1);
+    void'(add_response(plan, 1, 0, 3, 0));
+    void'(add_response(plan, 1, 0, 30, 0, 1));
+    void'(add_response(plan, 2, 0, 50, 0));
+    other = make_plan(line_in_bank(1), 3, 16'h0006, 1);
+    void'(add_response(other, 2, 1, 29, 1, 1));
+    void'(add_response(other, 1, 1, 50, 1));
+    void'(add_response(other, 2, 0, 70, 0));
+    send(plan);
+    send(other);
+    wait_idle_directory();
+    drain("duplicate and non-owner data in one cycle");
+
     for (int i = 0; i < 4; i++) counts[i] = model.errors[i];
-    if (counts[DROP_HEADER] != 4 || counts[DROP_UNKNOWN] != 9 || counts[DROP_DUPLICATE] != 5 || counts[DROP_OWNER] != 4)
+    if (counts[DROP_HEADER] != 6 || counts[DROP_UNKNOWN] != 12 || counts[DROP_DUPLICATE] != 6 || counts[DROP_OWNER] != 5)
       bench_report::fail($sformatf("error cases judged %0d %0d %0d %0d by the model", counts[0], counts[1], counts[2],
                                    counts[3]));
     check_registers("after the error cases");

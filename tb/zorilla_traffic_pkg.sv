@@ -310,7 +310,7 @@ package zorilla_traffic_pkg;
       return plan;
     endfunction
 
-    // an error beat is never counted, so the count stays right whatever the order
+    // of an answer and its repeat, either can come first and be counted, so both are sent alone
     function void add_error(request_plan plan);
       snoop_event e;
       snoop_event answer[$];
@@ -323,8 +323,11 @@ package zorilla_traffic_pkg;
       case (rnd.below(7))
         0: e = response(plan, plan.requester, rnd.percent(30));
         1: begin
+          snoop_event original;
           if (answer.size() == 0) return;
-          e = response(plan, answer[rnd.below(answer.size())].agent, 0);
+          original = answer[rnd.below(answer.size())];
+          original.guarded = 1;
+          e = response(plan, original.agent, 0);
           e.delay = rnd.range(1, last_delay + 40);
         end
         2: begin
@@ -334,6 +337,7 @@ package zorilla_traffic_pkg;
         end
         3: begin
           if (!plan.owner_valid) return;
+          foreach (answer[i]) if (answer[i].agent == plan.owner) answer[i].guarded = 1;
           e = response(plan, plan.owner, 1);
           e.delay = rnd.range(1, last_delay + 20);
         end
