@@ -29,3 +29,9 @@ export WALL := 1200
 
 # simulation
 SIMULATE = poppy sim
+
+# the project's own checks, on three cores of their own beside the flow
+CHECK_CORES := 8-10
+CHECK_THREADS := 3
+CHECK_LAYOUT = taskset -c $(CHECK_CORES) laypnr -exit -no_splash -threads $(CHECK_THREADS)
+CHECK_SIMULATE = taskset -c $(CHECK_CORES) poppy sim --threads $(CHECK_THREADS)
