@@ -1,0 +1,95 @@
+# the project's own checks, beside sign-off
+# run alone (make -f scripts/checks.mk) or included after flow/flow.mk. Alone, it has no rules for
+# the databases, so that a check never starts the flow and a missing database fails the check
+
+ifndef BANK
+include tools/tools.mk
+BUILD ?= build
+BANK := collector_bank
+TOP := zorilla_rsp
+rtl_sources = $(sort $(wildcard $(addsuffix /*_pkg.sv,$(1)))) $(filter-out %_pkg.sv,$(sort $(wildcard $(addsuffix /*.sv,$(1)))))
+collector_bank_RTL = $(call rtl_sources,rtl/lib rtl/bank)
+zorilla_rsp_RTL = $(call rtl_sources,rtl/lib rtl/bank rtl/top)
+.DEFAULT_GOAL := own-checks
+endif
+
+CHECKS := $(BUILD)/checks
+RUN_CHECK := scripts/run_check.sh
+EXPECT_FAILURE := scripts/expect_failure.sh
+
+# databases under check
+# the defaults are the flow's last stage, and a routed run names its own, with its extracted parasitics
+BANK_DB ?= $(BUILD)/$(BANK)/7_legal.odb
+TOP_DB ?= $(BUILD)/$(TOP)/7_legal.odb
+BANK_SPEF ?=
+TOP_SPEF ?=
+BANK_SYNTH ?= $(BUILD)/$(BANK)/1_synth.v
+TOP_SYNTH ?= $(BUILD)/$(TOP)/1_synth.v
+
+bank_out := $(CHECKS)/$(BANK)/$(basename $(notdir $(BANK_DB)))
+top_out := $(CHECKS)/$(TOP)/$(basename $(notdir $(TOP_DB)))
+case_out := $(CHECKS)/cases
+
+.PHONY: own-checks own-check-cases own-scan own-reset own-timing own-targets own-utilization own-channels own-slvt own-skew
+
+own-checks: own-scan own-reset own-timing own-targets
+
+# netlists, chains and cell models
+$(CHECKS)/cells.v: scripts/cell_models.py
+	mkdir -p $(@D)
+	python3 scripts/cell_models.py --kit $(PLATFORM_DIR)/verilog/stdcell --out $@
+
+$(bank_out).v: $(BANK_DB) scripts/write_netlist.tcl
+	mkdir -p $(@D)
+	IN=$< OUT=$@ $(CHECK_LAYOUT) -log $(bank_out)_netlist.log scripts/write_netlist.tcl > /dev/null \
+	    || (tail -5 $(bank_out)_netlist.log; exit 1)
+
+$(top_out).v: $(TOP_DB) scripts/write_netlist.tcl
+	mkdir -p $(@D)
+	IN=$< OUT=$@ $(CHECK_LAYOUT) -log $(top_out)_netlist.log scripts/write_netlist.tcl > /dev/null \
+	    || (tail -5 $(top_out)_netlist.log; exit 1)
+
+$(bank_out)_chains.txt: $(BANK_DB) scripts/scan_chains.tcl
+	mkdir -p $(@D)
+	IN=$< OUT=$@ $(CHECK_LAYOUT) -log $(bank_out)_chains.log scripts/scan_chains.tcl > /dev/null \
+	    || (echo "FAIL scan chains of $<"; tail -5 $(bank_out)_chains.log; exit 1)
+
+$(top_out)_chains.txt: $(TOP_DB) $(bank_out)_chains.txt scripts/scan_chains.tcl
+	mkdir -p $(@D)
+	IN=$< BLOCK_CHAINS=$(bank_out)_chains.txt OUT=$@ $(CHECK_LAYOUT) -log $(top_out)_chains.log scripts/scan_chains.tcl > /dev/null \
+	    || (echo "FAIL scan chains of $<"; tail -5 $(top_out)_chains.log; exit 1)
+
+# scan shift through every chain of both levels
+gate_simulation = $(CHECK_SIMULATE) -nospecify $(CHECKS)/cells.v models/fakeram7_64x256.sv
+
+own-scan: $(CHECKS)/cells.v $(bank_out).v $(top_out).v $(bank_out)_chains.txt $(top_out)_chains.txt scripts/scan_shift_tb.sv
+	$(RUN_CHECK) $(bank_out)_scan.log $(gate_simulation) $(bank_out).v scripts/scan_shift_tb.sv \
+	    --top scan_shift_tb +chains=$(bank_out)_chains.txt
+	$(RUN_CHECK) $(top_out)_scan.log $(gate_simulation) $(bank_out).v $(top_out).v scripts/scan_shift_tb.sv \
+	    --top scan_shift_tb -D TOP_LEVEL +chains=$(top_out)_chains.txt
+
+# four-state reset of both levels, on the RTL and the synthesized netlists
+rtl_simulation = $(CHECK_SIMULATE) models/fakeram7_64x256.sv models/ICGx1_ASAP7_75t_R.sv
+
+own-reset: $(CHECKS)/cells.v $(BANK_SYNTH) $(TOP_SYNTH) scripts/reset_tb.sv
+	mkdir -p $(CHECKS)/reset
+	$(RUN_CHECK) $(CHECKS)/reset/$(BANK)_rtl.log $(rtl_simulation) $(collector_bank_RTL) scripts/reset_tb.sv \
+	    --top reset_tb +view=RTL
+	$(RUN_CHECK) $(CHECKS)/reset/$(TOP)_rtl.log $(rtl_simulation) $(zorilla_rsp_RTL) scripts/reset_tb.sv \
+	    --top reset_tb -D TOP_LEVEL +view=RTL
+	$(RUN_CHECK) $(CHECKS)/reset/$(BANK)_netlist.log $(gate_simulation) $(BANK_SYNTH) scripts/reset_tb.sv \
+	    --top reset_tb +view=netlist
+	$(RUN_CHECK) $(CHECKS)/reset/$(TOP)_netlist.log $(gate_simulation) $(BANK_SYNTH) $(TOP_SYNTH) scripts/reset_tb.sv \
+	    --top reset_tb -D TOP_LEVEL +view=netlist
+
+# each check on its bad input, which must fail
+own-check-cases: $(CHECKS)/cells.v $(bank_out).v $(bank_out)_chains.txt $(BANK_SYNTH)
+	mkdir -p $(case_out)
+	python3 tests/cases/scan_cut.py $(bank_out).v $(case_out)/scan_cut.v
+	$(EXPECT_FAILURE) $(case_out)/scan_cut.log "^FAIL scan shift" \
+	    $(RUN_CHECK) $(case_out)/scan_cut_run.log $(gate_simulation) $(case_out)/scan_cut.v scripts/scan_shift_tb.sv \
+	    --top scan_shift_tb +chains=$(bank_out)_chains.txt
+	python3 tests/cases/x_flop.py $(BANK_SYNTH) $(case_out)/x_flop.v u_select.cmp_valid
+	$(EXPECT_FAILURE) $(case_out)/x_flop.log "^FAIL reset" \
+	    $(RUN_CHECK) $(case_out)/x_flop_run.log $(gate_simulation) $(case_out)/x_flop.v scripts/reset_tb.sv \
+	    --top reset_tb +view=netlist

@@ -1,0 +1,2 @@
+read_db $::env(IN)
+write_verilog $::env(OUT)
