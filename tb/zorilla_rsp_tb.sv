@@ -1523,12 +1523,12 @@ module zorilla_rsp_tb;
     cycles(3000);
     drain("sustained traffic");
 
-    if (responses < 1.98) bench_report::fail($sformatf("%0.3f response beats per cycle, under 1.98", responses));
-    if (flits < 0.99) bench_report::fail($sformatf("%0.3f flits per cycle, under 0.99", flits));
-    if (scoreboard.timed_completions == 0) bench_report::fail("no completion was timed");
     $display("FIGURE responses_per_cycle %0.3f", responses);
     $display("FIGURE flits_per_cycle %0.3f", flits);
     $display("FIGURE completion_latency_cycles %0d", latency);
+    if (scoreboard.timed_completions == 0) bench_report::fail("no completion was timed");
+    if (flits < 0.99) bench_report::fail($sformatf("%0.3f flits per cycle, under 0.99", flits));
+    if (responses < 1.98) bench_report::fail($sformatf("%0.3f response beats per cycle, under 1.98", responses));
   endtask
 
   initial begin : main
