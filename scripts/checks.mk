@@ -25,6 +25,12 @@ BANK_SPEF ?=
 TOP_SPEF ?=
 BANK_SYNTH ?= $(BUILD)/$(BANK)/1_synth.v
 TOP_SYNTH ?= $(BUILD)/$(TOP)/1_synth.v
+BANK_LIB ?= $(BUILD)/$(BANK)/$(BANK)_slow.lib
+MODES := func shift capture
+CORNERS := SS FF
+
+# a clock network counts as a tree once every register is behind a buffer and no net drives more pins than this
+TREE_FANOUT := 64
 
 bank_out := $(CHECKS)/$(BANK)/$(basename $(notdir $(BANK_DB)))
 top_out := $(CHECKS)/$(TOP)/$(basename $(notdir $(TOP_DB)))
@@ -68,6 +74,33 @@ own-scan: $(CHECKS)/cells.v $(bank_out).v $(top_out).v $(bank_out)_chains.txt $(
 	$(RUN_CHECK) $(top_out)_scan.log $(gate_simulation) $(bank_out).v $(top_out).v scripts/scan_shift_tb.sv \
 	    --top scan_shift_tb -D TOP_LEVEL +chains=$(top_out)_chains.txt
 
+# clock networks and placement-estimated parasitics of each level
+$(bank_out)_clocks.txt $(bank_out)_estimated.spef &: $(BANK_DB) scripts/flat_parasitics.tcl
+	mkdir -p $(@D)
+	IN=$< BLOCK_LIBS= OUT=$(bank_out)_estimated.spef CLOCKS=$(bank_out)_clocks.txt CLOCK_PORTS=clk TREE_FANOUT=$(TREE_FANOUT) \
+	    $(CHECK_LAYOUT) -log $(bank_out)_parasitics.log scripts/flat_parasitics.tcl > /dev/null \
+	    || (echo "FAIL parasitics of $<"; tail -5 $(bank_out)_parasitics.log; exit 1)
+
+$(top_out)_clocks.txt $(top_out)_estimated.spef &: $(TOP_DB) $(BANK_LIB) scripts/flat_parasitics.tcl
+	mkdir -p $(@D)
+	IN=$< BLOCK_LIBS=$(BANK_LIB) OUT=$(top_out)_estimated.spef CLOCKS=$(top_out)_clocks.txt CLOCK_PORTS="clk hclk" TREE_FANOUT=$(TREE_FANOUT) \
+	    $(CHECK_LAYOUT) -log $(top_out)_parasitics.log scripts/flat_parasitics.tcl > /dev/null \
+	    || (echo "FAIL parasitics of $<"; tail -5 $(top_out)_parasitics.log; exit 1)
+
+# flat timing of the top with its four bank copies, one session for each mode and corner
+flat_inputs := $(bank_out).v $(top_out).v $(bank_out)_clocks.txt $(top_out)_clocks.txt scripts/flat_timing.tcl
+flat = TOP=$(TOP) BANK=$(BANK) BLOCK_LIBS= BANK_NETLIST=$(bank_out).v TOP_NETLIST=$(top_out).v \
+	BANK_SPEF=$(or $(BANK_SPEF),$(bank_out)_estimated.spef) TOP_SPEF=$(or $(TOP_SPEF),$(top_out)_estimated.spef) \
+	PARASITICS="bank $(if $(BANK_SPEF),extracted,placement-estimated) and top $(if $(TOP_SPEF),extracted,placement-estimated)" \
+	BANK_CLOCKS=$(bank_out)_clocks.txt TOP_CLOCKS=$(top_out)_clocks.txt
+
+own-timing: $(flat_inputs)
+	@status=0; for mode in $(MODES); do for corner in $(CORNERS); do \
+	    $(RUN_CHECK) $(top_out)_flat_$${mode}_$$corner.log env $(flat) MODE=$$mode CORNER=$$corner \
+	        SDC=constraints/$(TOP)_$$mode.sdc REPORT=$(top_out)_flat_$${mode}_$$corner.rpt \
+	        $(CHECK_LAYOUT) scripts/flat_timing.tcl || status=1; \
+	done; done; exit $$status
+
 # four-state reset of both levels, on the RTL and the synthesized netlists
 rtl_simulation = $(CHECK_SIMULATE) models/fakeram7_64x256.sv models/ICGx1_ASAP7_75t_R.sv
 
@@ -83,7 +116,7 @@ own-reset: $(CHECKS)/cells.v $(BANK_SYNTH) $(TOP_SYNTH) scripts/reset_tb.sv
 	    --top reset_tb -D TOP_LEVEL +view=netlist
 
 # each check on its bad input, which must fail
-own-check-cases: $(CHECKS)/cells.v $(bank_out).v $(bank_out)_chains.txt $(BANK_SYNTH)
+own-check-cases: $(CHECKS)/cells.v $(bank_out).v $(bank_out)_chains.txt $(BANK_SYNTH) $(flat_inputs)
 	mkdir -p $(case_out)
 	python3 tests/cases/scan_cut.py $(bank_out).v $(case_out)/scan_cut.v
 	$(EXPECT_FAILURE) $(case_out)/scan_cut.log "^FAIL scan shift" \
@@ -93,3 +126,8 @@ own-check-cases: $(CHECKS)/cells.v $(bank_out).v $(bank_out)_chains.txt $(BANK_S
 	$(EXPECT_FAILURE) $(case_out)/x_flop.log "^FAIL reset" \
 	    $(RUN_CHECK) $(case_out)/x_flop_run.log $(gate_simulation) $(case_out)/x_flop.v scripts/reset_tb.sv \
 	    --top reset_tb +view=netlist
+	sed -f tests/cases/$(TOP)_tight_clock.sed constraints/$(TOP)_func.sdc > $(case_out)/tight_clock.sdc
+	grep -q "period 1150" $(case_out)/tight_clock.sdc
+	$(EXPECT_FAILURE) $(case_out)/tight_clock.log "^FAIL flat timing" \
+	    $(RUN_CHECK) $(case_out)/tight_clock_run.log env $(flat) MODE=func CORNER=SS SDC=$(case_out)/tight_clock.sdc \
+	    REPORT=$(case_out)/tight_clock.rpt $(CHECK_LAYOUT) scripts/flat_timing.tcl
