@@ -32,11 +32,16 @@ CORNERS := SS FF
 # a clock network counts as a tree once every register is behind a buffer and no net drives more pins than this
 TREE_FANOUT := 64
 
+# the specification's targets
+UTILIZATION := 51
+CHANNEL := 12
+SLVT_LIMIT := 25
+
 bank_out := $(CHECKS)/$(BANK)/$(basename $(notdir $(BANK_DB)))
 top_out := $(CHECKS)/$(TOP)/$(basename $(notdir $(TOP_DB)))
 case_out := $(CHECKS)/cases
 
-.PHONY: own-checks own-check-cases own-scan own-reset own-timing own-targets own-utilization own-channels own-slvt own-skew
+.PHONY: own-unbalanced-tree own-checks own-check-cases own-scan own-reset own-timing own-targets own-utilization own-channels own-slvt own-skew
 
 own-checks: own-scan own-reset own-timing own-targets
 
@@ -101,6 +106,43 @@ own-timing: $(flat_inputs)
 	        $(CHECK_LAYOUT) scripts/flat_timing.tcl || status=1; \
 	done; done; exit $$status
 
+# targets that sign-off does not measure
+own-targets: own-utilization own-channels own-slvt own-skew
+
+own-utilization: $(BANK_DB) $(BANK_SYNTH) scripts/check_utilization.tcl scripts/utilization.tcl
+	mkdir -p $(dir $(bank_out))
+	$(RUN_CHECK) $(bank_out)_utilization.log env IN=$(BANK_DB) NETLIST=$(BANK_SYNTH) LEVEL=$(BANK) UTILIZATION=$(UTILIZATION) \
+	    $(CHECK_LAYOUT) scripts/check_utilization.tcl
+
+own-channels: $(TOP_DB) scripts/check_channels.tcl
+	mkdir -p $(dir $(top_out))
+	$(RUN_CHECK) $(top_out)_channels.log env IN=$(TOP_DB) BANK=$(BANK) CHANNEL=$(CHANNEL) $(CHECK_LAYOUT) scripts/check_channels.tcl
+
+own-slvt: $(BANK_DB) $(TOP_DB) scripts/check_slvt.tcl scripts/slvt_share.tcl
+	mkdir -p $(dir $(bank_out)) $(dir $(top_out))
+	@status=0; \
+	$(RUN_CHECK) $(bank_out)_slvt.log env IN=$(BANK_DB) LEVEL=$(BANK) SLVT_LIMIT=$(SLVT_LIMIT) $(CHECK_LAYOUT) scripts/check_slvt.tcl || status=1; \
+	$(RUN_CHECK) $(top_out)_slvt.log env IN=$(TOP_DB) LEVEL=$(TOP) SLVT_LIMIT=$(SLVT_LIMIT) $(CHECK_LAYOUT) scripts/check_slvt.tcl || status=1; \
+	exit $$status
+
+# clock skew and insertion delay at the port registers on both sides of each bank boundary
+$(bank_out)_registers.txt: $(BANK_DB) scripts/port_registers.tcl
+	mkdir -p $(@D)
+	IN=$< ROLE=bank BANK=$(BANK) OUT=$@ $(CHECK_LAYOUT) -log $(bank_out)_registers.log scripts/port_registers.tcl > /dev/null \
+	    || (echo "FAIL port registers of $<"; tail -5 $(bank_out)_registers.log; exit 1)
+
+$(top_out)_registers.txt: $(TOP_DB) scripts/port_registers.tcl
+	mkdir -p $(@D)
+	IN=$< ROLE=top BANK=$(BANK) OUT=$@ $(CHECK_LAYOUT) -log $(top_out)_registers.log scripts/port_registers.tcl > /dev/null \
+	    || (echo "FAIL port registers of $<"; tail -5 $(top_out)_registers.log; exit 1)
+
+skew = $(flat) BANK_REGISTERS=$(bank_out)_registers.txt TOP_REGISTERS=$(top_out)_registers.txt SDC=constraints/$(TOP)_func.sdc
+
+own-skew: $(flat_inputs) $(bank_out)_registers.txt $(top_out)_registers.txt scripts/check_skew.tcl
+	@status=0; for corner in $(CORNERS); do \
+	    $(RUN_CHECK) $(top_out)_skew_$$corner.log env $(skew) CORNER=$$corner $(CHECK_LAYOUT) scripts/check_skew.tcl || status=1; \
+	done; exit $$status
+
 # four-state reset of both levels, on the RTL and the synthesized netlists
 rtl_simulation = $(CHECK_SIMULATE) models/fakeram7_64x256.sv models/ICGx1_ASAP7_75t_R.sv
 
@@ -131,3 +173,32 @@ own-check-cases: $(CHECKS)/cells.v $(bank_out).v $(bank_out)_chains.txt $(BANK_S
 	$(EXPECT_FAILURE) $(case_out)/tight_clock.log "^FAIL flat timing" \
 	    $(RUN_CHECK) $(case_out)/tight_clock_run.log env $(flat) MODE=func CORNER=SS SDC=$(case_out)/tight_clock.sdc \
 	    REPORT=$(case_out)/tight_clock.rpt $(CHECK_LAYOUT) scripts/flat_timing.tcl
+	python3 tests/cases/grown_netlist.py $(BANK_SYNTH) $(case_out)/grown.v
+	$(EXPECT_FAILURE) $(case_out)/grown.log "^FAIL utilization" \
+	    $(RUN_CHECK) $(case_out)/grown_run.log env IN=$(BANK_DB) NETLIST=$(case_out)/grown.v LEVEL=$(BANK) \
+	    UTILIZATION=$(UTILIZATION) $(CHECK_LAYOUT) scripts/check_utilization.tcl
+	IN=$(TOP_DB) OUT=$(case_out)/wide_channel.odb $(CHECK_LAYOUT) tests/cases/wide_channel.tcl > $(case_out)/wide_channel_build.log 2>&1
+	$(EXPECT_FAILURE) $(case_out)/wide_channel.log "^FAIL channels" \
+	    $(RUN_CHECK) $(case_out)/wide_channel_run.log env IN=$(case_out)/wide_channel.odb BANK=$(BANK) CHANNEL=$(CHANNEL) \
+	    $(CHECK_LAYOUT) scripts/check_channels.tcl
+	IN=$(BANK_DB) OUT=$(case_out)/slvt_heavy.odb $(CHECK_LAYOUT) tests/cases/slvt_heavy.tcl > $(case_out)/slvt_heavy_build.log 2>&1
+	$(EXPECT_FAILURE) $(case_out)/slvt_heavy.log "^FAIL SLVT share" \
+	    $(RUN_CHECK) $(case_out)/slvt_heavy_run.log env IN=$(case_out)/slvt_heavy.odb LEVEL=$(BANK) SLVT_LIMIT=$(SLVT_LIMIT) \
+	    $(CHECK_LAYOUT) scripts/check_slvt.tcl
+	$(MAKE) -f scripts/checks.mk BANK_DB=$(BUILD)/$(BANK)/7_legal.odb TOP_DB=$(BUILD)/$(TOP)/7_legal.odb \
+	    $(CHECKS)/$(BANK)/7_legal_clocks.txt $(CHECKS)/$(TOP)/7_legal_clocks.txt \
+	    $(CHECKS)/$(BANK)/7_legal_registers.txt $(CHECKS)/$(TOP)/7_legal_registers.txt $(CHECKS)/$(BANK)/7_legal.v $(CHECKS)/$(TOP)/7_legal.v
+	$(EXPECT_FAILURE) $(case_out)/no_tree.log "^FAIL clock skew .*no clock tree" \
+	    $(MAKE) -f scripts/checks.mk BANK_DB=$(BUILD)/$(BANK)/7_legal.odb TOP_DB=$(BUILD)/$(TOP)/7_legal.odb own-skew
+	$(MAKE) -f scripts/checks.mk own-unbalanced-tree
+
+# a plain clock tree on copies of both placed levels, whose skew across the boundary must fail
+tree_case := $(case_out)/unbalanced_tree
+own-unbalanced-tree:
+	mkdir -p $(tree_case)
+	IN=$(BUILD)/$(BANK)/7_legal.odb SDC=constraints/$(BANK)_func.sdc BLOCK_LIBS= OUT=$(tree_case)/$(BANK).odb \
+	    $(CHECK_LAYOUT) tests/cases/unbalanced_tree.tcl > $(tree_case)/$(BANK)_build.log 2>&1
+	IN=$(BUILD)/$(TOP)/7_legal.odb SDC=constraints/$(TOP)_func.sdc BLOCK_LIBS=$(BANK_LIB) OUT=$(tree_case)/$(TOP).odb \
+	    $(CHECK_LAYOUT) tests/cases/unbalanced_tree.tcl > $(tree_case)/$(TOP)_build.log 2>&1
+	$(EXPECT_FAILURE) $(case_out)/unbalanced_tree.log "^FAIL clock skew (slow|fast): [0-9.]+ ps" \
+	    $(MAKE) -f scripts/checks.mk CHECKS=$(tree_case) BANK_DB=$(tree_case)/$(BANK).odb TOP_DB=$(tree_case)/$(TOP).odb own-skew
