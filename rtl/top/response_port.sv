@@ -119,6 +119,9 @@ module response_port
   end
 
   // credit return: the full depth after reset, then one per beat that leaves
+  // A leaving beat returns its credit at the next edge and defers any credit
+  // still owed from reset, so the sender sees it one cycle sooner and keeps
+  // one spare credit at full rate.
   assign credits_left = credits_owed - 3'(credits_owed != '0);
 
   always_ff @(posedge clk) begin
@@ -126,8 +129,8 @@ module response_port
       credits_owed <= 3'(RESPONSE_QUEUE_DEPTH);
       credit_pulse <= 1'b0;
     end else begin
-      credits_owed <= head_leaves ? credits_left + 3'd1 : credits_left;
-      credit_pulse <= credits_owed != '0;
+      credits_owed <= head_leaves ? credits_owed : credits_left;
+      credit_pulse <= head_leaves | (credits_owed != '0);
     end
   end
 
