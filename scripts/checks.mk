@@ -43,7 +43,11 @@ case_out := $(CHECKS)/cases
 
 .PHONY: own-unbalanced-tree own-checks own-check-cases own-scan own-reset own-timing own-targets own-utilization own-channels own-slvt own-skew
 
-own-checks: own-scan own-reset own-timing own-targets
+# every check runs, and the target fails after them if any failed
+each = status=0; for target in $(1); do $(MAKE) --no-print-directory -f scripts/checks.mk $$target || status=1; done; exit $$status
+
+own-checks:
+	@$(call each,own-scan own-reset own-timing own-targets)
 
 # netlists, chains and cell models
 $(CHECKS)/cells.v: scripts/cell_models.py
@@ -107,7 +111,8 @@ own-timing: $(flat_inputs)
 	done; done; exit $$status
 
 # targets that sign-off does not measure
-own-targets: own-utilization own-channels own-slvt own-skew
+own-targets:
+	@$(call each,own-utilization own-channels own-slvt own-skew)
 
 own-utilization: $(BANK_DB) $(BANK_SYNTH) scripts/check_utilization.tcl scripts/utilization.tcl
 	mkdir -p $(dir $(bank_out))
