@@ -1,0 +1,234 @@
+Project checks
+==============
+
+Zorilla-RSP is checked in two ways.
+The sign-off command judges each level on its own, and the project's own checks in ``scripts/`` cover what it leaves out: a scan shift through every chain, a four-state reset simulation, timing of the top flat with its four bank copies, and the targets of the specification that the command does not measure.
+Every check prints one ``PASS`` or ``FAIL`` line with its figure and the run time, and exits with failure on a miss.
+A check that cannot run fails as well: a missing database, netlist or clock tree, a crash or an unread result is never a pass.
+
+Running
+-------
+
+The checks are driven by ``scripts/checks.mk``.
+It runs alone (``make -f scripts/checks.mk own-checks``) or included after the flow's make file.
+Alone it has no rules for the databases, so that a check never starts the flow, and a database that is missing fails the check.
+The checks run on three threads pinned to cores 8 to 10 (``CHECK_LAYOUT`` and ``CHECK_SIMULATE`` in the tools' make include), and write only under ``build/checks/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Check
+   * - ``own-scan``
+     - scan shift through every chain of both levels
+   * - ``own-reset``
+     - four-state reset of both levels, on the RTL and the synthesized netlists
+   * - ``own-timing``
+     - flat timing of the top with its four bank copies, every mode at both corners
+   * - ``own-utilization``, ``own-channels``, ``own-slvt``, ``own-skew``
+     - the targets that sign-off does not measure, all four run by ``own-targets``
+   * - ``own-checks``
+     - all of the above; every check runs, and the target fails after them if any failed
+   * - ``own-check-cases``
+     - each check on its bad input from ``tests/cases``, which must fail
+
+The databases and parasitics are make variables, so that the same checks run on the placed databases now and on the routed ones later.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Variable
+     - Default
+     - Use
+   * - ``BANK_DB``, ``TOP_DB``
+     - ``build/LEVEL/7_legal.odb``
+     - the database of each level, after the scan chains are stitched
+   * - ``BANK_SPEF``, ``TOP_SPEF``
+     - empty
+     - extracted parasitics; while empty, the parasitics are estimated from the placement
+   * - ``BANK_SYNTH``, ``TOP_SYNTH``
+     - ``build/LEVEL/1_synth.v``
+     - the synthesized netlists for the reset check and the base netlist for utilization
+   * - ``BANK_LIB``
+     - ``build/collector_bank/collector_bank_slow.lib``
+     - the bank's timing view, which the top needs to load its own database
+
+For a routed run, for example:
+
+.. code-block:: sh
+
+   make -f scripts/checks.mk own-checks \
+       BANK_DB=build/collector_bank/final.odb TOP_DB=build/zorilla_rsp/final.odb \
+       BANK_SPEF=build/collector_bank/final.spef TOP_SPEF=build/zorilla_rsp/final.spef
+
+Outputs go to ``build/checks/LEVEL/`` under the name of the database, so that the checks of each stage are kept apart.
+
+Scan shift
+----------
+
+Each level's netlist is written from its database, and each scan chain is traced in the database from ``scan_in`` to ``scan_out`` through scan flops (SI to QN), buffers and inverters (``scripts/scan_chains.tcl``).
+The trace gives each chain's length, its inversion and its clock.
+At the top, a chain that enters a bank copy takes the length and inversion that the bank's own trace gives for that chain.
+Chains are not listed by hand anywhere.
+
+The testbench ``scripts/scan_shift_tb.sv`` runs the netlist with the kit's cell models in four states, with ``scan_en`` and ``test_mode`` high and both clocks from one 10 ns clock, as in shift mode.
+It shifts 64 random bits through every chain at once, starting from unknown flops.
+A chain passes when its output is still unknown one cycle before its first bit can arrive and then delivers all 64 bits, inverted when the chain inverts.
+The bank has 8 chains and the top 40 (bits 0 to 31 through the bank copies, 32 to 38 on ``clk``, 39 on ``hclk``).
+
+The cell models are a run-time copy of the kit's models, made by ``scripts/cell_models.py`` for the R, L and SL thresholds.
+Each register's output is delayed by 10 ps in that copy, because a zero-delay clock through a clock gate or a tree reaches some registers later than their neighbours' new data.
+
+Four-state reset
+----------------
+
+``scripts/reset_tb.sv`` starts every register unknown, holds ``rst_n`` (and ``hresetn`` at the top) low for eight cycles and then releases it.
+For 300 cycles of ``clk`` after the release, every control output must be known at every falling edge.
+At the top these are ``dir_ready``, ``upd_ready``, ``rsp0_credit``, ``rsp1_credit``, ``cmp_valid``, ``hreadyout`` and ``hresp``, and the top also reads ID and LIVE over AHB-Lite, both of which must end.
+At the bank they are ``dir_credit``, ``cmp_valid`` and the ``sts_*`` outputs.
+Every other input is held at its idle value.
+The check runs on the RTL and on the synthesized netlist of each level.
+
+Flat timing
+-----------
+
+The top's netlist and the bank's netlist are linked into one design, and the bank's parasitics are read once for each copy (``read_spef -path``).
+Each mode (func, shift, capture) is timed at the slow and the fast corner, one session for each, with the top's constraints of that mode.
+Clocks are propagated once both levels have a clock tree and are ideal until then.
+The check fails on negative setup or hold slack, and prints WNS and TNS for both.
+Each line says which parasitics were read and whether the clocks were ideal.
+The paths behind each figure are in ``build/checks/zorilla_rsp/STAGE_flat_MODE_CORNER.rpt``.
+
+Targets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Bound
+     - Source
+     - Measure
+   * - utilization of the bank
+     - 51%, within 0.5 points
+     - Floorplan, in the specification
+     - standard-cell area of the base netlist over the core less the SRAMs, by ``scripts/utilization.tcl``
+   * - channels
+     - at most 12 um
+     - Floorplan, in the specification
+     - the gap between the two banks of each column, by query of the placed bank instances at the top
+   * - SLVT share
+     - at most 25% of cells
+     - Targets, in the specification
+     - at each level, by ``scripts/slvt_share.tcl``, with fill and decap cells left out
+   * - clock skew at port registers
+     - 30 ps from the mean
+     - Clock tree, in the specification, and the sign-off limits for ASAP7 (5% of the period, at most 30 ps)
+     - flat, at both corners
+
+For the skew, ``scripts/port_registers.tcl`` finds by query the bank's registers behind its ports and, for each bank copy, the top's registers that face it.
+The clock arrival at every one of them is taken from flat timing with propagated clocks, and the registers of each boundary must lie within the bound of their mean.
+The insertion delay of each group is printed as well.
+A level has a clock tree once every register is clocked through a buffer and no net of its clock network drives more than 64 pins.
+Until then the check fails with ``no clock tree``.
+
+Bad inputs
+----------
+
+``own-check-cases`` runs each check on its bad input and passes only when the check fails with its own FAIL line.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Bad input
+     - Seen
+   * - scan shift
+     - the bank's netlist with the SI pin of its hundredth scan flop tied low (``scan_cut.py``)
+     - chain 4 delivers 32 of 64 bits
+   * - four-state reset
+     - the bank's netlist with the data input of ``u_select.cmp_valid`` unknown (``x_flop.py``)
+     - 2,684 unknown values on the control outputs
+   * - flat timing
+     - the functional constraints with ``clk`` at 1150 ps (``zorilla_rsp_tight_clock.sed``)
+     - setup WNS -57.8 ps
+   * - utilization
+     - the base netlist with every tenth cell doubled (``grown_netlist.py``)
+     - 56.0%
+   * - channels
+     - the top with ``u_bank0`` moved 3 um north (``wide_channel.tcl``)
+     - 14.958 um
+   * - SLVT share
+     - the bank with every third logic cell swapped for its SLVT twin (``slvt_heavy.tcl``)
+     - 33.4%
+   * - clock skew
+     - the placed databases, which have no clock tree
+     - no clock tree
+   * - clock skew
+     - both placed levels with a plain clock tree that ignores the bank's own clock latency (``unbalanced_tree.tcl``)
+     - 456.8 ps from the mean at the slow corner
+
+Results
+-------
+
+The figures below were measured by ``own-checks`` with the scripts of commit 59ce975, on the legalized placements of both levels (``7_legal.odb``, stage stamps ``90e83a2d363d`` for the bank and ``d4a675e269b9`` for the top) and their synthesized netlists.
+Parasitics were estimated from the placement, and neither level had a clock tree, so every timing figure is taken with ideal clocks.
+The SRAM has only a typical timing view, so timing paths through it are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+     - Figure
+     - Run time
+   * - scan shift, bank
+     - pass
+     - 8 chains of 805 and 806 flops
+     - 2 s
+   * - scan shift, top
+     - pass
+     - 40 chains, longest 1,627 flops
+     - 3 s
+   * - reset, RTL and netlist, both levels
+     - pass
+     - no unknown control output in 300 cycles
+     - 1 s each
+   * - flat timing, func slow
+     - pass
+     - setup 42.2 ps, hold 17.0 ps
+     - 6 s
+   * - flat timing, func fast
+     - pass
+     - setup 304.6 ps, hold 0.1 ps
+     - 6 s
+   * - flat timing, shift and capture slow
+     - fail
+     - setup -2973.0 ps (TNS -8518.9 ps), hold -7.7 ps
+     - 6 s each
+   * - flat timing, shift and capture fast
+     - fail
+     - setup -2857.2 ps, hold -7.3 ps
+     - 6 s each
+   * - utilization
+     - pass
+     - 50.8%
+     - 1 s
+   * - channels
+     - pass
+     - 11.958 um in both columns
+     - 1 s
+   * - SLVT share
+     - pass
+     - bank 0.2%, top 0.6%
+     - 1 s
+   * - clock skew
+     - fail
+     - no clock tree
+     - 1 s
+
+Every failing setup path in the scan modes starts at ``rst_n`` and ends at a reset synchronizer or handshake synchronizer on ``hclk`` (``u_core_reset_fabric``, ``u_core_state_sync``).
+In those modes ``rst_n`` is an input on ``clk`` with the tester's 4000 ps budget, and the bound of 1250 ps between ``clk`` and ``hclk`` also covers it.
+The hold misses in the scan modes are the removal checks of ``rst_n`` and ``hresetn`` at the reset synchronizers.
+Neither comes from the flat view, since the same paths lie within the top alone.
+A single pass of the check cases took 46 s, most of it in building the two plain clock trees.
