@@ -231,4 +231,5 @@ Every failing setup path in the scan modes starts at ``rst_n`` and ends at a res
 In those modes ``rst_n`` is an input on ``clk`` with the tester's 4000 ps budget, and the bound of 1250 ps between ``clk`` and ``hclk`` also covers it.
 The hold misses in the scan modes are the removal checks of ``rst_n`` and ``hresetn`` at the reset synchronizers.
 Neither comes from the flat view, since the same paths lie within the top alone.
-A single pass of the check cases took 46 s, most of it in building the two plain clock trees.
+A single pass of the check cases took 46 to 54 s, most of it in building the two plain clock trees.
+No routed database or extracted parasitics existed yet, so the checks have not run on them, and the skew measure has so far run only on the plain clock trees of its bad input.
