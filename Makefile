@@ -1,6 +1,7 @@
 .DEFAULT_GOAL := all
 
 include flow/flow.mk
+include scripts/checks.mk
 
 SIGNOFF_JOBS ?= 8
 SIGNOFF_RUN = $(SIGNOFF) run -j $(SIGNOFF_JOBS)
