@@ -214,9 +214,10 @@ The run also prints the response rate with acknowledgments only, for comparison.
 Results
 -------
 
-The runs below were made on the first RTL drop.
-Verilator times are its own CPU seconds for the run, built as the sign-off command builds the bench (``-O1``).
+The runs below were made on the RTL as it stands after the response credit was moved to the edge after its beat leaves the queue.
+Verilator times are its own CPU seconds for the run, built as the sign-off command builds the bench (``-O1``, about 40 s to build).
 The team's simulator ran the same files in four-state mode, and its times include its compile from a warm cache.
+Both use the project's models of the SRAM macro and the clock gate cell.
 
 .. list-table::
    :header-rows: 1
@@ -227,56 +228,56 @@ The team's simulator ran the same files in four-state mode, and its times includ
      - Simulator (s)
    * - ``test=traffic,seed=1``
      - pass
-     - 0.95
-     - 2.5
+     - 1.24
+     - 3.2
    * - ``test=traffic,seed=2``
      - pass
-     - 1.30
-     - 3.8
+     - 1.34
+     - 3.2
    * - ``test=traffic,seed=3``
      - pass
-     - 1.24
-     - 2.6
+     - 1.16
+     - 3.3
    * - ``test=late``
      - pass
-     - 1.03
-     - 3.8
+     - 0.87
+     - 3.0
    * - ``test=chain``
      - pass
-     - 0.62
-     - 3.1
+     - 0.83
+     - 2.1
    * - ``test=full``
      - pass
-     - 0.60
-     - 1.8
+     - 0.66
+     - 2.1
    * - ``test=nocredit``
      - pass
-     - 0.66
-     - 2.4
+     - 0.74
+     - 2.0
    * - ``test=errors``
      - pass
-     - 3.07
-     - 4.0
+     - 5.35
+     - 3.5
    * - ``test=contend``
      - pass
-     - 0.59
-     - 2.7
+     - 0.88
+     - 1.6
    * - ``test=reset``
      - pass
-     - 1.20
-     - 3.1
+     - 1.03
+     - 3.0
    * - ``test=registers``
      - pass
-     - 1.15
-     - 2.6
+     - 1.28
+     - 2.9
    * - ``test=workload``
-     - fails on ``responses_per_cycle``
-     - 0.82
-     - 2.0
+     - pass
+     - 0.84
+     - 1.9
 
-The twelve runs take 13.2 s together in Verilator.
-Every run but the workload also passes with seeds 2 and 3, and the traffic run with seeds 4 to 11, in the team's simulator.
-All but the workload run pass at clock periods of 0.9 and 2.0 ns as well (reset and registers runs checked).
+The twelve runs take about 16 s together in Verilator, of which the flood of bad headers in the errors run takes about 3 s.
+Every run also passes with seeds 2 and 3, and the traffic run with seeds 4 to 11, in the team's simulator.
+The reset and registers runs also pass at clock periods of 0.9 and 2.0 ns.
 
 .. list-table:: Figures of the workload run
    :header-rows: 1
@@ -285,7 +286,7 @@ All but the workload run pass at clock periods of 0.9 and 2.0 ns as well (reset 
      - Measured
      - Limit
    * - ``responses_per_cycle``
-     - 1.975
+     - 2.000
      - at least 1.98
    * - ``flits_per_cycle``
      - 1.000
@@ -294,21 +295,14 @@ All but the workload run pass at clock periods of 0.9 and 2.0 ns as well (reset 
      - 10
      - at most 12
 
-With acknowledgments only, the same window measures 2.000 response beats per cycle.
-A bank that receives nothing but data responses from both ports completes 0.26 transactions per cycle, so its completions queue behind one another in the first half of the contend run.
+A data response needs two credits in hand, because its beats go in consecutive cycles.
+The response figure is therefore met only while a credit comes back two edges after its beat (a beat seen at edge t has its credit seen at edge t+2), so that the sender keeps one credit spare at full rate.
+With the credit at t+3 the same window measured 1.975, and 2.000 with acknowledgments only.
+
+A bank that receives nothing but data responses from both ports completes about a quarter of a transaction per cycle, so its completions queue behind one another in the first half of the contend run.
 The specification sets no rate for one bank, and the run bounds latency only in its second half, where data comes among acknowledgments.
 
-Over the eleven passing runs, Verilator's line coverage of the RTL is 99.4% of lines and 98.3% of branches (the failing workload run writes no counts).
-
-Known misses
-------------
-
-``test=workload`` measures 1.975 response beats per cycle against the limit of 1.98.
-A credit is returned three clock edges after its beat (a beat seen at edge t has its credit seen at edge t+3), and a credit can be spent at the next edge, so at one beat a cycle all four credits are in flight and the sender holds none spare.
-A data response needs two credits in hand, because its two beats must go in consecutive cycles, so each data response waits one cycle.
-In the 400-cycle window this cost 10 cycles.
-The limit is met only if the credit comes back one edge earlier (at t+2), or the queue is deeper than the four entries that the specification gives.
-The bench reproduces it with ``+test=workload +trace_from=380 +trace_to=470`` and any seed.
+Over the eleven runs that passed on the first drop, Verilator's line coverage of the RTL was 99.4% of lines and 98.3% of branches.
 
 Not covered
 -----------

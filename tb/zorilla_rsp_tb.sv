@@ -318,1218 +318,1224 @@ module zorilla_rsp_tb;
     phantom_ready <= ahb.phantom_ready;
   end
 
-  // waits
+  // the runs, as methods so that the simulator keeps each a routine of its own
+  class bench_runner;
 
-  task automatic cycles(int n);
-    repeat (n) @(negedge clk);
-  endtask
+    // waits
 
-  task automatic wait_idle_directory(int limit = 2000);
-    int waited = 0;
-    while (traffic.directed.size() != 0 || traffic.offered != null) begin
-      @(negedge clk);
-      if (++waited > limit) begin
-        bench_report::fail("directed requests not taken");
-        return;
-      end
-    end
-  endtask
+    task cycles(int n);
+      repeat (n) @(negedge clk);
+    endtask
 
-  task automatic report_stuck(string what);
-    int shown = 0;
-    bench_report::fail($sformatf("%s: not drained (%0d live, %0d events pending, %0d data flits due)",
-                                 what, model.live_count(), traffic.events_pending, scoreboard.data_due.size()));
-    foreach (model.live[i]) begin
-      transaction t = model.live[i];
-      if (t != null && shown < 8) begin
-        $display("  TID %0d bank %0d line %h count %0d update %s %s since cycle %0d", t.tid, t.bank, t.addr, t.count,
-                 t.awaiting ? "awaited" : "in", t.complete ? "complete" : "open",
-                 t.complete ? t.complete_cycle : t.request_cycle);
-        shown++;
-      end
-    end
-  endtask
-
-  // every transaction completes and every flit arrives
-  task automatic drain(string what, int limit = 20000);
-    int waited = 0;
-    traffic.random_requests = 0;
-    while (traffic.busy() || model.live_count() != 0 || !scoreboard.idle()) begin
-      @(negedge clk);
-      if (++waited > limit) begin
-        report_stuck(what);
-        return;
-      end
-    end
-    cycles(48);
-    for (int port = 0; port < 2; port++)
-      if (traffic.credits[port] != RESPONSE_CREDITS)
-        bench_report::fail($sformatf("port %0d sender holds %0d credits at rest after %s, expected %0d", port,
-                                     traffic.credits[port], what, RESPONSE_CREDITS));
-  endtask
-
-  // register access
-
-  task automatic ahb_run(ahb_transfer t);
-    ahb.queue.push_back(t);
-    while (!t.done) @(negedge hclk);
-  endtask
-
-  function automatic bit core_register(logic [11:0] addr);
-    return addr != REG_ID && addr != REG_STATUS;
-  endfunction
-
-  function automatic string register_name(logic [11:0] addr);
-    case (addr)
-      REG_ID: return "ID";
-      REG_STATUS: return "STATUS";
-      REG_CONTROL: return "CONTROL";
-      REG_ERR_HEADER: return "ERR_HEADER";
-      REG_ERR_UNKNOWN: return "ERR_UNKNOWN";
-      REG_ERR_DUPLICATE: return "ERR_DUPLICATE";
-      REG_ERR_OWNER: return "ERR_OWNER";
-      REG_LIVE: return "LIVE";
-      REG_FLITS: return "FLITS";
-      REG_COMPLETIONS: return "COMPLETIONS";
-      default: return $sformatf("offset %h", addr);
-    endcase
-  endfunction
-
-  function automatic void check_okay(ahb_transfer t);
-    string name = register_name(t.addr);
-    if (t.aborted) bench_report::fail($sformatf("%s access abandoned", name));
-    else if (t.error) bench_report::fail($sformatf("%s %s got the ERROR response", name, t.write ? "write" : "read"));
-    else if (core_register(t.addr) && t.waits == 0)
-      bench_report::fail($sformatf("%s answered without crossing to the core clock", name));
-    else if (!core_register(t.addr) && t.waits != 0)
-      bench_report::fail($sformatf("%s answered with %0d wait states", name, t.waits));
-  endfunction
-
-  task automatic reg_read(logic [11:0] addr, output logic [31:0] value);
-    ahb_transfer t = new(0, addr);
-    ahb_run(t);
-    check_okay(t);
-    value = t.rdata;
-  endtask
-
-  task automatic expect_read(logic [11:0] addr, logic [31:0] expected, string where = "");
-    logic [31:0] value;
-    reg_read(addr, value);
-    if (value !== expected)
-      bench_report::fail($sformatf("%s reads %h, expected %h %s", register_name(addr), value, expected, where));
-  endtask
-
-  task automatic reg_write(logic [11:0] addr, logic [31:0] value);
-    ahb_transfer t = new(1, addr, value);
-    ahb_run(t);
-    check_okay(t);
-  endtask
-
-  task automatic expect_error(bit write, logic [11:0] addr, logic [2:0] size = 3'd2, logic [31:0] value = 0);
-    ahb_transfer t = new(write, addr, value, size);
-    ahb_run(t);
-    if (!t.error)
-      bench_report::fail($sformatf("%s of %s with size %0d got OKAY, expected ERROR", write ? "write" : "read",
-                                   register_name(addr), size));
-  endtask
-
-  // CONTROL in the model holds a bank from the write's end, and frees it from the write's start
-  task automatic write_control(logic [31:0] value);
-    model.control = model.control & value[3:0];
-    reg_write(REG_CONTROL, value);
-    for (int bank = 0; bank < BANKS; bank++)
-      if (value[bank] && !model.control[bank]) model.hold_since[bank] = cycle;
-    model.control = value[3:0];
-  endtask
-
-  function automatic logic [31:0] live_expected();
-    logic [31:0] value = 0;
-    for (int bank = 0; bank < BANKS; bank++) value[8*bank +: 7] = 7'(model.live_in_bank(bank));
-    return value;
-  endfunction
-
-  // only while nothing moves: every count is then exact
-  task automatic check_registers(string where);
-    int waited = 0;
-    int target = traffic.link_target < LINK_CREDITS_MAX ? traffic.link_target : LINK_CREDITS_MAX;
-    while (traffic.link_percent > 0 && traffic.link_counter < target && waited < 400) begin
-      @(negedge clk);
-      waited++;
-    end
-    expect_read(REG_ID, ID_VALUE, where);
-    expect_read(REG_STATUS, 32'h0, where);
-    expect_read(REG_CONTROL, {28'h0, model.control}, where);
-    expect_read(REG_ERR_HEADER, 32'(model.errors[DROP_HEADER]), where);
-    expect_read(REG_ERR_UNKNOWN, 32'(model.errors[DROP_UNKNOWN]), where);
-    expect_read(REG_ERR_DUPLICATE, 32'(model.errors[DROP_DUPLICATE]), where);
-    expect_read(REG_ERR_OWNER, 32'(model.errors[DROP_OWNER]), where);
-    expect_read(REG_LIVE, live_expected(), where);
-    expect_read(REG_FLITS, {9'h0, 7'(traffic.link_counter), 16'h0}, where);
-    expect_read(REG_COMPLETIONS, model.completions[31:0], where);
-  endtask
-
-  task automatic clear_counters();
-    reg_write(REG_ERR_HEADER, noise.next());
-    reg_write(REG_ERR_UNKNOWN, 32'h0);
-    reg_write(REG_ERR_DUPLICATE, 32'hFFFF_FFFF);
-    reg_write(REG_ERR_OWNER, 32'h1);
-    reg_write(REG_COMPLETIONS, 32'h0);
-    for (int i = 0; i < 4; i++) model.errors[i] = 0;
-    model.completions = 0;
-  endtask
-
-  // directed plans
-
-  function automatic logic [45:0] line_in_bank(int bank);
-    return traffic.address_in_bank(bank);
-  endfunction
-
-  function automatic request_plan make_plan(logic [45:0] addr, int requester, logic [15:0] sharers, int owner = -1,
-                                            bit late = 0, int gap = 0);
-    request_plan plan = new();
-    plan.addr = addr;
-    plan.requester = 4'(requester);
-    plan.sharers = sharers;
-    plan.owner_valid = owner >= 0;
-    plan.owner = owner >= 0 ? 4'(owner) : 4'd0;
-    plan.late = late;
-    plan.gap = gap;
-    return plan;
-  endfunction
-
-  function automatic snoop_event add_response(request_plan plan, int agent, bit data, int delay, int port = 0,
-                                              bit guarded = 0);
-    snoop_event e = traffic.response(plan, agent, data);
-    e.delay = delay;
-    e.port = port;
-    e.guarded = guarded;
-    e.group = 0;
-    plan.events.push_back(e);
-    return e;
-  endfunction
-
-  function automatic snoop_event add_update(request_plan plan, logic [15:0] add, bit last, int delay);
-    snoop_event e = traffic.update(delay, add, last);
-    plan.events.push_back(e);
-    return e;
-  endfunction
-
-  function automatic void send(request_plan plan);
-    traffic.directed.push_back(plan);
-  endfunction
-
-  // resets
-
-  task automatic core_reset(real phase, int length, real release_phase);
-    @(posedge clk);
-    #(phase * period_ns) rst_n = 1'b0;
-    repeat (length) @(posedge clk);
-    #(release_phase * period_ns) rst_n = 1'b1;
-  endtask
-
-  task automatic wait_core_up(string where);
-    logic [31:0] value = 1;
-    int reads = 0;
-    while (since_rise < 3) @(negedge clk);
-    while (value[0] !== 1'b0) begin
-      ahb_transfer t = new(0, REG_STATUS);
-      ahb_run(t);
-      value = t.rdata;
-      if (++reads > 8) begin
-        bench_report::fail($sformatf("STATUS bit 0 still high %0d reads after the core reset %s", reads, where));
-        return;
-      end
-    end
-  endtask
-
-  task automatic power_on();
-    rst_n = 1'b0;
-    hresetn = 1'b0;
-    cycles(10);
-    #(0.4 * period_ns) hresetn = 1'b1;
-    repeat (4) @(negedge hclk);
-    expect_read(REG_ID, ID_VALUE, "with the core in reset");
-    expect_read(REG_STATUS, 32'h1, "with the core in reset");
-    expect_error(0, REG_CONTROL);
-    @(posedge clk);
-    #(0.55 * period_ns) rst_n = 1'b1;
-    wait_core_up("at power-on");
-    check_registers("after power-on");
-  endtask
-
-  // the knobs of random traffic
-  task automatic mix(int requests = 50, int sharers = 6, int late = 20, int owner = 60, int data = 85, int hot = 10,
-                     int delay = 24, port_mode_e ports = PORT_RANDOM, int banks = 4'hF, int errors = 0);
-    traffic.request_percent = requests;
-    traffic.sharers_min = 0;
-    traffic.sharers_max = sharers;
-    traffic.late_percent = late;
-    traffic.owner_percent = owner;
-    traffic.data_percent = data;
-    traffic.hot_percent = hot;
-    traffic.delay_min = 1;
-    traffic.delay_max = delay;
-    traffic.update_delay_max = delay;
-    traffic.port_mode = ports;
-    traffic.bank_mask = banks;
-    traffic.error_percent = errors;
-    traffic.send_percent[0] = 100;
-    traffic.send_percent[1] = 100;
-    traffic.update_percent = 100;
-  endtask
-
-  task automatic new_hot_lines(int count, int banks = 4'hF);
-    traffic.hot_lines.delete();
-    for (int i = 0; i < count; i++) begin
-      int bank;
-      do bank = traffic_random.below(BANKS); while (!banks[bank]);
-      traffic.hot_lines.push_back(line_in_bank(bank));
-    end
-  endtask
-
-  task automatic link(int target, int chance = 100);
-    traffic.link_target = target;
-    traffic.link_percent = chance;
-  endtask
-
-  function automatic int pick(int low, int high);
-    return traffic_random.range(low, high);
-  endfunction
-
-  // random traffic, with knobs drawn from the seed
-  task automatic test_traffic();
-    int phases = 9;
-    watchdog_cycles = 60000;
-    for (int phase = 0; phase < phases; phase++) begin
-      mix(.requests(pick(20, 100)), .sharers(pick(0, 15)), .late(pick(0, 50)), .owner(pick(30, 100)),
-          .data(pick(40, 100)), .hot(pick(0, 60)), .delay(pick(2, 48)), .ports(port_mode_e'(pick(0, 3))),
-          .banks(pick(1, 15)), .errors(seed >= 3 ? pick(5, 40) : 0));
-      new_hot_lines(pick(1, 6));
-      traffic.send_percent[0] = pick(40, 100);
-      traffic.send_percent[1] = pick(40, 100);
-      traffic.update_percent = pick(50, 100);
-      case (pick(0, 3))
-        0: link(LINK_CREDITS_MAX);
-        1: link(pick(1, 8), pick(20, 100));
-        2: link(1, pick(10, 60));
-        default: link(pick(8, 64), pick(60, 100));
-      endcase
-      traffic.random_requests = 1;
-      cycles(pick(500, 1000));
-      if (pick(0, 3) == 0) begin
-        link(0);
-        cycles(pick(100, 400));
-        link(LINK_CREDITS_MAX);
-      end
-      if (phase % 3 == 2) begin
-        drain($sformatf("traffic phase %0d", phase));
-        link(LINK_CREDITS_MAX);
-        check_registers($sformatf("after traffic phase %0d", phase));
-        if (pick(0, 1) == 1) begin
-          clear_counters();
-          check_registers("after clearing the counters");
+    task wait_idle_directory(int limit = 2000);
+      int waited = 0;
+      while (traffic.directed.size() != 0 || traffic.offered != null) begin
+        @(negedge clk);
+        if (++waited > limit) begin
+          bench_report::fail("directed requests not taken");
+          return;
         end
       end
-    end
-  endtask
+    endtask
 
-  // a response and an update meeting on one entry, in every order
-  task automatic same_cycle_cases();
-    request_plan plan;
-    request_plan other;
-    logic [45:0] line;
-    int bank;
-    for (int offset = -3; offset <= 3; offset++) begin
-      bank = (offset + 3) % BANKS;
+    task report_stuck(string what);
+      int shown = 0;
+      bench_report::fail($sformatf("%s: not drained (%0d live, %0d events pending, %0d data flits due)",
+                                   what, model.live_count(), traffic.events_pending, scoreboard.data_due.size()));
+      foreach (model.live[i]) begin
+        transaction t = model.live[i];
+        if (t != null && shown < 8) begin
+          $display("  TID %0d bank %0d line %h count %0d update %s %s since cycle %0d", t.tid, t.bank, t.addr, t.count,
+                   t.awaiting ? "awaited" : "in", t.complete ? "complete" : "open",
+                   t.complete ? t.complete_cycle : t.request_cycle);
+          shown++;
+        end
+      end
+    endtask
 
-      plan = make_plan(line_in_bank(bank), 0, 16'h0002, -1, 1);
-      void'(add_response(plan, 1, 0, 8, offset & 1));
-      void'(add_update(plan, 16'h0000, 1, 8 + offset));
+    // every transaction completes and every flit arrives
+    task drain(string what, int limit = 20000);
+      int waited = 0;
+      traffic.random_requests = 0;
+      while (traffic.busy() || model.live_count() != 0 || !scoreboard.idle()) begin
+        @(negedge clk);
+        if (++waited > limit) begin
+          report_stuck(what);
+          return;
+        end
+      end
+      cycles(48);
+      for (int port = 0; port < 2; port++)
+        if (traffic.credits[port] != RESPONSE_CREDITS)
+          bench_report::fail($sformatf("port %0d sender holds %0d credits at rest after %s, expected %0d", port,
+                                       traffic.credits[port], what, RESPONSE_CREDITS));
+    endtask
+
+    // register access
+
+    task ahb_run(ahb_transfer t);
+      ahb.queue.push_back(t);
+      while (!t.done) @(negedge hclk);
+    endtask
+
+    function bit core_register(logic [11:0] addr);
+      return addr != REG_ID && addr != REG_STATUS;
+    endfunction
+
+    function string register_name(logic [11:0] addr);
+      case (addr)
+        REG_ID: return "ID";
+        REG_STATUS: return "STATUS";
+        REG_CONTROL: return "CONTROL";
+        REG_ERR_HEADER: return "ERR_HEADER";
+        REG_ERR_UNKNOWN: return "ERR_UNKNOWN";
+        REG_ERR_DUPLICATE: return "ERR_DUPLICATE";
+        REG_ERR_OWNER: return "ERR_OWNER";
+        REG_LIVE: return "LIVE";
+        REG_FLITS: return "FLITS";
+        REG_COMPLETIONS: return "COMPLETIONS";
+        default: return $sformatf("offset %h", addr);
+      endcase
+    endfunction
+
+    function void check_okay(ahb_transfer t);
+      string name = register_name(t.addr);
+      if (t.aborted) bench_report::fail($sformatf("%s access abandoned", name));
+      else if (t.error) bench_report::fail($sformatf("%s %s got the ERROR response", name, t.write ? "write" : "read"));
+      else if (core_register(t.addr) && t.waits == 0)
+        bench_report::fail($sformatf("%s answered without crossing to the core clock", name));
+      else if (!core_register(t.addr) && t.waits != 0)
+        bench_report::fail($sformatf("%s answered with %0d wait states", name, t.waits));
+    endfunction
+
+    task reg_read(logic [11:0] addr, output logic [31:0] value);
+      ahb_transfer t = new(0, addr);
+      ahb_run(t);
+      check_okay(t);
+      value = t.rdata;
+    endtask
+
+    task expect_read(logic [11:0] addr, logic [31:0] expected, string where = "");
+      logic [31:0] value;
+      reg_read(addr, value);
+      if (value !== expected)
+        bench_report::fail($sformatf("%s reads %h, expected %h %s", register_name(addr), value, expected, where));
+    endtask
+
+    task reg_write(logic [11:0] addr, logic [31:0] value);
+      ahb_transfer t = new(1, addr, value);
+      ahb_run(t);
+      check_okay(t);
+    endtask
+
+    task expect_error(bit write, logic [11:0] addr, logic [2:0] size = 3'd2, logic [31:0] value = 0);
+      ahb_transfer t = new(write, addr, value, size);
+      ahb_run(t);
+      if (!t.error)
+        bench_report::fail($sformatf("%s of %s with size %0d got OKAY, expected ERROR", write ? "write" : "read",
+                                     register_name(addr), size));
+    endtask
+
+    // CONTROL in the model holds a bank from the write's end, and frees it from the write's start
+    task write_control(logic [31:0] value);
+      model.control = model.control & value[3:0];
+      reg_write(REG_CONTROL, value);
+      for (int bank = 0; bank < BANKS; bank++)
+        if (value[bank] && !model.control[bank]) model.hold_since[bank] = cycle;
+      model.control = value[3:0];
+    endtask
+
+    function logic [31:0] live_expected();
+      logic [31:0] value = 0;
+      for (int bank = 0; bank < BANKS; bank++) value[8*bank +: 7] = 7'(model.live_in_bank(bank));
+      return value;
+    endfunction
+
+    // only while nothing moves: every count is then exact
+    task check_registers(string where);
+      int waited = 0;
+      int target = traffic.link_target < LINK_CREDITS_MAX ? traffic.link_target : LINK_CREDITS_MAX;
+      while (traffic.link_percent > 0 && traffic.link_counter < target && waited < 400) begin
+        @(negedge clk);
+        waited++;
+      end
+      expect_read(REG_ID, ID_VALUE, where);
+      expect_read(REG_STATUS, 32'h0, where);
+      expect_read(REG_CONTROL, {28'h0, model.control}, where);
+      expect_read(REG_ERR_HEADER, 32'(model.errors[DROP_HEADER]), where);
+      expect_read(REG_ERR_UNKNOWN, 32'(model.errors[DROP_UNKNOWN]), where);
+      expect_read(REG_ERR_DUPLICATE, 32'(model.errors[DROP_DUPLICATE]), where);
+      expect_read(REG_ERR_OWNER, 32'(model.errors[DROP_OWNER]), where);
+      expect_read(REG_LIVE, live_expected(), where);
+      expect_read(REG_FLITS, {9'h0, 7'(traffic.link_counter), 16'h0}, where);
+      expect_read(REG_COMPLETIONS, model.completions[31:0], where);
+    endtask
+
+    task clear_counters();
+      reg_write(REG_ERR_HEADER, noise.next());
+      reg_write(REG_ERR_UNKNOWN, 32'h0);
+      reg_write(REG_ERR_DUPLICATE, 32'hFFFF_FFFF);
+      reg_write(REG_ERR_OWNER, 32'h1);
+      reg_write(REG_COMPLETIONS, 32'h0);
+      for (int i = 0; i < 4; i++) model.errors[i] = 0;
+      model.completions = 0;
+    endtask
+
+    // directed plans
+
+    function logic [45:0] line_in_bank(int bank);
+      return traffic.address_in_bank(bank);
+    endfunction
+
+    function request_plan make_plan(logic [45:0] addr, int requester, logic [15:0] sharers, int owner = -1,
+                                              bit late = 0, int gap = 0);
+      request_plan plan = new();
+      plan.addr = addr;
+      plan.requester = 4'(requester);
+      plan.sharers = sharers;
+      plan.owner_valid = owner >= 0;
+      plan.owner = owner >= 0 ? 4'(owner) : 4'd0;
+      plan.late = late;
+      plan.gap = gap;
+      return plan;
+    endfunction
+
+    function snoop_event add_response(request_plan plan, int agent, bit data, int delay, int port = 0,
+                                                bit guarded = 0);
+      snoop_event e = traffic.response(plan, agent, data);
+      e.delay = delay;
+      e.port = port;
+      e.guarded = guarded;
+      e.group = 0;
+      plan.events.push_back(e);
+      return e;
+    endfunction
+
+    function snoop_event add_update(request_plan plan, logic [15:0] add, bit last, int delay);
+      snoop_event e = traffic.update(delay, add, last);
+      plan.events.push_back(e);
+      return e;
+    endfunction
+
+    function void send(request_plan plan);
+      traffic.directed.push_back(plan);
+    endfunction
+
+    // resets
+
+    task core_reset(real phase, int length, real release_phase);
+      @(posedge clk);
+      #(phase * period_ns) rst_n = 1'b0;
+      repeat (length) @(posedge clk);
+      #(release_phase * period_ns) rst_n = 1'b1;
+    endtask
+
+    task wait_core_up(string where);
+      logic [31:0] value = 1;
+      int reads = 0;
+      while (since_rise < 3) @(negedge clk);
+      while (value[0] !== 1'b0) begin
+        ahb_transfer t = new(0, REG_STATUS);
+        ahb_run(t);
+        value = t.rdata;
+        if (++reads > 8) begin
+          bench_report::fail($sformatf("STATUS bit 0 still high %0d reads after the core reset %s", reads, where));
+          return;
+        end
+      end
+    endtask
+
+    task power_on();
+      rst_n = 1'b0;
+      hresetn = 1'b0;
+      cycles(10);
+      #(0.4 * period_ns) hresetn = 1'b1;
+      repeat (4) @(negedge hclk);
+      expect_read(REG_ID, ID_VALUE, "with the core in reset");
+      expect_read(REG_STATUS, 32'h1, "with the core in reset");
+      expect_error(0, REG_CONTROL);
+      @(posedge clk);
+      #(0.55 * period_ns) rst_n = 1'b1;
+      wait_core_up("at power-on");
+      check_registers("after power-on");
+    endtask
+
+    // the knobs of random traffic
+    task mix(int requests = 50, int sharers = 6, int late = 20, int owner = 60, int data = 85, int hot = 10,
+                       int delay = 24, port_mode_e ports = PORT_RANDOM, int banks = 4'hF, int errors = 0);
+      traffic.request_percent = requests;
+      traffic.sharers_min = 0;
+      traffic.sharers_max = sharers;
+      traffic.late_percent = late;
+      traffic.owner_percent = owner;
+      traffic.data_percent = data;
+      traffic.hot_percent = hot;
+      traffic.delay_min = 1;
+      traffic.delay_max = delay;
+      traffic.update_delay_max = delay;
+      traffic.port_mode = ports;
+      traffic.bank_mask = banks;
+      traffic.error_percent = errors;
+      traffic.send_percent[0] = 100;
+      traffic.send_percent[1] = 100;
+      traffic.update_percent = 100;
+    endtask
+
+    task new_hot_lines(int count, int banks = 4'hF);
+      traffic.hot_lines.delete();
+      for (int i = 0; i < count; i++) begin
+        int bank;
+        do bank = traffic_random.below(BANKS); while (!banks[bank]);
+        traffic.hot_lines.push_back(line_in_bank(bank));
+      end
+    endtask
+
+    task link(int target, int chance = 100);
+      traffic.link_target = target;
+      traffic.link_percent = chance;
+    endtask
+
+    function int pick(int low, int high);
+      return traffic_random.range(low, high);
+    endfunction
+
+    // random traffic, with knobs drawn from the seed
+    task test_traffic();
+      int phases = 9;
+      watchdog_cycles = 60000;
+      for (int phase = 0; phase < phases; phase++) begin
+        mix(.requests(pick(20, 100)), .sharers(pick(0, 15)), .late(pick(0, 50)), .owner(pick(30, 100)),
+            .data(pick(40, 100)), .hot(pick(0, 60)), .delay(pick(2, 48)), .ports(port_mode_e'(pick(0, 3))),
+            .banks(pick(1, 15)), .errors(seed >= 3 ? pick(5, 40) : 0));
+        new_hot_lines(pick(1, 6));
+        traffic.send_percent[0] = pick(40, 100);
+        traffic.send_percent[1] = pick(40, 100);
+        traffic.update_percent = pick(50, 100);
+        case (pick(0, 3))
+          0: link(LINK_CREDITS_MAX);
+          1: link(pick(1, 8), pick(20, 100));
+          2: link(1, pick(10, 60));
+          default: link(pick(8, 64), pick(60, 100));
+        endcase
+        traffic.random_requests = 1;
+        cycles(pick(500, 1000));
+        if (pick(0, 3) == 0) begin
+          link(0);
+          cycles(pick(100, 400));
+          link(LINK_CREDITS_MAX);
+        end
+        if (phase % 3 == 2) begin
+          drain($sformatf("traffic phase %0d", phase));
+          link(LINK_CREDITS_MAX);
+          check_registers($sformatf("after traffic phase %0d", phase));
+          if (pick(0, 1) == 1) begin
+            clear_counters();
+            check_registers("after clearing the counters");
+          end
+        end
+      end
+    endtask
+
+    // a response and an update meeting on one entry, in every order
+    task same_cycle_cases();
+      request_plan plan;
+      request_plan other;
+      logic [45:0] line;
+      int bank;
+      for (int offset = -3; offset <= 3; offset++) begin
+        bank = (offset + 3) % BANKS;
+
+        plan = make_plan(line_in_bank(bank), 0, 16'h0002, -1, 1);
+        void'(add_response(plan, 1, 0, 8, offset & 1));
+        void'(add_update(plan, 16'h0000, 1, 8 + offset));
+        send(plan);
+        wait_idle_directory();
+        drain("ack against the last update");
+
+        plan = make_plan(line_in_bank(bank), 3, 16'h0004, 2, 1);
+        void'(add_response(plan, 2, 1, 5, 0));
+        void'(add_update(plan, 16'h0100, 1, 6 + offset));
+        void'(add_response(plan, 8, 0, 6, 1));
+        send(plan);
+        wait_idle_directory();
+        drain("update adding an agent that answers in the same cycle");
+
+        plan = make_plan(line_in_bank(bank), 4, 16'h0000, -1, 1);
+        void'(add_response(plan, 9, 0, 3, offset & 1));
+        void'(add_update(plan, 16'h0200, 0, 5 + offset));
+        void'(add_update(plan, 16'h0000, 1, 9 + offset));
+        send(plan);
+        wait_idle_directory();
+        drain("response ahead of its update");
+
+        plan = make_plan(line_in_bank(bank), 5, 16'h0041, -1, 1);
+        void'(add_response(plan, 0, 0, 4, 0));
+        void'(add_response(plan, 6, 0, 4, 1));
+        void'(add_update(plan, 16'h8000, 0, 4 + offset));
+        void'(add_update(plan, 16'h0000, 1, 8));
+        void'(add_response(plan, 15, 0, 10 + offset, 0));
+        send(plan);
+        wait_idle_directory();
+        drain("two responses and an update on one entry");
+
+        // two entries of one bank, one with a response and one with an update
+        line = line_in_bank(bank);
+        plan = make_plan(line, 1, 16'h0001, -1, 0);
+        void'(add_response(plan, 0, 0, 6, 0));
+        other = make_plan(line_in_bank(bank), 2, 16'h0000, -1, 1);
+        void'(add_update(other, 16'h0080, 1, 5 + (offset > 0 ? offset : 0)));
+        void'(add_response(other, 7, 0, 5, 1));
+        other.events[1].delay = 3;
+        send(plan);
+        send(other);
+        wait_idle_directory();
+        drain("response and update to two entries of one bank");
+      end
+    endtask
+
+    task test_late();
+      watchdog_cycles = 40000;
+
+      // updates ahead of the responses of the agents they add
+      mix(.requests(60), .sharers(4), .late(100), .delay(40));
+      traffic.delay_min = 12;
+      traffic.update_delay_max = 3;
+      traffic.late_max = 5;
+      traffic.random_requests = 1;
+      cycles(1500);
+
+      // updates after them
+      mix(.requests(60), .sharers(4), .late(100), .delay(4));
+      traffic.update_delay_max = 40;
+      traffic.late_max = 5;
+      traffic.random_requests = 1;
+      cycles(1500);
+      drain("late updates");
+
+      same_cycle_cases();
+      check_registers("after the same-cycle cases");
+
+      mix(.requests(80), .sharers(8), .late(70), .delay(12), .hot(30));
+      new_hot_lines(4);
+      traffic.late_max = 6;
+      traffic.random_requests = 1;
+      cycles(2000);
+    endtask
+
+    // three requests to one line, the first completing as the second is allocated
+    task test_chain();
+      request_plan first;
+      request_plan second;
+      request_plan third;
+      logic [45:0] line;
+      watchdog_cycles = 60000;
+      for (int shape = 0; shape < 3; shape++)
+        for (int offset = -4; offset <= 6; offset++) begin
+          int last = shape == 0 ? 0 : 6;
+          int gap = last + offset - 1;
+          line = line_in_bank((offset + 4) % BANKS);
+          first = make_plan(line, 0, shape == 0 ? 16'h0001 : 16'h0003, shape == 2 ? 1 : -1);
+          if (shape != 0) void'(add_response(first, 1, shape == 2, last, offset & 1));
+          second = make_plan(line, 2, offset[0] ? 16'h0000 : 16'h0008, -1, 0, gap < 0 ? 0 : gap);
+          if (!offset[0]) void'(add_response(second, 3, 0, 1 + (shape & 1), 1));
+          third = make_plan(line, 4, offset[1] ? 16'h0000 : 16'h0020, offset[1] ? -1 : 5);
+          if (!offset[1]) void'(add_response(third, 5, 1, 2, 0));
+          send(first);
+          send(second);
+          send(third);
+          wait_idle_directory();
+          drain($sformatf("chain of shape %0d at offset %0d", shape, offset));
+        end
+
+      // a chain behind a held completion
+      line = line_in_bank(2);
+      write_control(32'h4);
+      for (int i = 0; i < 6; i++) begin
+        first = make_plan(line, i, 16'h0000, -1, 0);
+        send(first);
+      end
+      first = make_plan(line_in_bank(1), 7, 16'h0100, -1);
+      void'(add_response(first, 8, 0, 3, 0));
+      send(first);
+      wait_idle_directory();
+      cycles(100);
+      write_control(32'h0);
+      drain("chain behind a held completion");
+
+      // hot lines
+      mix(.requests(90), .sharers(3), .late(30), .hot(85), .delay(8));
+      new_hot_lines(2);
+      traffic.random_requests = 1;
+      cycles(2500);
+      mix(.requests(100), .sharers(2), .late(20), .hot(95), .delay(3));
+      new_hot_lines(1);
+      traffic.random_requests = 1;
+      cycles(1500);
+    endtask
+
+    // offers requests until the directory has taken none for a while
+    task fill_banks(int banks, int stall);
+      longint taken = traffic.requests_sent;
+      int quiet = 0;
+      int next_bank = 0;
+      while (quiet < stall) begin
+        if (traffic.directed.size() == 0) begin
+          request_plan plan;
+          int delay = 1;
+          while (!banks[next_bank]) next_bank = (next_bank + 1) % BANKS;
+          traffic.bank_mask = 1 << next_bank;
+          plan = traffic.random_plan();
+          foreach (plan.events[i])
+            if (plan.events[i].kind == EVENT_UPDATE) plan.events[i].delay = delay++;
+          send(plan);
+          next_bank = (next_bank + 1) % BANKS;
+        end
+        @(negedge clk);
+        // updates queue up at one a cycle, so the stall counts only once they are all out
+        if (traffic.requests_sent != taken || traffic.events_pending != traffic.parked.size()) quiet = 0;
+        else quiet++;
+        taken = traffic.requests_sent;
+      end
+    endtask
+
+    task release_parked();
+      traffic.release_group(1, cycle);
+      if (traffic.offered != null) foreach (traffic.offered.events[i]) traffic.offered.events[i].group = 0;
+      foreach (traffic.directed[i]) foreach (traffic.directed[i].events[j]) traffic.directed[i].events[j].group = 0;
+      traffic.park_group = 0;
+    endtask
+
+    task test_full();
+      int capacity = 0;
+      logic [31:0] live_full;
+      logic [31:0] live_read;
+      watchdog_cycles = 60000;
+
+      // every bank full of requests whose late update follows at once
+      mix(.requests(100), .sharers(3), .late(100), .owner(70), .data(100), .hot(0), .delay(6));
+      traffic.park_group = 1;
+      fill_banks(4'hF, 150);
+      for (int bank = 0; bank < BANKS; bank++)
+        if (model.live_in_bank(bank) > capacity) capacity = model.live_in_bank(bank);
+      $display("full: banks hold %0d %0d %0d %0d transactions when the directory stalls", model.live_in_bank(0),
+               model.live_in_bank(1), model.live_in_bank(2), model.live_in_bank(3));
+      if (capacity < ENTRIES_MIN || capacity > ENTRIES_MAX)
+        bench_report::fail($sformatf("a bank stalled the directory at %0d entries", capacity));
+      if (dir_ready !== 1'b0) bench_report::fail("dir_ready high with the banks full");
+      for (int bank = 0; bank < BANKS; bank++)
+        $display("full: bank %0d took %0d requests and sent %0d completions", bank, model.requests_in_bank[bank],
+                 model.retired_in_bank[bank]);
+
+      // judged at the end, so that the rest of the run still goes ahead on a mismatch
+      live_full = live_expected();
+      reg_read(REG_LIVE, live_read);
+      release_parked();
+      drain("full banks");
+
+      // one full bank holds back requests to every bank
+      traffic.park_group = 1;
+      fill_banks(4'h1, 150);
+      if (model.live_in_bank(0) != capacity)
+        bench_report::fail($sformatf("bank 0 stalled at %0d entries, the others at %0d", model.live_in_bank(0), capacity));
+      expect_read(REG_LIVE, live_expected(), "with bank 0 full");
+      traffic.bank_mask = 4'h2;
+      send(traffic.random_plan());
+      for (int i = 0; i < 60; i++) begin
+        @(negedge clk);
+        if (dir_ready !== 1'b0) bench_report::fail("dir_ready high while bank 0 has every entry in use");
+      end
+      release_parked();
+      drain("one full bank");
+
+      // hot lines in one bank, with late updates
+      mix(.requests(100), .sharers(4), .late(60), .hot(90), .delay(30), .banks(4'h4));
+      new_hot_lines(3, 4'h4);
+      traffic.update_delay_max = 2;
+      traffic.random_requests = 1;
+      cycles(3000);
+      drain("hot lines in one bank");
+      check_registers("after hot lines in one bank");
+      if (live_read !== live_full)
+        bench_report::fail($sformatf("LIVE read %h with every bank full, expected %h", live_read, live_full));
+    endtask
+
+    task test_nocredit();
+      logic [31:0] value;
+      longint taken;
+      int quiet = 0;
+      watchdog_cycles = 60000;
+
+      // the link stops while every bank completes
+      mix(.requests(100), .sharers(2), .late(10), .owner(90), .data(100), .hot(5), .delay(6));
+      link(0);
+      traffic.random_requests = 1;
+      taken = traffic.requests_sent;
+      while (quiet < 300) begin
+        @(negedge clk);
+        if (traffic.requests_sent != taken || traffic.events_pending != 0) quiet = 0;
+        else quiet++;
+        taken = traffic.requests_sent;
+      end
+      if (traffic.link_counter != 0) bench_report::fail($sformatf("block kept %0d link credits unused", traffic.link_counter));
+      reg_read(REG_FLITS, value);
+      if (value !== {16'h0, 16'(FLIT_BUFFER_DEPTH)})
+        bench_report::fail($sformatf("FLITS reads %h with the link stopped, expected a full buffer", value));
+      reg_read(REG_LIVE, value);
+      for (int bank = 0; bank < BANKS; bank++)
+        if (value[8*bank +: 8] > 8'(model.live_in_bank(bank)))
+          bench_report::fail($sformatf("LIVE shows %0d entries in bank %0d, which has %0d transactions", value[8*bank +: 8],
+                                       bank, model.live_in_bank(bank)));
+
+      // a credit now and then, so that the buffer drains against the bypass
+      link(1, 20);
+      cycles(1500);
+      link(3, 50);
+      cycles(1000);
+
+      // bursts of credit
+      for (int i = 0; i < 8; i++) begin
+        link(0);
+        cycles(pick(50, 300));
+        link(pick(1, LINK_CREDITS_MAX), pick(50, 100));
+        cycles(pick(20, 200));
+      end
+      link(LINK_CREDITS_MAX);
+      drain("link back-pressure");
+      check_registers("after link back-pressure");
+    endtask
+
+    function snoop_event orphan(int tid, event_kind_e kind, int port, int delay);
+      snoop_event e = new();
+      e.kind = kind;
+      e.tid = tid;
+      e.agent = 4'(traffic_random.below(AGENTS));
+      e.dirty = 0;
+      e.shared = 0;
+      e.error = 0;
+      e.trace = 0;
+      e.reserved_first = 0;
+      e.reserved_second = 0;
+      e.line = {noise.wide(), noise.wide()};
+      e.add = 16'h0010;
+      e.last = 1;
+      e.port = port;
+      e.delay = delay;
+      e.group = 0;
+      e.guarded = 1;
+      return e;
+    endfunction
+
+    function int unused_tid();
+      int tid;
+      do tid = traffic_random.below(TIDS); while (!traffic.tid_free(tid, cycle));
+      return tid;
+    endfunction
+
+    // one case of the error rules, run alone
+    task error_case(request_plan plan, string what);
       send(plan);
       wait_idle_directory();
-      drain("ack against the last update");
+      drain(what);
+    endtask
 
-      plan = make_plan(line_in_bank(bank), 3, 16'h0004, 2, 1);
-      void'(add_response(plan, 2, 1, 5, 0));
-      void'(add_update(plan, 16'h0100, 1, 6 + offset));
-      void'(add_response(plan, 8, 0, 6, 1));
+    task test_errors();
+      request_plan plan;
+      request_plan other;
+      snoop_event e;
+      int tid;
+      int counts[4];
+      watchdog_cycles = 120000;
+
+      // reserved header bits
+      plan = make_plan(line_in_bank(0), 0, 16'h0006, 1);
+      void'(add_response(plan, 1, 1, 4, 0));
+      e = add_response(plan, 2, 0, 10, 1, 1);
+      e.reserved_first = 13'h1000;
+      void'(add_response(plan, 2, 0, 30, 0));
+      error_case(plan, "reserved bits on an acknowledgment");
+
+      // unknown TIDs
+      traffic.inject(orphan(unused_tid(), EVENT_ACK, 0, 2), cycle);
+      traffic.inject(orphan(unused_tid(), EVENT_DATA, 1, 3), cycle);
+      traffic.inject(orphan(unused_tid(), EVENT_UPDATE, 0, 4), cycle);
+      e = orphan(unused_tid(), EVENT_ACK, 1, 5);
+      e.reserved_first = 13'h0001;
+      traffic.inject(e, cycle);
+      drain("unknown TIDs");
+
+      // three drops in one cycle, then two of each other kind
+      traffic.inject(orphan(unused_tid(), EVENT_ACK, 0, 3), cycle);
+      traffic.inject(orphan(unused_tid(), EVENT_ACK, 1, 3), cycle);
+      traffic.inject(orphan(unused_tid(), EVENT_UPDATE, 0, 3), cycle);
+      e = orphan(unused_tid(), EVENT_ACK, 0, 9);
+      e.reserved_first = 13'h0100;
+      traffic.inject(e, cycle);
+      e = orphan(unused_tid(), EVENT_ACK, 1, 9);
+      e.reserved_first = 13'h0010;
+      traffic.inject(e, cycle);
+      drain("drops in one cycle");
+
+      // a completed TID, sent and held
+      plan = make_plan(line_in_bank(1), 3, 16'h0010, -1);
+      void'(add_response(plan, 4, 0, 3, 0));
+      error_case(plan, "completion ahead of a late beat");
+      tid = plan.tid;
+      traffic.inject(orphan(tid, EVENT_ACK, 0, 2), cycle);
+      drain("beat for a completed TID");
+      write_control(32'h2);
+      plan = make_plan(line_in_bank(1), 3, 16'h0010, -1, 1);
+      void'(add_update(plan, 16'h0000, 1, 1));
+      void'(add_response(plan, 4, 0, 3, 0));
+      void'(add_response(plan, 4, 0, 30, 1, 1));
+      void'(add_response(plan, 6, 1, 50, 0, 1));
+      e = add_update(plan, 16'h0100, 1, 70);
+      e.guarded = 1;
       send(plan);
       wait_idle_directory();
-      drain("update adding an agent that answers in the same cycle");
+      cycles(120);
+      write_control(32'h0);
+      drain("beats and an update for a completed TID that is held");
 
-      plan = make_plan(line_in_bank(bank), 4, 16'h0000, -1, 1);
-      void'(add_response(plan, 9, 0, 3, offset & 1));
-      void'(add_update(plan, 16'h0200, 0, 5 + offset));
-      void'(add_update(plan, 16'h0000, 1, 9 + offset));
-      send(plan);
-      wait_idle_directory();
-      drain("response ahead of its update");
+      // duplicates
+      plan = make_plan(line_in_bank(2), 0, 16'h000E, -1);
+      void'(add_response(plan, 1, 0, 3, 0));
+      void'(add_response(plan, 1, 0, 25, 1, 1));
+      void'(add_response(plan, 2, 0, 45, 0));
+      void'(add_response(plan, 3, 0, 46, 1));
+      error_case(plan, "second acknowledgment");
+      plan = make_plan(line_in_bank(3), 5, 16'h0060, -1);
+      void'(add_response(plan, 5, 0, 3, 0, 1));
+      void'(add_response(plan, 5, 1, 25, 1, 1));
+      void'(add_response(plan, 6, 0, 45, 1));
+      error_case(plan, "responses from the requester");
 
-      plan = make_plan(line_in_bank(bank), 5, 16'h0041, -1, 1);
-      void'(add_response(plan, 0, 0, 4, 0));
-      void'(add_response(plan, 6, 0, 4, 1));
-      void'(add_update(plan, 16'h8000, 0, 4 + offset));
-      void'(add_update(plan, 16'h0000, 1, 8));
-      void'(add_response(plan, 15, 0, 10 + offset, 0));
-      send(plan);
-      wait_idle_directory();
-      drain("two responses and an update on one entry");
+      // data from others than the owner must not reach the held line
+      plan = make_plan(line_in_bank(0), 0, 16'h0006, 1);
+      void'(add_response(plan, 2, 1, 3, 1, 1));
+      void'(add_response(plan, 1, 1, 25, 0));
+      void'(add_response(plan, 2, 0, 45, 1));
+      error_case(plan, "other agent's data ahead of the owner's");
+      plan = make_plan(line_in_bank(1), 0, 16'h0006, 1);
+      void'(add_response(plan, 1, 1, 3, 0));
+      void'(add_response(plan, 2, 1, 25, 1, 1));
+      void'(add_response(plan, 9, 1, 45, 0, 1));
+      void'(add_response(plan, 2, 0, 65, 1));
+      error_case(plan, "other agents' data after the owner's");
+      plan = make_plan(line_in_bank(2), 0, 16'h0002, -1);
+      void'(add_response(plan, 1, 1, 3, 0, 1));
+      void'(add_response(plan, 1, 0, 25, 1));
+      error_case(plan, "data for a transaction without an owner");
+      plan = make_plan(line_in_bank(3), 0, 16'h0006, 1);
+      void'(add_response(plan, 2, 0, 3, 1));
+      void'(add_response(plan, 2, 1, 25, 0, 1));
+      void'(add_response(plan, 1, 1, 45, 1));
+      error_case(plan, "data from an agent that has acknowledged");
+      plan = make_plan(line_in_bank(0), 0, 16'h0006, 1);
+      void'(add_response(plan, 1, 1, 3, 0));
+      void'(add_response(plan, 1, 1, 25, 1, 1));
+      void'(add_response(plan, 2, 0, 45, 0));
+      error_case(plan, "second data response from the owner");
 
-      // two entries of one bank, one with a response and one with an update
-      line = line_in_bank(bank);
-      plan = make_plan(line, 1, 16'h0001, -1, 0);
-      void'(add_response(plan, 0, 0, 6, 0));
-      other = make_plan(line_in_bank(bank), 2, 16'h0000, -1, 1);
-      void'(add_update(other, 16'h0080, 1, 5 + (offset > 0 ? offset : 0)));
-      void'(add_response(other, 7, 0, 5, 1));
-      other.events[1].delay = 3;
+      // a data response with a bad beat
+      plan = make_plan(line_in_bank(1), 0, 16'h0006, 1);
+      e = add_response(plan, 1, 1, 3, 0, 1);
+      e.reserved_first = 13'h0400;
+      void'(add_response(plan, 2, 0, 25, 1));
+      error_case(plan, "reserved bits on beat 0");
+      plan = make_plan(line_in_bank(2), 0, 16'h0006, 1);
+      e = add_response(plan, 1, 1, 3, 1, 1);
+      e.reserved_second = 13'h0002;
+      void'(add_response(plan, 1, 1, 25, 0, 1));
+      void'(add_response(plan, 2, 0, 45, 1));
+      error_case(plan, "reserved bits on beat 1");
+
+      // a duplicate and a non-owner data response in one cycle, on two ports
+      plan = make_plan(line_in_bank(0), 0, 16'h0006, -1);
+      void'(add_response(plan, 1, 0, 3, 0));
+      void'(add_response(plan, 1, 0, 30, 0, 1));
+      void'(add_response(plan, 2, 0, 50, 0));
+      other = make_plan(line_in_bank(1), 3, 16'h0006, 1);
+      void'(add_response(other, 2, 1, 29, 1, 1));
+      void'(add_response(other, 1, 1, 50, 1));
+      void'(add_response(other, 2, 0, 70, 0));
       send(plan);
       send(other);
       wait_idle_directory();
-      drain("response and update to two entries of one bank");
-    end
-  endtask
+      drain("duplicate and non-owner data in one cycle");
 
-  task automatic test_late();
-    watchdog_cycles = 40000;
+      for (int i = 0; i < 4; i++) counts[i] = model.errors[i];
+      if (counts[DROP_HEADER] != 6 || counts[DROP_UNKNOWN] != 12 || counts[DROP_DUPLICATE] != 6 || counts[DROP_OWNER] != 5)
+        bench_report::fail($sformatf("error cases judged %0d %0d %0d %0d by the model", counts[0], counts[1], counts[2],
+                                     counts[3]));
+      check_registers("after the error cases");
+      clear_counters();
+      check_registers("after clearing the counters");
 
-    // updates ahead of the responses of the agents they add
-    mix(.requests(60), .sharers(4), .late(100), .delay(40));
-    traffic.delay_min = 12;
-    traffic.update_delay_max = 3;
-    traffic.late_max = 5;
-    traffic.random_requests = 1;
-    cycles(1500);
-
-    // updates after them
-    mix(.requests(60), .sharers(4), .late(100), .delay(4));
-    traffic.update_delay_max = 40;
-    traffic.late_max = 5;
-    traffic.random_requests = 1;
-    cycles(1500);
-    drain("late updates");
-
-    same_cycle_cases();
-    check_registers("after the same-cycle cases");
-
-    mix(.requests(80), .sharers(8), .late(70), .delay(12), .hot(30));
-    new_hot_lines(4);
-    traffic.late_max = 6;
-    traffic.random_requests = 1;
-    cycles(2000);
-  endtask
-
-  // three requests to one line, the first completing as the second is allocated
-  task automatic test_chain();
-    request_plan first;
-    request_plan second;
-    request_plan third;
-    logic [45:0] line;
-    watchdog_cycles = 60000;
-    for (int shape = 0; shape < 3; shape++)
-      for (int offset = -4; offset <= 6; offset++) begin
-        int last = shape == 0 ? 0 : 6;
-        int gap = last + offset - 1;
-        line = line_in_bank((offset + 4) % BANKS);
-        first = make_plan(line, 0, shape == 0 ? 16'h0001 : 16'h0003, shape == 2 ? 1 : -1);
-        if (shape != 0) void'(add_response(first, 1, shape == 2, last, offset & 1));
-        second = make_plan(line, 2, offset[0] ? 16'h0000 : 16'h0008, -1, 0, gap < 0 ? 0 : gap);
-        if (!offset[0]) void'(add_response(second, 3, 0, 1 + (shape & 1), 1));
-        third = make_plan(line, 4, offset[1] ? 16'h0000 : 16'h0020, offset[1] ? -1 : 5);
-        if (!offset[1]) void'(add_response(third, 5, 1, 2, 0));
-        send(first);
-        send(second);
-        send(third);
-        wait_idle_directory();
-        drain($sformatf("chain of shape %0d at offset %0d", shape, offset));
-      end
-
-    // a chain behind a held completion
-    line = line_in_bank(2);
-    write_control(32'h4);
-    for (int i = 0; i < 6; i++) begin
-      first = make_plan(line, i, 16'h0000, -1, 0);
-      send(first);
-    end
-    first = make_plan(line_in_bank(1), 7, 16'h0100, -1);
-    void'(add_response(first, 8, 0, 3, 0));
-    send(first);
-    wait_idle_directory();
-    cycles(100);
-    write_control(32'h0);
-    drain("chain behind a held completion");
-
-    // hot lines
-    mix(.requests(90), .sharers(3), .late(30), .hot(85), .delay(8));
-    new_hot_lines(2);
-    traffic.random_requests = 1;
-    cycles(2500);
-    mix(.requests(100), .sharers(2), .late(20), .hot(95), .delay(3));
-    new_hot_lines(1);
-    traffic.random_requests = 1;
-    cycles(1500);
-  endtask
-
-  // offers requests until the directory has taken none for a while
-  task automatic fill_banks(int banks, int stall);
-    longint taken = traffic.requests_sent;
-    int quiet = 0;
-    int next_bank = 0;
-    while (quiet < stall) begin
-      if (traffic.directed.size() == 0) begin
-        request_plan plan;
-        int delay = 1;
-        while (!banks[next_bank]) next_bank = (next_bank + 1) % BANKS;
-        traffic.bank_mask = 1 << next_bank;
-        plan = traffic.random_plan();
-        foreach (plan.events[i])
-          if (plan.events[i].kind == EVENT_UPDATE) plan.events[i].delay = delay++;
-        send(plan);
-        next_bank = (next_bank + 1) % BANKS;
-      end
-      @(negedge clk);
-      // updates queue up at one a cycle, so the stall counts only once they are all out
-      if (traffic.requests_sent != taken || traffic.events_pending != traffic.parked.size()) quiet = 0;
-      else quiet++;
-      taken = traffic.requests_sent;
-    end
-  endtask
-
-  task automatic release_parked();
-    traffic.release_group(1, cycle);
-    if (traffic.offered != null) foreach (traffic.offered.events[i]) traffic.offered.events[i].group = 0;
-    foreach (traffic.directed[i]) foreach (traffic.directed[i].events[j]) traffic.directed[i].events[j].group = 0;
-    traffic.park_group = 0;
-  endtask
-
-  task automatic test_full();
-    int capacity = 0;
-    logic [31:0] live_full;
-    logic [31:0] live_read;
-    watchdog_cycles = 60000;
-
-    // every bank full of requests whose late update follows at once
-    mix(.requests(100), .sharers(3), .late(100), .owner(70), .data(100), .hot(0), .delay(6));
-    traffic.park_group = 1;
-    fill_banks(4'hF, 150);
-    for (int bank = 0; bank < BANKS; bank++)
-      if (model.live_in_bank(bank) > capacity) capacity = model.live_in_bank(bank);
-    $display("full: banks hold %0d %0d %0d %0d transactions when the directory stalls", model.live_in_bank(0),
-             model.live_in_bank(1), model.live_in_bank(2), model.live_in_bank(3));
-    if (capacity < ENTRIES_MIN || capacity > ENTRIES_MAX)
-      bench_report::fail($sformatf("a bank stalled the directory at %0d entries", capacity));
-    if (dir_ready !== 1'b0) bench_report::fail("dir_ready high with the banks full");
-    for (int bank = 0; bank < BANKS; bank++)
-      $display("full: bank %0d took %0d requests and sent %0d completions", bank, model.requests_in_bank[bank],
-               model.retired_in_bank[bank]);
-
-    // judged at the end, so that the rest of the run still goes ahead on a mismatch
-    live_full = live_expected();
-    reg_read(REG_LIVE, live_read);
-    release_parked();
-    drain("full banks");
-
-    // one full bank holds back requests to every bank
-    traffic.park_group = 1;
-    fill_banks(4'h1, 150);
-    if (model.live_in_bank(0) != capacity)
-      bench_report::fail($sformatf("bank 0 stalled at %0d entries, the others at %0d", model.live_in_bank(0), capacity));
-    expect_read(REG_LIVE, live_expected(), "with bank 0 full");
-    traffic.bank_mask = 4'h2;
-    send(traffic.random_plan());
-    for (int i = 0; i < 60; i++) begin
-      @(negedge clk);
-      if (dir_ready !== 1'b0) bench_report::fail("dir_ready high while bank 0 has every entry in use");
-    end
-    release_parked();
-    drain("one full bank");
-
-    // hot lines in one bank, with late updates
-    mix(.requests(100), .sharers(4), .late(60), .hot(90), .delay(30), .banks(4'h4));
-    new_hot_lines(3, 4'h4);
-    traffic.update_delay_max = 2;
-    traffic.random_requests = 1;
-    cycles(3000);
-    drain("hot lines in one bank");
-    check_registers("after hot lines in one bank");
-    if (live_read !== live_full)
-      bench_report::fail($sformatf("LIVE read %h with every bank full, expected %h", live_read, live_full));
-  endtask
-
-  task automatic test_nocredit();
-    logic [31:0] value;
-    longint taken;
-    int quiet = 0;
-    watchdog_cycles = 60000;
-
-    // the link stops while every bank completes
-    mix(.requests(100), .sharers(2), .late(10), .owner(90), .data(100), .hot(5), .delay(6));
-    link(0);
-    traffic.random_requests = 1;
-    taken = traffic.requests_sent;
-    while (quiet < 300) begin
-      @(negedge clk);
-      if (traffic.requests_sent != taken || traffic.events_pending != 0) quiet = 0;
-      else quiet++;
-      taken = traffic.requests_sent;
-    end
-    if (traffic.link_counter != 0) bench_report::fail($sformatf("block kept %0d link credits unused", traffic.link_counter));
-    reg_read(REG_FLITS, value);
-    if (value !== {16'h0, 16'(FLIT_BUFFER_DEPTH)})
-      bench_report::fail($sformatf("FLITS reads %h with the link stopped, expected a full buffer", value));
-    reg_read(REG_LIVE, value);
-    for (int bank = 0; bank < BANKS; bank++)
-      if (value[8*bank +: 8] > 8'(model.live_in_bank(bank)))
-        bench_report::fail($sformatf("LIVE shows %0d entries in bank %0d, which has %0d transactions", value[8*bank +: 8],
-                                     bank, model.live_in_bank(bank)));
-
-    // a credit now and then, so that the buffer drains against the bypass
-    link(1, 20);
-    cycles(1500);
-    link(3, 50);
-    cycles(1000);
-
-    // bursts of credit
-    for (int i = 0; i < 8; i++) begin
-      link(0);
-      cycles(pick(50, 300));
-      link(pick(1, LINK_CREDITS_MAX), pick(50, 100));
-      cycles(pick(20, 200));
-    end
-    link(LINK_CREDITS_MAX);
-    drain("link back-pressure");
-    check_registers("after link back-pressure");
-  endtask
-
-  function automatic snoop_event orphan(int tid, event_kind_e kind, int port, int delay);
-    snoop_event e = new();
-    e.kind = kind;
-    e.tid = tid;
-    e.agent = 4'(traffic_random.below(AGENTS));
-    e.dirty = 0;
-    e.shared = 0;
-    e.error = 0;
-    e.trace = 0;
-    e.reserved_first = 0;
-    e.reserved_second = 0;
-    e.line = {noise.wide(), noise.wide()};
-    e.add = 16'h0010;
-    e.last = 1;
-    e.port = port;
-    e.delay = delay;
-    e.group = 0;
-    e.guarded = 1;
-    return e;
-  endfunction
-
-  function automatic int unused_tid();
-    int tid;
-    do tid = traffic_random.below(TIDS); while (!traffic.tid_free(tid, cycle));
-    return tid;
-  endfunction
-
-  // one case of the error rules, run alone
-  task automatic error_case(request_plan plan, string what);
-    send(plan);
-    wait_idle_directory();
-    drain(what);
-  endtask
-
-  task automatic test_errors();
-    request_plan plan;
-    request_plan other;
-    snoop_event e;
-    int tid;
-    int counts[4];
-    watchdog_cycles = 120000;
-
-    // reserved header bits
-    plan = make_plan(line_in_bank(0), 0, 16'h0006, 1);
-    void'(add_response(plan, 1, 1, 4, 0));
-    e = add_response(plan, 2, 0, 10, 1, 1);
-    e.reserved_first = 13'h1000;
-    void'(add_response(plan, 2, 0, 30, 0));
-    error_case(plan, "reserved bits on an acknowledgment");
-
-    // unknown TIDs
-    traffic.inject(orphan(unused_tid(), EVENT_ACK, 0, 2), cycle);
-    traffic.inject(orphan(unused_tid(), EVENT_DATA, 1, 3), cycle);
-    traffic.inject(orphan(unused_tid(), EVENT_UPDATE, 0, 4), cycle);
-    e = orphan(unused_tid(), EVENT_ACK, 1, 5);
-    e.reserved_first = 13'h0001;
-    traffic.inject(e, cycle);
-    drain("unknown TIDs");
-
-    // three drops in one cycle, then two of each other kind
-    traffic.inject(orphan(unused_tid(), EVENT_ACK, 0, 3), cycle);
-    traffic.inject(orphan(unused_tid(), EVENT_ACK, 1, 3), cycle);
-    traffic.inject(orphan(unused_tid(), EVENT_UPDATE, 0, 3), cycle);
-    e = orphan(unused_tid(), EVENT_ACK, 0, 9);
-    e.reserved_first = 13'h0100;
-    traffic.inject(e, cycle);
-    e = orphan(unused_tid(), EVENT_ACK, 1, 9);
-    e.reserved_first = 13'h0010;
-    traffic.inject(e, cycle);
-    drain("drops in one cycle");
-
-    // a completed TID, sent and held
-    plan = make_plan(line_in_bank(1), 3, 16'h0010, -1);
-    void'(add_response(plan, 4, 0, 3, 0));
-    error_case(plan, "completion ahead of a late beat");
-    tid = plan.tid;
-    traffic.inject(orphan(tid, EVENT_ACK, 0, 2), cycle);
-    drain("beat for a completed TID");
-    write_control(32'h2);
-    plan = make_plan(line_in_bank(1), 3, 16'h0010, -1, 1);
-    void'(add_update(plan, 16'h0000, 1, 1));
-    void'(add_response(plan, 4, 0, 3, 0));
-    void'(add_response(plan, 4, 0, 30, 1, 1));
-    void'(add_response(plan, 6, 1, 50, 0, 1));
-    e = add_update(plan, 16'h0100, 1, 70);
-    e.guarded = 1;
-    send(plan);
-    wait_idle_directory();
-    cycles(120);
-    write_control(32'h0);
-    drain("beats and an update for a completed TID that is held");
-
-    // duplicates
-    plan = make_plan(line_in_bank(2), 0, 16'h000E, -1);
-    void'(add_response(plan, 1, 0, 3, 0));
-    void'(add_response(plan, 1, 0, 25, 1, 1));
-    void'(add_response(plan, 2, 0, 45, 0));
-    void'(add_response(plan, 3, 0, 46, 1));
-    error_case(plan, "second acknowledgment");
-    plan = make_plan(line_in_bank(3), 5, 16'h0060, -1);
-    void'(add_response(plan, 5, 0, 3, 0, 1));
-    void'(add_response(plan, 5, 1, 25, 1, 1));
-    void'(add_response(plan, 6, 0, 45, 1));
-    error_case(plan, "responses from the requester");
-
-    // data from others than the owner must not reach the held line
-    plan = make_plan(line_in_bank(0), 0, 16'h0006, 1);
-    void'(add_response(plan, 2, 1, 3, 1, 1));
-    void'(add_response(plan, 1, 1, 25, 0));
-    void'(add_response(plan, 2, 0, 45, 1));
-    error_case(plan, "other agent's data ahead of the owner's");
-    plan = make_plan(line_in_bank(1), 0, 16'h0006, 1);
-    void'(add_response(plan, 1, 1, 3, 0));
-    void'(add_response(plan, 2, 1, 25, 1, 1));
-    void'(add_response(plan, 9, 1, 45, 0, 1));
-    void'(add_response(plan, 2, 0, 65, 1));
-    error_case(plan, "other agents' data after the owner's");
-    plan = make_plan(line_in_bank(2), 0, 16'h0002, -1);
-    void'(add_response(plan, 1, 1, 3, 0, 1));
-    void'(add_response(plan, 1, 0, 25, 1));
-    error_case(plan, "data for a transaction without an owner");
-    plan = make_plan(line_in_bank(3), 0, 16'h0006, 1);
-    void'(add_response(plan, 2, 0, 3, 1));
-    void'(add_response(plan, 2, 1, 25, 0, 1));
-    void'(add_response(plan, 1, 1, 45, 1));
-    error_case(plan, "data from an agent that has acknowledged");
-    plan = make_plan(line_in_bank(0), 0, 16'h0006, 1);
-    void'(add_response(plan, 1, 1, 3, 0));
-    void'(add_response(plan, 1, 1, 25, 1, 1));
-    void'(add_response(plan, 2, 0, 45, 0));
-    error_case(plan, "second data response from the owner");
-
-    // a data response with a bad beat
-    plan = make_plan(line_in_bank(1), 0, 16'h0006, 1);
-    e = add_response(plan, 1, 1, 3, 0, 1);
-    e.reserved_first = 13'h0400;
-    void'(add_response(plan, 2, 0, 25, 1));
-    error_case(plan, "reserved bits on beat 0");
-    plan = make_plan(line_in_bank(2), 0, 16'h0006, 1);
-    e = add_response(plan, 1, 1, 3, 1, 1);
-    e.reserved_second = 13'h0002;
-    void'(add_response(plan, 1, 1, 25, 0, 1));
-    void'(add_response(plan, 2, 0, 45, 1));
-    error_case(plan, "reserved bits on beat 1");
-
-    // a duplicate and a non-owner data response in one cycle, on two ports
-    plan = make_plan(line_in_bank(0), 0, 16'h0006, -1);
-    void'(add_response(plan, 1, 0, 3, 0));
-    void'(add_response(plan, 1, 0, 30, 0, 1));
-    void'(add_response(plan, 2, 0, 50, 0));
-    other = make_plan(line_in_bank(1), 3, 16'h0006, 1);
-    void'(add_response(other, 2, 1, 29, 1, 1));
-    void'(add_response(other, 1, 1, 50, 1));
-    void'(add_response(other, 2, 0, 70, 0));
-    send(plan);
-    send(other);
-    wait_idle_directory();
-    drain("duplicate and non-owner data in one cycle");
-
-    for (int i = 0; i < 4; i++) counts[i] = model.errors[i];
-    if (counts[DROP_HEADER] != 6 || counts[DROP_UNKNOWN] != 12 || counts[DROP_DUPLICATE] != 6 || counts[DROP_OWNER] != 5)
-      bench_report::fail($sformatf("error cases judged %0d %0d %0d %0d by the model", counts[0], counts[1], counts[2],
-                                   counts[3]));
-    check_registers("after the error cases");
-    clear_counters();
-    check_registers("after clearing the counters");
-
-    // random errors in traffic
-    mix(.requests(70), .sharers(5), .late(30), .owner(80), .data(80), .hot(20), .delay(20), .errors(60));
-    new_hot_lines(4);
-    traffic.random_requests = 1;
-    cycles(3000);
-    drain("random errors");
-    check_registers("after random errors");
-
-    // the header error count saturates
-    tid = unused_tid();
-    for (int i = 0; i < 33000; i++) begin
-      for (int port = 0; port < 2; port++) begin
-        e = orphan(tid, EVENT_ACK, port, 1);
-        e.reserved_first = 13'h0800;
-        e.guarded = 0;
-        traffic.inject(e, cycle);
-      end
-      @(negedge clk);
-    end
-    drain("flood of bad headers", 200000);
-    check_registers("after the flood");
-    clear_counters();
-    check_registers("after clearing the saturated counter");
-  endtask
-
-  // both ports stream data responses into one bank
-  task automatic test_contend();
-    longint done;
-    watchdog_cycles = 40000;
-    for (int bank = 0; bank < BANKS; bank += 3) begin
-      // nothing but data, more than the bank can complete
-      mix(.requests(100), .sharers(1), .late(0), .owner(100), .data(100), .hot(10), .delay(4), .banks(1 << bank));
-      traffic.sharers_min = 1;
-      traffic.requester_share_percent = 0;
-      new_hot_lines(2, 1 << bank);
+      // random errors in traffic
+      mix(.requests(70), .sharers(5), .late(30), .owner(80), .data(80), .hot(20), .delay(20), .errors(60));
+      new_hot_lines(4);
       traffic.random_requests = 1;
-      done = model.completions;
-      cycles(1500);
-      $display("contend: bank %0d completed %0.3f transactions per cycle under data from both ports", bank,
-               real'(model.completions - done) / 1500.0);
-      drain($sformatf("data into bank %0d from both ports", bank));
+      cycles(3000);
+      drain("random errors");
+      check_registers("after random errors");
 
-      // data among acknowledgments, at a rate the bank can complete, so that no line read may starve
-      mix(.requests(100), .sharers(6), .late(0), .owner(100), .data(100), .hot(10), .delay(4), .banks(1 << bank));
-      traffic.sharers_min = 4;
-      traffic.requester_share_percent = 0;
-      scoreboard.bound = 64;
-      scoreboard.bound_from = cycle;
-      traffic.random_requests = 1;
-      cycles(1500);
-      drain($sformatf("data and acknowledgments into bank %0d", bank));
-      scoreboard.bound = 0;
-    end
-    check_registers("after one-bank streaming");
-  endtask
-
-  // rst_n alone, at several phases and lengths, in mid-traffic
-  task automatic test_reset();
-    real phases[4] = '{0.1, 0.35, 0.6, 0.85};
-    int lengths[4] = '{1, 3, 9, 96};
-    ahb_transfer waiting;
-    ahb_transfer t;
-    realtime fall;
-    realtime second_edge;
-    longint taken;
-    watchdog_cycles = 60000;
-
-    for (int i = 0; i < 4; i++) begin
-      mix(.requests(90), .sharers(4), .late(20), .data(80), .delay(6), .hot(20));
-      new_hot_lines(3);
-      link(LINK_CREDITS_MAX);
-      traffic.random_requests = 1;
-      if (i % 2 == 1) write_control(32'h5);
-      cycles(200 + 37 * i);
-
-      // a core register read still crossing when the reset falls
-      waiting = new(0, REG_CONTROL);
-      fork
-        ahb_run(waiting);
-      join_none
-      while (waiting.address_time == 0) @(negedge clk);
-
-      @(posedge clk);
-      #(phases[i] * period_ns) rst_n = 1'b0;
-      fall = $realtime;
-      if (i == 3) begin
-        // the register side while the core is in reset
-        repeat (4) @(posedge hclk);
-        while (!waiting.done) @(negedge hclk);
-        expect_read(REG_ID, ID_VALUE, "in a core reset");
-        expect_read(REG_STATUS, 32'h1, "in a core reset");
-        expect_error(0, REG_CONTROL);
-        expect_error(1, REG_CONTROL, 3'd2, 32'hF);
-        expect_error(0, REG_ERR_HEADER);
-        expect_error(1, REG_COMPLETIONS);
-        expect_error(0, REG_LIVE);
-
-        // a register reset inside the core reset leaves STATUS high
-        @(posedge hclk);
-        #(1.0) hresetn = 1'b0;
-        repeat (2) @(posedge hclk);
-        #(1.5) hresetn = 1'b1;
-        t = new(0, REG_STATUS);
-        ahb_run(t);
-        check_okay(t);
-        if (t.rdata !== 32'h1) bench_report::fail($sformatf("STATUS reads %h after a register reset in a core reset", t.rdata));
-      end
-      repeat (lengths[i]) @(posedge clk);
-      #(phases[(i + 1) % 4] * period_ns) rst_n = 1'b1;
-      second_edge = last_clk_edge + 2.0 * period_ns;
-      while (!waiting.done) @(negedge hclk);
-      if (!waiting.error && waiting.rdata !== {28'h0, (i % 2 == 1) ? 4'h5 : 4'h0})
-        bench_report::fail($sformatf("CONTROL read across the reset returned %h", waiting.rdata));
-
-      // first cycle after the reset: a request, and a register access
-      taken = traffic.requests_sent;
-      send(make_plan(line_in_bank(i), 1, 16'h0000, -1));
-      t = new(0, REG_CONTROL);
-      t.not_before = second_edge - 2.0 * hclk_half_ns;
-      ahb_run(t);
-      if (!t.error && t.rdata !== 32'h0) bench_report::fail($sformatf("CONTROL reads %h just after the core reset", t.rdata));
-      traffic.random_requests = 0;
-      for (int wait_cycles = 0; traffic.requests_sent == taken; wait_cycles++) begin
-        @(negedge clk);
-        if (wait_cycles > 32) begin
-          bench_report::fail("no request taken in the 32 cycles after the core reset");
-          break;
+      // the header error count saturates
+      tid = unused_tid();
+      for (int i = 0; i < 33000; i++) begin
+        for (int port = 0; port < 2; port++) begin
+          e = orphan(tid, EVENT_ACK, port, 1);
+          e.reserved_first = 13'h0800;
+          e.guarded = 0;
+          traffic.inject(e, cycle);
         end
+        @(negedge clk);
       end
-      wait_core_up("in mid-traffic");
-      drain($sformatf("core reset %0d", i));
-      check_registers($sformatf("after core reset %0d", i));
+      drain("flood of bad headers", 200000);
+      check_registers("after the flood");
+      clear_counters();
+      check_registers("after clearing the saturated counter");
+    endtask
 
-      // full rate on both ports, counting credits against the queue depth
-      mix(.requests(100), .sharers(15), .late(10), .data(90), .delay(2));
+    // both ports stream data responses into one bank
+    task test_contend();
+      longint done;
+      watchdog_cycles = 40000;
+      for (int bank = 0; bank < BANKS; bank += 3) begin
+        // nothing but data, more than the bank can complete
+        mix(.requests(100), .sharers(1), .late(0), .owner(100), .data(100), .hot(10), .delay(4), .banks(1 << bank));
+        traffic.sharers_min = 1;
+        traffic.requester_share_percent = 0;
+        new_hot_lines(2, 1 << bank);
+        traffic.random_requests = 1;
+        done = model.completions;
+        cycles(1500);
+        $display("contend: bank %0d completed %0.3f transactions per cycle under data from both ports", bank,
+                 real'(model.completions - done) / 1500.0);
+        drain($sformatf("data into bank %0d from both ports", bank));
+
+        // data among acknowledgments, at a rate the bank can complete, so that no line read may starve
+        mix(.requests(100), .sharers(6), .late(0), .owner(100), .data(100), .hot(10), .delay(4), .banks(1 << bank));
+        traffic.sharers_min = 4;
+        traffic.requester_share_percent = 0;
+        scoreboard.bound = 64;
+        scoreboard.bound_from = cycle;
+        traffic.random_requests = 1;
+        cycles(1500);
+        drain($sformatf("data and acknowledgments into bank %0d", bank));
+        scoreboard.bound = 0;
+      end
+      check_registers("after one-bank streaming");
+    endtask
+
+    // rst_n alone, at several phases and lengths, in mid-traffic
+    task test_reset();
+      real phases[4] = '{0.1, 0.35, 0.6, 0.85};
+      int lengths[4] = '{1, 3, 9, 96};
+      ahb_transfer waiting;
+      ahb_transfer t;
+      realtime fall;
+      realtime second_edge;
+      longint taken;
+      watchdog_cycles = 60000;
+
+      for (int i = 0; i < 4; i++) begin
+        mix(.requests(90), .sharers(4), .late(20), .data(80), .delay(6), .hot(20));
+        new_hot_lines(3);
+        link(LINK_CREDITS_MAX);
+        traffic.random_requests = 1;
+        if (i % 2 == 1) write_control(32'h5);
+        cycles(200 + 37 * i);
+
+        // a core register read still crossing when the reset falls
+        waiting = new(0, REG_CONTROL);
+        fork
+          ahb_run(waiting);
+        join_none
+        while (waiting.address_time == 0) @(negedge clk);
+
+        @(posedge clk);
+        #(phases[i] * period_ns) rst_n = 1'b0;
+        fall = $realtime;
+        if (i == 3) begin
+          // the register side while the core is in reset
+          repeat (4) @(posedge hclk);
+          while (!waiting.done) @(negedge hclk);
+          expect_read(REG_ID, ID_VALUE, "in a core reset");
+          expect_read(REG_STATUS, 32'h1, "in a core reset");
+          expect_error(0, REG_CONTROL);
+          expect_error(1, REG_CONTROL, 3'd2, 32'hF);
+          expect_error(0, REG_ERR_HEADER);
+          expect_error(1, REG_COMPLETIONS);
+          expect_error(0, REG_LIVE);
+
+          // a register reset inside the core reset leaves STATUS high
+          @(posedge hclk);
+          #(1.0) hresetn = 1'b0;
+          repeat (2) @(posedge hclk);
+          #(1.5) hresetn = 1'b1;
+          t = new(0, REG_STATUS);
+          ahb_run(t);
+          check_okay(t);
+          if (t.rdata !== 32'h1) bench_report::fail($sformatf("STATUS reads %h after a register reset in a core reset", t.rdata));
+        end
+        repeat (lengths[i]) @(posedge clk);
+        #(phases[(i + 1) % 4] * period_ns) rst_n = 1'b1;
+        second_edge = last_clk_edge + 2.0 * period_ns;
+        while (!waiting.done) @(negedge hclk);
+        if (!waiting.error && waiting.rdata !== {28'h0, (i % 2 == 1) ? 4'h5 : 4'h0})
+          bench_report::fail($sformatf("CONTROL read across the reset returned %h", waiting.rdata));
+
+        // first cycle after the reset: a request, and a register access
+        taken = traffic.requests_sent;
+        send(make_plan(line_in_bank(i), 1, 16'h0000, -1));
+        t = new(0, REG_CONTROL);
+        t.not_before = second_edge - 2.0 * hclk_half_ns;
+        ahb_run(t);
+        if (!t.error && t.rdata !== 32'h0) bench_report::fail($sformatf("CONTROL reads %h just after the core reset", t.rdata));
+        traffic.random_requests = 0;
+        for (int wait_cycles = 0; traffic.requests_sent == taken; wait_cycles++) begin
+          @(negedge clk);
+          if (wait_cycles > 32) begin
+            bench_report::fail("no request taken in the 32 cycles after the core reset");
+            break;
+          end
+        end
+        wait_core_up("in mid-traffic");
+        drain($sformatf("core reset %0d", i));
+        check_registers($sformatf("after core reset %0d", i));
+
+        // full rate on both ports, counting credits against the queue depth
+        mix(.requests(100), .sharers(15), .late(10), .data(90), .delay(2));
+        traffic.random_requests = 1;
+        cycles(400);
+        drain($sformatf("full rate after core reset %0d", i));
+      end
+
+      // hresetn alone, with the core running
+      mix(.requests(60), .sharers(4), .late(20), .delay(10), .errors(30));
       traffic.random_requests = 1;
-      cycles(400);
-      drain($sformatf("full rate after core reset %0d", i));
-    end
-
-    // hresetn alone, with the core running
-    mix(.requests(60), .sharers(4), .late(20), .delay(10), .errors(30));
-    traffic.random_requests = 1;
-    cycles(500);
-    for (int i = 0; i < 3; i++) begin
-      logic [31:0] earlier = {28'h0, model.control};
-      logic [31:0] written = 32'h0000_0006 >> i;
-      waiting = new(1, REG_CONTROL, written);
-      fork
-        ahb_run(waiting);
-      join_none
-      while (waiting.address_time == 0) @(negedge hclk);
-      model.control = model.control & written[3:0];
-      ahb.junk_in_reset = 1;
-      ahb.junk_data = 32'hFFFF_FFFF;
-      @(posedge hclk);
-      #(phases[i] * 2.0 * hclk_half_ns) hresetn = 1'b0;
-      repeat (3 + i) @(posedge hclk);
-      #(phases[i + 1] * 2.0 * hclk_half_ns) hresetn = 1'b1;
-      t = new(0, REG_CONTROL);
-      ahb.queue.push_back(t);
-      while (!t.done) @(negedge hclk);
-      ahb.junk_in_reset = 0;
-      check_okay(t);
-      if (t.rdata !== earlier && t.rdata !== written)
-        bench_report::fail($sformatf("CONTROL reads %h after the register reset, expected %h or %h", t.rdata, earlier,
-                                     written));
-      for (int bank = 0; bank < BANKS; bank++)
-        if (t.rdata[bank] && !model.control[bank]) model.hold_since[bank] = cycle;
-      model.control = t.rdata[3:0];
-      expect_read(REG_ID, ID_VALUE, "after the register reset");
-      expect_read(REG_STATUS, 32'h0, "after the register reset");
-      cycles(300);
-    end
-    write_control(32'h0);
-    drain("register resets");
-    check_registers("after the register resets");
-  endtask
-
-  task automatic test_registers();
-    ahb_transfer t;
-    ahb_transfer behind;
-    ahb_transfer burst[4];
-    logic [31:0] value;
-    logic [11:0] misaligned[5] = '{12'h001, 12'h002, 12'h003, 12'h00A, 12'h025};
-    logic [11:0] unmapped[7] = '{12'h028, 12'h02C, 12'h040, 12'h0FC, 12'h100, 12'h7FC, 12'hFFC};
-    watchdog_cycles = 60000;
-
-    // read-only registers ignore writes
-    reg_write(REG_ID, 32'h0);
-    reg_write(REG_STATUS, 32'hFFFF_FFFF);
-    reg_write(REG_LIVE, 32'hFFFF_FFFF);
-    reg_write(REG_FLITS, 32'hFFFF_FFFF);
-    check_registers("after writes to read-only registers");
-
-    // CONTROL keeps bits 3:0
-    write_control(32'hFFFF_FFF5);
-    expect_read(REG_CONTROL, 32'h5);
-    write_control(32'h0000_000A);
-    expect_read(REG_CONTROL, 32'hA);
-    write_control(32'h0);
-
-    // size, alignment and offset
-    for (int size = 0; size < 8; size++)
-      if (size != 2) begin
-        expect_error(0, REG_CONTROL, 3'(size));
-        expect_error(1, REG_CONTROL, 3'(size), 32'hF);
-        expect_error(0, REG_ID, 3'(size));
-        expect_error(1, REG_ERR_OWNER, 3'(size));
+      cycles(500);
+      for (int i = 0; i < 3; i++) begin
+        logic [31:0] earlier = {28'h0, model.control};
+        logic [31:0] written = 32'h0000_0006 >> i;
+        waiting = new(1, REG_CONTROL, written);
+        fork
+          ahb_run(waiting);
+        join_none
+        while (waiting.address_time == 0) @(negedge hclk);
+        model.control = model.control & written[3:0];
+        ahb.junk_in_reset = 1;
+        ahb.junk_data = 32'hFFFF_FFFF;
+        @(posedge hclk);
+        #(phases[i] * 2.0 * hclk_half_ns) hresetn = 1'b0;
+        repeat (3 + i) @(posedge hclk);
+        #(phases[i + 1] * 2.0 * hclk_half_ns) hresetn = 1'b1;
+        t = new(0, REG_CONTROL);
+        ahb.queue.push_back(t);
+        while (!t.done) @(negedge hclk);
+        ahb.junk_in_reset = 0;
+        check_okay(t);
+        if (t.rdata !== earlier && t.rdata !== written)
+          bench_report::fail($sformatf("CONTROL reads %h after the register reset, expected %h or %h", t.rdata, earlier,
+                                       written));
+        for (int bank = 0; bank < BANKS; bank++)
+          if (t.rdata[bank] && !model.control[bank]) model.hold_since[bank] = cycle;
+        model.control = t.rdata[3:0];
+        expect_read(REG_ID, ID_VALUE, "after the register reset");
+        expect_read(REG_STATUS, 32'h0, "after the register reset");
+        cycles(300);
       end
-    foreach (misaligned[i]) begin
-      expect_error(0, misaligned[i]);
-      expect_error(1, misaligned[i], 3'd2, 32'hF);
-    end
-    foreach (unmapped[i]) begin
-      expect_error(0, unmapped[i]);
-      expect_error(1, unmapped[i], 3'd2, 32'hF);
-    end
-    expect_read(REG_CONTROL, 32'h0, "after refused writes");
+      write_control(32'h0);
+      drain("register resets");
+      check_registers("after the register resets");
+    endtask
 
-    // transfers that are not taken
-    t = new(1, REG_CONTROL, 32'hF);
-    t.trans = 2'b00;
-    ahb_run(t);
-    t = new(1, REG_CONTROL, 32'hF);
-    t.trans = 2'b01;
-    ahb_run(t);
-    t = new(1, REG_CONTROL, 32'hF);
-    t.sel = 0;
-    ahb_run(t);
-    expect_read(REG_CONTROL, 32'h0, "after transfers not for it");
+    task test_registers();
+      ahb_transfer t;
+      ahb_transfer behind;
+      ahb_transfer burst[4];
+      logic [31:0] value;
+      logic [11:0] misaligned[5] = '{12'h001, 12'h002, 12'h003, 12'h00A, 12'h025};
+      logic [11:0] unmapped[7] = '{12'h028, 12'h02C, 12'h040, 12'h0FC, 12'h100, 12'h7FC, 12'hFFC};
+      watchdog_cycles = 60000;
 
-    // SEQ is taken like NONSEQ
-    t = new(1, REG_CONTROL, 32'h3);
-    t.trans = 2'b11;
-    ahb_run(t);
-    check_okay(t);
-    model.control = 4'h3;
-    model.hold_since[0] = cycle;
-    model.hold_since[1] = cycle;
-    expect_read(REG_CONTROL, 32'h3);
-    write_control(32'h0);
+      // read-only registers ignore writes
+      reg_write(REG_ID, 32'h0);
+      reg_write(REG_STATUS, 32'hFFFF_FFFF);
+      reg_write(REG_LIVE, 32'hFFFF_FFFF);
+      reg_write(REG_FLITS, 32'hFFFF_FFFF);
+      check_registers("after writes to read-only registers");
 
-    // another slave's wait states hold the address phase
-    for (int waits = 0; waits < 4; waits++) begin
+      // CONTROL keeps bits 3:0
+      write_control(32'hFFFF_FFF5);
+      expect_read(REG_CONTROL, 32'h5);
+      write_control(32'h0000_000A);
+      expect_read(REG_CONTROL, 32'hA);
+      write_control(32'h0);
+
+      // size, alignment and offset
+      for (int size = 0; size < 8; size++)
+        if (size != 2) begin
+          expect_error(0, REG_CONTROL, 3'(size));
+          expect_error(1, REG_CONTROL, 3'(size), 32'hF);
+          expect_error(0, REG_ID, 3'(size));
+          expect_error(1, REG_ERR_OWNER, 3'(size));
+        end
+      foreach (misaligned[i]) begin
+        expect_error(0, misaligned[i]);
+        expect_error(1, misaligned[i], 3'd2, 32'hF);
+      end
+      foreach (unmapped[i]) begin
+        expect_error(0, unmapped[i]);
+        expect_error(1, unmapped[i], 3'd2, 32'hF);
+      end
+      expect_read(REG_CONTROL, 32'h0, "after refused writes");
+
+      // transfers that are not taken
+      t = new(1, REG_CONTROL, 32'hF);
+      t.trans = 2'b00;
+      ahb_run(t);
+      t = new(1, REG_CONTROL, 32'hF);
+      t.trans = 2'b01;
+      ahb_run(t);
       t = new(1, REG_CONTROL, 32'hF);
       t.sel = 0;
-      t.phantom_waits = waits;
-      behind = new(1, REG_CONTROL, 32'(waits + 4));
+      ahb_run(t);
+      expect_read(REG_CONTROL, 32'h0, "after transfers not for it");
+
+      // SEQ is taken like NONSEQ
+      t = new(1, REG_CONTROL, 32'h3);
+      t.trans = 2'b11;
+      ahb_run(t);
+      check_okay(t);
+      model.control = 4'h3;
+      model.hold_since[0] = cycle;
+      model.hold_since[1] = cycle;
+      expect_read(REG_CONTROL, 32'h3);
+      write_control(32'h0);
+
+      // another slave's wait states hold the address phase
+      for (int waits = 0; waits < 4; waits++) begin
+        t = new(1, REG_CONTROL, 32'hF);
+        t.sel = 0;
+        t.phantom_waits = waits;
+        behind = new(1, REG_CONTROL, 32'(waits + 4));
+        behind.pipelined = 1;
+        ahb.queue.push_back(t);
+        ahb_run(behind);
+        check_okay(behind);
+        model.control = 4'(waits + 4);
+        for (int bank = 0; bank < BANKS; bank++) model.hold_since[bank] = cycle;
+        expect_read(REG_CONTROL, 32'(waits + 4), "after a write behind another slave's wait states");
+      end
+      write_control(32'h0);
+
+      // back-to-back transfers, one behind an ERROR
+      t = new(0, 12'h030);
+      behind = new(0, REG_ID);
       behind.pipelined = 1;
       ahb.queue.push_back(t);
       ahb_run(behind);
+      if (!t.error) bench_report::fail("unmapped read ahead of a pipelined one got OKAY");
       check_okay(behind);
-      model.control = 4'(waits + 4);
-      for (int bank = 0; bank < BANKS; bank++) model.hold_since[bank] = cycle;
-      expect_read(REG_CONTROL, 32'(waits + 4), "after a write behind another slave's wait states");
-    end
-    write_control(32'h0);
+      if (behind.rdata !== ID_VALUE) bench_report::fail("ID read behind an ERROR response is wrong");
+      burst[0] = new(0, REG_CONTROL);
+      burst[1] = new(0, REG_ID);
+      burst[2] = new(0, REG_ERR_OWNER);
+      burst[3] = new(0, REG_STATUS);
+      foreach (burst[i]) begin
+        burst[i].pipelined = 1;
+        ahb.queue.push_back(burst[i]);
+      end
+      while (!burst[3].done) @(negedge hclk);
+      foreach (burst[i]) check_okay(burst[i]);
+      if (burst[0].rdata !== 32'h0 || burst[1].rdata !== ID_VALUE || burst[2].rdata !== 32'h0 || burst[3].rdata !== 32'h0)
+        bench_report::fail("back-to-back reads returned wrong values");
 
-    // back-to-back transfers, one behind an ERROR
-    t = new(0, 12'h030);
-    behind = new(0, REG_ID);
-    behind.pipelined = 1;
-    ahb.queue.push_back(t);
-    ahb_run(behind);
-    if (!t.error) bench_report::fail("unmapped read ahead of a pipelined one got OKAY");
-    check_okay(behind);
-    if (behind.rdata !== ID_VALUE) bench_report::fail("ID read behind an ERROR response is wrong");
-    burst[0] = new(0, REG_CONTROL);
-    burst[1] = new(0, REG_ID);
-    burst[2] = new(0, REG_ERR_OWNER);
-    burst[3] = new(0, REG_STATUS);
-    foreach (burst[i]) begin
-      burst[i].pipelined = 1;
-      ahb.queue.push_back(burst[i]);
-    end
-    while (!burst[3].done) @(negedge hclk);
-    foreach (burst[i]) check_okay(burst[i]);
-    if (burst[0].rdata !== 32'h0 || burst[1].rdata !== ID_VALUE || burst[2].rdata !== 32'h0 || burst[3].rdata !== 32'h0)
-      bench_report::fail("back-to-back reads returned wrong values");
+      // each hold bit stops its bank alone
+      mix(.requests(70), .sharers(3), .late(20), .delay(8), .hot(10));
+      for (int bank = 0; bank < BANKS; bank++) begin
+        write_control(32'h1 << bank);
+        traffic.random_requests = 1;
+        cycles(600);
+        traffic.random_requests = 0;
+        settle_held();
+        check_registers($sformatf("with bank %0d held", bank));
+        write_control(32'h0);
+        drain($sformatf("release of bank %0d", bank));
+      end
 
-    // each hold bit stops its bank alone
-    mix(.requests(70), .sharers(3), .late(20), .delay(8), .hot(10));
-    for (int bank = 0; bank < BANKS; bank++) begin
-      write_control(32'h1 << bank);
+      // every bank held until the directory stalls
+      write_control(32'hF);
       traffic.random_requests = 1;
-      cycles(600);
+      cycles(2500);
       traffic.random_requests = 0;
       settle_held();
-      check_registers($sformatf("with bank %0d held", bank));
+      check_registers("with every bank held");
       write_control(32'h0);
-      drain($sformatf("release of bank %0d", bank));
-    end
+      drain("release of every bank");
 
-    // every bank held until the directory stalls
-    write_control(32'hF);
-    traffic.random_requests = 1;
-    cycles(2500);
-    traffic.random_requests = 0;
-    settle_held();
-    check_registers("with every bank held");
-    write_control(32'h0);
-    drain("release of every bank");
+      // counters
+      mix(.requests(70), .sharers(5), .late(30), .delay(20), .errors(70));
+      traffic.random_requests = 1;
+      cycles(1500);
+      drain("counter traffic");
+      check_registers("after counter traffic");
+      clear_counters();
+      check_registers("after clearing");
+    endtask
 
-    // counters
-    mix(.requests(70), .sharers(5), .late(30), .delay(20), .errors(70));
-    traffic.random_requests = 1;
-    cycles(1500);
-    drain("counter traffic");
-    check_registers("after counter traffic");
-    clear_counters();
-    check_registers("after clearing");
-  endtask
-
-  // everything has moved that can while some bank is held, but for a request the directory cannot place
-  task automatic settle_held(int limit = 20000);
-    int waited = 0;
-    bit moving = 1;
-    while (moving) begin
-      moving = traffic.events_pending != 0 || traffic.directed.size() != 0 || model.incomplete_count() != 0
-               || !scoreboard.idle();
-      foreach (model.live[i])
-        if (model.live[i] != null && !model.control[model.live[i].bank]) moving = 1;
-      @(negedge clk);
-      if (++waited > limit) begin
-        report_stuck("held banks");
-        return;
+    // everything has moved that can while some bank is held, but for a request the directory cannot place
+    task settle_held(int limit = 20000);
+      int waited = 0;
+      bit moving = 1;
+      while (moving) begin
+        moving = traffic.events_pending != 0 || traffic.directed.size() != 0 || model.incomplete_count() != 0
+                 || !scoreboard.idle();
+        foreach (model.live[i])
+          if (model.live[i] != null && !model.control[model.live[i].bank]) moving = 1;
+        @(negedge clk);
+        if (++waited > limit) begin
+          report_stuck("held banks");
+          return;
+        end
       end
-    end
-    cycles(48);
-  endtask
+      cycles(48);
+    endtask
 
-  // the figures
-  task automatic fill_round_robin(int per_bank);
-    for (int i = 0; i < per_bank * BANKS; i++) begin
-      traffic.bank_mask = 1 << (i % BANKS);
-      send(traffic.random_plan());
-    end
-    wait_idle_directory(20000);
-  endtask
-
-  task automatic measure_responses(int data, output real rate);
-    longint earlier;
-    longint starved;
-    int window = 400;
-    mix(.requests(100), .owner(100), .data(data), .hot(0), .delay(1), .late(0), .ports(PORT_BY_BANK));
-    traffic.sharers_min = 16;
-    traffic.sharers_max = 16;
-    traffic.park_group = 1;
-    fill_round_robin(30);
-    traffic.park_group = 0;
-    traffic.release_group(1, cycle);
-    cycles(20);
-    earlier = traffic.beats_sent[0] + traffic.beats_sent[1];
-    starved = traffic.starved[0] + traffic.starved[1];
-    cycles(window);
-    $display("workload: %0.3f beats per cycle with %0d%% of owners sending data, %0d cycles of a port held back by its credits",
-             real'(traffic.beats_sent[0] + traffic.beats_sent[1] - earlier) / real'(window), data,
-             traffic.starved[0] + traffic.starved[1] - starved);
-    rate = real'(traffic.beats_sent[0] + traffic.beats_sent[1] - earlier) / real'(window);
-    drain("response rate");
-  endtask
-
-  task automatic measure_flits(output real rate);
-    longint earlier;
-    bit released;
-    int window = 80;
-    write_control(32'hF);
-    mix(.requests(100), .owner(100), .data(100), .hot(0), .delay(4), .late(0));
-    traffic.sharers_min = 1;
-    traffic.sharers_max = 1;
-    traffic.requester_share_percent = 0;
-    fill_round_robin(30);
-    settle_held();
-    link(LINK_CREDITS_MAX);
-    cycles(200);
-    earlier = flits_sent;
-    released = 0;
-    fork
-      begin
-        write_control(32'h0);
-        released = 1;
+    // the figures
+    task fill_round_robin(int per_bank);
+      for (int i = 0; i < per_bank * BANKS; i++) begin
+        traffic.bank_mask = 1 << (i % BANKS);
+        send(traffic.random_plan());
       end
-    join_none
-    while (flits_sent == earlier) @(negedge clk);
-    cycles(window - 1);
-    rate = real'(flits_sent - earlier) / real'(window);
-    while (!released) @(negedge clk);
-    drain("flit rate");
-  endtask
+      wait_idle_directory(20000);
+    endtask
 
-  task automatic measure_latency(output int latency);
-    request_plan plan;
-    model.timed_phase = 1;
-    for (int i = 0; i < 40; i++) begin
-      int bank = i % BANKS;
-      int port = (i / 4) % 2;
-      case (i % 5)
-        0: begin
-          plan = make_plan(line_in_bank(bank), 0, 16'h0006, -1);
-          void'(add_response(plan, 1, 0, 2, port));
-          void'(add_response(plan, 2, 0, 6, 1 - port));
-        end
-        1: begin
-          plan = make_plan(line_in_bank(bank), 3, 16'h0030, 4);
-          void'(add_response(plan, 5, 0, 2, port));
-          void'(add_response(plan, 4, 1, 5, port));
-        end
-        2: begin
-          plan = make_plan(line_in_bank(bank), 3, 16'h0030, 4);
-          void'(add_response(plan, 4, 1, 2, port));
-          void'(add_response(plan, 5, 0, 7, 1 - port));
-        end
-        3: begin
-          plan = make_plan(line_in_bank(bank), 7, 16'h0100, 8, 1);
-          void'(add_update(plan, 16'h0200, 1, 2));
-          void'(add_response(plan, 9, 0, 3, port));
-          void'(add_response(plan, 8, 1, 6, 1 - port));
-        end
-        default: begin
-          plan = make_plan(line_in_bank(bank), 11, 16'hF000, 12);
-          void'(add_response(plan, 13, 0, 2, 0));
-          void'(add_response(plan, 14, 0, 3, 1));
-          void'(add_response(plan, 15, 0, 4, 0));
-          void'(add_response(plan, 12, 1, 5, 1));
-        end
-      endcase
-      send(plan);
-      wait_idle_directory();
-      while (model.live_count() != 0 || !scoreboard.idle() || traffic.busy()) @(negedge clk);
-      cycles(4);
-    end
-    model.timed_phase = 0;
-    latency = scoreboard.latency_max;
-  endtask
+    task measure_responses(int data, output real rate);
+      longint earlier;
+      longint starved;
+      int window = 400;
+      mix(.requests(100), .owner(100), .data(data), .hot(0), .delay(1), .late(0), .ports(PORT_BY_BANK));
+      traffic.sharers_min = 16;
+      traffic.sharers_max = 16;
+      traffic.park_group = 1;
+      fill_round_robin(30);
+      traffic.park_group = 0;
+      traffic.release_group(1, cycle);
+      cycles(20);
+      earlier = traffic.beats_sent[0] + traffic.beats_sent[1];
+      starved = traffic.starved[0] + traffic.starved[1];
+      cycles(window);
+      $display("workload: %0.3f beats per cycle with %0d%% of owners sending data, %0d cycles of a port held back by its credits",
+               real'(traffic.beats_sent[0] + traffic.beats_sent[1] - earlier) / real'(window), data,
+               traffic.starved[0] + traffic.starved[1] - starved);
+      rate = real'(traffic.beats_sent[0] + traffic.beats_sent[1] - earlier) / real'(window);
+      drain("response rate");
+    endtask
 
-  task automatic test_workload();
-    real acknowledgments;
-    real responses;
-    real flits;
-    int latency;
-    watchdog_cycles = 40000;
-    link(LINK_CREDITS_MAX);
-    measure_responses(0, acknowledgments);
-    measure_responses(50, responses);
-    measure_flits(flits);
-    measure_latency(latency);
+    task measure_flits(output real rate);
+      longint earlier;
+      bit released;
+      int window = 80;
+      write_control(32'hF);
+      mix(.requests(100), .owner(100), .data(100), .hot(0), .delay(4), .late(0));
+      traffic.sharers_min = 1;
+      traffic.sharers_max = 1;
+      traffic.requester_share_percent = 0;
+      fill_round_robin(30);
+      settle_held();
+      link(LINK_CREDITS_MAX);
+      cycles(200);
+      earlier = flits_sent;
+      released = 0;
+      fork
+        begin
+          write_control(32'h0);
+          released = 1;
+        end
+      join_none
+      while (flits_sent == earlier) @(negedge clk);
+      cycles(window - 1);
+      rate = real'(flits_sent - earlier) / real'(window);
+      while (!released) @(negedge clk);
+      drain("flit rate");
+    endtask
 
-    // sustained mixed traffic
-    mix(.requests(80), .sharers(8), .late(20), .owner(70), .data(80), .hot(15), .delay(16));
-    new_hot_lines(4);
-    traffic.random_requests = 1;
-    cycles(3000);
-    drain("sustained traffic");
+    task measure_latency(output int latency);
+      request_plan plan;
+      model.timed_phase = 1;
+      for (int i = 0; i < 40; i++) begin
+        int bank = i % BANKS;
+        int port = (i / 4) % 2;
+        case (i % 5)
+          0: begin
+            plan = make_plan(line_in_bank(bank), 0, 16'h0006, -1);
+            void'(add_response(plan, 1, 0, 2, port));
+            void'(add_response(plan, 2, 0, 6, 1 - port));
+          end
+          1: begin
+            plan = make_plan(line_in_bank(bank), 3, 16'h0030, 4);
+            void'(add_response(plan, 5, 0, 2, port));
+            void'(add_response(plan, 4, 1, 5, port));
+          end
+          2: begin
+            plan = make_plan(line_in_bank(bank), 3, 16'h0030, 4);
+            void'(add_response(plan, 4, 1, 2, port));
+            void'(add_response(plan, 5, 0, 7, 1 - port));
+          end
+          3: begin
+            plan = make_plan(line_in_bank(bank), 7, 16'h0100, 8, 1);
+            void'(add_update(plan, 16'h0200, 1, 2));
+            void'(add_response(plan, 9, 0, 3, port));
+            void'(add_response(plan, 8, 1, 6, 1 - port));
+          end
+          default: begin
+            plan = make_plan(line_in_bank(bank), 11, 16'hF000, 12);
+            void'(add_response(plan, 13, 0, 2, 0));
+            void'(add_response(plan, 14, 0, 3, 1));
+            void'(add_response(plan, 15, 0, 4, 0));
+            void'(add_response(plan, 12, 1, 5, 1));
+          end
+        endcase
+        send(plan);
+        wait_idle_directory();
+        while (model.live_count() != 0 || !scoreboard.idle() || traffic.busy()) @(negedge clk);
+        cycles(4);
+      end
+      model.timed_phase = 0;
+      latency = scoreboard.latency_max;
+    endtask
 
-    $display("FIGURE responses_per_cycle %0.3f", responses);
-    $display("FIGURE flits_per_cycle %0.3f", flits);
-    $display("FIGURE completion_latency_cycles %0d", latency);
-    if (scoreboard.timed_completions == 0) bench_report::fail("no completion was timed");
-    if (flits < 0.99) bench_report::fail($sformatf("%0.3f flits per cycle, under 0.99", flits));
-    if (responses < 1.98) bench_report::fail($sformatf("%0.3f response beats per cycle, under 1.98", responses));
-  endtask
+    task test_workload();
+      real acknowledgments;
+      real responses;
+      real flits;
+      int latency;
+      watchdog_cycles = 40000;
+      link(LINK_CREDITS_MAX);
+      measure_responses(0, acknowledgments);
+      measure_responses(50, responses);
+      measure_flits(flits);
+      measure_latency(latency);
+
+      // sustained mixed traffic
+      mix(.requests(80), .sharers(8), .late(20), .owner(70), .data(80), .hot(15), .delay(16));
+      new_hot_lines(4);
+      traffic.random_requests = 1;
+      cycles(3000);
+      drain("sustained traffic");
+
+      $display("FIGURE responses_per_cycle %0.3f", responses);
+      $display("FIGURE flits_per_cycle %0.3f", flits);
+      $display("FIGURE completion_latency_cycles %0d", latency);
+      if (scoreboard.timed_completions == 0) bench_report::fail("no completion was timed");
+      if (flits < 0.99) bench_report::fail($sformatf("%0.3f flits per cycle, under 0.99", flits));
+      if (responses < 1.98) bench_report::fail($sformatf("%0.3f response beats per cycle, under 1.98", responses));
+    endtask
+  endclass
+
+  bench_runner runner;
 
   initial begin : main
     int limit;
@@ -1549,27 +1555,28 @@ module zorilla_rsp_tb;
     scoreboard = new(model);
     traffic = new(traffic_random, model);
     ahb = new(bus_random);
+    runner = new();
     for (int i = 0; i < 2; i++) pass_history[i] = '0;
 
-    power_on();
+    runner.power_on();
     case (test_name)
-      "traffic": test_traffic();
-      "late": test_late();
-      "chain": test_chain();
-      "full": test_full();
-      "nocredit": test_nocredit();
-      "errors": test_errors();
-      "contend": test_contend();
-      "reset": test_reset();
-      "registers": test_registers();
-      "workload": test_workload();
+      "traffic": runner.test_traffic();
+      "late": runner.test_late();
+      "chain": runner.test_chain();
+      "full": runner.test_full();
+      "nocredit": runner.test_nocredit();
+      "errors": runner.test_errors();
+      "contend": runner.test_contend();
+      "reset": runner.test_reset();
+      "registers": runner.test_registers();
+      "workload": runner.test_workload();
       default: bench_report::fail($sformatf("no test named %s", test_name));
     endcase
 
-    drain("end of test");
-    link(LINK_CREDITS_MAX);
-    cycles(200);
-    check_registers("at the end");
+    runner.drain("end of test");
+    runner.link(LINK_CREDITS_MAX);
+    runner.cycles(200);
+    runner.check_registers("at the end");
     if (!ahb.idle()) bench_report::fail("register bus still busy at the end");
     if (traffic.credits[0] != RESPONSE_CREDITS || traffic.credits[1] != RESPONSE_CREDITS)
       bench_report::fail($sformatf("senders hold %0d and %0d credits at rest, expected %0d each",
