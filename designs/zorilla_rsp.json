@@ -64,14 +64,16 @@
     ],
     "inc": [],
     "plusargs": [
-      "+test=traffic",
+      "+test=traffic +seed=1",
+      "+test=traffic +seed=2",
+      "+test=traffic +seed=3",
       "+test=late",
       "+test=chain",
       "+test=full",
-      "+test=backpressure",
+      "+test=nocredit",
       "+test=errors",
-      "+test=onebank",
-      "+test=resets",
+      "+test=contend",
+      "+test=reset",
       "+test=registers",
       "+test=workload"
     ]
