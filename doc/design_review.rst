@@ -83,7 +83,7 @@ Bench runs are named by their plusargs (see the verification page).
      - The count is one short if the owner is not in the sharer vector.
      - low
      - The sharer vector includes the owner.
-     - ``test=smoke``
+     - ``test=traffic``
    * - L-3
      - An agent named in two late updates, or already in the sharer vector, is counted twice.
      - low
