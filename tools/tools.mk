@@ -35,3 +35,5 @@ CHECK_CORES := 8-10
 CHECK_THREADS := 3
 CHECK_LAYOUT = taskset -c $(CHECK_CORES) laypnr -exit -no_splash -threads $(CHECK_THREADS)
 CHECK_SIMULATE = taskset -c $(CHECK_CORES) poppy sim --threads $(CHECK_THREADS)
+# options that laypnr adds to OpenROAD's commands in the layout scripts
+export LAYOUT_HOOKS := tools/layout_hooks.tcl
