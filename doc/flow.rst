@@ -1,7 +1,7 @@
 Implementation flow
 ===================
 
-The flow takes each level from RTL to a legal global placement with scan, one Tcl script per stage, each saving a database under ``build/LEVEL/``.
+The flow takes each level from RTL to a routed database and its GDS, one Tcl script per stage, each saving a database under ``build/LEVEL/``.
 It is driven by ``flow/flow.mk``, which the top Makefile includes, and calls its tools through ``tools/tools.mk`` (see the tools page in ``tools/``).
 A stage's stamp holds a hash of the content of its inputs, so make redoes a stage when an input changes and not when a file is only newer.
 
@@ -36,7 +36,28 @@ Stages
      - ``flow/legalize.tcl``
      - port buffers, electrical repair, detailed placement and the flow's checks
 
-``flow/report.tcl`` times the legal placement at the slow corner with the functional constraints, and ``flow/abstract.tcl`` writes the bank's LEF abstract and slow Liberty view from it, which the top places and times.
+   * - ``8_cts.odb``
+     - ``flow/clock_tree.tcl``
+     - clock tree, port budgets against it, setup and hold repair at the slow and fast corners
+   * - ``9_global_route.odb``
+     - ``flow/global_route.tcl``
+     - global route, repair on the routed estimates and the overflow check
+   * - ``10_route.odb``
+     - ``flow/detailed_route.tcl``
+     - filler and decap cells, detailed route
+   * - ``11_eco.odb``
+     - ``flow/eco.tcl``
+     - repair on extracted wires, with the changed nets routed again
+   * - ``final.odb``, ``final.def``
+     - ``flow/final.tcl``
+     - supply, placement and macro checks of the routed level
+   * - ``final.gds``
+     - ``flow/merge_gds.py``
+     - the DEF streamed by KLayout with the drawings of the cells and of the bank
+
+``flow/report.tcl`` times the legal placement at the slow corner with the functional constraints.
+The stages from the clock tree on read both corners (``flow/corners.tcl``) and print their figures at each corner in their logs (``flow/figures.tcl``).
+``flow/abstract.tcl`` writes the bank's LEF abstract and its Liberty view at each corner, which the top places and times.
 The settings of each level stand by stage in ``flow/collector_bank.tcl`` and ``flow/zorilla_rsp.tcl``.
 
 The flow stops on a constraint that matches nothing, an unconstrained endpoint after stitching, a macro that is outside the core, off the manufacturing grid, unfixed or overlapping another, and a supply pin that is not on a supply net or a grid that is cut apart.
@@ -55,6 +76,14 @@ Targets
      - ``build/LEVEL/units.csv``, the cell count by unit of each level
    * - ``place-bank``, ``place-top``
      - the legal placement, its DEF and ``timing.rpt``
+   * - ``route-bank``, ``route-top``
+     - the routed level, ``final.odb`` and ``final.def``
+   * - ``gds-bank``, ``gds-top``
+     - ``final.gds`` of a level
+   * - ``signoff``
+     - both levels rebuilt to GDS and signed off, the bank first, then the targets listed in ``SIGNOFF_OWN``
+   * - ``signoff-bank``, ``signoff-top``
+     - the sign-off command on one level, with its report in ``build/signoff/LEVEL``
    * - ``check-floorplan-bank``, ``check-floorplan-top``
      - the floorplan and scan targets held on the placed level
    * - ``flow-cases``
@@ -66,7 +95,9 @@ Targets
    * - ``ci-flow``
      - all that CI runs for the layout: the bank through placement, its checks, its proof and early sign-off of both levels
 
-The top's targets need the bank's abstract, which ``place-top`` builds first.
+The top's targets need the views of the routed bank, which ``place-top`` builds first.
+Early sign-off of the top reads views of the placed bank instead (``build/collector_bank/placed``), so that CI does not route the bank.
+``SIGNOFF_OWN`` is empty in the flow and takes the targets of the project's own sign-off scripts (scan shift, four-state reset, flat timing, utilization, channels, SLVT share and skew), for example ``make signoff SIGNOFF_OWN="own-checks"``.
 
 Floorplan
 ---------

@@ -62,3 +62,30 @@ proc read_constraints {file} {
     set faults [regexp -all -line {not found|does nothing|matches nothing} $text]
     if {$faults} { error "$faults constraints in $file match nothing" }
 }
+
+# places in a global route's congestion report that are short of real tracks, not only of those that the
+# layer adjustment leaves; the report names no layer, so each place is taken back through the largest adjustment
+proc overflow_count {report adjustments} {
+    if {![file exists $report]} { return 0 }
+    set largest [tcl::mathfunc::max {*}[dict values $adjustments]]
+    set file [open $report]
+    set text [read $file]
+    close $file
+    set over 0
+    set short 0
+    foreach {all capacity usage} [regexp -all -inline {capacity:(\d+) usage:(\d+)} $text] {
+        incr over
+        if {$usage > $capacity / (1.0 - $largest)} { incr short }
+    }
+    puts "global route: $over places over the adjusted capacity, $short short of real tracks"
+    return $short
+}
+
+# markers in the router's violation report
+proc marker_count {report} {
+    if {![file exists $report]} { return 0 }
+    set file [open $report]
+    set text [read $file]
+    close $file
+    return [regexp -all -line {^\s*violation type} $text]
+}

@@ -4,7 +4,8 @@ set core_margin 1.08
 set pin_layer M4
 set sram_halo 1.0
 set sram_gap 2.7
-set sram_pin_strip 4.0
+# the write data of both SRAMs is one bus, which runs along their pin edge from one to the other
+set sram_pin_strip 8.0
 
 # power grid
 set top_grid_layer M5
@@ -12,6 +13,8 @@ set top_grid_layer M5
 # routing
 set min_routing_layer M2
 set max_routing_layer M5
+set min_clock_routing_layer M4
+set routing_adjustment {M2 0.2 M3 0.25 M4 0.15 M5 0.25}
 
 # placement
 set place_density 0.62
@@ -25,3 +28,27 @@ set scan_chains {clk {0 1 2 3 4 5 6 7}}
 set synchronizer_first_stage {*.meta$*}
 # edge of the scan pins, where every chain starts and ends
 set scan_exit east
+
+# clock tree
+set clock_wire_layer M5
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_max_skew 25
+set clock_max_slew 50
+
+# timing repair
+set setup_margin 20
+set hold_margin 15
+# delay cells for hold, which the scan chains need most, since every chain runs from QN straight to SI
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+
+# routed timing repair
+set eco_setup_margin 5
+set eco_hold_margin 5
+
+# fill
+# each threshold has its own implant, so the gaps next to a cell take fillers of its threshold
+set filler_cells {}
+foreach vt {R L SL} {
+    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} { lappend filler_cells ${cell}_ASAP7_75t_$vt }
+}

@@ -62,6 +62,30 @@ check_macros
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
     -halo_width_x $sram_halo -halo_width_y $sram_halo
 
+# rows beside the SRAMs
+# the rows between and around the SRAMs carry rails alone, because a cell placed there could be
+# wired only through the SRAMs' pin edge, which the SRAM buses already fill
+# the blockages stop at the taps, which must stay clear of them
+set sram_edge [[[lindex $srams 0] getBBox] xMax]
+set taps {}
+foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if {[$inst isFixed] && ![[$inst getMaster] isBlock] && [$box xMin] < $sram_edge} {
+        dict lappend taps [$box yMin] [list [$box xMin] [$box xMax]]
+    }
+}
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box xMin] >= $sram_edge} continue
+    set spans [expr {[dict exists $taps [$box yMin]] ? [lsort -integer -index 0 [dict get $taps [$box yMin]]] : {}}]
+    set x [$box xMin]
+    foreach span [concat $spans [list [list $sram_edge $sram_edge]]] {
+        lassign $span left right
+        if {$left > $x} { odb::dbBlockage_create $block $x [$box yMin] [expr {min($left, $sram_edge)}] [$box yMax] }
+        set x [expr {max($x, $right)}]
+    }
+}
+
 # room at the SRAM pins
 # a strip along each pin edge is kept free of the first placement for the hold buffers that the SRAM inputs need
 foreach inst $srams {
@@ -76,7 +100,9 @@ foreach inst $srams {
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 set die_height [expr {[[$block getDieArea] yMax] / double($dbu)}]
 set die_width [expr {[[$block getDieArea] xMax] / double($dbu)}]
-place_pin -pin_name clk -layer $pin_layer -location [list [expr {$die_width - 0.048}] [expr {$die_height / 2}]] -pin_size {0.096 0.024}
+# the clock pin sits on an M4 track, since the router draws its wider wire on tracks alone
+set clock_y [expr {0.012 + round(($die_height / 2 - 0.012) / $pitch) * $pitch}]
+place_pin -pin_name clk -layer $pin_layer -location [list [expr {$die_width - 0.048}] $clock_y] -pin_size {0.096 0.024}
 set_io_pin_constraint -region right:* -pin_names [get_ports *]
 place_pins -hor_layers $pin_layer -ver_layers M5 -min_distance 1 -min_distance_in_tracks
 

@@ -30,19 +30,27 @@ zorilla_rsp_CLOCKS := clk hclk
 zorilla_rsp_CONSTANTS := scan_en test_mode
 zorilla_rsp_BLOCK_LIBS := $(BUILD)/$(BANK)/$(BANK)_slow.lib
 zorilla_rsp_BLOCK_LEFS := $(BUILD)/$(BANK)/$(BANK).lef
+zorilla_rsp_BLOCK_GDS := $(BUILD)/$(BANK)/final.gds
 
 CELL_LEFS := $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 FLOW_COMMON := flow/libraries.tcl flow/checks.tcl tools/tools.mk
 # every stage that times the top reads the bank's views, so they are among its inputs
 level_inputs = $(FLOW_COMMON) $($*_BLOCK_LIBS) $($*_BLOCK_LEFS)
+# the stages after placement repair the slow and the fast corner
+corner_inputs = $(level_inputs) flow/corners.tcl flow/figures.tcl constraints/$*_func.sdc $(LAYOUT_HOOKS) \
+    $(subst _slow.lib,_fast.lib,$($*_BLOCK_LIBS))
 
-.PHONY: FORCE synth-bank synth-top place-bank place-top units check-floorplan-bank check-floorplan-top flow-cases early ci-flow
+.PHONY: FORCE synth-bank synth-top place-bank place-top route-bank route-top gds-bank gds-top units check-floorplan-bank check-floorplan-top flow-cases early ci-flow
 .SECONDARY:
 
 synth-bank: $(BUILD)/$(BANK)/1_synth.v
 synth-top: $(BUILD)/$(TOP)/1_synth.v
 place-bank: $(BUILD)/$(BANK)/7_legal.def $(BUILD)/$(BANK)/timing.rpt
 place-top: $(BUILD)/$(TOP)/7_legal.def $(BUILD)/$(TOP)/timing.rpt
+route-bank: $(BUILD)/$(BANK)/final.def
+route-top: $(BUILD)/$(TOP)/final.def
+gds-bank: $(BUILD)/$(BANK)/final.gds
+gds-top: $(BUILD)/$(TOP)/final.gds
 units: $(BUILD)/$(BANK)/units.csv $(BUILD)/$(TOP)/units.csv
 
 # synthesis
@@ -110,6 +118,44 @@ $(BUILD)/%/7_legal.sig: $(BUILD)/%/6_stitch.odb FORCE
 $(BUILD)/%/7_legal.odb: $(BUILD)/%/7_legal.sig
 	$(call layout,6_stitch,,flow/legalize.tcl)
 
+$(BUILD)/%/8_cts.sig: $(BUILD)/%/7_legal.odb FORCE
+	@flow/stamp.sh $@ $< flow/clock_tree.tcl flow/$*.tcl $(corner_inputs)
+
+$(BUILD)/%/8_cts.odb: $(BUILD)/%/8_cts.sig
+	$(call layout,7_legal,,flow/clock_tree.tcl)
+
+$(BUILD)/%/9_global_route.sig: $(BUILD)/%/8_cts.odb FORCE
+	@flow/stamp.sh $@ $< flow/global_route.tcl flow/$*.tcl $(corner_inputs)
+
+$(BUILD)/%/9_global_route.odb: $(BUILD)/%/9_global_route.sig
+	$(call layout,8_cts,,flow/global_route.tcl)
+
+$(BUILD)/%/10_route.sig: $(BUILD)/%/9_global_route.odb FORCE
+	@flow/stamp.sh $@ $< flow/detailed_route.tcl flow/$*.tcl $(corner_inputs)
+
+$(BUILD)/%/10_route.odb: $(BUILD)/%/10_route.sig
+	$(call layout,9_global_route,,flow/detailed_route.tcl)
+
+$(BUILD)/%/11_eco.sig: $(BUILD)/%/10_route.odb FORCE
+	@flow/stamp.sh $@ $< flow/eco.tcl flow/$*.tcl $(corner_inputs)
+
+$(BUILD)/%/11_eco.odb: $(BUILD)/%/11_eco.sig
+	$(call layout,10_route,,flow/eco.tcl)
+
+$(BUILD)/%/final.sig: $(BUILD)/%/11_eco.odb FORCE
+	@flow/stamp.sh $@ $< flow/final.tcl flow/$*.tcl $(level_inputs)
+
+$(BUILD)/%/final.odb: $(BUILD)/%/final.sig
+	$(call layout,11_eco,,flow/final.tcl)
+
+$(BUILD)/%/final.def: $(BUILD)/%/final.odb
+	@test -f $@
+
+# stream the routed level with the drawings of its cells and blocks
+$(BUILD)/%/final.gds: $(BUILD)/%/final.def flow/merge_gds.py $$($$*_BLOCK_GDS)
+	DEF=$< OUT=$@ BLOCK_LEFS="$($*_BLOCK_LEFS)" BLOCK_GDS="$($*_BLOCK_GDS)" \
+	    $(PINNED) klayout -zz -r flow/merge_gds.py > $(BUILD)/$*/final_gds.log 2>&1 || (tail -20 $(BUILD)/$*/final_gds.log; exit 1)
+
 $(BUILD)/%/7_legal.def: $(BUILD)/%/7_legal.odb flow/write_def.tcl
 	$(call layout,7_legal,,flow/write_def.tcl)
 
@@ -130,13 +176,26 @@ $(BUILD)/%/equivalence.txt: $(BUILD)/%/7_legal_proof.v
 	CONTROL_RULE=$(if $(word 2,$($*_CLOCKS)),off,on) \
 	$(PROVE) $* $< $(BUILD)/$*/stages $@ $($*_RTL)
 
-# views of the placed bank for the top
-$(BUILD)/$(BANK)/$(BANK).lef: $(BUILD)/$(BANK)/7_legal.odb flow/abstract.tcl
-	CORNER=FF $(call layout,7_legal,$(BANK),flow/abstract.tcl,_fast)
-	CORNER=TT $(call layout,7_legal,$(BANK),flow/abstract.tcl,_typical)
-	CORNER=SS $(call layout,7_legal,$(BANK),flow/abstract.tcl,_slow)
+# views of the routed bank for the top, one corner to a session
+# the views are written without the input drivers, which the timing model would add to every arc
+$(BUILD)/$(BANK)/views.sdc: constraints/$(BANK)_func.sdc
+	grep -v set_driving_cell $< > $@
+
+bank_views = CORNER=$(1) VIEWS_SDC=$(BUILD)/$(BANK)/views.sdc VIEWS=$(2) $(call layout,$(3),$(BANK),flow/abstract.tcl,_$(4))
+
+$(BUILD)/$(BANK)/$(BANK).lef: $(BUILD)/$(BANK)/final.odb $(BUILD)/$(BANK)/views.sdc flow/abstract.tcl
+	$(call bank_views,FF,routed,final,fast)
+	$(call bank_views,TT,routed,final,typical)
+	$(call bank_views,SS,routed,final,slow)
 
 $(BUILD)/$(BANK)/$(BANK)_slow.lib $(BUILD)/$(BANK)/$(BANK)_typical.lib $(BUILD)/$(BANK)/$(BANK)_fast.lib: $(BUILD)/$(BANK)/$(BANK).lef
+
+# views of the placed bank, for early sign-off of the top in CI
+$(BUILD)/$(BANK)/placed/$(BANK).lef: $(BUILD)/$(BANK)/7_legal.odb $(BUILD)/$(BANK)/views.sdc flow/abstract.tcl
+	mkdir -p $(dir $@)
+	$(call bank_views,FF,placed,7_legal,fast)
+	$(call bank_views,TT,placed,7_legal,typical)
+	$(call bank_views,SS,placed,7_legal,slow)
 
 # floorplan and scan targets
 check = env LEVEL=$(1) IN=$(2) NETLIST=$(BUILD)/$(1)/1_synth.v SETTINGS=$(3) $(LAYOUT) scripts/check_floorplan.tcl
@@ -177,12 +236,32 @@ flow-cases: $(BUILD)/$(BANK)/7_legal.odb
 # early sign-off of each level: the bank as placed, the top as synthesized
 SIGNOFF = $(PINNED) signoff
 
-early: $(BUILD)/$(BANK)/7_legal.def $(BUILD)/$(TOP)/1_synth.v $(BUILD)/$(BANK)/$(BANK).lef
+early: $(BUILD)/$(BANK)/7_legal.def $(BUILD)/$(TOP)/1_synth.v $(BUILD)/$(BANK)/placed/$(BANK).lef
 	$(SIGNOFF) run signoff/$(BANK).toml --early $(BUILD)/$(BANK)/7_legal.def > $(BUILD)/$(BANK)/early.log 2>&1 \
 	    || (tail -30 $(BUILD)/$(BANK)/early.log; exit 1)
-	$(SIGNOFF) run signoff/$(TOP).toml --early $(BUILD)/$(TOP)/1_synth.v > $(BUILD)/$(TOP)/early.log 2>&1 \
+	$(SIGNOFF) run signoff/$(TOP).toml --early $(BUILD)/$(TOP)/1_synth.v -D bank_views=$(BUILD)/$(BANK)/placed \
+	    > $(BUILD)/$(TOP)/early.log 2>&1 \
 	    || (tail -30 $(BUILD)/$(TOP)/early.log; exit 1)
 	@tail -n 1 $(BUILD)/$(BANK)/early.log $(BUILD)/$(TOP)/early.log
 
 # what CI runs: the bank through placement with its checks, its proof, and early sign-off
 ci-flow: place-bank check-floorplan-bank flow-cases $(BUILD)/$(BANK)/equivalence.txt early
+
+# sign-off of both levels, the bank's run first because the top's check of levels reads it
+# the project's own sign-off scripts join through SIGNOFF_OWN, a list of targets that must pass too
+SIGNOFF_OWN ?=
+SIGNOFF_CORES ?= $(THREADS)
+
+.PHONY: signoff signoff-bank signoff-top
+
+signoff: signoff-bank signoff-top $(SIGNOFF_OWN)
+
+signoff-bank: $(BUILD)/$(BANK)/final.gds $(BUILD)/$(BANK)/final.def
+	$(SIGNOFF) run -j $(SIGNOFF_CORES) signoff/$(BANK).toml > $(BUILD)/$(BANK)/signoff.log 2>&1 \
+	    || (tail -30 $(BUILD)/$(BANK)/signoff.log; exit 1)
+	@tail -n 1 $(BUILD)/$(BANK)/signoff.log
+
+signoff-top: signoff-bank $(BUILD)/$(TOP)/final.gds $(BUILD)/$(TOP)/final.def
+	$(SIGNOFF) run -j $(SIGNOFF_CORES) signoff/$(TOP).toml > $(BUILD)/$(TOP)/signoff.log 2>&1 \
+	    || (tail -30 $(BUILD)/$(TOP)/signoff.log; exit 1)
+	@tail -n 1 $(BUILD)/$(TOP)/signoff.log

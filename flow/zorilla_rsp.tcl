@@ -24,6 +24,8 @@ set top_grid_layer M7
 # routing
 set min_routing_layer M2
 set max_routing_layer M7
+set min_clock_routing_layer M4
+set routing_adjustment {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
 
 # placement
 set place_density 0.60
@@ -37,3 +39,27 @@ set scan_chains {clk {32 33 34 35 36 37 38} hclk {39}}
 set synchronizer_first_stage {*.meta$*}
 # edge of the scan pins, where every chain starts and ends
 set scan_exit north
+
+# clock tree
+set clock_wire_layer M5
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_max_skew 25
+set clock_max_slew 50
+
+# timing repair
+set setup_margin 20
+set hold_margin 15
+# delay cells for hold, which the scan chains need most, since every chain runs from QN straight to SI
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+
+# routed timing repair
+set eco_setup_margin 5
+set eco_hold_margin 5
+
+# fill
+# each threshold has its own implant, so the gaps next to a cell take fillers of its threshold
+set filler_cells {}
+foreach vt {R L SL} {
+    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} { lappend filler_cells ${cell}_ASAP7_75t_$vt }
+}

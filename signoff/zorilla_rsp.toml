@@ -1,6 +1,10 @@
 include = "signoff/zorilla_rsp.limits.toml"
 design = "designs/zorilla_rsp.json"
 
+# views of the routed bank; early sign-off in CI points this at the placed bank's
+[vars]
+bank_views = "build/collector_bank"
+
 [files]
 synth = "build/zorilla_rsp/1_synth.v"
 def = "build/zorilla_rsp/final.def"
@@ -24,8 +28,8 @@ model = ["models/fakeram7_64x256.sv"]
 
 [[macro]]
 name = "collector_bank"
-lef = "build/collector_bank/collector_bank.lef"
-lib = { slow = "build/collector_bank/collector_bank_slow.lib", typical = "build/collector_bank/collector_bank_typical.lib", fast = "build/collector_bank/collector_bank_fast.lib" }
+lef = "$bank_views/collector_bank.lef"
+lib = { slow = "$bank_views/collector_bank_slow.lib", typical = "$bank_views/collector_bank_typical.lib", fast = "$bank_views/collector_bank_fast.lib" }
 gds = "build/collector_bank/final.gds"
 
 # the chain ports in functional mode, where the specification gives them no budget

@@ -1,0 +1,71 @@
+source flow/$::env(LEVEL).tcl
+source flow/checks.tcl
+source flow/figures.tcl
+read_db $::env(IN)
+source flow/corners.tcl
+set ::clock_tree_built 1
+read_constraints $::env(SDC)
+set_propagated_clock [all_clocks]
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_routing_layer
+set_dont_use $dont_use
+unset_dont_use $hold_cells
+
+# routed timing
+set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
+extract_parasitics -ext_model_file $rules
+report_figures routed
+sta::with_output_to_variable limits {report_check_types -max_slew -max_capacitance -violators}
+puts $limits
+if {[worst_slack -max] >= 0 && [worst_slack -min] >= 0 && [string trim $limits] eq ""} {
+    puts "eco: routed timing is met, nothing to mend"
+    write_db $::env(OUT)
+    return
+}
+
+# cells as they stand before the repair
+set block [ord::get_db_block]
+set before {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isFiller]} continue
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+# repair on the extracted wires
+remove_fillers
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $eco_setup_margin
+repair_timing -hold -hold_margin $eco_hold_margin
+detailed_placement
+filler_placement $filler_cells
+global_connect
+
+# every net on a new, resized or moved cell is routed again
+set nets {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isFiller]} continue
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} { dict set nets [$net getName] $net }
+    }
+}
+dict for {name net} $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+puts "eco: [dict size $nets] nets to route again"
+global_route -end_incremental
+set violations [file rootname $::env(OUT)]_drc.rpt
+detailed_route -output_drc $violations -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer -verbose 1
+check_placement -verbose
+check_supplies
+write_db $::env(OUT)
+
+extract_parasitics -ext_model_file $rules
+report_figures eco
+set markers [marker_count $violations]
+puts "detailed route violations: $markers"
+if {$markers} { error "the ECO's route leaves $markers violations, see $violations" }

@@ -1,0 +1,44 @@
+source flow/$::env(LEVEL).tcl
+source flow/checks.tcl
+source flow/figures.tcl
+read_db $::env(IN)
+source flow/corners.tcl
+set ::clock_tree_built 1
+read_constraints $::env(SDC)
+set_propagated_clock [all_clocks]
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_wire_rc -clock -layer $clock_wire_layer
+set_dont_use $dont_use
+unset_dont_use $hold_cells
+
+# routing resources
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_routing_layer
+foreach {layer adjustment} $routing_adjustment { set_global_routing_layer_adjustment $layer $adjustment }
+
+# route, then repair on the routed wires
+set congestion [file rootname $::env(OUT)]_congestion.rpt
+global_route -congestion_report_file $congestion -congestion_iterations 100 -allow_congestion -verbose
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+repair_design
+detailed_placement
+global_route -end_incremental -congestion_report_file $congestion -allow_congestion
+check_placement -verbose
+global_connect
+check_supplies
+
+estimate_parasitics -global_routing
+report_figures global_route
+report_check_types -max_slew -max_capacitance -max_fanout
+
+write_db $::env(OUT)
+
+# overflow stops the flow here, after the database is saved for a look at the congestion
+set overflow [overflow_count $congestion $routing_adjustment]
+if {$overflow} { error "global route overflows in $overflow places, see $congestion" }
