@@ -501,30 +501,28 @@ ruleset pick: Entry do
     -- B4: read each half whose SRAM is not written this cycle, then hand over
     if b4.valid then
       if b4.half[0] & b4.half[1] then
-        if true then
-          t := entries[b4.entry].tid;
-          assert txns[t].phase = ISSUED "completion for a TID that is not outstanding";
-          assert entries[b4.entry].count = 0 & !entries[b4.entry].await_update "completion before its count reached zero";
-          assert forall a: Agent do txns[t].snooped[a] -> txns[t].counted[a] endforall "completion before every snooped agent answered";
-          assert !txns[t].late | txns[t].last_applied "completion before its last update";
-          assert forall u: Tid do !txns[t].earlier[u] endforall "completion overtook an older request to its line";
-          assert entries[b4.entry].data_counted = txns[t].owner_data "completion type differs from the data received";
-          if entries[b4.entry].data_counted then
-            assert b4.data[0] = OWNER_LINE & b4.data[1] = OWNER_LINE "completion carries a line other than the owner's";
-          endif;
-          for u: Tid do
-            if txns[u].phase = ISSUED then txns[u].earlier[t] := false; endif;
-          endfor;
-          clear_txn(t);
-          if quiet() then busy_requests := 0; endif;
-          tid_map[t] := false;
-          undefine entries[b4.entry];
-          entries[b4.entry].valid := false;
-          undefine sram[b4.entry];
-          credit_return := true;
-          undefine b4;
-          b4.valid := false;
+        t := entries[b4.entry].tid;
+        assert txns[t].phase = ISSUED "completion for a TID that is not outstanding";
+        assert entries[b4.entry].count = 0 & !entries[b4.entry].await_update "completion before its count reached zero";
+        assert forall a: Agent do txns[t].snooped[a] -> txns[t].counted[a] endforall "completion before every snooped agent answered";
+        assert !txns[t].late | txns[t].last_applied "completion before its last update";
+        assert forall u: Tid do !txns[t].earlier[u] endforall "completion overtook an older request to its line";
+        assert entries[b4.entry].data_counted = txns[t].owner_data "completion type differs from the data received";
+        if entries[b4.entry].data_counted then
+          assert b4.data[0] = OWNER_LINE & b4.data[1] = OWNER_LINE "completion carries a line other than the owner's";
         endif;
+        for u: Tid do
+          if txns[u].phase = ISSUED then txns[u].earlier[t] := false; endif;
+        endfor;
+        clear_txn(t);
+        if quiet() then busy_requests := 0; endif;
+        tid_map[t] := false;
+        undefine entries[b4.entry];
+        entries[b4.entry].valid := false;
+        undefine sram[b4.entry];
+        credit_return := true;
+        undefine b4;
+        b4.valid := false;
       else
         for h: Beat do
           if !b4.half[h] & !written[h] then
