@@ -187,7 +187,10 @@ The block's behaviour is not specified when one is broken.
 * ``dir_sharers`` contains the owner when ``dir_owner_valid`` is high, and the owner is not the requester.
 * A late update and every response for a TID come after the cycle of that TID's request transfer.
 * A late update names only agents that were not yet snooped for that TID (neither in ``dir_sharers`` nor in an earlier update), and never the requester.
-* A request with ``dir_late`` low gets no update.
+* A request with ``dir_late`` low gets no update, and no update follows the one with ``upd_last``.
+* Only the last update of a TID may name no agent.
+* Every agent that responds was snooped, either through ``dir_sharers`` or through an update, which may still be on its way. A response from an agent that was never snooped can't be told from one that overtook its update, so it is counted.
+* Every update and response for a TID, a faulty one included, reaches the block before the TID is used again.
 
 Late sharer updates
 -------------------
@@ -269,6 +272,8 @@ The count is signed, because an update may come after the responses of the agent
 A response and an update for one transaction in one cycle are both applied in that cycle, and the outcome is the same as in either order.
 
 A transaction completes when its count is zero and no update is awaited.
+A request whose count starts at zero and that awaits no update completes without any response.
+An acknowledgment from the owner is counted like any other, and the completion then carries no data.
 An update is awaited from a request with ``dir_late`` until an update with ``upd_last`` has been taken.
 Once it has completed, further beats and updates for its TID are unknown (rule 2), until the TID is used again.
 
