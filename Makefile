@@ -3,21 +3,31 @@
 include flow/flow.mk
 include scripts/checks.mk
 
-SIGNOFF_JOBS ?= 8
-SIGNOFF_RUN = $(SIGNOFF) run -j $(SIGNOFF_JOBS)
-
-.PHONY: all bench ci model
+.PHONY: all bench bench-top bench-bank ci model model-faults
 
 all: place-bank place-top
 
-# testbench, design description and locked limits of both levels
-bench:
-	$(SIGNOFF_RUN) signoff/$(TOP).toml --only lock,design,bench --out $(BUILD)/signoff/bench_$(TOP)
-	$(SIGNOFF_RUN) signoff/$(BANK).toml --only lock,design,bench --out $(BUILD)/signoff/bench_$(BANK)
+# testbench, mutants, design description and locked limits of each level
+# the two levels and the flow run side by side on cores of their own
+BENCH_CHECKS := lock,design,bench,mutants
+
+bench-top:
+	taskset -c 8-11 signoff run -j 4 signoff/$(TOP).toml --only $(BENCH_CHECKS) --out $(BUILD)/signoff/bench_$(TOP) \
+	    > $(BUILD)/bench_$(TOP).log 2>&1 || (tail -30 $(BUILD)/bench_$(TOP).log; exit 1)
+	@grep -E '^(PASS|FAIL)|survivor|^SIGNOFF' $(BUILD)/bench_$(TOP).log
+
+bench-bank:
+	taskset -c 12-14 signoff run -j 3 signoff/$(BANK).toml --only $(BENCH_CHECKS) --out $(BUILD)/signoff/bench_$(BANK) \
+	    > $(BUILD)/bench_$(BANK).log 2>&1 || (tail -30 $(BUILD)/bench_$(BANK).log; exit 1)
+	@grep -E '^(PASS|FAIL)|survivor|^SIGNOFF' $(BUILD)/bench_$(BANK).log
+
+bench: bench-top bench-bank
 
 # what every landing runs
-ci: bench ci-flow
+ci:
+	mkdir -p $(BUILD)
+	$(MAKE) -j 3 bench-top bench-bank ci-flow
 
 # protocol models, outside CI
-model:
-	$(MAKE) -f model/model.mk model
+model model-faults:
+	$(MAKE) -f model/model.mk $@
