@@ -24,6 +24,7 @@ bench-bank:
 bench: bench-top bench-bank
 
 # what every landing runs
+.NOTPARALLEL: ci-flow
 ci:
 	mkdir -p $(BUILD)
 	$(MAKE) -j 3 bench-top bench-bank ci-flow
