@@ -21,45 +21,61 @@ A request goes to the bank chosen by a hash of its line address.
      - Level
      - Contents
      - Planned cells
+     - Synthesized cells
    * - Directory ingress
      - top
      - request and update port registers, address hash, TID map (256 entries of valid and bank, three read ports), entry credits for each bank
      - 4,000
+     - 714 and TID map 4,708
    * - Response ingress and crossbar
      - top
      - two port registers, two credit FIFOs of four entries (bypassed when empty), header check, map lookup, 2x4 crossbar, four output registers
      - 8,000
+     - 8,849
    * - Completion packer
      - top
      - four input buffers of two entries with credits, round-robin over the banks, slot packing, flit buffer control and bypass, output flit register, link credit counter
      - 6,000
+     - 14,411
    * - Flit buffer
      - top
      - two 64x256 SRAMs, one half flit each, 64 flits
+     - macros
      - macros
    * - Pass-through
      - top
      - 576 bits, two flop stages, no reset, no clock gate
      - 1,500
+     - 2,304
    * - Registers
      - top
      - AHB-Lite slave on ``hclk``, handshake crossings to ``clk``, reset synchronizers
      - 1,500
+     - 1,051
    * - Tracker and count loop
      - bank
      - ``N_ENTRIES`` entries of count, acknowledged mask, tag, TID, requester, owner, flags and chain link, one-cycle count loop
      - 15,000
+     - 17,302
    * - Data store
      - bank
      - two 64x256 SRAMs, write and read arbitration, 512-bit read staging
      - 3,000
+     - 1,596, and 782 in the port registers
    * - Completion select
      - bank
-     - oldest ready entry, sent bit, chain release, output register
+     - round-robin choice of a ready entry, sent bit, chain release, output register
      - 4,000
+     - 2,009
+
+The synthesized counts are those of the first synthesis with ``N_ENTRIES`` at 48, before scan and repair, with each unit kept apart (the cell-count run record).
+The bank comes to 21,986 cells, against the specification's estimate of 22,000.
+The top comes to 29,572 cells, against the plan's 21,000 and the specification's 16,000.
+Most of the difference is in the packer, whose input buffers hold two completions of 546 bits for each bank, and in the registers of the response ports and the pass-through, because every flop of the kit's scan-ready set has only an inverted output.
+The planned size of the top is corrected to 30,000 cells.
 
 ``N_ENTRIES`` sets the tracker size within the accepted range of 32 to 64 entries.
-Every value in the range is a complete tracker, so the value is chosen after the first synthesis to bring the bank nearest 22,000 cells.
+Every value in the range is a complete tracker, so the value is chosen after the first synthesis to bring the bank nearest 22,000 cells. Each entry adds about 400 cells, so 48 entries (21,986 cells) is the nearest, and ``N_ENTRIES`` stays at 48.
 The SRAM depth stays 64.
 
 Pipeline and latency
@@ -86,7 +102,8 @@ A request that has been taken is therefore allocated a fixed number of cycles la
      - SRAM read data into the staging register, which is the bank's output register
 
 The count loop reads and writes the entry state in one cycle, so no bypass is needed.
-It sets the clock under the SLVT cap, and it must keep 5% of the period as slack in this revision, because the early data completion adds a second count to it.
+It must keep 5% of the period (62.5 ps) as slack in this revision, because the early data completion adds a second count to it.
+Each entry keeps its own adders, so the loop holds no selection across entries, and at the first placement it had 259 ps of slack (the first-placement run record), while the bank's worst paths ran through completion select.
 
 Each SRAM is single-port.
 Beat 0 of a data response is written to the first SRAM and beat 1 to the second in the next cycle, so writes alternate and a line read takes each half in a cycle in which its SRAM is not written, at most two cycles.
