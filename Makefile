@@ -7,9 +7,9 @@ include scripts/checks.mk
 
 all: place-bank place-top
 
-# testbench, mutants, design description and locked limits of each level
+# testbench, coverage, mutants, design description and locked limits of each level
 # the two levels and the flow run side by side on cores of their own
-BENCH_CHECKS := lock,design,bench,mutants
+BENCH_CHECKS := lock,design,bench,coverage,mutants
 
 bench-top:
 	taskset -c 8-11 signoff run -j 4 signoff/$(TOP).toml --only $(BENCH_CHECKS) --out $(BUILD)/signoff/bench_$(TOP) \
