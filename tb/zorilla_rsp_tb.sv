@@ -128,6 +128,7 @@ module zorilla_rsp_tb;
   longint trace_from = -1;
   longint trace_to = -1;
   longint watchdog_cycles = 200000;
+  bit trace_short = 0;
 
   // clocks
   initial begin
@@ -158,6 +159,7 @@ module zorilla_rsp_tb;
   longint first_flit_cycle = -1;
   longint last_flit_cycle = -1;
   realtime last_clk_edge = 0;
+  realtime core_up_time = 0;
 
   // per-cycle checks, the reference model and the drivers
   always @(posedge clk) begin : engine
@@ -187,6 +189,7 @@ module zorilla_rsp_tb;
       reset_edges++;
     end else if (since_rise < 1000000) begin
       since_rise++;
+      if (since_rise == 2) core_up_time = $realtime;
     end
     if (reset_edges >= 2 && since_rise < 3 && (dir_ready !== 1'b0 || upd_ready !== 1'b0 || rsp0_credit !== 1'b0
                                               || rsp1_credit !== 1'b0 || cmp_valid !== 1'b0))
@@ -521,6 +524,10 @@ module zorilla_rsp_tb;
       traffic.directed.push_back(plan);
     endfunction
 
+    function void park(snoop_event e);
+      e.group = 1;
+    endfunction
+
     // resets
 
     task core_reset(real phase, int length, real release_phase);
@@ -693,6 +700,47 @@ module zorilla_rsp_tb;
       end
     endtask
 
+    // one transaction alone, drained before the next
+    task run_case(request_plan plan, string what);
+      send(plan);
+      wait_idle_directory();
+      drain(what);
+    endtask
+
+    // counting cases of the protocol models, on every bank and both ports
+    task count_cases();
+      request_plan plan;
+      for (int bank = 0; bank < BANKS; bank++) begin
+        int port = bank & 1;
+
+        // acknowledgments ahead of the update that adds one of them, count below zero
+        plan = make_plan(line_in_bank(bank), 0, 16'h0002, -1, 1);
+        void'(add_response(plan, 2, 0, 3, port));
+        void'(add_response(plan, 1, 0, 6, 1 - port));
+        void'(add_update(plan, 16'h0004, 1, 9));
+        run_case(plan, "LATE1");
+
+        // the update first, the added agent last
+        plan = make_plan(line_in_bank(bank), 0, 16'h0002, -1, 1);
+        void'(add_update(plan, 16'h0004, 1, 2));
+        void'(add_response(plan, 1, 0, 5, port));
+        void'(add_response(plan, 2, 0, 8, 1 - port));
+        run_case(plan, "LATE2");
+
+        // update and acknowledgment in one cycle
+        plan = make_plan(line_in_bank(bank), 0, 16'h0002, -1, 1);
+        void'(add_update(plan, 16'h0004, 1, 4));
+        void'(add_response(plan, 1, 0, 4, port));
+        void'(add_response(plan, 2, 0, 8, port));
+        run_case(plan, "SAME");
+
+        // the owner acknowledges instead of sending data
+        plan = make_plan(line_in_bank(bank), 0, 16'h0002, 1);
+        void'(add_response(plan, 1, 0, 3, port));
+        run_case(plan, "OWNACK");
+      end
+    endtask
+
     task test_late();
       watchdog_cycles = 40000;
 
@@ -713,6 +761,7 @@ module zorilla_rsp_tb;
       drain("late updates");
 
       same_cycle_cases();
+      count_cases();
       check_registers("after the same-cycle cases");
 
       mix(.requests(80), .sharers(8), .late(70), .delay(12), .hot(30));
@@ -805,6 +854,87 @@ module zorilla_rsp_tb;
       traffic.park_group = 0;
     endtask
 
+    // request 0x21 with a late update waits for an entry of a full bank
+    task full_bank_update(int bank, int capacity);
+      request_plan plan;
+      transaction taken;
+      longint released;
+      int earlier[4];
+      traffic.tid_reserved[8'h21] = 1;
+      for (int i = 0; i < capacity; i++) begin
+        plan = make_plan(line_in_bank(bank), 4, 16'h0020, -1);
+        park(add_response(plan, 5, 0, 2, i & 1));
+        send(plan);
+      end
+      wait_idle_directory();
+      traffic.tid_reserved[8'h21] = 0;
+      for (int i = 0; i < 4; i++) earlier[i] = model.errors[i];
+
+      plan = make_plan(line_in_bank(bank), 1, 16'h0007, -1, 1);
+      plan.tid = 8'h21;
+      void'(add_update(plan, 16'h0008, 1, 1));
+      void'(add_response(plan, 0, 0, 3, 0));
+      void'(add_response(plan, 2, 0, 4, 1));
+      void'(add_response(plan, 3, 0, 5, 0));
+      send(plan);
+      for (int i = 0; i < 60; i++) begin
+        @(negedge clk);
+        if (dir_ready !== 1'b0) bench_report::fail($sformatf("dir_ready high with bank %0d full", bank));
+      end
+      released = cycle;
+      traffic.release_group(1, cycle);
+      wait_idle_directory();
+      taken = model.live[8'h21];
+      if (taken == null || taken.request_cycle <= released)
+        bench_report::fail($sformatf("request 0x21 taken before bank %0d returned an entry", bank));
+      drain($sformatf("DR-1 in bank %0d", bank));
+      for (int i = 0; i < 4; i++)
+        if (model.errors[i] != earlier[i]) bench_report::fail("DR-1: a drop was counted for request 0x21");
+    endtask
+
+    // a freed entry keeps its old TID, which is reused one entry lower while the entry itself is allocated again,
+    // with that TID's updates and responses in the same cycle. the order assumes that the lowest free entry is
+    // taken first, which the interface leaves open, and shift 1 covers the even entries
+    task stale_tid_round(int bank, int capacity, int shift);
+      request_plan stale[$];
+      request_plan plan;
+      for (int i = 0; i < capacity; i++) begin
+        plan = make_plan(line_in_bank(bank), 0, 16'h0002, -1);
+        park(add_response(plan, 1, 0, 2, i & 1));
+        send(plan);
+        stale.push_back(plan);
+      end
+      wait_idle_directory();
+      traffic.release_group(1, cycle);
+      drain("stale TIDs, first fill");
+
+      // every TID of this part is taken from the fill, so that none is held by another request when it is reused
+      if (shift != 0) begin
+        plan = make_plan(line_in_bank(bank), 0, 16'h0002, -1);
+        plan.tid = stale[0].tid;
+        park(add_response(plan, 1, 0, 2, 0));
+        send(plan);
+      end
+      for (int entry = 1 + shift; entry < capacity; entry += 2) begin
+        plan = make_plan(line_in_bank(bank), 0, 16'h0012, -1, 1);
+        plan.tid = stale[entry].tid;
+        void'(add_response(plan, 1, 0, 1, 0));
+        void'(add_response(plan, 4, 0, 2, 1));
+        void'(add_update(plan, 16'h0004, 0, 1));
+        void'(add_update(plan, 16'h0008, 1, 2));
+        park(add_response(plan, 2, 0, 2, 0));
+        park(add_response(plan, 3, 0, 2, 1));
+        send(plan);
+        plan = make_plan(line_in_bank(bank), 0, 16'h0002, -1);
+        plan.tid = stale[entry - 1].tid;
+        park(add_response(plan, 1, 0, 2, 1));
+        send(plan);
+      end
+      wait_idle_directory();
+      traffic.release_group(1, cycle);
+      drain($sformatf("stale TIDs in bank %0d at parity %0d", bank, shift));
+    endtask
+
     task test_full();
       int capacity = 0;
       logic [31:0] live_full;
@@ -855,6 +985,11 @@ module zorilla_rsp_tb;
       cycles(3000);
       drain("hot lines in one bank");
       check_registers("after hot lines in one bank");
+
+      for (int bank = 0; bank < BANKS; bank++) full_bank_update(bank, capacity);
+      for (int bank = 0; bank < BANKS; bank++)
+        for (int shift = 0; shift < 2; shift++) stale_tid_round(bank, capacity, shift);
+      check_registers("after the stale TIDs");
       if (live_read !== live_full)
         bench_report::fail($sformatf("LIVE read %h with every bank full, expected %h", live_read, live_full));
     endtask
@@ -931,11 +1066,68 @@ module zorilla_rsp_tb;
       return tid;
     endfunction
 
-    // one case of the error rules, run alone
-    task error_case(request_plan plan, string what);
+    // one case whose drops the model must judge as expected
+    task judged_case(request_plan plan, string what, int kind, int expected, int hold_bank = -1);
+      int earlier[4];
+      for (int i = 0; i < 4; i++) earlier[i] = model.errors[i];
+      if (hold_bank >= 0) write_control(32'h1 << hold_bank);
       send(plan);
       wait_idle_directory();
+      if (hold_bank >= 0) begin
+        cycles(90);
+        write_control(32'h0);
+      end
       drain(what);
+      for (int i = 0; i < 4; i++)
+        if (model.errors[i] - earlier[i] != (i == kind ? expected : 0))
+          bench_report::fail($sformatf("%s: the model counted %0d drops of kind %0d", what, model.errors[i] - earlier[i], i));
+    endtask
+
+    // rejected data between the owner's data and the completion leaving
+    task held_line_cases();
+      request_plan plan;
+      for (int bank = 0; bank < BANKS; bank++) begin
+        int gap = 1 + bank % 3;
+
+        // a non-owner's data before its acknowledgment
+        plan = make_plan(line_in_bank(bank), 1, 16'h0004, 2, 1);
+        void'(add_response(plan, 2, 1, 3, 0));
+        void'(add_update(plan, 16'h0001, 1, 6));
+        void'(add_response(plan, 0, 1, 25, 1, 1));
+        void'(add_response(plan, 0, 0, 45, 0));
+        judged_case(plan, "DR-5a, non-owner data while open", DROP_OWNER, 1);
+
+        // the same data just after its acknowledgment completed the transaction, on one port so that the order holds
+        plan = make_plan(line_in_bank(bank), 1, 16'h0004, 2, 1);
+        void'(add_response(plan, 2, 1, 3, 0));
+        void'(add_update(plan, 16'h0001, 1, 6));
+        void'(add_response(plan, 0, 0, 9, 1));
+        void'(add_response(plan, 0, 1, 9 + gap, 1));
+        judged_case(plan, "DR-5a, non-owner data after completion", DROP_UNKNOWN, 2);
+
+        // and while the bank holds the completion
+        plan = make_plan(line_in_bank(bank), 1, 16'h0004, 2, 1);
+        void'(add_response(plan, 2, 1, 3, 0));
+        void'(add_update(plan, 16'h0001, 1, 6));
+        void'(add_response(plan, 0, 0, 9, 1));
+        void'(add_response(plan, 0, 1, 30, bank & 1, 1));
+        judged_case(plan, "DR-5a, non-owner data for a held completion", DROP_UNKNOWN, 2, bank);
+
+        // the owner's second data response
+        plan = make_plan(line_in_bank(bank), 1, 16'h0004, 2, 1);
+        void'(add_response(plan, 2, 1, 3, 0));
+        void'(add_response(plan, 2, 1, 25, 1, 1));
+        void'(add_update(plan, 16'h0001, 1, 45));
+        void'(add_response(plan, 0, 0, 48, bank & 1));
+        judged_case(plan, "DR-5b, second owner data while open", DROP_DUPLICATE, 1);
+
+        plan = make_plan(line_in_bank(bank), 1, 16'h0004, 2, 1);
+        void'(add_response(plan, 2, 1, 3, 0));
+        void'(add_update(plan, 16'h0001, 1, 6));
+        void'(add_response(plan, 0, 0, 9, 1));
+        void'(add_response(plan, 2, 1, 30, 1 - (bank & 1), 1));
+        judged_case(plan, "DR-5b, second owner data for a held completion", DROP_UNKNOWN, 2, bank);
+      end
     endtask
 
     task test_errors();
@@ -952,7 +1144,7 @@ module zorilla_rsp_tb;
       e = add_response(plan, 2, 0, 10, 1, 1);
       e.reserved_first = 13'h1000;
       void'(add_response(plan, 2, 0, 30, 0));
-      error_case(plan, "reserved bits on an acknowledgment");
+      run_case(plan, "reserved bits on an acknowledgment");
 
       // unknown TIDs
       traffic.inject(orphan(unused_tid(), EVENT_ACK, 0, 2), cycle);
@@ -978,7 +1170,7 @@ module zorilla_rsp_tb;
       // a completed TID, sent and held
       plan = make_plan(line_in_bank(1), 3, 16'h0010, -1);
       void'(add_response(plan, 4, 0, 3, 0));
-      error_case(plan, "completion ahead of a late beat");
+      run_case(plan, "completion ahead of a late beat");
       tid = plan.tid;
       traffic.inject(orphan(tid, EVENT_ACK, 0, 2), cycle);
       drain("beat for a completed TID");
@@ -1002,52 +1194,52 @@ module zorilla_rsp_tb;
       void'(add_response(plan, 1, 0, 25, 1, 1));
       void'(add_response(plan, 2, 0, 45, 0));
       void'(add_response(plan, 3, 0, 46, 1));
-      error_case(plan, "second acknowledgment");
+      run_case(plan, "second acknowledgment");
       plan = make_plan(line_in_bank(3), 5, 16'h0060, -1);
       void'(add_response(plan, 5, 0, 3, 0, 1));
       void'(add_response(plan, 5, 1, 25, 1, 1));
       void'(add_response(plan, 6, 0, 45, 1));
-      error_case(plan, "responses from the requester");
+      run_case(plan, "responses from the requester");
 
       // data from others than the owner must not reach the held line
       plan = make_plan(line_in_bank(0), 0, 16'h0006, 1);
       void'(add_response(plan, 2, 1, 3, 1, 1));
       void'(add_response(plan, 1, 1, 25, 0));
       void'(add_response(plan, 2, 0, 45, 1));
-      error_case(plan, "other agent's data ahead of the owner's");
+      run_case(plan, "other agent's data ahead of the owner's");
       plan = make_plan(line_in_bank(1), 0, 16'h0006, 1);
       void'(add_response(plan, 1, 1, 3, 0));
       void'(add_response(plan, 2, 1, 25, 1, 1));
       void'(add_response(plan, 9, 1, 45, 0, 1));
       void'(add_response(plan, 2, 0, 65, 1));
-      error_case(plan, "other agents' data after the owner's");
+      run_case(plan, "other agents' data after the owner's");
       plan = make_plan(line_in_bank(2), 0, 16'h0002, -1);
       void'(add_response(plan, 1, 1, 3, 0, 1));
       void'(add_response(plan, 1, 0, 25, 1));
-      error_case(plan, "data for a transaction without an owner");
+      run_case(plan, "data for a transaction without an owner");
       plan = make_plan(line_in_bank(3), 0, 16'h0006, 1);
       void'(add_response(plan, 2, 0, 3, 1));
       void'(add_response(plan, 2, 1, 25, 0, 1));
       void'(add_response(plan, 1, 1, 45, 1));
-      error_case(plan, "data from an agent that has acknowledged");
+      run_case(plan, "data from an agent that has acknowledged");
       plan = make_plan(line_in_bank(0), 0, 16'h0006, 1);
       void'(add_response(plan, 1, 1, 3, 0));
       void'(add_response(plan, 1, 1, 25, 1, 1));
       void'(add_response(plan, 2, 0, 45, 0));
-      error_case(plan, "second data response from the owner");
+      run_case(plan, "second data response from the owner");
 
       // a data response with a bad beat
       plan = make_plan(line_in_bank(1), 0, 16'h0006, 1);
       e = add_response(plan, 1, 1, 3, 0, 1);
       e.reserved_first = 13'h0400;
       void'(add_response(plan, 2, 0, 25, 1));
-      error_case(plan, "reserved bits on beat 0");
+      run_case(plan, "reserved bits on beat 0");
       plan = make_plan(line_in_bank(2), 0, 16'h0006, 1);
       e = add_response(plan, 1, 1, 3, 1, 1);
       e.reserved_second = 13'h0002;
       void'(add_response(plan, 1, 1, 25, 0, 1));
       void'(add_response(plan, 2, 0, 45, 1));
-      error_case(plan, "reserved bits on beat 1");
+      run_case(plan, "reserved bits on beat 1");
 
       // a duplicate and a non-owner data response in one cycle, on two ports
       plan = make_plan(line_in_bank(0), 0, 16'h0006, -1);
@@ -1070,6 +1262,9 @@ module zorilla_rsp_tb;
       check_registers("after the error cases");
       clear_counters();
       check_registers("after clearing the counters");
+
+      held_line_cases();
+      check_registers("after the held-line cases");
 
       // random errors in traffic
       mix(.requests(70), .sharers(5), .late(30), .owner(80), .data(80), .hot(20), .delay(20), .errors(60));
@@ -1125,6 +1320,68 @@ module zorilla_rsp_tb;
         scoreboard.bound = 0;
       end
       check_registers("after one-bank streaming");
+    endtask
+
+    // rst_n falls and rises inside one hclk cycle, just ahead of an hclk edge that is still inside the core reset.
+    // the register side may see the reset late, but must refuse core registers while the core is in reset and
+    // must not see the reset again once it has let go
+    task short_core_resets();
+      real low = period_ns + 0.45;
+      for (int i = 0; i < 4; i++) begin
+        ahb_transfer reads[$];
+        ahb_transfer t;
+        realtime fall;
+        realtime rise;
+        bit risen = 0;
+        bit fallen = 0;
+        write_control(32'h9);
+        @(negedge hclk);
+        for (int j = 0; j < 12; j++) begin
+          t = new(0, j == i + 1 ? REG_CONTROL : REG_STATUS);
+          t.pipelined = 1;
+          reads.push_back(t);
+          ahb.queue.push_back(t);
+        end
+        repeat (2) @(posedge hclk);
+        #(2.0 * hclk_half_ns - 0.3 - low) rst_n = 1'b0;
+        fall = $realtime;
+        #(low) rst_n = 1'b1;
+        rise = $realtime;
+        while (!reads[11].done) @(negedge hclk);
+        if (core_up_time < rise) bench_report::fail("core reset end not seen after a short core reset");
+
+        foreach (reads[j]) begin
+          t = reads[j];
+          if (trace_short) $display("short reset %0d: %s at %0t %s %h, rst_n fell at %0t and rose at %0t, core up at %0t", i,
+                                    register_name(t.addr), t.address_time, t.error ? "ERROR" : "OKAY", t.rdata, fall, rise,
+                                    core_up_time);
+          if (t.aborted) bench_report::fail("transfer abandoned around a short core reset");
+          if (t.address_time < fall) continue;
+          if (t.addr == REG_STATUS) begin
+            if (t.error) begin
+              bench_report::fail("STATUS got the ERROR response around a short core reset");
+            end else if (t.rdata === 32'h1) begin
+              if (fallen) bench_report::fail("STATUS bit 0 rose again after it had fallen, with no new core reset");
+              risen = 1;
+            end else if (t.rdata === 32'h0) begin
+              if (risen) fallen = 1;
+            end else begin
+              bench_report::fail($sformatf("STATUS reads %h around a short core reset", t.rdata));
+            end
+          end else if (t.error) begin
+            if (fallen) bench_report::fail("CONTROL got the ERROR response after STATUS bit 0 had fallen");
+            risen = 1;
+          end else begin
+            if (t.address_time < core_up_time) bench_report::fail("CONTROL served while the core was in reset");
+            if (t.rdata !== 32'h0) bench_report::fail($sformatf("CONTROL reads %h after a short core reset", t.rdata));
+            if (risen) fallen = 1;
+          end
+        end
+        if (!risen) bench_report::fail("a short core reset was not seen on the register side");
+        if (!fallen) bench_report::fail("STATUS bit 0 still high twelve reads after a short core reset");
+        wait_core_up("after a short core reset");
+        check_registers($sformatf("after short core reset %0d", i));
+      end
     endtask
 
     // rst_n alone, at several phases and lengths, in mid-traffic
@@ -1210,6 +1467,8 @@ module zorilla_rsp_tb;
         cycles(400);
         drain($sformatf("full rate after core reset %0d", i));
       end
+
+      short_core_resets();
 
       // hresetn alone, with the core running
       mix(.requests(60), .sharers(4), .late(20), .delay(10), .errors(30));
@@ -1546,6 +1805,7 @@ module zorilla_rsp_tb;
     void'($value$plusargs("trace_tid=%d", trace_tid));
     void'($value$plusargs("trace_from=%d", trace_from));
     void'($value$plusargs("trace_to=%d", trace_to));
+    trace_short = $test$plusargs("trace_short");
     traffic_random = new(64'(seed) * 64'd1000003 + 64'(test_name.len()));
     bus_random = new(64'(seed) + 64'd77);
     noise = new(64'(seed) + 64'd991);
