@@ -149,7 +149,7 @@ own-skew: $(flat_inputs) $(bank_out)_registers.txt $(top_out)_registers.txt scri
 	done; exit $$status
 
 # four-state reset of both levels, on the RTL and the synthesized netlists
-rtl_simulation = $(CHECK_SIMULATE) models/fakeram7_64x256.sv models/ICGx1_ASAP7_75t_R.sv
+rtl_simulation = $(CHECK_SIMULATE) models/fakeram7_64x256.sv models/ICGx1_ASAP7_75t_R.sv models/INVx1_ASAP7_75t_R.sv models/AO22x1_ASAP7_75t_R.sv
 
 own-reset: $(CHECKS)/cells.v $(BANK_SYNTH) $(TOP_SYNTH) scripts/reset_tb.sv
 	mkdir -p $(CHECKS)/reset
