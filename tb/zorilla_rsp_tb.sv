@@ -1,3 +1,5 @@
+`timescale 1ns/1ps
+
 module zorilla_rsp_tb;
   import zorilla_model_pkg::*;
   import zorilla_traffic_pkg::*;
