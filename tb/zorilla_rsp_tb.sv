@@ -1324,6 +1324,12 @@ module zorilla_rsp_tb;
       check_registers("after one-bank streaming");
     endtask
 
+    // moved 0.2 ns earlier when within 0.1 ns of a clk edge, so that the bench never samples rst_n as it changes
+    function realtime off_clock_edge(realtime at);
+      real phase = (at - last_clk_edge) - period_ns * $floor((at - last_clk_edge) / period_ns);
+      return (phase < 0.1 || phase > period_ns - 0.1) ? at - 0.2 : at;
+    endfunction
+
     // rst_n falls and rises inside one hclk cycle, just ahead of an hclk edge that is still inside the core reset.
     // the register side may see the reset late, but must refuse core registers while the core is in reset and
     // must not see the reset again once it has let go
@@ -1345,10 +1351,10 @@ module zorilla_rsp_tb;
           ahb.queue.push_back(t);
         end
         repeat (2) @(posedge hclk);
-        #(2.0 * hclk_half_ns - 0.3 - low) rst_n = 1'b0;
-        fall = $realtime;
-        #(low) rst_n = 1'b1;
-        rise = $realtime;
+        rise = off_clock_edge($realtime + 2.0 * hclk_half_ns - 0.3);
+        fall = off_clock_edge(rise - low);
+        #(fall - $realtime) rst_n = 1'b0;
+        #(rise - fall) rst_n = 1'b1;
         while (!reads[11].done) @(negedge hclk);
         if (core_up_time < rise) bench_report::fail("core reset end not seen after a short core reset");
 
