@@ -29,10 +29,11 @@ Each run is selected by plusargs and ends with the line ``BENCH PASS``, or print
 ``clk`` takes its period from ``+period_ns`` (1.25 ns unless given) and ``hclk`` runs at 5.0 ns with a 0.3 ns offset, so the two never share an edge.
 Random choices come from the bench's own generator, seeded by ``+seed``, so a seed gives the same traffic in every simulator.
 A run fails at a fixed cycle count of its own (the watchdog), and every drain of traffic has a bound.
-For debugging, ``+max_fail=N`` keeps going to the Nth failure, ``+trace_tid=N`` prints every event of one TID, ``+trace_latency=N`` prints every completion that waited longer than N cycles, and ``+trace_from=A +trace_to=B`` prints the response and completion ports cycle by cycle.
+For debugging, ``+max_fail=N`` keeps going to the Nth failure, ``+trace_tid=N`` prints every event of one TID, ``+trace_latency=N`` prints every completion that waited longer than N cycles, ``+trace_from=A +trace_to=B`` prints the response and completion ports cycle by cycle, and ``+trace_short`` prints every register transfer around the short core resets.
 
 The sign-off command builds the bench with Verilator (``--binary --timing``) and runs it from the project's root.
 The same files also run in the team's simulator in four-state mode (tools/ names it and gives its command line).
+The testbench sets its own time unit (1 ns, with 1 ps precision), so that the simulator runs the same clock periods as Verilator and does not round the delays to whole nanoseconds.
 
 Reference model
 ---------------
@@ -131,19 +132,19 @@ The runs are named by their plusargs, as the sign-off command names them.
    * - ``test=traffic,seed=1`` to ``seed=3``
      - nine phases of random traffic with knobs drawn from the seed: request rate, sharer count, late updates, owners and data, hot lines, response delays, port choice, bank mix, sender pauses and link credit (withheld, trickled or free); seed 3 adds error beats; registers are checked and cleared at drains
    * - ``test=late``
-     - updates ahead of and after the responses they add; for offsets from -3 to +3 cycles a response and an update on one entry, two responses and an update on one entry, a response ahead of the update that adds its agent (count below zero), and a response and an update to two entries of one bank in one cycle
+     - updates ahead of and after the responses they add; for offsets from -3 to +3 cycles a response and an update on one entry, two responses and an update on one entry, a response ahead of the update that adds its agent (count below zero), and a response and an update to two entries of one bank in one cycle; the cases LATE1, LATE2, SAME and OWNACK on every bank
    * - ``test=chain``
      - three back-to-back requests to one line with the first completing from 5 cycles before to 5 cycles after the second is taken, in three shapes (no response, acknowledgment, owner data) and with the second and third completing before the first; a chain behind a held completion; hot-line traffic
    * - ``test=full``
-     - every bank filled with requests whose late update follows in the next cycle while their responses wait, then released; one bank filled while a request to another waits, with ``dir_ready`` checked low; hot lines in one bank with late updates
+     - every bank filled with requests whose late update follows in the next cycle while their responses wait, then released; one bank filled while a request to another waits, with ``dir_ready`` checked low; hot lines in one bank with late updates; the case DR-1 on every bank; stale TIDs in every entry but entry 0 of every bank (see below)
    * - ``test=nocredit``
      - the link stops while all four banks complete until the directory stalls, with the flit buffer checked full; then single credits now and then, so that the buffer drains while the packer could bypass it, and bursts of credit
    * - ``test=errors``
-     - each rule alone: reserved bits on an acknowledgment, on beat 0 and on beat 1 of the owner's data; unknown TIDs for beats, data and updates; beats and an update for a completed TID, sent and held; a second acknowledgment; responses from the requester; data from non-owners before and after the owner's, and for a transaction without an owner; data from an agent that has acknowledged; a second data response from the owner; then random errors in traffic and a flood of bad headers that saturates ERR_HEADER
+     - each rule alone: reserved bits on an acknowledgment, on beat 0 and on beat 1 of the owner's data; unknown TIDs for beats, data and updates; beats and an update for a completed TID, sent and held; a second acknowledgment; responses from the requester; data from non-owners before and after the owner's, and for a transaction without an owner; data from an agent that has acknowledged; a second data response from the owner; on every bank the held-line cases DR-5a and DR-5b, each with the drops that the model must count; then random errors in traffic and a flood of bad headers that saturates ERR_HEADER
    * - ``test=contend``
      - both ports stream data responses into bank 0, then bank 3: first data alone, faster than a bank completes, then data among acknowledgments with every completion bound to leave within 64 cycles of being ready
    * - ``test=reset``
-     - ``rst_n`` alone four times in mid-traffic, falling at 0.1, 0.35, 0.6 and 0.85 of the period and held for 1, 3, 9 and 96 edges, with a CONTROL read crossing as it falls; AHB-Lite transfers during the longest; a request and a CONTROL access in the first cycle after each; full-rate traffic after each; then ``hresetn`` alone three times at three phases with a CONTROL write crossing as it falls, a write left on the bus during it and a read in the first cycle after
+     - ``rst_n`` alone four times in mid-traffic, falling at 0.1, 0.35, 0.6 and 0.85 of the period and held for 1, 3, 9 and 96 edges, with a CONTROL read crossing as it falls; AHB-Lite transfers during the longest; a request and a CONTROL access in the first cycle after each; full-rate traffic after each; four core resets shorter than one ``hclk`` cycle under a stream of register reads; then ``hresetn`` alone three times at three phases with a CONTROL write crossing as it falls, a write left on the bus during it and a read in the first cycle after
    * - ``test=registers``
      - writes to read-only registers; CONTROL bits; every wrong size, misaligned and unmapped offset for reads and writes; IDLE, BUSY, SEQ and unselected transfers; a write behind another slave's 0 to 3 wait states; back-to-back reads, one behind an ERROR; each hold bit alone with traffic, and all four until the directory stalls; counters read and cleared
    * - ``test=workload``
@@ -162,7 +163,7 @@ Design review coverage
      - How it is shown
    * - DR-1
      - ``test=full``
-     - late updates one cycle behind requests that fill every bank, and hot lines in one bank; every completion and count must match the model
+     - late updates one cycle behind requests that fill every bank, and hot lines in one bank; request 0x21 held off by each full bank and then taken with its update in the next cycle; every completion and count must match the model
    * - DR-2
      - ``test=nocredit``, ``test=full``
      - all banks completing with the link stopped and the flit buffer full; no completion may be lost or repeated
@@ -171,10 +172,10 @@ Design review coverage
      - four credits per port within eight cycles of each core reset, never more than four held, exactly four at rest after full-rate traffic
    * - DR-4
      - ``test=chain``
-     - the second request taken in each cycle around the first one's completion; the chain must complete in order
+     - the second request taken in each cycle from 4 before to 6 after the first one's last response, with an acknowledgment and with owner data; the chain must complete in order
    * - DR-5
      - ``test=errors``
-     - non-owner and repeated owner data between the owner's data and the completion; the data flit must hold the owner's line
+     - non-owner and repeated owner data between the owner's data and the completion, also after the transaction has completed and while CONTROL holds its completion; the data flit must hold the owner's line
    * - DR-6
      - ``test=contend``
      - both ports streaming data into one bank; completions must leave within the bench's bound of 64 cycles while data streams
@@ -183,10 +184,86 @@ Design review coverage
      - every uncontended completion must leave within 12 cycles of its last response beat
    * - DR-8
      - ``test=reset``
-     - transfers during a core reset end with ERROR, ID and STATUS are served, a transfer crossing as the reset falls ends, and one in the first cycle after ends
+     - transfers during a core reset end with ERROR, ID and STATUS are served, a transfer crossing as the reset falls ends, and one in the first cycle after ends; after core resets shorter than one ``hclk`` cycle, core registers are refused while the core is in reset and served again
    * - DR-9
      - ``test=reset``
      - at each of four phases the ready and credit outputs are low at the first edge with ``rst_n`` low, so nothing is counted as taken
+
+Cases of the protocol models
+----------------------------
+
+Every case of the bench tests of the protocol models is a directed sequence, checked against the reference model, in the run below.
+The cases use the agents of the case table, except where an existing sequence already covers a case and is named instead.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Run
+     - Sequence in the testbench
+   * - DR-1
+     - ``test=full``
+     - For each bank, as many requests as the bank has entries, with their responses held back, then request 0x21 (requester 1, sharers 0 to 2, ``dir_late``). ``dir_ready`` must stay low for 60 cycles. The held responses are then released, and 0x21 must be taken only after that, with its update (agent 3, ``upd_last``) in the next cycle and acknowledgments from agents 0, 2 and 3. It must complete once, with no drop counted.
+   * - DR-4a
+     - ``test=chain``
+     - Already covered by the acknowledgment shape of the three-request sequence: the first request (requester 0, sharers 0 and 1) gets its acknowledgment from agent 1 at cycle n, and the second request is taken at cycles n-4 to n+6, followed at once by the third. Offsets 0 to 6 are the case's sweep.
+   * - DR-4b
+     - ``test=chain``
+     - Already covered by the owner-data shape of the same sequence, with beat 1 of the owner's data at cycle n and the second request at n-5 to n+5, which takes in n+3 and n+4. The data flit is compared with the owner's line.
+   * - DR-5a
+     - ``test=errors``
+     - On each bank, a request (requester 1, owner 2, sharers 2, ``dir_late``), the owner's data, an update adding agent 0 with ``upd_last`` and agent 0's acknowledgment, with data from agent 0 placed three ways: before its acknowledgment (ERR_OWNER +1), one to three cycles after it on the same port (ERR_UNKNOWN +2), and 30 cycles after it with the bank held by CONTROL (ERR_UNKNOWN +2).
+   * - DR-5b
+     - ``test=errors``
+     - The same request with a second data response from agent 2, while the transaction is open (ERR_DUPLICATE +1) and after it has completed with the bank held (ERR_UNKNOWN +2).
+   * - LATE1, LATE2, SAME, OWNACK
+     - ``test=late``
+     - As in the case table, on each bank, with the two ports alternating.
+   * - ZERO
+     - ``test=chain``
+     - Already covered by the first request of the zero-count shape (requester 0, sharers 0, no ``dir_late``, no response), sent 11 times.
+   * - ERR
+     - ``test=errors``
+     - Already covered by the cases for a second acknowledgment, data from agents other than the owner, and beats and updates for unknown TIDs. Each drop must be counted once in the model and in its register, and each sender must hold four credits at the drain that follows.
+
+The case table counts one error for DR-5a, as the protocol model counts one error per response.
+The interface specification judges each beat alone, so a data response for a transaction that has already completed is counted twice in ERR_UNKNOWN, and the testbench expects that.
+
+Stale TIDs
+~~~~~~~~~~
+
+An entry keeps its TID when it is freed.
+The full run fills a bank with requests, lets them complete, then reuses the TID of entry k for a request placed in entry k-1 and sends that TID's updates and acknowledgments in the cycle in which entry k is allocated to a new request, and in the cycle after.
+An update or beat matched to a free entry by its old TID then lands on the new request, whose count stays above zero.
+The sequence relies on the lowest free entry being allocated first, which the interface specification leaves open, and is run twice on each bank to cover odd and even entries.
+Entry 0 can't be reached this way.
+
+Mutant survivors
+----------------
+
+The sign-off mutant runs left four survivors.
+One is now caught, and the other three change nothing that the ports of ``zorilla_rsp`` can show.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Level
+     - Answer
+   * - Update match of bank 0, entry 32, not qualified by the entry's valid bit
+     - bank
+     - Caught by the stale-TID sequence of the full run (bank 0, even entries): the request placed in entry 32 takes the old TID's update and never completes.
+   * - Clock gate of the allocation-only fields of bank 1, entry 44, not opened during reset
+     - top
+     - Not visible. Those fields have no reset and are written at allocation before they are read, so whether their clock runs during reset changes no value that is ever used. Only clock power differs.
+   * - First stage of the ``hclk`` copy of the core reset never reset
+     - top
+     - Not visible. After a short core reset the register side lets go of the reset one ``hclk`` edge sooner than in the design, well after the core itself has left reset. The interface specification fixes that STATUS bit 0 rises within three ``hclk`` cycles, that core registers get the ERROR response while the core is in reset and that they are served once STATUS bit 0 has fallen. The short core resets of the reset run check all three, and both the design and the mutant meet them (the mutant serves a CONTROL read that the design refuses, 13 ns after the core left reset). Only a rule for the edge at which STATUS bit 0 falls would separate them.
+   * - Completion header of a bank (``cmp_tid``) loaded while the bank's ``cmp_valid`` is low
+     - bank
+     - Not visible. The packer takes the header only with ``cmp_valid``, so no output of ``zorilla_rsp`` depends on ``cmp_tid`` in other cycles. A testbench of ``collector_bank`` alone would see it, but the bank's mutant runs use this top-level testbench.
+
+Each mutant was run with the sign-off command's own mutant build and all twelve runs of this testbench.
 
 Figures
 -------
@@ -214,10 +291,10 @@ The run also prints the response rate with acknowledgments only, for comparison.
 Results
 -------
 
-The runs below were made on the RTL as it stands after the response credit was moved to the edge after its beat leaves the queue.
-Verilator times are its own CPU seconds for the run, built as the sign-off command builds the bench (``-O1``, about 40 s to build).
+The runs below were made on the RTL of commit 29a8211, whose reset synchronizer builds its test bypass from kit cells, with the testbench of commit 41a24fc.
+Verilator times are its own CPU seconds for the run, built as the sign-off command builds the bench (``-O1``, about 50 s to build), with three runs at a time on a loaded machine.
 The team's simulator ran the same files in four-state mode, and its times include its compile from a warm cache.
-Both use the project's models of the SRAM macro and the clock gate cell.
+Both use the project's models of the SRAM macro, the clock gate cell and the inverter and AO22 cells of the reset synchronizer.
 
 .. list-table::
    :header-rows: 1
@@ -228,56 +305,58 @@ Both use the project's models of the SRAM macro and the clock gate cell.
      - Simulator (s)
    * - ``test=traffic,seed=1``
      - pass
-     - 1.24
-     - 3.2
+     - 1.26
+     - 3.7
    * - ``test=traffic,seed=2``
      - pass
-     - 1.34
-     - 3.2
+     - 1.08
+     - 3.7
    * - ``test=traffic,seed=3``
      - pass
-     - 1.16
-     - 3.3
+     - 1.37
+     - 3.8
    * - ``test=late``
      - pass
-     - 0.87
-     - 3.0
+     - 1.09
+     - 3.2
    * - ``test=chain``
      - pass
-     - 0.83
-     - 2.1
+     - 0.84
+     - 3.7
    * - ``test=full``
      - pass
-     - 0.66
-     - 2.1
+     - 1.41
+     - 3.2
    * - ``test=nocredit``
      - pass
-     - 0.74
-     - 2.0
+     - 0.69
+     - 3.4
    * - ``test=errors``
      - pass
-     - 5.35
-     - 3.5
+     - 4.35
+     - 5.0
    * - ``test=contend``
      - pass
-     - 0.88
-     - 1.6
+     - 0.87
+     - 3.3
    * - ``test=reset``
      - pass
-     - 1.03
-     - 3.0
+     - 1.51
+     - 3.6
    * - ``test=registers``
      - pass
-     - 1.28
-     - 2.9
+     - 1.39
+     - 2.8
    * - ``test=workload``
      - pass
-     - 0.84
-     - 1.9
+     - 0.92
+     - 3.3
 
-The twelve runs take about 16 s together in Verilator, of which the flood of bad headers in the errors run takes about 3 s.
-Every run also passes with seeds 2 and 3, and the traffic run with seeds 4 to 11, in the team's simulator.
-The reset and registers runs also pass at clock periods of 0.9 and 2.0 ns.
+The twelve runs take about 17 s together in Verilator, of which the errors run takes about 4 s, most of it in the flood of bad headers.
+In the team's simulator the late, full, errors and reset runs also pass with seeds 2 and 3, and the reset and registers runs at clock periods of 0.9 and 2.0 ns.
+No new case failed on the RTL.
+The other seeds and periods of earlier results were not repeated on this testbench.
+Before the testbench set its own time unit, the simulator rounded its delays to whole nanoseconds (``clk`` at 2 ns and ``hclk`` at 6 ns), and earlier simulator results were made that way.
 
 .. list-table:: Figures of the workload run
    :header-rows: 1
@@ -302,7 +381,7 @@ With the credit at t+3 the same window measured 1.975, and 2.000 with acknowledg
 A bank that receives nothing but data responses from both ports completes about a quarter of a transaction per cycle, so its completions queue behind one another in the first half of the contend run.
 The specification sets no rate for one bank, and the run bounds latency only in its second half, where data comes among acknowledgments.
 
-Over the twelve runs, Verilator's line coverage of the RTL is 99.4% of lines and 98.3% of branches.
+Over the twelve runs of the testbench before these cases were added, Verilator's coverage of the RTL was 99.4% of lines and 98.3% of branches. It has not been measured again.
 
 Not covered
 -----------
@@ -312,3 +391,4 @@ Not covered
 - LIVE and FLITS while traffic moves. They are compared at rest, and FLITS with a full buffer.
 - Clock ratios other than the functional 4 to 1 beyond the two spot checks above.
 - The final drop's early data completion, which is not in this revision.
+- Stale TIDs in entry 0 of each bank, and in any entry if a bank does not allocate its lowest free entry first.
