@@ -106,13 +106,50 @@ The bank's outline is found from the base netlist.
 Its core is the standard-cell area over 51% plus the area of the two SRAMs, made square and rounded up to whole sites and rows, inside a margin of four rows.
 The core must also hold both SRAMs stacked with ten rows between them, because the rails of those rows join the straps over the SRAMs to the rest of the grid.
 Both SRAMs sit against the west edge of the core, one at each end, mirrored so that their pins face east.
-A strip 4 um wide along each SRAM's pin edge is a soft blockage, so that global placement leaves it free for the hold buffers that the SRAM inputs will need, and no row lies within 1 um of an SRAM.
+A strip 8 um wide along each SRAM's pin edge is a soft blockage, so that global placement leaves it free for the hold buffers that the SRAM inputs will need, and no row lies within 1 um of an SRAM.
+The write data of both SRAMs is one 256-bit bus, which runs along the strip from one SRAM's pins to the other's, so the strip also gives that bus its vertical tracks.
+The rows between and beside the SRAMs, west of their pin edge, are hard blockages up to their taps, because a cell there could be wired only through the pin edge.
 Every pin is on the east edge on M4, with the clock at its middle.
 
 The top's height is two banks, the channel between them and a margin of 5 um at each end, and its width is 1.5 times that.
 The banks are placed in two columns, with the north bank's row rounded down to the 48 nm pin pitch so that the channel stays within 12 um.
 The two flit-buffer SRAMs sit at the south end of the spine, each 15 um from the bank beside it so that the bank's pins can escape, and face each other across the packer.
 The north and south ports are on M5 over the spine, and the pass-through ports on M6 within 40 um of mid-height on the west and east edges.
+
+Clock tree
+----------
+
+The tree is built at the slow corner on LVT buffers (``BUFx4``, ``BUFx8`` and ``BUFx12f``), with its wires priced on M5, whose resistance is a third of the platform's default clock estimate.
+Its skew is bounded to 25 ps, under the 30 ps around the mean arrival within which sign-off holds the registers on port paths, and its slew at the registers to 50 ps at the slow corner, under sign-off's 60 ps at the typical corner.
+The SRAM clock pins are taken off the clock net while the tree is built, because the tree builder would otherwise give them a tree of their own, which clocks them far from the flops around them.
+Each SRAM then gets a buffer beside its clock pin, of the same cell as the nearest leaf buffer that only buffers separate from the clock port, and driven from the same net, so that it is clocked one level down like the flops.
+Joined straight to a leaf net, an SRAM took its leaf's flops to 62 ps of clock slew at the typical corner.
+The clock gates behind the root are balanced with the rest of the tree.
+``scan_en`` reaches its flops through the buffer tree that the legalization's repair builds on it.
+
+Once the tree is built, ``::clock_tree_built`` is set and the constraints are read again, so that every port budget counts from the register nearest the mean arrival, as in sign-off.
+Setup is then repaired with 20 ps to spare and hold with 15 ps at both corners.
+The hold margin covers the 4 to 6 ps by which flat timing of the top reads a bank's inner paths worse than the bank alone, and the change from estimated to extracted wires.
+Most hold buffers sit on the scan chains, since each chain runs from a flop's QN straight to the next SI, so the hold cells (``HB1xp67`` to ``HB4xp67``) are free for the repair from the clock tree on.
+
+Routing
+-------
+
+Global routing keeps back a share of each layer's tracks for detailed routing (0.25, and 0.2 on M2 and 0.15 on M4 in the bank, whose SRAM pins and horizontal wiring take most of M4).
+The flow stops after global routing when a place in the congestion report is short of real tracks, counted back through the largest adjustment.
+Places that exceed only the adjusted capacity are reported and left to the detailed router.
+Filler and decap cells of each threshold fill the rows before detailed routing, so that the router sees them.
+The flow stops when the detailed route leaves a violation.
+
+The ECO stage extracts the routed level and repairs what misses at either corner with 5 ps to spare.
+The nets of every new, resized or moved cell lose their wires and are routed again from the incremental global route.
+A level whose routed timing is met passes through unchanged.
+
+Views of the bank
+-----------------
+
+The top reads the bank's LEF abstract and one Liberty view for each corner, each written in a session of its own from the routed bank, with extracted wires and the clock propagated.
+They are written from the bank's functional constraints without the ``set_driving_cell`` lines, because the timing model would add the input driver to every arc.
 
 Scan
 ----

@@ -27,8 +27,10 @@ set_wire_rc -clock -layer $clock_wire_layer
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -sink_clustering_enable \
     {*}[tool_options clock_tree_synthesis]
 
-# SRAM clock pins on the nearest leaf of the register tree
-# a leaf qualifies when only buffers stand between it and the clock port, since the SRAMs are not gated
+# SRAM clock pins on the register tree
+# each SRAM gets a buffer of its own beside its clock pin, driven from the same net as the nearest leaf
+# buffer, so that it is clocked one level down like the flops; a leaf that only buffers separate from the
+# clock port qualifies, since the SRAMs are not gated
 proc ungated {inst} {
     while {1} {
         set net [[$inst findITerm A] getNet]
@@ -47,22 +49,32 @@ foreach inst [$block getInsts] {
     if {$net eq "NULL" || [$net getSigType] ne "CLOCK" || ![ungated $inst]} continue
     set flops 0
     foreach load [$net getITerms] { if {[[$load getMTerm] getName] eq "CLK" && [string match *DF* [[[$load getInst] getMaster] getName]]} { incr flops } }
-    if {$flops} { lappend leaves $inst $net }
+    if {$flops} { lappend leaves $inst }
 }
 foreach {iterm root} $sram_clocks {
-    lassign [[$iterm getInst] getLocation] x y
-    set box [[$iterm getInst] getBBox]
-    set pin_x [$box xMax]
-    set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set sram [$iterm getInst]
+    set pin [$iterm getBBox]
+    set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
     set best ""
-    foreach {inst net} $leaves {
+    foreach inst $leaves {
         lassign [$inst getLocation] leaf_x leaf_y
         set distance [expr {abs($leaf_x - $pin_x) + abs($leaf_y - $pin_y)}]
-        if {$best eq "" || $distance < $best} { set best $distance; set nearest $net }
+        if {$best eq "" || $distance < $best} { set best $distance; set nearest $inst }
     }
-    $iterm connect $nearest
-    puts "clock of [[$iterm getInst] getName] on [$nearest getName], [expr {$best / 1000.0}] um from its leaf buffer"
+    set name [string map {. _} [$sram getName]]
+    set buffer [odb::dbInst_create $block [$nearest getMaster] clkbuf_$name]
+    $buffer setLocation $pin_x $pin_y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
+    set net [odb::dbNet_create $block clknet_$name]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
+    $iterm connect $net
+    puts "clock of [$sram getName] from [[[$nearest findITerm A] getNet] getName], beside [$nearest getName]"
 }
+global_connect
+detailed_placement
 estimate_parasitics -placement
 
 # port budgets against the built tree

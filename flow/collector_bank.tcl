@@ -14,6 +14,8 @@ set top_grid_layer M5
 set min_routing_layer M2
 set max_routing_layer M5
 set min_clock_routing_layer M4
+# share of each layer's tracks that global routing leaves to detailed routing; M4 carries the SRAM pins and
+# most of the horizontal wiring, so less of it is kept back
 set routing_adjustment {M2 0.2 M3 0.25 M4 0.15 M5 0.25}
 
 # placement

@@ -167,6 +167,10 @@ $(BUILD)/%/layout.png: $(BUILD)/%/7_legal.def flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen BLOCK_LEFS="$($*_BLOCK_LEFS)" IN=$< OUT=$(abspath $@) \
 	    $(PINNED) openroad -no_splash -exit flow/picture.tcl > $(BUILD)/$*/picture.log 2>&1
 
+$(BUILD)/%/final.png: $(BUILD)/%/final.def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen BLOCK_LEFS="$($*_BLOCK_LEFS)" IN=$< OUT=$(abspath $@) \
+	    $(PINNED) openroad -no_splash -exit flow/picture.tcl > $(BUILD)/$*/picture.log 2>&1
+
 # equivalence of the placed netlist and the RTL
 $(BUILD)/%/7_legal_proof.v: $(BUILD)/%/7_legal.odb flow/write_netlist.tcl
 	$(call layout,7_legal,,flow/write_netlist.tcl)
