@@ -42,8 +42,17 @@ set_output_delay {*}$fabric -min 0 $fabric_outputs
 
 # clock crossings
 # registers cross between clk and hclk by handshake through two-flop synchronizers with the data held
-# stable, so each direction is bounded to one core period and not held
-set_max_delay -ignore_clock_latency 1250 -from [get_clocks clk] -to [get_clocks hclk]
-set_max_delay -ignore_clock_latency 1250 -from [get_clocks hclk] -to [get_clocks clk]
-set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
-set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
+# stable, so each direction is bounded to one core period and not held. The bound starts at registers
+# only: the tester drives rst_n in the phase of both clocks, and its path through the bypass into the
+# hclk registers is timed against the test period
+set_max_delay -ignore_clock_latency 1250 -from [all_registers -clock clk] -to [all_registers -clock hclk]
+set_max_delay -ignore_clock_latency 1250 -from [all_registers -clock hclk] -to [all_registers -clock clk]
+set_false_path -hold -from [all_registers -clock clk] -to [all_registers -clock hclk]
+set_false_path -hold -from [all_registers -clock hclk] -to [all_registers -clock clk]
+
+# reset synchronizers
+# test_mode bypasses the synchronizers, whose flops then drive nothing, so the clear pins of those on the
+# clock of their reset are not timed. The core reset's copy on hclk keeps its recovery bound of one test
+# period, which the crossing rule asks for, and drops only its removal check
+set_false_path -to [get_pins {u_core_reset.*/RESETN u_fabric_reset.*/RESETN}]
+set_false_path -hold -to [get_pins {u_core_reset_fabric.*/RESETN}]
