@@ -91,9 +91,14 @@ Exceptions
      - func
      - each reset is released through a two-flop synchronizer, so its pin needs a bound of one core period and no hold check
    * - ``set_max_delay -ignore_clock_latency 1250`` and ``set_false_path -hold`` between ``clk`` and ``hclk``, both ways
-     - all
+     - all (in shift and capture from registers to registers only)
      - registers cross by handshake through two-flop synchronizers with the data held stable
+   * - ``set_false_path`` to the clear pins of the core and register reset synchronizers, and ``set_false_path -hold`` to those of the core reset's copy on ``hclk``
+     - shift, capture
+     - ``test_mode`` bypasses the synchronizers, so their flops drive nothing in these modes
 
 The reset bound ends at the registers because the reset's assertion also reaches ``hreadyout``, ``dir_ready``, ``upd_ready`` and the credit outputs through the synchronizers' asynchronous clear.
 That path has no clock, and a bound of one core period on top of the port's output budget could never be met.
 In the scan modes ``test_mode`` bypasses the reset synchronizers, so both reset pins are timed inputs with the tester's budget.
+The bound between the clocks then starts at registers, because ``rst_n`` carries the tester's 4 ns input delay on ``clk`` into the ``hclk`` registers through the bypass, and that path is timed against the 10 ns test period.
+The copy of the core reset on ``hclk`` keeps its recovery check against that period, since the crossing rule asks for a bound on every path between the clocks.
