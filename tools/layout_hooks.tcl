@@ -6,3 +6,10 @@ proc tool_options {command} {
         default { list }
     }
 }
+
+# settings that laypnr adds to OpenROAD's, for the stages that repair timing
+# its repairs also cure nets that switching neighbours could disturb, which no limit here asks for;
+# over the banks they took 19,000 buffers, so the cures are off
+proc tool_settings {} {
+    set_signoff_parts -noise_cures 0
+}
