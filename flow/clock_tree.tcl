@@ -9,6 +9,7 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 set_dont_use $dont_use
 unset_dont_use $hold_cells
+tool_settings
 estimate_parasitics -placement
 
 # SRAM clock pins off the tree

@@ -10,3 +10,11 @@ foreach {corner code} {slow SS fast FF} {
     read_liberty -corner $corner $platform/lib/NLDM/fakeram7_64x256.lib
     foreach lib $::env(BLOCK_LIBS) { read_liberty -corner $corner [string map [list _slow.lib _$corner.lib] $lib] }
 }
+
+# extracted parasitics for the timer at both corners
+# the timer sees an extraction only once it is read back from a SPEF file
+proc read_extraction {spef} {
+    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+    write_spef $spef
+    foreach corner {slow fast} { read_spef -corner $corner $spef }
+}

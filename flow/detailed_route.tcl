@@ -20,7 +20,7 @@ detailed_route -output_drc $violations -bottom_routing_layer $min_routing_layer 
 write_db $::env(OUT)
 
 # routed timing
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+read_extraction [file rootname $::env(OUT)].spef
 report_figures route
 set markers [marker_count $violations]
 puts "detailed route violations: $markers"

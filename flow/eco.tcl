@@ -1,5 +1,6 @@
 source flow/$::env(LEVEL).tcl
 source flow/checks.tcl
+source $::env(LAYOUT_HOOKS)
 source flow/figures.tcl
 read_db $::env(IN)
 source flow/corners.tcl
@@ -10,17 +11,17 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_routing_layer
 set_dont_use $dont_use
 unset_dont_use $hold_cells
+tool_settings
 
 # routed timing
-set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
-extract_parasitics -ext_model_file $rules
+read_extraction [file rootname $::env(OUT)]_routed.spef
 report_figures routed
 sta::with_output_to_variable limits {report_check_types -max_slew -max_capacitance -violators}
 puts $limits
 if {[worst_slack -max] >= 0 && [worst_slack -min] >= 0 && [string trim $limits] eq ""} {
     puts "eco: routed timing is met, nothing to mend"
     write_db $::env(OUT)
-    return
+    exit
 }
 
 # cells as they stand before the repair
@@ -64,7 +65,7 @@ check_placement -verbose
 check_supplies
 write_db $::env(OUT)
 
-extract_parasitics -ext_model_file $rules
+read_extraction [file rootname $::env(OUT)].spef
 report_figures eco
 set markers [marker_count $violations]
 puts "detailed route violations: $markers"

@@ -93,7 +93,9 @@ set spine_to [expr {$east - 2}]
 set middle [expr {$die_height / 2}]
 set band_from [expr {$middle - $pass_band / 2}]
 set band_to [expr {$middle + $pass_band / 2}]
-place_pin -pin_name clk -layer $spine_layer -location [list [expr {($spine_from + $spine_to) / 2}] [expr {$die_height - 0.048}]] -pin_size {0.024 0.096}
+# the clock pin sits on an M5 track, since the router draws its wider wire on tracks alone
+set clock_x [expr {0.012 + round((($spine_from + $spine_to) / 2 - 0.012) / $pitch) * $pitch}]
+place_pin -pin_name clk -layer $spine_layer -location [list $clock_x [expr {$die_height - 0.048}]] -pin_size {0.024 0.096}
 set_io_pin_constraint -region top:$spine_from-$spine_to -pin_names [get_ports $north_ports]
 set_io_pin_constraint -region bottom:$spine_from-$spine_to -pin_names [get_ports $south_ports]
 set_io_pin_constraint -region left:$band_from-$band_to -pin_names [get_ports $west_ports]

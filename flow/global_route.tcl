@@ -1,5 +1,6 @@
 source flow/$::env(LEVEL).tcl
 source flow/checks.tcl
+source $::env(LAYOUT_HOOKS)
 source flow/figures.tcl
 read_db $::env(IN)
 source flow/corners.tcl
@@ -10,6 +11,7 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -clock -layer $clock_wire_layer
 set_dont_use $dont_use
 unset_dont_use $hold_cells
+tool_settings
 
 # routing resources
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_routing_layer
