@@ -58,6 +58,7 @@ Stages
 ``flow/report.tcl`` times the legal placement at the slow corner with the functional constraints.
 The stages from the clock tree on read both corners (``flow/corners.tcl``) and print their figures at each corner in their logs (``flow/figures.tcl``).
 ``flow/abstract.tcl`` writes the bank's LEF abstract and its Liberty view at each corner, which the top places and times.
+``flow/picture.tcl`` draws a level's cells and macros at a quarter micron to a pixel, the top across its spine alone, and ``flow/palette.py`` stores the picture with an indexed palette.
 The settings of each level stand by stage in ``flow/collector_bank.tcl`` and ``flow/zorilla_rsp.tcl``.
 
 The flow stops on a constraint that matches nothing, an unconstrained endpoint after stitching, a macro that is outside the core, off the manufacturing grid, unfixed or overlapping another, and a supply pin that is not on a supply net or a grid that is cut apart.
@@ -125,6 +126,9 @@ The SRAM clock pins are taken off the clock net while the tree is built, because
 Each SRAM then gets a buffer beside its clock pin, of the same cell as the nearest leaf buffer that only buffers separate from the clock port, and driven from the same net, so that it is clocked one level down like the flops.
 Joined straight to a leaf net, an SRAM took its leaf's flops to 62 ps of clock slew at the typical corner.
 The clock gates behind the root are balanced with the rest of the tree.
+At the top, each bank's clock pin is a sink of the tree, which the tree builder balances with the insertion delay that the bank's Liberty view gives for the bank's own tree (about 165 ps at the slow corner).
+The bank's port registers and the top's registers facing them are therefore clocked together, and the top's own tree reaches its flops about that much after the bank pins.
+Above the banks the top routes on M6 and M7 alone, because the bank's abstract covers M1 to M5 over its whole area.
 ``scan_en`` reaches its flops through the buffer tree that the legalization's repair builds on it.
 
 Once the tree is built, ``::clock_tree_built`` is set and the constraints are read again, so that every port budget counts from the register nearest the mean arrival, as in sign-off.
@@ -141,7 +145,8 @@ Places that exceed only the adjusted capacity are reported and left to the detai
 Filler and decap cells of each threshold fill the rows before detailed routing, so that the router sees them.
 The flow stops when the detailed route leaves a violation.
 
-The ECO stage extracts the routed level and repairs what misses at either corner with 5 ps to spare.
+The route and ECO stages time the level on its extraction, which is written to SPEF and read back at each corner, because the timer sees an extraction only from a SPEF file.
+The ECO stage repairs what misses at either corner on the extracted wires with 5 ps to spare.
 The nets of every new, resized or moved cell lose their wires and are routed again from the incremental global route.
 A level whose routed timing is met passes through unchanged.
 

@@ -163,13 +163,15 @@ $(BUILD)/%/timing.rpt: $(BUILD)/%/7_legal.odb flow/report.tcl constraints/%_func
 	$(call layout,7_legal,,flow/report.tcl)
 
 # layout pictures
-$(BUILD)/%/layout.png: $(BUILD)/%/7_legal.def flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen BLOCK_LEFS="$($*_BLOCK_LEFS)" IN=$< OUT=$(abspath $@) \
-	    $(PINNED) openroad -no_splash -exit flow/picture.tcl > $(BUILD)/$*/picture.log 2>&1
+picture = QT_QPA_PLATFORM=offscreen BLOCK_LEFS="$($*_BLOCK_LEFS)" IN=$< OUT=$(abspath $@) \
+	    $(PINNED) openroad -no_splash -exit flow/picture.tcl > $(BUILD)/$*/picture.log 2>&1 \
+	&& IN=$@ OUT=$@ $(PINNED) klayout -zz -r flow/palette.py >> $(BUILD)/$*/picture.log 2>&1
 
-$(BUILD)/%/final.png: $(BUILD)/%/final.def flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen BLOCK_LEFS="$($*_BLOCK_LEFS)" IN=$< OUT=$(abspath $@) \
-	    $(PINNED) openroad -no_splash -exit flow/picture.tcl > $(BUILD)/$*/picture.log 2>&1
+$(BUILD)/%/layout.png: $(BUILD)/%/7_legal.def flow/picture.tcl flow/palette.py
+	$(picture)
+
+$(BUILD)/%/final.png: $(BUILD)/%/final.def flow/picture.tcl flow/palette.py
+	$(picture)
 
 # equivalence of the placed netlist and the RTL
 $(BUILD)/%/7_legal_proof.v: $(BUILD)/%/7_legal.odb flow/write_netlist.tcl

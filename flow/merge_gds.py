@@ -34,10 +34,21 @@ for index in top.each_child_cell():
     cell.clear()
     placed[cell.name] = cell
 
-# drawings of the cells and blocks
-sources = [os.path.join(platform, "gds", f"asap7sc7p5t_28_{vt}_220121a.gds") for vt in ("R", "L", "SL")]
-sources += block_gds
+# drawings of the blocks, which replace their placeholders and bring the kit's cells inside them along
+# the block's own copy of a kit cell overwrites the placeholder of that name, so that each cell has one drawing
 drawn = set()
+for source in block_gds:
+    library = pya.Layout()
+    library.read(source)
+    drawn |= {cell.name for cell in library.each_cell() if cell.name in placed}
+    overwrite = pya.LoadLayoutOptions()
+    overwrite.cell_conflict_resolution = pya.LoadLayoutOptions.CellConflictResolution.OverwriteCell
+    layout.read(source, overwrite)
+for cell in [cell for cell in layout.top_cells() if cell.name != top.name]:
+    cell.prune_cell()
+
+# drawings of the kit's cells
+sources = [os.path.join(platform, "gds", f"asap7sc7p5t_28_{vt}_220121a.gds") for vt in ("R", "L", "SL")]
 for source in sources:
     library = pya.Layout()
     library.read(source)

@@ -5,8 +5,24 @@ read_lef $platform/lef/fakeram7_64x256.lef
 foreach lef $::env(BLOCK_LEFS) { read_lef $lef }
 read_def $::env(IN)
 
-# cells and macros without the supply grid and wires
+# area
+# a level with banks is drawn across its spine alone, with the banks' inner edges, so that the picture stays small
 set block [ord::get_db_block]
-set width [expr {[[$block getDieArea] dx] / double([$block getDbUnitsPerMicron])}]
-save_image -resolution [expr {$width / 400}] -display_option {Nets/Power false} -display_option {Nets/Ground false} \
-    -display_option {Nets/Signal false} -display_option {Nets/Clock false} -display_option {{Instances/Physical/Fill cell} false} $::env(OUT)
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set west [$die xMin]
+set east [$die xMax]
+set middle [expr {([$die xMin] + [$die xMax]) / 2}]
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock] || [string match fakeram* [[$inst getMaster] getName]]} continue
+    set box [$inst getBBox]
+    if {[$box xMax] < $middle} { set west [expr {max($west, [$box xMax] - 10 * $dbu)}] }
+    if {[$box xMin] > $middle} { set east [expr {min($east, [$box xMin] + 10 * $dbu)}] }
+}
+set area [list [expr {$west / double($dbu)}] [expr {[$die yMin] / double($dbu)}] [expr {$east / double($dbu)}] [expr {[$die yMax] / double($dbu)}]]
+
+# cells and macros without the supply grid and wires
+# a quarter micron to a pixel, at which single cells still show
+save_image -area $area -resolution 0.25 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+    -display_option {Nets/Signal false} -display_option {Nets/Clock false} -display_option {{Instances/Physical/Fill cell} false} \
+    $::env(OUT)
