@@ -7,3 +7,13 @@ ci_placement,zorilla_rsp,552465a,legal global placement,57.3,0.0,16.9,not routed
 chains_by_the_pins,collector_bank,552465a,legal global placement,18.3,0.0,17.1,not routed,not routed,4181.4,24397,60.6,chains start and end by the scan pins
 chains_by_the_pins,zorilla_rsp,552465a,legal global placement,85.3,0.0,16.9,not routed,not routed,7033.4,42896,22.7,void: timed with the bank views of the previous bank placement
 consistent_views,zorilla_rsp,552465a,legal global placement,42.2,0.0,17.0,not routed,not routed,7059.8,43245,22.7,bank views rebuilt from its current placement; same result from a fresh clone; worst path pass_out[298]
+gap_rows,collector_bank,7dd487a,global route,130.0,0.0,15.0,230,not routed,,,,566 cells in the rows between the SRAMs reached only through their pin edge; those rows blocked up to their taps
+pin_strip,collector_bank,7dd487a,global route,126.7,0.0,15.0,195,not routed,4712.0,29907,,congestion in the 4 um strip along the SRAM pins where the shared write bus runs; 3927 hold buffers at the clock tree
+hold_cells,collector_bank,7dd487a,global route,22.4,0.0,15.0,262,not routed,4515.0,28613,,hold delay cells freed; area down 4%; congestion unchanged
+write_bus_strip,collector_bank,7dd487a,global route,21.5,0.0,15.0,158,not routed,4492.7,28384,,strip widened to 8 um; congestion spread over the west half with M4 69% used
+first_route,collector_bank,7dd487a,routed and ECO,137.4,0.0,1.2,17 (0 short of tracks),0,4493.3,28291,,slack from sign-off (bank_first_route); M4 and M2 adjustments lowered; clock pin on an M4 track; sign-off failed clock slew (61.7 ps at 34 pins) and record
+sram_clock_buffer,collector_bank,29a8211,routed and ECO,173.6,0.0,12.8,43 (0 short of tracks),0,4469.8,28019,,slack from sign-off (bank_sram_leaf_check); each SRAM clocked by a buffer of its own; clock slew 39.9 ps at the typical corner
+noise_cures,zorilla_rsp,29a8211,global route,-20.7,-20.7,14.8,1274 (7 short of tracks),not routed,9078.0,70919,,banks by their routed views; the repair added 19064 buffers against switching neighbours on 17937 nets into or over the banks
+top_first_route,zorilla_rsp,29a8211,detailed route,63.7,0.0,-1.7,367 (0 short of tracks),1,7418.0,51031,,cures off; setup and hold at global route; one router marker on the clock pin off the M5 track grid
+top_route,zorilla_rsp,29a8211,routed and ECO,116.4,0.0,14.1,235 (0 short of tracks),0,7547.1,51556,,clock pin on an M5 track; ECO took fast hold from -3.7 to +14.1 ps
+bank_signoff,collector_bank,29a8211,signed off,139.9,0.0,12.7,43 (0 short of tracks),0,4470.0,28019,76.1,SIGNOFF PASS; slack from sign-off; routed timing met so the ECO stage changed nothing; clock slew 39.6 ps; IR drop 0.15%; utilization with taps and macros

@@ -1,0 +1,16 @@
+name,figure,value
+collector_bank,bench_completion_latency_cycles,10
+collector_bank,bench_flits_per_cycle,1
+collector_bank,bench_responses_per_cycle,2
+collector_bank,cell_area_um2,4470.02
+collector_bank,core_area_um2,10012.4
+collector_bank,die_area_um2,10449.3
+collector_bank,excepted_endpoints,0
+collector_bank,exceptions,3
+collector_bank,hold_slack_ns,0.012663
+collector_bank,period_ns,1.25
+collector_bank,power_mw,16.7363
+collector_bank,setup_slack_ns,0.139854
+collector_bank,synth_cells,21986
+collector_bank,timed_endpoints,42105
+collector_bank,wire_length_um,214608
