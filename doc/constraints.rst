@@ -72,6 +72,7 @@ The budget gives each side the share that its own wire needs.
 The top's side of an input is the longer one, because the directory registers sit at the north end of the spine and reach the south banks over about 120 um of the spine.
 The top's side of an output ends in the packer's input registers at the south end of the spine or in the status registers, close to the bank's pin edge.
 The inside shares hold at the bank's first placement, where the worst port path has over 100 ps of slack.
+They also hold at the routed bank, whose sign-off at the slow corner gives its worst input path (``rsp_data_kind``) 140 ps of slack and its worst output path (``cmp_data``) 364 ps.
 In the scan modes every port of the bank takes the tester's budget of 4000 ps, as at the top.
 The bank's sign-off configuration holds the bank to these budgets, since its locked limits give none.
 
