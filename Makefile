@@ -12,11 +12,13 @@ all: place-bank place-top
 BENCH_CHECKS := lock,design,bench,coverage,mutants
 
 bench-top:
+	mkdir -p $(BUILD)
 	taskset -c 8-11 signoff run -j 4 signoff/$(TOP).toml --only $(BENCH_CHECKS) --out $(BUILD)/signoff/bench_$(TOP) \
 	    > $(BUILD)/bench_$(TOP).log 2>&1 || (tail -30 $(BUILD)/bench_$(TOP).log; exit 1)
 	@grep -E '^(PASS|FAIL)|survivor|^SIGNOFF' $(BUILD)/bench_$(TOP).log
 
 bench-bank:
+	mkdir -p $(BUILD)
 	taskset -c 12-14 signoff run -j 3 signoff/$(BANK).toml --only $(BENCH_CHECKS) --out $(BUILD)/signoff/bench_$(BANK) \
 	    > $(BUILD)/bench_$(BANK).log 2>&1 || (tail -30 $(BUILD)/bench_$(BANK).log; exit 1)
 	@grep -E '^(PASS|FAIL)|survivor|^SIGNOFF' $(BUILD)/bench_$(BANK).log
