@@ -99,6 +99,8 @@ Targets
 The top's targets need the views of the routed bank, which ``place-top`` builds first.
 Early sign-off of the top reads views of the placed bank instead (``build/collector_bank/placed``), so that CI does not route the bank.
 ``SIGNOFF_OWN`` is empty in the flow and takes the targets of the project's own sign-off scripts (scan shift, four-state reset, flat timing, utilization, channels, SLVT share and skew), for example ``make signoff SIGNOFF_OWN="own-checks"``.
+Under ``make signoff`` those scripts get the routed databases in ``BANK_DB`` and ``TOP_DB``.
+The bank's sign-off runs on eight cores and the top's on four (``SIGNOFF_TOP_CORES``), because the top's run reads the banks' cells too, about 160,000 in all, and its memory grows with the cores that run at once.
 
 Floorplan
 ---------

@@ -257,9 +257,14 @@ ci-flow: place-bank check-floorplan-bank flow-cases $(BUILD)/$(BANK)/equivalence
 # the project's own sign-off scripts join through SIGNOFF_OWN, a list of targets that must pass too
 SIGNOFF_OWN ?=
 SIGNOFF_CORES ?= $(THREADS)
+# the top's run reads about 160,000 cells with the banks' own, so it takes half the cores to stay within memory
+SIGNOFF_TOP_CORES ?= 4
 
 .PHONY: signoff signoff-bank signoff-top
 
+# the own scripts judge the routed databases
+signoff: export BANK_DB = $(BUILD)/$(BANK)/final.odb
+signoff: export TOP_DB = $(BUILD)/$(TOP)/final.odb
 signoff: signoff-bank signoff-top $(SIGNOFF_OWN)
 
 signoff-bank: $(BUILD)/$(BANK)/final.gds $(BUILD)/$(BANK)/final.def
@@ -268,6 +273,6 @@ signoff-bank: $(BUILD)/$(BANK)/final.gds $(BUILD)/$(BANK)/final.def
 	@tail -n 1 $(BUILD)/$(BANK)/signoff.log
 
 signoff-top: signoff-bank $(BUILD)/$(TOP)/final.gds $(BUILD)/$(TOP)/final.def
-	$(SIGNOFF) run -j $(SIGNOFF_CORES) signoff/$(TOP).toml > $(BUILD)/$(TOP)/signoff.log 2>&1 \
+	$(SIGNOFF) run -j $(SIGNOFF_TOP_CORES) signoff/$(TOP).toml > $(BUILD)/$(TOP)/signoff.log 2>&1 \
 	    || (tail -30 $(BUILD)/$(TOP)/signoff.log; exit 1)
 	@tail -n 1 $(BUILD)/$(TOP)/signoff.log
