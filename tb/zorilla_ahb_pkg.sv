@@ -56,6 +56,7 @@ package zorilla_ahb_pkg;
     bit junk_in_reset;
     int since_reset;
     int reset_edges;
+    int release_edge;
     longint hcycle;
 
     bit hsel;
@@ -79,6 +80,7 @@ package zorilla_ahb_pkg;
       junk_in_reset = 0;
       since_reset = 0;
       reset_edges = 0;
+      release_edge = 2;
       hcycle = 0;
       hsel = 0;
       haddr = 0;
@@ -183,7 +185,7 @@ package zorilla_ahb_pkg;
       phantom_ready = !phantom_active || phantom_left == 0;
 
       // next address phase
-      if (address_phase == null && since_reset >= 2 && queue.size() > 0)
+      if (address_phase == null && since_reset >= release_edge && queue.size() > 0)
         if ((data_phase == null || queue[0].pipelined) && $realtime >= queue[0].not_before)
           address_phase = queue.pop_front();
       if (address_phase != null) begin

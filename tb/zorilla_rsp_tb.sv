@@ -62,6 +62,17 @@ module zorilla_rsp_tb;
   logic [39:0] scan_in = '0;
   logic [39:0] scan_out;
 
+  // the runs write rst_n, hresetn and test_mode, and these processes copy them to the pins. written straight
+  // from class methods, the pins left the reset bypass, which is combinational from them, at its time-zero
+  // value in Verilator
+  logic rst_n_pin = 1'b0;
+  logic hresetn_pin = 1'b0;
+  logic test_mode_pin = 1'b0;
+
+  always @(posedge rst_n or negedge rst_n) rst_n_pin = rst_n;
+  always @(posedge hresetn or negedge hresetn) hresetn_pin = hresetn;
+  always @(posedge test_mode or negedge test_mode) test_mode_pin = test_mode;
+
   logic phantom_active = 1'b0;
   logic phantom_ready = 1'b1;
 
@@ -70,9 +81,9 @@ module zorilla_rsp_tb;
 
   zorilla_rsp dut (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(rst_n_pin),
     .hclk(hclk),
-    .hresetn(hresetn),
+    .hresetn(hresetn_pin),
     .dir_valid(dir_valid),
     .dir_ready(dir_ready),
     .dir_tid(dir_tid),
@@ -111,7 +122,7 @@ module zorilla_rsp_tb;
     .hrdata(hrdata),
     .hresp(hresp),
     .scan_en(scan_en),
-    .test_mode(test_mode),
+    .test_mode(test_mode_pin),
     .scan_in(scan_in),
     .scan_out(scan_out)
   );
@@ -154,6 +165,8 @@ module zorilla_rsp_tb;
   longint cycle = 0;
   int since_rise = 0;
   int reset_edges = 0;
+  int active_edge = 3;
+  int ready_edge = 0;
   int grants[2] = '{0, 0};
   logic [575:0] pass_history[2];
   int pass_seen = 0;
@@ -185,23 +198,27 @@ module zorilla_rsp_tb;
     pass_history[0] = pass_in;
     if (pass_seen < 2) pass_seen++;
 
-    // core reset
+    // core reset. with test_mode high rst_n reaches the core without the synchronizer, so the core works from
+    // the first edge after rst_n rises and the ready outputs can already be high at that edge
     if (rst_n !== 1'b1) begin
       since_rise = 0;
       reset_edges++;
+      active_edge = test_mode === 1'b1 ? 1 : 3;
+      ready_edge = 0;
     end else if (since_rise < 1000000) begin
       since_rise++;
-      if (since_rise == 2) core_up_time = $realtime;
+      if (since_rise == active_edge - 1) core_up_time = $realtime;
+      if (ready_edge == 0 && dir_ready === 1'b1) ready_edge = since_rise;
     end
-    if (reset_edges >= 2 && since_rise < 3 && (dir_ready !== 1'b0 || upd_ready !== 1'b0 || rsp0_credit !== 1'b0
+    if (reset_edges >= 2 && since_rise < active_edge && (dir_ready !== 1'b0 || upd_ready !== 1'b0 || rsp0_credit !== 1'b0
                                               || rsp1_credit !== 1'b0 || cmp_valid !== 1'b0))
       bench_report::fail($sformatf("core reset %0d edges after rst_n rose: dir_ready %b upd_ready %b credits %b%b cmp_valid %b",
                                    since_rise, dir_ready, upd_ready, rsp1_credit, rsp0_credit, cmp_valid));
-    if (since_rise >= 3 && $isunknown({dir_ready, upd_ready, rsp0_credit, rsp1_credit, cmp_valid}))
+    if (since_rise >= active_edge && $isunknown({dir_ready, upd_ready, rsp0_credit, rsp1_credit, cmp_valid}))
       bench_report::fail("a control output is unknown out of reset");
-    if (since_rise >= 4 && upd_ready !== 1'b1)
+    if (since_rise > active_edge && upd_ready !== 1'b1)
       bench_report::fail("upd_ready low out of reset");
-    if (since_rise == 10)
+    if (since_rise == active_edge + 7)
       for (int port = 0; port < 2; port++)
         if (grants[port] < RESPONSE_CREDITS)
           bench_report::fail($sformatf("port %0d got %0d credits in the eight cycles after the core reset ended",
@@ -213,7 +230,7 @@ module zorilla_rsp_tb;
                traffic.credits[0], traffic.link_counter, cmp_valid);
 
     // transfers of this cycle
-    if (since_rise >= 3) begin
+    if (since_rise >= active_edge) begin
       if (cmp_valid === 1'b1) begin
         if (traffic.link_counter <= 0) bench_report::fail("cmp_valid without a link credit");
         traffic.link_counter--;
@@ -252,7 +269,7 @@ module zorilla_rsp_tb;
     traffic.tick(cycle);
     junk = noise.next();
     pass_in <= {noise.wide(), noise.wide(), junk};
-    if (since_rise >= 2) begin
+    if (rst_n === 1'b1 && since_rise >= active_edge - 1) begin
       plan = traffic.offer(cycle);
       if (plan != null) begin
         dir_valid <= 1'b1;
@@ -270,7 +287,7 @@ module zorilla_rsp_tb;
         dir_sharers <= junk[31:16];
       end
 
-      if (upd_valid && !(upd_ready === 1'b1 && since_rise >= 3)) begin
+      if (upd_valid && !(upd_ready === 1'b1 && since_rise >= active_edge)) begin
         upd_valid <= 1'b1;
       end else if (traffic.next_update(cycle, tid, add, last)) begin
         upd_valid <= 1'b1;
@@ -300,7 +317,8 @@ module zorilla_rsp_tb;
         rsp1_header <= junk[63:32];
       end
 
-      cmp_credit <= traffic.next_link_credit();
+      // the link keeps its own rule of no credit before the third edge, in test mode too
+      cmp_credit <= since_rise >= 2 ? traffic.next_link_credit() : 1'b0;
     end else begin
       dir_valid <= 1'b0;
       upd_valid <= 1'b0;
@@ -312,6 +330,7 @@ module zorilla_rsp_tb;
 
   // register bus
   always @(posedge hclk) begin : bus
+    if (hresetn !== 1'b1) ahb.release_edge = test_mode === 1'b1 ? 1 : 2;
     ahb.step(hresetn, hready, hreadyout, hresp, hrdata);
     hsel <= ahb.hsel;
     haddr <= ahb.haddr;
@@ -542,7 +561,7 @@ module zorilla_rsp_tb;
     task wait_core_up(string where);
       logic [31:0] value = 1;
       int reads = 0;
-      while (since_rise < 3) @(negedge clk);
+      while (since_rise < active_edge) @(negedge clk);
       while (value[0] !== 1'b0) begin
         ahb_transfer t = new(0, REG_STATUS);
         ahb_run(t);
@@ -1392,6 +1411,92 @@ module zorilla_rsp_tb;
       end
     endtask
 
+    // both reset pins with test_mode high and scan_en low, first from rest and then in mid-traffic. the
+    // register domain is out of reset at the first hclk edge after hresetn rises, so an ID read placed at the
+    // second edge must be served
+    task test_mode_resets();
+      ahb_transfer t;
+      request_plan plan;
+      realtime rise;
+      longint taken;
+
+      for (int i = 0; i < 2; i++) begin
+        mix(.requests(60), .sharers(4), .late(20), .data(80), .delay(8));
+        link(LINK_CREDITS_MAX);
+        if (i == 1) begin
+          traffic.random_requests = 1;
+          cycles(300);
+        end
+
+        // both resets, test_mode raised inside them
+        @(posedge clk);
+        #(0.3 * period_ns) rst_n = 1'b0;
+        @(posedge hclk);
+        #(0.6 * 2.0 * hclk_half_ns) hresetn = 1'b0;
+        if (i == 0) begin
+          repeat (2) @(posedge clk);
+          #(0.5 * period_ns) test_mode = 1'b1;
+        end
+        repeat (3) @(posedge hclk);
+
+        // core first, with a request waiting for dir_ready
+        @(posedge clk);
+        #(0.7 * period_ns) rst_n = 1'b1;
+        taken = traffic.requests_sent;
+        plan = make_plan(line_in_bank(i + 1), 1, 16'h0004, -1);
+        void'(add_response(plan, 2, 0, 3, i));
+        send(plan);
+
+        // register side, with ID in the first cycle after its reset ends
+        @(posedge hclk);
+        #(0.4 * 2.0 * hclk_half_ns) hresetn = 1'b1;
+        rise = $realtime;
+        t = new(0, REG_ID);
+        ahb_run(t);
+        if (t.address_time > rise + 4.0 * hclk_half_ns)
+          bench_report::fail("ID read not placed in the first cycle after the register reset in test mode");
+        check_okay(t);
+        if (t.rdata !== ID_VALUE)
+          bench_report::fail($sformatf("ID reads %h in the first cycle after the register reset in test mode", t.rdata));
+
+        while (since_rise <= active_edge + 2) @(negedge clk);
+        if (active_edge != 1) bench_report::fail("test_mode not seen high at the core reset");
+        if (ready_edge == 0 || ready_edge > active_edge + 2)
+          bench_report::fail($sformatf("dir_ready not high by edge %0d after rst_n rose in test mode", active_edge + 2));
+        for (int wait_cycles = 0; traffic.requests_sent == taken; wait_cycles++) begin
+          @(negedge clk);
+          if (wait_cycles > 32) begin
+            bench_report::fail("no request taken in the 32 cycles after the core reset in test mode");
+            break;
+          end
+        end
+
+        // core registers once the core is out of reset
+        wait_core_up("in test mode");
+        expect_read(REG_CONTROL, 32'h0, "after the core reset in test mode");
+        write_control(32'h6);
+        expect_read(REG_CONTROL, 32'h6, "in test mode");
+        write_control(32'h0);
+        drain($sformatf("test-mode reset %0d", i));
+        check_registers($sformatf("after test-mode reset %0d", i));
+      end
+
+      // back to functional mode through an ordinary reset of both domains
+      @(posedge clk);
+      #(0.45 * period_ns) rst_n = 1'b0;
+      @(posedge hclk);
+      #(0.35 * 2.0 * hclk_half_ns) hresetn = 1'b0;
+      repeat (2) @(posedge clk);
+      #(0.5 * period_ns) test_mode = 1'b0;
+      repeat (3) @(posedge hclk);
+      #(0.4 * 2.0 * hclk_half_ns) hresetn = 1'b1;
+      @(posedge clk);
+      #(0.55 * period_ns) rst_n = 1'b1;
+      wait_core_up("after leaving test mode");
+      if (active_edge != 3) bench_report::fail("test_mode not seen low at the functional reset");
+      check_registers("after leaving test mode");
+    endtask
+
     // rst_n alone, at several phases and lengths, in mid-traffic
     task test_reset();
       real phases[4] = '{0.1, 0.35, 0.6, 0.85};
@@ -1515,6 +1620,8 @@ module zorilla_rsp_tb;
       write_control(32'h0);
       drain("register resets");
       check_registers("after the register resets");
+
+      test_mode_resets();
     endtask
 
     task test_registers();
