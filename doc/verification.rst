@@ -144,7 +144,7 @@ The runs are named by their plusargs, as the sign-off command names them.
    * - ``test=contend``
      - both ports stream data responses into bank 0, then bank 3: first data alone, faster than a bank completes, then data among acknowledgments with every completion bound to leave within 64 cycles of being ready
    * - ``test=reset``
-     - ``rst_n`` alone four times in mid-traffic, falling at 0.1, 0.35, 0.6 and 0.85 of the period and held for 1, 3, 9 and 96 edges, with a CONTROL read crossing as it falls; AHB-Lite transfers during the longest; a request and a CONTROL access in the first cycle after each; full-rate traffic after each; four core resets shorter than one ``hclk`` cycle under a stream of register reads; then ``hresetn`` alone three times at three phases with a CONTROL write crossing as it falls, a write left on the bus during it and a read in the first cycle after
+     - ``rst_n`` alone four times in mid-traffic, falling at 0.1, 0.35, 0.6 and 0.85 of the period and held for 1, 3, 9 and 96 edges, with a CONTROL read crossing as it falls; AHB-Lite transfers during the longest; a request and a CONTROL access in the first cycle after each; full-rate traffic after each; four core resets shorter than one ``hclk`` cycle under a stream of register reads; then ``hresetn`` alone three times at three phases with a CONTROL write crossing as it falls, a write left on the bus during it and a read in the first cycle after; then both resets twice with ``test_mode`` high and ``scan_en`` low (see below), and an ordinary reset of both back to functional mode
    * - ``test=registers``
      - writes to read-only registers; CONTROL bits; every wrong size, misaligned and unmapped offset for reads and writes; IDLE, BUSY, SEQ and unselected transfers; a write behind another slave's 0 to 3 wait states; back-to-back reads, one behind an ERROR; each hold bit alone with traffic, and all four until the directory stalls; counters read and cleared
    * - ``test=workload``
@@ -238,11 +238,28 @@ An update or beat matched to a free entry by its old TID then lands on the new r
 The sequence relies on the lowest free entry being allocated first, which the interface specification leaves open, and is run twice on each bank to cover odd and even entries.
 Entry 0 can't be reached this way.
 
+Resets in test mode
+-------------------
+
+With ``test_mode`` high each reset pin acts on its domain without the synchronizer.
+The reset run raises ``test_mode`` inside a reset of both domains, releases ``rst_n`` and then ``hresetn`` with ``scan_en`` low, and does this again in mid-traffic with ``test_mode`` held high.
+Every edge of ``rst_n`` is at least a quarter of a ``clk`` period from a ``clk`` edge, and every edge of ``hresetn`` at least 0.5 ns from an ``hclk`` edge.
+
+The core is taken to work from the first edge of ``clk`` after ``rst_n`` rises.
+The ready and credit outputs must be low at every edge at which ``rst_n`` is low, may be high from that first edge on, and ``dir_ready`` must be high by the third.
+A request waiting at the release must be taken and complete, each port must get its four credits, and STATUS bit 0 must fall, after which CONTROL is read, written and read again and every register is compared with the model.
+The register side is held to the exact edge: an ID read whose address phase is at the second edge of ``hclk`` after ``hresetn`` rises must be served with no wait state.
+
+On the current RTL the ready outputs are already high at that first edge, because the bypassed reset lets the core go as soon as the pin rises.
+
+The testbench writes ``rst_n``, ``hresetn`` and ``test_mode`` in its runs and copies them to the pins in processes of its own.
+When the runs drove the pins directly, Verilator kept the bypass term of the core reset at its value from time zero, so the core never left reset, while the team's simulator ran it correctly.
+
 Mutant survivors
 ----------------
 
-The sign-off mutant runs left four survivors.
-One is now caught, and the other three change nothing that the ports of ``zorilla_rsp`` can show.
+The sign-off mutant runs left five survivors.
+Two are now caught, and the other three change nothing that the ports of ``zorilla_rsp`` can show.
 
 .. list-table::
    :header-rows: 1
@@ -253,6 +270,9 @@ One is now caught, and the other three change nothing that the ports of ``zorill
    * - Update match of bank 0, entry 32, not qualified by the entry's valid bit
      - bank
      - Caught by the stale-TID sequence of the full run (bank 0, even entries): the request placed in entry 32 takes the old TID's update and never completes.
+   * - Test-mode bypass input of the reset synchronizer (``B2`` of ``u_bypass``) stuck at 0
+     - top
+     - Caught by the test-mode resets of the reset run: with ``test_mode`` high the core never leaves reset, so ``upd_ready`` stays low, no credit is granted, no request is taken and STATUS bit 0 stays high. The ID read in the first cycle after the register reset also fails.
    * - Clock gate of the allocation-only fields of bank 1, entry 44, not opened during reset
      - top
      - Not visible. Those fields have no reset and are written at allocation before they are read, so whether their clock runs during reset changes no value that is ever used. Only clock power differs.
@@ -341,8 +361,8 @@ Both use the project's models of the SRAM macro, the clock gate cell and the inv
      - 3.3
    * - ``test=reset``
      - pass
-     - 1.51
-     - 3.6
+     - 1.77
+     - 3.7
    * - ``test=registers``
      - pass
      - 1.39
@@ -352,7 +372,10 @@ Both use the project's models of the SRAM macro, the clock gate cell and the inv
      - 0.92
      - 3.3
 
-The twelve runs take about 17 s together in Verilator, of which the errors run takes about 4 s, most of it in the flood of bad headers.
+The reset row is from the testbench with the test-mode resets, on the same RTL.
+They lengthen the run from 13,502 to 15,390 cycles, and the other eleven runs give the same counts as before.
+The reset run with them also passes with seeds 2 and 3 and at clock periods of 0.9 and 2.0 ns, in Verilator and in the team's simulator.
+The twelve runs take about 18 s together in Verilator, of which the errors run takes about 4 s, most of it in the flood of bad headers.
 In the team's simulator the late, full, errors and reset runs also pass with seeds 2 and 3, and the reset and registers runs at clock periods of 0.9 and 2.0 ns.
 No new case failed on the RTL.
 The other seeds and periods of earlier results were not repeated on this testbench.
@@ -386,7 +409,7 @@ Over the twelve runs of the testbench before these cases were added, Verilator's
 Not covered
 -----------
 
-- Scan and test mode: ``scan_en``, ``test_mode`` and ``scan_in`` are held low and ``scan_out`` is not checked, so that the same bench runs on the stitched netlist.
+- Scan: ``scan_en`` and ``scan_in`` are held low and ``scan_out`` is not checked, so that the same bench runs on the stitched netlist. ``test_mode`` is high only in the test-mode resets of the reset run.
 - Saturation of ERR_UNKNOWN, ERR_DUPLICATE and ERR_OWNER (only ERR_HEADER is driven to 65,535) and the wrap of COMPLETIONS.
 - LIVE and FLITS while traffic moves. They are compared at rest, and FLITS with a full buffer.
 - Clock ratios other than the functional 4 to 1 beyond the two spot checks above.
