@@ -440,6 +440,7 @@ Resets
 Each reset is asserted asynchronously and released through a two-stage synchronizer on its own clock.
 The core reset ends at the second rising edge of ``clk`` after ``rst_n`` rises, and the register reset at the second rising edge of ``hclk`` after ``hresetn`` rises.
 ``test_mode`` bypasses the synchronizers: while it is high, each reset pin acts on its domain directly, so the core is out of reset at the first rising edge of ``clk`` after ``rst_n`` rises, and the register domain at the first rising edge of ``hclk`` after ``hresetn`` rises.
+The ready and credit outputs may then be high from that first edge on.
 With ``test_mode`` high and ``scan_en`` low the block otherwise behaves as in functional mode.
 
 Core reset alone
