@@ -16,6 +16,11 @@ tool_settings
 # routed timing
 read_extraction [file rootname $::env(OUT)]_routed.spef
 report_figures routed
+
+# limits of slew and load
+# sign-off holds the scan enable tree to its limits too, which the repair passes over while the port is
+# held by case analysis, so the case is lifted for the rest of the stage
+unset_case_analysis [get_ports scan_en]
 sta::with_output_to_variable limits {report_check_types -max_slew -max_capacitance -violators}
 puts $limits
 if {[worst_slack -max] >= 0 && [worst_slack -min] >= 0 && [string trim $limits] eq ""} {
@@ -35,7 +40,8 @@ foreach inst [$block getInsts] {
 # repair on the extracted wires
 remove_fillers
 global_route -start_incremental
-repair_design
+# 2% of each slew limit is kept in hand for the difference between this extraction and sign-off's
+repair_design -slew_margin 2
 repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $eco_hold_margin
 detailed_placement
