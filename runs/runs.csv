@@ -17,3 +17,4 @@ noise_cures,zorilla_rsp,29a8211,global route,-20.7,-20.7,14.8,1274 (7 short of t
 top_first_route,zorilla_rsp,29a8211,detailed route,63.7,0.0,-1.7,367 (0 short of tracks),1,7418.0,51031,,cures off; setup and hold at global route; one router marker on the clock pin off the M5 track grid
 top_route,zorilla_rsp,29a8211,routed and ECO,116.4,0.0,14.1,235 (0 short of tracks),0,7547.1,51556,,clock pin on an M5 track; ECO took fast hold from -3.7 to +14.1 ps
 bank_signoff,collector_bank,29a8211,signed off,139.9,0.0,12.7,43 (0 short of tracks),0,4470.0,28019,76.1,SIGNOFF PASS; slack from sign-off; routed timing met so the ECO stage changed nothing; clock slew 39.6 ps; IR drop 0.15%; utilization with taps and macros
+top_signoff,zorilla_rsp,29a8211,routed and ECO (sign-off unfinished),116.4,0.0,13.6,235 (0 short of tracks),0,7547.1,51556,,sign-off hold from its report; structure failed on 29 AHB-Lite inputs that the interface leaves unread (now allowed and passing alone); electrical failed on 4 scan enable pins up to 1.8 ps over 320 ps; IR drop 1.05%; drc and clocks unfinished

@@ -40,6 +40,26 @@ The routed figures of the first runs of both levels were read with no wires, bec
 The route and ECO stages now write the extraction to SPEF and read it at both corners.
 With it the top's route missed hold at the fast corner by 3.7 ps, and the ECO stage took that to +14.1 ps with 266 cells.
 
+Sign-off
+--------
+
+The whole sign-off run of the top (``build/signoff/top_signoff``, on four cores) had not ended when this record was written, 75 minutes in, with the DRC windows about half done.
+The checks that had ended gave these lines::
+
+   FAIL  structure    5 of 6 items passed
+         fail unread_input: 29 unread inputs not listed under [[allow]] what = "unread_input": htrans[0], hwdata[10], ...
+   FAIL  electrical   16 of 19 items passed
+         fail slew/func/SS: 4 pins over; worst rebuffer669/A 0.3218 ns (at most 0.32), u_pass.pass_out[146]$_DFF_P_/SE 0.3217 ns (at most 0.32)
+   PASS  slack        63 of 63 items passed
+   PASS  ir           2 of 2 items passed      (1.05% on VDD, at most 1.5)
+   PASS  lvs, routing, equiv, rtl, crossings, bench, gatesim, coverage, power, grid, macros, placement, corners, parasitics
+
+The unread inputs are the AHB-Lite bits that the interface specification leaves unused (``hwdata[31:4]`` and ``htrans[0]``).
+They are now listed under ``[[allow]]`` with that reason, and ``structure`` passed alone on the same netlist (``build/signoff/top_structure``).
+The four slew misses lie on the scan enable tree, which the repair passes over while ``scan_en`` is held by case analysis.
+The ECO stage now lifts that case and keeps 2% of each slew limit in hand, but the top has not been rebuilt with it, so the miss stands in the pending list.
+Hold at the fast corner read +13.6 ps in the run's report.
+
 Results
 -------
 
@@ -63,7 +83,13 @@ Results
      - +116.4 ps after the ECO stage
    * - Hold WNS, fast corner
      - +14.8 ps at global route
-     - +14.1 ps after the ECO stage
+     - +14.1 ps after the ECO stage, +13.6 ps in sign-off
    * - Cell area (no fill or taps)
      - 9,078 um2
      - 7,547 um2
+
+Not checked
+-----------
+
+The top's drc, clocks, sdc, constrained, exceptions, mutants, levels and record checks had not reported when this was written.
+Flat timing across the boundary, with the banks' own paths, is left to the project's own scripts.
