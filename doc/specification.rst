@@ -268,4 +268,6 @@ Both revisions are signed off.
 Status
 ------
 
-The RTL is not frozen yet.
+The RTL of this revision is frozen at commit 29a8211.
+Both levels were routed from it, the bank passed the whole sign-off run on it, and the top's sign-off run passed its function, equivalence, crossing and timing checks on it.
+A later change to the RTL needs a reason from a sign-off report, a review finding or a failing test, and is made as a patch for the second revision or as an ECO.
