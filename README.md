@@ -3,36 +3,47 @@
 Zorilla-RSP is the snoop-response collector and completion packer of one home agent in a directory-coherent server processor.
 For each snooping transaction it takes the directory's request, counts the acknowledgments of the other sockets (with late sharer updates), holds forwarded data in SRAM and packs completions into 512-bit link flits.
 The top `zorilla_rsp` holds four copies of the hardened partition `collector_bank` (48 tracker entries and two 64x256 SRAMs each), a 2x4 response crossbar, the completion packer with a 64-flit SRAM buffer, AHB-Lite registers and a 576-bit pass-through.
-It is built on ASAP7 for 800 MHz at the SS corner.
+It is built on ASAP7 for 800 MHz at the SS corner (0.63 V, 100 C).
 
-![Top level after global placement](runs/zorilla_rsp_placement.png)
+![The routed top's spine between the two bank columns](runs/zorilla_rsp_routed.png)
 
 ## Targets and results
 
-Figures come from the runs named in the last column, on commit 9488ef5 unless the run record says otherwise.
-Layout figures are from legal global placement with ideal clocks and placement parasitics, and the top is placed against an abstract of the placed bank, so they are estimates until routing.
+The RTL is frozen at commit 29a8211, and every figure below comes from that RTL.
+Sign-off figures come from the sign-off command's runs named in the last column (records in runs/).
+Figures on paths through an SRAM rest on the kit's typical-only SRAM view and are estimates.
 
-| Target | Limit | Measured | Run |
-|---|---|---|---|
-| Core clock, slow corner, func, bank | 1.25 ns, WNS at placement no worse than -62 ps | +18.3 ps | runs/first_placement.rst (chains_by_the_pins) |
-| Core clock, slow corner, func, top | 1.25 ns, same | +42.2 ps | runs/first_placement.rst (consistent_views) |
-| Responses per cycle | at least 1.98 | 2.000 | testbench workload run |
-| Flits per cycle | at least 0.99 | 1.000 | testbench workload run |
-| Completion latency | at most 12 cycles | 10 | testbench workload run |
-| Bank starting utilization | 51% | 50.8% | own check, utilization |
-| Channels between banks | at most 12 um | 11.958 um | own check, channels |
-| SLVT share | at most 25% | bank 0.2%, top 0.6% | own check, SLVT share |
-| Bank size | about 22,000 cells | 21,986 (`N_ENTRIES` 48) | runs/cell_counts.rst |
-| Top size | about 16,000 cells (estimate) | 29,572 | runs/cell_counts.rst |
-| Testbench, coverage and mutants | all runs pass, 90% lines and branches, 26 of 30 and 14 of 20 mutants | pass at both levels | sign-off function checks |
-| Static IR drop | 1.5% per level | not yet measured | |
-| Setup and hold at every corner, DRC, LVS | sign-off | not yet run | |
+| Target | Limit | collector_bank | zorilla_rsp | Run |
+|---|---|---|---|---|
+| Setup slack, every mode, slow corner | at least 0 at 1.25 ns | +139.9 ps | +116.4 ps (flow) | bank_signoff, top_route |
+| Hold slack, every mode, fast corner | at least 0 | +12.7 ps | +13.6 ps | bank_signoff, top_signoff |
+| Static IR drop per rail | 1.5% per level | 0.15% | 1.05% | bank_signoff, top_signoff |
+| Clock slew at the typical corner | 60 ps | 39.6 ps | see runs/top_routing.rst | bank_signoff |
+| Slew, capacitance and fanout | Liberty and constraints | pass | 4 pins 1.8 ps over on the scan enable tree (open) | bank_signoff, top_signoff |
+| DRC and LVS | no class beyond a stock block's | pass | LVS pass, DRC see status | bank_signoff, top_signoff |
+| Responses per cycle | at least 1.98 | 2.000 | 2.000 | testbench workload run |
+| Flits per cycle | at least 0.99 | 1.000 | 1.000 | testbench workload run |
+| Completion latency | at most 12 cycles | 10 | 10 | testbench workload run |
+| Coverage, lines and branches | 90% | 100%, 98.1% | pass | bank_signoff, CI |
+| Mutants caught | 26 of 30 and 14 of 20 | pass | pass | CI |
+| SLVT share | at most 25% of cells | 0.2% | 0.6% | own check, at placement |
+| Partition starting utilization | 51% | 50.8% | | own check |
+| Channels between banks | at most 12 um | | 11.958 um | own check |
+| Size | about 22,000 and 16,000 cells (estimates) | 21,986 | 29,572 | runs/cell_counts.rst |
 
 ## Status
 
-Closed: the specification (doc/), the review table, the protocol models, the full RTL of both levels, the self-checking testbench with its reference model, constraints by mode, the flow through legal global placement with scan at both levels, the equivalence proof of the placed bank, early sign-off of both levels, and the project's own checks (scan shift, four-state reset, flat timing, utilization, channels, SLVT share, skew).
+Closed:
+- the specification (doc/specification.rst, doc/interface.rst), the review table, the two protocol models and the integration notes;
+- the full RTL of both levels, frozen at 29a8211, with `N_ENTRIES` at 48;
+- the self-checking testbench with its reference model, twelve runs in Verilator and the simulator, coverage and mutants at both levels;
+- constraints by mode, and the flow from synthesis through scan, clock tree, routing, ECO and GDS at both levels;
+- `collector_bank`: SIGNOFF PASS (runs/bank_routing.rst);
+- the project's own checks: scan shift through every chain, the four-state reset check, flat timing, utilization, channels, SLVT share and port-register skew.
 
-Open: clock trees, routing, GDS and the full sign-off run at both levels; the skew check, which fails until a clock tree exists; flat timing in the shift and capture modes, which fails on the reset inputs' constraints; the second revision (early data completion). The RTL is not frozen. The design is not signed off.
+Open:
+- `zorilla_rsp` is not signed off. Its sign-off run passed slack, IR drop, LVS, routing, equivalence, crossings and the function checks, and missed the slew limit at four pins of the scan enable tree by 1.8 ps (listed in signoff/pending, with the fix in the ECO stage but not yet rebuilt); its DRC result is in runs/top_routing.rst.
+- The second revision (early data completion) has not been started.
 
 ## Building and testing
 
@@ -40,19 +51,20 @@ The test command is
 
     make ci
 
-It runs the sign-off command's design, testbench and mutant checks on both levels, and the bank through placement with its floorplan check, the flow's bad-input cases, the equivalence proof and early sign-off of both levels.
-`make all` places both levels, `make own-checks` runs the project's own checks, and `make model` runs the protocol models (outside CI; it installs Debian's `rumur`).
+It runs the sign-off command's design, testbench, coverage and mutant checks on both levels, and the bank through placement with its floorplan check, the flow's bad-input cases, the equivalence proof and early sign-off of both levels.
+`make all` places both levels, `make signoff` builds both levels to GDS and runs the sign-off command and the project's own checks, `make own-checks` runs the own checks alone, and `make model` runs the protocol models (outside CI; it installs Debian's `rumur`).
 
-The project needs the sign-off command `signoff` and the tools listed in tools/README.rst (synthesis, place and route, simulation and equivalence), OpenROAD, Verilator and the ASAP7 platform of the installed flow scripts.
+The project needs the sign-off command `signoff`, OpenROAD, Verilator, KLayout and the ASAP7 platform of the installed flow scripts, and the synthesis, place-and-route, simulation and equivalence tools listed with their versions in tools/README.rst.
 `build/` holds every result and can be a link to a cache folder.
 
 ## Documents
 
-- doc/specification.rst: the block's plan with floorplan, clocking and derived sizes
+- doc/specification.rst: the plan with floorplan, clocking and derived sizes
 - doc/interface.rst: ports, registers and behaviour, to verify from
 - doc/design_review.rst: the review table
 - doc/model.rst: the protocol models
 - doc/verification.rst: the testbench
-- doc/constraints.rst and doc/flow.rst: constraints and flow
+- doc/constraints.rst, doc/flow.rst: constraints and flow
 - doc/checks.rst: the project's own checks
-- runs/: the run table and records
+- doc/integration.rst: integration notes
+- runs/: the run table, the run records and the sign-off figures
