@@ -16,8 +16,6 @@ if {[llength $banks] != 4} { error "found [llength $banks] copies of $::env(BANK
 read_spef $::env(TOP_SPEF)
 foreach bank $banks { read_spef -path $bank $::env(BANK_SPEF) }
 
-read_sdc $::env(SDC)
-
 # clocks propagate only once both levels have a tree, and are ideal until then
 set trees 1
 foreach file [list $::env(TOP_CLOCKS) $::env(BANK_CLOCKS)] {
@@ -25,6 +23,11 @@ foreach file [list $::env(TOP_CLOCKS) $::env(BANK_CLOCKS)] {
     while {[gets $handle line] >= 0} { if {![lindex $line 1]} { set trees 0 } }
     close $handle
 }
+
+# behind a tree the port delays count from the registers' mean clock arrival, as in sign-off
+set ::clock_tree_built $trees
+if {$trees} { set_propagated_clock [all_clocks] }
+read_sdc $::env(SDC)
 if {$trees} { set_propagated_clock [all_clocks] }
 set clocks [expr {$trees ? "propagated clocks" : "ideal clocks, no clock tree"}]
 
