@@ -1,4 +1,5 @@
 .DEFAULT_GOAL := all
+SIGNOFF_OWN := own-checks
 
 include flow/flow.mk
 include scripts/checks.mk
@@ -36,6 +37,5 @@ model model-faults:
 	$(MAKE) -f model/model.mk $@
 
 # the project's own checks join the sign-off target, on the routed databases and their extraction
-SIGNOFF_OWN := own-checks
 signoff: export BANK_SPEF = $(BUILD)/$(BANK)/11_eco_routed.spef
 signoff: export TOP_SPEF = $(BUILD)/$(TOP)/11_eco_routed.spef
