@@ -1,0 +1,57 @@
+Sign-off of the top
+===================
+
+The top was rebuilt from its routed database through the ECO stage with the scan enable repair (commit a6a9065), on the RTL of commit 29a8211, and then run through the sign-off command.
+The bank inside it is the signed-off bank of the bank's routing record.
+Because a whole run of the top takes well over an hour on this machine, almost all of it in DRC, the run ``build/signoff/top_signoff2`` left DRC out, and DRC ran on its own in ``build/signoff/top_drc``.
+SRAM figures rest on a typical-only view and are estimates.
+
+Scan enable slew
+----------------
+
+The first top run (``build/signoff/top_signoff``, stopped in its DRC windows) found four pins over the slew limit::
+
+   FAIL  electrical   16 of 19 items passed
+         fail slew/func/SS: 4 pins over; worst rebuffer669/A 0.3218 ns (at most 0.32), u_pass.pass_out[146]$_DFF_P_/SE 0.3217 ns (at most 0.32)
+
+All four are on the scan enable tree, which the repair passes over while ``scan_en`` is held by case analysis.
+The ECO stage now lifts that case before it repairs and keeps 2% of each limit in hand.
+On the rebuilt top it found one violation and resized one cell, and the electrical check then passed, so its pending row was removed.
+
+Results
+-------
+
+Lines of the sign-off output of ``top_signoff2``::
+
+   PASS  placement, size, structure, design, grid, bench, macros, crossings, coverage, equiv, rtl
+   PASS  parasitics, slack (63 of 63), corners (14 of 14), gatesim (24 of 24), lvs (7 of 7)
+   PASS  power, mutants, routing, ir (2 of 2)
+   FAIL  electrical   19 of 20 items passed
+         fail pending/slew/*/SS: nothing fails under the pending row zorilla_rsp:electrical:slew/*/SS: remove the row
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Slow corner
+     - Typical corner
+     - Fast corner
+   * - Setup slack, func
+     - +138.8 ps
+     - +268.7 ps
+     - +328.0 ps
+   * - Hold slack, every mode
+     - +37.5 ps
+     - +23.6 ps
+     - +13.6 ps
+   * - Static IR drop (limit 1.5%)
+     - VDD 1.05%, VSS 1.16%
+     -
+     -
+
+Not run or not finished
+-----------------------
+
+The clock, constraint, exception, level and record checks of ``top_signoff2`` had not ended when this record was written, because their timing audits at the slow corner each take more than 20 minutes on one core.
+The DRC run's result is given in the project's README once it ends.
+The top has not yet had one whole sign-off run, so it is not signed off.
