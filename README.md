@@ -15,20 +15,21 @@ Figures on paths through an SRAM rest on the kit's typical-only SRAM view and ar
 
 | Target | Limit | collector_bank | zorilla_rsp | Run |
 |---|---|---|---|---|
-| Setup slack, every mode, slow corner | at least 0 at 1.25 ns | +139.9 ps | +116.4 ps (flow) | bank_signoff, top_route |
-| Hold slack, every mode, fast corner | at least 0 | +12.7 ps | +13.6 ps | bank_signoff, top_signoff |
-| Static IR drop per rail | 1.5% per level | 0.15% | 1.05% | bank_signoff, top_signoff |
-| Clock slew at the typical corner | 60 ps | 39.6 ps | see runs/top_routing.rst | bank_signoff |
-| Slew, capacitance and fanout | Liberty and constraints | pass | 4 pins 1.8 ps over on the scan enable tree (open) | bank_signoff, top_signoff |
-| DRC and LVS | no class beyond a stock block's | pass | LVS pass, DRC see status | bank_signoff, top_signoff |
+| Setup slack, every mode, slow corner | at least 0 at 1.25 ns | +139.9 ps | +138.8 ps | bank_signoff, top_signoff2 |
+| Hold slack, every mode, fast corner | at least 0 | +12.7 ps | +13.6 ps | bank_signoff, top_signoff2 |
+| Static IR drop per rail | 1.5% per level | 0.15% | 1.05% VDD, 1.16% VSS | bank_signoff, top_signoff2 |
+| Clock slew, skew and port-register skew | 60 ps, 30 ps | 39.6 ps, 14.8 ps | check not finished; own skew check 24.4 ps across the levels | bank_signoff, own checks |
+| Slew, capacitance and fanout | Liberty and constraints | pass | pass | bank_signoff, top_signoff2 |
+| DRC and LVS | no class beyond a stock block's | pass | LVS pass, DRC see status | bank_signoff, top_signoff2, top_drc |
 | Responses per cycle | at least 1.98 | 2.000 | 2.000 | testbench workload run |
 | Flits per cycle | at least 0.99 | 1.000 | 1.000 | testbench workload run |
 | Completion latency | at most 12 cycles | 10 | 10 | testbench workload run |
-| Coverage, lines and branches | 90% | 100%, 98.1% | pass | bank_signoff, CI |
-| Mutants caught | 26 of 30 and 14 of 20 | pass | pass | CI |
-| SLVT share | at most 25% of cells | 0.2% | 0.6% | own check, at placement |
+| Coverage, lines and branches | 90% | 100%, 98.1% | pass | bank_signoff, top_signoff2 |
+| Mutants caught | 26 of 30 and 14 of 20 | pass | pass | bank_signoff, top_signoff2 |
+| SLVT share | at most 25% of cells | 0.3% | 0.5% | own check, final databases |
 | Partition starting utilization | 51% | 50.8% | | own check |
 | Channels between banks | at most 12 um | | 11.958 um | own check |
+| Flat timing across the levels, every mode, both corners | at least 0 | | setup +99.7 ps, hold +13.1 ps | own check, final databases |
 | Size | about 22,000 and 16,000 cells (estimates) | 21,986 | 29,572 | runs/cell_counts.rst |
 
 ## Status
@@ -42,7 +43,8 @@ Closed:
 - the project's own checks: scan shift through every chain, the four-state reset check, flat timing, utilization, channels, SLVT share and port-register skew.
 
 Open:
-- `zorilla_rsp` is not signed off. Its sign-off run passed slack, IR drop, LVS, routing, equivalence, crossings and the function checks, and missed the slew limit at four pins of the scan enable tree by 1.8 ps (listed in signoff/pending, with the fix in the ECO stage but not yet rebuilt); its DRC result is in runs/top_routing.rst.
+- `zorilla_rsp` is not signed off, because it has not had one whole sign-off run. Its run `top_signoff2` passed every check that ended (placement, structure, function, coverage, mutants, gate simulation, equivalence, crossings, slack, corners, parasitics, LVS, routing, power, IR drop and electrical, once its cleared pending row was removed); its clock, constraint and record checks had not ended at landing, and DRC runs on its own (runs/top_signoff.rst).
+- `make signoff` has not been run from a clean checkout.
 - The second revision (early data completion) has not been started.
 
 ## Building and testing
