@@ -9,7 +9,7 @@ It is built on ASAP7 for 800 MHz at the SS corner (0.63 V, 100 C).
 
 ## Targets and results
 
-The RTL is frozen at commit 29a8211, and every figure below comes from that RTL, with the bank's layout from the flow of commit 6a30520 and the top's from commit a6a9065.
+The RTL is frozen at commit 29a8211, and every figure below comes from that RTL, with the bank's layout from the flow of commit 108e69a and the top's from commit a6a9065.
 Sign-off figures come from the sign-off command's runs named in the last column (records in runs/).
 Figures on paths through an SRAM rest on the kit's typical-only SRAM view and are estimates.
 
