@@ -49,9 +49,21 @@ Lines of the sign-off output of ``top_signoff2``::
      -
      -
 
+The run ended as follows::
+
+   PASS  exceptions   3 of 3 items passed
+   PASS  clocks       24 of 24 items passed
+   PASS  constrained  26 of 26 items passed
+   PASS  sdc          33 of 33 items passed
+   PASS  levels       1 of 1 items passed
+   PASS  goals        3 of 3 items passed
+   SIGNOFF FAIL zorilla_rsp (not signed off): 27 passed; failed: electrical, record; not applicable: frozen, antenna, rebuilt, faults; not run: drc
+
+Its figures include a clock slew of 36.2 ps at the typical corner, a clock skew of 15.4 ps, a port-register skew of 7.8 ps, 96.7 mW in the workload run and 117,358 cells over all levels.
+
 Not run or not finished
 -----------------------
 
-The clock, constraint, exception, level and record checks of ``top_signoff2`` had not ended when this record was written, because their timing audits at the slow corner each take more than 20 minutes on one core.
-The DRC run's result is given in the project's README once it ends.
+``record`` fails because ``runs/signoff.csv`` holds no row for the top yet, which only a run with ``--record`` writes.
+The timing audits alone took 45 minutes on one core each, so that run was not repeated.
 The top has not yet had one whole sign-off run, so it is not signed off.

@@ -18,7 +18,7 @@ Figures on paths through an SRAM rest on the kit's typical-only SRAM view and ar
 | Setup slack, every mode, slow corner | at least 0 at 1.25 ns | +139.9 ps | +138.8 ps | bank_signoff, top_signoff2 |
 | Hold slack, every mode, fast corner | at least 0 | +12.7 ps | +13.6 ps | bank_signoff, top_signoff2 |
 | Static IR drop per rail | 1.5% per level | 0.15% | 1.05% VDD, 1.16% VSS | bank_signoff, top_signoff2 |
-| Clock slew, skew and port-register skew | 60 ps, 30 ps | 39.6 ps, 14.8 ps | check not finished; own skew check 24.4 ps across the levels | bank_signoff, own checks |
+| Clock slew at the typical corner, skew, port-register skew | 60 ps, 30 ps | 39.6 ps, 14.8 ps, 6.5 ps | 36.2 ps, 15.4 ps, 7.8 ps (own check across the levels: 24.4 ps) | bank_signoff, top_signoff2, own checks |
 | Slew, capacitance and fanout | Liberty and constraints | pass | pass | bank_signoff, top_signoff2 |
 | DRC and LVS | no class beyond a stock block's | pass | LVS pass, DRC see status | bank_signoff, top_signoff2, top_drc |
 | Responses per cycle | at least 1.98 | 2.000 | 2.000 | testbench workload run |
@@ -30,7 +30,8 @@ Figures on paths through an SRAM rest on the kit's typical-only SRAM view and ar
 | Partition starting utilization | 51% | 50.8% | | own check |
 | Channels between banks | at most 12 um | | 11.958 um | own check |
 | Flat timing across the levels, every mode, both corners | at least 0 | | setup +99.7 ps, hold +13.1 ps | own check, final databases |
-| Size | about 22,000 and 16,000 cells (estimates) | 21,986 | 29,572 | runs/cell_counts.rst |
+| Size | about 22,000 and 16,000 cells (estimates) | 21,986 synthesized | 29,572 synthesized, 117,358 over all levels | runs/cell_counts.rst, top_signoff2 |
+| Power in the workload run | none | 16.7 mW | 96.7 mW | bank_signoff, top_signoff2 |
 
 ## Status
 
@@ -43,7 +44,7 @@ Closed:
 - the project's own checks: scan shift through every chain, the four-state reset check, flat timing, utilization, channels, SLVT share and port-register skew.
 
 Open:
-- `zorilla_rsp` is not signed off, because it has not had one whole sign-off run. Its run `top_signoff2` passed every check that ended (placement, structure, function, coverage, mutants, gate simulation, equivalence, crossings, slack, corners, parasitics, LVS, routing, power, IR drop and electrical, once its cleared pending row was removed); its clock, constraint and record checks had not ended at landing, and DRC runs on its own (runs/top_signoff.rst).
+- `zorilla_rsp` is not signed off, because it has not had one whole sign-off run. Its run `top_signoff2` left DRC out (DRC ran on its own in `top_drc`, see runs/top_signoff.rst) and passed every other check but two: `electrical`, only because its pending row for the scan enable slew was cleared by the same rebuild (the row is now removed), and `record`, because the top's figures have not yet been written to runs/signoff.csv by a run with `--record`.
 - `make signoff` has not been run from a clean checkout.
 - The second revision (early data completion) has not been started.
 
