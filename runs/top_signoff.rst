@@ -64,6 +64,12 @@ Its figures include a clock slew of 36.2 ps at the typical corner, a clock skew 
 Not run or not finished
 -----------------------
 
+DRC then ran alone (``build/signoff/top_drc``, 26 minutes on twelve cores) and passed::
+
+   PASS  drc          3 of 3 items passed
+         note: the deck ran on 161 of the die's 805 windows; --seed draws others
+         note: 80651 markers lie in 14 rules that stock blocks break too, and are not judged
+
 ``record`` fails because ``runs/signoff.csv`` holds no row for the top yet, which only a run with ``--record`` writes.
 The timing audits alone took 45 minutes on one core each, so that run was not repeated.
 The top has not yet had one whole sign-off run, so it is not signed off.
