@@ -19,3 +19,4 @@ top_route,zorilla_rsp,29a8211,routed and ECO,116.4,0.0,14.1,235 (0 short of trac
 bank_signoff,collector_bank,29a8211,signed off,139.9,0.0,12.7,43 (0 short of tracks),0,4470.0,28019,76.1,SIGNOFF PASS; slack from sign-off; routed timing met so the ECO stage changed nothing; clock slew 39.6 ps; IR drop 0.15%; utilization with taps and macros
 top_signoff,zorilla_rsp,29a8211,routed and ECO (sign-off unfinished),116.4,0.0,13.6,235 (0 short of tracks),0,7547.1,51556,,sign-off hold from its report; structure failed on 29 AHB-Lite inputs that the interface leaves unread (now allowed and passing alone); electrical failed on 4 scan enable pins up to 1.8 ps over 320 ps; IR drop 1.05%; drc and clocks unfinished
 top_signoff2,zorilla_rsp,29a8211,signed off in part,138.8,0.0,13.6,235 (0 short of tracks),0 router violations; DRC in its own run,7547.1,51556,,ECO with the scan enable slew repair; every check that ended passed but the cleared pending row; IR VDD 1.05% VSS 1.16%
+top_drc,zorilla_rsp,29a8211,DRC alone,,,,,PASS on 161 of 805 windows (80651 markers of stock-block kinds not judged),7547.1,51556,,the DRC that top_signoff2 left out; 26 minutes on twelve cores
