@@ -75,7 +75,9 @@
       "+test=contend",
       "+test=reset",
       "+test=registers",
-      "+test=workload"
+      "+test=workload",
+      "+test=release",
+      "+test=gap"
     ]
   },
   "spec": "doc/specification.rst",

@@ -161,11 +161,31 @@ module zorilla_rsp_tb;
     end
   end
 
+  // Reset timing of the interface specification (Resets), in rising edges of clk counted from the edge after
+  // rst_n changes. A value seen at an edge is the one driven in the cycle before it.
+  // functional mode: the first edge after rst_n rises at which the core takes a transfer
+  localparam int LIVE_EDGE = 3;
+  // the first edge after rst_n falls from which the control outputs must be seen low, the fall may meet the setup
+  // window of the first edge
+  localparam int STOP_EDGE = 1;
+  // edges after the core's first live edge before rspN_credit may be high
+  localparam int CREDIT_WAIT = 0;
+  // the latest edge, counted from the core's first live edge, from which a sender must count credits
+  localparam int SENDER_LATEST = 16;
+  // the earliest edge after rst_n rises at which the link may return a credit
+  localparam int LINK_EARLIEST = 3;
+
   // core clock state
   longint cycle = 0;
   int since_rise = 0;
+  int since_fall = 1000000;
+  bit rst_seen_high = 0;
   int reset_edges = 0;
-  int active_edge = 3;
+  int active_edge = LIVE_EDGE;
+  // edges after rst_n rises from which each sender counts credits, and at which the link starts to return them
+  int sender_release[2] = '{1, 1};
+  int link_release = LINK_EARLIEST;
+  int lost_grants[2] = '{0, 0};
   int ready_edge = 0;
   int grants[2] = '{0, 0};
   logic [575:0] pass_history[2];
@@ -201,27 +221,35 @@ module zorilla_rsp_tb;
     // core reset. with test_mode high rst_n reaches the core without the synchronizer, so the core works from
     // the first edge after rst_n rises and the ready outputs can already be high at that edge
     if (rst_n !== 1'b1) begin
+      if (rst_seen_high) since_fall = 0;
+      rst_seen_high = 0;
       since_rise = 0;
       reset_edges++;
-      active_edge = test_mode === 1'b1 ? 1 : 3;
+      active_edge = test_mode === 1'b1 ? 1 : LIVE_EDGE;
       ready_edge = 0;
-    end else if (since_rise < 1000000) begin
-      since_rise++;
+    end else begin
+      rst_seen_high = 1;
+      if (since_rise < 1000000) since_rise++;
       if (since_rise == active_edge - 1) core_up_time = $realtime;
       if (ready_edge == 0 && dir_ready === 1'b1) ready_edge = since_rise;
     end
-    if (reset_edges >= 2 && since_rise < active_edge && (dir_ready !== 1'b0 || upd_ready !== 1'b0 || rsp0_credit !== 1'b0
-                                              || rsp1_credit !== 1'b0 || cmp_valid !== 1'b0))
-      bench_report::fail($sformatf("core reset %0d edges after rst_n rose: dir_ready %b upd_ready %b credits %b%b cmp_valid %b",
-                                   since_rise, dir_ready, upd_ready, rsp1_credit, rsp0_credit, cmp_valid));
+    if (since_fall < 1000000) since_fall++;
+    // from the stop edge after rst_n falls until the core is live again nothing is granted or taken
+    if (reset_edges >= 2 && since_fall >= (test_mode === 1'b1 ? 2 : STOP_EDGE) && since_rise < active_edge
+        && (dir_ready !== 1'b0 || upd_ready !== 1'b0 || rsp0_credit !== 1'b0 || rsp1_credit !== 1'b0 || cmp_valid !== 1'b0))
+      bench_report::fail($sformatf("core reset %0d edges after rst_n fell, %0d after it rose: dir_ready %b upd_ready %b credits %b%b cmp_valid %b",
+                                   since_fall, since_rise, dir_ready, upd_ready, rsp1_credit, rsp0_credit, cmp_valid));
     if (since_rise >= active_edge && $isunknown({dir_ready, upd_ready, rsp0_credit, rsp1_credit, cmp_valid}))
       bench_report::fail("a control output is unknown out of reset");
     if (since_rise > active_edge && upd_ready !== 1'b1)
       bench_report::fail("upd_ready low out of reset");
-    if (since_rise == active_edge + 7)
+    if (since_rise >= active_edge && since_rise < active_edge + CREDIT_WAIT && (rsp0_credit === 1'b1 || rsp1_credit === 1'b1))
+      bench_report::fail($sformatf("a response credit %0d edges after rst_n rose, before the wait of %0d cycles after the core reset",
+                                   since_rise, CREDIT_WAIT));
+    if (since_rise == active_edge + CREDIT_WAIT + 7)
       for (int port = 0; port < 2; port++)
         if (grants[port] < RESPONSE_CREDITS)
-          bench_report::fail($sformatf("port %0d got %0d credits in the eight cycles after the core reset ended",
+          bench_report::fail($sformatf("port %0d got %0d credits in the eight cycles after the wait that follows the core reset",
                                        port, grants[port]));
 
     if (cycle >= trace_from && cycle <= trace_to)
@@ -240,13 +268,16 @@ module zorilla_rsp_tb;
         scoreboard.flit(cycle, cmp_flit);
       end
       if (cmp_credit) traffic.link_counter++;
+      // a sender that has not left its own reset yet misses the credit
       if (rsp0_credit === 1'b1) begin
         grants[0]++;
-        traffic.credit(0);
+        if (since_rise >= sender_release[0]) traffic.credit(0);
+        else lost_grants[0]++;
       end
       if (rsp1_credit === 1'b1) begin
         grants[1]++;
-        traffic.credit(1);
+        if (since_rise >= sender_release[1]) traffic.credit(1);
+        else lost_grants[1]++;
       end
       if (dir_valid && dir_ready === 1'b1) begin
         model.request(cycle, dir_tid, dir_addr, dir_requester, dir_sharers, dir_owner_valid, dir_owner, dir_late);
@@ -317,8 +348,8 @@ module zorilla_rsp_tb;
         rsp1_header <= junk[63:32];
       end
 
-      // the link keeps its own rule of no credit before the third edge, in test mode too
-      cmp_credit <= since_rise >= 2 ? traffic.next_link_credit() : 1'b0;
+      // the link's end keeps its own rule for the first credit after rst_n rises, in test mode too
+      cmp_credit <= since_rise >= link_release - 1 ? traffic.next_link_credit() : 1'b0;
     end else begin
       dir_valid <= 1'b0;
       upd_valid <= 1'b0;
@@ -327,6 +358,15 @@ module zorilla_rsp_tb;
       cmp_credit <= 1'b0;
     end
   end
+
+  // The control outputs come from registers on clk (Ports; Resets): they change only at a rising edge of clk,
+  // never with rst_n or test_mode between edges.
+  realtime clk_edge_time = 0;
+  always @(posedge clk) clk_edge_time = $realtime;
+  always @(dir_ready or upd_ready or rsp0_credit or rsp1_credit or cmp_valid)
+    if (cycle > 0 && $realtime != clk_edge_time)
+      bench_report::fail($sformatf("a control output changed %0.3f ns after the rising edge of clk: dir_ready %b upd_ready %b credits %b%b cmp_valid %b",
+                                   $realtime - clk_edge_time, dir_ready, upd_ready, rsp1_credit, rsp0_credit, cmp_valid));
 
   // register bus
   always @(posedge hclk) begin : bus
@@ -1493,7 +1533,7 @@ module zorilla_rsp_tb;
       @(posedge clk);
       #(0.55 * period_ns) rst_n = 1'b1;
       wait_core_up("after leaving test mode");
-      if (active_edge != 3) bench_report::fail("test_mode not seen low at the functional reset");
+      if (active_edge != LIVE_EDGE) bench_report::fail("test_mode not seen low at the functional reset");
       check_registers("after leaving test mode");
     endtask
 
@@ -1907,6 +1947,89 @@ module zorilla_rsp_tb;
       if (flits < 0.99) bench_report::fail($sformatf("%0.3f flits per cycle, under 0.99", flits));
       if (responses < 1.98) bench_report::fail($sformatf("%0.3f response beats per cycle, under 1.98", responses));
     endtask
+
+    // Each sender and the link leave their own resets at their own edges after rst_n rises (Resets). A sender
+    // that starts counting as late as the interface allows still gets every credit, and the block counts every
+    // link credit from the earliest edge at which the link may return one.
+    task test_release();
+      real phases[6] = '{0.15, 0.4, 0.65, 0.9, 0.3, 0.75};
+      watchdog_cycles = 60000;
+      for (int i = 0; i < 6; i++) begin
+        mix(.requests(90), .sharers(6), .late(20), .data(80), .delay(4), .hot(10));
+        link(LINK_CREDITS_MAX);
+        traffic.random_requests = 1;
+        cycles(150 + 23 * i);
+        case (i)
+          0: sender_release = '{LIVE_EDGE + SENDER_LATEST, LIVE_EDGE + SENDER_LATEST};
+          1: sender_release = '{1, LIVE_EDGE + SENDER_LATEST};
+          2: sender_release = '{LIVE_EDGE + SENDER_LATEST, LIVE_EDGE};
+          default: sender_release = '{pick(1, LIVE_EDGE + SENDER_LATEST), pick(1, LIVE_EDGE + SENDER_LATEST)};
+        endcase
+        link_release = i < 2 ? LINK_EARLIEST : pick(LINK_EARLIEST, LINK_EARLIEST + 24);
+        lost_grants = '{0, 0};
+        core_reset(phases[i], 2 + i, phases[5 - i]);
+        wait_core_up($sformatf("with the senders released at edges %0d and %0d", sender_release[0], sender_release[1]));
+        while (since_rise < LIVE_EDGE + SENDER_LATEST + CREDIT_WAIT + 8) @(negedge clk);
+        for (int port = 0; port < 2; port++)
+          if (lost_grants[port] != 0)
+            bench_report::fail($sformatf("port %0d granted %0d credits before its sender left reset at edge %0d after rst_n rose",
+                                         port, lost_grants[port], sender_release[port]));
+        // full rate on both ports, then every credit must be back at its sender and the link's count must match
+        mix(.requests(100), .sharers(15), .late(10), .data(90), .delay(2));
+        cycles(400);
+        drain($sformatf("release %0d (senders at edges %0d and %0d, link at %0d)", i, sender_release[0],
+                        sender_release[1], link_release));
+        check_registers($sformatf("after release %0d", i));
+      end
+      sender_release = '{1, 1};
+      link_release = LINK_EARLIEST;
+    endtask
+
+    // The flit rate once a gap in the link's credits has filled the flit buffer and credits return in plenty
+    // (Throughput and latency: a flit in every cycle while the block has one and holds a credit).
+    task test_gap();
+      logic [31:0] value;
+      longint earlier;
+      longint resumed;
+      int quiet = 0;
+      int window = 80;
+      real rate;
+      watchdog_cycles = 40000;
+
+      // completions held in the banks, all with data, while the link holds its credits back
+      link(0);
+      write_control(32'hF);
+      mix(.requests(100), .owner(100), .data(100), .hot(0), .delay(4), .late(0));
+      traffic.sharers_min = 1;
+      traffic.sharers_max = 1;
+      traffic.requester_share_percent = 0;
+      fill_round_robin(44);
+      settle_held();
+      write_control(32'h0);
+
+      // the block spends the credits it holds, then fills its buffer and stalls
+      earlier = flits_sent;
+      while (quiet < 100) begin
+        @(negedge clk);
+        quiet = flits_sent == earlier ? quiet + 1 : 0;
+        earlier = flits_sent;
+      end
+      reg_read(REG_FLITS, value);
+      if (value[6:0] !== 7'(FLIT_BUFFER_DEPTH))
+        bench_report::fail($sformatf("FLITS reads %h after the credit gap, expected a full buffer", value));
+
+      // credits return in plenty: the buffer drains, then the rate is measured
+      link(LINK_CREDITS_MAX);
+      resumed = flits_sent;
+      while (flits_sent < resumed + FLIT_BUFFER_DEPTH + 4) @(negedge clk);
+      earlier = flits_sent;
+      cycles(window);
+      rate = real'(flits_sent - earlier) / real'(window);
+      $display("gap: %0.3f flits per cycle after the buffer drained", rate);
+      if (rate < 0.99) bench_report::fail($sformatf("%0.3f flits per cycle after a credit gap, under 0.99", rate));
+      drain("credit gap");
+      check_registers("after the credit gap");
+    endtask
   endclass
 
   bench_runner runner;
@@ -1945,6 +2068,8 @@ module zorilla_rsp_tb;
       "reset": runner.test_reset();
       "registers": runner.test_registers();
       "workload": runner.test_workload();
+      "release": runner.test_release();
+      "gap": runner.test_gap();
       default: bench_report::fail($sformatf("no test named %s", test_name));
     endcase
 
