@@ -19,6 +19,7 @@
     "rtl/top/ahb_registers.sv",
     "rtl/top/completion_packer.sv",
     "rtl/top/core_registers.sv",
+    "rtl/top/core_reset.sv",
     "rtl/top/directory_ingress.sv",
     "rtl/top/error_counter.sv",
     "rtl/top/flit_queue.sv",

@@ -27,8 +27,8 @@ Bench runs are named by their plusargs (see the verification page).
    * - DR-3
      - The sender keeps its credits across a core reset and the block grants them again, so the four-entry FIFO overflows.
      - high
-     - ``rst_n`` is shared with the link-layer ends. Credit state clears at both ends and the block grants every credit after the reset.
-     - ``test=reset``
+     - ``rst_n`` is shared with the link-layer ends. Credit state clears at both ends and the block grants every credit after the reset, once the wait of DR-13 has passed.
+     - ``test=reset``, ``test=release``
    * - DR-4
      - Entry A for line L is selected in B3 while request N for L is in B1, so N chains behind a release that has already fired and never completes.
      - high
@@ -57,7 +57,7 @@ Bench runs are named by their plusargs (see the verification page).
    * - DR-9
      - ``dir_ready`` stays high in the cycle in which ``rst_n`` falls, so the directory counts a request that the block drops.
      - medium
-     - ``dir_ready``, ``upd_ready`` and the credit outputs are gated by the reset synchronizer's output, which falls with the pin.
+     - Replaced by DR-14: the outputs were gated by the reset synchronizer's output, which falls with the pin between clock edges.
      - ``test=reset``
    * - DR-10
      - The top's estimate of 16,000 cells left out its boundary registers and credit buffers.
@@ -74,6 +74,26 @@ Bench runs are named by their plusargs (see the verification page).
      - medium
      - No change. Every value from 32 to 64 is a working tracker, and the count loop is timed at the chosen size.
      - first synthesis and placement timing
+   * - DR-13
+     - The two ends of a credit port leave one shared reset through synchronizers of their own, cycles apart. The block granted its four response credits in the first cycles after its own release, so a sender released three or more cycles later missed them: the port ran below one beat a cycle, or hung with none. ``cmp_credit`` had the same fault towards the block.
+     - high
+     - Each end that grants credits waits 16 cycles after its own reset ends. The block's first response credit is at the 23rd edge after ``rst_n`` rises and it counts link credits from the sixth, so a sender may leave reset 17 cycles after the core and a link end at any edge. Stated in the interface page (Resets).
+     - ``test=release``; failed on the RTL of 29a8211 (a sender released at edge 19 lost four credits and the port hung)
+   * - DR-14
+     - ``dir_ready`` and ``upd_ready`` were gated by the core reset synchronizer's output, which falls with ``rst_n`` between clock edges. The directory keeps running through a core reset, so its flops could see a transfer in part, or go metastable; static timing and RTL simulation both passed.
+     - high
+     - ``rst_n`` is still caught asynchronously, but its fall is synchronized again before use. The five control outputs come straight from registers, fall at the third edge after ``rst_n`` falls (fourth at worst), and the core reset acts one edge later. The core reset ends at the fifth edge after ``rst_n`` rises.
+     - a bench assertion in every run that the control outputs change only at a rising edge of ``clk``; ``test=reset``, ``test=release``; failed on the RTL of 29a8211 (``dir_ready`` fell 0.125 to 0.188 ns after an edge)
+   * - DR-15
+     - In the second revision, early data for a transaction chained behind another on its line would leave before its predecessor's completion; and early data from the predecessor would set the sent bit and release the successor before the final acknowledgment.
+     - high
+     - Rule for the second revision: early data only for an entry with no unreleased predecessor on its line; the sent bit is set, and the successor released, only when the final acknowledgment completion is selected, with a separate flag for data already sent. Stated in the specification (Early data completion).
+     - second revision, not built; its test plan is on the verification page
+   * - DR-16
+     - After a credit gap, with the buffer just emptied and its last read in flight, writing the next flit into the buffer instead of waiting would alternate write and read and hold the port at half a flit a cycle.
+     - medium
+     - Already so in the design: a flit is written to the buffer only while no credit is held, so with a credit held, an empty buffer and a read in flight the packer stalls for that cycle and bypasses in the next.
+     - ``test=gap`` (1.000 flits a cycle once the buffer drained, on the RTL of 29a8211 and after)
    * - L-1
      - A clock gate that is closed during reset keeps its flops from the synchronous reset.
      - low

@@ -166,4 +166,4 @@ The flops are cut into bands across the edge that holds the scan pins (east for 
 Each chain runs away from that edge through one half of its band and back through the other, so that it starts and ends by its pins.
 The bank has eight chains on ``clk`` (``scan_in[7:0]``).
 The top's own flops form seven chains on ``clk`` (bits 32 to 38) and one on ``hclk`` (bit 39), and bank *k*'s chains pass through the top at bits 8k to 8k+7.
-The reset synchronizers' flops keep their asynchronous clear and are not on a chain.
+The reset synchronizers' flops keep their asynchronous clear and are not on a chain; the two flops that synchronize the core reset's fall again, and the flop after them, are ordinary scan flops.

@@ -83,4 +83,4 @@ Scan
 ``scan_in[39:0]`` and ``scan_out[39:0]`` carry 40 chains of SDFH flops, which invert.
 Bits 8k to 8k+7 are the chains of bank *k*, bits 32 to 38 the top's chains on ``clk``, and bit 39 its chain on ``hclk``.
 Shift with ``scan_en`` and ``test_mode`` high, capture with ``scan_en`` low and ``test_mode`` high.
-The flops of the reset synchronizers are not on the chains.
+The flops of the reset synchronizers that have an asynchronous clear are not on the chains.

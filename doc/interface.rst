@@ -207,7 +207,9 @@ Response beats
 A response beat is present in a cycle in which ``rspN_valid`` is high.
 The sender holds a credit counter for each port, which is zero while ``rst_n`` is low, grows by one in each cycle in which ``rspN_credit`` is high, and falls by one for each beat sent.
 A beat may be sent only while the counter is above zero, and a credit seen in one cycle may be spent in the next.
-After the core reset ends the block grants four credits on each port, one a cycle, within eight cycles, and then one credit for each beat that leaves its port's queue, whether the beat was used or dropped.
+After the core reset ends the block waits 16 cycles, then grants four credits on each port, one a cycle, and then one credit for each beat that leaves its port's queue, whether the beat was used or dropped.
+In functional mode ``rspN_credit`` is first high at the 23rd rising edge of ``clk`` after ``rst_n`` rises, and the four credits are granted by the 30th (in test mode, the 18th and the 25th).
+A sender leaves its own reset at an edge of its own, and must count credits from the 23rd rising edge after ``rst_n`` rises at the latest (see `Resets`_).
 It never holds more than four beats of one port.
 
 An acknowledgment is one beat.
@@ -288,9 +290,10 @@ Completion flits
 ----------------
 
 The block sends a flit in a cycle in which ``cmp_valid`` is high.
-It holds a link credit counter, which is zero while the core is in reset and for the first cycle after, grows by one in each cycle in which ``cmp_credit`` is high, and falls by one for each flit sent.
+It holds a link credit counter, which is zero while the core is in reset, grows by one in each cycle in which ``cmp_credit`` is high, and falls by one for each flit sent.
 ``cmp_valid`` is high only while the counter is above zero.
-The link may hold at most 127 credits outstanding at the block, and must not return a credit before the third rising edge of ``clk`` after ``rst_n`` rises.
+The block counts ``cmp_credit`` from the sixth rising edge of ``clk`` after ``rst_n`` rises (the first in test mode).
+The link may hold at most 127 credits outstanding at the block, and must not return a credit before the sixth rising edge of ``clk`` after ``rst_n`` rises; a link end that waits 16 cycles after its own reset ends, as the block does, meets this however late its synchronizer releases it.
 
 A flit is a header flit or a data flit.
 A header flit holds one to twelve completion headers of 42 bits, three to each 128-bit slot.
@@ -437,21 +440,33 @@ Counts are exact in the core domain and are read through the crossing, so a read
 Resets
 ------
 
-Each reset is asserted asynchronously and released through a two-stage synchronizer on its own clock.
-The core reset ends at the second rising edge of ``clk`` after ``rst_n`` rises, and the register reset at the second rising edge of ``hclk`` after ``hresetn`` rises.
-``test_mode`` bypasses the synchronizers: while it is high, each reset pin acts on its domain directly, so the core is out of reset at the first rising edge of ``clk`` after ``rst_n`` rises, and the register domain at the first rising edge of ``hclk`` after ``hresetn`` rises.
-The ready and credit outputs may then be high from that first edge on.
+``hresetn`` is asserted asynchronously and released through a two-stage synchronizer on ``hclk``: the register reset ends at the second rising edge of ``hclk`` after ``hresetn`` rises.
+
+``rst_n`` is caught asynchronously, so that a low pulse of any length resets the core, but it acts on the ports and on the core only at rising edges of ``clk``.
+``dir_ready``, ``upd_ready``, ``rsp0_credit``, ``rsp1_credit`` and ``cmp_valid`` come from registers and change only at a rising edge of ``clk``.
+After ``rst_n`` falls, they are low from the third rising edge of ``clk`` (the fourth if ``rst_n`` falls within the setup time of the first), and the core reset acts from the edge after that.
+No port therefore takes a transfer at an edge at which the logic behind it is in reset.
+A transfer taken at an edge after ``rst_n`` fell but before the core reset acts is lost with every other.
+The core reset ends at the fifth rising edge of ``clk`` after ``rst_n`` rises: ``dir_ready`` and ``upd_ready`` rise at that edge, and the first transfer can be taken at the sixth.
+
+The link-layer ends of the three credit ports share ``rst_n`` but leave reset through synchronizers of their own, so their releases and the block's can lie cycles apart.
+Each end that grants credits waits 16 cycles after its own reset ends before its first credit: the block's first response credit is at the 23rd rising edge after ``rst_n`` rises, and it counts link credits from the sixth.
+A sender may thus leave reset as late as the 23rd edge, 17 cycles after the core, and a link end at any edge, and no credit is lost.
+
+``test_mode`` bypasses the synchronizers: while it is high, each reset pin acts on its domain directly.
+The core and its ports are then in reset at every rising edge of ``clk`` at which ``rst_n`` is low, and out of reset at the first rising edge of ``clk`` after ``rst_n`` rises; the ready outputs may be high from that edge on, and a transfer offered at the first edge after ``rst_n`` falls is lost.
+The register domain is out of reset at the first rising edge of ``hclk`` after ``hresetn`` rises.
 With ``test_mode`` high and ``scan_en`` low the block otherwise behaves as in functional mode.
 
 Core reset alone
 ~~~~~~~~~~~~~~~~
 
-``dir_ready``, ``upd_ready``, ``rsp0_credit``, ``rsp1_credit`` and ``cmp_valid`` fall in the cycle in which ``rst_n`` falls, so no transfer is taken in the cycle in which the reset is asserted, and stay low until the core reset has ended.
+``dir_ready``, ``upd_ready``, ``rsp0_credit``, ``rsp1_credit`` and ``cmp_valid`` fall at the third or fourth rising edge of ``clk`` after ``rst_n`` falls, one edge before the core reset acts, and stay low until the core reset has ended.
 Every transaction, queued beat and buffered flit is lost, every count and counter in the core domain is cleared, and CONTROL returns to zero.
-The link-layer ends of the three credit ports share ``rst_n``, so the senders' response credits and the block's link credits both start from zero.
+The link-layer ends of the three credit ports share ``rst_n``, so the senders' response credits and the block's link credits both start from zero, and each granting end waits before its first credit as `Resets`_ gives.
 ``pass_out`` keeps following ``pass_in``.
 On the AHB-Lite side STATUS bit 0 rises within three cycles of ``hclk``, transfers to core registers end with the ERROR response, and ID and STATUS are served as usual.
-In the first cycle after the core reset ends, ``dir_ready`` and ``upd_ready`` may already be high and a request can be taken.
+In the first cycle after the core reset ends, ``dir_ready`` and ``upd_ready`` are already high and a request can be taken.
 A transfer to a core register is served once STATUS bit 0 has fallen.
 
 Register reset alone

@@ -159,9 +159,11 @@ Register accesses cross from ``hclk`` to ``clk`` by a request and acknowledge ha
 Each crossing is bounded to one core period (1.25 ns) by the constraints.
 
 ``rst_n`` resets the core domain and ``hresetn`` the register domain.
-Each is asserted asynchronously and released through a reset synchronizer.
+``hresetn`` is asserted asynchronously and released through a reset synchronizer.
+``rst_n`` is caught by a flop pair with an asynchronous clear, so that a pulse of any length resets the core, and released through it; the pair's asynchronous fall is synchronized again by two flops, so that the ports stop at an edge of ``clk`` and the core reset acts one edge later (design review DR-14).
 All other flops take a synchronous reset, because ASAP7 has no scan flop with an asynchronous reset, and every clock gate is enabled while its domain is in reset, so that the reset reaches the flops behind it.
-The ready and credit outputs are gated by the synchronizer's output, which falls with the reset pin.
+The ready and credit outputs and ``cmp_valid`` come straight from registers.
+After the core reset ends, the block waits 16 cycles before its first response credit, so that a sender that leaves its own reset later misses none (DR-13).
 
 .. list-table::
    :header-rows: 1
@@ -262,6 +264,7 @@ The second revision adds early data completion.
 Once both data beats have arrived and only read-only sharers still owe acknowledgments, the bank sends the data completion at once and a final acknowledgment completion later.
 It keeps a read-only mask in each entry and a second count of the acknowledgments still owed by the other agents, in the same loop.
 The owner and every agent added by a late update are not known to be read-only.
+Requests to one line still complete in the order in which they were taken (design review DR-15): early data is sent only for an entry with no unreleased predecessor on its line, and the entry's sent bit is set, and its successor released, only when its final acknowledgment completion is selected, with a flag of its own for data already sent.
 The change is a patch applied to a copy of the frozen design, which keeps the top outline, pins, partition outlines and SRAM placement.
 Both revisions are signed off.
 

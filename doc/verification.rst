@@ -79,9 +79,9 @@ Drivers
    * - Updates
      - only after the request's cycle, only for requests with ``dir_late``, naming only agents not yet snooped and never the requester, the last one with ``upd_last``
    * - Responses
-     - one counter per port, zero while ``rst_n`` is low; a credit seen at an edge is spent at the earliest on the beat of the next cycle; a data response starts only with two credits so that its beats are consecutive; each agent of the snoop set answers once, the owner with data or an acknowledgment
+     - one counter per port, zero while ``rst_n`` is low and counting credits from the first edge after ``rst_n`` rises, or from a later edge that the release run sets for each port, up to the 23rd (a credit before it is lost, as at a sender still in reset); a credit seen at an edge is spent at the earliest on the beat of the next cycle; a data response starts only with two credits so that its beats are consecutive; each agent of the snoop set answers once, the owner with data or an acknowledgment
    * - Link
-     - returns completion credits from the third rising edge of ``clk`` after ``rst_n`` rises, never more than 127 outstanding, at a rate and limit set by the run
+     - returns completion credits from the sixth rising edge of ``clk`` after ``rst_n`` rises, or from a later edge that the release run sets, never more than 127 outstanding, at a rate and limit set by the run
    * - AHB-Lite
      - transfers on ``hclk`` with single or back-to-back address phases, IDLE, BUSY and SEQ transfers, transfers to another slave that inserts wait states, and a transfer left on the bus during a register reset
    * - Other inputs
@@ -97,14 +97,18 @@ Checks in every cycle
      - When
    * - ``pass_out`` equals ``pass_in`` of two ``clk`` edges earlier
      - every edge after the second, in reset too
-   * - ``dir_ready``, ``upd_ready``, both ``rspN_credit`` and ``cmp_valid`` are low
-     - at every edge at which ``rst_n`` is low and the first two after it rises (the second is where the core reset ends)
+   * - ``dir_ready``, ``upd_ready``, both ``rspN_credit`` and ``cmp_valid`` change only at a rising edge of ``clk``
+     - every change of any of them, at any time after the first edge
+   * - the same outputs are low
+     - from the fifth edge after ``rst_n`` falls (the latest that the specification allows) until the fifth edge after it rises, where the core reset ends; in test mode from the second edge after the fall until the rise
    * - the same outputs are known (not X)
-     - from the third edge after ``rst_n`` rises
+     - from the sixth edge after ``rst_n`` rises
    * - ``upd_ready`` is high
-     - from the fourth edge after ``rst_n`` rises
+     - from the seventh edge after ``rst_n`` rises
+   * - no response credit
+     - before the 23rd edge after ``rst_n`` rises (the 18th in test mode)
    * - each port has granted four credits
-     - by the eighth edge after the core reset ends
+     - by the 30th edge after ``rst_n`` rises (the 25th in test mode)
    * - a sender never holds more than four credits
      - every credit
    * - ``cmp_valid`` only while the block holds a link credit by the specification's count
@@ -149,6 +153,10 @@ The runs are named by their plusargs, as the sign-off command names them.
      - writes to read-only registers; CONTROL bits; every wrong size, misaligned and unmapped offset for reads and writes; IDLE, BUSY, SEQ and unselected transfers; a write behind another slave's 0 to 3 wait states; back-to-back reads, one behind an ERROR; each hold bit alone with traffic, and all four until the directory stalls; counters read and cleared
    * - ``test=workload``
      - the three figures below, then sustained mixed traffic for the activity of power
+   * - ``test=release``
+     - six core resets in mid-traffic, after each of which the two senders start to count credits at edges of their own after ``rst_n`` rises, from the first to the 23rd (both at the 23rd, one at the first and one at the 23rd, one at the 23rd and one at the sixth, then drawn), and the link starts to return credits at the sixth edge or at one drawn up to the 30th; no credit may come before a sender counts, and after full-rate traffic each sender must hold four credits and FLITS must show the link's count
+   * - ``test=gap``
+     - completions with data held in all four banks while the link returns no credit, until the block has spent its credits and the flit buffer is full; then credits return in every cycle, and once the 64 buffered flits have left the flit rate over the next 80 cycles must be at least 0.99
 
 A failing check of the model or the bench itself is found the same way as one of the design, so a failure is first repeated with ``+max_fail`` and a trace before it is called a design fault.
 
@@ -169,7 +177,7 @@ Design review coverage
      - all banks completing with the link stopped and the flit buffer full; no completion may be lost or repeated
    * - DR-3
      - ``test=reset``
-     - four credits per port within eight cycles of each core reset, never more than four held, exactly four at rest after full-rate traffic
+     - four credits per port by the 30th edge after each core reset, never more than four held, exactly four at rest after full-rate traffic
    * - DR-4
      - ``test=chain``
      - the second request taken in each cycle from 4 before to 6 after the first one's last response, with an acknowledgment and with owner data; the chain must complete in order
@@ -187,7 +195,19 @@ Design review coverage
      - transfers during a core reset end with ERROR, ID and STATUS are served, a transfer crossing as the reset falls ends, and one in the first cycle after ends; after core resets shorter than one ``hclk`` cycle, core registers are refused while the core is in reset and served again
    * - DR-9
      - ``test=reset``
-     - at each of four phases the ready and credit outputs are low at the first edge with ``rst_n`` low, so nothing is counted as taken
+     - replaced by DR-14
+   * - DR-13
+     - ``test=release``
+     - senders released as late as the 23rd edge and the link from the sixth; every credit must reach its sender and the link's count must match FLITS. On the RTL of 29a8211 this run lost four credits of a sender released at edge 19 and hung
+   * - DR-14
+     - every run
+     - the assertion that the control outputs change only at a rising edge of ``clk``, with ``rst_n`` falling at 0.1 to 0.9 of the period in the reset and release runs, and the outputs held low from the fifth edge after the fall. On the RTL of 29a8211 it failed in both runs, ``dir_ready`` falling 0.125 to 0.188 ns after an edge
+   * - DR-15
+     - second revision
+     - not built; the test plan below
+   * - DR-16
+     - ``test=gap``
+     - the flit rate after a credit gap, 1.000 flits a cycle on the RTL of 29a8211 and after
 
 Cases of the protocol models
 ----------------------------
@@ -238,6 +258,17 @@ An update or beat matched to a free entry by its old TID then lands on the new r
 The sequence relies on the lowest free entry being allocated first, which the interface specification leaves open, and is run twice on each bank to cover odd and even entries.
 Entry 0 can't be reached this way.
 
+Second revision: test plan for early data completion
+----------------------------------------------------
+
+The second revision is not built.
+Its bench adds these directed cases to the chain run, each on every bank and checked against a reference model that completes a transaction's data early only by the rule of the specification (Early data completion):
+
+- T1 and T2 live on one line, T2 chained behind T1, T1 still owing an acknowledgment from its owner; T2's owner sends both beats while a read-only sharer of T2 still owes an acknowledgment. No completion of T2, data or final, may leave before T1's final completion (DR-15, first case).
+- T1 with early data sent and its final acknowledgment still owed; T2 chained behind it must not complete before T1's final completion, and a new request for the line taken after T1's data completion left must still chain behind T1 (DR-15, second case).
+- The same two cases on separate lines, where early data must leave at once, so that the rule is seen not to delay unrelated lines.
+- An agent added by a late update, and the owner, each treated as not read-only: no early data while either still owes a response.
+
 Resets in test mode
 -------------------
 
@@ -246,11 +277,11 @@ The reset run raises ``test_mode`` inside a reset of both domains, releases ``rs
 Every edge of ``rst_n`` is at least a quarter of a ``clk`` period from a ``clk`` edge, and every edge of ``hresetn`` at least 0.5 ns from an ``hclk`` edge.
 
 The core is taken to work from the first edge of ``clk`` after ``rst_n`` rises.
-The ready and credit outputs must be low at every edge at which ``rst_n`` is low, may be high from that first edge on, and ``dir_ready`` must be high by the third.
+The ready and credit outputs must be low from the second edge at which ``rst_n`` is low, may be high from the first edge after it rises, and ``dir_ready`` must be high by the third.
 A request waiting at the release must be taken and complete, each port must get its four credits, and STATUS bit 0 must fall, after which CONTROL is read, written and read again and every register is compared with the model.
 The register side is held to the exact edge: an ID read whose address phase is at the second edge of ``hclk`` after ``hresetn`` rises must be served with no wait state.
 
-On the current RTL the ready outputs are already high at that first edge, because the bypassed reset lets the core go as soon as the pin rises.
+On the current RTL ``dir_ready`` and ``upd_ready`` are first seen high at the second edge, since their registers take the pin at the first.
 
 The testbench writes ``rst_n``, ``hresetn`` and ``test_mode`` in its runs and copies them to the pins in processes of its own.
 When the runs drove the pins directly, Verilator kept the bypass term of the core reset at its value from time zero, so the core never left reset, while the team's simulator ran it correctly.
@@ -283,7 +314,7 @@ Two are now caught, and the other three change nothing that the ports of ``zoril
      - bank
      - Not visible. The packer takes the header only with ``cmp_valid``, so no output of ``zorilla_rsp`` depends on ``cmp_tid`` in other cycles. A testbench of ``collector_bank`` alone would see it, but the bank's mutant runs use this top-level testbench.
 
-Each mutant was run with the sign-off command's own mutant build and all twelve runs of this testbench.
+Each mutant was run with the sign-off command's own mutant build and all twelve runs of this testbench as it then stood.
 
 Figures
 -------
@@ -375,7 +406,7 @@ Both use the project's models of the SRAM macro, the clock gate cell and the inv
 The reset row is from the testbench with the test-mode resets, on the same RTL.
 They lengthen the run from 13,502 to 15,390 cycles, and the other eleven runs give the same counts as before.
 The reset run with them also passes with seeds 2 and 3 and at clock periods of 0.9 and 2.0 ns, in Verilator and in the team's simulator.
-The twelve runs take about 18 s together in Verilator, of which the errors run takes about 4 s, most of it in the flood of bad headers.
+The twelve runs that the testbench had before the release and gap runs took about 18 s together in Verilator, of which the errors run takes about 4 s, most of it in the flood of bad headers.
 In the team's simulator the late, full, errors and reset runs also pass with seeds 2 and 3, and the reset and registers runs at clock periods of 0.9 and 2.0 ns.
 No new case failed on the RTL.
 The other seeds and periods of earlier results were not repeated on this testbench.

@@ -164,16 +164,16 @@ module zorilla_rsp_tb;
   // Reset timing of the interface specification (Resets), in rising edges of clk counted from the edge after
   // rst_n changes. A value seen at an edge is the one driven in the cycle before it.
   // functional mode: the first edge after rst_n rises at which the core takes a transfer
-  localparam int LIVE_EDGE = 3;
+  localparam int LIVE_EDGE = 6;
   // the first edge after rst_n falls from which the control outputs must be seen low, the fall may meet the setup
   // window of the first edge
-  localparam int STOP_EDGE = 1;
+  localparam int STOP_EDGE = 5;
   // edges after the core's first live edge before rspN_credit may be high
-  localparam int CREDIT_WAIT = 0;
+  localparam int CREDIT_WAIT = 17;
   // the latest edge, counted from the core's first live edge, from which a sender must count credits
-  localparam int SENDER_LATEST = 16;
+  localparam int SENDER_LATEST = 17;
   // the earliest edge after rst_n rises at which the link may return a credit
-  localparam int LINK_EARLIEST = 3;
+  localparam int LINK_EARLIEST = 6;
 
   // core clock state
   longint cycle = 0;

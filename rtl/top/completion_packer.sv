@@ -3,6 +3,7 @@ module completion_packer
 (
   input  logic                          clk,
   input  logic                          rst_n,
+  input  logic                          port_enable,
   input  logic                          scan_en,
 
   input  logic [BANKS-1:0]              bank_completion_valid,
@@ -169,6 +170,7 @@ module completion_packer
   flit_queue u_flit_queue (
     .clk            (clk),
     .rst_n          (rst_n),
+    .port_enable    (port_enable),
     .scan_en        (scan_en),
     .flit_valid     (flit_valid),
     .flit           (flit),

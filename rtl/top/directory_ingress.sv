@@ -3,6 +3,7 @@ module directory_ingress
 (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   port_enable,
 
   input  logic                   dir_valid,
   output logic                   dir_ready,
@@ -42,10 +43,15 @@ module directory_ingress
   update_t                                     update;
   tid_select_t                                 update_select;
 
-  // ports fall with the reset pin through the synchronizer's output
-  assign dir_ready = ready_held & rst_n;
+  // Both ready outputs come straight from registers. They fall at the edge
+  // at which port_enable is first seen low, one edge ahead of the core reset,
+  // and rise one edge before the core reset ends.
+  assign dir_ready = ready_held;
   // the banks take an update in every cycle, so only the reset holds updates off
-  assign upd_ready = rst_n;
+  always_ff @(posedge clk) begin
+    upd_ready <= port_enable;
+  end
+
   assign request_taken = dir_valid & dir_ready;
 
   // request port register
@@ -113,8 +119,8 @@ module directory_ingress
   // The request taken in this cycle has no bank yet, so it holds one
   // entry in every bank until it is hashed.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      ready_held <= 1'b1;
+    if (!port_enable) begin
+      ready_held <= 1'b0;
     end else if (request_taken) begin
       ready_held <= &bank_has_two;
     end else begin

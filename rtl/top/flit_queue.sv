@@ -3,6 +3,7 @@ module flit_queue
 (
   input  logic                          clk,
   input  logic                          rst_n,
+  input  logic                          port_enable,
   input  logic                          scan_en,
 
   input  logic                          flit_valid,
@@ -115,15 +116,16 @@ module flit_queue
     flit_register <= read_in_flight ? buffer_read_data : flit;
   end
 
+  // cmp_valid comes from this register and stops an edge ahead of the core reset
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n || !port_enable) begin
       flit_register_valid <= 1'b0;
     end else begin
       flit_register_valid <= flit_register_load;
     end
   end
 
-  assign cmp_valid = flit_register_valid & rst_n;
+  assign cmp_valid = flit_register_valid;
   assign cmp_flit = flit_register;
 
   // A flit that follows its header flit's data flits is a header flit, and

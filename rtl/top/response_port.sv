@@ -3,6 +3,8 @@ module response_port
 (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   port_enable,
+  input  logic                   credits_open,
   input  logic                   scan_en,
 
   input  logic                   rsp_valid,
@@ -118,23 +120,30 @@ module response_port
     end
   end
 
-  // credit return: the full depth after reset, then one per beat that leaves
-  // A leaving beat returns its credit at the next edge and defers any credit
-  // still owed from reset, so the sender sees it one cycle sooner and keeps
-  // one spare credit at full rate.
-  assign credits_left = credits_owed - 3'(credits_owed != '0);
+  // credit return: the full depth once the wait after reset has passed, then
+  // one per beat that leaves. A leaving beat returns its credit at the next
+  // edge and defers any credit still owed from reset, so the sender sees it
+  // one cycle sooner and keeps one spare credit at full rate.
+  assign credits_left = credits_owed - 3'((credits_owed != '0) & credits_open);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       credits_owed <= 3'(RESPONSE_QUEUE_DEPTH);
-      credit_pulse <= 1'b0;
     end else begin
       credits_owed <= head_leaves ? credits_owed : credits_left;
-      credit_pulse <= head_leaves | (credits_owed != '0);
     end
   end
 
-  assign rsp_credit = credit_pulse & rst_n;
+  // rsp_credit comes from this register and stops an edge ahead of the core reset
+  always_ff @(posedge clk) begin
+    if (!rst_n || !port_enable) begin
+      credit_pulse <= 1'b0;
+    end else begin
+      credit_pulse <= head_leaves | ((credits_owed != '0) & credits_open);
+    end
+  end
+
+  assign rsp_credit = credit_pulse;
 
   // drops for the error counters
   always_ff @(posedge clk) begin

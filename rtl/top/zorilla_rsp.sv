@@ -56,6 +56,8 @@ module zorilla_rsp
 );
 
   logic                                     core_rst_n;
+  logic                                     core_port_enable;
+  logic                                     credits_open;
   logic                                     fabric_rst_n;
   logic                                     core_rst_n_fabric;
   logic                                     core_in_reset;
@@ -107,11 +109,13 @@ module zorilla_rsp
   logic [31:0]                              access_read_data;
 
   // resets
-  reset_synchronizer u_core_reset (
-    .clk         (clk),
-    .rst_async_n (rst_n),
-    .test_mode   (test_mode),
-    .rst_sync_n  (core_rst_n)
+  core_reset u_core_reset (
+    .clk          (clk),
+    .rst_async_n  (rst_n),
+    .test_mode    (test_mode),
+    .port_enable  (core_port_enable),
+    .rst_sync_n   (core_rst_n),
+    .credits_open (credits_open)
   );
 
   reset_synchronizer u_fabric_reset (
@@ -166,6 +170,7 @@ module zorilla_rsp
   directory_ingress u_directory (
     .clk                (clk),
     .rst_n              (core_rst_n),
+    .port_enable        (core_port_enable),
     .dir_valid          (dir_valid),
     .dir_ready          (dir_ready),
     .dir_request        (dir_request),
@@ -205,6 +210,8 @@ module zorilla_rsp
   response_port u_response0 (
     .clk             (clk),
     .rst_n           (core_rst_n),
+    .port_enable     (core_port_enable),
+    .credits_open    (credits_open),
     .scan_en         (scan_en),
     .rsp_valid       (rsp0_valid),
     .rsp_header      (rsp0_header),
@@ -223,6 +230,8 @@ module zorilla_rsp
   response_port u_response1 (
     .clk             (clk),
     .rst_n           (core_rst_n),
+    .port_enable     (core_port_enable),
+    .credits_open    (credits_open),
     .scan_en         (scan_en),
     .rsp_valid       (rsp1_valid),
     .rsp_header      (rsp1_header),
@@ -445,6 +454,7 @@ module zorilla_rsp
   completion_packer u_packer (
     .clk                   (clk),
     .rst_n                 (core_rst_n),
+    .port_enable           (core_port_enable),
     .scan_en               (scan_en),
     .bank_completion_valid (bank_completion_valid),
     .bank_completion       (bank_completion),
