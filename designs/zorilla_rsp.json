@@ -76,9 +76,7 @@
       "+test=contend",
       "+test=reset",
       "+test=registers",
-      "+test=workload",
-      "+test=release",
-      "+test=gap"
+      "+test=workload"
     ]
   },
   "spec": "doc/specification.rst",

@@ -28,7 +28,7 @@ Bench runs are named by their plusargs (see the verification page).
      - The sender keeps its credits across a core reset and the block grants them again, so the four-entry FIFO overflows.
      - high
      - ``rst_n`` is shared with the link-layer ends. Credit state clears at both ends and the block grants every credit after the reset, once the wait of DR-13 has passed.
-     - ``test=reset``, ``test=release``
+     - ``test=reset`` (with its release sequence)
    * - DR-4
      - Entry A for line L is selected in B3 while request N for L is in B1, so N chains behind a release that has already fired and never completes.
      - high
@@ -78,12 +78,12 @@ Bench runs are named by their plusargs (see the verification page).
      - The two ends of a credit port leave one shared reset through synchronizers of their own, cycles apart. The block granted its four response credits in the first cycles after its own release, so a sender released three or more cycles later missed them: the port ran below one beat a cycle, or hung with none. ``cmp_credit`` had the same fault towards the block.
      - high
      - Each end that grants credits waits 16 cycles after its own reset ends. The block's first response credit is at the 23rd edge after ``rst_n`` rises and it counts link credits from the sixth, so a sender may leave reset 17 cycles after the core and a link end at any edge. Stated in the interface page (Resets).
-     - ``test=release``; failed on the RTL of 29a8211 (a sender released at edge 19 lost four credits and the port hung)
+     - the release sequence of ``test=reset``; failed on the RTL of 29a8211 (a sender released at edge 19 lost four credits and the port hung)
    * - DR-14
      - ``dir_ready`` and ``upd_ready`` were gated by the core reset synchronizer's output, which falls with ``rst_n`` between clock edges. The directory keeps running through a core reset, so its flops could see a transfer in part, or go metastable; static timing and RTL simulation both passed.
      - high
      - ``rst_n`` is still caught asynchronously, but its fall is synchronized again before use. The five control outputs come straight from registers, fall at the third edge after ``rst_n`` falls (fourth at worst), and the core reset acts one edge later. The core reset ends at the fifth edge after ``rst_n`` rises.
-     - a bench assertion in every run that the control outputs change only at a rising edge of ``clk``; ``test=reset``, ``test=release``; failed on the RTL of 29a8211 (``dir_ready`` fell 0.125 to 0.188 ns after an edge)
+     - a bench assertion in every run that the control outputs change only at a rising edge of ``clk``; ``test=reset`` (with its release sequence); failed on the RTL of 29a8211 (``dir_ready`` fell 0.125 to 0.188 ns after an edge)
    * - DR-15
      - In the second revision, early data for a transaction chained behind another on its line would leave before its predecessor's completion; and early data from the predecessor would set the sent bit and release the successor before the final acknowledgment.
      - high
@@ -93,7 +93,7 @@ Bench runs are named by their plusargs (see the verification page).
      - After a credit gap, with the buffer just emptied and its last read in flight, writing the next flit into the buffer instead of waiting would alternate write and read and hold the port at half a flit a cycle.
      - medium
      - Already so in the design: a flit is written to the buffer only while no credit is held, so with a credit held, an empty buffer and a read in flight the packer stalls for that cycle and bypasses in the next.
-     - ``test=gap`` (1.000 flits a cycle once the buffer drained, on the RTL of 29a8211 and after)
+     - the gap sequence of ``test=nocredit`` (1.000 flits a cycle once the buffer drained, on the RTL of 29a8211 and after)
    * - L-1
      - A clock gate that is closed during reset keeps its flops from the synchronous reset.
      - low

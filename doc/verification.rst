@@ -79,9 +79,9 @@ Drivers
    * - Updates
      - only after the request's cycle, only for requests with ``dir_late``, naming only agents not yet snooped and never the requester, the last one with ``upd_last``
    * - Responses
-     - one counter per port, zero while ``rst_n`` is low and counting credits from the first edge after ``rst_n`` rises, or from a later edge that the release run sets for each port, up to the 23rd (a credit before it is lost, as at a sender still in reset); a credit seen at an edge is spent at the earliest on the beat of the next cycle; a data response starts only with two credits so that its beats are consecutive; each agent of the snoop set answers once, the owner with data or an acknowledgment
+     - one counter per port, zero while ``rst_n`` is low and counting credits from the first edge after ``rst_n`` rises, or from a later edge that the release sequence of the reset run sets for each port, up to the 23rd (a credit before it is lost, as at a sender still in reset); a credit seen at an edge is spent at the earliest on the beat of the next cycle; a data response starts only with two credits so that its beats are consecutive; each agent of the snoop set answers once, the owner with data or an acknowledgment
    * - Link
-     - returns completion credits from the sixth rising edge of ``clk`` after ``rst_n`` rises, or from a later edge that the release run sets, never more than 127 outstanding, at a rate and limit set by the run
+     - returns completion credits from the sixth rising edge of ``clk`` after ``rst_n`` rises, or from a later edge that the release sequence of the reset run sets, never more than 127 outstanding, at a rate and limit set by the run
    * - AHB-Lite
      - transfers on ``hclk`` with single or back-to-back address phases, IDLE, BUSY and SEQ transfers, transfers to another slave that inserts wait states, and a transfer left on the bus during a register reset
    * - Other inputs
@@ -153,9 +153,9 @@ The runs are named by their plusargs, as the sign-off command names them.
      - writes to read-only registers; CONTROL bits; every wrong size, misaligned and unmapped offset for reads and writes; IDLE, BUSY, SEQ and unselected transfers; a write behind another slave's 0 to 3 wait states; back-to-back reads, one behind an ERROR; each hold bit alone with traffic, and all four until the directory stalls; counters read and cleared
    * - ``test=workload``
      - the three figures below, then sustained mixed traffic for the activity of power
-   * - ``test=release``
+   * - ``test=reset``, release sequence at its end
      - six core resets in mid-traffic, after each of which the two senders start to count credits at edges of their own after ``rst_n`` rises, from the first to the 23rd (both at the 23rd, one at the first and one at the 23rd, one at the 23rd and one at the sixth, then drawn), and the link starts to return credits at the sixth edge or at one drawn up to the 30th; no credit may come before a sender counts, and after full-rate traffic each sender must hold four credits and FLITS must show the link's count
-   * - ``test=gap``
+   * - ``test=nocredit``, gap sequence at its start
      - completions with data held in all four banks while the link returns no credit, until the block has spent its credits and the flit buffer is full; then credits return in every cycle, and once the 64 buffered flits have left the flit rate over the next 80 cycles must be at least 0.99
 
 A failing check of the model or the bench itself is found the same way as one of the design, so a failure is first repeated with ``+max_fail`` and a trace before it is called a design fault.
@@ -197,16 +197,16 @@ Design review coverage
      - ``test=reset``
      - replaced by DR-14
    * - DR-13
-     - ``test=release``
-     - senders released as late as the 23rd edge and the link from the sixth; every credit must reach its sender and the link's count must match FLITS. On the RTL of 29a8211 this run lost four credits of a sender released at edge 19 and hung
+     - ``test=reset`` (release sequence)
+     - senders released as late as the 23rd edge and the link from the sixth; every credit must reach its sender and the link's count must match FLITS. On the RTL of 29a8211 the sequence, then a run of its own, lost four credits of a sender released at edge 19 and hung
    * - DR-14
      - every run
-     - the assertion that the control outputs change only at a rising edge of ``clk``, with ``rst_n`` falling at 0.1 to 0.9 of the period in the reset and release runs, and the outputs held low from the fifth edge after the fall. On the RTL of 29a8211 it failed in both runs, ``dir_ready`` falling 0.125 to 0.188 ns after an edge
+     - the assertion that the control outputs change only at a rising edge of ``clk``, with ``rst_n`` falling at 0.1 to 0.9 of the period in the reset run, and the outputs held low from the fifth edge after the fall. On the RTL of 29a8211 it failed in the reset run and in the release sequence, then a run of its own, ``dir_ready`` falling 0.125 to 0.188 ns after an edge
    * - DR-15
      - second revision
      - not built; the test plan below
    * - DR-16
-     - ``test=gap``
+     - ``test=nocredit`` (gap sequence)
      - the flit rate after a credit gap, 1.000 flits a cycle on the RTL of 29a8211 and after
 
 Cases of the protocol models
@@ -406,7 +406,7 @@ Both use the project's models of the SRAM macro, the clock gate cell and the inv
 The reset row is from the testbench with the test-mode resets, on the same RTL.
 They lengthen the run from 13,502 to 15,390 cycles, and the other eleven runs give the same counts as before.
 The reset run with them also passes with seeds 2 and 3 and at clock periods of 0.9 and 2.0 ns, in Verilator and in the team's simulator.
-The twelve runs that the testbench had before the release and gap runs took about 18 s together in Verilator, of which the errors run takes about 4 s, most of it in the flood of bad headers.
+The twelve runs took about 18 s together before the release and gap sequences were added in Verilator, of which the errors run takes about 4 s, most of it in the flood of bad headers.
 In the team's simulator the late, full, errors and reset runs also pass with seeds 2 and 3, and the reset and registers runs at clock periods of 0.9 and 2.0 ns.
 No new case failed on the RTL.
 The other seeds and periods of earlier results were not repeated on this testbench.

@@ -1061,6 +1061,9 @@ module zorilla_rsp_tb;
       int quiet = 0;
       watchdog_cycles = 60000;
 
+      // the flit rate after a credit gap comes first, while the block holds only the link's first credits
+      test_gap();
+
       // the link stops while every bank completes
       mix(.requests(100), .sharers(2), .late(10), .owner(90), .data(100), .hot(5), .delay(6));
       link(0);
@@ -1661,6 +1664,7 @@ module zorilla_rsp_tb;
       drain("register resets");
       check_registers("after the register resets");
 
+      test_release();
       test_mode_resets();
     endtask
 
@@ -1953,7 +1957,6 @@ module zorilla_rsp_tb;
     // link credit from the earliest edge at which the link may return one.
     task test_release();
       real phases[6] = '{0.15, 0.4, 0.65, 0.9, 0.3, 0.75};
-      watchdog_cycles = 60000;
       for (int i = 0; i < 6; i++) begin
         mix(.requests(90), .sharers(6), .late(20), .data(80), .delay(4), .hot(10));
         link(LINK_CREDITS_MAX);
@@ -1994,7 +1997,6 @@ module zorilla_rsp_tb;
       int quiet = 0;
       int window = 80;
       real rate;
-      watchdog_cycles = 40000;
 
       // completions held in the banks, all with data, while the link holds its credits back
       link(0);
@@ -2068,8 +2070,7 @@ module zorilla_rsp_tb;
       "reset": runner.test_reset();
       "registers": runner.test_registers();
       "workload": runner.test_workload();
-      "release": runner.test_release();
-      "gap": runner.test_gap();
+
       default: bench_report::fail($sformatf("no test named %s", test_name));
     endcase
 
