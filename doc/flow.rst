@@ -142,7 +142,10 @@ Routing
 -------
 
 Global routing keeps back a share of each layer's tracks for detailed routing (0.25, and 0.2 on M2 and 0.15 on M4 in the bank, whose SRAM pins and horizontal wiring take most of M4).
-The flow stops after global routing when a place in the congestion report is short of real tracks, counted back through the largest adjustment.
+The flow stops after global routing when a place in the congestion report may be short of real tracks, counted back through the largest adjustment, and the nets, routed again in the same session with no tracks kept back, still overflow.
+The second route settles the places that the count cannot: the reserve is rounded to whole tracks, so an edge with a reserved capacity of one may have one real track or two, and the top's placement of commit bd4e580 left two such edges with two wires each, both at the west edges of macros, which routed within the real tracks.
+Its congestion markers are cleared first, since the router otherwise writes the first route's markers again when the second leaves none.
+``make route-cases`` runs the check on the top's database with most of the spine's routing layers blocked, where it must stop the flow (it found 20,000 places short of real tracks when written); it is outside CI, which does not route.
 Places that exceed only the adjusted capacity are reported and left to the detailed router.
 Filler and decap cells of each threshold fill the rows before detailed routing, so that the router sees them.
 The flow stops when the detailed route leaves a violation.

@@ -40,7 +40,7 @@ level_inputs = $(FLOW_COMMON) $($*_BLOCK_LIBS) $($*_BLOCK_LEFS)
 corner_inputs = $(level_inputs) flow/corners.tcl flow/figures.tcl constraints/$*_func.sdc $(LAYOUT_HOOKS) \
     $(subst _slow.lib,_fast.lib,$($*_BLOCK_LIBS))
 
-.PHONY: FORCE synth-bank synth-top place-bank place-top route-bank route-top gds-bank gds-top units check-floorplan-bank check-floorplan-top flow-cases early ci-flow
+.PHONY: FORCE synth-bank synth-top place-bank place-top route-bank route-top gds-bank gds-top units check-floorplan-bank check-floorplan-top flow-cases route-cases early ci-flow
 .SECONDARY:
 
 synth-bank: $(BUILD)/$(BANK)/1_synth.v
@@ -249,6 +249,12 @@ early: $(BUILD)/$(BANK)/7_legal.def $(BUILD)/$(TOP)/1_synth.v $(BUILD)/$(BANK)/p
 	    > $(BUILD)/$(TOP)/early.log 2>&1 \
 	    || (tail -30 $(BUILD)/$(TOP)/early.log; exit 1)
 	@tail -n 1 $(BUILD)/$(BANK)/early.log $(BUILD)/$(TOP)/early.log
+
+# the global-route gate on a bad input, on the top's routed-globally database (outside CI, which does not route)
+route-cases: $(BUILD)/$(TOP)/9_global_route.odb
+	mkdir -p $(BUILD)/$(TOP)/cases
+	scripts/expect_failure.sh $(BUILD)/$(TOP)/cases/blocked_spine.log "overflows the real tracks" \
+	    env IN=$< OUT=$(BUILD)/$(TOP)/cases/blocked_spine.odb LEVEL=$(TOP) $(LAYOUT) tests/cases/blocked_spine.tcl
 
 # what CI runs: the bank through placement with its checks, its proof, and early sign-off
 ci-flow: place-bank check-floorplan-bank flow-cases $(BUILD)/$(BANK)/equivalence.txt early

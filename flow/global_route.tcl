@@ -41,6 +41,18 @@ report_check_types -max_slew -max_capacitance -max_fanout
 
 write_db $::env(OUT)
 
+# places short of real tracks: the nets routed again with no reserve, after the first route's
+# congestion markers are cleared so that the report holds this route's alone
+proc real_overflow_count {adjustments report} {
+    foreach {layer adjustment} $adjustments { set_global_routing_layer_adjustment $layer 0 }
+    set block [ord::get_db_block]
+    set category [$block findMarkerCategory "Global route"]
+    if {$category ne "NULL" && $category ne ""} { odb::dbMarkerCategory_destroy $category }
+    file delete -force $report
+    global_route -congestion_report_file $report -congestion_iterations 100 -allow_congestion
+    return [overflow_count $report [dict map {layer adjustment} $adjustments { expr 0.0 }]]
+}
+
 # overflow stops the flow here, after the database is saved for a look at the congestion
 # The reserve is a fraction of each edge's tracks rounded to whole tracks, so the report's capacity
 # gives the real track count only to within a track or so: an edge with a reserved capacity of 1 may
@@ -48,11 +60,8 @@ write_db $::env(OUT)
 # routed again on this copy with no reserve, and any overflow there is short of real tracks.
 set overflow [overflow_count $congestion $routing_adjustment]
 if {$overflow} {
-    foreach {layer adjustment} $routing_adjustment { set_global_routing_layer_adjustment $layer 0 }
     set real_congestion [file rootname $::env(OUT)]_real_congestion.rpt
-    file delete -force $real_congestion
-    global_route -congestion_report_file $real_congestion -congestion_iterations 100 -allow_congestion
-    set short [overflow_count $real_congestion [dict map {layer adjustment} $routing_adjustment { expr 0.0 }]]
+    set short [real_overflow_count $routing_adjustment $real_congestion]
     if {$short} { error "global route overflows the real tracks in $short places, see $real_congestion" }
     puts "global route: the $overflow places that may be short route within the real tracks with no reserve"
 }
