@@ -37,5 +37,5 @@ model model-faults:
 	$(MAKE) -f model/model.mk $@
 
 # the project's own checks join the sign-off target, on the routed databases and their extraction
-signoff: export BANK_SPEF = $(BUILD)/$(BANK)/11_eco_routed.spef
-signoff: export TOP_SPEF = $(BUILD)/$(TOP)/11_eco_routed.spef
+signoff: export BANK_SPEF = $(BUILD)/$(BANK)/11_eco.spef
+signoff: export TOP_SPEF = $(BUILD)/$(TOP)/11_eco.spef

@@ -26,6 +26,8 @@ puts $limits
 if {[worst_slack -max] >= 0 && [worst_slack -min] >= 0 && [string trim $limits] eq ""} {
     puts "eco: routed timing is met, nothing to mend"
     write_db $::env(OUT)
+    # the extraction of the stage's result is the routed one, under the stage's own name
+    file copy -force [file rootname $::env(OUT)]_routed.spef [file rootname $::env(OUT)].spef
     exit
 }
 
