@@ -70,7 +70,7 @@ A request goes to the bank chosen by a hash of its line address.
 
 The synthesized counts are those of the first synthesis with ``N_ENTRIES`` at 48, before scan and repair, with each unit kept apart (the cell-count run record).
 The bank comes to 21,986 cells, against the specification's estimate of 22,000.
-The top comes to 29,572 cells, against the plan's 21,000 and the specification's 16,000.
+The top came to 29,572 cells at that synthesis, against the plan's 21,000 and the specification's 16,000; the reset and credit changes of the second review (see Status) took its flat netlist to 29,842 cells (the top's flow synthesis of commit dd4d42b).
 Most of the difference is in the packer, whose input buffers hold two completions of 546 bits for each bank, and in the registers of the response ports and the pass-through, because every flop of the kit's scan-ready set has only an inverted output.
 The planned size of the top is corrected to 30,000 cells.
 
@@ -271,6 +271,8 @@ Both revisions are signed off.
 Status
 ------
 
-The RTL of this revision is frozen at commit 29a8211.
-Both levels were routed from it, the bank passed the whole sign-off run on it, and the top's sign-off run passed its function, equivalence, crossing and timing checks on it.
-A later change to the RTL needs a reason from a sign-off report, a review finding or a failing test, and is made as a patch for the second revision or as an ECO.
+The RTL of this revision was first frozen at commit 29a8211.
+The second review of the plan (design review DR-13 and DR-14) then changed the top's reset and credit start in commit dd4d42b: the new ``core_reset`` unit, and the ready, credit and ``cmp_valid`` registers in ``directory_ingress``, ``response_port`` and ``flit_queue``.
+The bank's RTL did not change.
+The RTL is frozen again at dd4d42b, and both levels were laid out from it.
+A later change to the RTL needs a reason from a sign-off report, a review finding or a failing test, and is listed here with its commit.

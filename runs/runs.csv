@@ -20,3 +20,4 @@ bank_signoff,collector_bank,29a8211,signed off,139.9,0.0,12.7,43 (0 short of tra
 top_signoff,zorilla_rsp,29a8211,routed and ECO (sign-off unfinished),116.4,0.0,13.6,235 (0 short of tracks),0,7547.1,51556,,sign-off hold from its report; structure failed on 29 AHB-Lite inputs that the interface leaves unread (now allowed and passing alone); electrical failed on 4 scan enable pins up to 1.8 ps over 320 ps; IR drop 1.05%; drc and clocks unfinished
 top_signoff2,zorilla_rsp,29a8211,signed off in part,138.8,0.0,13.6,235 (0 short of tracks),0 router violations; DRC in its own run,7547.1,51556,,ECO with the scan enable slew repair; every check that ended passed but the cleared pending row; IR VDD 1.05% VSS 1.16%
 top_drc,zorilla_rsp,29a8211,DRC alone,,,,,PASS on 161 of 805 windows (80651 markers of stock-block kinds not judged),7547.1,51556,,the DRC that top_signoff2 left out; 26 minutes on twelve cores
+top_route2,zorilla_rsp,dd4d42b,routed and ECO,146.5,0.0,13.8,436 over the reserve; 2 possibly short routed within the real tracks with no reserve,0,7609.8,53109,,RTL of the second review (core reset at clock edges; credit wait); flow of a89e79b; ECO took fast hold from -9.0 to +13.8 ps over 1150 nets
