@@ -446,6 +446,7 @@ Resets
 ``dir_ready``, ``upd_ready``, ``rsp0_credit``, ``rsp1_credit`` and ``cmp_valid`` come from registers and change only at a rising edge of ``clk``.
 After ``rst_n`` falls, they are low from the third rising edge of ``clk`` (the fourth if ``rst_n`` falls within the setup time of the first), and the core reset acts from the edge after that.
 No port therefore takes a transfer at an edge at which the logic behind it is in reset.
+At power-up, with ``rst_n`` low as ``clk`` starts, the same holds from the first rising edge of ``clk``: the five outputs may take any value at the first two edges and are low from the third.
 A transfer taken at an edge after ``rst_n`` fell but before the core reset acts is lost with every other.
 The core reset ends at the fifth rising edge of ``clk`` after ``rst_n`` rises: ``dir_ready`` and ``upd_ready`` rise at that edge, and the first transfer can be taken at the sixth.
 

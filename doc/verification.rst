@@ -100,7 +100,7 @@ Checks in every cycle
    * - ``dir_ready``, ``upd_ready``, both ``rspN_credit`` and ``cmp_valid`` change only at a rising edge of ``clk``
      - every change of any of them, at any time after the first edge
    * - the same outputs are low
-     - from the fifth edge after ``rst_n`` falls (the latest that the specification allows) until the fifth edge after it rises, where the core reset ends; in test mode from the second edge after the fall until the rise
+     - from the fifth edge after ``rst_n`` falls (the latest that the specification allows; power-up counts as a fall before the first edge) until the fifth edge after it rises, where the core reset ends; in test mode from the second edge after the fall until the rise
    * - the same outputs are known (not X)
      - from the sixth edge after ``rst_n`` rises
    * - ``upd_ready`` is high

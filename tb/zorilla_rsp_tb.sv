@@ -178,7 +178,8 @@ module zorilla_rsp_tb;
   // core clock state
   longint cycle = 0;
   int since_rise = 0;
-  int since_fall = 1000000;
+  // power-up counts as a fall of rst_n before the first edge, since flops without a reset start unknown
+  int since_fall = 0;
   bit rst_seen_high = 0;
   int reset_edges = 0;
   int active_edge = LIVE_EDGE;
