@@ -14,3 +14,19 @@ collector_bank,setup_slack_ns,0.139854
 collector_bank,synth_cells,21986
 collector_bank,timed_endpoints,42105
 collector_bank,wire_length_um,214608
+zorilla_rsp,bench_completion_latency_cycles,10
+zorilla_rsp,bench_flits_per_cycle,1
+zorilla_rsp,bench_responses_per_cycle,2
+zorilla_rsp,cell_area_um2,7609.75
+zorilla_rsp,core_area_um2,75949.4
+zorilla_rsp,die_area_um2,77169.6
+zorilla_rsp,excepted_endpoints,1020
+zorilla_rsp,exceptions,24
+zorilla_rsp,hold_slack_ns,0.012665
+zorilla_rsp,max_delays_ns,1.25
+zorilla_rsp,period_ns,1.25
+zorilla_rsp,power_mw,97.2244
+zorilla_rsp,setup_slack_ns,0.154331
+zorilla_rsp,synth_cells,29836
+zorilla_rsp,timed_endpoints,78571
+zorilla_rsp,wire_length_um,959986

@@ -73,3 +73,25 @@ DRC then ran alone (``build/signoff/top_drc``, 26 minutes on twelve cores) and p
 ``record`` fails because ``runs/signoff.csv`` holds no row for the top yet, which only a run with ``--record`` writes.
 The timing audits alone took 45 minutes on one core each, so that run was not repeated.
 The top has not yet had one whole sign-off run, so it is not signed off.
+
+Whole run on the RTL of the second review
+-----------------------------------------
+
+After the second review changed the top's reset and credit start (commit dd4d42b, runs/second_review.rst), the top was laid out again with the flow of commit 7f9c4b2 and the bank's routed views unchanged.
+The bank's whole run (``build/signoff/collector_bank``, ``bank_signoff2``) came first, because the top's check of levels reads it.
+Its first attempt failed ``gatesim`` on every run at cycle 2: the netlists start with random flop values, and the bench took power-up as a fall of ``rst_n`` long past, while the flops that resynchronize the core reset's fall were still unknown.
+The bench now counts from power-up and the interface page says when the outputs settle at power-up; the bank's second attempt passed whole in 11 minutes on 14 cores.
+
+The top's whole run (``build/signoff/zorilla_rsp``, ``top_signoff3``) with ``--record`` then passed, in 40 minutes on 12 cores, with signoff/pending empty::
+
+   PASS  crossings    9 of 9 items passed, 250 s
+   PASS  slack        63 of 63 items passed, 597 s
+   PASS  gatesim      24 of 24 items passed, 608 s
+   PASS  ir           2 of 2 items passed, 1219 s
+   PASS  mutants      2 of 2 items passed, 1810 s
+   PASS  drc          3 of 3 items passed, 2183 s
+   PASS  levels       1 of 1 items passed, 0 s
+   SIGNOFF PASS zorilla_rsp: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Its figures: setup +154.3 ps at the slow corner, hold +12.7 ps at the fast corner, IR drop 1.05% on VDD and 1.16% on VSS, clock slew 33.7 ps at the typical corner, skew 14.2 ps, port-register skew 7.9 ps, 97.2 mW in the workload run, coverage 100% of lines and 99.5% of branches, 96.7% of mutants and 90% of control mutants caught, 53,109 placed cells and 117,734 over all levels.
+The DRC, like every sign-off DRC here, is judged on the windows that the command draws.

@@ -9,44 +9,45 @@ It is built on ASAP7 for 800 MHz at the SS corner (0.63 V, 100 C).
 
 ## Targets and results
 
-The RTL is frozen at commit 29a8211, and every figure below comes from that RTL, with the bank's layout from the flow of commit 108e69a and the top's from commit a6a9065.
+The RTL is frozen at commit dd4d42b (the top's reset and credit start changed after the second review of the plan; the bank's RTL is that of 29a8211), and every figure below comes from that RTL, with the bank's layout from the flow of commit 108e69a (which the flow of 7f9c4b2 rebuilds byte for byte) and the top's from commit 7f9c4b2.
 Sign-off figures come from the sign-off command's runs named in the last column (records in runs/).
 Figures on paths through an SRAM rest on the kit's typical-only SRAM view and are estimates.
 
 | Target | Limit | collector_bank | zorilla_rsp | Run |
 |---|---|---|---|---|
-| Setup slack, every mode, slow corner | at least 0 at 1.25 ns | +139.9 ps | +138.8 ps | bank_signoff, top_signoff2 |
-| Hold slack, every mode, fast corner | at least 0 | +12.7 ps | +13.6 ps | bank_signoff, top_signoff2 |
-| Static IR drop per rail | 1.5% per level | 0.15% | 1.05% VDD, 1.16% VSS | bank_signoff, top_signoff2 |
-| Clock slew at the typical corner, skew, port-register skew | 60 ps, 30 ps | 39.6 ps, 14.8 ps, 6.5 ps | 36.2 ps, 15.4 ps, 7.8 ps (own check across the levels: 24.4 ps) | bank_signoff, top_signoff2, own checks |
-| Slew, capacitance and fanout | Liberty and constraints | pass | pass | bank_signoff, top_signoff2 |
-| DRC and LVS | no class beyond a stock block's | pass | pass | bank_signoff, top_signoff2, top_drc |
+| Setup slack, every mode, slow corner | at least 0 at 1.25 ns | +139.9 ps | +154.3 ps | bank_signoff2, top_signoff3 |
+| Hold slack, every mode, fast corner | at least 0 | +12.7 ps | +12.7 ps | bank_signoff2, top_signoff3 |
+| Static IR drop per rail | 1.5% per level | 0.15% | 1.05% VDD, 1.16% VSS | bank_signoff2, top_signoff3 |
+| Clock slew at the typical corner, skew, port-register skew | 60 ps, 30 ps | 39.6 ps, 14.8 ps, 6.5 ps | 33.7 ps, 14.2 ps, 7.9 ps (own check across the levels: 22.0 ps) | bank_signoff2, top_signoff3, own checks |
+| Slew, capacitance and fanout | Liberty and constraints | pass | pass | bank_signoff2, top_signoff3 |
+| DRC and LVS | no class beyond a stock block's | pass | pass | bank_signoff2, top_signoff3 |
 | Responses per cycle | at least 1.98 | 2.000 | 2.000 | testbench workload run |
-| Flits per cycle | at least 0.99 | 1.000 | 1.000 | testbench workload run |
+| Flits per cycle, also after a credit gap | at least 0.99 | 1.000 | 1.000 | testbench workload and nocredit runs |
 | Completion latency | at most 12 cycles | 10 | 10 | testbench workload run |
-| Coverage, lines and branches | 90% | 100%, 98.1% | pass | bank_signoff, top_signoff2 |
-| Mutants caught | 26 of 30 and 14 of 20 | pass | pass | bank_signoff, top_signoff2 |
-| SLVT share | at most 25% of cells | 0.3% | 0.5% | own check, final databases |
+| Coverage, lines and branches | 90% | 100%, 98.1% | 100%, 99.5% | bank_signoff2, top_signoff3 |
+| Mutants caught | 26 of 30 and 14 of 20 | pass | pass | bank_signoff2, top_signoff3 |
+| SLVT share | at most 25% of cells | 0.3% | 1.7% | own check, final databases |
 | Partition starting utilization | 51% | 50.8% | | own check |
 | Channels between banks | at most 12 um | | 11.958 um | own check |
-| Flat timing across the levels, every mode, both corners | at least 0 | | setup +99.7 ps, hold +13.1 ps | own check, final databases |
-| Size | about 22,000 and 16,000 cells (estimates) | 21,986 synthesized | 29,572 synthesized, 117,358 over all levels | runs/cell_counts.rst, top_signoff2 |
-| Power in the workload run | none | 16.7 mW | 96.7 mW | bank_signoff, top_signoff2 |
+| Flat timing across the levels, every mode, both corners | at least 0 | | setup +115.2 ps, hold +13.1 ps | own check, final databases |
+| Size | about 22,000 and 16,000 cells (estimates) | 21,986 synthesized | 29,842 synthesized, 117,734 over all levels | runs/cell_counts.rst, top_signoff3 |
+| Power in the workload run | none | 16.7 mW | 97.2 mW | bank_signoff2, top_signoff3 |
 
 ## Status
 
 Closed:
-- the specification (doc/specification.rst, doc/interface.rst), the review table, the two protocol models and the integration notes;
-- the full RTL of both levels, frozen at 29a8211, with `N_ENTRIES` at 48;
+- the specification (doc/specification.rst, doc/interface.rst), the review table with the cases of the second review (DR-13 to DR-16), the two protocol models and the integration notes;
+- the full RTL of both levels, frozen at dd4d42b, with `N_ENTRIES` at 48;
 - the self-checking testbench with its reference model, twelve runs in Verilator and the simulator, coverage and mutants at both levels;
 - constraints by mode, and the flow from synthesis through scan, clock tree, routing, ECO and GDS at both levels;
-- `collector_bank`: SIGNOFF PASS (runs/bank_routing.rst);
-- the project's own checks: scan shift through every chain, the four-state reset check, flat timing, utilization, channels, SLVT share and port-register skew.
+- `collector_bank`: SIGNOFF PASS (bank_signoff2, runs/bank_routing.rst);
+- `zorilla_rsp`: SIGNOFF PASS, recorded in runs/signoff.csv (top_signoff3, runs/top_signoff.rst);
+- the project's own checks: scan shift through every chain, the four-state reset check, flat timing, utilization, channels, SLVT share and port-register skew (runs/second_review.rst).
 
 Open:
-- `zorilla_rsp` is not signed off, because it has not had one whole sign-off run. Over two runs every check passed: `top_signoff2` (all checks but DRC; its `electrical` failure was only the pending row that the same rebuild cleared, now removed) and `top_drc` (DRC alone, PASS on the 161 windows that the command draws). The one miss left is `record`: runs/signoff.csv has no row for the top until a whole run with `--record`, listed in signoff/pending.
-- `make signoff` has not been run from a clean checkout.
-- The second revision (early data completion) has not been started.
+- The second revision (early data completion) has not been started; its ordering rule (DR-15) is in the specification and its cases in the verification page's test plan.
+- `make signoff` has not yet been run whole from a clean checkout; a clean clone's `make gds-bank gds-top` rebuilt both levels' databases byte for byte (runs/second_review.rst).
+- The three mutant survivors of the verification page are not caught.
 
 ## Building and testing
 
