@@ -233,3 +233,25 @@ The hold misses in the scan modes are the removal checks of ``rst_n`` and ``hres
 Neither comes from the flat view, since the same paths lie within the top alone.
 A single pass of the check cases took 46 to 54 s, most of it in building the two plain clock trees.
 No routed database or extracted parasitics existed yet, so the checks have not run on them, and the skew measure has so far run only on the plain clock trees of its bad input.
+
+On the routed databases
+-----------------------
+
+``make -f scripts/checks.mk own-checks`` ran on the final databases of both levels of the second review's layout (the bank of commit 108e69a, the top of 7f9c4b2, RTL dd4d42b), with each level's extraction after its ECO stage (``11_eco.spef``); every check passed:
+
+.. code-block:: text
+
+   PASS scan shift collector_bank: 8 chains delivered 64 bits each, longest 806 flops
+   PASS scan shift zorilla_rsp: 40 chains delivered 64 bits each, longest 1628 flops
+   PASS reset zorilla_rsp RTL: 7 control outputs known in all 300 cycles after reset
+   PASS reset zorilla_rsp netlist: 7 control outputs known in all 300 cycles after reset
+   PASS flat timing func slow: setup WNS 115.2 ps TNS 0.0 ps, hold WNS 33.1 ps TNS 0.0 ps
+   PASS flat timing func fast: setup WNS 304.1 ps TNS 0.0 ps, hold WNS 13.1 ps TNS 0.0 ps
+   PASS flat timing shift fast: setup WNS 954.4 ps TNS 0.0 ps, hold WNS 13.1 ps TNS 0.0 ps
+   PASS utilization collector_bank: 50.8% on the base netlist (3507.3 um2 over 6900.2 um2)
+   PASS channels: widest 11.958 um, at most 12.0 um
+   PASS SLVT share zorilla_rsp: 912 of 53109 cells, 1.7%, at most 25%
+   PASS clock skew slow: 22.0 ps from the mean at most, bound 30.0 ps
+
+The bank's reset checks, its SLVT share (0.3%), the capture mode and the fast corner of the skew (20.3 ps) passed too.
+Before commit 7f9c4b2 the sign-off target gave these checks the extraction taken before the ECO, which lacks the nets of the top's hold buffers; the figures above are from the corrected one.

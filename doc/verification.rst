@@ -435,7 +435,7 @@ With the credit at t+3 the same window measured 1.975, and 2.000 with acknowledg
 A bank that receives nothing but data responses from both ports completes about a quarter of a transaction per cycle, so its completions queue behind one another in the first half of the contend run.
 The specification sets no rate for one bank, and the run bounds latency only in its second half, where data comes among acknowledgments.
 
-Over the twelve runs of the testbench before these cases were added, Verilator's coverage of the RTL was 99.4% of lines and 98.3% of branches. It has not been measured again.
+Over the twelve runs of the testbench before these cases were added, Verilator's coverage of the RTL was 99.4% of lines and 98.3% of branches. The sign-off command measured it again on the RTL of dd4d42b, with the release and gap sequences: 100% of lines and 99.5% of branches at the top (top_signoff3), and 100% and 98.1% in the bank (bank_signoff2).
 
 Not covered
 -----------
