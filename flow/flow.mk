@@ -263,8 +263,8 @@ ci-flow: place-bank check-floorplan-bank flow-cases $(BUILD)/$(BANK)/equivalence
 # the project's own sign-off scripts join through SIGNOFF_OWN, a list of targets that must pass too
 SIGNOFF_OWN ?=
 SIGNOFF_CORES ?= $(THREADS)
-# the top's run reads about 160,000 cells with the banks' own, so it takes half the cores to stay within memory
-SIGNOFF_TOP_CORES ?= 4
+# the top's run reads about 160,000 cells with the banks' own; at 12 jobs it took about 12 GB here
+SIGNOFF_TOP_CORES ?= $(THREADS)
 
 .PHONY: signoff signoff-bank signoff-top
 
