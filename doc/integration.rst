@@ -31,8 +31,10 @@ Neighbours
 ----------
 
 ``rst_n`` must also reset the link-layer ends of the two response ports and the completion port, so that the credit counters at both ends clear together.
-After a core reset the block grants four response credits on each port, and the link grants its full completion depth to a counter in the block that starts from zero.
-The link must not return a completion credit before the third rising edge of ``clk`` after ``rst_n`` rises, and it may hold at most 127 credits at the block.
+Each end leaves reset through a synchronizer of its own, so the ends may leave it cycles apart.
+After a core reset the block waits 16 cycles and then grants four response credits on each port, the first at the 23rd rising edge of ``clk`` after ``rst_n`` rises, so a sender must count credits from that edge at the latest.
+The link grants its full completion depth to a counter in the block that starts from zero; it must not return a completion credit before the sixth rising edge of ``clk`` after ``rst_n`` rises, which a link end that waits 16 cycles after its own reset meets, and it may hold at most 127 credits at the block.
+The block's ready, credit and valid outputs change only at rising edges of ``clk``: after ``rst_n`` falls they are low from the third edge (fourth at worst), and at power-up from the third edge after ``clk`` starts.
 
 The directory must keep the rules of the interface page (no live TID reused, updates and responses only after their request, a late update naming only agents not yet snooped).
 The block does not check them.
