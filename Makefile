@@ -26,6 +26,11 @@ bench-bank:
 
 bench: bench-top bench-bank
 
+# the same runs in the four-state simulator, outside CI
+.PHONY: bench-sim
+bench-sim:
+	taskset -c 8-14 tools/bench_sim.sh $(BUILD)/bench_sim 6
+
 # what every landing runs
 .NOTPARALLEL: ci-flow
 ci:
