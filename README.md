@@ -56,7 +56,7 @@ The test command is
     make ci
 
 It runs the sign-off command's design, testbench, coverage and mutant checks on both levels, and the bank through placement with its floorplan check, the flow's bad-input cases, the equivalence proof and early sign-off of both levels.
-`make all` places both levels, `make signoff` builds both levels to GDS and runs the sign-off command and the project's own checks, `make own-checks` runs the own checks alone, and `make model` runs the protocol models (outside CI; it installs Debian's `rumur`).
+`make all` places both levels, `make signoff` builds both levels to GDS and runs the sign-off command and the project's own checks, `make own-checks` runs the own checks alone, `make bench-sim` runs the testbench's runs in the four-state simulator, `make route-cases` shows the global-route gate stopping on a bad input, and `make model` runs the protocol models (all outside CI; `make model` installs Debian's `rumur`).
 
 The project needs the sign-off command `signoff`, OpenROAD, Verilator, KLayout and the ASAP7 platform of the installed flow scripts, and the synthesis, place-and-route, simulation and equivalence tools listed with their versions in tools/README.rst.
 `build/` holds every result and can be a link to a cache folder.
