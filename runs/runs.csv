@@ -23,3 +23,4 @@ top_drc,zorilla_rsp,29a8211,DRC alone,,,,,PASS on 161 of 805 windows (80651 mark
 top_route2,zorilla_rsp,dd4d42b,routed and ECO,146.5,0.0,13.8,436 over the reserve; 2 possibly short routed within the real tracks with no reserve,0,7609.8,53109,,RTL of the second review (core reset at clock edges; credit wait); flow of a89e79b; ECO took fast hold from -9.0 to +13.8 ps over 1150 nets
 bank_signoff2,collector_bank,dd4d42b,signed off,139.9,0.0,12.7,43 (0 short of tracks),0,4470.0,28019,76.1,SIGNOFF PASS again with the second review's bench (power-up reset check); bank layout unchanged; 11 minutes on 14 cores
 top_signoff3,zorilla_rsp,dd4d42b,signed off,154.3,0.0,12.7,436 over the reserve; none short of real tracks,0,7609.8,53109,69.4,SIGNOFF PASS in one whole run with --record; IR VDD 1.05% VSS 1.16%; clock slew 33.7 ps; skew 14.2 ps; 40 minutes on 12 cores
+fresh_signoff,both,dd4d42b,make signoff from a clean clone of 2b0d268,154.3,0.0,12.7,as top_signoff3,0,7609.8,53109,69.4,SIGNOFF PASS at both levels and every own check; 4520 s on eight cores

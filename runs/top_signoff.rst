@@ -95,3 +95,8 @@ The top's whole run (``build/signoff/zorilla_rsp``, ``top_signoff3``) with ``--r
 
 Its figures: setup +154.3 ps at the slow corner, hold +12.7 ps at the fast corner, IR drop 1.05% on VDD and 1.16% on VSS, clock slew 33.7 ps at the typical corner, skew 14.2 ps, port-register skew 7.9 ps, 97.2 mW in the workload run, coverage 100% of lines and 99.5% of branches, 96.7% of mutants and 90% of control mutants caught, 53,109 placed cells and 117,734 over all levels.
 The DRC, like every sign-off DRC here, is judged on the windows that the command draws.
+
+From a clean checkout
+---------------------
+
+``make signoff`` ran on a fresh clone of commit 2b0d268 with an empty build folder and passed in 4,520 s on cores 0 to 7: the flow built both levels to GDS, whose databases are equal byte for byte to those of ``bank_signoff2`` and ``top_signoff3``; the bank's run and the top's run each ended in SIGNOFF PASS (the top's ``record`` 18 of 18 against runs/signoff.csv, its DRC 3,098 s of the whole); and every own check passed with the figures of doc/checks.rst.

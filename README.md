@@ -42,11 +42,12 @@ Closed:
 - constraints by mode, and the flow from synthesis through scan, clock tree, routing, ECO and GDS at both levels;
 - `collector_bank`: SIGNOFF PASS (bank_signoff2, runs/bank_routing.rst);
 - `zorilla_rsp`: SIGNOFF PASS, recorded in runs/signoff.csv (top_signoff3, runs/top_signoff.rst);
-- the project's own checks: scan shift through every chain, the four-state reset check, flat timing, utilization, channels, SLVT share and port-register skew (runs/second_review.rst).
+- the project's own checks: scan shift through every chain, the four-state reset check, flat timing, utilization, channels, SLVT share and port-register skew (runs/second_review.rst);
+- `make signoff` from a clean clone of commit 2b0d268: both levels built to GDS (their databases equal, byte for byte, to those behind the figures above), SIGNOFF PASS at both levels and every own check passing, in 75 minutes on eight cores;
+- `.ci/run` whole on a fresh clone with an empty home and no other checkout beside it, commit e4bba62: passed in 563 s.
 
 Open:
 - The second revision (early data completion) has not been started; its ordering rule (DR-15) is in the specification and its cases in the verification page's test plan.
-- `make signoff` has not yet been run whole from a clean checkout; a clean clone's `make gds-bank gds-top` rebuilt both levels' databases byte for byte (runs/second_review.rst).
 - The three mutant survivors of the verification page are not caught.
 
 ## Building and testing
