@@ -54,7 +54,7 @@ JOB
 
 cd "$work"
 status=0
-taskset -c 0-7 eqcheck --config job.yaml > run.log 2>&1 || status=$?
+taskset -c "${CORES:-0-7}" eqcheck --config job.yaml > run.log 2>&1 || status=$?
 cd "$root"
 tail -3 "$work/run.log"
 if [ $status -ne 0 ]; then

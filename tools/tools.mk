@@ -5,10 +5,15 @@ export PLATFORM_DIR
 export LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
 export TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 
-# eight threads on eight pinned cores, so that runs repeat exactly
+# core sets follow the machine, thread counts do not
+# each run keeps its fixed thread count, so that its results repeat exactly, and is pinned to
+# cores of its own where the machine has enough of them, else to all of its cores
+core_set = $(shell n=$$(nproc); last=$$(($(1) + $(2) - 1)); if [ $$last -lt $$n ]; then echo $(1)-$$last; else echo 0-$$((n - 1)); fi)
+
 THREADS := 8
-CORES := 0-7
+CORES := $(call core_set,0,$(THREADS))
 PINNED := taskset -c $(CORES)
+export CORES
 
 # synthesis
 SYNTHESIZE = $(PINNED) gatesyn tools/synth.tcl
@@ -31,8 +36,8 @@ export WALL := 1200
 SIMULATE = poppy sim
 
 # the project's own checks, on three cores of their own beside the flow
-CHECK_CORES := 8-10
 CHECK_THREADS := 3
+CHECK_CORES := $(call core_set,8,$(CHECK_THREADS))
 CHECK_LAYOUT = taskset -c $(CHECK_CORES) laypnr -exit -no_splash -threads $(CHECK_THREADS)
 CHECK_SIMULATE = taskset -c $(CHECK_CORES) poppy sim --threads $(CHECK_THREADS)
 # options that laypnr adds to OpenROAD's commands in the layout scripts
