@@ -12,7 +12,7 @@ Running
 The checks are driven by ``scripts/checks.mk``.
 It runs alone (``make -f scripts/checks.mk own-checks``) or included after the flow's make file.
 Alone it has no rules for the databases, so that a check never starts the flow, and a database that is missing fails the check.
-The checks run on three threads pinned to cores 8 to 10 (``CHECK_LAYOUT`` and ``CHECK_SIMULATE`` in the tools' make include), and write only under ``build/checks/``.
+The checks run on three threads (``CHECK_LAYOUT`` and ``CHECK_SIMULATE`` in the tools' make include), pinned to cores 8 to 10 where the machine has them, and write only under ``build/checks/``.
 
 .. list-table::
    :header-rows: 1

@@ -100,7 +100,7 @@ The top's targets need the views of the routed bank, which ``place-top`` builds 
 Early sign-off of the top reads views of the placed bank instead (``build/collector_bank/placed``), so that CI does not route the bank.
 ``SIGNOFF_OWN`` is empty in the flow and takes the targets of the project's own sign-off scripts (scan shift, four-state reset, flat timing, utilization, channels, SLVT share and skew), for example ``make signoff SIGNOFF_OWN="own-checks"``.
 Under ``make signoff`` those scripts get the routed databases in ``BANK_DB`` and ``TOP_DB``.
-The bank's sign-off runs on eight cores and the top's on four (``SIGNOFF_TOP_CORES``), because the top's run reads the banks' cells too, about 160,000 in all, and its memory grows with the cores that run at once.
+Both sign-off runs take eight jobs (``SIGNOFF_CORES`` and ``SIGNOFF_TOP_CORES``) on the flow's cores. The top's run reads the banks' cells too, about 160,000 in all, and took about 12 GB at twelve jobs, so a machine with less memory needs a lower ``SIGNOFF_TOP_CORES``.
 
 Floorplan
 ---------
