@@ -33,3 +33,8 @@ uncertainty_ns = [0.010, 0.038]
 [[timing.clock]]
 name = ["*"]
 uncertainty_ns = [0.010, 0.038]
+
+# outline at RTL freeze, from 51% starting utilization of the base netlist (102.2 um square)
+[[goal]]
+figure = "die_area_um2"
+max = 10450

@@ -96,3 +96,8 @@ min = 0.99
 [[goal]]
 figure = "bench_completion_latency_cycles"
 max = 12
+
+# outline at RTL freeze: two bank columns, 12 um channels and the spine, 1.5:1
+[[goal]]
+figure = "die_area_um2"
+max = 77170
