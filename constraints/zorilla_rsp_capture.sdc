@@ -44,15 +44,18 @@ set_output_delay {*}$fabric -min 0 $fabric_outputs
 # registers cross between clk and hclk by handshake through two-flop synchronizers with the data held
 # stable, so each direction is bounded to one core period and not held. The bound starts at registers
 # only: the tester drives rst_n in the phase of both clocks, and its path through the bypass into the
-# hclk registers is timed against the test period
+# first stage of u_core_state_sync on hclk is timed against the test period
 set_max_delay -ignore_clock_latency 1250 -from [all_registers -clock clk] -to [all_registers -clock hclk]
 set_max_delay -ignore_clock_latency 1250 -from [all_registers -clock hclk] -to [all_registers -clock clk]
 set_false_path -hold -from [all_registers -clock clk] -to [all_registers -clock hclk]
 set_false_path -hold -from [all_registers -clock hclk] -to [all_registers -clock clk]
 
 # reset synchronizers
-# test_mode bypasses the synchronizers, whose flops then drive nothing, so the clear pins of those on the
-# clock of their reset are not timed. The core reset's copy on hclk keeps its recovery bound of one test
-# period, which the crossing rule asks for, and drops only its removal check
+# test_mode bypasses the synchronizers, so no flop pair with an asynchronous clear reaches the logic that it
+# resets: the bypass blocks it (in the core reset after u_stop_sync and held). The clear pins of the pairs on
+# the clock of their own reset are therefore not timed. The core reset's copy on hclk keeps its recovery
+# bound of one test period, which the crossing rule asks for, and drops only its removal check.
+# The first stage of u_stop_sync is a scan flop and still captures the core pair, so a pattern that moves
+# rst_n near a capture edge must mask that flop.
 set_false_path -to [get_pins {u_core_reset.*/RESETN u_fabric_reset.*/RESETN}]
 set_false_path -hold -to [get_pins {u_core_reset_fabric.*/RESETN}]

@@ -70,9 +70,10 @@ set_output_delay {*}$fabric -max 2000 $fabric_chain_out
 set_output_delay {*}$fabric -min 0 $fabric_chain_out
 
 # asynchronous resets
-# each reset is released through a two-flop synchronizer, so its paths to the registers are bounded to one
-# core period and not held. Its assertion also reaches the ready and credit outputs through the synchronizers'
-# asynchronous clear, which has no clock and is left untimed.
+# each reset is released through a two-flop synchronizer, so its paths to the clear pins of those flops are
+# bounded to one core period and not held. The assertion of hresetn also reaches hreadyout and hresp through
+# the clear of its synchronizer, which has no clock and is left untimed. The core reset reaches dir_ready,
+# upd_ready, the credit outputs and cmp_valid only through registers on clk, which are timed as usual.
 set_max_delay -ignore_clock_latency 1250 -from [get_ports {rst_n hresetn}] -to [all_registers]
 set_false_path -hold -from [get_ports {rst_n hresetn}] -to [all_registers]
 

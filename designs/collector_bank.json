@@ -12,6 +12,7 @@
     "rtl/bank/bank_tracker.sv",
     "rtl/bank/collector_bank.sv",
     "rtl/lib/clock_gate.sv",
+    "rtl/lib/reset_bypass.sv",
     "rtl/lib/reset_synchronizer.sv",
     "rtl/lib/sram_64x256.sv",
     "rtl/lib/synchronizer.sv"

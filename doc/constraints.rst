@@ -81,25 +81,52 @@ Exceptions
 
 .. list-table::
    :header-rows: 1
+   :widths: 22 10 26 20 22
 
    * - Exception
      - Modes
+     - Paths it matches
      - Reason
+     - Covered by
    * - ``set_case_analysis`` on ``scan_en`` and ``test_mode``
      - all
+     - the scan multiplexers, the test enables of the clock gates and the reset bypass
      - they select the mode
+     - not a path exception: what one mode turns off, another mode times
    * - ``set_max_delay -ignore_clock_latency 1250`` and ``set_false_path -hold`` from ``rst_n`` and ``hresetn`` to the registers
      - func
+     - the clear pins (``RESETN``) of the six flops with an asynchronous clear: ``meta`` and ``settled`` of ``u_core_reset`` and ``u_core_reset_fabric`` from ``rst_n``, and of ``u_fabric_reset`` from ``hresetn``
      - each reset is released through a two-flop synchronizer, so its pin needs a bound of one core period and no hold check
+     - asynchronous inputs: the crossing check takes both pins as resets with their own synchronizers, and ``test=reset`` checks the edge at which each domain leaves reset
    * - ``set_max_delay -ignore_clock_latency 1250`` and ``set_false_path -hold`` between ``clk`` and ``hclk``, both ways
      - all (in shift and capture from registers to registers only)
+     - 33 endpoints from ``clk`` into ``hclk`` (``u_ahb.hrdata`` and the first stage of ``u_ahb.u_acknowledge_sync``) and 133 from ``hclk`` into ``clk`` (``u_core_registers``, with the first stage of its ``u_request_sync``), the same in every mode
      - registers cross by handshake through two-flop synchronizers with the data held stable
-   * - ``set_false_path`` to the clear pins of the core and register reset synchronizers, and ``set_false_path -hold`` to those of the core reset's copy on ``hclk``
+     - between clocks: the crossing check, and ``test=registers``
+   * - ``set_false_path`` to the clear pins of ``u_core_reset`` and ``u_fabric_reset``
      - shift, capture
-     - ``test_mode`` bypasses the synchronizers, so their flops drive nothing in these modes
+     - recovery and removal at ``meta`` and ``settled`` of ``u_core_reset`` (from ``rst_n`` on ``clk``) and of ``u_fabric_reset`` (from ``hresetn`` on ``hclk``)
+     - ``test_mode`` bypasses the synchronizers, so these flops reach none of the logic that they reset
+     - inside one clock: the test-mode resets of ``test=reset`` assert that ``dir_ready`` is high by the third edge of ``clk`` after ``rst_n`` rises, where the synchronized reset takes five, and that an ID read in the first cycle after ``hresetn`` rises is served, which only the bypass allows
+   * - ``set_false_path -hold`` to the clear pins of ``u_core_reset_fabric``
+     - shift, capture
+     - removal at ``meta`` and ``settled`` of ``u_core_reset_fabric`` (from ``rst_n`` on ``clk`` to flops on ``hclk``)
+     - as above, with the recovery check kept because the path crosses between the clocks
+     - between clocks: the crossing check and the recovery check
 
-The reset bound ends at the registers because the reset's assertion also reaches ``hreadyout``, ``dir_ready``, ``upd_ready`` and the credit outputs through the synchronizers' asynchronous clear.
-That path has no clock, and a bound of one core period on top of the port's output budget could never be met.
+Every exception inside one clock is covered by a testbench assertion, as the last column gives.
+The others start at an asynchronous input or cross between the clocks, and the crossing check covers them.
+The matches were listed with OpenSTA on the synthesized netlist of the top, and for the scan modes also on the placed database with its chains stitched, by reporting the paths into each exception's pins with the exception in place and with it removed.
+Each exception matches exactly the pins given.
+Removed, the reset bound and its hold false path leave those clear pins unconstrained in functional mode, and the two false paths of the scan modes give back their recovery and removal checks.
+
+The reset bound ends at the clear pins of the synchronizers.
+The assertion of ``hresetn`` also reaches ``hreadyout`` and ``hresp`` through the clear of the register reset synchronizer.
+That path has no clock, and the timer does not follow a clear arc, so it is untimed.
+The core reset reaches ``dir_ready``, ``upd_ready``, the credit outputs and ``cmp_valid`` only through registers on ``clk`` (the flop pair of ``u_core_reset``, ``u_stop_sync`` and the port registers), so these outputs are timed against their budgets like every other output on ``clk``.
+
 In the scan modes ``test_mode`` bypasses the reset synchronizers, so both reset pins are timed inputs with the tester's budget.
-The bound between the clocks then starts at registers, because ``rst_n`` carries the tester's 4 ns input delay on ``clk`` into the ``hclk`` registers through the bypass, and that path is timed against the 10 ns test period.
+The bound between the clocks then starts at registers, because ``rst_n`` carries the tester's 4 ns input delay on ``clk`` through the bypass into the first stage of ``u_core_state_sync`` on ``hclk``, and that path is timed against the 10 ns test period.
 The copy of the core reset on ``hclk`` keeps its recovery check against that period, since the crossing rule asks for a bound on every path between the clocks.
+In capture mode the first stage of ``u_stop_sync``, a scan flop, still takes the value of the core reset's flop pair, whose clear is not timed in that mode.
+A test pattern that moves ``rst_n`` near a capture edge must therefore mask that flop.

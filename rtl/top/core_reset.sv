@@ -26,7 +26,6 @@ module core_reset #(
   logic                  settled;
   logic                  stop_settled;
   logic                  held;
-  logic                  test_mode_n;
   logic [WAIT_WIDTH-1:0] wait_count;
 
   // these two flops keep an asynchronous clear and stay off the scan chains
@@ -55,27 +54,14 @@ module core_reset #(
     held <= stop_settled;
   end
 
-  // The test bypass is built from kit cells, as in reset_synchronizer: while
-  // test_mode is high the pin acts on the ports and the core directly.
-  INVx1_ASAP7_75t_R u_test_mode_inverter (
-    .A (test_mode),
-    .Y (test_mode_n)
-  );
-
-  AO22x1_ASAP7_75t_R u_bypass (
-    .A1 (held),
-    .A2 (test_mode_n),
-    .B1 (rst_async_n),
-    .B2 (test_mode),
-    .Y  (rst_sync_n)
-  );
-
-  AO22x1_ASAP7_75t_R u_port_bypass (
-    .A1 (stop_settled),
-    .A2 (test_mode_n),
-    .B1 (rst_async_n),
-    .B2 (test_mode),
-    .Y  (port_enable)
+  // while test_mode is high the pin acts on the core and the ports directly
+  reset_bypass #(
+    .WIDTH (2)
+  ) u_bypass (
+    .test_mode      (test_mode),
+    .rst_async_n    (rst_async_n),
+    .synchronized_n ({stop_settled, held}),
+    .selected_n     ({port_enable, rst_sync_n})
   );
 
   // the wait before the first response credit
