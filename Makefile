@@ -3,6 +3,7 @@ SIGNOFF_OWN := own-checks
 
 include flow/flow.mk
 include scripts/checks.mk
+include scripts/handoff.mk
 
 .PHONY: all bench bench-top bench-bank ci model model-faults
 

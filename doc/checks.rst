@@ -27,10 +27,14 @@ The checks run on three threads (``CHECK_LAYOUT`` and ``CHECK_SIMULATE`` in the 
      - flat timing of the top with its four bank copies, every mode at both corners
    * - ``own-utilization``, ``own-channels``, ``own-slvt``, ``own-skew``
      - the targets that sign-off does not measure, all four run by ``own-targets``
+   * - ``compare-revisions``
+     - top pins, outlines, partitions and SRAM placement of the two revisions
    * - ``own-checks``
      - all of the above; every check runs, and the target fails after them if any failed
    * - ``own-check-cases``
      - each check on its bad input from ``tests/cases``, which must fail
+   * - ``compare-cases`` (in the top Makefile)
+     - the revision comparison and the pin-order check on their bad inputs, which must fail
 
 The databases and parasitics are make variables, so that the same checks run on the placed databases now and on the routed ones later.
 
@@ -52,6 +56,12 @@ The databases and parasitics are make variables, so that the same checks run on 
    * - ``BANK_LIB``
      - ``build/collector_bank/collector_bank_slow.lib``
      - the bank's timing view, which the top needs to load its own database
+   * - ``BASE_BANK_FINAL``, ``BASE_TOP_FINAL``
+     - ``build/LEVEL/final.odb``
+     - the final databases of the base revision, for the revision comparison
+   * - ``REVB_BANK_FINAL``, ``REVB_TOP_FINAL``
+     - ``build/revb/LEVEL/final.odb``
+     - the final databases of the second revision
 
 For a routed run, for example:
 
@@ -132,6 +142,27 @@ The insertion delay of each group is printed as well.
 A level has a clock tree once every register is clocked through a buffer and no net of its clock network drives more than 64 pins.
 Until then the check fails with ``no clock tree``.
 
+Revisions
+---------
+
+The second revision must keep the top's outline and pins, the partition outlines and places, and the placement of every SRAM, while the bank's own pins may move.
+``scripts/revision_record.tcl`` writes a record of each final database in its own session, and ``scripts/compare_revisions.tcl`` compares the records of the two revisions level by level, in database units.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Compared
+   * - top
+     - die and core outlines; every pin's name, direction, signal type and shapes with their layers, supply pins included; the order of the signal pins along each edge; each partition instance's master, its outline, location and orientation; each SRAM's master, location and orientation
+   * - bank
+     - die and core outlines; each SRAM's master, location and orientation
+
+The order along an edge runs from west to east on the north and south edges and from south to north on the west and east edges (``scripts/pin_edges.tcl``).
+The check prints how many items it compared at each level and one ``difference`` line for every item that is missing, added or changed, with both values in microns.
+It fails on any difference, on a database that cannot be read, and on a base record that has nothing of a kind to compare.
+Until the second revision is built, it runs with the base databases on both sides, where it must pass.
+
 Bad inputs
 ----------
 
@@ -167,6 +198,20 @@ Bad inputs
    * - clock skew
      - both placed levels with a plain clock tree that ignores the bank's own clock latency (``unbalanced_tree.tcl``)
      - 456.8 ps from the mean at the slow corner
+   * - revisions
+     - the top with ``cmp_valid`` moved 1 um east (``moved_pin.tcl``)
+     - 2 differences: the pin's shape, and the south edge's order from position 664
+   * - revisions
+     - the bank with its first SRAM one row north (``moved_sram.tcl``)
+     - 1 difference: ``u_data_store.u_sram0.u_macro`` at y 1.374 um for 1.104 um
+   * - revisions
+     - a database that does not exist
+     - cannot read
+   * - pin order of the top
+     - the top with ``cmp_valid`` moved (``moved_pin.tcl``), against the committed file
+     - differs from position 664 of the south edge
+
+The last four run under ``compare-cases``, which first compares the base databases with themselves and must pass.
 
 Results
 -------

@@ -5,27 +5,50 @@ Zorilla-RSP is delivered to chip integration as a hardened block, one for each h
 Its behaviour at the ports is given on the interface page, and its plan on the specification page.
 This page lists what the integrator must provide around the block and what the block expects of its neighbours.
 
-Views
------
+Hand-off views
+--------------
 
-Each revision is handed off as the views below, built by make from the repository.
+Both revisions are handed off as the views that ``make handoff`` writes from each revision's final, signed-off databases, one folder for each revision and level: ``build/handoff/REVISION/LEVEL/``, with ``base`` or ``revb`` as the revision.
+The target builds no database, so it stops at a level whose final database or GDS is missing, and ``make handoff REVISIONS=base`` writes the base revision alone.
+The bank is written first, because the top's timing views and power are made with the bank's of the same revision.
+Nothing under ``build/handoff`` is committed.
 
 .. list-table::
    :header-rows: 1
 
-   * - View
-     - File under ``build/zorilla_rsp/``
-   * - Layout
-     - ``final.gds``
-   * - Placed and routed database
-     - ``final.def``
-   * - Netlist
-     - ``final.v``
-   * - Constraints, by mode
-     - ``constraints/zorilla_rsp_func.sdc``, ``_shift.sdc`` and ``_capture.sdc`` in the repository
+   * - File
+     - Contents
+   * - ``LEVEL.gds``
+     - the streamed layout of ``final.gds``, with the drawings of the cells and, at the top, of the four banks
+   * - ``LEVEL.lef``
+     - abstract for placement, with every layer in use blocked over the die
+   * - ``LEVEL_slow.lib``, ``LEVEL_typical.lib``, ``LEVEL_fast.lib``
+     - timing model at the SS, TT and FF corners, each written in a session that loads only that corner, from the functional constraints without the input drivers
+   * - ``LEVEL.v``
+     - netlist of the routed level, without supply connections; the top's instantiates ``collector_bank``, whose netlist is in the bank's folder
+   * - ``LEVEL.spef``
+     - parasitics extracted from the routed level with the platform's rules; ASAP7 has one set of rules, so this file serves the slow, typical and fast corners alike
+   * - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``, ``LEVEL_capture.sdc``
+     - the constraints of each mode, as the level's sign-off configuration lists them; they take the port budgets' clock reference from the sign-off command's SDC procedures (``/opt/signoff/sdc.tcl``)
+   * - ``LEVEL_pins.csv``
+     - every signal pin by edge, in order along the edge, with its direction, layer, centre and size in microns
+   * - ``timing_MODE_CORNER.rpt``
+     - setup and hold in one mode at the slow or fast corner, with propagated clocks and the parasitics of ``LEVEL.spef``: WNS and TNS, the ten worst paths of each group for setup and for hold, and any slew, capacitance or fanout violation
+   * - ``ir_VDD.rpt``, ``ir_VSS.rpt``
+     - static drop of each rail at the typical corner in functional mode, fed along the level's top-layer supply straps, which are its supply pins
+   * - ``power_mw.txt``
+     - the level's power in mW as taken for the drop, which the top takes for each bank copy
 
-The partition ``collector_bank`` is handed off inside the top's layout and is not a view of its own.
-Figures that cross an SRAM rest on the kit's typical-only SRAM model, and are estimates.
+Chip integration places the block from ``zorilla_rsp.lef``, times it with ``zorilla_rsp_*.lib`` and the mode's SDC, and streams ``zorilla_rsp.gds``, which already holds the banks.
+The bank's folder is for looking into the partition: its own timing, drop and pin order.
+The top's views of the two revisions can be exchanged without a change to the chip's floorplan, because the two revisions keep the top's outline and pins (``make compare-revisions``, on the project checks page).
+
+Timing paths through an SRAM rest on the kit's typical-only SRAM model, so their figures are estimates.
+The drop reports take cell power from the timer's default activity, each SRAM at its budget (see Power) and each bank copy at its own level's figure, so they are estimates as well.
+The drop that counts against the limit is sign-off's, which takes the activity of the testbench's workload (see the README).
+
+The pin order of the frozen top is committed as ``views/zorilla_rsp_pins.csv``, in the same form as ``LEVEL_pins.csv``, for planning the chip's floorplan against.
+``make check-pin-order`` writes it again from ``build/zorilla_rsp/final.odb`` and fails if the two differ, and ``make pin-order`` rewrites the committed file.
 
 Neighbours
 ----------

@@ -41,13 +41,13 @@ bank_out := $(CHECKS)/$(BANK)/$(basename $(notdir $(BANK_DB)))
 top_out := $(CHECKS)/$(TOP)/$(basename $(notdir $(TOP_DB)))
 case_out := $(CHECKS)/cases
 
-.PHONY: own-unbalanced-tree own-checks own-check-cases own-scan own-reset own-timing own-targets own-utilization own-channels own-slvt own-skew
+.PHONY: compare-revisions own-unbalanced-tree own-checks own-check-cases own-scan own-reset own-timing own-targets own-utilization own-channels own-slvt own-skew
 
 # every check runs, and the target fails after them if any failed
 each = status=0; for target in $(1); do $(MAKE) --no-print-directory -f scripts/checks.mk $$target || status=1; done; exit $$status
 
 own-checks:
-	@$(call each,own-scan own-reset own-timing own-targets)
+	@$(call each,own-scan own-reset own-timing own-targets compare-revisions)
 
 # netlists, chains and cell models
 $(CHECKS)/cells.v: scripts/cell_models.py
@@ -147,6 +147,25 @@ own-skew: $(flat_inputs) $(bank_out)_registers.txt $(top_out)_registers.txt scri
 	@status=0; for corner in $(CORNERS); do \
 	    $(RUN_CHECK) $(top_out)_skew_$$corner.log env $(skew) CORNER=$$corner $(CHECK_LAYOUT) scripts/check_skew.tcl || status=1; \
 	done; exit $$status
+
+# top pins, outlines, partitions and SRAM placement of the two revisions, on their final databases
+BASE_BANK_FINAL ?= $(BUILD)/$(BANK)/final.odb
+BASE_TOP_FINAL ?= $(BUILD)/$(TOP)/final.odb
+REVB_BANK_FINAL ?= $(BUILD)/revb/$(BANK)/final.odb
+REVB_TOP_FINAL ?= $(BUILD)/revb/$(TOP)/final.odb
+revisions_out := $(CHECKS)/revisions
+record = IN=$(2) OUT=$(revisions_out)/$(1).txt $(CHECK_LAYOUT) -log $(revisions_out)/$(1).log scripts/revision_record.tcl > /dev/null \
+	|| (echo "FAIL revisions: cannot read $(2)"; tail -3 $(revisions_out)/$(1).log; exit 1)
+
+compare-revisions: scripts/compare_revisions.tcl scripts/revision_record.tcl scripts/pin_edges.tcl
+	rm -rf $(revisions_out)
+	mkdir -p $(revisions_out)/base $(revisions_out)/revb
+	@$(call record,base/$(BANK),$(BASE_BANK_FINAL))
+	@$(call record,base/$(TOP),$(BASE_TOP_FINAL))
+	@$(call record,revb/$(BANK),$(REVB_BANK_FINAL))
+	@$(call record,revb/$(TOP),$(REVB_TOP_FINAL))
+	$(RUN_CHECK) $(revisions_out)/compare.log env BASE=$(revisions_out)/base REVISION=$(revisions_out)/revb BANK=$(BANK) TOP=$(TOP) \
+	    $(CHECK_LAYOUT) scripts/compare_revisions.tcl
 
 # four-state reset of both levels, on the RTL and the synthesized netlists
 rtl_simulation = $(CHECK_SIMULATE) models/fakeram7_64x256.sv models/ICGx1_ASAP7_75t_R.sv models/INVx1_ASAP7_75t_R.sv models/AO22x1_ASAP7_75t_R.sv

@@ -1,0 +1,153 @@
+# hand-off views of both revisions, and the checks on what the second revision keeps
+# the views of one revision and level are built by this file alone, which has no rules for the
+# databases, so that a hand-off never rebuilds a signed-off level and a missing database stops it
+
+ifndef BANK
+include tools/tools.mk
+BUILD ?= build
+BANK := collector_bank
+TOP := zorilla_rsp
+CHECKS := $(BUILD)/checks
+.DEFAULT_GOAL := handoff
+endif
+
+HANDOFF ?= $(BUILD)/handoff
+REVISIONS ?= base revb
+
+# build folder and sign-off configuration of each revision
+base_BUILD := $(BUILD)
+revb_BUILD := $(BUILD)/revb
+base_CONFIG = signoff/$(1).toml
+revb_CONFIG ?= signoff/$(1)_revb.toml
+
+.PHONY: handoff handoff-level pin-order check-pin-order compare-cases
+
+# the bank first, because the top's timing views and power read the bank's of the same revision
+handoff:
+	@for revision in $(REVISIONS); do for level in $(BANK) $(TOP); do \
+	    $(MAKE) --no-print-directory -f scripts/handoff.mk REVISION=$$revision LEVEL=$$level handoff-level || exit 1; \
+	done; done
+
+ifdef REVISION
+database := $($(REVISION)_BUILD)/$(LEVEL)/final.odb
+config := $(call $(REVISION)_CONFIG,$(LEVEL))
+out := $(HANDOFF)/$(REVISION)/$(LEVEL)
+logs := $(out)/logs
+
+modes := $(shell python3 scripts/signoff_config.py $(config) modes)
+ifeq ($(modes),)
+$(error no modes read from $(config))
+endif
+sram_mw := $(shell python3 scripts/signoff_config.py $(config) macro_mw fakeram7_64x256)
+
+# the top is timed and powered with the bank's views and figure from the same revision
+partition := $(if $(filter $(TOP),$(LEVEL)),$(HANDOFF)/$(REVISION)/$(BANK))
+partition_lib = $(if $(partition),$(partition)/$(BANK)_$(1).lib)
+partition_power := $(if $(partition),$(partition)/power_mw.txt)
+
+corners := slow typical fast
+views := $(out)/$(LEVEL).lef $(foreach corner,$(corners),$(out)/$(LEVEL)_$(corner).lib)
+sdcs := $(foreach mode,$(modes),$(out)/$(LEVEL)_$(mode).sdc)
+timing := $(foreach mode,$(modes),$(out)/timing_$(mode)_slow.rpt $(out)/timing_$(mode)_fast.rpt)
+ir := $(out)/ir_VDD.rpt $(out)/ir_VSS.rpt $(out)/power_mw.txt
+
+handoff-level: $(out)/$(LEVEL).gds $(views) $(out)/$(LEVEL).v $(out)/$(LEVEL).spef $(sdcs) $(out)/$(LEVEL)_pins.csv $(timing) $(ir)
+	@echo "hand-off views of $(LEVEL), revision $(REVISION), in $(out)"
+
+session = $(LAYOUT) -log $(logs)/$(1).log $(2) > /dev/null || (tail -20 $(logs)/$(1).log; exit 1)
+
+$(logs):
+	mkdir -p $@
+
+$(out)/$(LEVEL).gds: $($(REVISION)_BUILD)/$(LEVEL)/final.gds | $(logs)
+	cp $< $@
+
+# LEF abstract and Liberty, one corner to a session, from the main mode's constraints without the input drivers
+main_sdc := $(shell python3 scripts/signoff_config.py $(config) sdc $(firstword $(modes)))
+
+$(logs)/views.sdc: $(main_sdc) | $(logs)
+	cat $^ | grep -v set_driving_cell > $@
+
+view_session = CORNER=$(1) LEVEL=$(LEVEL) IN=$(database) VIEWS=routed VIEWS_SDC=$(logs)/views.sdc BLOCK_LIBS="$(call partition_lib,$(2))" \
+	OUT=$(out)/$(LEVEL).odb $(call session,views_$(2),flow/abstract.tcl)
+
+$(views) &: $(database) $(logs)/views.sdc flow/abstract.tcl $(foreach corner,$(corners),$(call partition_lib,$(corner)))
+	$(call view_session,FF,fast)
+	$(call view_session,TT,typical)
+	$(call view_session,SS,slow)
+
+# netlist, parasitics and pin order
+$(out)/$(LEVEL).v: $(database) scripts/write_netlist.tcl | $(logs)
+	IN=$< OUT=$@ $(call session,netlist,scripts/write_netlist.tcl)
+
+$(out)/$(LEVEL).spef: $(database) scripts/handoff_extract.tcl | $(logs)
+	IN=$< OUT=$@ $(call session,extract,scripts/handoff_extract.tcl)
+
+$(out)/$(LEVEL)_pins.csv: $(database) scripts/pin_order.tcl scripts/pin_edges.tcl | $(logs)
+	IN=$< OUT=$@ $(call session,pins,scripts/pin_order.tcl)
+
+# constraints and timing of each mode
+define mode_rules
+$(out)/$(LEVEL)_$(1).sdc: $(config) $(shell python3 scripts/signoff_config.py $(config) sdc $(1)) | $(logs)
+	cat $$(filter-out $(config),$$^) > $$@
+
+$(out)/timing_$(1)_slow.rpt $(out)/timing_$(1)_fast.rpt: $(out)/timing_$(1)_%.rpt: $(database) $(out)/$(LEVEL).spef \
+	    $(out)/$(LEVEL)_$(1).sdc $(call partition_lib,slow) $(call partition_lib,fast) scripts/handoff_timing.tcl
+	LEVEL=$(LEVEL) MODE=$(1) CORNER=$$(if $$(filter slow,$$*),SS,FF) IN=$(database) SDC=$(out)/$(LEVEL)_$(1).sdc \
+	    SPEF=$(out)/$(LEVEL).spef BLOCK_LIBS="$$(call partition_lib,$$*)" OUT=$$@ $$(call session,timing_$(1)_$$*,scripts/handoff_timing.tcl)
+	@grep -h "^$(LEVEL) $(1) " $(logs)/timing_$(1)_$$*.log
+endef
+$(foreach mode,$(modes),$(eval $(call mode_rules,$(mode))))
+
+# static drop of each rail
+$(ir) &: $(database) $(out)/$(LEVEL).spef $(out)/$(LEVEL)_$(firstword $(modes)).sdc $(call partition_lib,typical) $(partition_power) \
+	    scripts/handoff_ir.tcl
+	LEVEL=$(LEVEL) CORNER=TT IN=$(database) SDC=$(out)/$(LEVEL)_$(firstword $(modes)).sdc SPEF=$(out)/$(LEVEL).spef \
+	    BLOCK_LIBS="$(call partition_lib,typical)" SRAM_MW=$(sram_mw) PARTITION_MW=$(if $(partition_power),$$(cat $(partition_power))) \
+	    POWER=$(out)/power_mw.txt OUT=$(out) $(call session,ir,scripts/handoff_ir.tcl)
+	@grep -h "^$(LEVEL) power" $(logs)/ir.log
+endif
+
+# pin order of the frozen top, which is committed for the chip's floorplan
+PIN_ORDER := views/$(TOP)_pins.csv
+FROZEN_TOP ?= $(BUILD)/$(TOP)/final.odb
+pin_check := $(CHECKS)/pin_order
+
+pin-order:
+	mkdir -p $(pin_check)
+	IN=$(FROZEN_TOP) OUT=$(PIN_ORDER) $(CHECK_LAYOUT) -log $(pin_check)/pin_order.log scripts/pin_order.tcl > /dev/null \
+	    || (tail -5 $(pin_check)/pin_order.log; exit 1)
+
+check-pin-order:
+	mkdir -p $(pin_check)
+	IN=$(FROZEN_TOP) OUT=$(pin_check)/$(TOP)_pins.csv $(CHECK_LAYOUT) -log $(pin_check)/pin_order.log scripts/pin_order.tcl > /dev/null \
+	    || (echo "FAIL pin order: cannot read $(FROZEN_TOP)"; tail -5 $(pin_check)/pin_order.log; exit 1)
+	@if diff -u $(PIN_ORDER) $(pin_check)/$(TOP)_pins.csv > $(pin_check)/pin_order.diff; then \
+	    echo "PASS pin order: $(PIN_ORDER) matches $(FROZEN_TOP), $$(($$(wc -l < $(PIN_ORDER)) - 1)) pins"; \
+	else \
+	    echo "FAIL pin order: $(PIN_ORDER) differs from $(FROZEN_TOP), see $(pin_check)/pin_order.diff"; \
+	    grep -E '^[-+][a-z]' $(pin_check)/pin_order.diff | head -10; exit 1; \
+	fi
+
+# the comparison and the pin-order check on bad copies of the base databases, where each must fail
+compare_cases := $(CHECKS)/cases/revisions
+compare = $(MAKE) --no-print-directory -f scripts/checks.mk CHECKS=$(compare_cases)/$(1) \
+	BASE_BANK_FINAL=$(BASE_BANK_FINAL) BASE_TOP_FINAL=$(BASE_TOP_FINAL) REVB_BANK_FINAL=$(2) REVB_TOP_FINAL=$(3) compare-revisions
+
+compare-cases:
+	mkdir -p $(compare_cases)
+	$(call compare,same,$(BASE_BANK_FINAL),$(BASE_TOP_FINAL))
+	IN=$(BASE_TOP_FINAL) OUT=$(compare_cases)/moved_pin.odb $(CHECK_LAYOUT) tests/cases/moved_pin.tcl \
+	    > $(compare_cases)/moved_pin_build.log 2>&1
+	IN=$(BASE_BANK_FINAL) OUT=$(compare_cases)/moved_sram.odb $(CHECK_LAYOUT) tests/cases/moved_sram.tcl \
+	    > $(compare_cases)/moved_sram_build.log 2>&1
+	$(EXPECT_FAILURE) $(compare_cases)/moved_pin.log "^FAIL revisions: [0-9]+ difference" \
+	    $(call compare,moved_pin,$(BASE_BANK_FINAL),$(compare_cases)/moved_pin.odb)
+	@grep -h ^difference $(compare_cases)/moved_pin/revisions/compare.log
+	$(EXPECT_FAILURE) $(compare_cases)/moved_sram.log "^FAIL revisions: [0-9]+ difference" \
+	    $(call compare,moved_sram,$(compare_cases)/moved_sram.odb,$(BASE_TOP_FINAL))
+	@grep -h ^difference $(compare_cases)/moved_sram/revisions/compare.log
+	$(EXPECT_FAILURE) $(compare_cases)/unreadable.log "^FAIL revisions: cannot read" \
+	    $(call compare,unreadable,$(BASE_BANK_FINAL),$(compare_cases)/missing.odb)
+	$(EXPECT_FAILURE) $(compare_cases)/pin_order.log "^FAIL pin order" \
+	    $(MAKE) --no-print-directory -f scripts/handoff.mk CHECKS=$(compare_cases) FROZEN_TOP=$(compare_cases)/moved_pin.odb check-pin-order
