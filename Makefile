@@ -4,6 +4,8 @@ SIGNOFF_OWN := own-checks
 include flow/flow.mk
 include scripts/checks.mk
 include scripts/handoff.mk
+include eco/revb.mk
+include eco/revb_layout.mk
 
 .PHONY: all bench bench-top bench-bank ci model model-faults
 
