@@ -173,6 +173,9 @@ $(BUILD)/%/layout.png: $(BUILD)/%/7_legal.def flow/picture.tcl flow/palette.py
 $(BUILD)/%/final.png: $(BUILD)/%/final.def flow/picture.tcl flow/palette.py
 	$(picture)
 
+$(BUILD)/%/whole.png: $(BUILD)/%/final.def flow/picture.tcl flow/palette.py
+	WHOLE=1 $(picture)
+
 # equivalence of the placed netlist and the RTL
 $(BUILD)/%/7_legal_proof.v: $(BUILD)/%/7_legal.odb flow/write_netlist.tcl
 	$(call layout,7_legal,,flow/write_netlist.tcl)
