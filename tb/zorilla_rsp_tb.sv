@@ -181,6 +181,8 @@ module zorilla_rsp_tb;
   // power-up counts as a fall of rst_n before the first edge, since flops without a reset start unknown
   int since_fall = 0;
   bit rst_seen_high = 0;
+  // a fall of rst_n since the last edge, so that a pulse between two edges still counts as a reset
+  bit rst_fell = 0;
   int reset_edges = 0;
   int active_edge = LIVE_EDGE;
   // edges after rst_n rises from which each sender counts credits, and at which the link starts to return them
@@ -196,6 +198,12 @@ module zorilla_rsp_tb;
   longint last_flit_cycle = -1;
   realtime last_clk_edge = 0;
   realtime core_up_time = 0;
+  // first transfers after the last core reset, in edges after rst_n rose, and the edges at which the five
+  // control outputs were all seen low
+  int first_request_edge = 0;
+  int first_beat_edge[2] = '{0, 0};
+  bit ready_at_live = 0;
+  bit [15:0] low_edges = '0;
 
   // per-cycle checks, the reference model and the drivers
   always @(posedge clk) begin : engine
@@ -206,6 +214,7 @@ module zorilla_rsp_tb;
     bit last;
     request_plan plan;
     logic [63:0] junk;
+    bit reset_edge;
 
     cycle++;
     bench_report::cycle = cycle;
@@ -221,18 +230,29 @@ module zorilla_rsp_tb;
 
     // core reset. with test_mode high rst_n reaches the core without the synchronizer, so the core works from
     // the first edge after rst_n rises and the ready outputs can already be high at that edge
-    if (rst_n !== 1'b1) begin
+    // a pulse that began and ended since the last edge is this edge's reset and also the rise before it
+    reset_edge = rst_n !== 1'b1 || rst_fell;
+    rst_fell = 0;
+    if (reset_edge) begin
       if (rst_seen_high) since_fall = 0;
       rst_seen_high = 0;
       since_rise = 0;
       reset_edges++;
       active_edge = test_mode === 1'b1 ? 1 : LIVE_EDGE;
       ready_edge = 0;
-    end else begin
+      first_request_edge = 0;
+      first_beat_edge = '{0, 0};
+      ready_at_live = 0;
+      low_edges = '0;
+    end
+    if (rst_n === 1'b1) begin
       rst_seen_high = 1;
       if (since_rise < 1000000) since_rise++;
       if (since_rise == active_edge - 1) core_up_time = $realtime;
       if (ready_edge == 0 && dir_ready === 1'b1) ready_edge = since_rise;
+      if (since_rise == active_edge) ready_at_live = dir_ready === 1'b1 && upd_ready === 1'b1;
+      if (since_rise < 16 && {dir_ready, upd_ready, rsp0_credit, rsp1_credit, cmp_valid} === 5'b0)
+        low_edges[since_rise] = 1;
     end
     if (since_fall < 1000000) since_fall++;
     // from the stop edge after rst_n falls until the core is live again nothing is granted or taken
@@ -283,13 +303,16 @@ module zorilla_rsp_tb;
       if (dir_valid && dir_ready === 1'b1) begin
         model.request(cycle, dir_tid, dir_addr, dir_requester, dir_sharers, dir_owner_valid, dir_owner, dir_late);
         traffic.accepted(cycle);
+        if (first_request_edge == 0) first_request_edge = since_rise;
       end
       if (upd_valid && upd_ready === 1'b1) void'(model.update(cycle, upd_tid, upd_add, upd_last));
       if (rsp0_valid) void'(model.beat(cycle, 0, rsp0_header, rsp0_data));
       if (rsp1_valid) void'(model.beat(cycle, 1, rsp1_header, rsp1_data));
+      if (rsp0_valid && first_beat_edge[0] == 0) first_beat_edge[0] = since_rise;
+      if (rsp1_valid && first_beat_edge[1] == 0) first_beat_edge[1] = since_rise;
     end
 
-    if (rst_n !== 1'b1) begin
+    if (reset_edge) begin
       model.reset();
       scoreboard.reset();
       traffic.reset();
@@ -381,6 +404,75 @@ module zorilla_rsp_tb;
     hwdata <= ahb.hwdata;
     phantom_active <= ahb.phantom_active;
     phantom_ready <= ahb.phantom_ready;
+  end
+
+  // STATUS bit 0 against rst_n (Core reset alone), in rising edges of hclk counted from the edge after rst_n
+  // changes. A read taken at an edge returns the value from before it.
+  // the bit is high from this edge after rst_n falls at the latest
+  localparam int STATUS_RISE_EDGE = 3;
+  // and falls at this edge after rst_n rises, one edge later if the rise meets the recovery time of the first
+  localparam int STATUS_FALL_EDGE = 4;
+  // a rise this close ahead of an hclk edge is taken to meet its recovery time
+  localparam real RECOVERY_NS = 0.1;
+
+  int hclk_since_fall = 0;
+  int hclk_since_rise = 0;
+  realtime rise_time = 0;
+  bit rise_late = 0;
+  bit rise_in_test_mode = 0;
+  bit status_in_data = 0;
+  int status_expected = -1;
+  int status_edge = 0;
+  bit status_after_rise = 0;
+  // reads seen at the last edge before the fall of bit 0 and at the first edge after it
+  bit [1:0] status_fall_seen = '0;
+
+  always @(negedge rst_n) begin
+    rst_fell = 1;
+    hclk_since_fall = 0;
+  end
+
+  always @(posedge rst_n) begin
+    hclk_since_rise = 0;
+    rise_time = $realtime;
+    rise_in_test_mode = test_mode === 1'b1;
+    status_fall_seen = '0;
+  end
+
+  // 1 or 0 for a STATUS read taken at this edge, or -1 where either is allowed. test mode is not specified
+  function automatic int status_rule();
+    if (test_mode === 1'b1) return -1;
+    if (rst_n !== 1'b1) return hclk_since_fall > STATUS_RISE_EDGE ? 1 : -1;
+    if (rise_in_test_mode) return -1;
+    if (hclk_since_rise <= STATUS_FALL_EDGE) return hclk_since_fall > STATUS_RISE_EDGE ? 1 : -1;
+    if (hclk_since_rise == STATUS_FALL_EDGE + 1 && rise_late) return -1;
+    return 0;
+  endfunction
+
+  always @(posedge hclk) begin : status_check
+    if (hclk_since_fall < 1000000) hclk_since_fall++;
+    if (hclk_since_rise < 1000000) hclk_since_rise++;
+    if (hclk_since_rise == 1) rise_late = $realtime - rise_time < RECOVERY_NS;
+
+    if (status_in_data && hready === 1'b1) begin
+      status_in_data = 0;
+      if (hresetn === 1'b1 && status_expected >= 0) begin
+        if (hrdata[0] !== 1'(status_expected))
+          bench_report::fail($sformatf("STATUS bit 0 reads %b at hclk edge %0d after rst_n %s, expected %0d", hrdata[0],
+                                       status_edge, status_after_rise ? "rose" : "fell", status_expected));
+        else if (status_after_rise && status_edge == STATUS_FALL_EDGE && status_expected == 1)
+          status_fall_seen[0] = 1;
+        else if (status_after_rise && status_edge == STATUS_FALL_EDGE + 1 && status_expected == 0)
+          status_fall_seen[1] = 1;
+      end
+    end
+
+    if (hresetn === 1'b1 && hsel && hready === 1'b1 && htrans[1] && !hwrite && haddr == REG_STATUS && hsize == 3'd2) begin
+      status_in_data = 1;
+      status_expected = status_rule();
+      status_after_rise = rst_n === 1'b1;
+      status_edge = status_after_rise ? hclk_since_rise : hclk_since_fall;
+    end
   end
 
   // the runs, as methods so that the simulator keeps each a routine of its own
@@ -1455,6 +1547,131 @@ module zorilla_rsp_tb;
       end
     endtask
 
+    // rising edges of hclk after one time, up to and including another
+    function int hclk_edges_after(realtime from, realtime at);
+      real hclk_period = 2.0 * hclk_half_ns;
+      return int'($floor((at - hclk_phase_ns) / hclk_period + 1.0e-6)) - int'($floor((from - hclk_phase_ns) / hclk_period + 1.0e-6));
+    endfunction
+
+    // rst_n alone, rising in each clk cycle of an hclk cycle, with STATUS read at every hclk edge from before the
+    // fall until bit 0 has fallen
+    task status_release();
+      real rises[4] = '{0.3, 0.7, 0.45, 0.6};
+      mix(.requests(60), .sharers(4), .late(20), .data(80), .delay(8));
+      link(LINK_CREDITS_MAX);
+      traffic.random_requests = 1;
+      cycles(100);
+      for (int i = 0; i < 4; i++) begin
+        ahb_transfer t;
+        realtime start = $realtime;
+        @(negedge hclk);
+        fork
+          core_reset(0.4, 1 + i, rises[i]);
+        join_none
+        do begin
+          t = new(0, REG_STATUS);
+          t.pipelined = 1;
+          ahb.queue.push_back(t);
+          @(negedge hclk);
+        end while (!(rise_time > start && rst_n === 1'b1 && hclk_since_rise > STATUS_FALL_EDGE + int'(rise_late)));
+        while (!t.done) @(negedge hclk);
+        if (!status_fall_seen[0] || (!status_fall_seen[1] && !rise_late))
+          bench_report::fail($sformatf("STATUS not read high at hclk edge %0d and low at %0d after rst_n rose",
+                                       STATUS_FALL_EDGE, STATUS_FALL_EDGE + 1));
+        wait_core_up("with STATUS read at every hclk edge");
+        cycles(60);
+      end
+      drain("core resets with STATUS read at every hclk edge");
+      check_registers("after the core resets with STATUS read at every hclk edge");
+    endtask
+
+    // rst_n low for less than a clk period, between two clk edges, in mid-traffic. the first request, response
+    // beat and core register access after each must be taken at the first edge that the specification allows
+    task sub_cycle_resets();
+      int clk_cycles[4] = '{0, 1, 1, 3};
+      real falls[4] = '{0.25, 0.3, 0.4, 0.5};
+      real rises[4] = '{0.5, 0.75, 0.6, 0.55};
+      int beat_edge = LIVE_EDGE + CREDIT_WAIT + 1;
+      for (int i = 0; i < 4; i++) begin
+        ahb_transfer t;
+        ahb_transfer access;
+        request_plan plan;
+        realtime start;
+        int earlier;
+        int access_edge;
+
+        // drops counted, a slow link and a bank held only shortly, since a held bank fills and stops the directory
+        mix(.requests(90), .sharers(4), .late(20), .data(80), .delay(6), .hot(20), .errors(20));
+        new_hot_lines(3);
+        link(24, 40);
+        traffic.random_requests = 1;
+        cycles(100 + 23 * i);
+        write_control(32'h1 << i);
+        cycles(20);
+
+        plan = make_plan(line_in_bank(3 - i), 1, 16'h000C, -1);
+        void'(add_response(plan, 2, 0, 1, 0));
+        void'(add_response(plan, 3, 0, 1, 1));
+        earlier = reset_edges;
+
+        @(negedge hclk);
+        start = $realtime;
+        if (model.incomplete_count() == 0 || model.live_count() == model.incomplete_count() || traffic.events_pending == 0
+            || model.completions == 0 || model.errors.sum() == 0)
+          bench_report::fail($sformatf("traffic not in flight at sub-cycle core reset %0d", i));
+        fork
+          begin
+            repeat (1 + clk_cycles[i]) @(posedge clk);
+            #(falls[i] * period_ns) rst_n = 1'b0;
+            traffic.random_requests = 0;
+            #((rises[i] - falls[i]) * period_ns) rst_n = 1'b1;
+            while (reset_edges == earlier) @(negedge clk);
+            send(plan);
+          end
+        join_none
+
+        // STATUS at every hclk edge, then CONTROL at the first edge after bit 0 falls
+        forever begin
+          if (rise_time > start && rst_n === 1'b1 && hclk_since_rise == STATUS_FALL_EDGE - 1 + int'(rise_late)) break;
+          t = new(0, REG_STATUS);
+          t.pipelined = 1;
+          ahb.queue.push_back(t);
+          @(negedge hclk);
+        end
+        access = new(0, REG_CONTROL);
+        access.pipelined = 1;
+        ahb_run(access);
+        check_okay(access);
+        access_edge = hclk_edges_after(rise_time, access.address_time);
+        if (access_edge != STATUS_FALL_EDGE + 1 + int'(rise_late))
+          bench_report::fail($sformatf("CONTROL read taken at hclk edge %0d after rst_n rose, not at the first after STATUS bit 0 fell",
+                                       access_edge));
+        if (access.rdata !== 32'h0)
+          bench_report::fail($sformatf("CONTROL reads %h in the first access after sub-cycle core reset %0d", access.rdata, i));
+
+        // the core side: outputs low, then the first request and beats at their edges
+        while (since_rise < beat_edge + 8) @(negedge clk);
+        if (low_edges[STOP_EDGE:STOP_EDGE - 1] !== 2'b11)
+          bench_report::fail($sformatf("control outputs not low at edges %0d and %0d of sub-cycle core reset %0d",
+                                       STOP_EDGE - 1, STOP_EDGE, i));
+        if (!ready_at_live)
+          bench_report::fail($sformatf("dir_ready and upd_ready not high at edge %0d after sub-cycle core reset %0d", LIVE_EDGE, i));
+        if (first_request_edge != LIVE_EDGE)
+          bench_report::fail($sformatf("first request after sub-cycle core reset %0d taken at edge %0d, expected %0d", i,
+                                       first_request_edge, LIVE_EDGE));
+        for (int port = 0; port < 2; port++)
+          if (first_beat_edge[port] != beat_edge)
+            bench_report::fail($sformatf("first beat on port %0d after sub-cycle core reset %0d at edge %0d, expected %0d", port,
+                                         i, first_beat_edge[port], beat_edge));
+
+        traffic.random_requests = 1;
+        cycles(200);
+        drain($sformatf("sub-cycle core reset %0d", i));
+        check_registers($sformatf("after sub-cycle core reset %0d", i));
+      end
+      link(LINK_CREDITS_MAX);
+    endtask
+
     // both reset pins with test_mode high and scan_en low, first from rest and then in mid-traffic. the
     // register domain is out of reset at the first hclk edge after hresetn rises, so an ID read placed at the
     // second edge must be served
@@ -1626,6 +1843,8 @@ module zorilla_rsp_tb;
       end
 
       short_core_resets();
+      status_release();
+      sub_cycle_resets();
 
       // hresetn alone, with the core running
       mix(.requests(60), .sharers(4), .late(20), .delay(10), .errors(30));
