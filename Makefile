@@ -18,17 +18,26 @@ BENCH_TOP_CORES := $(call core_set,8,4)
 BENCH_BANK_CORES := $(call core_set,12,3)
 BENCH_SIM_CORES := $(call core_set,8,7)
 
+# configuration, checks, cores and jobs of a testbench run
+bench_run = mkdir -p $(BUILD)/signoff; \
+	taskset -c $(3) signoff run -j $(4) signoff/$(1).toml --only $(2) --out $(BUILD)/signoff/bench_$(1) \
+	    > $(BUILD)/bench_$(1).log 2>&1 || (tail -30 $(BUILD)/bench_$(1).log; exit 1); \
+	grep -E '^(PASS|FAIL)|survivor|^SIGNOFF' $(BUILD)/bench_$(1).log
+
 bench-top:
-	mkdir -p $(BUILD)
-	taskset -c $(BENCH_TOP_CORES) signoff run -j 4 signoff/$(TOP).toml --only $(BENCH_CHECKS) --out $(BUILD)/signoff/bench_$(TOP) \
-	    > $(BUILD)/bench_$(TOP).log 2>&1 || (tail -30 $(BUILD)/bench_$(TOP).log; exit 1)
-	@grep -E '^(PASS|FAIL)|survivor|^SIGNOFF' $(BUILD)/bench_$(TOP).log
+	@$(call bench_run,$(TOP),$(BENCH_CHECKS),$(BENCH_TOP_CORES),4)
 
 bench-bank:
-	mkdir -p $(BUILD)
-	taskset -c $(BENCH_BANK_CORES) signoff run -j 3 signoff/$(BANK).toml --only $(BENCH_CHECKS) --out $(BUILD)/signoff/bench_$(BANK) \
-	    > $(BUILD)/bench_$(BANK).log 2>&1 || (tail -30 $(BUILD)/bench_$(BANK).log; exit 1)
-	@grep -E '^(PASS|FAIL)|survivor|^SIGNOFF' $(BUILD)/bench_$(BANK).log
+	@$(call bench_run,$(BANK),$(BENCH_CHECKS),$(BENCH_BANK_CORES),3)
+
+# the second revision's testbench on its patched copy, after the base revision's on the same cores
+REVB_BENCH_CHECKS := lock,design,bench
+
+bench-top-revb: revb-sources
+	@$(call bench_run,$(TOP)_revb,$(REVB_BENCH_CHECKS),$(BENCH_TOP_CORES),4)
+
+bench-bank-revb: revb-sources
+	@$(call bench_run,$(BANK)_revb,$(REVB_BENCH_CHECKS),$(BENCH_BANK_CORES),3)
 
 bench: bench-top bench-bank
 
@@ -41,7 +50,17 @@ bench-sim:
 .NOTPARALLEL: ci-flow
 ci:
 	mkdir -p $(BUILD)
-	$(MAKE) -j 3 bench-top bench-bank ci-flow
+	$(MAKE) revb-sources
+	$(MAKE) -j 3 ci-top ci-bank ci-flow
+
+.PHONY: ci-top ci-bank bench-top-revb bench-bank-revb
+ci-top:
+	$(MAKE) bench-top
+	$(MAKE) bench-top-revb
+
+ci-bank:
+	$(MAKE) bench-bank
+	$(MAKE) bench-bank-revb
 
 # protocol models, outside CI
 model model-faults:

@@ -4,6 +4,7 @@ Design review
 The plan was worked through from the requirements alone, in ordinary operation, at limits, errors and mode changes, and against its budgets.
 Each row gives a failing case that was shown, its severity, the fix taken into the plan or the reason for none, and the bench run or layout run that covers it.
 Bench runs are named by their plusargs (see the verification page).
+The second revision's plan (early data completion) was reviewed in the same way, and its rows are marked so (DR-17 to DR-26, L-8 and L-9).
 
 .. list-table::
    :header-rows: 1
@@ -94,6 +95,56 @@ Bench runs are named by their plusargs (see the verification page).
      - medium
      - Already so in the design: a flit is written to the buffer only while no credit is held, so with a credit held, an empty buffer and a read in flight the packer stalls for that cycle and bypasses in the next.
      - the gap sequence of ``test=nocredit`` (1.000 flits a cycle once the buffer drained, on the RTL of 29a8211 and after)
+   * - DR-17
+     - Second revision. A request with the owner and ``dir_late`` gets an update adding agent 5, so the second count is 2. Agent 9, which a later update will add, answers first and the owner's data follows: the second count is 0 while agent 5, not read-only, still owes its response, and early data would leave against the rule that only read-only sharers may still owe.
+     - high
+     - Early data waits until no update is awaited. By then every agent that may answer is known, so the second count is exact. An update after the early data completion can then come only against the directory's rules.
+     - ``test=late`` of the second revision (the DR-17 sequence)
+   * - DR-18
+     - Second revision. TID 7 with owner 1 and read-only sharer 2 sends its early data at cycle 6, and agent 2 acknowledges at cycle 40. The packer clears the TID map on every header it sends, so the early data completion's header clears TID 7, the acknowledgment is dropped as unknown, and the entry, its credit and the TID never end.
+     - high
+     - The packer clears the TID map only for a final completion (kinds 0, 1 and 2), and the TID stays live until that header has left.
+     - every split transaction of the second revision's bench (a read-only acknowledgment after the early data)
+   * - DR-19
+     - Second revision. The plan formed the header kind from the data-sent flag and the data bit, which give the same kind for a data completion and an early data completion. An early data completion would leave as kind 1, and its final acknowledgment as a second final completion.
+     - medium
+     - The kind is ``{split, data}``, with split set by the early term or the data-sent flag, and data cleared once the data has been sent. The early term also decides between setting the data-sent flag and, for a final completion, the sent bit.
+     - ``test=chain`` and ``test=late`` of the second revision (kinds checked for every completion)
+   * - DR-20
+     - Second revision. The data-sent flag was only ever set. Entry 5 sends a split completion for TID 1 and is freed, then holds TID 2, which completes with data and would be sent as a final acknowledgment without its data flit.
+     - medium
+     - The data-sent flag is cleared at allocation, as every other entry flag is.
+     - ``test=full`` and ``test=traffic`` of the second revision, which reuse every entry
+   * - DR-21
+     - Second revision. The plan kept an early-data ready bit written only by the loop. Beat 1 of the owner's data raises the data bit in the same cycle, so the ready bit, written from the old data bit, stays clear until the next response, and early data leaves 50 cycles late.
+     - medium
+     - The early-data ready bit is written in every cycle from the loop's next values (data bit, second count's zero test, awaited update, done), so it rises in the cycle after beat 1 is counted. The data-sent flag and chain wait are applied in B3.
+     - the figure ``early_data_latency_cycles`` of the second revision's workload run (at most 12)
+   * - DR-22
+     - Second revision. The plan asked both to keep 62.5 ps of loop slack and to spend it on the second count. Reading the read-only bit from the agent decode in B2 would also add a level to the loop's late select.
+     - medium
+     - The read-only test is taken from the decoded agent mask beside the duplicate test, and the second count is summed with and without the response beside the first, so both counts share the late select and the second adds one gate to it. The limit is the sign-off's (slack not negative); the loop's slack is measured at the first placement and recorded with the worst paths.
+     - placement timing of the second revision's bank, and its sign-off
+   * - DR-23
+     - Second revision. The early term adds a level in front of the 48-way round robin in B3, where the bank's worst paths already run, with no budget in the plan.
+     - medium
+     - No change to the plan. The completion-select paths are measured at the first placement and at sign-off, and recorded with the worst paths.
+     - placement timing and sign-off of the second revision's bank
+   * - DR-24
+     - Second revision. About 8% more cells is more than 8% more area, because most of the addition is flops (24 bits an entry), so the bank could reach 57% to 62% rather than 55%.
+     - medium
+     - The utilization of the second revision is measured on its synthesized netlist by the utilization script and recorded. ``N_ENTRIES`` stays at 48, because the outline and the base revision are frozen.
+     - utilization script on the second revision's bank
+   * - DR-25
+     - Second revision. A and B on line L, B chained on A after A's early data. C arrives for L: chained behind A, it would be released with B by A's final acknowledgment and could leave before B.
+     - medium
+     - Already so in the design, and now stated: a new request chains behind the line's youngest entry (the one without a successor), so C waits for B. A request matched in the cycle in which its predecessor's final completion is selected is handled as in the base revision (DR-4).
+     - ``test=chain`` of the second revision (three requests on one line, early data in the middle)
+   * - DR-26
+     - Second revision. The changed ordering rule had not been model-checked before the RTL.
+     - medium
+     - Both models gain a second revision beside the first, checked by ``make model``: the message model with early data and final acknowledgment as separate messages and the line order as its invariant, and the pipeline model with the second count, data-sent flag and release on the final completion.
+     - ``make model`` (protocol models page)
    * - L-1
      - A clock gate that is closed during reset keeps its flops from the synchronous reset.
      - low
@@ -129,3 +180,13 @@ Bench runs are named by their plusargs (see the verification page).
      - low
      - Accepted, and stated in the interface page.
      - ``test=full``
+   * - L-8
+     - Second revision. TID 5 has sent its early data and agent 2 still owes an acknowledgment when the core is reset. The TID is reused at once, and agent 2's stale acknowledgment would be counted for the new request.
+     - low
+     - As in the base revision, the senders' link-layer ends share ``rst_n``, so beats in flight are lost with the reset, and the directory's rule that every response for a TID arrives before the TID is used again holds across a reset. The interface page says so.
+     - ``test=reset`` of the second revision (TID reuse in the first cycle after the core reset)
+   * - L-9
+     - Second revision. The bank's pins may move and the bank gains ``cmp_split``, so the top's integrators need its pin order too.
+     - low
+     - The hand-off views give a pin-order file for every level of both revisions. The flow also synthesizes and lays out the top again, for the packer's kind and the new bank port.
+     - ``make handoff``

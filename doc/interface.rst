@@ -389,7 +389,7 @@ A write to a read-only register is ignored with an OKAY response.
      - STATUS
      - RO
      - 
-     - bit 0 is high while the core is in reset, as seen in ``hclk``; a register reset does not change it
+     - bit 0 is high while the core is in reset, as seen in ``hclk`` (see `Core reset alone`_); a register reset does not change it
    * - 0x008
      - CONTROL
      - RW
@@ -468,7 +468,10 @@ The link-layer ends of the three credit ports share ``rst_n``, so the senders' r
 ``pass_out`` keeps following ``pass_in``.
 On the AHB-Lite side STATUS bit 0 rises within three cycles of ``hclk``, transfers to core registers end with the ERROR response, and ID and STATUS are served as usual.
 In the first cycle after the core reset ends, ``dir_ready`` and ``upd_ready`` are already high and a request can be taken.
-A transfer to a core register is served once STATUS bit 0 has fallen.
+STATUS bit 0 falls at the fourth rising edge of ``hclk`` after ``rst_n`` rises, or at the fifth if ``rst_n`` rises within the recovery time of the first.
+A read of STATUS taken at that edge still returns bit 0 high, and one taken at the next edge returns it low.
+The edge is counted from ``rst_n`` and not from the end of the core reset, because the register side takes its copy of the core reset from the pin.
+A transfer to a core register is served once STATUS bit 0 has fallen, so the first one that can be served is taken at the edge after the fall.
 
 Register reset alone
 ~~~~~~~~~~~~~~~~~~~~
@@ -555,3 +558,158 @@ The bank registers ``rst_n`` once, so it leaves reset one cycle after ``rst_n`` 
 ``cmp_data`` is valid only in a cycle in which ``cmp_valid`` and ``cmp_data_kind`` are high.
 ``sts_unknown``, ``sts_duplicate`` and ``sts_owner`` are high for one cycle for each drop of their kind.
 An update and a beat can both be dropped as unknown in one cycle, and the second pulse of ``sts_unknown`` then follows in a later cycle.
+
+Second revision
+---------------
+
+The second revision adds early data completion.
+Everything on this page holds for it except what this section gives, and the ports of ``zorilla_rsp`` do not change.
+
+Early data completion
+~~~~~~~~~~~~~~~~~~~~~
+
+The read-only sharers of a transaction are the agents in ``dir_sharers`` other than the owner and the requester.
+Every other agent is taken as not read-only: the owner, each agent added by an update, and an agent outside ``dir_sharers`` whose response is counted before the update that names it.
+Besides its outstanding count, each transaction has a second count of the acknowledgments owed by agents that are not read-only.
+It starts at 1 for a request with ``dir_owner_valid`` and at 0 otherwise, rises by the number of agents in ``upd_add`` with each update, and falls by one with each counted response from an agent that is not read-only.
+It is signed, and a response and an update for one transaction in one cycle are both applied to both counts.
+
+A transaction is eligible for early data while all of these hold:
+
+- it carries data, that is, beat 1 of the owner's data response has been counted
+- it has not completed
+- no update is awaited for it
+- its second count is zero
+- no earlier transaction on its line is still waiting for its final completion
+- it has not sent an early data completion
+
+An awaited update holds early data back, because an agent that the update will add may already have answered, and its counted response would then hide in the second count the acknowledgment that another agent still owes (design review DR-17).
+An eligible transaction sends an early data completion (kind 3), followed by its data flit, and a final acknowledgment (kind 2) once it completes.
+A transaction that completes before an early data completion has been sent ends with one completion, as in the base revision.
+A transaction is split unless it completes first, and which of the two endings it gets is free except in the case bounded under `Throughput and latency in the second revision`_.
+
+.. list-table:: Completion kinds in the second revision
+   :header-rows: 1
+
+   * - ``kind``
+     - Completion
+     - Sent when
+     - Data flit
+   * - 0
+     - data-less completion
+     - the transaction completes without data
+     - no
+   * - 1
+     - data completion
+     - the transaction completes with data and has sent no early data completion
+     - yes
+   * - 2
+     - final acknowledgment
+     - the transaction completes after its early data completion
+     - no
+   * - 3
+     - early data completion
+     - the transaction is eligible
+     - yes
+
+Kinds 0, 1 and 2 are final completions, and every transaction has exactly one.
+A header of kind 2 is placed like any other header, three to a 128-bit slot.
+A header of kind 3 is followed by its data flit in position order, as a data completion is, and the flit holds the owner's line as given under `Completion flits`_.
+
+Every header carries ``valid``, ``kind``, ``tid``, ``requester`` and ``bank`` as in the base revision.
+A final completion, of any of the three kinds, carries the complete ``acked`` mask and the OR of every counted response's ``dirty``, ``shared``, ``error`` and ``trace``.
+The early data completion carries the ``acked`` mask as it stood when the completion was sent, which holds at least the requester and the owner and lies within the final acknowledgment's mask.
+Its ``dirty``, ``shared``, ``error`` and ``trace`` are the OR of the counted responses of exactly the agents in that mask.
+
+Order and TIDs
+~~~~~~~~~~~~~~
+
+Completions to one line leave in the order in which their requests were taken, and a split transaction's two completions keep that place together.
+On ``cmp_flit`` every completion of a transaction comes after the final completion of every earlier transaction on its line, and its early data completion comes before its final acknowledgment, later in the same header flit or in a later one.
+A request taken while an earlier transaction on its line has sent its early data but not its final acknowledgment waits behind that transaction.
+Completions to different lines may leave in any order.
+
+A TID is live from its request transfer until the header flit with its final completion has left on ``cmp_flit``.
+An early data completion does not end it, and the directory must not use the TID again before the final completion.
+The five rules of `Response beats`_ apply until the transaction completes, after an early data completion as before it.
+The owner's bit is set in the acknowledged mask once its data has been counted, so a later acknowledgment or beat 1 from the owner is a duplicate, and no later beat changes the line.
+
+Where events meet
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - A response and an update for one transaction in one cycle
+     - Both are applied to both counts, and the outcome is the same as in either order.
+   * - The last read-only acknowledgment arrives while the transaction is eligible and before its early data completion has been sent
+     - If the transaction completes before an early data completion has been sent, it ends with one data completion (kind 1), and otherwise it sends kind 3 and then kind 2. Either ending is allowed, except in the case bounded under `Throughput and latency in the second revision`_.
+   * - An update, with or without ``upd_last``, taken before or after beat 1 of the owner's data, while the transaction awaits updates
+     - No early data completion is sent before the update with ``upd_last`` has been taken. The added agents join both counts, so early data then also waits for those of them that have not answered.
+   * - The update with ``upd_last`` reaches a transaction that carries data, with only read-only sharers still owing
+     - The transaction becomes eligible, and its early data completion can be selected from the next cycle.
+   * - An update that adds an agent after the early data completion has left
+     - Not possible within the directory's rules, because no update follows the one with ``upd_last`` and early data waits for that one. If it happens, both counts rise and the final acknowledgment waits for the added agents' responses.
+   * - A response from an agent counted before the update that names it
+     - The response lowers both counts and the update raises them again. Early data waits for the last update, so by then the second count is exact.
+   * - Early data completion and final acknowledgment of one transaction
+     - Never sent in one cycle. The final acknowledgment leaves after the early data completion.
+   * - Two transactions on one line
+     - The later one's first completion, early or final, leaves after the earlier one's final completion.
+   * - Beats from the owner after its data has been counted
+     - Judged by the rules of `Response beats`_: beat 1 and an acknowledgment are duplicates, and the line is not changed.
+   * - CONTROL hold bit *k* set while a transaction in bank *k* is eligible
+     - No completion of any kind is sent from bank *k* while the bit is set. A transaction that completes while held ends with kind 1, or with kind 2 if its early data completion had already been sent.
+   * - Core reset alone with an early data completion sent and its final acknowledgment outstanding
+     - As given under `Core reset alone`_: the transaction is lost with every other and no final acknowledgment follows. The link-layer ends share ``rst_n``, so they are reset with the block and beats in flight are lost. The TID may be used again by a request in the first cycle after the core reset ends, and the directory's rule that every response for a TID arrives before the TID is used again holds across the reset.
+   * - Register reset alone with early data completions outstanding
+     - The core is not affected. Early data completions and final acknowledgments go on, and the core registers keep counting. A transfer in the first cycle after the register reset ends is served as usual.
+
+Registers in the second revision
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Second revision
+   * - ID
+     - reads 0x5A52_0002
+   * - COMPLETIONS
+     - counts completion headers, so a split transaction counts two
+   * - LIVE
+     - counts an entry until its transaction's final completion releases it
+   * - CONTROL
+     - hold bit *k* stops bank *k* sending completions of every kind, early data completions included
+
+Throughput and latency in the second revision
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The response and flit rates of the base revision hold, and a split transaction takes one more header position but no more data flits.
+A transaction may be eligible as soon as its data is counted and still have a read-only acknowledgment to send when its early data completion's data flit leaves.
+Without contention, that data flit then leaves at most 12 cycles after beat 1 of the owner's data is on its port.
+The final completion keeps the base bound of 12 cycles after the transaction's last response beat.
+
+Bank port in the second revision
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``collector_bank`` gains one output.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``cmp_split``
+     - out
+     - 1
+     - the completion is one of a split pair; ``{cmp_split, cmp_data_kind}`` is the header kind
+
+``cmp_split`` is registered like the other completion outputs and is valid only in a cycle in which ``cmp_valid`` is high.
+``cmp_data`` is valid in a cycle in which ``cmp_valid`` and ``cmp_data_kind`` are high, which is kinds 1 and 3.
+Every completion takes one packer credit.
+``dir_credit`` follows only final completions, in the cycle after the completion was on ``cmp_valid``, and ``sts_live`` counts an entry until its final completion releases it.

@@ -240,6 +240,33 @@ Response ingress, the crossbar and the packer sit at its south end, with both fl
 The pass-through enters on the west edge near mid-height, crosses the west banks on M6 to its first stage in the spine, and leaves over the east banks from its second stage.
 The top routes on M1 to M7, and above the banks only on M6 and M7.
 
+The outlines were frozen at RTL freeze, and their die areas are limits of the specification since (at most 10,450 um2 for the bank and 77,170 um2 for the top).
+The flow draws them as below, measured on the final databases of runs bank_signoff3 and top_signoff4.
+
+.. list-table:: Frozen outlines
+   :header-rows: 1
+
+   * - Level
+     - Die
+     - Die area
+     - Core
+     - Margin
+     - Set by
+   * - ``collector_bank``
+     - 102.114 x 102.330 um
+     - 10,449.3 um2
+     - 99.954 x 100.170 um
+     - 1.08 um (four rows) on every side
+     - 50.8% starting utilization of the base netlist (the utilization check; the target is 51%), the core rounded up to whole sites and rows
+   * - ``zorilla_rsp``
+     - 340.254 x 226.800 um
+     - 77,169.6 um2
+     - 338.094 x 224.640 um
+     - 1.08 um on every side, and 5 um from the die edge to the banks
+     - two banks and their 12 um channel in height, rounded up to whole rows, and 1.5 times that in width, rounded up to whole sites
+
+The top's outline follows from the bank's and is not set by a utilization of its own.
+
 Power grid and IR drop
 ----------------------
 
@@ -261,12 +288,145 @@ Early data completion
 ---------------------
 
 The second revision adds early data completion.
-Once both data beats have arrived and only read-only sharers still owe acknowledgments, the bank sends the data completion at once and a final acknowledgment completion later.
-It keeps a read-only mask in each entry and a second count of the acknowledgments still owed by the other agents, in the same loop.
-The owner and every agent added by a late update are not known to be read-only.
-Requests to one line still complete in the order in which they were taken (design review DR-15): early data is sent only for an entry with no unreleased predecessor on its line, and the entry's sent bit is set, and its successor released, only when its final acknowledgment completion is selected, with a flag of its own for data already sent.
-The change is a patch applied to a copy of the frozen design, which keeps the top outline, pins, partition outlines and SRAM placement.
-Both revisions are signed off.
+Once a transaction's forwarded data has been counted and only read-only sharers still owe acknowledgments, the bank sends the data completion at once and a final acknowledgment when the transaction completes.
+The read-only sharers are the agents of ``dir_sharers`` other than the owner and the requester.
+The owner and every agent added by a late update are not known to be read-only, and neither is an agent outside ``dir_sharers`` whose response arrives before the update that names it.
+The link ordering rule that this needs awaits the protocol architects' approval, so both revisions are delivered and the base revision ships on the first stepping if that approval is withdrawn.
+What the ports and registers show in the second revision is given in the interface page (Second revision).
+
+Entry state
+~~~~~~~~~~~
+
+Each tracker entry gains these fields.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Bits
+     - Written
+     - Use
+   * - read-only mask
+     - 16
+     - at allocation, as ``dir_sharers`` with the owner's bit (when ``dir_owner_valid`` is set) and the requester's bit cleared
+     - tells a response from a read-only sharer from any other
+   * - second count
+     - 6, signed
+     - at allocation, 1 with an owner and 0 without; in B2
+     - acknowledgments still owed by agents that are not read-only
+   * - early-data ready bit
+     - 1
+     - cleared at allocation, and written in B2 in every cycle from the next values of the data bit, the second count's zero test, the awaited update and the done bit
+     - the entry carries data, its second count is zero, it awaits no update and it has not completed
+   * - data-sent flag
+     - 1
+     - cleared at allocation, set in B3 when the entry's early data completion is selected
+     - keeps the data from being sent twice and turns the final completion into a final acknowledgment
+
+The read-only mask is written only at allocation and sits behind the entry's field clock gate with the tag.
+A late update adds the popcount of ``upd_add`` to the second count as it does to the main count.
+A counted response lowers the second count by one when the responding agent's bit is clear in the read-only mask, so a response from an agent that was never snooped, which may have overtaken its update, is taken as not read-only.
+Like the main count, the second count is signed, and a response and an update for one entry in one cycle are both applied to both counts.
+The data-sent flag is separate from the sent bit, which keeps its base meaning.
+
+Count loop
+~~~~~~~~~~
+
+Both counts are computed side by side in the one-cycle B2 loop, each with its own adder and zero test, from the same update step and the same decision on whether the response counts.
+Neither count waits for the other.
+As in the base loop, each count sums its outcome with and without the response ahead, and the late duplicate test only selects between them.
+The second count's select is the main count's select gated by the responding agent's bit of the read-only mask, which is read out of the agent mask alongside the duplicate test.
+The loop writes the done bit as before and the early-data ready bit from the next values of both counts' zero tests, the data bit and the awaited update, so the ready bit rises in the cycle after the owner's data is counted.
+The read-only test is taken from the decoded agent mask beside the duplicate test, so the second count's select adds one gate to the first's, and the second adder adds load on the shared update step.
+Nothing else in the loop waits for the other count.
+The base revision kept 5% of the period (62.5 ps) of slack on the loop for this, and the second revision must still meet timing at sign-off.
+The loop's slack is measured at the first placement of the second revision, before it is routed, and recorded with the worst paths.
+The update popcount of B1 now drives both adders of every entry, which adds load but no level.
+
+Completion select
+~~~~~~~~~~~~~~~~~
+
+An entry is complete when its main count is zero and no update is awaited, as in the base revision.
+An entry is ready for an early data completion when its early-data ready bit is set, its chain wait is clear and its data-sent flag is clear.
+An entry that still awaits an update is not ready for early data, because an agent that the update will add may already have answered and so hide another agent's debt in the second count (design review DR-17).
+An entry is never complete and ready for early data at once, because the ready bit is cleared when the entry completes.
+The two ready terms are ORed into the round-robin request of the entry, and B3 selects one completion a cycle as before.
+The header kind is ``{split, data}``. The split bit is set when the selected entry is ready for early data or has its data-sent flag set, and the data bit is the entry's data bit with its data-sent flag clear. The same early term decides whether the selection sets the data-sent flag or, for a final completion, the sent bit.
+
+.. list-table:: Completion kinds
+   :header-rows: 1
+
+   * - Kind
+     - Completion
+     - Selected when the entry is
+     - Data flit
+   * - 0
+     - data-less completion
+     - complete, without data
+     - no
+   * - 1
+     - data completion
+     - complete, with data, data-sent flag clear
+     - yes
+   * - 2
+     - final acknowledgment
+     - complete, data-sent flag set
+     - no
+   * - 3
+     - early data completion
+     - ready for early data
+     - yes
+
+Bit 0 of the kind says that a data flit follows, so the SRAM read in B3 and the packer's data flit start from it as in the base revision, and bit 1 marks a split completion.
+Kinds 0, 1 and 2 are final completions.
+
+Requests to one line still complete in the order in which they were taken (design review DR-15).
+Early data is selected only for an entry whose chain wait is clear, that is, one with no unreleased predecessor on its line.
+Selecting an early data completion sets only the data-sent flag.
+The sent bit, the release of the successor and, once the header has left the output register, the retirement of the entry and the return of its entry credit all wait for the entry's final completion.
+The tag match still leaves out only sent entries and, as in the base revision, takes the line's youngest entry (the one without a successor), so a new request to a line whose entries have not all sent their final completion chains behind the youngest of them, whether or not that entry has sent its early data.
+The data-sent flag is set at the end of the cycle of selection, so an entry's early data completion and final acknowledgment are never selected in one cycle, and they leave the bank in the order of selection.
+A successor's early data completion can be selected only after its predecessor's final completion, so on the link it follows that completion.
+A CONTROL hold stops the bank selecting completions of every kind.
+
+The early data completion takes the base latency path: beat 1 is counted in B2 at cycle 5, the completion is selected in B3 at cycle 6, and its header flit leaves at cycle 9 and its data flit at cycle 10, within the bound of 12.
+
+Ports and packer
+~~~~~~~~~~~~~~~~
+
+``collector_bank`` gains one output, ``cmp_split``, registered like the other completion outputs.
+With ``cmp_data_kind`` it gives the header kind, ``{cmp_split, cmp_data_kind}``.
+An early data completion takes a packer credit and is followed by the 512-bit line, as a data completion is.
+``dir_credit`` follows final completions only.
+
+The packer writes ``{cmp_split, cmp_data_kind}`` into the header's kind field, and each of its input buffer entries grows by one bit.
+A final acknowledgment is a data-less header and is placed three to a 128-bit slot like the others.
+An early data completion is followed by one data flit, in position order, like a data completion.
+The top's ports do not change, and ID reads 0x5A52_0002.
+
+Size
+~~~~
+
+The second revision adds about 8% of logic, most of it in the 48 entries and a little in the packer.
+In the frozen bank outline this takes the bank from 51% to about 55% (see Floorplan).
+
+Build
+~~~~~
+
+The second revision is built as an ECO of the frozen design.
+The frozen RTL, testbench and flow scripts stay unchanged, so make still rebuilds the base revision's databases from them.
+The RTL and testbench changes are patches in ``eco/`` that make applies to a copy.
+The second revision's flow synthesizes both levels from the patched copy, takes the outline, pins, taps, blockages and macro placement from the frozen floorplan databases, and places and routes both levels again, the banks at about 55%.
+These stay as frozen:
+
+- the top outline
+- the top's pins, with their shapes, layers and order
+- the partition outlines and their positions in the top
+- both flit-buffer SRAMs and the two SRAMs of each bank
+
+The bank's pins may move, and ``cmp_split`` adds one.
+The second revision has its own sign-off configuration with the same limits, a table of the frozen items and targets of its own.
+Both revisions are signed off, and a script shows that their top pins, outlines and macro placement are identical.
 
 Status
 ------
@@ -276,3 +436,10 @@ The second review of the plan (design review DR-13 and DR-14) then changed the t
 The bank's RTL did not change.
 The RTL is frozen again at dd4d42b, and both levels were laid out from it.
 A later change to the RTL needs a reason from a sign-off report, a review finding or a failing test, and is listed here with its commit.
+
+A review finding then asked that no RTL outside ``rtl/lib`` name a kit cell.
+In commit 3815d4c the inverter and AO22 cells of the test-mode reset bypass moved from ``core_reset`` and ``reset_synchronizer`` into one wrapper, ``reset_bypass`` in ``rtl/lib``, with one AO22 for each reset that it selects.
+The logic did not change.
+The top's synthesized netlist of the new RTL was proved equal to that of dd4d42b, register by register and with no input held, and the two differ only in the names of the seven bypass cells (``u_core_reset.u_bypass`` became ``u_core_reset.u_bypass.g_lane[0].u_select``, for example).
+The base revision's RTL is frozen at 3815d4c, and its layout and sign-off figures come from it.
+The second revision is a patch on this RTL (see Early data completion).

@@ -113,12 +113,20 @@ Checks in every cycle
      - every credit
    * - ``cmp_valid`` only while the block holds a link credit by the specification's count
      - every flit
+   * - STATUS bit 0 high
+     - in every STATUS read taken from the fourth ``hclk`` edge after ``rst_n`` falls until the fourth after it rises
+   * - STATUS bit 0 low
+     - in every STATUS read taken from the fifth ``hclk`` edge after ``rst_n`` rises (the sixth if the rise is less than 0.1 ns ahead of an ``hclk`` edge) until the next fall, in functional mode
    * - ``hreadyout`` high and ``hresp`` low
      - every ``hclk`` edge while ``hresetn`` is low
    * - ERROR takes two cycles, the first with ``hreadyout`` low; an IDLE transfer to the slave gets a zero-wait OKAY
      - every data phase
    * - ID and STATUS answer with no wait state, other registers with at least one
      - every OKAY transfer
+
+Edges are counted from the first edge after ``rst_n`` changes.
+A pulse of ``rst_n`` that falls and rises between two edges of ``clk`` counts as a core reset at the next edge, which is then also the first edge after the rise.
+The 0.1 ns before an ``hclk`` edge stand in for the recovery time of the register side's synchronizer, which a simulation without timing does not have.
 
 Register values are compared whole when the traffic has drained, because the counts are then exact: ID, STATUS, CONTROL, the four error counts, LIVE, FLITS (buffer empty, link credits as counted) and COMPLETIONS.
 Writes of any value to the RC registers must clear them.
@@ -148,11 +156,15 @@ The runs are named by their plusargs, as the sign-off command names them.
    * - ``test=contend``
      - both ports stream data responses into bank 0, then bank 3: first data alone, faster than a bank completes, then data among acknowledgments with every completion bound to leave within 64 cycles of being ready
    * - ``test=reset``
-     - ``rst_n`` alone four times in mid-traffic, falling at 0.1, 0.35, 0.6 and 0.85 of the period and held for 1, 3, 9 and 96 edges, with a CONTROL read crossing as it falls; AHB-Lite transfers during the longest; a request and a CONTROL access in the first cycle after each; full-rate traffic after each; four core resets shorter than one ``hclk`` cycle under a stream of register reads; then ``hresetn`` alone three times at three phases with a CONTROL write crossing as it falls, a write left on the bus during it and a read in the first cycle after; then both resets twice with ``test_mode`` high and ``scan_en`` low (see below), and an ordinary reset of both back to functional mode
+     - ``rst_n`` alone four times in mid-traffic, falling at 0.1, 0.35, 0.6 and 0.85 of the period and held for 1, 3, 9 and 96 edges, with a CONTROL read crossing as it falls; AHB-Lite transfers during the longest; a request and a CONTROL access in the first cycle after each; full-rate traffic after each; four core resets shorter than one ``hclk`` cycle under a stream of register reads; the STATUS and sub-cycle sequences below; then ``hresetn`` alone three times at three phases with a CONTROL write crossing as it falls, a write left on the bus during it and a read in the first cycle after; then both resets twice with ``test_mode`` high and ``scan_en`` low (see below), and an ordinary reset of both back to functional mode
    * - ``test=registers``
      - writes to read-only registers; CONTROL bits; every wrong size, misaligned and unmapped offset for reads and writes; IDLE, BUSY, SEQ and unselected transfers; a write behind another slave's 0 to 3 wait states; back-to-back reads, one behind an ERROR; each hold bit alone with traffic, and all four until the directory stalls; counters read and cleared
    * - ``test=workload``
      - the three figures below, then sustained mixed traffic for the activity of power
+   * - ``test=reset``, STATUS sequence
+     - four core resets in mid-traffic, 1, 2, 3 and 4 edges long, whose rises lie in each of the four ``clk`` cycles of an ``hclk`` cycle, with STATUS read at every ``hclk`` edge from before the fall until two edges after bit 0 falls; every read is held to the STATUS checks above, and reads at the fourth and fifth edges after the rise must have been made
+   * - ``test=reset``, sub-cycle sequence
+     - four pulses of ``rst_n`` between two ``clk`` edges, 0.25, 0.45, 0.2 and 0.05 of the period long, one of them spanning an ``hclk`` edge; each meets traffic with drops counted, a bank held by CONTROL for the last 20 cycles and a link that returns a credit in 40% of cycles, and the bench checks at the pulse that open and completed transactions, pending beats, counted drops and completions are all present. After each pulse the five control outputs must be low at the fourth and fifth edges, ``dir_ready`` and ``upd_ready`` high at the sixth, a request offered for the sixth edge must be taken there, and an acknowledgment waiting on each port must be sent on the first credit and seen at the 24th edge. STATUS is read at every ``hclk`` edge until bit 0 falls, and a CONTROL read taken at the next edge must be served and read zero. The model is cleared at the pulse, so after more traffic and a drain every register must match the transactions taken since
    * - ``test=reset``, release sequence at its end
      - six core resets in mid-traffic, after each of which the two senders start to count credits at edges of their own after ``rst_n`` rises, from the first to the 23rd (both at the 23rd, one at the first and one at the 23rd, one at the 23rd and one at the sixth, then drawn), and the link starts to return credits at the sixth edge or at one drawn up to the 30th; no credit may come before a sender counts, and after full-rate traffic each sender must hold four credits and FLITS must show the link's count
    * - ``test=nocredit``, gap sequence at its start
@@ -203,8 +215,8 @@ Design review coverage
      - every run
      - the assertion that the control outputs change only at a rising edge of ``clk``, with ``rst_n`` falling at 0.1 to 0.9 of the period in the reset run, and the outputs held low from the fifth edge after the fall. On the RTL of 29a8211 it failed in the reset run and in the release sequence, then a run of its own, ``dir_ready`` falling 0.125 to 0.188 ns after an edge
    * - DR-15
-     - second revision
-     - not built; the test plan below
+     - ``test=chain`` of the second revision
+     - the DR-15 sequences of the test plan below, not yet run
    * - DR-16
      - ``test=nocredit`` (gap sequence)
      - the flit rate after a credit gap, 1.000 flits a cycle on the RTL of 29a8211 and after
@@ -261,13 +273,40 @@ Entry 0 can't be reached this way.
 Second revision: test plan for early data completion
 ----------------------------------------------------
 
-The second revision is not built.
-Its bench adds these directed cases to the chain run, each on every bank and checked against a reference model that completes a transaction's data early only by the rule of the specification (Early data completion):
+The second revision's testbench is this testbench with a patch applied to a copy, as its RTL is.
+It keeps the twelve runs and their sequences and adds no run, so each case below is a sequence inside one of them, run on every bank.
 
-- T1 and T2 live on one line, T2 chained behind T1, T1 still owing an acknowledgment from its owner; T2's owner sends both beats while a read-only sharer of T2 still owes an acknowledgment. No completion of T2, data or final, may leave before T1's final completion (DR-15, first case).
-- T1 with early data sent and its final acknowledgment still owed; T2 chained behind it must not complete before T1's final completion, and a new request for the line taken after T1's data completion left must still chain behind T1 (DR-15, second case).
-- The same two cases on separate lines, where early data must leave at once, so that the rule is seen not to delay unrelated lines.
-- An agent added by a late update, and the owner, each treated as not read-only: no early data while either still owes a response.
+The reference model gains each transaction's read-only sharers and second count, and the four header kinds of the interface specification (Second revision).
+The scoreboard accepts a header of kind 3 only from a transaction that carries data, has not completed, awaits no update, has no earlier transaction on its line still waiting for its final completion and whose second count has been zero at some cycle since its data was counted, and only once.
+Its acknowledged mask must hold the requester and the owner and lie within the final completion's mask, its ``dirty``, ``shared``, ``error`` and ``trace`` must be the OR of the responses of the agents in that mask, and the owner's line must follow in its data flit.
+A final completion must be kind 2 after a kind 3 and kind 0 or 1 otherwise, with the fields of the base revision.
+Where the ending is free the model accepts either, and a case that needs the split holds one read-only acknowledgment back until the data flit has been seen.
+The model keeps the second count in pin order, so a sequence that sends a response ahead of the update that names it keeps that port free of contention.
+ID must read 0x5A52_0002 and COMPLETIONS must equal the number of headers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Sequences added
+   * - ``test=chain``
+     - T1 and T2 on one line, T2 chained behind T1 while T1's owner still owes its response, and T2's owner sending both beats while a read-only sharer of T2 still owes; no completion of T2 may leave before T1's final completion (DR-15, first case). T1 with its early data sent and its final acknowledgment owed; T2 chained behind it must not complete before T1's final completion, and a request for the line taken after T1's early data left must still chain behind T1 (DR-15, second case). The same two cases on different lines, where early data must leave at once. Three requests on one line with the second split and the first and third not, the second's data sent from 5 cycles before to 5 cycles after the first's last response
+   * - ``test=late``
+     - early data with no update, and with ``dir_late`` held back until the update with ``upd_last``; that update taken at offsets from -3 to +3 cycles from beat 1 of the owner's data, which by the latency table of the specification puts it before, in and after the cycle in which early data could first be selected; an update adding an agent that is not read-only and one adding only agents that answer at once; the owner and an added agent each still owing a response, with no early data allowed; the case of design review DR-17, a response ahead of the update that names it while an agent of an earlier update still owes, with no early data allowed; an update adding an agent after the early data completion has left, against the directory's rules, with the final acknowledgment waiting for that agent; the last read-only acknowledgment from 6 cycles before to 14 cycles after beat 1 of the owner's data, the offsets spread over the four banks, where the ending is free near the data but one answered 6 cycles ahead must end with one data completion and one answered 14 cycles after must be split
+   * - ``test=errors``
+     - a second acknowledgment and repeated data from the owner after its early data completion, each counted in ERR_DUPLICATE, with the final completion unchanged
+   * - ``test=registers``
+     - a hold bit set while a transaction of its bank is eligible, with no completion until the release and kind 1 or 2 after it; LIVE read while each bank holds transactions that have sent early data and owe their final acknowledgment; COMPLETIONS counting two for each split transaction
+   * - ``test=traffic``, all seeds
+     - read-only sharers in the random mix, so that most data transactions may split
+   * - ``test=reset``
+     - ``rst_n`` alone in mid-traffic while early data completions have been sent and their final acknowledgments are owed, with a request reusing one of their TIDs in the first cycle after the core reset ends; ``hresetn`` alone in mid-traffic with early data outstanding, whose final acknowledgments must still arrive, and a register transfer in the first cycle after the register reset ends
+   * - ``test=workload``
+     - the figure ``early_data_latency_cycles``
+
+The workload run prints ``FIGURE early_data_latency_cycles N`` after the base figures.
+N is the largest number of edges from beat 1 of the owner's data on its response port to the last flit of the early data completion on ``cmp_flit``, over transactions sent one at a time on every bank and both ports, each holding back a read-only acknowledgment until that flit has left.
+The limit is 12.
 
 Resets in test mode
 -------------------
@@ -290,7 +329,7 @@ Mutant survivors
 ----------------
 
 The sign-off mutant runs left five survivors.
-Two are now caught, and the other three change nothing that the ports of ``zorilla_rsp`` can show.
+Three are now caught, and the other two change nothing that the ports of ``zorilla_rsp`` can show.
 
 .. list-table::
    :header-rows: 1
@@ -309,12 +348,13 @@ Two are now caught, and the other three change nothing that the ports of ``zoril
      - Not visible. Those fields have no reset and are written at allocation before they are read, so whether their clock runs during reset changes no value that is ever used. Only clock power differs.
    * - First stage of the ``hclk`` copy of the core reset never reset
      - top
-     - Not visible. After a short core reset the register side lets go of the reset one ``hclk`` edge sooner than in the design, well after the core itself has left reset. The interface specification fixes that STATUS bit 0 rises within three ``hclk`` cycles, that core registers get the ERROR response while the core is in reset and that they are served once STATUS bit 0 has fallen. The short core resets of the reset run check all three, and both the design and the mutant meet them (the mutant serves a CONTROL read that the design refuses, 13 ns after the core left reset). Only a rule for the edge at which STATUS bit 0 falls would separate them.
+     - Caught by the STATUS checks, since the interface specification now gives the edge at which STATUS bit 0 falls. In the mutant the register side lets go of the core reset one ``hclk`` edge sooner, so the bit falls at the third edge after ``rst_n`` rises and a STATUS read taken at the fourth returns it low. The sign-off command's mutants of this flop, stuck at 1 and never reset, fail at power-up in every run. A copy of the RTL in which only this flop's reset is removed starts like the design, and fails at every core reset of the STATUS and sub-cycle sequences.
    * - Completion header of a bank (``cmp_tid``) loaded while the bank's ``cmp_valid`` is low
      - bank
      - Not visible. The packer takes the header only with ``cmp_valid``, so no output of ``zorilla_rsp`` depends on ``cmp_tid`` in other cycles. A testbench of ``collector_bank`` alone would see it, but the bank's mutant runs use this top-level testbench.
 
 Each mutant was run with the sign-off command's own mutant build and all twelve runs of this testbench as it then stood.
+With the STATUS and sub-cycle sequences, the top's mutant run caught all 30 mutants of its general draw and all 20 of control logic. It proved the clock gate mutant of bank 1, entry 44, equivalent, and set aside one that changes only an SRAM's idle pins.
 
 Figures
 -------
@@ -412,6 +452,11 @@ No new case failed on the RTL.
 The other seeds and periods of earlier results were not repeated on this testbench.
 Before the testbench set its own time unit, the simulator rounded its delays to whole nanoseconds (``clk`` at 2 ns and ``hclk`` at 6 ns), and earlier simulator results were made that way.
 
+The STATUS and sub-cycle sequences were added on the RTL of 3815d4c.
+They lengthen the reset run in Verilator from 25,742 to 30,734 cycles (about 2.5 s), and all twelve runs pass in Verilator and in the team's simulator, in which the reset run takes 30,674 cycles.
+The reset run with them also passes with seeds 2 and 3 and at clock periods of 0.9 and 2.0 ns in both.
+The twelve runs now take about 15 s together in Verilator.
+
 .. list-table:: Figures of the workload run
    :header-rows: 1
 
@@ -440,6 +485,7 @@ Over the twelve runs of the testbench before these cases were added, Verilator's
 Not covered
 -----------
 
+- STATUS bit 0 in test mode, which the interface specification does not fix, and its fall at the fifth ``hclk`` edge after a rise of ``rst_n`` within the recovery time, which a simulation without timing never shows.
 - Scan: ``scan_en`` and ``scan_in`` are held low and ``scan_out`` is not checked, so that the same bench runs on the stitched netlist. ``test_mode`` is high only in the test-mode resets of the reset run.
 - Saturation of ERR_UNKNOWN, ERR_DUPLICATE and ERR_OWNER (only ERR_HEADER is driven to 65,535) and the wrap of COMPLETIONS.
 - LIVE and FLITS while traffic moves. They are compared at rest, and FLITS with a full buffer.
