@@ -65,16 +65,20 @@ foreach box $frozen_blockages {
 }
 
 # pins
-# every pin of the base revision is fixed with its frozen layer and shape, and a new pin goes to the edge of the frozen clock pin
+# every pin of the base revision is locked with its frozen layer and shape, and a new pin goes to the edge of the frozen clock pin
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
+set tech [ord::get_db_tech]
 set new_pins {}
 foreach pin $frozen_pins {
     lassign $pin name shapes
-    if {[$block findBTerm $name] eq "NULL"} { error "pin $name of the frozen floorplan is not in the netlist" }
-    if {[llength $shapes] != 1} { error "pin $name has [llength $shapes] shapes in the frozen floorplan" }
-    lassign [lindex $shapes 0] layer x0 y0 x1 y1
-    place_pin -pin_name $name -layer $layer -location [{*}$to_microns [list [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}]]] \
-        -pin_size [{*}$to_microns [list [expr {$x1 - $x0}] [expr {$y1 - $y0}]]]
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} { error "pin $name of the frozen floorplan is not in the netlist" }
+    set bpin [odb::dbBPin_create $bterm]
+    foreach shape $shapes {
+        lassign $shape layer x0 y0 x1 y1
+        odb::dbBox_create $bpin [$tech findLayer $layer] $x0 $y0 $x1 $y1
+    }
+    $bpin setPlacementStatus LOCKED
 }
 foreach bterm [$block getBTerms] {
     if {[llength [$bterm getBPins]] == 0} { lappend new_pins [$bterm getName] }
@@ -93,7 +97,7 @@ foreach pin $frozen_pins {
     foreach bpin [[$block findBTerm $name] getBPins] {
         foreach box [$bpin getBoxes] { lappend boxes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]] }
     }
-    if {$boxes ne $shapes} { error "pin $name moved from its frozen place" }
+    if {$boxes ne $shapes} { error "pin $name moved from its frozen place: $boxes, frozen $shapes" }
 }
 puts "pins as frozen: [llength $frozen_pins], new: [llength $new_pins]"
 
