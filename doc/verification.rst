@@ -216,7 +216,7 @@ Design review coverage
      - the assertion that the control outputs change only at a rising edge of ``clk``, with ``rst_n`` falling at 0.1 to 0.9 of the period in the reset run, and the outputs held low from the fifth edge after the fall. On the RTL of 29a8211 it failed in the reset run and in the release sequence, then a run of its own, ``dir_ready`` falling 0.125 to 0.188 ns after an edge
    * - DR-15
      - ``test=chain`` of the second revision
-     - the DR-15 sequences of the test plan below, not yet run
+     - the DR-15 sequences of the second revision's test plan below, on every bank and on one line and on separate lines; they pass on the second revision, and fail on a copy whose early data ignores the chain wait and on one whose early data releases the successor
    * - DR-16
      - ``test=nocredit`` (gap sequence)
      - the flit rate after a credit gap, 1.000 flits a cycle on the RTL of 29a8211 and after
