@@ -1,5 +1,5 @@
 .DEFAULT_GOAL := all
-SIGNOFF_OWN := own-checks
+SIGNOFF_OWN := signoff-revb own-checks own-checks-revb
 
 include flow/flow.mk
 include scripts/checks.mk

@@ -33,3 +33,24 @@ $(revb_floorplans:.odb=.sig): $(BUILD)/%/2_floorplan.sig: $(BUILD)/%/1_synth.v $
 $(revb_floorplans): $(BUILD)/%/2_floorplan.odb: $(BUILD)/%/2_floorplan.sig
 	FROZEN=$(BUILD)/$*/frozen_floorplan.tcl $(call layout,none,,eco/revb/floorplan.tcl)
 endif
+
+# sign-off of the second revision, after the base revision's, and its own checks
+.PHONY: signoff-revb own-checks-revb
+
+signoff-revb: revb-gds-top revb-frozen
+	$(SIGNOFF) run -j $(SIGNOFF_CORES) signoff/$(BANK)_revb.toml > $(REVB_BUILD)/$(BANK)/signoff.log 2>&1 \
+	    || (tail -30 $(REVB_BUILD)/$(BANK)/signoff.log; exit 1)
+	@tail -n 1 $(REVB_BUILD)/$(BANK)/signoff.log
+	$(SIGNOFF) run -j $(SIGNOFF_TOP_CORES) signoff/$(TOP)_revb.toml > $(REVB_BUILD)/$(TOP)/signoff.log 2>&1 \
+	    || (tail -30 $(REVB_BUILD)/$(TOP)/signoff.log; exit 1)
+	@tail -n 1 $(REVB_BUILD)/$(TOP)/signoff.log
+
+# the base revision's checks on the second revision's databases and patched sources
+# its utilization is measured and recorded but has no target, because the outline is the base revision's
+own-checks-revb: revb-sources
+	$(MAKE) --no-print-directory -f scripts/checks.mk BUILD=$(REVB_BUILD) \
+	    BANK_DB=$(REVB_BUILD)/$(BANK)/final.odb TOP_DB=$(REVB_BUILD)/$(TOP)/final.odb \
+	    BANK_SPEF=$(REVB_BUILD)/$(BANK)/11_eco.spef TOP_SPEF=$(REVB_BUILD)/$(TOP)/11_eco.spef \
+	    'collector_bank_RTL=$$(call rtl_sources,$(REVB_BUILD)/src/rtl/lib $(REVB_BUILD)/src/rtl/bank)' \
+	    'zorilla_rsp_RTL=$$(call rtl_sources,$(REVB_BUILD)/src/rtl/lib $(REVB_BUILD)/src/rtl/bank $(REVB_BUILD)/src/rtl/top)' \
+	    own-scan own-reset own-timing own-channels own-slvt own-skew
