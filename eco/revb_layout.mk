@@ -38,10 +38,10 @@ endif
 .PHONY: signoff-revb own-checks-revb
 
 signoff-revb: revb-gds-top revb-frozen
-	$(SIGNOFF) run -j $(SIGNOFF_CORES) signoff/$(BANK)_revb.toml > $(REVB_BUILD)/$(BANK)/signoff.log 2>&1 \
+	$(SIGNOFF) run -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) signoff/$(BANK)_revb.toml > $(REVB_BUILD)/$(BANK)/signoff.log 2>&1 \
 	    || (tail -30 $(REVB_BUILD)/$(BANK)/signoff.log; exit 1)
 	@tail -n 1 $(REVB_BUILD)/$(BANK)/signoff.log
-	$(SIGNOFF) run -j $(SIGNOFF_TOP_CORES) signoff/$(TOP)_revb.toml > $(REVB_BUILD)/$(TOP)/signoff.log 2>&1 \
+	$(SIGNOFF) run -j $(SIGNOFF_TOP_CORES) $(SIGNOFF_FLAGS) signoff/$(TOP)_revb.toml > $(REVB_BUILD)/$(TOP)/signoff.log 2>&1 \
 	    || (tail -30 $(REVB_BUILD)/$(TOP)/signoff.log; exit 1)
 	@tail -n 1 $(REVB_BUILD)/$(TOP)/signoff.log
 

@@ -268,6 +268,8 @@ SIGNOFF_OWN ?=
 SIGNOFF_CORES ?= $(THREADS)
 # the top's run reads about 160,000 cells with the banks' own; at 12 jobs it took about 12 GB here
 SIGNOFF_TOP_CORES ?= $(THREADS)
+# --release for a release: the release bars, with every figure held to runs/signoff.csv
+SIGNOFF_FLAGS ?=
 
 .PHONY: signoff signoff-bank signoff-top
 
@@ -277,11 +279,11 @@ signoff: export TOP_DB = $(BUILD)/$(TOP)/final.odb
 signoff: signoff-bank signoff-top $(SIGNOFF_OWN)
 
 signoff-bank: $(BUILD)/$(BANK)/final.gds $(BUILD)/$(BANK)/final.def
-	$(SIGNOFF) run -j $(SIGNOFF_CORES) signoff/$(BANK).toml > $(BUILD)/$(BANK)/signoff.log 2>&1 \
+	$(SIGNOFF) run -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) signoff/$(BANK).toml > $(BUILD)/$(BANK)/signoff.log 2>&1 \
 	    || (tail -30 $(BUILD)/$(BANK)/signoff.log; exit 1)
 	@tail -n 1 $(BUILD)/$(BANK)/signoff.log
 
 signoff-top: signoff-bank $(BUILD)/$(TOP)/final.gds $(BUILD)/$(TOP)/final.def
-	$(SIGNOFF) run -j $(SIGNOFF_TOP_CORES) signoff/$(TOP).toml > $(BUILD)/$(TOP)/signoff.log 2>&1 \
+	$(SIGNOFF) run -j $(SIGNOFF_TOP_CORES) $(SIGNOFF_FLAGS) signoff/$(TOP).toml > $(BUILD)/$(TOP)/signoff.log 2>&1 \
 	    || (tail -30 $(BUILD)/$(TOP)/signoff.log; exit 1)
 	@tail -n 1 $(BUILD)/$(TOP)/signoff.log
