@@ -10,7 +10,8 @@ Hand-off views
 
 Both revisions are handed off as the views that ``make handoff`` writes from each revision's final, signed-off databases, one folder for each revision and level: ``build/handoff/REVISION/LEVEL/``, with ``base`` or ``revb`` as the revision.
 The target builds no database, so it stops at a level whose final database or GDS is missing, and ``make handoff REVISIONS=base`` writes the base revision alone.
-The bank is written first, because the top's timing views and power are made with the bank's of the same revision.
+The bank is written first, because the top's timing views are made with the bank's of the same revision.
+The timing and drop reports are copied from the level's sign-off run (``build/signoff/NAME``), so the sign-off command must have run on that revision and level first.
 Nothing under ``build/handoff`` is committed.
 
 .. list-table::
@@ -32,20 +33,16 @@ Nothing under ``build/handoff`` is committed.
      - the constraints of each mode, as the level's sign-off configuration lists them; they take the port budgets' clock reference from the sign-off command's SDC procedures (``/opt/signoff/sdc.tcl``)
    * - ``LEVEL_pins.csv``
      - every signal pin by edge, in order along the edge, with its direction, layer, centre and size in microns
-   * - ``timing_MODE_CORNER.rpt``
-     - setup and hold in one mode at the slow or fast corner, with propagated clocks and the parasitics of ``LEVEL.spef``: WNS and TNS, the ten worst paths of each group for setup and for hold, and any slew, capacitance or fanout violation
+   * - ``timing_MODE_CORNER_setup.rpt``, ``timing_MODE_CORNER_hold.rpt``
+     - the sign-off run's five worst setup and hold paths of one mode at the slow or fast corner, with the clock paths expanded
    * - ``ir_VDD.rpt``, ``ir_VSS.rpt``
-     - static drop of each rail at the typical corner in functional mode, fed along the level's top-layer supply straps, which are its supply pins
-   * - ``power_mw.txt``
-     - the level's power in mW as taken for the drop, which the top takes for each bank copy
+     - the sign-off run's static drop of each rail, at the power of the testbench's workload
 
 Chip integration places the block from ``zorilla_rsp.lef``, times it with ``zorilla_rsp_*.lib`` and the mode's SDC, and streams ``zorilla_rsp.gds``, which already holds the banks.
 The bank's folder is for looking into the partition: its own timing, drop and pin order.
 The top's views of the two revisions can be exchanged without a change to the chip's floorplan, because the two revisions keep the top's outline and pins (``make compare-revisions``, on the project checks page).
 
-Timing paths through an SRAM rest on the kit's typical-only SRAM model, so their figures are estimates.
-The drop reports take cell power from the timer's default activity, each SRAM at its budget (see Power) and each bank copy at its own level's figure, so they are estimates as well.
-The drop that counts against the limit is sign-off's, which takes the activity of the testbench's workload (see the README).
+Timing paths through an SRAM rest on the kit's typical-only SRAM model, so their figures are estimates, and so do the drop figures, which take each SRAM at its budget (see Power).
 
 The pin order of the frozen top is committed as ``views/zorilla_rsp_pins.csv``, in the same form as ``LEVEL_pins.csv``, for planning the chip's floorplan against.
 ``make check-pin-order`` writes it again from ``build/zorilla_rsp/final.odb`` and fails if the two differ, and ``make pin-order`` rewrites the committed file.

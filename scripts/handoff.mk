@@ -38,18 +38,19 @@ modes := $(shell python3 scripts/signoff_config.py $(config) modes)
 ifeq ($(modes),)
 $(error no modes read from $(config))
 endif
-sram_mw := $(shell python3 scripts/signoff_config.py $(config) macro_mw fakeram7_64x256)
 
-# the top is timed and powered with the bank's views and figure from the same revision
+# the top's timing views are made with the bank's of the same revision
 partition := $(if $(filter $(TOP),$(LEVEL)),$(HANDOFF)/$(REVISION)/$(BANK))
 partition_lib = $(if $(partition),$(partition)/$(BANK)_$(1).lib)
-partition_power := $(if $(partition),$(partition)/power_mw.txt)
+
+# timing and drop reports are the level's sign-off run's, so that they give the signed-off figures
+signoff_run := $(BUILD)/signoff/$(basename $(notdir $(config)))
 
 corners := slow typical fast
 views := $(out)/$(LEVEL).lef $(foreach corner,$(corners),$(out)/$(LEVEL)_$(corner).lib)
 sdcs := $(foreach mode,$(modes),$(out)/$(LEVEL)_$(mode).sdc)
-timing := $(foreach mode,$(modes),$(out)/timing_$(mode)_slow.rpt $(out)/timing_$(mode)_fast.rpt)
-ir := $(out)/ir_VDD.rpt $(out)/ir_VSS.rpt $(out)/power_mw.txt
+timing := $(foreach mode,$(modes),$(foreach corner,slow fast,$(foreach check,setup hold,$(out)/timing_$(mode)_$(corner)_$(check).rpt)))
+ir := $(out)/ir_VDD.rpt $(out)/ir_VSS.rpt
 
 handoff-level: $(out)/$(LEVEL).gds $(views) $(out)/$(LEVEL).v $(out)/$(LEVEL).spef $(sdcs) $(out)/$(LEVEL)_pins.csv $(timing) $(ir)
 	@echo "hand-off views of $(LEVEL), revision $(REVISION), in $(out)"
@@ -91,21 +92,18 @@ define mode_rules
 $(out)/$(LEVEL)_$(1).sdc: $(config) $(shell python3 scripts/signoff_config.py $(config) sdc $(1)) | $(logs)
 	cat $$(filter-out $(config),$$^) > $$@
 
-$(out)/timing_$(1)_slow.rpt $(out)/timing_$(1)_fast.rpt: $(out)/timing_$(1)_%.rpt: $(database) $(out)/$(LEVEL).spef \
-	    $(out)/$(LEVEL)_$(1).sdc $(call partition_lib,slow) $(call partition_lib,fast) scripts/handoff_timing.tcl
-	LEVEL=$(LEVEL) MODE=$(1) CORNER=$$(if $$(filter slow,$$*),SS,FF) IN=$(database) SDC=$(out)/$(LEVEL)_$(1).sdc \
-	    SPEF=$(out)/$(LEVEL).spef BLOCK_LIBS="$$(call partition_lib,$$*)" OUT=$$@ $$(call session,timing_$(1)_$$*,scripts/handoff_timing.tcl)
-	@grep -h "^$(LEVEL) $(1) " $(logs)/timing_$(1)_$$*.log
+$(out)/timing_$(1)_slow_%.rpt: $(signoff_run)/timing/$(1)/SS/%.rpt | $(logs)
+	cp $$< $$@
+
+$(out)/timing_$(1)_fast_%.rpt: $(signoff_run)/timing/$(1)/FF/%.rpt | $(logs)
+	cp $$< $$@
 endef
 $(foreach mode,$(modes),$(eval $(call mode_rules,$(mode))))
 
 # static drop of each rail
-$(ir) &: $(database) $(out)/$(LEVEL).spef $(out)/$(LEVEL)_$(firstword $(modes)).sdc $(call partition_lib,typical) $(partition_power) \
-	    scripts/handoff_ir.tcl
-	LEVEL=$(LEVEL) CORNER=TT IN=$(database) SDC=$(out)/$(LEVEL)_$(firstword $(modes)).sdc SPEF=$(out)/$(LEVEL).spef \
-	    BLOCK_LIBS="$(call partition_lib,typical)" SRAM_MW=$(sram_mw) PARTITION_MW=$(if $(partition_power),$$(cat $(partition_power))) \
-	    POWER=$(out)/power_mw.txt OUT=$(out) $(call session,ir,scripts/handoff_ir.tcl)
-	@grep -h "^$(LEVEL) power" $(logs)/ir.log
+$(out)/ir_%.rpt: $(signoff_run)/ir/%.log | $(logs)
+	sed -n '/IR report/,/^#*$$/p' $< > $@
+	@grep -q "Worstcase IR drop" $@ || (echo "no drop report in $<"; exit 1)
 endif
 
 # pin order of the frozen top, which is committed for the chip's floorplan
