@@ -53,5 +53,5 @@ keep = ["outline", "placement"]
 reason = "the early data completion is an ECO in the frozen bank outline; the bank's pins may move"
 
 [[goal]]
-figure = "early_data_latency_cycles"
+figure = "bench_early_data_latency_cycles"
 max = 12

@@ -94,5 +94,5 @@ keep = ["outline", "pins", "pin_order", "placement"]
 reason = "the early data completion is an ECO on the frozen top: outline, pins, partition places and flit-buffer SRAMs stay"
 
 [[goal]]
-figure = "early_data_latency_cycles"
+figure = "bench_early_data_latency_cycles"
 max = 12
