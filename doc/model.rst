@@ -5,11 +5,15 @@ The collector's protocol is checked with two Murphi models before its RTL is
 written. The message model (``model/protocol.m``) follows directory requests,
 late sharer updates, responses and completions one message at a time. The
 pipeline model (``model/pipeline.m``) follows one bank from B0 to B4 cycle by
-cycle, with the top's TID map and entry credits. Both are checked by ``make
-model`` with the explicit-state checker rumur (Debian package ``rumur``), whose
-generated C is built with ``-O2 -mcx16`` and run on two threads. ``make
-model-faults`` builds each model again with one fix taken out and expects the
-named assertion or a deadlock. Neither target runs in CI.
+cycle, with the top's TID map and entry credits. The second revision has a
+model of each kind of its own (see `Second revision`_). All four are checked by
+``make model`` with the explicit-state checker rumur (Debian package
+``rumur``), whose generated C is built without state packing and compiled with
+``-O2 -mcx16``. It runs on two threads unless ``MODEL_THREADS`` says otherwise.
+``make model-faults`` builds each model again with one fix taken out and
+expects the named assertion or a deadlock. Every run is a target of its own
+(``model-run-NAME``), so ``make -k`` reports all of them. Neither target runs
+in CI.
 
 Properties
 ----------
@@ -119,9 +123,11 @@ pipeline             pipeline 2    2       0      4,313,403  244 s  pass
 pipeline_errors      pipeline 1    1       1      7,072      1 s    pass
 ==================== ======== ==== ======= ====== ========== ====== ======
 
-The whole of ``make model`` took 7.5 minutes. The runs with a fix taken out
-stop at their first counterexample, and their state counts change from run to
-run because the two threads share the search.
+The first revision's runs of ``make model`` took 7.5 minutes. The runs with a
+fix taken out stop at their first counterexample, and their state counts change
+from run to run because the two threads share the search. On one thread the
+``pipeline`` run needs about 314 s of processor time, so it passes the
+five-minute limit and must be run on two threads.
 
 =============== ======== ========================== ========= ==========
 Run             Model    Fix taken out              States    Result
@@ -328,4 +334,329 @@ OWNACK Request (requester 0, owner 1, sharers {1}).               Data-less comp
        Acknowledgment from agent 1 instead of data.
 ERR    Duplicate acknowledgment, data from an agent that is not   Each dropped and counted once,
        the owner, response and update to an unknown TID.          credit returned.
+====== ========================================================== ==============================
+
+Second revision
+---------------
+
+The second revision's early data completion is checked by
+``model/protocol_revb.m`` and ``model/pipeline_revb.m``. Each is the first
+revision's model of its kind with the additions below, and keeps its checks.
+The design review asked for them under DR-26.
+
+Each tracker entry gains a read-only mask, a second count and a data-sent flag.
+The mask is the sharer vector less the owner and the requester. The second
+count starts at 1 for a request with an owner and at 0 otherwise, rises with
+every update by the number of agents added, and falls with every counted
+response from an agent outside the mask. An entry is ready for early data when
+it carries data, has not completed, awaits no update, has a second count of
+zero, has no unreleased predecessor and has not sent its early data. Selecting
+an early data completion sets only the data-sent flag. The sent bit, the
+release of the successor and the freeing of the entry wait for the final
+completion, which is a final acknowledgment when the flag is set.
+
+Properties
+~~~~~~~~~~
+
+The second revision's models check these properties in addition to those of
+the first revision.
+
+=========== ===========================================================
+Property    Check
+=========== ===========================================================
+Order       Every completion of a transaction, early data or final,
+            leaves after the final completion of every older request to
+            its line. A final acknowledgment leaves only after its
+            transaction's early data completion.
+Data        The requester gets the owner's line exactly once, either in
+            the early data completion or in a data completion, and both
+            halves are the owner's.
+Read-only   An early data completion is selected only while every agent
+            that still owes a response is a read-only sharer. The agents
+            that owe include those named by an update that has not yet
+            reached the bank.
+Count       For a live entry, the second count plus the agents outside
+            the mask that are named in updates not yet applied equals the
+            snooped agents outside the mask less those counted.
+=========== ===========================================================
+
+Message model
+~~~~~~~~~~~~~
+
+The early data completion and the final completion are separate rules, and
+each leaves the block in the step that selects it, so the order of the steps is
+the order on the link. An entry that is ready for early data may be selected
+in any later step, or not at all before it completes, so every order of early
+data against acknowledgments, updates and other transactions' completions is
+covered. A request allocated while an older entry of its line has sent early
+data but not its final completion chains behind the youngest such entry.
+
+Pipeline model
+~~~~~~~~~~~~~~
+
+B2 applies a response and an update to both counts of an entry in the same
+step. B3 selects one entry a cycle, from the complete and the early-ready
+entries as they stand at the start of the cycle, and only while B4 is empty or
+empties in that cycle. This is the same as the early-data ready bit that B2
+writes from the loop's next values, because the bit is a function of the
+registers written at the same edge. An early data completion is read through
+B4 like a data completion, and B4 hands it over without freeing the entry. A
+final acknowledgment reads no SRAM. The tag match in B1 leaves out sent entries
+and the entry whose final completion is selected in the same cycle, but not an
+entry whose early data completion is selected in that cycle. There are no other
+stalls or bypasses.
+
+Sizes and results
+~~~~~~~~~~~~~~~~~
+
+All runs use three agents and one line. These figures were measured on one
+thread, on a processor core that other jobs were also using, so the times are
+upper bounds.
+
+======================== ======== ==== ======= ====== ======================= ========= ====== ======
+Run                      Model    TIDs Entries Errors Requests                States    Time   Result
+======================== ======== ==== ======= ====== ======================= ========= ====== ======
+protocol_revb            message  2    2       0      all                     1,409,179 174 s  pass
+protocol_revb_full_bank  message  2    1       0      all                     62,099    7 s    pass
+protocol_revb_errors     message  1    1       1      all                     1,513     0 s    pass
+protocol_revb_three      message  3    3       0      no ``dir_late``, no     312,146   53 s   pass
+                                                      requester in sharers
+pipeline_revb            pipeline 2    2       0      no ``dir_late``         68,212    5 s    pass
+pipeline_revb_late       pipeline 2    2       0      one update each, two    1,587,641 133 s  pass
+                                                      in a busy period
+pipeline_revb_errors     pipeline 1    1       1      all                     11,381    1 s    pass
+======================== ======== ==== ======= ====== ======================= ========= ====== ======
+
+The second revision's runs of ``make model`` took 373 s together, not counting
+the generation and compilation of the verifiers. Each run with a fix taken out
+stops at its first counterexample, within 20 s on one thread.
+
+======================== ======== ================================ ========= ==========
+Run                      Model    Fix taken out                    States    Result
+======================== ======== ================================ ========= ==========
+dr15_first_protocol      message  ``EARLY_AFTER_PREDECESSOR``      85,926    assertion
+dr15_second_protocol     message  ``SENT_ON_FINAL``                339,994   assertion
+data_sent_flag           message  ``DATA_SENT_FLAG``               71,290    assertion
+late_agent_read_only     message  ``LATE_AGENTS_NOT_READ_ONLY``    61,725    assertion
+second_count_update      message  ``UPDATE_RAISES_SECOND_COUNT``   2,135     invariant
+early_update_awaited     message  ``EARLY_AFTER_LAST_UPDATE``      61,741    assertion
+dr25_tail                message  ``TAIL_IS_YOUNGEST``             49,492    assertion
+dr15_first_pipeline      pipeline ``EARLY_AFTER_PREDECESSOR``      31,886    assertion
+dr15_second_pipeline     pipeline ``SENT_ON_FINAL``                33,181    assertion
+dr15_tail_pipeline       pipeline ``TAIL_KEEPS_EARLY_SELECTED``    36,358    assertion
+second_count_same_cycle  pipeline ``SECOND_COUNT_TAKES_BOTH``      451       invariant
+======================== ======== ================================ ========= ==========
+
+The sizes were cut to keep each run under five minutes on one thread, and the
+following is not checked:
+
+- The pipeline model with two entries and late updates grows fastest. Taking
+  every update sequence at two requests in a busy period gave 5,783,594 states
+  in 459 s, so ``pipeline_revb`` takes no ``dir_late`` requests and
+  ``pipeline_revb_late`` gives each late request exactly one update, the one
+  with ``upd_last``, which may add no agent, one or all. Longer update
+  sequences meet early data in the pipeline model only with one entry, and
+  in the message model with two.
+- Three requests on one line (DR-25) are checked only by the message model,
+  without ``dir_late`` and with the requester never in the sharer vector. With
+  these it took 403 s and 2,475,531 states when the requester could be a
+  sharer, and the pipeline model at three entries, without ``dir_late``, ran
+  for more than 15 minutes.
+- With three agents a late update can add only one agent that was not already
+  snooped, so the DR-17 case (two added agents, one answering before its
+  update) is not reached. The fault run ``early_update_awaited`` shows the same
+  rule failing with one added agent.
+- Neither model has a notion of time, so the 12-cycle bound of the early data
+  completion and the ready bit of DR-21 are not checked.
+- Header fields other than the kind and the line are not modeled, nor are the
+  packer, the header kind encoding and the link. Completions of one bank are
+  taken to reach the link in the order in which B4 hands them over.
+- The pipeline model's B3 selects whenever an entry is ready, so a CONTROL hold
+  is not modeled there. The message model, whose selection may wait any number
+  of steps, covers it.
+- The TID map is cleared only by a final completion in the pipeline model, but
+  responses there are matched by the tracker alone, so the DR-18 fault cannot
+  show.
+- A core reset with an early data completion outstanding (L-8) is not modeled.
+
+Rules for the specification, second revision
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+17. Early data waits until no update is awaited. Without this, early data
+    leaves while an agent named by an update that is still on its way owes a
+    response (``early_update_awaited``, and DR-17).
+18. An entry whose early data completion is selected in a cycle stays a chain
+    tail for a request matched in that cycle. Only the entry whose final
+    completion is selected is left out, as in rule 14.
+19. The data-sent flag is part of the early-ready term, so the line is sent
+    once, and it turns the final completion into a final acknowledgment that
+    reads no SRAM.
+20. The owner's term in the second count adds nothing to the data condition,
+    because the owner's data is counted exactly when the owner's response
+    is. A model with the owner in the read-only mask and the second
+    count starting at zero passed the ``protocol_revb`` size with the same
+    1,409,179 states. The term costs little, but its loss cannot be seen at the
+    ports, so a mutant that removes it survives every test.
+21. An agent outside the sharer vector whose response arrives before the
+    update that names it is taken as not read-only. Its response lowers the
+    second count and the update raises it again.
+
+Counterexamples, second revision
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Cycles are counted at the block's ports from the first request of each case.
+Agent and TID numbers are examples. Every data response is two beats on one port
+in consecutive cycles.
+
+DR-15, early data behind an unreleased predecessor (``EARLY_AFTER_PREDECESSOR``)
+  Request A (requester 1, sharers {0}, no owner) at cycle 0 and request B to
+  the same line (requester 1, owner 2, sharers {0, 2}) at cycle 1. Agent 2
+  sends B's data at cycles 2 and 3. B's early data completion is selected in
+  the third cycle after beat 1 while A still waits for agent 0, so B's data
+  leaves before A's completion. The message model finds the same with a predecessor whose count
+  starts at zero and whose completion has not yet been selected. Case DR15A.
+
+  .. code-block:: text
+
+     Rule "directory offers a request", t: Tid_1, l: Line_0, r: Agent_1,
+          o: Agent_2, role: 0, with_other: false, ... late: false fired.
+     Rule "request accepted and allocated", t: Tid_1 fired.
+     Rule "directory offers a request", t: Tid_0, l: Line_0, r: Agent_0,
+          o: Agent_2, role: 2, with_other: true, ... late: false fired.
+     Rule "request accepted and allocated", t: Tid_0 fired.
+     Rule "owner's data beat 0 reaches the bank", t: Tid_0, a: Agent_2 fired.
+     Rule "data beat 1 reaches the bank" fired.
+     Rule "early data completion selected", e: Entry_0 fired.
+     Assertion failed: completion overtook an older request to its line
+
+DR-15, release on the early data completion (``SENT_ON_FINAL``)
+  Request A (requester 1, owner 2, sharers {0, 2}) at cycle 0 and request B to
+  the same line (requester 1, no sharers) at cycle 1, with agent 2's data for
+  A at cycles 1 and 2. B completes at once and waits for A. A's early data
+  completion sets the sent bit and releases B, and B's completion leaves before
+  A's final acknowledgment, which still waits for agent 0. Case DR15B.
+
+  .. code-block:: text
+
+     Rule "directory offers a request", t: Tid_1, l: Line_0, r: Agent_1,
+          o: Agent_2, role: 2, with_other: true, ... late: false fired.
+     Rule "request accepted and allocated", t: Tid_1 fired.
+     Rule "directory offers a request", t: Tid_0, l: Line_0, r: Agent_2,
+          o: Agent_1, role: 0, with_other: false, ... late: false fired.
+     Rule "request accepted and allocated", t: Tid_0 fired.
+     Rule "owner's data beat 0 reaches the bank", t: Tid_1, a: Agent_2 fired.
+     Rule "data beat 1 reaches the bank" fired.
+     Rule "early data completion selected", e: Entry_1 fired.
+     Rule "final completion selected", e: Entry_0 fired.
+     Assertion failed: completion overtook an older request to its line
+
+DR-15, tag match in the cycle of early data (``TAIL_KEEPS_EARLY_SELECTED``)
+  Request A (requester 1, owner 2, sharers {0, 2}) at cycle 0, agent 2's data
+  at cycles 1 and 2, and request B to the same line (requester 2, no sharers)
+  at cycle 4. B is in B1 in the cycle in which B3 selects A's early data, and a
+  tag match that leaves out the selected entry whatever its kind gives B no
+  predecessor. B's completion leaves before A's final acknowledgment. Case
+  DR15C.
+
+Early data sent twice (``DATA_SENT_FLAG``)
+  Request (requester 1, owner 2, sharers {0, 2}) and agent 2's data. Without
+  the flag in the early-ready term the entry stays ready after its early data
+  completion and sends the line again. Case EARLY.
+
+Added agent taken as read-only (``LATE_AGENTS_NOT_READ_ONLY``)
+  With every agent but the owner and the requester in the mask, and updates
+  not counted in the second count: request (requester 1, owner 2, sharers {2},
+  ``dir_late``), an update adding agent 0 with ``upd_last`` in the cycle of
+  beat 1 of agent 2's data. Early data is selected while agent 0 owes. This is
+  case LATEB below.
+
+Update not counted in the second count (``UPDATE_RAISES_SECOND_COUNT``)
+  Request (requester 1, no owner, no sharers, ``dir_late``) and an update
+  adding agent 0. The second count stays at zero while agent 0 owes, and the
+  count invariant fails as the update is applied. At the ports the effect is
+  the one of the case above.
+
+Early data while an update is awaited (``EARLY_AFTER_LAST_UPDATE``)
+  This is the early-ready term without the awaited update. Request
+  (requester 1, owner 2, sharers {2}, ``dir_late``), the directory sends an
+  update adding agent 0 without ``upd_last``, and agent 2's data reaches the
+  bank before that update. The second count is zero, so early data is selected
+  while agent 0 owes. At the ports the update simply arrives after the data, as
+  in case AWAIT below.
+
+  .. code-block:: text
+
+     Rule "directory offers a request", t: Tid_1, l: Line_0, r: Agent_1,
+          o: Agent_2, role: 2, with_other: false, ... late: true fired.
+     Rule "request accepted and allocated", t: Tid_1 fired.
+     Rule "directory sends an update", t: Tid_1, a: Agent_0, all: false,
+          last: false fired.
+     Rule "owner's data beat 0 reaches the bank", t: Tid_1, a: Agent_2 fired.
+     Rule "data beat 1 reaches the bank" fired.
+     Rule "early data completion selected", e: Entry_1 fired.
+     Assertion failed: early data while an agent that is not read-only still owes
+
+Update lost in the second count (``SECOND_COUNT_TAKES_BOTH``)
+  With the second count taking only the response when a response and an update
+  reach one entry in one cycle: request (requester 1, no owner, no sharers,
+  ``dir_late``), then an update adding agent 2 and agent 2's acknowledgment in
+  the same cycle. The second count falls to -1, and the count invariant fails.
+  At the ports this is case LATEB below at offset zero, where the lost update
+  lets early data leave while agent 0 owes.
+
+Chain tail at the head of the line (``TAIL_IS_YOUNGEST``)
+  Three data-less requests to one line, A, B and C, each with no sharers. B
+  chains behind A, and C, taking the entry without a predecessor as its tail,
+  also chains behind A. A's final completion releases both, and C's completion
+  leaves before B's (DR-25). Case CHAIN3 has early data in A.
+
+Bench tests, second revision
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each counterexample above and each case where early data meets another event
+becomes a testbench sequence of the second revision. Cycles are counted from
+the first request of each case, and ``n`` is the cycle of beat 1 of the
+owner's data.
+
+====== ========================================================== ==============================
+Case   Sequence                                                   Expected
+====== ========================================================== ==============================
+EARLY  Request (requester 1, owner 2, sharers {0, 2}). Data from  Kind 3 with one data flit,
+       agent 2, acknowledgment from agent 0 at n+30.              then kind 2 after agent 0's
+                                                                  acknowledgment. One data flit
+                                                                  for the TID.
+DR15A  Request A (requester 1, sharers {0}) at cycle 0, request   A kind 0, then B kind 3, then
+       B for the same line (requester 1, owner 2, sharers         B kind 2.
+       {0, 2}) at cycle 1. Data from agent 2 for B at cycles 2
+       and 3. Acknowledgment from agent 0 for A at cycle 20 and
+       for B at cycle 40.
+DR15B  Request A (requester 1, owner 2, sharers {0, 2}) at cycle  A kind 3, A kind 2, then B
+       0, request B for the same line (requester 1, no sharers)   kind 0.
+       at cycle 1. Data from agent 2 for A at cycles 1 and 2.
+       Acknowledgment from agent 0 for A at cycle 30.
+DR15C  As DR15B, with B offered at cycle 4 instead of cycle 1.    Same as DR15B.
+       Sweep B's request from cycle 2 to cycle 8, so that it is
+       matched in the cycle in which A's early data is selected.
+LATEB  Request (requester 1, owner 2, sharers {2}, ``dir_late``). No completion before agent 0's
+       Update adding agent 0 with ``upd_last`` in the cycle of    acknowledgment, then one kind
+       beat 1 of agent 2's data, so that both reach both counts   1 completion.
+       in one cycle, and swept from 3 cycles before to 3 after.
+       Acknowledgment from agent 0 at n+30.
+AWAIT  Request (requester 1, owner 2, sharers {2}, ``dir_late``). No completion before agent 0's
+       Data from agent 2. Update adding agent 0 without           acknowledgment, then one kind
+       ``upd_last`` at n+20, empty update with ``upd_last`` at    1 completion.
+       n+25, acknowledgment from agent 0 at n+30.
+AWAIT2 Request (requester 1, owner 2, sharers {0, 2},             Kind 3 only after the update,
+       ``dir_late``). Data from agent 2, empty update with        then kind 2 after agent 0's
+       ``upd_last`` at n+20, acknowledgment from agent 0 at n+40. acknowledgment.
+RACE   Request (requester 1, owner 2, sharers {0, 2}). Data from  Either one kind 1, or kind 3
+       agent 2 and the acknowledgment from agent 0 with offsets   then kind 2. One data flit.
+       from -3 to +3 cycles around beat 1.
+DUPB   As EARLY, with a second data response from agent 2         Counted once in ERR_DUPLICATE.
+       carrying a different line between the early data and the   Kind 3 carries the first
+       acknowledgment from agent 0.                               line, kind 2 follows.
+CHAIN3 Request A (requester 1, owner 2, sharers {0, 2}) and     A kind 3, A kind 2, B kind 0,
+       agent 2's data. After A's early data, requests B and C     C kind 0, in this order.
+       for the same line (requester 1, no sharers), one cycle
+       apart. Acknowledgment from agent 0 for A at n+40.
 ====== ========================================================== ==============================
