@@ -1,8 +1,8 @@
 #!/usr/bin/env python3
 """Worst setup and hold paths of a sign-off run, as reStructuredText tables.
 
-Reads the run's timing reports (five worst paths of each mode, setup at the slow
-corner and hold at the fast one) and its endpoint slacks, and fails when a report
+Reads the run's timing reports (the five worst paths of each path group and mode, setup
+at the slow corner and hold at the fast one) and its endpoint slacks, and fails when a report
 is missing or holds fewer paths than asked for.
 """
 import argparse
@@ -107,7 +107,8 @@ def main():
             report = args.run / "timing" / mode / corner / f"{check}.rpt"
             if not report.is_file():
                 sys.exit(f"missing {report}")
-            rows = paths(report)
+            # a report holds the worst paths of each path group, so the level's worst come from all of them
+            rows = sorted(paths(report))
             if len(rows) < args.count:
                 sys.exit(f"{report} holds {len(rows)} paths, fewer than {args.count}")
             print(table(f"{mode}, {check} at the {'slow' if corner == 'SS' else 'fast'} corner", rows[:args.count]))

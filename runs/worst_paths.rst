@@ -1,0 +1,442 @@
+Worst paths of the signed-off levels
+====================================
+
+The tables below are made by ``scripts/worst_paths.py`` from the timing reports of the sign-off runs bank_signoff3 (``collector_bank``) and top_signoff4 (``zorilla_rsp``), both on the RTL of commit 3815d4c.
+Each gives the five worst setup paths at the slow corner and the five worst hold paths at the fast corner of one mode, with extracted parasitics and the sign-off command's derates.
+Cells count the data path from the launching register or port to the capturing one, clock buffers left out.
+Paths that touch an SRAM rest on the kit's typical-only SRAM view and are estimates.
+
+collector_bank
+--------------
+
+The outstanding-count loop (a response and a late update applied to one entry in one cycle, through the zero test and back to the count) is not among the worst paths.
+Its worst endpoint in the sign-off run, taken from the run's endpoint slacks, is:
+
+Count loop, func, slow corner: +195.4 ps, from ``u_tracker.g_entry[11].u_entry.valid$_SDFF_PP0_/QN`` to ``u_tracker.g_entry[11].u_entry.done$_SDFF_PP0_/D``.
+
+That is 195.4 ps, against the 62.5 ps that the base revision keeps for the second count of the early data completion.
+
+The worst setup paths start at the bank's input ports.
+The port budget gives an input 0.75 ns of the 1.25 ns period, so the rest of the cycle holds only the port buffer, the hold buffers that the fast corner needs and the first gate before the port register.
+Next come the popcount of the live entries into ``sts_live`` and the chain match into ``chain_wait``, about 20 cells each across all 48 entries.
+To run faster, the first step would be to take the port registers' inputs straight from the pins with no gate in front (``beat_present`` and the beat clock gate's enable are formed after a gate today), and the second to register the live count in two stages, since LIVE is read through a slow crossing anyway.
+The worst hold paths, in every mode, are links of the scan chains (a flop's inverted output into the next flop's scan input), which the flow repairs to 15 ps before routing and to 5 ps in its ECO stage.
+
+.. list-table:: func, setup at the slow corner
+   :header-rows: 1
+
+   * - Slack (ps)
+     - Start
+     - End
+     - Cells
+     - Unit
+   * - +139.9
+     - ``rsp_data_kind``
+     - ``u_ports.beat_present$_SDFF_PP0_``
+     - 5
+     - port to bank port registers
+   * - +141.2
+     - ``u_tracker.g_entry[9].u_entry.valid$_SDFF_PP0_``
+     - ``u_tracker.sts_live[6]$_SDFF_PP0_``
+     - 20
+     - tracker and count loop
+   * - +159.7
+     - ``rsp_valid``
+     - ``u_ports.u_beat_gate.u_icg``
+     - 3
+     - port to bank port registers
+   * - +163.3
+     - ``rsp_data[98]``
+     - ``u_ports.beat_data[98]$_DFF_P_``
+     - 3
+     - port to bank port registers
+   * - +169.2
+     - ``u_tracker.g_entry[19].u_entry.valid$_SDFF_PP0_``
+     - ``u_tracker.g_entry[37].u_entry.chain_wait$_SDFF_PP0_``
+     - 23
+     - tracker and count loop
+
+.. list-table:: func, hold at the fast corner
+   :header-rows: 1
+
+   * - Slack (ps)
+     - Start
+     - End
+     - Cells
+     - Unit
+   * - +12.7
+     - ``u_tracker.g_entry[43].u_entry.requester[1]$_DFF_P_``
+     - ``u_tracker.g_entry[17].u_entry.requester[1]$_DFF_P_``
+     - 2
+     - tracker and count loop
+   * - +13.5
+     - ``u_tracker.g_entry[43].u_entry.tag[27]$_DFF_P_``
+     - ``u_tracker.g_entry[6].u_entry.tag[26]$_DFF_P_``
+     - 2
+     - tracker and count loop
+   * - +13.5
+     - ``u_tracker.g_entry[7].u_entry.count[4]$_SDFF_PP0_``
+     - ``u_tracker.g_entry[7].u_entry.owner[0]$_DFF_P_``
+     - 2
+     - tracker and count loop
+   * - +13.6
+     - ``u_tracker.g_entry[25].u_entry.tag[16]$_DFF_P_``
+     - ``u_tracker.g_entry[33].u_entry.tag[18]$_DFF_P_``
+     - 2
+     - tracker and count loop
+   * - +13.7
+     - ``u_tracker.g_entry[22].u_entry.tag[41]$_DFF_P_``
+     - ``u_tracker.g_entry[15].u_entry.tag[39]$_DFF_P_``
+     - 2
+     - tracker and count loop
+
+.. list-table:: shift, setup at the slow corner
+   :header-rows: 1
+
+   * - Slack (ps)
+     - Start
+     - End
+     - Cells
+     - Unit
+   * - +5614.1
+     - ``u_data_store.line_high[51]$_DFF_P_``
+     - ``cmp_data[307]``
+     - 3
+     - data store to port
+   * - +5615.6
+     - ``u_data_store.line_high[52]$_DFF_P_``
+     - ``cmp_data[308]``
+     - 3
+     - data store to port
+   * - +5615.8
+     - ``u_data_store.line_high[36]$_DFF_P_``
+     - ``cmp_data[292]``
+     - 3
+     - data store to port
+   * - +5617.9
+     - ``u_data_store.line_high[13]$_DFF_P_``
+     - ``cmp_data[269]``
+     - 3
+     - data store to port
+   * - +5622.0
+     - ``u_data_store.line_high[72]$_DFF_P_``
+     - ``cmp_data[328]``
+     - 3
+     - data store to port
+
+.. list-table:: shift, hold at the fast corner
+   :header-rows: 1
+
+   * - Slack (ps)
+     - Start
+     - End
+     - Cells
+     - Unit
+   * - +12.7
+     - ``u_tracker.g_entry[43].u_entry.requester[1]$_DFF_P_``
+     - ``u_tracker.g_entry[17].u_entry.requester[1]$_DFF_P_``
+     - 2
+     - tracker and count loop
+   * - +13.5
+     - ``u_tracker.g_entry[43].u_entry.tag[27]$_DFF_P_``
+     - ``u_tracker.g_entry[6].u_entry.tag[26]$_DFF_P_``
+     - 2
+     - tracker and count loop
+   * - +13.5
+     - ``u_tracker.g_entry[7].u_entry.count[4]$_SDFF_PP0_``
+     - ``u_tracker.g_entry[7].u_entry.owner[0]$_DFF_P_``
+     - 2
+     - tracker and count loop
+   * - +13.6
+     - ``u_tracker.g_entry[25].u_entry.tag[16]$_DFF_P_``
+     - ``u_tracker.g_entry[33].u_entry.tag[18]$_DFF_P_``
+     - 2
+     - tracker and count loop
+   * - +13.7
+     - ``u_tracker.g_entry[22].u_entry.tag[41]$_DFF_P_``
+     - ``u_tracker.g_entry[15].u_entry.tag[39]$_DFF_P_``
+     - 2
+     - tracker and count loop
+
+.. list-table:: capture, setup at the slow corner
+   :header-rows: 1
+
+   * - Slack (ps)
+     - Start
+     - End
+     - Cells
+     - Unit
+   * - +5614.1
+     - ``u_data_store.line_high[51]$_DFF_P_``
+     - ``cmp_data[307]``
+     - 3
+     - data store to port
+   * - +5615.6
+     - ``u_data_store.line_high[52]$_DFF_P_``
+     - ``cmp_data[308]``
+     - 3
+     - data store to port
+   * - +5615.8
+     - ``u_data_store.line_high[36]$_DFF_P_``
+     - ``cmp_data[292]``
+     - 3
+     - data store to port
+   * - +5617.9
+     - ``u_data_store.line_high[13]$_DFF_P_``
+     - ``cmp_data[269]``
+     - 3
+     - data store to port
+   * - +5622.0
+     - ``u_data_store.line_high[72]$_DFF_P_``
+     - ``cmp_data[328]``
+     - 3
+     - data store to port
+
+.. list-table:: capture, hold at the fast corner
+   :header-rows: 1
+
+   * - Slack (ps)
+     - Start
+     - End
+     - Cells
+     - Unit
+   * - +12.7
+     - ``u_tracker.g_entry[43].u_entry.requester[1]$_DFF_P_``
+     - ``u_tracker.g_entry[17].u_entry.requester[1]$_DFF_P_``
+     - 2
+     - tracker and count loop
+   * - +13.5
+     - ``u_tracker.g_entry[43].u_entry.tag[27]$_DFF_P_``
+     - ``u_tracker.g_entry[6].u_entry.tag[26]$_DFF_P_``
+     - 2
+     - tracker and count loop
+   * - +13.5
+     - ``u_tracker.g_entry[7].u_entry.count[4]$_SDFF_PP0_``
+     - ``u_tracker.g_entry[7].u_entry.owner[0]$_DFF_P_``
+     - 2
+     - tracker and count loop
+   * - +13.6
+     - ``u_tracker.g_entry[25].u_entry.tag[16]$_DFF_P_``
+     - ``u_tracker.g_entry[33].u_entry.tag[18]$_DFF_P_``
+     - 2
+     - tracker and count loop
+   * - +13.7
+     - ``u_tracker.g_entry[22].u_entry.tag[41]$_DFF_P_``
+     - ``u_tracker.g_entry[15].u_entry.tag[39]$_DFF_P_``
+     - 2
+     - tracker and count loop
+
+zorilla_rsp
+-----------
+
+The count loop lies inside the banks, whose timing views give the top only their port timing.
+The worst setup path of the top is the COMPLETIONS counter: the number of headers in a flit, from the flit queue, added into the 32-bit count of ``core_registers`` in one cycle (28 cells).
+The response port registers and the pass-through's first stage follow, each limited by its port budget.
+To run faster, the counter would take the flit's header count into a register first and add it a cycle later, which a count read through the crossing allows, and the response headers' map lookup would move behind the port register.
+In the shift and capture modes the clock is 10 ns, and the worst paths are the crossings from ``hclk`` to ``clk``, bounded to one core period by the constraints.
+The worst hold paths start at the response data ports and at neighbouring registers of the response ingress and pass-through (scan links among the latter), repaired to the same margins.
+
+.. list-table:: func, setup at the slow corner
+   :header-rows: 1
+
+   * - Slack (ps)
+     - Start
+     - End
+     - Cells
+     - Unit
+   * - +137.0
+     - ``u_packer.u_flit_queue.headers_sent[0]$_SDFF_PP0_``
+     - ``u_core_registers.completions[27]$_SDFF_PP0_``
+     - 28
+     - completion packer to registers (clk)
+   * - +140.0
+     - ``u_packer.u_flit_queue.headers_sent[0]$_SDFF_PP0_``
+     - ``u_core_registers.completions[31]$_SDFF_PP0_``
+     - 29
+     - completion packer to registers (clk)
+   * - +141.2
+     - ``u_packer.u_flit_queue.headers_sent[0]$_SDFF_PP0_``
+     - ``u_core_registers.completions[29]$_SDFF_PP0_``
+     - 28
+     - completion packer to registers (clk)
+   * - +156.6
+     - ``rsp0_header[6]``
+     - ``u_response0.arrived_select[27]$_DFF_P_``
+     - 7
+     - port to response ingress
+   * - +158.8
+     - ``pass_in[465]``
+     - ``u_pass.first_stage[465]$_DFF_P_``
+     - 4
+     - port to pass-through
+
+.. list-table:: func, hold at the fast corner
+   :header-rows: 1
+
+   * - Slack (ps)
+     - Start
+     - End
+     - Cells
+     - Unit
+   * - +13.6
+     - ``rsp0_data[80]``
+     - ``u_response0.arrived_data[80]$_DFF_P_``
+     - 3
+     - port to response ingress
+   * - +13.8
+     - ``rsp0_data[119]``
+     - ``u_response0.arrived_data[119]$_DFF_P_``
+     - 3
+     - port to response ingress
+   * - +14.0
+     - ``u_response1.arrived_data[168]$_DFF_P_``
+     - ``u_response0.arrived_data[54]$_DFF_P_``
+     - 2
+     - response ingress
+   * - +14.5
+     - ``u_pass.pass_out[134]$_DFF_P_``
+     - ``u_pass.pass_out[523]$_DFF_P_``
+     - 2
+     - pass-through
+   * - +14.6
+     - ``u_directory.update[17]$_DFF_P_``
+     - ``u_directory.bank_request[38]$_DFF_P_``
+     - 2
+     - directory ingress
+
+.. list-table:: shift, setup at the slow corner
+   :header-rows: 1
+
+   * - Slack (ps)
+     - Start
+     - End
+     - Cells
+     - Unit
+   * - +649.2
+     - ``u_ahb.access_index[1]$_DFFE_PP_``
+     - ``u_core_registers.access_read_data[0]$_DFFE_PP_``
+     - 10
+     - registers (hclk) to registers (clk)
+   * - +651.7
+     - ``u_ahb.access_index[1]$_DFFE_PP_``
+     - ``u_core_registers.completions[9]$_SDFF_PP0_``
+     - 11
+     - registers (hclk) to registers (clk)
+   * - +655.2
+     - ``u_ahb.access_index[1]$_DFFE_PP_``
+     - ``u_core_registers.u_duplicate_errors.count[3]$_SDFF_PP0_``
+     - 10
+     - registers (hclk) to registers (clk)
+   * - +655.7
+     - ``u_ahb.access_index[1]$_DFFE_PP_``
+     - ``u_core_registers.u_duplicate_errors.count[8]$_SDFF_PP0_``
+     - 10
+     - registers (hclk) to registers (clk)
+   * - +656.1
+     - ``u_ahb.access_index[1]$_DFFE_PP_``
+     - ``u_core_registers.u_duplicate_errors.count[5]$_SDFF_PP0_``
+     - 10
+     - registers (hclk) to registers (clk)
+
+.. list-table:: shift, hold at the fast corner
+   :header-rows: 1
+
+   * - Slack (ps)
+     - Start
+     - End
+     - Cells
+     - Unit
+   * - +13.6
+     - ``rsp0_data[80]``
+     - ``u_response0.arrived_data[80]$_DFF_P_``
+     - 3
+     - port to response ingress
+   * - +13.8
+     - ``rsp0_data[119]``
+     - ``u_response0.arrived_data[119]$_DFF_P_``
+     - 3
+     - port to response ingress
+   * - +14.0
+     - ``u_response1.arrived_data[168]$_DFF_P_``
+     - ``u_response0.arrived_data[54]$_DFF_P_``
+     - 2
+     - response ingress
+   * - +14.5
+     - ``u_pass.pass_out[134]$_DFF_P_``
+     - ``u_pass.pass_out[523]$_DFF_P_``
+     - 2
+     - pass-through
+   * - +14.6
+     - ``u_directory.update[17]$_DFF_P_``
+     - ``u_directory.bank_request[38]$_DFF_P_``
+     - 2
+     - directory ingress
+
+.. list-table:: capture, setup at the slow corner
+   :header-rows: 1
+
+   * - Slack (ps)
+     - Start
+     - End
+     - Cells
+     - Unit
+   * - +649.2
+     - ``u_ahb.access_index[1]$_DFFE_PP_``
+     - ``u_core_registers.access_read_data[0]$_DFFE_PP_``
+     - 10
+     - registers (hclk) to registers (clk)
+   * - +651.7
+     - ``u_ahb.access_index[1]$_DFFE_PP_``
+     - ``u_core_registers.completions[9]$_SDFF_PP0_``
+     - 11
+     - registers (hclk) to registers (clk)
+   * - +655.2
+     - ``u_ahb.access_index[1]$_DFFE_PP_``
+     - ``u_core_registers.u_duplicate_errors.count[3]$_SDFF_PP0_``
+     - 10
+     - registers (hclk) to registers (clk)
+   * - +655.7
+     - ``u_ahb.access_index[1]$_DFFE_PP_``
+     - ``u_core_registers.u_duplicate_errors.count[8]$_SDFF_PP0_``
+     - 10
+     - registers (hclk) to registers (clk)
+   * - +656.1
+     - ``u_ahb.access_index[1]$_DFFE_PP_``
+     - ``u_core_registers.u_duplicate_errors.count[5]$_SDFF_PP0_``
+     - 10
+     - registers (hclk) to registers (clk)
+
+.. list-table:: capture, hold at the fast corner
+   :header-rows: 1
+
+   * - Slack (ps)
+     - Start
+     - End
+     - Cells
+     - Unit
+   * - +13.6
+     - ``rsp0_data[80]``
+     - ``u_response0.arrived_data[80]$_DFF_P_``
+     - 3
+     - port to response ingress
+   * - +13.8
+     - ``rsp0_data[119]``
+     - ``u_response0.arrived_data[119]$_DFF_P_``
+     - 3
+     - port to response ingress
+   * - +14.0
+     - ``u_response1.arrived_data[168]$_DFF_P_``
+     - ``u_response0.arrived_data[54]$_DFF_P_``
+     - 2
+     - response ingress
+   * - +14.5
+     - ``u_pass.pass_out[134]$_DFF_P_``
+     - ``u_pass.pass_out[523]$_DFF_P_``
+     - 2
+     - pass-through
+   * - +14.6
+     - ``u_directory.update[17]$_DFF_P_``
+     - ``u_directory.bank_request[38]$_DFF_P_``
+     - 2
+     - directory ingress
+
