@@ -24,3 +24,8 @@ top_route2,zorilla_rsp,dd4d42b,routed and ECO,146.5,0.0,13.8,436 over the reserv
 bank_signoff2,collector_bank,dd4d42b,signed off,139.9,0.0,12.7,43 (0 short of tracks),0,4470.0,28019,76.1,SIGNOFF PASS again with the second review's bench (power-up reset check); bank layout unchanged; 11 minutes on 14 cores
 top_signoff3,zorilla_rsp,dd4d42b,signed off,154.3,0.0,12.7,436 over the reserve; none short of real tracks,0,7609.8,53109,69.4,SIGNOFF PASS in one whole run with --record; IR VDD 1.05% VSS 1.16%; clock slew 33.7 ps; skew 14.2 ps; 40 minutes on 12 cores
 fresh_signoff,both,dd4d42b,make signoff from a clean clone of 2b0d268,154.3,0.0,12.7,as top_signoff3,0,7609.8,53109,69.4,SIGNOFF PASS at both levels and every own check; 4520 s on eight cores
+top_route3,zorilla_rsp,3815d4c,routed and ECO,130.8,0.0,13.9,246 over the reserve; 1 possibly short routed within the real tracks with no reserve,0,7569.1,52605,,reset bypass behind its wrapper (netlist proved equal; seven cell names changed); ECO took fast hold to +13.9 ps
+bank_signoff3,collector_bank,3815d4c,signed off,139.9,0.0,12.7,43 (0 short of tracks),0,4470.0,28019,76.1,SIGNOFF PASS with --record; die area goal 10449 of 10450 um2; bank layout byte for byte as before; 16 minutes on 7 cores
+top_signoff4,zorilla_rsp,3815d4c,signed off,137.0,0.0,13.6,246 over the reserve; none short of real tracks,0,7569.1,52605,69.4,SIGNOFF PASS with --record; die area goal 77170 of 77170 um2; IR VDD 1.05% VSS 1.16%; clock slew 38.0 ps; skew 18.0 ps; 57 minutes on 7 cores
+bank_drc_seed2,collector_bank,3815d4c,DRC alone,,,,,PASS on 36 of 121 windows (13130 markers in the same 9 stock rules),4470.0,28019,,second draw of DRC windows (--seed 2) on the final database
+top_drc_seed2,zorilla_rsp,3815d4c,DRC alone,,,,,PASS on 161 of 805 windows (83182 markers in 13 stock rules),7569.1,52605,,second draw of DRC windows (--seed 2) on the final database; 33 minutes on 4 jobs
