@@ -174,7 +174,7 @@ $(BUILD)/%/final.png: $(BUILD)/%/final.def flow/picture.tcl flow/palette.py
 	$(picture)
 
 $(BUILD)/%/whole.png: $(BUILD)/%/final.def flow/picture.tcl flow/palette.py
-	WHOLE=1 $(picture)
+	export WHOLE=1 WIDTH=720; $(picture)
 
 # equivalence of the placed netlist and the RTL
 $(BUILD)/%/7_legal_proof.v: $(BUILD)/%/7_legal.odb flow/write_netlist.tcl

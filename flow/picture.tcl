@@ -20,16 +20,14 @@ foreach inst [$block getInsts] {
     if {[$box xMax] < $middle} { set west [expr {max($west, [$box xMax] - 10 * $dbu)}] }
     if {[$box xMin] > $middle} { set east [expr {min($east, [$box xMin] + 10 * $dbu)}] }
 }
-set resolution 0.25
 if {[info exists ::env(WHOLE)]} {
     set west [$die xMin]
     set east [$die xMax]
-    set resolution 0.6
 }
 set area [list [expr {$west / double($dbu)}] [expr {[$die yMin] / double($dbu)}] [expr {$east / double($dbu)}] [expr {[$die yMax] / double($dbu)}]]
 
 # cells and macros without the supply grid and wires
 # a quarter micron to a pixel, at which single cells still show
-save_image -area $area -resolution $resolution -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+save_image -area $area -resolution 0.25 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
     -display_option {Nets/Signal false} -display_option {Nets/Clock false} -display_option {{Instances/Physical/Fill cell} false} \
     $::env(OUT)
