@@ -293,6 +293,8 @@ ID must read 0x5A52_0002 and COMPLETIONS must equal the number of headers.
      - T1 and T2 on one line, T2 chained behind T1 while T1's owner still owes its response, and T2's owner sending both beats while a read-only sharer of T2 still owes; no completion of T2 may leave before T1's final completion (DR-15, first case). T1 with its early data sent and its final acknowledgment owed; T2 chained behind it must not complete before T1's final completion, and a request for the line taken after T1's early data left must still chain behind T1 (DR-15, second case). The same two cases on different lines, where early data must leave at once. Three requests on one line with the second split and the first and third not, the second's data sent from 5 cycles before to 5 cycles after the first's last response
    * - ``test=late``
      - early data with no update, and with ``dir_late`` held back until the update with ``upd_last``; that update taken at offsets from -3 to +3 cycles from beat 1 of the owner's data, which by the latency table of the specification puts it before, in and after the cycle in which early data could first be selected; an update adding an agent that is not read-only and one adding only agents that answer at once; the owner and an added agent each still owing a response, with no early data allowed; the case of design review DR-17, a response ahead of the update that names it while an agent of an earlier update still owes, with no early data allowed; an update adding an agent after the early data completion has left, against the directory's rules, with the final acknowledgment waiting for that agent; the last read-only acknowledgment from 6 cycles before to 14 cycles after beat 1 of the owner's data, the offsets spread over the four banks, where the ending is free near the data but one answered 6 cycles ahead must end with one data completion and one answered 14 cycles after must be split
+   * - ``test=full``
+     - every entry of every bank split, one bank at a time. The bank is filled with as many requests as it has entries, each with an owner, a read-only sharer that answers at once and one whose acknowledgment is held. The owners' data is held until the bank is full, so that no entry is freed and used again before all are in use, whatever order the bank allocates them in, and LIVE is read with the bank full. Each held acknowledgment is released once its transaction's early data flit has left, and every transaction must end split. The 12-cycle bound does not apply, because the bank's 96 completions share its two packer credits, so the wait is bounded by the bank's completion rate instead: ready entries are chosen round-robin, so at most the 47 other entries go first, and each credit is taken to return within the 12 cycles of an uncontended completion, which is one completion every 6 cycles. With 16 cycles for a beat held behind the other port's beats, each early data flit must leave within 12 + 16 + 47 x 6 = 310 cycles of beat 1 of the owner's data, and each final acknowledgment within 310 cycles of the held acknowledgment on its port. On the second revision's RTL each bank sent its 96 completions in 321 cycles, the early data flits at most 89 cycles after the data and the final acknowledgments at most 156 cycles after the last response
    * - ``test=errors``
      - a second acknowledgment and repeated data from the owner after its early data completion, each counted in ERR_DUPLICATE, with the final completion unchanged
    * - ``test=registers``
@@ -340,7 +342,7 @@ Three are now caught, and the other two change nothing that the ports of ``zoril
    * - Update match of bank 0, entry 32, not qualified by the entry's valid bit
      - bank
      - Caught by the stale-TID sequence of the full run (bank 0, even entries): the request placed in entry 32 takes the old TID's update and never completes.
-   * - Test-mode bypass input of the reset synchronizer (``B2`` of ``u_bypass``) stuck at 0
+   * - Test-mode bypass input of the reset synchronizer (``B2`` of ``u_bypass``, since the bypass moved into its wrapper ``u_bypass.g_lane[0].u_select``) stuck at 0
      - top
      - Caught by the test-mode resets of the reset run: with ``test_mode`` high the core never leaves reset, so ``upd_ready`` stays low, no credit is granted, no request is taken and STATUS bit 0 stays high. The ID read in the first cycle after the register reset also fails.
    * - Clock gate of the allocation-only fields of bank 1, entry 44, not opened during reset
@@ -355,6 +357,33 @@ Three are now caught, and the other two change nothing that the ports of ``zoril
 
 Each mutant was run with the sign-off command's own mutant build and all twelve runs of this testbench as it then stood.
 With the STATUS and sub-cycle sequences, the top's mutant run caught all 30 mutants of its general draw and all 20 of control logic. It proved the clock gate mutant of bank 1, entry 44, equivalent, and set aside one that changes only an SRAM's idle pins.
+
+The second revision's mutant run on the bank left three survivors.
+No run then required a split from every tracker entry, because the directed cases that must split use a few entries and random traffic accepts either ending.
+The full run's sequence of early data from every entry (see the second revision's test plan above) was added for them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Level
+     - Answer
+   * - Sign bit of entry 18's second count inverted in the sum taken when a response counts (``other_count + counted_step``)
+     - bank
+     - Caught by the full run. The owner's data takes that entry's second count to 32 instead of zero, so its transaction never becomes eligible for early data, and the early data flit of the transaction placed there does not leave within the bound of 310 cycles.
+   * - Data-sent term of entry 19's early data request inverted (``~data_sent`` taken as ``data_sent``)
+     - bank
+     - Caught by the full run in the same way, since entry 19 is never eligible for early data.
+   * - Completion header of a bank (``cmp_tid``) loaded while the bank's ``cmp_valid`` is low
+     - bank
+     - Not visible, as in the base revision.
+
+Each of the first two was also applied by hand to a copy of the second revision's RTL, in its own entry only.
+On each copy the full run fails at the first bank in Verilator and in the team's simulator, with one transaction that sends no early data, and the other eleven runs pass in Verilator.
+With ``+max_fail`` the full run shows exactly one such transaction in each of the four banks.
+The testbench without the sequence passes all twelve runs on both copies.
+With the sequence, the sign-off command's bench and mutant checks on the bank pass: all 30 mutants of the general draw are caught, and 19 of the 20 of control logic, the other being the ``cmp_tid`` survivor. One mutant of a clock gate was proved equivalent and replaced.
+The twelve runs took 18 to 21 s of Verilator time together in two such checks on a loaded machine.
 
 Figures
 -------

@@ -408,7 +408,16 @@ diff -ruN a/tb/zorilla_rsp_tb.sv b/tb/zorilla_rsp_tb.sv
        // hot lines
        mix(.requests(90), .sharers(3), .late(30), .hot(85), .delay(8));
        new_hot_lines(2);
-@@ -1421,6 +1426,7 @@
+@@ -1144,6 +1149,8 @@
+       for (int bank = 0; bank < BANKS; bank++)
+         for (int shift = 0; shift < 2; shift++) stale_tid_round(bank, capacity, shift);
+       check_registers("after the stale TIDs");
++      for (int bank = 0; bank < BANKS; bank++) early_every_entry(bank, capacity);
++      check_registers("after early data from every entry");
+       if (live_read !== live_full)
+         bench_report::fail($sformatf("LIVE read %h with every bank full, expected %h", live_read, live_full));
+     endtask
+@@ -1421,6 +1428,7 @@
        check_registers("after clearing the counters");
  
        held_line_cases();
@@ -416,7 +425,7 @@ diff -ruN a/tb/zorilla_rsp_tb.sv b/tb/zorilla_rsp_tb.sv
        check_registers("after the held-line cases");
  
        // random errors in traffic
-@@ -1883,6 +1889,8 @@
+@@ -1883,6 +1891,8 @@
        write_control(32'h0);
        drain("register resets");
        check_registers("after the register resets");
@@ -425,7 +434,7 @@ diff -ruN a/tb/zorilla_rsp_tb.sv b/tb/zorilla_rsp_tb.sv
  
        test_release();
        test_mode_resets();
-@@ -2013,6 +2021,10 @@
+@@ -2013,6 +2023,10 @@
        write_control(32'h0);
        drain("release of every bank");
  
@@ -436,7 +445,7 @@ diff -ruN a/tb/zorilla_rsp_tb.sv b/tb/zorilla_rsp_tb.sv
        // counters
        mix(.requests(70), .sharers(5), .late(30), .delay(20), .errors(70));
        traffic.random_requests = 1;
-@@ -2150,12 +2162,14 @@
+@@ -2150,12 +2164,14 @@
        real responses;
        real flits;
        int latency;
@@ -451,7 +460,7 @@ diff -ruN a/tb/zorilla_rsp_tb.sv b/tb/zorilla_rsp_tb.sv
  
        // sustained mixed traffic
        mix(.requests(80), .sharers(8), .late(20), .owner(70), .data(80), .hot(15), .delay(16));
-@@ -2167,6 +2181,10 @@
+@@ -2167,6 +2183,10 @@
        $display("FIGURE responses_per_cycle %0.3f", responses);
        $display("FIGURE flits_per_cycle %0.3f", flits);
        $display("FIGURE completion_latency_cycles %0d", latency);
@@ -462,7 +471,7 @@ diff -ruN a/tb/zorilla_rsp_tb.sv b/tb/zorilla_rsp_tb.sv
        if (scoreboard.timed_completions == 0) bench_report::fail("no completion was timed");
        if (flits < 0.99) bench_report::fail($sformatf("%0.3f flits per cycle, under 0.99", flits));
        if (responses < 1.98) bench_report::fail($sformatf("%0.3f response beats per cycle, under 1.98", responses));
-@@ -2252,6 +2270,492 @@
+@@ -2252,6 +2272,596 @@
        drain("credit gap");
        check_registers("after the credit gap");
      endtask
@@ -911,6 +920,110 @@ diff -ruN a/tb/zorilla_rsp_tb.sv b/tb/zorilla_rsp_tb.sv
 +      check_registers("after a register reset with early data outstanding");
 +    endtask
 +
++    function bit flit_due(transaction t);
++      foreach (scoreboard.data_due[i]) if (scoreboard.data_due[i] == t) return 1;
++      return 0;
++    endfunction
++
++    // the held responses of one transaction go, and those of the others stay held
++    function void release_held(request_plan plan);
++      snoop_event kept[$];
++      foreach (traffic.parked[i])
++        if (traffic.parked[i].group == 2 && traffic.parked[i].tid == plan.tid)
++          traffic.schedule(traffic.parked[i], cycle + (traffic.parked[i].delay < 1 ? 1 : traffic.parked[i].delay));
++        else kept.push_back(traffic.parked[i]);
++      traffic.parked = kept;
++    endfunction
++
++    // Every entry of one bank holds a transaction that must split. The owner's data waits until the bank is full,
++    // so that no entry is freed and allocated again before every entry is in use, whatever order the bank
++    // allocates them in. Each read-only acknowledgment is held until its transaction's early data flit has left.
++    task early_every_entry(int bank, int capacity);
++      request_plan plans[$];
++      request_plan plan;
++      int waiting[$];
++      bit early_seen[$];
++      bit finished[$];
++      int remaining = capacity;
++      int waited = 0;
++      int sent = 0;
++      int early_worst = 0;
++      int final_worst = 0;
++      longint first_header = -1;
++      longint last_header = 0;
++      // The 12-cycle bound holds only without contention, and here the bank's completions share its two packer
++      // credits. Ready entries are chosen round-robin, so at most every other entry goes first, and each credit is
++      // taken to return within those 12 cycles, which lets the bank send one completion in 6. A beat may also fall
++      // behind the other port's beats on its way to the bank.
++      int bound = LATENCY_LIMIT + REORDER_TRAFFIC + (capacity - 1) * LATENCY_LIMIT / 2;
++      $display("%s: early data from every entry of bank %0d, from cycle %0d", test_name, bank, cycle);
++      link(LINK_CREDITS_MAX);
++      for (int i = 0; i < capacity; i++) begin
++        int owner = (i + 5) % AGENTS;
++        int answered = (i + 12) % AGENTS;
++        waiting.push_back((i + 9) % AGENTS);
++        plan = make_plan(line_in_bank(bank), i % AGENTS, (16'h1 << owner) | (16'h1 << waiting[i]) | (16'h1 << answered),
++                         owner);
++        void'(add_response(plan, answered, 0, 2, 1 - (i & 1)));
++        park(add_response(plan, owner, 1, 1, i & 1));
++        void'(held(add_response(plan, waiting[i], 0, 1, 1 - (i & 1))));
++        send(plan);
++        plans.push_back(plan);
++        early_seen.push_back(0);
++        finished.push_back(0);
++      end
++      wait_idle_directory();
++      cycles(4);
++      if (model.live_in_bank(bank) != capacity)
++        bench_report::fail($sformatf("bank %0d holds %0d transactions, expected one in each of its %0d entries", bank,
++                                     model.live_in_bank(bank), capacity));
++      if (dir_ready !== 1'b0) bench_report::fail($sformatf("dir_ready high with every entry of bank %0d in use", bank));
++      expect_read(REG_LIVE, live_expected(), $sformatf("with every entry of bank %0d in use", bank));
++
++      traffic.release_group(1, cycle);
++      while (remaining > 0) begin
++        @(negedge clk);
++        if (++waited > 4 * bound) begin
++          report_stuck($sformatf("early data from every entry of bank %0d", bank));
++          return;
++        end
++        foreach (plans[i]) begin
++          transaction t = plans[i].taken;
++          longint answer;
++          if (finished[i] || t == null) continue;
++          answer = t.counted_cycle[waiting[i]];
++          if (!early_seen[i] && t.data_sent && !flit_due(t)) begin
++            early_seen[i] = 1;
++            sent++;
++            if (cycle - t.data_cycle > early_worst) early_worst = int'(cycle - t.data_cycle);
++            if (first_header < 0 || t.early_cycle < first_header) first_header = t.early_cycle;
++            release_held(plans[i]);
++          end else if (!early_seen[i] && t.data_cycle >= 0 && cycle - t.data_cycle > bound) begin
++            bench_report::fail($sformatf("TID %0d of bank %0d sent no early data in %0d cycles after its data", t.tid, bank,
++                                         bound));
++            release_held(plans[i]);
++            finished[i] = 1;
++            remaining--;
++          end else if (early_seen[i] && t.final_cycle >= 0) begin
++            if (t.final_cycle - answer > final_worst) final_worst = int'(t.final_cycle - answer);
++            if (t.final_cycle > last_header) last_header = t.final_cycle;
++            sent++;
++            finished[i] = 1;
++            remaining--;
++          end else if (answer >= 0 && cycle - answer > bound) begin
++            bench_report::fail($sformatf("TID %0d of bank %0d sent no final acknowledgment in %0d cycles after its last response",
++                                         t.tid, bank, bound));
++            finished[i] = 1;
++            remaining--;
++          end
++        end
++      end
++      drain($sformatf("early data from every entry of bank %0d", bank));
++      foreach (plans[i]) expect_outcome(plans[i], "split", $sformatf("early data from every entry of bank %0d", bank));
++      $display("%s: bank %0d sent %0d completions in %0d cycles, early data flits at most %0d cycles after the data and final acknowledgments at most %0d after the last response, bound %0d",
++               test_name, bank, sent, last_header - first_header + 1, early_worst, final_worst, bound);
++    endtask
++
 +    // one transaction at a time, in three shapes over every bank and both ports, each holding a read-only
 +    // acknowledgment back until its early data flit has left
 +    task measure_early_latency(output int latency);
@@ -955,7 +1068,7 @@ diff -ruN a/tb/zorilla_rsp_tb.sv b/tb/zorilla_rsp_tb.sv
    endclass
  
    bench_runner runner;
-@@ -2305,6 +2809,8 @@
+@@ -2305,6 +2915,8 @@
      $display("%s: %0d requests, %0d and %0d beats, %0d header flits, %0d data flits, %0d cycles", test_name,
               traffic.requests_sent, traffic.beats_sent[0], traffic.beats_sent[1], scoreboard.header_flits,
               scoreboard.data_flits, cycle);
