@@ -13,55 +13,6 @@ set_dont_use $dont_use
 unset_dont_use $hold_cells
 tool_settings
 
-# bank clock pins above their leaf buffers
-# the top's tree clocks each bank's clock pin as it clocks a register, but the bank's own tree then puts its
-# port registers 35 to 45 ps after the top's registers that face them, over the skew bound at the boundary.
-# Each bank pin is moved to the net that feeds its leaf buffer, which gains it one buffer's delay, and a
-# leaf buffer left with no load is removed
-set block [ord::get_db_block]
-set clock_nets {}
-foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock] || [string match fakeram* [[$inst getMaster] getName]]} continue
-    set pin [$inst findITerm clk]
-    set leaf_net [$pin getNet]
-    set leaf ""
-    foreach iterm [$leaf_net getITerms] { if {[$iterm isOutputSignal]} { set leaf [$iterm getInst] } }
-    if {$leaf eq "" || ![string match BUF* [[$leaf getMaster] getName]]} { error "no clock buffer drives [$inst getName]" }
-    set upper_net [[$leaf findITerm A] getNet]
-    $pin disconnect
-    $pin connect $upper_net
-    dict set clock_nets [$leaf_net getName] $leaf_net
-    dict set clock_nets [$upper_net getName] $upper_net
-    puts "eco: clock of [$inst getName] from [$upper_net getName], above [$leaf getName]"
-}
-dict for {name net} $clock_nets {
-    set loads 0
-    foreach iterm [$net getITerms] { if {![$iterm isOutputSignal]} { incr loads } }
-    if {$loads == 0} {
-        foreach iterm [$net getITerms] { set leaf [$iterm getInst] }
-        puts "eco: [$leaf getName] removed"
-        odb::dbInst_destroy $leaf
-        dict unset clock_nets $name
-        odb::dbNet_destroy $net
-    }
-}
-if {[dict size $clock_nets]} {
-    remove_fillers
-    global_route -start_incremental
-    dict for {name net} $clock_nets {
-        set wire [$net getWire]
-        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-    }
-    detailed_placement
-    filler_placement $filler_cells
-    global_connect
-    global_route -end_incremental
-    set violations [file rootname $::env(OUT)]_clock_drc.rpt
-    detailed_route -output_drc $violations -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer -verbose 1
-    set markers [marker_count $violations]
-    if {$markers} { error "the route of the bank clock pins leaves $markers violations, see $violations" }
-}
-
 # routed timing
 read_extraction [file rootname $::env(OUT)]_routed.spef
 report_figures routed
