@@ -29,3 +29,11 @@ bank_signoff3,collector_bank,3815d4c,signed off,139.9,0.0,12.7,43 (0 short of tr
 top_signoff4,zorilla_rsp,3815d4c,signed off,137.0,0.0,13.6,246 over the reserve; none short of real tracks,0,7569.1,52605,69.4,SIGNOFF PASS with --record; die area goal 77170 of 77170 um2; IR VDD 1.05% VSS 1.16%; clock slew 38.0 ps; skew 18.0 ps; 57 minutes on 7 cores
 bank_drc_seed2,collector_bank,3815d4c,DRC alone,,,,,PASS on 36 of 121 windows (13130 markers in the same 9 stock rules),4470.0,28019,,second draw of DRC windows (--seed 2) on the final database
 top_drc_seed2,zorilla_rsp,3815d4c,DRC alone,,,,,PASS on 161 of 805 windows (83182 markers in 13 stock rules),7569.1,52605,,second draw of DRC windows (--seed 2) on the final database; 33 minutes on 4 jobs
+revb_dry,both,3815d4c,routed and GDS,,,,as the base revision,0,,,,the second revision's floorplan path on the base sources: final DEF of both levels byte for byte equal to the base revision's; frozen check passes
+revb_place,collector_bank,3815d4c+rtl.patch,legal global placement,30.3,0.0,17.7,not routed,not routed,4918.3,28366,71.3,starting utilization 60.1%; count loop 130.2 ps at placement (base 81.0 ps)
+revb_route,collector_bank,3815d4c+rtl.patch,routed and ECO,120.3,0.0,14.1,99 (0 short of tracks),0,5336.5,33577,84.7,25814 synthesized cells; ECO took fast hold from +2.8 to +14.1 ps
+revb_route,zorilla_rsp,3815d4c+rtl.patch,routed and ECO,105.8,0.0,13.8,607 over the reserve; 0 short of tracks,0,7451.1,49424,,frozen floorplan; own skew across the levels 27.1 ps
+revb_bank_signoff1,collector_bank,3815d4c+rtl.patch,sign-off,126.0,0.0,13.2,,0,5336.5,33577,84.7,FAIL on goals only: the goal named early_data_latency_cycles where the figure is bench_early_data_latency_cycles
+revb_bank_signoff2,collector_bank,3815d4c+rtl.patch,signed off,126.0,0.0,13.2,99 (0 short of tracks),0,5336.5,33577,84.7,SIGNOFF PASS with --record; frozen outline and placement; mutants 28 of 30 (two survivors later caught by the full-bank sequence)
+revb_top_signoff1,zorilla_rsp,3815d4c+rtl.patch,signed off,116.5,0.0,10.7,607 over the reserve; 0 short of tracks,0,7451.1,49424,,SIGNOFF PASS with --record; frozen outline pins pin order placement; IR VDD 1.11% VSS 1.22%; 133072 cells over all levels
+skew_trial,zorilla_rsp,3815d4c,ECO trial,113.1,0.0,14.4,,0,7695.8,54788,,bank clock pins above their leaf buffers: own skew 27.5 ps on the base top but 38.8 ps on the second revision's; reverted

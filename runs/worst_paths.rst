@@ -1,7 +1,7 @@
 Worst paths of the signed-off levels
 ====================================
 
-The tables below are made by ``scripts/worst_paths.py`` from the timing reports of the sign-off runs bank_signoff3 (``collector_bank``) and top_signoff4 (``zorilla_rsp``), both on the RTL of commit 3815d4c.
+The tables below are made by ``scripts/worst_paths.py`` from the timing reports of the sign-off runs bank_signoff3 (``collector_bank``) and top_signoff4 (``zorilla_rsp``), both on the RTL of commit 3815d4c, and of the second revision's runs revb_bank_signoff2 and revb_top_signoff1.
 Each gives the five worst setup paths at the slow corner and the five worst hold paths at the fast corner of one mode, with extracted parasitics and the sign-off command's derates.
 Cells count the data path from the launching register or port to the capturing one, clock buffers left out.
 Paths that touch an SRAM rest on the kit's typical-only SRAM view and are estimates.
@@ -439,4 +439,431 @@ The worst hold paths start at the response data ports and at neighbouring regist
      - ``u_directory.bank_request[38]$_DFF_P_``
      - 2
      - directory ingress
+
+
+Second revision
+---------------
+
+The second count sits beside the first in the count loop, and its worst endpoint is the new early-data ready bit:
+
+Count loop, func, slow corner: +165.9 ps, from ``u_tracker.g_entry[19].u_entry.valid$_SDFF_PP0_/QN`` to ``u_tracker.g_entry[19].u_entry.early_ready$_SDFF_PP0_/D``.
+
+That is 29.5 ps less than the base revision's loop, and still more than the 62.5 ps kept for it.
+At the first placement, with estimated wires and ideal clocks (``scripts/count_loop.tcl`` on ``7_legal.odb``), the loop had 81.0 ps in the base revision and 130.2 ps in the second; the repair of that stage buffers the update step's broadcast differently in each.
+The bank's worst setup paths are again at its input ports, followed by the read of the data-sent flags into the SRAM's read address (about 31 cells across the 48 entries), which the early data completion adds to completion select.
+The top's logic changed only in the packer's header kind, but its layout is a new one: its worst path is now the directory ingress's ready decision (the request register through the entry-credit test into ``ready_held``, 22 cells), and the pass-through's first stage follows, limited by its port budget. Registering the entry-credit test a cycle earlier would be the next step there.
+
+collector_bank, second revision
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table:: func, setup at the slow corner
+   :header-rows: 1
+
+   * - Slack (ps)
+     - Start
+     - End
+     - Cells
+     - Unit
+   * - +126.0
+     - ``rsp_valid``
+     - ``u_ports.u_beat_gate.u_icg``
+     - 4
+     - port to bank port registers
+   * - +132.4
+     - ``u_tracker.g_entry[0].u_entry.data_sent$_SDFF_PP0_``
+     - ``u_data_store.u_sram1.u_macro``
+     - 31
+     - tracker and count loop to data store
+   * - +135.0
+     - ``u_tracker.g_entry[0].u_entry.data_sent$_SDFF_PP0_``
+     - ``u_data_store.u_sram1.u_macro``
+     - 32
+     - tracker and count loop to data store
+   * - +137.0
+     - ``u_tracker.g_entry[0].u_entry.data_sent$_SDFF_PP0_``
+     - ``u_data_store.u_sram1.u_macro``
+     - 32
+     - tracker and count loop to data store
+   * - +141.7
+     - ``u_tracker.g_entry[7].u_entry.valid$_SDFF_PP0_``
+     - ``u_tracker.sts_live[6]$_SDFF_PP0_``
+     - 18
+     - tracker and count loop
+
+.. list-table:: func, hold at the fast corner
+   :header-rows: 1
+
+   * - Slack (ps)
+     - Start
+     - End
+     - Cells
+     - Unit
+   * - +13.2
+     - ``u_tracker.g_entry[24].u_entry.early_ready$_SDFF_PP0_``
+     - ``u_tracker.update_hit_q[35]$_SDFF_PP0_``
+     - 2
+     - tracker and count loop
+   * - +13.6
+     - ``u_tracker.g_entry[18].u_entry.flags[4]$_SDFF_PP0_``
+     - ``u_tracker.g_entry[18].u_entry.acked[12]$_SDFF_PP0_``
+     - 2
+     - tracker and count loop
+   * - +14.7
+     - ``u_tracker.g_entry[25].u_entry.requester[1]$_DFF_P_``
+     - ``u_tracker.g_entry[35].u_entry.requester[0]$_DFF_P_``
+     - 2
+     - tracker and count loop
+   * - +14.8
+     - ``u_tracker.g_entry[4].u_entry.other_count[2]$_SDFF_PP0_``
+     - ``u_data_store.line_high[89]$_DFF_P_``
+     - 2
+     - tracker and count loop to data store
+   * - +15.0
+     - ``u_tracker.g_entry[29].u_entry.tag[41]$_DFF_P_``
+     - ``u_tracker.g_entry[9].u_entry.tag[39]$_DFF_P_``
+     - 2
+     - tracker and count loop
+
+.. list-table:: shift, setup at the slow corner
+   :header-rows: 1
+
+   * - Slack (ps)
+     - Start
+     - End
+     - Cells
+     - Unit
+   * - +5577.1
+     - ``u_data_store.line_low[194]$_DFF_P_``
+     - ``cmp_data[194]``
+     - 4
+     - data store to port
+   * - +5586.7
+     - ``u_ports.request_addr[37]$_DFF_P_``
+     - ``scan_out[1]``
+     - 3
+     - bank port registers to port
+   * - +5592.2
+     - ``u_data_store.line_high[93]$_DFF_P_``
+     - ``cmp_data[349]``
+     - 3
+     - data store to port
+   * - +5598.6
+     - ``u_data_store.line_high[138]$_DFF_P_``
+     - ``cmp_data[394]``
+     - 3
+     - data store to port
+   * - +5602.4
+     - ``u_data_store.line_high[214]$_DFF_P_``
+     - ``cmp_data[470]``
+     - 3
+     - data store to port
+
+.. list-table:: shift, hold at the fast corner
+   :header-rows: 1
+
+   * - Slack (ps)
+     - Start
+     - End
+     - Cells
+     - Unit
+   * - +13.2
+     - ``u_tracker.g_entry[24].u_entry.early_ready$_SDFF_PP0_``
+     - ``u_tracker.update_hit_q[35]$_SDFF_PP0_``
+     - 2
+     - tracker and count loop
+   * - +13.6
+     - ``u_tracker.g_entry[18].u_entry.flags[4]$_SDFF_PP0_``
+     - ``u_tracker.g_entry[18].u_entry.acked[12]$_SDFF_PP0_``
+     - 2
+     - tracker and count loop
+   * - +14.7
+     - ``u_tracker.g_entry[25].u_entry.requester[1]$_DFF_P_``
+     - ``u_tracker.g_entry[35].u_entry.requester[0]$_DFF_P_``
+     - 2
+     - tracker and count loop
+   * - +14.8
+     - ``u_tracker.g_entry[4].u_entry.other_count[2]$_SDFF_PP0_``
+     - ``u_data_store.line_high[89]$_DFF_P_``
+     - 2
+     - tracker and count loop to data store
+   * - +15.0
+     - ``u_tracker.g_entry[29].u_entry.tag[41]$_DFF_P_``
+     - ``u_tracker.g_entry[9].u_entry.tag[39]$_DFF_P_``
+     - 2
+     - tracker and count loop
+
+.. list-table:: capture, setup at the slow corner
+   :header-rows: 1
+
+   * - Slack (ps)
+     - Start
+     - End
+     - Cells
+     - Unit
+   * - +5577.1
+     - ``u_data_store.line_low[194]$_DFF_P_``
+     - ``cmp_data[194]``
+     - 4
+     - data store to port
+   * - +5586.7
+     - ``u_ports.request_addr[37]$_DFF_P_``
+     - ``scan_out[1]``
+     - 3
+     - bank port registers to port
+   * - +5592.2
+     - ``u_data_store.line_high[93]$_DFF_P_``
+     - ``cmp_data[349]``
+     - 3
+     - data store to port
+   * - +5598.6
+     - ``u_data_store.line_high[138]$_DFF_P_``
+     - ``cmp_data[394]``
+     - 3
+     - data store to port
+   * - +5602.4
+     - ``u_data_store.line_high[214]$_DFF_P_``
+     - ``cmp_data[470]``
+     - 3
+     - data store to port
+
+.. list-table:: capture, hold at the fast corner
+   :header-rows: 1
+
+   * - Slack (ps)
+     - Start
+     - End
+     - Cells
+     - Unit
+   * - +13.2
+     - ``u_tracker.g_entry[24].u_entry.early_ready$_SDFF_PP0_``
+     - ``u_tracker.update_hit_q[35]$_SDFF_PP0_``
+     - 2
+     - tracker and count loop
+   * - +13.6
+     - ``u_tracker.g_entry[18].u_entry.flags[4]$_SDFF_PP0_``
+     - ``u_tracker.g_entry[18].u_entry.acked[12]$_SDFF_PP0_``
+     - 2
+     - tracker and count loop
+   * - +14.7
+     - ``u_tracker.g_entry[25].u_entry.requester[1]$_DFF_P_``
+     - ``u_tracker.g_entry[35].u_entry.requester[0]$_DFF_P_``
+     - 2
+     - tracker and count loop
+   * - +14.8
+     - ``u_tracker.g_entry[4].u_entry.other_count[2]$_SDFF_PP0_``
+     - ``u_data_store.line_high[89]$_DFF_P_``
+     - 2
+     - tracker and count loop to data store
+   * - +15.0
+     - ``u_tracker.g_entry[29].u_entry.tag[41]$_DFF_P_``
+     - ``u_tracker.g_entry[9].u_entry.tag[39]$_DFF_P_``
+     - 2
+     - tracker and count loop
+
+zorilla_rsp, second revision
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table:: func, setup at the slow corner
+   :header-rows: 1
+
+   * - Slack (ps)
+     - Start
+     - End
+     - Cells
+     - Unit
+   * - +116.5
+     - ``u_directory.request[30]$_DFF_P_``
+     - ``u_directory.ready_held$_SDFF_PP0_``
+     - 22
+     - directory ingress
+   * - +149.1
+     - ``pass_in[160]``
+     - ``u_pass.first_stage[160]$_DFF_P_``
+     - 3
+     - port to pass-through
+   * - +153.5
+     - ``pass_in[21]``
+     - ``u_pass.first_stage[21]$_DFF_P_``
+     - 3
+     - port to pass-through
+   * - +157.3
+     - ``pass_in[154]``
+     - ``u_pass.first_stage[154]$_DFF_P_``
+     - 3
+     - port to pass-through
+   * - +158.1
+     - ``pass_in[126]``
+     - ``u_pass.first_stage[126]$_DFF_P_``
+     - 3
+     - port to pass-through
+
+.. list-table:: func, hold at the fast corner
+   :header-rows: 1
+
+   * - Slack (ps)
+     - Start
+     - End
+     - Cells
+     - Unit
+   * - +13.5
+     - ``u_packer.g_input[0].u_input.second[199]$_DFF_P_``
+     - ``u_packer.g_input[0].u_input.second[48]$_DFF_P_``
+     - 2
+     - completion packer
+   * - +13.6
+     - ``u_packer.g_input[0].u_input.second[177]$_DFF_P_``
+     - ``u_packer.g_input[0].u_input.second[44]$_DFF_P_``
+     - 2
+     - completion packer
+   * - +13.8
+     - ``u_packer.g_input[2].u_input.second[186]$_DFF_P_``
+     - ``u_packer.g_input[2].u_input.second[289]$_DFF_P_``
+     - 2
+     - completion packer
+   * - +14.0
+     - ``u_tid_map.bank[506]$_DFFE_PP_``
+     - ``u_tid_map.bank[378]$_DFFE_PP_``
+     - 2
+     - directory ingress (TID map)
+   * - +14.1
+     - ``u_directory.bank_request[1]$_DFF_P_``
+     - ``u_core_registers.u_owner_errors.count[5]$_SDFF_PP0_``
+     - 2
+     - directory ingress to registers (clk)
+
+.. list-table:: shift, setup at the slow corner
+   :header-rows: 1
+
+   * - Slack (ps)
+     - Start
+     - End
+     - Cells
+     - Unit
+   * - +570.5
+     - ``u_ahb.access_index[3]$_DFFE_PP_``
+     - ``u_core_registers.u_owner_errors.count[10]$_SDFF_PP0_``
+     - 11
+     - registers (hclk) to registers (clk)
+   * - +570.9
+     - ``u_ahb.access_index[3]$_DFFE_PP_``
+     - ``u_core_registers.u_owner_errors.count[4]$_SDFF_PP0_``
+     - 11
+     - registers (hclk) to registers (clk)
+   * - +571.0
+     - ``u_ahb.access_index[3]$_DFFE_PP_``
+     - ``u_core_registers.u_owner_errors.count[6]$_SDFF_PP0_``
+     - 11
+     - registers (hclk) to registers (clk)
+   * - +571.4
+     - ``u_ahb.access_index[3]$_DFFE_PP_``
+     - ``u_core_registers.u_owner_errors.count[3]$_SDFF_PP0_``
+     - 11
+     - registers (hclk) to registers (clk)
+   * - +571.6
+     - ``u_ahb.access_index[3]$_DFFE_PP_``
+     - ``u_core_registers.u_owner_errors.count[8]$_SDFF_PP0_``
+     - 11
+     - registers (hclk) to registers (clk)
+
+.. list-table:: shift, hold at the fast corner
+   :header-rows: 1
+
+   * - Slack (ps)
+     - Start
+     - End
+     - Cells
+     - Unit
+   * - +10.7
+     - ``rst_n``
+     - ``u_directory.upd_ready$_DFF_P_``
+     - 3
+     - port to directory ingress
+   * - +13.5
+     - ``u_packer.g_input[0].u_input.second[199]$_DFF_P_``
+     - ``u_packer.g_input[0].u_input.second[48]$_DFF_P_``
+     - 2
+     - completion packer
+   * - +13.6
+     - ``u_packer.g_input[0].u_input.second[177]$_DFF_P_``
+     - ``u_packer.g_input[0].u_input.second[44]$_DFF_P_``
+     - 2
+     - completion packer
+   * - +13.8
+     - ``u_packer.g_input[2].u_input.second[186]$_DFF_P_``
+     - ``u_packer.g_input[2].u_input.second[289]$_DFF_P_``
+     - 2
+     - completion packer
+   * - +14.0
+     - ``u_tid_map.bank[506]$_DFFE_PP_``
+     - ``u_tid_map.bank[378]$_DFFE_PP_``
+     - 2
+     - directory ingress (TID map)
+
+.. list-table:: capture, setup at the slow corner
+   :header-rows: 1
+
+   * - Slack (ps)
+     - Start
+     - End
+     - Cells
+     - Unit
+   * - +570.5
+     - ``u_ahb.access_index[3]$_DFFE_PP_``
+     - ``u_core_registers.u_owner_errors.count[10]$_SDFF_PP0_``
+     - 11
+     - registers (hclk) to registers (clk)
+   * - +570.9
+     - ``u_ahb.access_index[3]$_DFFE_PP_``
+     - ``u_core_registers.u_owner_errors.count[4]$_SDFF_PP0_``
+     - 11
+     - registers (hclk) to registers (clk)
+   * - +571.0
+     - ``u_ahb.access_index[3]$_DFFE_PP_``
+     - ``u_core_registers.u_owner_errors.count[6]$_SDFF_PP0_``
+     - 11
+     - registers (hclk) to registers (clk)
+   * - +571.4
+     - ``u_ahb.access_index[3]$_DFFE_PP_``
+     - ``u_core_registers.u_owner_errors.count[3]$_SDFF_PP0_``
+     - 11
+     - registers (hclk) to registers (clk)
+   * - +571.6
+     - ``u_ahb.access_index[3]$_DFFE_PP_``
+     - ``u_core_registers.u_owner_errors.count[8]$_SDFF_PP0_``
+     - 11
+     - registers (hclk) to registers (clk)
+
+.. list-table:: capture, hold at the fast corner
+   :header-rows: 1
+
+   * - Slack (ps)
+     - Start
+     - End
+     - Cells
+     - Unit
+   * - +10.7
+     - ``rst_n``
+     - ``u_directory.upd_ready$_DFF_P_``
+     - 3
+     - port to directory ingress
+   * - +13.5
+     - ``u_packer.g_input[0].u_input.second[199]$_DFF_P_``
+     - ``u_packer.g_input[0].u_input.second[48]$_DFF_P_``
+     - 2
+     - completion packer
+   * - +13.6
+     - ``u_packer.g_input[0].u_input.second[177]$_DFF_P_``
+     - ``u_packer.g_input[0].u_input.second[44]$_DFF_P_``
+     - 2
+     - completion packer
+   * - +13.8
+     - ``u_packer.g_input[2].u_input.second[186]$_DFF_P_``
+     - ``u_packer.g_input[2].u_input.second[289]$_DFF_P_``
+     - 2
+     - completion packer
+   * - +14.0
+     - ``u_tid_map.bank[506]$_DFFE_PP_``
+     - ``u_tid_map.bank[378]$_DFFE_PP_``
+     - 2
+     - directory ingress (TID map)
 

@@ -1,0 +1,90 @@
+Second revision: early data completion as an ECO
+=================================================
+
+The second revision is the base revision's RTL (3815d4c) with ``eco/revb/rtl.patch``, laid out by the base flow's stages in ``build/revb`` with one stage of its own: the floorplan (``eco/revb/floorplan.tcl``) takes the outline, SRAM and bank places, taps, blockages and pins from the frozen base floorplan and checks each against it.
+
+The path was first run on the base sources themselves (``make BUILD=build/revb REVB_SOURCES=.``): both levels' final DEF came out byte for byte equal to the base revision's, and the sign-off command's frozen check passed on the outline, pins, pin order and placement.
+The first top floorplan with the patched sources stopped on ``pin pass_in[0] moved from its frozen place``: the pin command rounds a half database unit at the west edge, so frozen pins are now recreated from their exact shapes and locked, and only the bank's new ``cmp_split`` is placed by the pin placer.
+
+Size and placement
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Base revision
+     - Second revision
+     - Source
+   * - Bank cells, synthesized
+     - 21,986
+     - 25,814 (+17.4%)
+     - flow synthesis
+   * - Bank registers
+     - 6,445
+     - 7,599
+     - flow synthesis
+   * - Bank starting utilization
+     - 50.8%
+     - 60.1%
+     - ``scripts/check_utilization.tcl`` on ``7_legal.odb`` and the base netlist of each
+   * - Count loop slack at placement (estimated wires, ideal clocks, slow corner)
+     - 81.0 ps
+     - 130.2 ps
+     - ``scripts/count_loop.tcl`` on ``7_legal.odb``
+   * - Top cells, synthesized
+     - 29,836
+     - 29,862
+     - flow synthesis
+
+The requirements expect about 8% more logic and about 55%.
+The cell count grows more because each of the 48 entries gains 24 flops (the read-only mask, the second count, the early-data ready bit and the data-sent flag), and flops are about 2.4 times the average cell's area, so the starting utilization is 60.1% (design review DR-24).
+``N_ENTRIES`` stays at 48 and the outline at the base revision's.
+The bank placed, routed and met timing in that outline: global route left 99 places over the adjusted capacity and none short of real tracks, and detailed route left no violation.
+
+Layout
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Cells after the ECO stage
+     - Setup, slow
+     - Hold, fast
+   * - ``collector_bank``
+     - 33,577
+     - +120.3 ps
+     - +14.1 ps (the ECO stage took it from +2.8 ps)
+   * - ``zorilla_rsp``
+     - 49,424
+     - +105.8 ps
+     - +13.8 ps
+
+Sign-off
+--------
+
+The bank's first whole run (revb_bank_signoff1) passed every check but the goals, which asked for a figure named ``early_data_latency_cycles``; the bench's figures are recorded with a ``bench_`` prefix, so the goal now names ``bench_early_data_latency_cycles``.
+The next runs passed whole, with ``--record``::
+
+   SIGNOFF PASS collector_bank_revb: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS zorilla_rsp_revb: 30 passed; not applicable: antenna, rebuilt, faults, record
+   frozen  outline 0 changes, placement 0 changes                          (bank)
+   frozen  outline 0 changes, pins 0 changes, pin_order 0 changes, placement 0 changes   (top)
+   goals   bench_early_data_latency_cycles 10 (at most 12)
+
+The bank's mutant run left two survivors in single entries (entry 18's second count, entry 19's data-sent term), because no run needed a split completion from every entry.
+The full run now fills every entry of every bank with a transaction that must split, and the sign-off command's design, bench and mutant checks on the bank then caught all 30 general mutants and 19 of 20 control mutants (the survivor is the base revision's ``cmp_tid`` mutant).
+The whole runs above used the testbench before that sequence.
+
+Own checks on the second revision's databases all pass: scan shift through all 48 chains, the four-state reset check on RTL and netlists, flat timing (setup +51.1 ps, hold +13.8 ps), skew across the levels 27.1 ps (slow) and 21.6 ps (fast), SLVT 1.0% and 0.2%, channels 11.958 um.
+``make compare-revisions`` passes: top pins with shapes, layers and order, die and core outlines at both levels, partition places and every SRAM's place are those of the base revision.
+
+Bank clock pins
+---------------
+
+The base top, laid out again after the wrapper move, failed the own skew check across the levels (33.0 ps against 30 ps).
+Its registers that face a bank are clocked 33 to 44 ps before the bank's port registers.
+A change to the ECO stage that hung each bank's clock pin on the net above its leaf buffer took the base top to 27.5 ps, but took this revision's top from 27.1 to 38.8 ps: the net above the leaf buffers reaches the west banks later than their leaf buffer did.
+The change was reverted, and both revisions were rebuilt to the databases signed off above.
+The bank's timing view gives a clock tree path of 164.5 ps (base) and 198.4 ps (second revision) at a sharp clock, against a mean latency to the port registers of 210.4 ps and 244.8 ps on the routed banks; the top's tree balances to the view, which is what leaves the bank side late.

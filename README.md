@@ -5,50 +5,63 @@ For each snooping transaction it takes the directory's request, counts the ackno
 The top `zorilla_rsp` holds four copies of the hardened partition `collector_bank` (48 tracker entries and two 64x256 SRAMs each), a 2x4 response crossbar, the completion packer with a 64-flit SRAM buffer, AHB-Lite registers and a 576-bit pass-through.
 It is built on ASAP7 for 800 MHz at the SS corner (0.63 V, 100 C).
 
-![The routed top's spine between the two bank columns](runs/zorilla_rsp_routed.png)
+![The routed top: four banks in two columns, the spine between them with the flit-buffer SRAMs at its south end, and the pass-through crossing at mid-height](runs/zorilla_rsp_whole.png)
+
+Two revisions are delivered.
+The base revision is the block as first planned.
+The second revision adds early data completion (the data completion leaves as soon as only read-only sharers still owe acknowledgments, and a final acknowledgment follows), built as an ECO on the frozen base revision: the same top outline, pins, bank places and SRAMs, with its RTL and testbench changes as patches in eco/.
+The second revision depends on a link ordering rule that awaits approval; without it the base revision ships.
 
 ## Targets and results
 
-The RTL is frozen at commit dd4d42b (the top's reset and credit start changed after the second review of the plan; the bank's RTL is that of 29a8211), and every figure below comes from that RTL, with the bank's layout from the flow of commit 108e69a (which the flow of 7f9c4b2 rebuilds byte for byte) and the top's from commit 7f9c4b2.
-Sign-off figures come from the sign-off command's runs named in the last column (records in runs/).
+The base revision's RTL is that of commit 3815d4c (frozen at dd4d42b, then the reset bypass moved behind a wrapper with its netlist proved equal).
+The second revision is that RTL with eco/revb/rtl.patch.
+Figures come from the sign-off command's runs named in the last column and the project's own checks, on the layouts that the flow of commit 3008e17 builds (records in runs/).
 Figures on paths through an SRAM rest on the kit's typical-only SRAM view and are estimates.
 
-| Target | Limit | collector_bank | zorilla_rsp | Run |
-|---|---|---|---|---|
-| Setup slack, every mode, slow corner | at least 0 at 1.25 ns | +139.9 ps | +154.3 ps | bank_signoff2, top_signoff3 |
-| Hold slack, every mode, fast corner | at least 0 | +12.7 ps | +12.7 ps | bank_signoff2, top_signoff3 |
-| Static IR drop per rail | 1.5% per level | 0.15% | 1.05% VDD, 1.16% VSS | bank_signoff2, top_signoff3 |
-| Clock slew at the typical corner, skew, port-register skew | 60 ps, 30 ps | 39.6 ps, 14.8 ps, 6.5 ps | 33.7 ps, 14.2 ps, 7.9 ps (own check across the levels: 22.0 ps) | bank_signoff2, top_signoff3, own checks |
-| Slew, capacitance and fanout | Liberty and constraints | pass | pass | bank_signoff2, top_signoff3 |
-| DRC and LVS | no class beyond a stock block's | pass | pass | bank_signoff2, top_signoff3 |
-| Responses per cycle | at least 1.98 | 2.000 | 2.000 | testbench workload run |
-| Flits per cycle, also after a credit gap | at least 0.99 | 1.000 | 1.000 | testbench workload and nocredit runs |
-| Completion latency | at most 12 cycles | 10 | 10 | testbench workload run |
-| Coverage, lines and branches | 90% | 100%, 98.1% | 100%, 99.5% | bank_signoff2, top_signoff3 |
-| Mutants caught | 26 of 30 and 14 of 20 | pass | pass | bank_signoff2, top_signoff3 |
-| SLVT share | at most 25% of cells | 0.3% | 1.7% | own check, final databases |
-| Partition starting utilization | 51% | 50.8% | | own check |
-| Channels between banks | at most 12 um | | 11.958 um | own check |
-| Flat timing across the levels, every mode, both corners | at least 0 | | setup +115.2 ps, hold +13.1 ps | own check, final databases |
-| Size | about 22,000 and 16,000 cells (estimates) | 21,986 synthesized | 29,842 synthesized, 117,734 over all levels | runs/cell_counts.rst, top_signoff3 |
-| Power in the workload run | none | 16.7 mW | 97.2 mW | bank_signoff2, top_signoff3 |
+| Target | Limit | Base: collector_bank | Base: zorilla_rsp | Second revision: collector_bank | Second revision: zorilla_rsp | Runs |
+|---|---|---|---|---|---|---|
+| Setup slack, every mode, slow corner | at least 0 at 1.25 ns | +139.9 ps | +137.0 ps | +126.0 ps | +116.5 ps | bank_signoff3, top_signoff4, revb_bank_signoff2, revb_top_signoff1 |
+| Hold slack, every mode, fast corner | at least 0 | +12.7 ps | +13.6 ps | +13.2 ps | +10.7 ps | the same |
+| Static IR drop per rail | 1.5% per level | 0.15% | 1.05% VDD, 1.16% VSS | 0.15% | 1.11% VDD, 1.22% VSS | the same |
+| Clock slew at the typical corner, skew, port-register skew | 60 ps, 30 ps | 39.6, 14.8, 6.5 ps | 38.0, 18.0, 7.6 ps | 39.5, 26.1, 9.7 ps | 34.4, 13.9, 7.7 ps | the same |
+| Slew, capacitance and fanout; DRC and LVS (no class beyond a stock block's) | Liberty and constraints | pass | pass | pass | pass | the same |
+| Die area (outline frozen at RTL freeze) | 10,450 and 77,170 um2 | 10,449 um2 | 77,170 um2 | 10,449 um2 | 77,170 um2 | the same |
+| Frozen outline, top pins and order, macro and tap placement | unchanged | | | pass | pass | revb runs; `make compare-revisions` |
+| Responses per cycle | at least 1.98 | 2.000 | 2.000 | 2.000 | 2.000 | testbench workload run |
+| Flits per cycle, also after a credit gap | at least 0.99 | 1.000 | 1.000 | 1.000 | 1.000 | testbench workload and nocredit runs |
+| Completion latency | at most 12 cycles | 10 | 10 | 10 | 10 | testbench workload run |
+| Early data latency (second revision) | at most 12 cycles | | | 10 | 10 | testbench workload run |
+| Coverage, lines and branches | 90% | 100%, 98.1% | 100%, 99.5% | 100%, 98.3% | 100%, 99.5% | sign-off runs |
+| Mutants caught, general and control | 85% of 30 and 70% of 20 | 30, 19 | 30, 19 | 28, 19 (30, 19 with the full-bank sequence of the final testbench) | 30, 20 | sign-off runs |
+| SLVT share | at most 25% of cells | 0.3% | 0.9% | 1.0% | 0.2% | own checks, final databases |
+| Partition starting utilization | 51% (second revision: about 55% expected) | 50.8% | | 60.1%, measured, not a limit | | own utilization script |
+| Channels between banks | at most 12 um | | 11.958 um | | 11.958 um | own check |
+| Flat timing across the levels, every mode, both corners | at least 0 | | setup +123.7 ps, hold +13.1 ps | | setup +51.1 ps, hold +13.8 ps | own check, final databases |
+| Clock skew across the levels | 30 ps | | **33.0 ps, open** (fast corner 23.2 ps) | | 27.1 ps | own check |
+| Count loop slack, func, slow corner | at least 0 (62.5 ps kept for the second count) | +195.4 ps | | +165.9 ps | | sign-off runs' endpoint slacks |
+| Size | about 22,000 and 16,000 cells (estimates) | 21,986 synthesized | 29,836 synthesized, 117,734 over all levels | 25,814 synthesized | 29,862 synthesized, 133,072 over all levels | sign-off runs, runs/cell_counts.rst |
+| Power in the workload run | none | 16.7 mW | 96.3 mW | 17.7 mW | 100.1 mW | sign-off runs |
 
 ## Status
 
 Closed:
-- the specification (doc/specification.rst, doc/interface.rst), the review table with the cases of the second review (DR-13 to DR-16), the two protocol models and the integration notes;
-- the full RTL of both levels, frozen at dd4d42b, with `N_ENTRIES` at 48;
-- the self-checking testbench with its reference model, twelve runs in Verilator and the simulator, coverage and mutants at both levels;
-- constraints by mode, and the flow from synthesis through scan, clock tree, routing, ECO and GDS at both levels;
-- `collector_bank`: SIGNOFF PASS (bank_signoff2, runs/bank_routing.rst);
-- `zorilla_rsp`: SIGNOFF PASS, recorded in runs/signoff.csv (top_signoff3, runs/top_signoff.rst);
-- the project's own checks: scan shift through every chain, the four-state reset check, flat timing, utilization, channels, SLVT share and port-register skew (runs/second_review.rst);
-- `make signoff` from a clean clone of commit 2b0d268: both levels built to GDS (their databases equal, byte for byte, to those behind the figures above), SIGNOFF PASS at both levels and every own check passing, in 75 minutes on eight cores;
-- `.ci/run` whole on a fresh clone with an empty home and no other checkout beside it, commit e4bba62: passed in 563 s.
+- the specification, interface page, review table (with the second revision's review, DR-17 to DR-26), protocol models of both revisions (`make model`, all twelve runs pass) and integration notes;
+- the base revision's RTL, frozen at dd4d42b with the reset bypass then moved behind a wrapper (3815d4c, netlist proved equal), and its layout at both levels;
+- `collector_bank`, base revision: SIGNOFF PASS with `--record` (bank_signoff3), with the frozen outline as a goal;
+- `zorilla_rsp`, base revision: SIGNOFF PASS with `--record` (top_signoff4), with the frozen outline as a goal;
+- the second revision (early data completion) as an ECO: RTL and testbench patches in eco/, a floorplan taken from the frozen databases and checked item by item, SIGNOFF PASS at both levels with `--record` and the frozen checks (revb_bank_signoff2, revb_top_signoff1), every own check passing, and `make compare-revisions` showing identical top pins, outlines, partition places and SRAM placement;
+- the five worst paths of each mode at both levels of both revisions, and the count loop's slack (runs/worst_paths.rst);
+- a second draw of DRC windows at both levels (runs/base_closure.rst);
+- `make handoff`, which writes the hand-off views of both revisions, and the committed pin order of the frozen top (views/).
 
 Open:
-- The second revision (early data completion) has not been started; its ordering rule (DR-15) is in the specification and its cases in the verification page's test plan.
-- The three mutant survivors of the verification page are not caught.
+- The base top's own skew check across the levels reads 33.0 ps against 30 ps at the slow corner (signoff/pending). The bank's timing view gives a clock tree path about 46 ps shorter than the routed bank's latency to its port registers, so the top's tree clocks the bank side late. The base revision is therefore not signed off on this own check; the sign-off command itself passes.
+- Release 1.0 is not made: `make signoff` has not yet passed from a clean checkout with both revisions, and `signoff run --release` has not been run, which the open item above would fail.
+- The second revision's sign-off runs used the testbench before its full-bank sequence (ad07417); that sequence passed the design, bench and mutant checks of the second revision's bank (30 of 30 and 19 of 20 caught), but the whole runs have not been repeated with it.
+- The second revision's bank starts at 60.1% utilization, against the requirements' estimate of about 55%, because most of what it adds is flops (DR-24); it is measured, and routed clean in the frozen outline.
+- Mutant survivors that no port shows: the bank's `cmp_tid` loaded while `cmp_valid` is low, and a field clock gate's reset term (verification page).
+
 
 ## Building and testing
 
@@ -56,8 +69,10 @@ The test command is
 
     make ci
 
-It runs the sign-off command's design, testbench, coverage and mutant checks on both levels, and the bank through placement with its floorplan check, the flow's bad-input cases, the equivalence proof and early sign-off of both levels.
-`make all` places both levels, `make signoff` builds both levels to GDS and runs the sign-off command and the project's own checks, `make own-checks` runs the own checks alone, `make bench-sim` runs the testbench's runs in the four-state simulator, `make route-cases` shows the global-route gate stopping on a bad input, and `make model` runs the protocol models (all outside CI; `make model` installs Debian's `rumur`).
+It runs the sign-off command's design, testbench, coverage and mutant checks on both levels, the second revision's design and testbench checks at both levels, and the bank through placement with its floorplan check, the flow's bad-input cases, the equivalence proof and early sign-off of both levels.
+`make all` places both levels.
+`make signoff` builds both levels of both revisions to GDS, runs the sign-off command on the four configurations, the project's own checks on both revisions and the comparison of the two revisions (`SIGNOFF_FLAGS=--release` gives the release bars).
+`make revb-TARGET` runs a flow target on the second revision (for example `make revb-gds-top`), `make handoff` writes the hand-off views of both revisions, `make own-checks` runs the own checks alone, `make compare-revisions` and `make compare-cases` compare the revisions and show the comparison failing on bad copies, `make bench-sim` runs the testbench's runs in the four-state simulator, `make route-cases` shows the global-route gate stopping on a bad input, and `make model` runs the protocol models of both revisions (all outside CI; `make model` installs Debian's `rumur`).
 
 The project needs the sign-off command `signoff`, OpenROAD, Verilator, KLayout and the ASAP7 platform of the installed flow scripts, and the synthesis, place-and-route, simulation and equivalence tools listed with their versions in tools/README.rst.
 `build/` holds every result and can be a link to a cache folder.
@@ -67,9 +82,11 @@ The project needs the sign-off command `signoff`, OpenROAD, Verilator, KLayout a
 - doc/specification.rst: the plan with floorplan, clocking and derived sizes
 - doc/interface.rst: ports, registers and behaviour, to verify from
 - doc/design_review.rst: the review table
-- doc/model.rst: the protocol models
+- doc/model.rst: the protocol models of both revisions
 - doc/verification.rst: the testbench
 - doc/constraints.rst, doc/flow.rst: constraints and flow
 - doc/checks.rst: the project's own checks
 - doc/integration.rst: integration notes
-- runs/: the run table, the run records and the sign-off figures
+- eco/: the second revision's patches and floorplan scripts
+- views/: the frozen top's pin order
+- runs/: the run table, the run records (runs/base_closure.rst, runs/second_revision.rst, runs/worst_paths.rst among them) and the sign-off figures
