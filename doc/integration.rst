@@ -106,3 +106,17 @@ Scan
 Bits 8k to 8k+7 are the chains of bank *k*, bits 32 to 38 the top's chains on ``clk``, and bit 39 its chain on ``hclk``.
 Shift with ``scan_en`` and ``test_mode`` high, capture with ``scan_en`` low and ``test_mode`` high.
 The flops of the reset synchronizers that have an asynchronous clear are not on the chains.
+
+Second revision
+---------------
+
+The second revision (early data completion) is handed off beside the base revision and can replace it without a change to the chip's floorplan.
+Its top has the base revision's outline, pins with their shapes, layers and order, bank places and flit-buffer SRAMs, so ``views/zorilla_rsp_pins.csv`` serves both.
+Its clocks, resets, port budgets, IR-drop shares, supply pins and scan chains are those of the base revision.
+
+At the ports it differs only in what the interface page gives in its section on the second revision: completion headers of kinds 2 (final acknowledgment) and 3 (early data completion), a TID that stays live until its final completion has left, ID 0x5A52_0002, and COMPLETIONS counting each header of a split transaction.
+The link layer must accept the early data completion before the final acknowledgment, which is the ordering rule that the second revision depends on.
+If that rule is not approved, the base revision's views are used.
+
+Inside the top, the bank of the second revision has one more pin (``cmp_split``), and some of its pins may lie elsewhere than in the base revision, so the bank's views of the two revisions must not be mixed.
+The second revision's views are in ``build/handoff/revb/``, written by the same ``make handoff`` from ``build/revb/``.

@@ -83,8 +83,26 @@ Own checks on the second revision's databases all pass: scan shift through all 4
 Bank clock pins
 ---------------
 
-The base top, laid out again after the wrapper move, failed the own skew check across the levels (33.0 ps against 30 ps).
-Its registers that face a bank are clocked 33 to 44 ps before the bank's port registers.
-A change to the ECO stage that hung each bank's clock pin on the net above its leaf buffer took the base top to 27.5 ps, but took this revision's top from 27.1 to 38.8 ps: the net above the leaf buffers reaches the west banks later than their leaf buffer did.
-The change was reverted, and both revisions were rebuilt to the databases signed off above.
-The bank's timing view gives a clock tree path of 164.5 ps (base) and 198.4 ps (second revision) at a sharp clock, against a mean latency to the port registers of 210.4 ps and 244.8 ps on the routed banks; the top's tree balances to the view, which is what leaves the bank side late.
+The base top, laid out again after the wrapper move, failed the own skew check across the levels (33.0 ps against 30 ps at the slow corner).
+In both revisions the top's registers that face a bank are clocked 33 to 44 ps before the bank's port registers (means per bank copy, base top: 322 to 329 ps against 360 to 367 ps).
+The tree builder drives each bank's clock pin from a branch near its root, about 135 ps ahead of its registers, which is the bank view's shortest clock tree path, while the bank's port registers sit near its longest (164.5 ps in the view, 166.4 ps measured on the routed bank with the view's constraints).
+The second revision's top happens to pass (27.1 ps), and the base top does not.
+
+.. list-table:: Attempts, own skew check at the slow corner
+   :header-rows: 1
+
+   * - Attempt
+     - Base top
+     - Second revision's top
+   * - as signed off
+     - 33.0 ps
+     - 27.1 ps
+   * - ECO stage hangs each bank pin on the net above its leaf buffer
+     - 27.5 ps
+     - 38.8 ps (the net above reaches the west banks late)
+   * - bank views whose shortest clock tree path is the port registers' mean latency
+     - 29.1 ps
+     - 31.4 ps (the offset of 33 to 38 ps is unchanged, so the tree builder does not balance the bank pins by the view)
+
+Both changes were reverted, and both revisions were rebuilt to the databases signed off above.
+The item stays open in the pending list. The next attempt is to hang each bank's clock pin, after the tree is built, on the clock net whose arrival is the mean of the facing registers less the bank's port-register latency, as the flow already does for the SRAMs.

@@ -56,7 +56,7 @@ Closed:
 - `make handoff`, which writes the hand-off views of both revisions, and the committed pin order of the frozen top (views/).
 
 Open:
-- The base top's own skew check across the levels reads 33.0 ps against 30 ps at the slow corner (signoff/pending). The bank's timing view gives a clock tree path about 46 ps shorter than the routed bank's latency to its port registers, so the top's tree clocks the bank side late. The base revision is therefore not signed off on this own check; the sign-off command itself passes.
+- The base top's own skew check across the levels reads 33.0 ps against 30 ps at the slow corner (signoff/pending). The tree builder clocks each bank's pin from a branch near its root, so the bank's port registers lie 33 to 44 ps after the top's registers that face them; two attempts to fix it passed one revision and failed the other (runs/second_revision.rst). The base revision is therefore not signed off on this own check; the sign-off command itself passes.
 - Release 1.0 is not made: `make signoff` has not yet passed from a clean checkout with both revisions, and `signoff run --release` has not been run, which the open item above would fail.
 - The second revision's sign-off runs used the testbench before its full-bank sequence (ad07417); that sequence passed the design, bench and mutant checks of the second revision's bank (30 of 30 and 19 of 20 caught), but the whole runs have not been repeated with it.
 - The second revision's bank starts at 60.1% utilization, against the requirements' estimate of about 55%, because most of what it adds is flops (DR-24); it is measured, and routed clean in the frozen outline.
