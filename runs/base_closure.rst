@@ -31,6 +31,10 @@ The bank's netlist did not change and its layout was rebuilt byte for byte.
      - +130.8 ps
      - +13.9 ps
 
+The own skew check across the levels failed on this layout: 33.0 ps from the mean at the slow corner against 30 ps (22.0 ps on the layout before the wrapper move).
+It stays open in the pending list, and the two attempts to close it are in the second revision's run record (Bank clock pins), since each passed one revision's top and failed the other's.
+Every other own check passes on the final databases: flat timing (setup +123.7 ps, hold +13.1 ps), scan shift through all 48 chains, the four-state reset check, SLVT 0.3% and 0.9%, channels 11.958 um, utilization 50.8%, and the comparison with the second revision.
+
 Sign-off
 --------
 

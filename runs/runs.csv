@@ -37,3 +37,4 @@ revb_bank_signoff1,collector_bank,3815d4c+rtl.patch,sign-off,126.0,0.0,13.2,,0,5
 revb_bank_signoff2,collector_bank,3815d4c+rtl.patch,signed off,126.0,0.0,13.2,99 (0 short of tracks),0,5336.5,33577,84.7,SIGNOFF PASS with --record; frozen outline and placement; mutants 28 of 30 (two survivors later caught by the full-bank sequence)
 revb_top_signoff1,zorilla_rsp,3815d4c+rtl.patch,signed off,116.5,0.0,10.7,607 over the reserve; 0 short of tracks,0,7451.1,49424,,SIGNOFF PASS with --record; frozen outline pins pin order placement; IR VDD 1.11% VSS 1.22%; 133072 cells over all levels
 skew_trial,zorilla_rsp,3815d4c,ECO trial,113.1,0.0,14.4,,0,7695.8,54788,,bank clock pins above their leaf buffers: own skew 27.5 ps on the base top but 38.8 ps on the second revision's; reverted
+skew_trial2,both,3815d4c,routed and ECO,169.8,0.0,12.9,,0,7467.8,50634,,bank views with the shortest clock tree path set to the port registers' latency: own skew 29.1 ps on the base top but 31.4 ps on the second revision's (offset unchanged); reverted

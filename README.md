@@ -54,6 +54,7 @@ Closed:
 - the five worst paths of each mode at both levels of both revisions, and the count loop's slack (runs/worst_paths.rst);
 - a second draw of DRC windows at both levels (runs/base_closure.rst);
 - `make handoff`, which writes the hand-off views of both revisions, and the committed pin order of the frozen top (views/).
+- `.ci/run` whole on a fresh clone of commit 3008e17 with an empty home, the second revision's testbench checks included: passed in 607 s.
 
 Open:
 - The base top's own skew check across the levels reads 33.0 ps against 30 ps at the slow corner (signoff/pending). The tree builder clocks each bank's pin from a branch near its root, so the bank's port registers lie 33 to 44 ps after the top's registers that face them; two attempts to fix it passed one revision and failed the other (runs/second_revision.rst). The base revision is therefore not signed off on this own check; the sign-off command itself passes.
