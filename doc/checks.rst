@@ -161,7 +161,8 @@ The second revision must keep the top's outline and pins, the partition outlines
 The order along an edge runs from west to east on the north and south edges and from south to north on the west and east edges (``scripts/pin_edges.tcl``).
 The check prints how many items it compared at each level and one ``difference`` line for every item that is missing, added or changed, with both values in microns.
 It fails on any difference, on a database that cannot be read, and on a base record that has nothing of a kind to compare.
-Until the second revision is built, it runs with the base databases on both sides, where it must pass.
+``make own-checks-revb`` runs the other checks on the second revision's databases and its patched sources: scan shift, the four-state reset check, flat timing, channels, SLVT share and skew.
+The second revision's starting utilization is measured with the same script and recorded, but it is not judged against the base revision's 51%, because its outline is the base revision's and its size follows from the logic it adds.
 
 Bad inputs
 ----------

@@ -161,6 +161,14 @@ Views of the bank
 The top reads the bank's LEF abstract and one Liberty view for each corner, each written in a session of its own from the routed bank, with extracted wires and the clock propagated.
 They are written from the bank's functional constraints without the ``set_driving_cell`` lines, because the timing model would add the input driver to every arc.
 
+Second revision
+---------------
+
+The second revision runs the same stages on a patched copy of the sources (``make revb-TARGET``, from ``eco/revb_layout.mk``), in ``build/revb``.
+Only its floorplan stage differs: ``eco/revb/frozen_floorplan.tcl`` writes the base floorplan's outline, macro places, taps, blockages and pin shapes to a Tcl file, and ``eco/revb/floorplan.tcl`` builds the second revision's floorplan from it.
+The tap command runs as in the base revision and is checked cell by cell against the frozen taps, the frozen pins are recreated from their exact shapes and locked, and a pin that the base revision lacks (the bank's ``cmp_split``) is placed on the edge of the frozen clock pin.
+``eco/revb/frozen_start.tcl`` writes the frozen floorplan without its unplaced cells as the start of the sign-off command's frozen check.
+
 Scan
 ----
 
