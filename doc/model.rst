@@ -614,9 +614,20 @@ Bench tests, second revision
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Each counterexample above and each case where early data meets another event
-becomes a testbench sequence of the second revision. Cycles are counted from
-the first request of each case, and ``n`` is the cycle of beat 1 of the
-owner's data.
+is meant to become a testbench sequence of the second revision. Cycles are
+counted from the first request of each case, and ``n`` is the cycle of beat 1
+of the owner's data.
+
+The second revision's testbench covers EARLY, DR15A and DR15B (the DR-15
+sequences of the chain run, on one line and on separate lines), CHAIN3 (the
+second DR-15 sequence, whose third request is taken after the early data has
+left), AWAIT2 (the last update from 3 cycles before to 3 after the data), RACE
+(the last read-only acknowledgment from 6 cycles before to 14 after) and DUPB
+(the errors run). LATEB and AWAIT are covered in part, by an update adding an
+agent that answers late and by the DR-17 sequence, but not with the update in
+the cycle of the data; DR15C's sweep of the second request around the early
+data's selection is not in the testbench. Both are listed as misses on the
+verification page.
 
 ====== ========================================================== ==============================
 Case   Sequence                                                   Expected

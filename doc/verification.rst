@@ -514,6 +514,7 @@ Over the twelve runs of the testbench before these cases were added, Verilator's
 Not covered
 -----------
 
+- Two cases of the second revision's protocol models (protocol models page): a late update that adds an agent in the same cycle as the owner's data (both counts taking both steps at once), and a request to the line swept around the cycle in which its predecessor's early data is selected. Each is covered only in part by other sequences.
 - STATUS bit 0 in test mode, which the interface specification does not fix, and its fall at the fifth ``hclk`` edge after a rise of ``rst_n`` within the recovery time, which a simulation without timing never shows.
 - Scan: ``scan_en`` and ``scan_in`` are held low and ``scan_out`` is not checked, so that the same bench runs on the stitched netlist. ``test_mode`` is high only in the test-mode resets of the reset run.
 - Saturation of ERR_UNKNOWN, ERR_DUPLICATE and ERR_OWNER (only ERR_HEADER is driven to 65,535) and the wrap of COMPLETIONS.
