@@ -623,11 +623,11 @@ sequences of the chain run, on one line and on separate lines), CHAIN3 (the
 second DR-15 sequence, whose third request is taken after the early data has
 left), AWAIT2 (the last update from 3 cycles before to 3 after the data), RACE
 (the last read-only acknowledgment from 6 cycles before to 14 after) and DUPB
-(the errors run). LATEB and AWAIT are covered in part, by an update adding an
-agent that answers late and by the DR-17 sequence, but not with the update in
-the cycle of the data; DR15C's sweep of the second request around the early
-data's selection is not in the testbench. Both are listed as misses on the
-verification page.
+(the errors run), LATEB (an update adding an agent that is not read-only from
+3 cycles before the data's second beat to 3 after, in the late run) and DR15C
+(a data-less request to the line offered 0 to 8 cycles after one that sends
+early data, in the chain run). AWAIT is covered in part, by an update adding an
+agent that answers late and by the DR-17 sequence.
 
 ====== ========================================================== ==============================
 Case   Sequence                                                   Expected

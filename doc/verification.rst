@@ -290,9 +290,9 @@ ID must read 0x5A52_0002 and COMPLETIONS must equal the number of headers.
    * - Run
      - Sequences added
    * - ``test=chain``
-     - T1 and T2 on one line, T2 chained behind T1 while T1's owner still owes its response, and T2's owner sending both beats while a read-only sharer of T2 still owes; no completion of T2 may leave before T1's final completion (DR-15, first case). T1 with its early data sent and its final acknowledgment owed; T2 chained behind it must not complete before T1's final completion, and a request for the line taken after T1's early data left must still chain behind T1 (DR-15, second case). The same two cases on different lines, where early data must leave at once. Three requests on one line with the second split and the first and third not, the second's data sent from 5 cycles before to 5 cycles after the first's last response
+     - T1 and T2 on one line, T2 chained behind T1 while T1's owner still owes its response, and T2's owner sending both beats while a read-only sharer of T2 still owes; no completion of T2 may leave before T1's final completion (DR-15, first case). T1 with its early data sent and its final acknowledgment owed; T2 chained behind it must not complete before T1's final completion, and a request for the line taken after T1's early data left must still chain behind T1 (DR-15, second case). The same two cases on different lines, where early data must leave at once. Three requests on one line with the second split and the first and third not, the second's data sent from 5 cycles before to 5 cycles after the first's last response; a data-less request to the line offered 0 to 8 cycles after one that sends early data, so that it is matched around the cycle in which that early data is selected (model case DR15C), on every bank
    * - ``test=late``
-     - early data with no update, and with ``dir_late`` held back until the update with ``upd_last``; that update taken at offsets from -3 to +3 cycles from beat 1 of the owner's data, which by the latency table of the specification puts it before, in and after the cycle in which early data could first be selected; an update adding an agent that is not read-only and one adding only agents that answer at once; the owner and an added agent each still owing a response, with no early data allowed; the case of design review DR-17, a response ahead of the update that names it while an agent of an earlier update still owes, with no early data allowed; an update adding an agent after the early data completion has left, against the directory's rules, with the final acknowledgment waiting for that agent; the last read-only acknowledgment from 6 cycles before to 14 cycles after beat 1 of the owner's data, the offsets spread over the four banks, where the ending is free near the data but one answered 6 cycles ahead must end with one data completion and one answered 14 cycles after must be split
+     - early data with no update, and with ``dir_late`` held back until the update with ``upd_last``; that update taken at offsets from -3 to +3 cycles from beat 1 of the owner's data, which by the latency table of the specification puts it before, in and after the cycle in which early data could first be selected; an update adding an agent that is not read-only and one adding only agents that answer at once; the owner and an added agent each still owing a response, with no early data allowed; an update adding an agent that is not read-only from 3 cycles before the data's second beat to 3 after (model case LATEB), so that both counts take both steps in one cycle; the case of design review DR-17, a response ahead of the update that names it while an agent of an earlier update still owes, with no early data allowed; an update adding an agent after the early data completion has left, against the directory's rules, with the final acknowledgment waiting for that agent; the last read-only acknowledgment from 6 cycles before to 14 cycles after beat 1 of the owner's data, the offsets spread over the four banks, where the ending is free near the data but one answered 6 cycles ahead must end with one data completion and one answered 14 cycles after must be split
    * - ``test=full``
      - every entry of every bank split, one bank at a time. The bank is filled with as many requests as it has entries, each with an owner, a read-only sharer that answers at once and one whose acknowledgment is held. The owners' data is held until the bank is full, so that no entry is freed and used again before all are in use, whatever order the bank allocates them in, and LIVE is read with the bank full. Each held acknowledgment is released once its transaction's early data flit has left, and every transaction must end split. The 12-cycle bound does not apply, because the bank's 96 completions share its two packer credits, so the wait is bounded by the bank's completion rate instead: ready entries are chosen round-robin, so at most the 47 other entries go first, and each credit is taken to return within the 12 cycles of an uncontended completion, which is one completion every 6 cycles. With 16 cycles for a beat held behind the other port's beats, each early data flit must leave within 12 + 16 + 47 x 6 = 310 cycles of beat 1 of the owner's data, and each final acknowledgment within 310 cycles of the held acknowledgment on its port. On the second revision's RTL each bank sent its 96 completions in 321 cycles, the early data flits at most 89 cycles after the data and the final acknowledgments at most 156 cycles after the last response
    * - ``test=errors``
@@ -514,7 +514,6 @@ Over the twelve runs of the testbench before these cases were added, Verilator's
 Not covered
 -----------
 
-- Two cases of the second revision's protocol models (protocol models page): a late update that adds an agent in the same cycle as the owner's data (both counts taking both steps at once), and a request to the line swept around the cycle in which its predecessor's early data is selected. Each is covered only in part by other sequences.
 - STATUS bit 0 in test mode, which the interface specification does not fix, and its fall at the fifth ``hclk`` edge after a rise of ``rst_n`` within the recovery time, which a simulation without timing never shows.
 - Scan: ``scan_en`` and ``scan_in`` are held low and ``scan_out`` is not checked, so that the same bench runs on the stitched netlist. ``test_mode`` is high only in the test-mode resets of the reset run.
 - Saturation of ERR_UNKNOWN, ERR_DUPLICATE and ERR_OWNER (only ERR_HEADER is driven to 65,535) and the wrap of COMPLETIONS.
