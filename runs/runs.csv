@@ -38,3 +38,6 @@ revb_bank_signoff2,collector_bank,3815d4c+rtl.patch,signed off,126.0,0.0,13.2,99
 revb_top_signoff1,zorilla_rsp,3815d4c+rtl.patch,signed off,116.5,0.0,10.7,607 over the reserve; 0 short of tracks,0,7451.1,49424,,SIGNOFF PASS with --record; frozen outline pins pin order placement; IR VDD 1.11% VSS 1.22%; 133072 cells over all levels
 skew_trial,zorilla_rsp,3815d4c,ECO trial,113.1,0.0,14.4,,0,7695.8,54788,,bank clock pins above their leaf buffers: own skew 27.5 ps on the base top but 38.8 ps on the second revision's; reverted
 skew_trial2,both,3815d4c,routed and ECO,169.8,0.0,12.9,,0,7467.8,50634,,bank views with the shortest clock tree path set to the port registers' latency: own skew 29.1 ps on the base top but 31.4 ps on the second revision's (offset unchanged); reverted
+bank_release,collector_bank,3815d4c,release run,139.9,0.0,12.7,as bank_signoff3,0,4470.0,28019,76.1,SIGNOFF PASS with --release (figures within the record 17 of 17)
+revb_bank_release,collector_bank,3815d4c+rtl.patch,release run,126.0,0.0,13.2,as revb_bank_signoff2,0,5336.5,33577,84.7,SIGNOFF PASS with --release and the final second-revision testbench; mutants 30 of 30 and 19 of 20
+fresh_signoff2,both,e1a7fab,make -k signoff from a clean clone,,,,,0,,,,base levels rebuilt byte for byte (final DEF) and SIGNOFF PASS at both with the record; second revision in progress at the time of writing

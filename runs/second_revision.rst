@@ -106,3 +106,17 @@ The second revision's top happens to pass (27.1 ps), and the base top does not.
 
 Both changes were reverted, and both revisions were rebuilt to the databases signed off above.
 The item stays open in the pending list. The next attempt is to hang each bank's clock pin, after the tree is built, on the clock net whose arrival is the mean of the facing registers less the bank's port-register latency, as the flow already does for the SRAMs.
+
+Release runs and a clean checkout
+---------------------------------
+
+Both banks passed whole runs with ``--release``, which hold every figure to ``runs/signoff.csv`` and allow nothing open::
+
+   SIGNOFF PASS collector_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults        (bank_release)
+   SIGNOFF PASS collector_bank_revb: 30 passed; not applicable: antenna, rebuilt, levels, faults          (revb_bank_release)
+
+The second revision's run used its final testbench; its mutant run caught 30 of 30 and 19 of 20, the survivor being the ``cmp_tid`` mutant that no port shows.
+
+``make -k signoff`` ran on a clean clone of commit e1a7fab with an empty home (fresh_signoff2).
+Both base levels were rebuilt with final DEF files byte for byte equal to those signed off here (the GDS files differ only in their headers), and both passed whole runs whose figures all lay within the record (17 of 17 and 18 of 18).
+``make handoff REVISIONS=base`` then wrote the base revision's hand-off views in that clone.

@@ -53,13 +53,14 @@ Closed:
 - the second revision (early data completion) as an ECO: RTL and testbench patches in eco/, a floorplan taken from the frozen databases and checked item by item, SIGNOFF PASS at both levels with `--record` and the frozen checks (revb_bank_signoff2, revb_top_signoff1), every own check passing, and `make compare-revisions` showing identical top pins, outlines, partition places and SRAM placement;
 - the five worst paths of each mode at both levels of both revisions, and the count loop's slack (runs/worst_paths.rst);
 - a second draw of DRC windows at both levels (runs/base_closure.rst);
-- `make handoff`, which writes the hand-off views of both revisions, and the committed pin order of the frozen top (views/).
+- `make handoff`, which writes the hand-off views of both revisions from their sign-off runs, and the committed pin order of the frozen top (views/); run for the base revision on a clean clone of e1a7fab;
+- `signoff run --release` on both banks: SIGNOFF PASS (bank_release, revb_bank_release, the latter with the final testbench of the second revision);
 - `.ci/run` whole on a fresh clone of commit 3008e17 with an empty home, the second revision's testbench checks included: passed in 607 s.
 
 Open:
 - The base top's own skew check across the levels reads 33.0 ps against 30 ps at the slow corner (signoff/pending). The tree builder clocks each bank's pin from a branch near its root, so the bank's port registers lie 33 to 44 ps after the top's registers that face them; two attempts to fix it passed one revision and failed the other (runs/second_revision.rst). The base revision is therefore not signed off on this own check; the sign-off command itself passes.
-- Release 1.0 is not made: `make signoff` has not yet passed from a clean checkout with both revisions, and `signoff run --release` has not been run, which the open item above would fail.
-- The second revision's sign-off runs used the testbench before its full-bank sequence (ad07417); that sequence passed the design, bench and mutant checks of the second revision's bank (30 of 30 and 19 of 20 caught), but the whole runs have not been repeated with it.
+- Release 1.0 is not made. `make signoff` on a clean clone of e1a7fab rebuilt both base levels byte for byte (final DEF) and gave SIGNOFF PASS at both base levels, with every figure within the record; the second revision's part of that run was still running when this page was last written (runs/second_revision.rst). `signoff run --release` has not been run on the two tops, and the open item above stands against the release.
+- The second revision's top was signed off whole (revb_top_signoff1) with the testbench before its last three sequences (the full-bank sequence, and the model cases LATEB and DR15C); the second revision's bank passed a whole `--release` run with them, and the top's design and bench checks pass with them.
 - The second revision's bank starts at 60.1% utilization, against the requirements' estimate of about 55%, because most of what it adds is flops (DR-24); it is measured, and routed clean in the frozen outline.
 - Mutant survivors that no port shows: the bank's `cmp_tid` loaded while `cmp_valid` is low, and a field clock gate's reset term (verification page).
 
