@@ -53,7 +53,7 @@ Closed:
 - the second revision (early data completion) as an ECO: RTL and testbench patches in eco/, a floorplan taken from the frozen databases and checked item by item, SIGNOFF PASS at both levels with `--record` and the frozen checks (revb_bank_signoff2, revb_top_signoff1), every own check passing, and `make compare-revisions` showing identical top pins, outlines, partition places and SRAM placement;
 - the five worst paths of each mode at both levels of both revisions, and the count loop's slack (runs/worst_paths.rst);
 - a second draw of DRC windows at both levels (runs/base_closure.rst);
-- `make handoff`, which writes the hand-off views of both revisions from their sign-off runs, and the committed pin order of the frozen top (views/); run for the base revision on a clean clone of e1a7fab;
+- `make handoff`, which writes the hand-off views of both revisions from their sign-off runs, and the committed pin order of the frozen top (views/); run whole for the base revision on a clean clone of e1a7fab and for the second revision on the databases signed off here;
 - `signoff run --release` on both banks: SIGNOFF PASS (bank_release, revb_bank_release, the latter with the final testbench of the second revision);
 - `.ci/run` whole on a fresh clone of commit 3008e17 with an empty home, the second revision's testbench checks included: passed in 607 s.
 
