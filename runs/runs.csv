@@ -40,4 +40,4 @@ skew_trial,zorilla_rsp,3815d4c,ECO trial,113.1,0.0,14.4,,0,7695.8,54788,,bank cl
 skew_trial2,both,3815d4c,routed and ECO,169.8,0.0,12.9,,0,7467.8,50634,,bank views with the shortest clock tree path set to the port registers' latency: own skew 29.1 ps on the base top but 31.4 ps on the second revision's (offset unchanged); reverted
 bank_release,collector_bank,3815d4c,release run,139.9,0.0,12.7,as bank_signoff3,0,4470.0,28019,76.1,SIGNOFF PASS with --release (figures within the record 17 of 17)
 revb_bank_release,collector_bank,3815d4c+rtl.patch,release run,126.0,0.0,13.2,as revb_bank_signoff2,0,5336.5,33577,84.7,SIGNOFF PASS with --release and the final second-revision testbench; mutants 30 of 30 and 19 of 20
-fresh_signoff2,both,e1a7fab,make -k signoff from a clean clone,,,,,0,,,,base levels rebuilt byte for byte (final DEF) and SIGNOFF PASS at both with the record; second revision in progress at the time of writing
+fresh_signoff2,both,e1a7fab,make -k signoff from a clean clone,,,,,0,,,,all four layouts rebuilt byte for byte (final DEF); SIGNOFF PASS on all four configurations within the record; own checks pass but the base top's skew (33.0 ps); exit 2 after 6879 s on 15 cores

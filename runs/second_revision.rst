@@ -119,4 +119,13 @@ The second revision's run used its final testbench; its mutant run caught 30 of 
 
 ``make -k signoff`` ran on a clean clone of commit e1a7fab with an empty home (fresh_signoff2).
 Both base levels were rebuilt with final DEF files byte for byte equal to those signed off here (the GDS files differ only in their headers), and both passed whole runs whose figures all lay within the record (17 of 17 and 18 of 18).
-``make handoff REVISIONS=base`` then wrote the base revision's hand-off views in that clone.
+The second revision's levels were rebuilt the same way (final DEF equal) and passed whole runs within the record (18 of 18 and 19 of 19)::
+
+   SIGNOFF PASS collector_bank_revb: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS zorilla_rsp_revb: 31 passed; not applicable: antenna, rebuilt, faults
+   FAIL clock skew slow: 33.0 ps from the mean at most, bound 30.0 ps      (base top, the open item)
+   PASS revisions: top pins, outlines, partitions and SRAM placement identical
+   rc=2 seconds=6879
+
+Every other own check passed on both revisions, so the run's only failure is the base top's skew across the levels.
+``make handoff REVISIONS=base`` then wrote the base revision's hand-off views in that clone, and ``make handoff REVISIONS=revb`` the second revision's in the working build.

@@ -59,7 +59,7 @@ Closed:
 
 Open:
 - The base top's own skew check across the levels reads 33.0 ps against 30 ps at the slow corner (signoff/pending). The tree builder clocks each bank's pin from a branch near its root, so the bank's port registers lie 33 to 44 ps after the top's registers that face them; two attempts to fix it passed one revision and failed the other (runs/second_revision.rst). The base revision is therefore not signed off on this own check; the sign-off command itself passes.
-- Release 1.0 is not made. `make signoff` on a clean clone of e1a7fab rebuilt both base levels byte for byte (final DEF) and gave SIGNOFF PASS at both base levels, with every figure within the record; the second revision's part of that run was still running when this page was last written (runs/second_revision.rst). `signoff run --release` has not been run on the two tops, and the open item above stands against the release.
+- Release 1.0 is not made. `make -k signoff` on a clean clone of e1a7fab with an empty home (115 minutes on 15 cores) rebuilt all four layouts with final DEF files byte for byte equal to those signed off here, gave SIGNOFF PASS on all four configurations with every recorded figure within the record, and passed every own check and the comparison of the revisions but the base top's skew (33.0 ps), so it exited with a failure. `signoff run --release` has not been run on the two tops, and the base top's open item stands against the release.
 - The second revision's top was signed off whole (revb_top_signoff1) with the testbench before its last three sequences (the full-bank sequence, and the model cases LATEB and DR15C); the second revision's bank passed a whole `--release` run with them, and the top's design and bench checks pass with them.
 - The second revision's bank starts at 60.1% utilization, against the requirements' estimate of about 55%, because most of what it adds is flops (DR-24); it is measured, and routed clean in the frozen outline.
 - Mutant survivors that no port shows: the bank's `cmp_tid` loaded while `cmp_valid` is low, and a field clock gate's reset term (verification page).
