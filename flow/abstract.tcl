@@ -12,7 +12,13 @@ if {$::env(VIEWS) eq "routed"} {
     set ::clock_tree_built 1
     read_constraints $::env(VIEWS_SDC)
     set_propagated_clock [all_clocks]
+    # the timer sees an extraction only once it is read back from a SPEF file; without that the views
+    # were timed with no wires at all, and their clock tree paths were some 45 ps short
     extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+    set spef [file rootname $::env(OUT)]_views_$corner.spef
+    write_spef $spef
+    read_spef $spef
+    file delete $spef
 } else {
     read_constraints $::env(VIEWS_SDC)
     estimate_parasitics -placement
