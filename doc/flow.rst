@@ -128,8 +128,9 @@ The SRAM clock pins are taken off the clock net while the tree is built, because
 Each SRAM then gets a buffer beside its clock pin, of the same cell as the nearest leaf buffer that only buffers separate from the clock port, and driven from the same net, so that it is clocked one level down like the flops.
 Joined straight to a leaf net, an SRAM took its leaf's flops to 62 ps of clock slew at the typical corner.
 The clock gates behind the root are balanced with the rest of the tree.
-At the top, each bank's clock pin is a sink of the tree, which the tree builder balances with the insertion delay that the bank's Liberty view gives for the bank's own tree (about 165 ps at the slow corner).
+At the top, each bank's clock pin is a sink of the tree, which the tree builder balances with the insertion delay that the bank's Liberty view gives for the bank's own tree (its clock tree paths run from 180 to 209 ps at the slow corner for the base revision's bank, with its extracted wires).
 The bank's port registers and the top's registers facing them are therefore clocked together, and the top's own tree reaches its flops about that much after the bank pins.
+Views timed without the bank's wires gave about 165 ps, and the top built on them clocked the bank's port registers 33 to 44 ps after the registers facing them (runs/second_revision.rst).
 Above the banks the top routes on M6 and M7 alone, because the bank's abstract covers M1 to M5 over its whole area.
 ``scan_en`` reaches its flops through the buffer tree that the legalization's repair builds on it.
 
@@ -159,6 +160,7 @@ Views of the bank
 -----------------
 
 The top reads the bank's LEF abstract and one Liberty view for each corner, each written in a session of its own from the routed bank, with extracted wires and the clock propagated.
+The extraction is written to SPEF and read back before the view is written, since the timer sees no wires until then; views written straight after the extraction, as before commit 7a0786b, had no wire delay in any arc.
 They are written from the bank's functional constraints without the ``set_driving_cell`` lines, because the timing model would add the input driver to every arc.
 
 Second revision

@@ -24,7 +24,7 @@ Nothing under ``build/handoff`` is committed.
    * - ``LEVEL.lef``
      - abstract for placement, with every layer in use blocked over the die
    * - ``LEVEL_slow.lib``, ``LEVEL_typical.lib``, ``LEVEL_fast.lib``
-     - timing model at the SS, TT and FF corners, each written in a session that loads only that corner, from the functional constraints without the input drivers
+     - timing model at the SS, TT and FF corners, each written in a session that loads only that corner, from the functional constraints without the input drivers, on the level's extracted wires (read back from SPEF; views written before commit 7a0786b had no wire delay in any arc and must not be used)
    * - ``LEVEL.v``
      - netlist of the routed level, without supply connections; the top's instantiates ``collector_bank``, whose netlist is in the bank's folder
    * - ``LEVEL.spef``

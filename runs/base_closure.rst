@@ -32,7 +32,8 @@ The bank's netlist did not change and its layout was rebuilt byte for byte.
      - +13.9 ps
 
 The own skew check across the levels failed on this layout: 33.0 ps from the mean at the slow corner against 30 ps (22.0 ps on the layout before the wrapper move).
-It stays open in the pending list, and the two attempts to close it are in the second revision's run record (Bank clock pins), since each passed one revision's top and failed the other's.
+It stayed open in the pending list through two attempts, each of which passed one revision's top and failed the other's (the second revision's run record, Bank clock pins).
+The third found the cause, bank views written with no wire delay, and closed it on both tops: 15.8 ps on the base top laid out again on the corrected views (commit 7a0786b), signed off as top_signoff5 (setup +152.8 ps, hold +14.0 ps).
 Every other own check passes on the final databases: flat timing (setup +123.7 ps, hold +13.1 ps), scan shift through all 48 chains, the four-state reset check, SLVT 0.3% and 0.9%, channels 11.958 um, utilization 50.8%, and the comparison with the second revision.
 
 Sign-off

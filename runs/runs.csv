@@ -41,3 +41,5 @@ skew_trial2,both,3815d4c,routed and ECO,169.8,0.0,12.9,,0,7467.8,50634,,bank vie
 bank_release,collector_bank,3815d4c,release run,139.9,0.0,12.7,as bank_signoff3,0,4470.0,28019,76.1,SIGNOFF PASS with --release (figures within the record 17 of 17)
 revb_bank_release,collector_bank,3815d4c+rtl.patch,release run,126.0,0.0,13.2,as revb_bank_signoff2,0,5336.5,33577,84.7,SIGNOFF PASS with --release and the final second-revision testbench; mutants 30 of 30 and 19 of 20
 fresh_signoff2,both,e1a7fab,make -k signoff from a clean clone,,,,,0,,,,all four layouts rebuilt byte for byte (final DEF); SIGNOFF PASS on all four configurations within the record; own checks pass but the base top's skew (33.0 ps); exit 2 after 6879 s on 15 cores
+top_signoff5,zorilla_rsp,3815d4c,signed off,152.8,0.0,14.0,241 over the reserve; 0 short of real tracks,0,7393.8,50126,69.1,SIGNOFF PASS with --record on bank views timed with their extracted wires (commit 7a0786b); IR VDD 1.05% VSS 1.16%; clock slew 39.7 ps; skew 20.5 ps; port-register skew 11.7 ps; own skew across the levels 15.8 ps slow 7.4 ps fast; 37 minutes on 7 cores
+revb_top_signoff2,zorilla_rsp,3815d4c+rtl.patch,signed off,157.4,0.0,4.5,182 over the reserve; 0 short of real tracks,0,7457.5,50410,69.2,SIGNOFF PASS with --record and the final testbench on bank views timed with their extracted wires (commit 7a0786b); frozen outline pins pin order placement 0 changes; IR VDD 1.11% VSS 1.22%; mutants 30 of 30 and 20 of 20; own skew across the levels 20.3 ps slow 12.1 ps fast; 39 minutes on 7 cores

@@ -105,7 +105,36 @@ The second revision's top happens to pass (27.1 ps), and the base top does not.
      - 31.4 ps (the offset of 33 to 38 ps is unchanged, so the tree builder does not balance the bank pins by the view)
 
 Both changes were reverted, and both revisions were rebuilt to the databases signed off above.
-The item stays open in the pending list. The next attempt is to hang each bank's clock pin, after the tree is built, on the clock net whose arrival is the mean of the facing registers less the bank's port-register latency, as the flow already does for the SRAMs.
+
+The cause lay in the bank's views.
+``flow/abstract.tcl`` extracted the routed bank but wrote the views without reading the extraction back, and the timer sees an extraction only from a SPEF file, so every arc of the views was timed with no wires.
+Timed on its extracted wires (the bank's ``11_eco.spef``), the base bank's port registers are clocked 210.4 ps after its clock pin on average (201.4 to 216.3 ps, ideal transition at the pin), against 166.4 ps without wires; the views' longest clock tree path was 164.5 ps.
+Flat timing of the signed-off base top read 219.4 ps from the pin to the port registers, which the bank alone gives at a transition of 35 ps or so at its pin.
+The top's tree builder had therefore balanced the bank pins some 45 ps short.
+
+From commit 7a0786b the views are written after the extraction is read back; their clock tree paths now run from 179.6 to 208.7 ps (base bank, slow corner, smallest transition).
+The bank layouts did not change (their stages stopped at an equal database); both tops were laid out again on the new views, and the tree builder then clocked both sides of each boundary together:
+
+.. list-table:: Own skew check across the levels, final databases with the extraction after the ECO stage
+   :header-rows: 1
+
+   * - Top
+     - Slow corner
+     - Fast corner
+     - Means per bank copy, slow corner
+   * - base revision
+     - 15.8 ps
+     - 7.4 ps
+     - 361.9 to 363.8 ps
+   * - second revision
+     - 20.3 ps
+     - 12.1 ps
+     - 397.4 to 402.5 ps
+
+Each mean covers a bank copy's port registers and the top's registers that face it.
+The bank pins are driven about as early as before (135 to 143 ps); the tree builder instead clocks the top's registers later, those facing a bank at 367 to 368 ps in the base top (324 to 329 ps before) and 402 to 407 ps in the second revision's (351 to 354 ps before), now 9 to 13 ps after the bank's port registers rather than 30 to 44 ps before them.
+A flow step that moved each bank clock pin, after the tree, to the clock net whose timed arrival best matched the facing registers less the port registers' latency was tried on the old views first and dropped: hanging a pin on a trunk net delayed the trunk's other sinks by 25 to 40 ps, and with the corrected views the tree builder's own choice was already within 10 ps of its target.
+The pending item is closed.
 
 Release runs and a clean checkout
 ---------------------------------

@@ -33,33 +33,33 @@ collector_bank_revb,wire_length_um,262327
 zorilla_rsp,bench_completion_latency_cycles,10
 zorilla_rsp,bench_flits_per_cycle,1
 zorilla_rsp,bench_responses_per_cycle,2
-zorilla_rsp,cell_area_um2,7569.08
+zorilla_rsp,cell_area_um2,7393.8
 zorilla_rsp,core_area_um2,75949.4
 zorilla_rsp,die_area_um2,77169.6
 zorilla_rsp,excepted_endpoints,1020
 zorilla_rsp,exceptions,24
-zorilla_rsp,hold_slack_ns,0.013612
+zorilla_rsp,hold_slack_ns,0.014015
 zorilla_rsp,max_delays_ns,1.25
 zorilla_rsp,period_ns,1.25
-zorilla_rsp,power_mw,96.3299
-zorilla_rsp,setup_slack_ns,0.136955
+zorilla_rsp,power_mw,95.7436
+zorilla_rsp,setup_slack_ns,0.152787
 zorilla_rsp,synth_cells,29836
 zorilla_rsp,timed_endpoints,78571
-zorilla_rsp,wire_length_um,935548
+zorilla_rsp,wire_length_um,932820
 zorilla_rsp_revb,bench_completion_latency_cycles,10
 zorilla_rsp_revb,bench_early_data_latency_cycles,10
 zorilla_rsp_revb,bench_flits_per_cycle,1
 zorilla_rsp_revb,bench_responses_per_cycle,2
-zorilla_rsp_revb,cell_area_um2,7451.08
+zorilla_rsp_revb,cell_area_um2,7457.45
 zorilla_rsp_revb,core_area_um2,75949.4
 zorilla_rsp_revb,die_area_um2,77169.6
 zorilla_rsp_revb,excepted_endpoints,1020
 zorilla_rsp_revb,exceptions,24
-zorilla_rsp_revb,hold_slack_ns,0.010681
+zorilla_rsp_revb,hold_slack_ns,0.004545
 zorilla_rsp_revb,max_delays_ns,1.25
 zorilla_rsp_revb,period_ns,1.25
-zorilla_rsp_revb,power_mw,100.127
-zorilla_rsp_revb,setup_slack_ns,0.116487
+zorilla_rsp_revb,power_mw,99.8138
+zorilla_rsp_revb,setup_slack_ns,0.157381
 zorilla_rsp_revb,synth_cells,29862
 zorilla_rsp_revb,timed_endpoints,78619
-zorilla_rsp_revb,wire_length_um,934182
+zorilla_rsp_revb,wire_length_um,932209

@@ -1,7 +1,7 @@
 Worst paths of the signed-off levels
 ====================================
 
-The tables below are made by ``scripts/worst_paths.py`` from the timing reports of the sign-off runs bank_signoff3 (``collector_bank``) and top_signoff4 (``zorilla_rsp``), both on the RTL of commit 3815d4c, and of the second revision's runs revb_bank_signoff2 and revb_top_signoff1.
+The tables below are made by ``scripts/worst_paths.py`` from the timing reports of the sign-off runs bank_signoff3 (``collector_bank``) and top_signoff5 (``zorilla_rsp``), both on the RTL of commit 3815d4c, and of the second revision's runs revb_bank_signoff2 and revb_top_signoff2; the two tops were laid out on the flow of commit 7a0786b.
 Each gives the five worst setup paths at the slow corner and the five worst hold paths at the fast corner of one mode, with extracted parasitics and the sign-off command's derates.
 Cells count the data path from the launching register or port to the capturing one, clock buffers left out.
 Paths that touch an SRAM rest on the kit's typical-only SRAM view and are estimates.
@@ -230,11 +230,10 @@ zorilla_rsp
 -----------
 
 The count loop lies inside the banks, whose timing views give the top only their port timing.
-The worst setup path of the top is the COMPLETIONS counter: the number of headers in a flit, from the flit queue, added into the 32-bit count of ``core_registers`` in one cycle (28 cells).
-The response port registers and the pass-through's first stage follow, each limited by its port budget.
-To run faster, the counter would take the flit's header count into a register first and add it a cycle later, which a count read through the crossing allows, and the response headers' map lookup would move behind the port register.
+On the layout built on bank views timed with their extracted wires (top_signoff5), the worst setup paths of the top run from the response header port ``rsp0_header[6]`` into the response ingress's select registers (7 cells), limited by the port budget; the COMPLETIONS counter (the number of headers in a flit added into the 32-bit count of ``core_registers`` in one cycle), worst on the earlier layout at +137.0 ps, is no longer among the five.
+To run faster, the response headers' map lookup would move behind the port register, and the counter would take the flit's header count into a register first and add it a cycle later, which a count read through the crossing allows.
 In the shift and capture modes the clock is 10 ns, and the worst paths are the crossings from ``hclk`` to ``clk``, bounded to one core period by the constraints.
-The worst hold paths start at the response data ports and at neighbouring registers of the response ingress and pass-through (scan links among the latter), repaired to the same margins.
+The worst hold paths run between neighbouring registers of the response crossbar and the packer's inputs, and within the directory ingress (2 cells each), repaired to the same margins.
 
 .. list-table:: func, setup at the slow corner
    :header-rows: 1
@@ -244,31 +243,31 @@ The worst hold paths start at the response data ports and at neighbouring regist
      - End
      - Cells
      - Unit
-   * - +137.0
-     - ``u_packer.u_flit_queue.headers_sent[0]$_SDFF_PP0_``
-     - ``u_core_registers.completions[27]$_SDFF_PP0_``
-     - 28
-     - completion packer to registers (clk)
-   * - +140.0
-     - ``u_packer.u_flit_queue.headers_sent[0]$_SDFF_PP0_``
-     - ``u_core_registers.completions[31]$_SDFF_PP0_``
-     - 29
-     - completion packer to registers (clk)
-   * - +141.2
-     - ``u_packer.u_flit_queue.headers_sent[0]$_SDFF_PP0_``
-     - ``u_core_registers.completions[29]$_SDFF_PP0_``
-     - 28
-     - completion packer to registers (clk)
-   * - +156.6
+   * - +152.8
      - ``rsp0_header[6]``
-     - ``u_response0.arrived_select[27]$_DFF_P_``
+     - ``u_response0.arrived_select[23]$_DFF_P_``
      - 7
      - port to response ingress
-   * - +158.8
-     - ``pass_in[465]``
-     - ``u_pass.first_stage[465]$_DFF_P_``
-     - 4
-     - port to pass-through
+   * - +156.4
+     - ``rsp0_header[6]``
+     - ``u_response0.arrived_select[24]$_DFF_P_``
+     - 7
+     - port to response ingress
+   * - +157.8
+     - ``rsp0_header[6]``
+     - ``u_response0.arrived_select[26]$_DFF_P_``
+     - 7
+     - port to response ingress
+   * - +158.0
+     - ``rsp0_header[6]``
+     - ``u_response0.arrived_select[25]$_DFF_P_``
+     - 7
+     - port to response ingress
+   * - +159.8
+     - ``rsp0_header[6]``
+     - ``u_response0.arrived_select[21]$_DFF_P_``
+     - 7
+     - port to response ingress
 
 .. list-table:: func, hold at the fast corner
    :header-rows: 1
@@ -278,31 +277,31 @@ The worst hold paths start at the response data ports and at neighbouring regist
      - End
      - Cells
      - Unit
-   * - +13.6
-     - ``rsp0_data[80]``
-     - ``u_response0.arrived_data[80]$_DFF_P_``
-     - 3
-     - port to response ingress
-   * - +13.8
-     - ``rsp0_data[119]``
-     - ``u_response0.arrived_data[119]$_DFF_P_``
-     - 3
-     - port to response ingress
    * - +14.0
-     - ``u_response1.arrived_data[168]$_DFF_P_``
-     - ``u_response0.arrived_data[54]$_DFF_P_``
+     - ``u_crossbar.bank_beat_data[26]$_DFF_P_``
+     - ``u_packer.g_input[0].u_input.second[97]$_DFF_P_``
      - 2
-     - response ingress
-   * - +14.5
-     - ``u_pass.pass_out[134]$_DFF_P_``
-     - ``u_pass.pass_out[523]$_DFF_P_``
-     - 2
-     - pass-through
-   * - +14.6
-     - ``u_directory.update[17]$_DFF_P_``
-     - ``u_directory.bank_request[38]$_DFF_P_``
+     - response crossbar to completion packer
+   * - +14.0
+     - ``u_directory.bank_request[74]$_DFF_P_``
+     - ``u_directory.update_select[18]$_DFF_P_``
      - 2
      - directory ingress
+   * - +14.1
+     - ``u_crossbar.bank_beat_data[48]$_DFF_P_``
+     - ``u_packer.g_input[0].u_input.second[91]$_DFF_P_``
+     - 2
+     - response crossbar to completion packer
+   * - +14.3
+     - ``u_packer.g_input[1].u_input.second[455]$_DFF_P_``
+     - ``u_packer.g_input[1].u_input.second[439]$_DFF_P_``
+     - 2
+     - completion packer
+   * - +14.3
+     - ``u_packer.g_input[2].u_input.second[496]$_DFF_P_``
+     - ``u_packer.g_input[2].u_input.second[430]$_DFF_P_``
+     - 2
+     - completion packer
 
 .. list-table:: shift, setup at the slow corner
    :header-rows: 1
@@ -312,30 +311,30 @@ The worst hold paths start at the response data ports and at neighbouring regist
      - End
      - Cells
      - Unit
-   * - +649.2
-     - ``u_ahb.access_index[1]$_DFFE_PP_``
-     - ``u_core_registers.access_read_data[0]$_DFFE_PP_``
-     - 10
-     - registers (hclk) to registers (clk)
-   * - +651.7
-     - ``u_ahb.access_index[1]$_DFFE_PP_``
-     - ``u_core_registers.completions[9]$_SDFF_PP0_``
+   * - +572.2
+     - ``u_ahb.access_index[3]$_DFFE_PP_``
+     - ``u_core_registers.u_unknown_errors.count[10]$_SDFF_PP0_``
      - 11
      - registers (hclk) to registers (clk)
-   * - +655.2
-     - ``u_ahb.access_index[1]$_DFFE_PP_``
-     - ``u_core_registers.u_duplicate_errors.count[3]$_SDFF_PP0_``
-     - 10
+   * - +573.0
+     - ``u_ahb.access_index[3]$_DFFE_PP_``
+     - ``u_core_registers.u_unknown_errors.count[3]$_SDFF_PP0_``
+     - 11
      - registers (hclk) to registers (clk)
-   * - +655.7
-     - ``u_ahb.access_index[1]$_DFFE_PP_``
-     - ``u_core_registers.u_duplicate_errors.count[8]$_SDFF_PP0_``
-     - 10
+   * - +573.2
+     - ``u_ahb.access_index[3]$_DFFE_PP_``
+     - ``u_core_registers.u_unknown_errors.count[6]$_SDFF_PP0_``
+     - 11
      - registers (hclk) to registers (clk)
-   * - +656.1
-     - ``u_ahb.access_index[1]$_DFFE_PP_``
-     - ``u_core_registers.u_duplicate_errors.count[5]$_SDFF_PP0_``
-     - 10
+   * - +573.4
+     - ``u_ahb.access_index[3]$_DFFE_PP_``
+     - ``u_core_registers.u_unknown_errors.count[8]$_SDFF_PP0_``
+     - 11
+     - registers (hclk) to registers (clk)
+   * - +574.1
+     - ``u_ahb.access_index[3]$_DFFE_PP_``
+     - ``u_core_registers.u_unknown_errors.count[5]$_SDFF_PP0_``
+     - 11
      - registers (hclk) to registers (clk)
 
 .. list-table:: shift, hold at the fast corner
@@ -346,31 +345,31 @@ The worst hold paths start at the response data ports and at neighbouring regist
      - End
      - Cells
      - Unit
-   * - +13.6
-     - ``rsp0_data[80]``
-     - ``u_response0.arrived_data[80]$_DFF_P_``
-     - 3
-     - port to response ingress
-   * - +13.8
-     - ``rsp0_data[119]``
-     - ``u_response0.arrived_data[119]$_DFF_P_``
-     - 3
-     - port to response ingress
    * - +14.0
-     - ``u_response1.arrived_data[168]$_DFF_P_``
-     - ``u_response0.arrived_data[54]$_DFF_P_``
+     - ``u_crossbar.bank_beat_data[26]$_DFF_P_``
+     - ``u_packer.g_input[0].u_input.second[97]$_DFF_P_``
      - 2
-     - response ingress
-   * - +14.5
-     - ``u_pass.pass_out[134]$_DFF_P_``
-     - ``u_pass.pass_out[523]$_DFF_P_``
-     - 2
-     - pass-through
-   * - +14.6
-     - ``u_directory.update[17]$_DFF_P_``
-     - ``u_directory.bank_request[38]$_DFF_P_``
+     - response crossbar to completion packer
+   * - +14.0
+     - ``u_directory.bank_request[74]$_DFF_P_``
+     - ``u_directory.update_select[18]$_DFF_P_``
      - 2
      - directory ingress
+   * - +14.1
+     - ``u_crossbar.bank_beat_data[48]$_DFF_P_``
+     - ``u_packer.g_input[0].u_input.second[91]$_DFF_P_``
+     - 2
+     - response crossbar to completion packer
+   * - +14.3
+     - ``u_packer.g_input[1].u_input.second[455]$_DFF_P_``
+     - ``u_packer.g_input[1].u_input.second[439]$_DFF_P_``
+     - 2
+     - completion packer
+   * - +14.3
+     - ``u_packer.g_input[2].u_input.second[496]$_DFF_P_``
+     - ``u_packer.g_input[2].u_input.second[430]$_DFF_P_``
+     - 2
+     - completion packer
 
 .. list-table:: capture, setup at the slow corner
    :header-rows: 1
@@ -380,30 +379,30 @@ The worst hold paths start at the response data ports and at neighbouring regist
      - End
      - Cells
      - Unit
-   * - +649.2
-     - ``u_ahb.access_index[1]$_DFFE_PP_``
-     - ``u_core_registers.access_read_data[0]$_DFFE_PP_``
-     - 10
-     - registers (hclk) to registers (clk)
-   * - +651.7
-     - ``u_ahb.access_index[1]$_DFFE_PP_``
-     - ``u_core_registers.completions[9]$_SDFF_PP0_``
+   * - +572.2
+     - ``u_ahb.access_index[3]$_DFFE_PP_``
+     - ``u_core_registers.u_unknown_errors.count[10]$_SDFF_PP0_``
      - 11
      - registers (hclk) to registers (clk)
-   * - +655.2
-     - ``u_ahb.access_index[1]$_DFFE_PP_``
-     - ``u_core_registers.u_duplicate_errors.count[3]$_SDFF_PP0_``
-     - 10
+   * - +573.0
+     - ``u_ahb.access_index[3]$_DFFE_PP_``
+     - ``u_core_registers.u_unknown_errors.count[3]$_SDFF_PP0_``
+     - 11
      - registers (hclk) to registers (clk)
-   * - +655.7
-     - ``u_ahb.access_index[1]$_DFFE_PP_``
-     - ``u_core_registers.u_duplicate_errors.count[8]$_SDFF_PP0_``
-     - 10
+   * - +573.2
+     - ``u_ahb.access_index[3]$_DFFE_PP_``
+     - ``u_core_registers.u_unknown_errors.count[6]$_SDFF_PP0_``
+     - 11
      - registers (hclk) to registers (clk)
-   * - +656.1
-     - ``u_ahb.access_index[1]$_DFFE_PP_``
-     - ``u_core_registers.u_duplicate_errors.count[5]$_SDFF_PP0_``
-     - 10
+   * - +573.4
+     - ``u_ahb.access_index[3]$_DFFE_PP_``
+     - ``u_core_registers.u_unknown_errors.count[8]$_SDFF_PP0_``
+     - 11
+     - registers (hclk) to registers (clk)
+   * - +574.1
+     - ``u_ahb.access_index[3]$_DFFE_PP_``
+     - ``u_core_registers.u_unknown_errors.count[5]$_SDFF_PP0_``
+     - 11
      - registers (hclk) to registers (clk)
 
 .. list-table:: capture, hold at the fast corner
@@ -414,31 +413,31 @@ The worst hold paths start at the response data ports and at neighbouring regist
      - End
      - Cells
      - Unit
-   * - +13.6
-     - ``rsp0_data[80]``
-     - ``u_response0.arrived_data[80]$_DFF_P_``
-     - 3
-     - port to response ingress
-   * - +13.8
-     - ``rsp0_data[119]``
-     - ``u_response0.arrived_data[119]$_DFF_P_``
-     - 3
-     - port to response ingress
    * - +14.0
-     - ``u_response1.arrived_data[168]$_DFF_P_``
-     - ``u_response0.arrived_data[54]$_DFF_P_``
+     - ``u_crossbar.bank_beat_data[26]$_DFF_P_``
+     - ``u_packer.g_input[0].u_input.second[97]$_DFF_P_``
      - 2
-     - response ingress
-   * - +14.5
-     - ``u_pass.pass_out[134]$_DFF_P_``
-     - ``u_pass.pass_out[523]$_DFF_P_``
-     - 2
-     - pass-through
-   * - +14.6
-     - ``u_directory.update[17]$_DFF_P_``
-     - ``u_directory.bank_request[38]$_DFF_P_``
+     - response crossbar to completion packer
+   * - +14.0
+     - ``u_directory.bank_request[74]$_DFF_P_``
+     - ``u_directory.update_select[18]$_DFF_P_``
      - 2
      - directory ingress
+   * - +14.1
+     - ``u_crossbar.bank_beat_data[48]$_DFF_P_``
+     - ``u_packer.g_input[0].u_input.second[91]$_DFF_P_``
+     - 2
+     - response crossbar to completion packer
+   * - +14.3
+     - ``u_packer.g_input[1].u_input.second[455]$_DFF_P_``
+     - ``u_packer.g_input[1].u_input.second[439]$_DFF_P_``
+     - 2
+     - completion packer
+   * - +14.3
+     - ``u_packer.g_input[2].u_input.second[496]$_DFF_P_``
+     - ``u_packer.g_input[2].u_input.second[430]$_DFF_P_``
+     - 2
+     - completion packer
 
 
 Second revision
@@ -451,7 +450,8 @@ Count loop, func, slow corner: +165.9 ps, from ``u_tracker.g_entry[19].u_entry.v
 That is 29.5 ps less than the base revision's loop, and still more than the 62.5 ps kept for it.
 At the first placement, with estimated wires and ideal clocks (``scripts/count_loop.tcl`` on ``7_legal.odb``), the loop had 81.0 ps in the base revision and 130.2 ps in the second; the repair of that stage buffers the update step's broadcast differently in each.
 The bank's worst setup paths are again at its input ports, followed by the read of the data-sent flags into the SRAM's read address (about 31 cells across the 48 entries), which the early data completion adds to completion select.
-The top's logic changed only in the packer's header kind, but its layout is a new one: its worst path is now the directory ingress's ready decision (the request register through the entry-credit test into ``ready_held``, 22 cells), and the pass-through's first stage follows, limited by its port budget. Registering the entry-credit test a cycle earlier would be the next step there.
+The top's logic changed only in the packer's header kind, but its layout is a new one: its worst setup path is the pass-through's first stage from ``pass_in[332]`` (+157.4 ps), limited by its port budget, followed by the directory ingress's ready decision (the request register through the entry-credit test into ``ready_held``, 22 cells, +166.8 ps). Registering the entry-credit test a cycle earlier would be the next step there.
+Its worst hold paths are at the response data ports into the response ingress (+4.5 ps at ``rsp0_data[142]``, 3 cells), repaired by the ECO stage to its 5 ps margin at extraction; a larger hold margin at the top is the next step if that path moves.
 
 collector_bank, second revision
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -671,30 +671,30 @@ zorilla_rsp, second revision
      - End
      - Cells
      - Unit
-   * - +116.5
+   * - +157.4
+     - ``pass_in[332]``
+     - ``u_pass.first_stage[332]$_DFF_P_``
+     - 3
+     - port to pass-through
+   * - +166.8
      - ``u_directory.request[30]$_DFF_P_``
      - ``u_directory.ready_held$_SDFF_PP0_``
      - 22
      - directory ingress
-   * - +149.1
-     - ``pass_in[160]``
-     - ``u_pass.first_stage[160]$_DFF_P_``
+   * - +168.1
+     - ``rsp0_header[2]``
+     - ``u_response0.arrived_select[11]$_DFF_P_``
+     - 8
+     - port to response ingress
+   * - +168.9
+     - ``pass_in[233]``
+     - ``u_pass.first_stage[233]$_DFF_P_``
      - 3
      - port to pass-through
-   * - +153.5
-     - ``pass_in[21]``
-     - ``u_pass.first_stage[21]$_DFF_P_``
-     - 3
-     - port to pass-through
-   * - +157.3
-     - ``pass_in[154]``
-     - ``u_pass.first_stage[154]$_DFF_P_``
-     - 3
-     - port to pass-through
-   * - +158.1
-     - ``pass_in[126]``
-     - ``u_pass.first_stage[126]$_DFF_P_``
-     - 3
+   * - +170.7
+     - ``pass_in[215]``
+     - ``u_pass.first_stage[215]$_DFF_P_``
+     - 4
      - port to pass-through
 
 .. list-table:: func, hold at the fast corner
@@ -705,31 +705,31 @@ zorilla_rsp, second revision
      - End
      - Cells
      - Unit
-   * - +13.5
-     - ``u_packer.g_input[0].u_input.second[199]$_DFF_P_``
-     - ``u_packer.g_input[0].u_input.second[48]$_DFF_P_``
-     - 2
-     - completion packer
-   * - +13.6
-     - ``u_packer.g_input[0].u_input.second[177]$_DFF_P_``
-     - ``u_packer.g_input[0].u_input.second[44]$_DFF_P_``
-     - 2
-     - completion packer
-   * - +13.8
-     - ``u_packer.g_input[2].u_input.second[186]$_DFF_P_``
-     - ``u_packer.g_input[2].u_input.second[289]$_DFF_P_``
-     - 2
-     - completion packer
-   * - +14.0
-     - ``u_tid_map.bank[506]$_DFFE_PP_``
-     - ``u_tid_map.bank[378]$_DFFE_PP_``
-     - 2
-     - directory ingress (TID map)
-   * - +14.1
-     - ``u_directory.bank_request[1]$_DFF_P_``
-     - ``u_core_registers.u_owner_errors.count[5]$_SDFF_PP0_``
-     - 2
-     - directory ingress to registers (clk)
+   * - +4.5
+     - ``rsp0_data[142]``
+     - ``u_response0.arrived_data[142]$_DFF_P_``
+     - 3
+     - port to response ingress
+   * - +6.2
+     - ``rsp1_data[216]``
+     - ``u_response1.arrived_data[216]$_DFF_P_``
+     - 3
+     - port to response ingress
+   * - +6.4
+     - ``rsp0_data[195]``
+     - ``u_response0.arrived_data[195]$_DFF_P_``
+     - 3
+     - port to response ingress
+   * - +9.4
+     - ``rsp0_data[181]``
+     - ``u_response0.arrived_data[181]$_DFF_P_``
+     - 3
+     - port to response ingress
+   * - +10.9
+     - ``rsp1_data[227]``
+     - ``u_response1.arrived_data[227]$_DFF_P_``
+     - 3
+     - port to response ingress
 
 .. list-table:: shift, setup at the slow corner
    :header-rows: 1
@@ -739,29 +739,29 @@ zorilla_rsp, second revision
      - End
      - Cells
      - Unit
-   * - +570.5
+   * - +576.3
      - ``u_ahb.access_index[3]$_DFFE_PP_``
      - ``u_core_registers.u_owner_errors.count[10]$_SDFF_PP0_``
      - 11
      - registers (hclk) to registers (clk)
-   * - +570.9
+   * - +576.3
      - ``u_ahb.access_index[3]$_DFFE_PP_``
      - ``u_core_registers.u_owner_errors.count[4]$_SDFF_PP0_``
      - 11
      - registers (hclk) to registers (clk)
-   * - +571.0
+   * - +576.4
      - ``u_ahb.access_index[3]$_DFFE_PP_``
      - ``u_core_registers.u_owner_errors.count[6]$_SDFF_PP0_``
      - 11
      - registers (hclk) to registers (clk)
-   * - +571.4
-     - ``u_ahb.access_index[3]$_DFFE_PP_``
-     - ``u_core_registers.u_owner_errors.count[3]$_SDFF_PP0_``
-     - 11
-     - registers (hclk) to registers (clk)
-   * - +571.6
+   * - +576.9
      - ``u_ahb.access_index[3]$_DFFE_PP_``
      - ``u_core_registers.u_owner_errors.count[8]$_SDFF_PP0_``
+     - 11
+     - registers (hclk) to registers (clk)
+   * - +577.0
+     - ``u_ahb.access_index[3]$_DFFE_PP_``
+     - ``u_core_registers.u_owner_errors.count[3]$_SDFF_PP0_``
      - 11
      - registers (hclk) to registers (clk)
 
@@ -773,31 +773,31 @@ zorilla_rsp, second revision
      - End
      - Cells
      - Unit
-   * - +10.7
+   * - +4.5
+     - ``rsp0_data[142]``
+     - ``u_response0.arrived_data[142]$_DFF_P_``
+     - 3
+     - port to response ingress
+   * - +6.2
+     - ``rsp1_data[216]``
+     - ``u_response1.arrived_data[216]$_DFF_P_``
+     - 3
+     - port to response ingress
+   * - +6.4
+     - ``rsp0_data[195]``
+     - ``u_response0.arrived_data[195]$_DFF_P_``
+     - 3
+     - port to response ingress
+   * - +9.4
+     - ``rsp0_data[181]``
+     - ``u_response0.arrived_data[181]$_DFF_P_``
+     - 3
+     - port to response ingress
+   * - +10.8
      - ``rst_n``
      - ``u_directory.upd_ready$_DFF_P_``
      - 3
      - port to directory ingress
-   * - +13.5
-     - ``u_packer.g_input[0].u_input.second[199]$_DFF_P_``
-     - ``u_packer.g_input[0].u_input.second[48]$_DFF_P_``
-     - 2
-     - completion packer
-   * - +13.6
-     - ``u_packer.g_input[0].u_input.second[177]$_DFF_P_``
-     - ``u_packer.g_input[0].u_input.second[44]$_DFF_P_``
-     - 2
-     - completion packer
-   * - +13.8
-     - ``u_packer.g_input[2].u_input.second[186]$_DFF_P_``
-     - ``u_packer.g_input[2].u_input.second[289]$_DFF_P_``
-     - 2
-     - completion packer
-   * - +14.0
-     - ``u_tid_map.bank[506]$_DFFE_PP_``
-     - ``u_tid_map.bank[378]$_DFFE_PP_``
-     - 2
-     - directory ingress (TID map)
 
 .. list-table:: capture, setup at the slow corner
    :header-rows: 1
@@ -807,29 +807,29 @@ zorilla_rsp, second revision
      - End
      - Cells
      - Unit
-   * - +570.5
+   * - +576.3
      - ``u_ahb.access_index[3]$_DFFE_PP_``
      - ``u_core_registers.u_owner_errors.count[10]$_SDFF_PP0_``
      - 11
      - registers (hclk) to registers (clk)
-   * - +570.9
+   * - +576.3
      - ``u_ahb.access_index[3]$_DFFE_PP_``
      - ``u_core_registers.u_owner_errors.count[4]$_SDFF_PP0_``
      - 11
      - registers (hclk) to registers (clk)
-   * - +571.0
+   * - +576.4
      - ``u_ahb.access_index[3]$_DFFE_PP_``
      - ``u_core_registers.u_owner_errors.count[6]$_SDFF_PP0_``
      - 11
      - registers (hclk) to registers (clk)
-   * - +571.4
-     - ``u_ahb.access_index[3]$_DFFE_PP_``
-     - ``u_core_registers.u_owner_errors.count[3]$_SDFF_PP0_``
-     - 11
-     - registers (hclk) to registers (clk)
-   * - +571.6
+   * - +576.9
      - ``u_ahb.access_index[3]$_DFFE_PP_``
      - ``u_core_registers.u_owner_errors.count[8]$_SDFF_PP0_``
+     - 11
+     - registers (hclk) to registers (clk)
+   * - +577.0
+     - ``u_ahb.access_index[3]$_DFFE_PP_``
+     - ``u_core_registers.u_owner_errors.count[3]$_SDFF_PP0_``
      - 11
      - registers (hclk) to registers (clk)
 
@@ -841,29 +841,28 @@ zorilla_rsp, second revision
      - End
      - Cells
      - Unit
-   * - +10.7
+   * - +4.5
+     - ``rsp0_data[142]``
+     - ``u_response0.arrived_data[142]$_DFF_P_``
+     - 3
+     - port to response ingress
+   * - +6.2
+     - ``rsp1_data[216]``
+     - ``u_response1.arrived_data[216]$_DFF_P_``
+     - 3
+     - port to response ingress
+   * - +6.4
+     - ``rsp0_data[195]``
+     - ``u_response0.arrived_data[195]$_DFF_P_``
+     - 3
+     - port to response ingress
+   * - +9.4
+     - ``rsp0_data[181]``
+     - ``u_response0.arrived_data[181]$_DFF_P_``
+     - 3
+     - port to response ingress
+   * - +10.8
      - ``rst_n``
      - ``u_directory.upd_ready$_DFF_P_``
      - 3
      - port to directory ingress
-   * - +13.5
-     - ``u_packer.g_input[0].u_input.second[199]$_DFF_P_``
-     - ``u_packer.g_input[0].u_input.second[48]$_DFF_P_``
-     - 2
-     - completion packer
-   * - +13.6
-     - ``u_packer.g_input[0].u_input.second[177]$_DFF_P_``
-     - ``u_packer.g_input[0].u_input.second[44]$_DFF_P_``
-     - 2
-     - completion packer
-   * - +13.8
-     - ``u_packer.g_input[2].u_input.second[186]$_DFF_P_``
-     - ``u_packer.g_input[2].u_input.second[289]$_DFF_P_``
-     - 2
-     - completion packer
-   * - +14.0
-     - ``u_tid_map.bank[506]$_DFFE_PP_``
-     - ``u_tid_map.bank[378]$_DFFE_PP_``
-     - 2
-     - directory ingress (TID map)
-

@@ -16,15 +16,15 @@ The second revision depends on a link ordering rule that awaits approval; withou
 
 The base revision's RTL is that of commit 3815d4c (frozen at dd4d42b, then the reset bypass moved behind a wrapper with its netlist proved equal).
 The second revision is that RTL with eco/revb/rtl.patch.
-Figures come from the sign-off command's runs named in the last column and the project's own checks, on the layouts that the flow of commit 3008e17 builds (records in runs/).
+Figures come from the sign-off command's runs named in the last column and the project's own checks, on the layouts that the flow of commit 7a0786b builds (records in runs/); the banks' layouts are those of commit 3008e17, unchanged since.
 Figures on paths through an SRAM rest on the kit's typical-only SRAM view and are estimates.
 
 | Target | Limit | Base: collector_bank | Base: zorilla_rsp | Second revision: collector_bank | Second revision: zorilla_rsp | Runs |
 |---|---|---|---|---|---|---|
-| Setup slack, every mode, slow corner | at least 0 at 1.25 ns | +139.9 ps | +137.0 ps | +126.0 ps | +116.5 ps | bank_signoff3, top_signoff4, revb_bank_signoff2, revb_top_signoff1 |
-| Hold slack, every mode, fast corner | at least 0 | +12.7 ps | +13.6 ps | +13.2 ps | +10.7 ps | the same |
+| Setup slack, every mode, slow corner | at least 0 at 1.25 ns | +139.9 ps | +152.8 ps | +126.0 ps | +157.4 ps | bank_signoff3, top_signoff5, revb_bank_signoff2, revb_top_signoff2 |
+| Hold slack, every mode, fast corner | at least 0 | +12.7 ps | +14.0 ps | +13.2 ps | +4.5 ps | the same |
 | Static IR drop per rail | 1.5% per level | 0.15% | 1.05% VDD, 1.16% VSS | 0.15% | 1.11% VDD, 1.22% VSS | the same |
-| Clock slew at the typical corner, skew, port-register skew | 60 ps, 30 ps | 39.6, 14.8, 6.5 ps | 38.0, 18.0, 7.6 ps | 39.5, 26.1, 9.7 ps | 34.4, 13.9, 7.7 ps | the same |
+| Clock slew at the typical corner, skew, port-register skew | 60 ps, 30 ps | 39.6, 14.8, 6.5 ps | 39.7, 20.5, 11.7 ps | 39.5, 26.1, 9.7 ps | 35.9, 15.5, 9.4 ps | the same |
 | Slew, capacitance and fanout; DRC and LVS (no class beyond a stock block's) | Liberty and constraints | pass | pass | pass | pass | the same |
 | Die area (outline frozen at RTL freeze) | 10,450 and 77,170 um2 | 10,449 um2 | 77,170 um2 | 10,449 um2 | 77,170 um2 | the same |
 | Frozen outline, top pins and order, macro and tap placement | unchanged | | | pass | pass | revb runs; `make compare-revisions` |
@@ -33,34 +33,34 @@ Figures on paths through an SRAM rest on the kit's typical-only SRAM view and ar
 | Completion latency | at most 12 cycles | 10 | 10 | 10 | 10 | testbench workload run |
 | Early data latency (second revision) | at most 12 cycles | | | 10 | 10 | testbench workload run |
 | Coverage, lines and branches | 90% | 100%, 98.1% | 100%, 99.5% | 100%, 98.3% | 100%, 99.5% | sign-off runs |
-| Mutants caught, general and control | 85% of 30 and 70% of 20 | 30, 19 | 30, 19 | 28, 19 (30, 19 with the full-bank sequence of the final testbench) | 30, 20 | sign-off runs |
-| SLVT share | at most 25% of cells | 0.3% | 0.9% | 1.0% | 0.2% | own checks, final databases |
+| Mutants caught, general and control | 85% of 30 and 70% of 20 | 30, 19 | 30, 19 | 28, 19 (30, 19 with the full-bank sequence of the final testbench, revb_bank_release) | 30, 20 | sign-off runs |
+| SLVT share | at most 25% of cells | 0.3% | 0.0% (25 of 50,126) | 1.0% | 0.1% | own checks, final databases |
 | Partition starting utilization | 51% (second revision: about 55% expected) | 50.8% | | 60.1%, measured, not a limit | | own utilization script |
 | Channels between banks | at most 12 um | | 11.958 um | | 11.958 um | own check |
-| Flat timing across the levels, every mode, both corners | at least 0 | | setup +123.7 ps, hold +13.1 ps | | setup +51.1 ps, hold +13.8 ps | own check, final databases |
-| Clock skew across the levels | 30 ps | | **33.0 ps, open** (fast corner 23.2 ps) | | 27.1 ps | own check |
+| Flat timing across the levels, every mode, both corners | at least 0 | | setup +133.7 ps, hold +13.1 ps | | setup +120.3 ps, hold +1.6 ps | own check, final databases |
+| Clock skew across the levels, slow and fast corner | 30 ps | | 15.8, 7.4 ps | | 20.3, 12.1 ps | own check |
 | Count loop slack, func, slow corner | at least 0 (62.5 ps kept for the second count) | +195.4 ps | | +165.9 ps | | sign-off runs' endpoint slacks |
 | Size | about 22,000 and 16,000 cells (estimates) | 21,986 synthesized | 29,836 synthesized, 117,734 over all levels | 25,814 synthesized | 29,862 synthesized, 133,072 over all levels | sign-off runs, runs/cell_counts.rst |
-| Power in the workload run | none | 16.7 mW | 96.3 mW | 17.7 mW | 100.1 mW | sign-off runs |
+| Power in the workload run | none | 16.7 mW | 95.7 mW | 17.7 mW | 99.8 mW | sign-off runs |
 
 ## Status
 
 Closed:
 - the specification, interface page, review table (with the second revision's review, DR-17 to DR-26), protocol models of both revisions (`make model`, all twelve runs pass) and integration notes;
 - the base revision's RTL, frozen at dd4d42b with the reset bypass then moved behind a wrapper (3815d4c, netlist proved equal), and its layout at both levels;
-- `collector_bank`, base revision: SIGNOFF PASS with `--record` (bank_signoff3), with the frozen outline as a goal;
-- `zorilla_rsp`, base revision: SIGNOFF PASS with `--record` (top_signoff4), with the frozen outline as a goal;
-- the second revision (early data completion) as an ECO: RTL and testbench patches in eco/, a floorplan taken from the frozen databases and checked item by item, SIGNOFF PASS at both levels with `--record` and the frozen checks (revb_bank_signoff2, revb_top_signoff1), every own check passing, and `make compare-revisions` showing identical top pins, outlines, partition places and SRAM placement;
+- `collector_bank`, base revision: SIGNOFF PASS with `--record` (bank_signoff3) and with `--release` (bank_release), with the frozen outline as a goal;
+- `zorilla_rsp`, base revision: SIGNOFF PASS with `--record` (top_signoff5), on bank views timed with their extracted wires;
+- the own skew check across the levels on both tops (15.8 ps and 20.3 ps against 30 ps at the slow corner): the bank's timing views had been written with no wire delay, so the top's tree balanced the bank pins 45 ps short; from commit 7a0786b they are timed on the extraction, and both tops were laid out again (runs/second_revision.rst, Bank clock pins);
+- the second revision (early data completion) as an ECO: RTL and testbench patches in eco/, a floorplan taken from the frozen databases and checked item by item, SIGNOFF PASS at both levels with `--record` and the frozen checks (revb_bank_signoff2, revb_top_signoff2, the latter with the final testbench), `--release` on its bank (revb_bank_release), every own check passing, and `make compare-revisions` showing identical top pins, outlines, partition places and SRAM placement;
 - the five worst paths of each mode at both levels of both revisions, and the count loop's slack (runs/worst_paths.rst);
 - a second draw of DRC windows at both levels (runs/base_closure.rst);
-- `make handoff`, which writes the hand-off views of both revisions from their sign-off runs, and the committed pin order of the frozen top (views/); run whole for the base revision on a clean clone of e1a7fab and for the second revision on the databases signed off here;
-- `signoff run --release` on both banks: SIGNOFF PASS (bank_release, revb_bank_release, the latter with the final testbench of the second revision);
+- `make handoff`, which writes the hand-off views of both revisions from their sign-off runs, and the committed pin order of the frozen top (views/);
 - `.ci/run` whole on a fresh clone of commit 3008e17 with an empty home, the second revision's testbench checks included: passed in 607 s.
 
 Open:
-- The base top's own skew check across the levels reads 33.0 ps against 30 ps at the slow corner (signoff/pending). The tree builder clocks each bank's pin from a branch near its root, so the bank's port registers lie 33 to 44 ps after the top's registers that face them; two attempts to fix it passed one revision and failed the other (runs/second_revision.rst). The base revision is therefore not signed off on this own check; the sign-off command itself passes.
-- Release 1.0 is not made. `make -k signoff` on a clean clone of e1a7fab with an empty home (115 minutes on 15 cores) rebuilt all four layouts with final DEF files byte for byte equal to those signed off here, gave SIGNOFF PASS on all four configurations with every recorded figure within the record, and passed every own check and the comparison of the revisions but the base top's skew (33.0 ps), so it exited with a failure. `signoff run --release` has not been run on the two tops, and the base top's open item stands against the release.
-- The second revision's top was signed off whole (revb_top_signoff1) with the testbench before its last three sequences (the full-bank sequence, and the model cases LATEB and DR15C); the second revision's bank passed a whole `--release` run with them, and the top's design and bench checks pass with them.
+- Release 1.0 is not made yet: `make signoff` with the release bars has not yet run on a clean checkout of the corrected flow, and `signoff run --release` has not run on the two tops.
+- The hand-off views of commit 7a0786b's layouts have not been written yet; those written earlier came from views with no wire delay (doc/integration.rst).
+- The second revision's top holds with +4.5 ps at the fast corner (flat timing +1.6 ps), at the response data ports; it meets the limit with a thin margin.
 - The second revision's bank starts at 60.1% utilization, against the requirements' estimate of about 55%, because most of what it adds is flops (DR-24); it is measured, and routed clean in the frozen outline.
 - Mutant survivors that no port shows: the bank's `cmp_tid` loaded while `cmp_valid` is low, and a field clock gate's reset term (verification page).
 
