@@ -301,3 +301,5 @@ On the routed databases
 
 The bank's reset checks, its SLVT share (0.3%), the capture mode and the fast corner of the skew (20.3 ps) passed too.
 Before commit 7f9c4b2 the sign-off target gave these checks the extraction taken before the ECO, which lacks the nets of the top's hold buffers; the figures above are from the corrected one.
+
+On the tops laid out again on bank views timed with their extracted wires (flow of commit 7a0786b), ``own-checks`` and ``own-checks-revb`` passed on both revisions; the skew across the levels read 15.8 ps (slow) and 7.4 ps (fast) on the base top and 20.3 ps and 12.1 ps on the second revision's, where the base top had read 33.0 ps on views without wire delay (runs/second_revision.rst, Bank clock pins).

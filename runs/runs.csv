@@ -43,3 +43,4 @@ revb_bank_release,collector_bank,3815d4c+rtl.patch,release run,126.0,0.0,13.2,as
 fresh_signoff2,both,e1a7fab,make -k signoff from a clean clone,,,,,0,,,,all four layouts rebuilt byte for byte (final DEF); SIGNOFF PASS on all four configurations within the record; own checks pass but the base top's skew (33.0 ps); exit 2 after 6879 s on 15 cores
 top_signoff5,zorilla_rsp,3815d4c,signed off,152.8,0.0,14.0,241 over the reserve; 0 short of real tracks,0,7393.8,50126,69.1,SIGNOFF PASS with --record on bank views timed with their extracted wires (commit 7a0786b); IR VDD 1.05% VSS 1.16%; clock slew 39.7 ps; skew 20.5 ps; port-register skew 11.7 ps; own skew across the levels 15.8 ps slow 7.4 ps fast; 37 minutes on 7 cores
 revb_top_signoff2,zorilla_rsp,3815d4c+rtl.patch,signed off,157.4,0.0,4.5,182 over the reserve; 0 short of real tracks,0,7457.5,50410,69.2,SIGNOFF PASS with --record and the final testbench on bank views timed with their extracted wires (commit 7a0786b); frozen outline pins pin order placement 0 changes; IR VDD 1.11% VSS 1.22%; mutants 30 of 30 and 20 of 20; own skew across the levels 20.3 ps slow 12.1 ps fast; 39 minutes on 7 cores
+fresh_release,both,cad8611,make -k signoff SIGNOFF_FLAGS=--release from a clean clone,,,,,0,,,,release 1.0: all four layouts rebuilt byte for byte (final DEF); SIGNOFF PASS with --release on all four configurations within the record; every own check and the comparison of the revisions pass; exit 0 after 4958 s on 15 cores

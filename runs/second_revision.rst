@@ -158,3 +158,21 @@ The second revision's levels were rebuilt the same way (final DEF equal) and pas
 
 Every other own check passed on both revisions, so the run's only failure is the base top's skew across the levels.
 ``make handoff REVISIONS=base`` then wrote the base revision's hand-off views in that clone, and ``make handoff REVISIONS=revb`` the second revision's in the working build.
+
+Release 1.0
+-----------
+
+``make -k signoff SIGNOFF_FLAGS=--release`` ran on a clean clone of commit cad8611 with an empty home, on 15 cores (fresh_release).
+It rebuilt both revisions at both levels to GDS, with final DEF files byte for byte equal to those signed off in the working build, and ran the sign-off command with the release bars on all four configurations, each holding every recorded figure to ``runs/signoff.csv`` and allowing nothing open::
+
+   SIGNOFF PASS collector_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults       (record 17 of 17)
+   SIGNOFF PASS zorilla_rsp: 30 passed; not applicable: frozen, antenna, rebuilt, faults                  (record 18 of 18)
+   SIGNOFF PASS collector_bank_revb: 30 passed; not applicable: antenna, rebuilt, levels, faults          (record 18 of 18, frozen 2 of 2)
+   SIGNOFF PASS zorilla_rsp_revb: 31 passed; not applicable: antenna, rebuilt, faults                     (record 19 of 19, frozen 4 of 4)
+   PASS clock skew slow: 15.8 ps from the mean at most, bound 30.0 ps      (base top)
+   PASS clock skew slow: 20.3 ps from the mean at most, bound 30.0 ps      (second revision's top)
+   PASS revisions: top pins, outlines, partitions and SRAM placement identical
+   rc=0 seconds=4958
+
+Every own check passed on both revisions (scan shift, the four-state reset check on RTL and netlists, flat timing in every mode at both corners, utilization, channels, SLVT share and skew across the levels).
+The mutant runs of these release runs caught 30 of 30 general mutants at every configuration, and 19 of 20 (banks) and 20 of 20 (tops) control mutants.

@@ -14,6 +14,9 @@ The second revision depends on a link ordering rule that awaits approval; withou
 
 ## Targets and results
 
+**Release 1.0 is commit cad8611** (tag `release-1.0`): `make signoff` with the release bars on a clean clone of it rebuilt both revisions at both levels byte for byte and gave SIGNOFF PASS on all four configurations, with every own check and the comparison of the revisions passing (fresh_release, runs/second_revision.rst). Later commits change only documents and run records.
+Both revisions are signed off at both levels; nothing is open against the targets.
+
 The base revision's RTL is that of commit 3815d4c (frozen at dd4d42b, then the reset bypass moved behind a wrapper with its netlist proved equal).
 The second revision is that RTL with eco/revb/rtl.patch.
 Figures come from the sign-off command's runs named in the last column and the project's own checks, on the layouts that the flow of commit 7a0786b builds (records in runs/); the banks' layouts are those of commit 3008e17, unchanged since.
@@ -49,20 +52,20 @@ Closed:
 - the specification, interface page, review table (with the second revision's review, DR-17 to DR-26), protocol models of both revisions (`make model`, all twelve runs pass) and integration notes;
 - the base revision's RTL, frozen at dd4d42b with the reset bypass then moved behind a wrapper (3815d4c, netlist proved equal), and its layout at both levels;
 - `collector_bank`, base revision: SIGNOFF PASS with `--record` (bank_signoff3) and with `--release` (bank_release), with the frozen outline as a goal;
-- `zorilla_rsp`, base revision: SIGNOFF PASS with `--record` (top_signoff5), on bank views timed with their extracted wires;
+- `zorilla_rsp`, base revision: SIGNOFF PASS with `--record` (top_signoff5), on bank views timed with their extracted wires, and with `--release` in the clean-clone run of release 1.0;
 - the own skew check across the levels on both tops (15.8 ps and 20.3 ps against 30 ps at the slow corner): the bank's timing views had been written with no wire delay, so the top's tree balanced the bank pins 45 ps short; from commit 7a0786b they are timed on the extraction, and both tops were laid out again (runs/second_revision.rst, Bank clock pins);
-- the second revision (early data completion) as an ECO: RTL and testbench patches in eco/, a floorplan taken from the frozen databases and checked item by item, SIGNOFF PASS at both levels with `--record` and the frozen checks (revb_bank_signoff2, revb_top_signoff2, the latter with the final testbench), `--release` on its bank (revb_bank_release), every own check passing, and `make compare-revisions` showing identical top pins, outlines, partition places and SRAM placement;
+- the second revision (early data completion) as an ECO: RTL and testbench patches in eco/, a floorplan taken from the frozen databases and checked item by item, SIGNOFF PASS at both levels with `--record` and the frozen checks (revb_bank_signoff2, revb_top_signoff2, the latter with the final testbench), with `--release` on both levels (revb_bank_release, and both levels again in the clean-clone run of release 1.0), every own check passing, and `make compare-revisions` showing identical top pins, outlines, partition places and SRAM placement;
 - the five worst paths of each mode at both levels of both revisions, and the count loop's slack (runs/worst_paths.rst);
 - a second draw of DRC windows at both levels (runs/base_closure.rst);
-- `make handoff`, which writes the hand-off views of both revisions from their sign-off runs, and the committed pin order of the frozen top (views/);
-- `.ci/run` whole on a fresh clone of commit 3008e17 with an empty home, the second revision's testbench checks included: passed in 607 s.
+- `make handoff`, which writes the hand-off views of both revisions from their sign-off runs, and the committed pin order of the frozen top (views/); run whole for both revisions in the clean clone of release 1.0, on the corrected bank views (those written before commit 7a0786b had no wire delay; doc/integration.rst);
+- release 1.0: `make -k signoff SIGNOFF_FLAGS=--release` on a clean clone of commit cad8611 with an empty home, 83 minutes on 15 cores, exit 0 (fresh_release);
+- `.ci/run` whole on a fresh clone of commit cad8611 with an empty home, the second revision's testbench checks included: passed in 640 s.
 
 Open:
-- Release 1.0 is not made yet: `make signoff` with the release bars has not yet run on a clean checkout of the corrected flow, and `signoff run --release` has not run on the two tops.
-- The hand-off views of commit 7a0786b's layouts have not been written yet; those written earlier came from views with no wire delay (doc/integration.rst).
-- The second revision's top holds with +4.5 ps at the fast corner (flat timing +1.6 ps), at the response data ports; it meets the limit with a thin margin.
-- The second revision's bank starts at 60.1% utilization, against the requirements' estimate of about 55%, because most of what it adds is flops (DR-24); it is measured, and routed clean in the frozen outline.
+- The second revision's top holds with +4.5 ps at the fast corner (flat timing +1.6 ps), at the response data ports into the response ingress; it meets the limit with a thin margin.
+- The second revision's bank starts at 60.1% utilization, against the requirements' estimate of about 55%, because most of what it adds is flops (DR-24); it is measured, not a limit, and routed clean in the frozen outline.
 - Mutant survivors that no port shows: the bank's `cmp_tid` loaded while `cmp_valid` is low, and a field clock gate's reset term (verification page).
+- The second revision depends on the link ordering rule (DR-15), which awaits approval; without it the base revision ships.
 
 
 ## Building and testing
