@@ -6,6 +6,7 @@ include scripts/checks.mk
 include scripts/handoff.mk
 include eco/revb.mk
 include eco/revb_layout.mk
+include eco/early_enable.mk
 
 .PHONY: all bench bench-top bench-bank ci model model-faults
 

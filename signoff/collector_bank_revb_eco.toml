@@ -1,0 +1,57 @@
+include = "signoff/collector_bank.limits.toml"
+design = "designs/collector_bank_revb_eco.json"
+
+[files]
+synth = "build/revb_eco/collector_bank/1_synth.v"
+def = "build/revb_eco/collector_bank/final.def"
+gds = "build/revb_eco/collector_bank/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/collector_bank_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/collector_bank_shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/collector_bank_capture.sdc"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["models/fakeram7_64x256.sv"]
+
+# port budgets, registered on both sides of the boundary
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_ns = [0.0, 0.75]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift", "capture"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
+
+# the second revision keeps the base revision's outline, SRAMs and taps
+[frozen]
+start = "build/revb_eco/collector_bank/frozen_start.def"
+keep = ["outline", "placement"]
+reason = "the early data completion is an ECO in the frozen bank outline; the bank's pins may move"
+
+[[goal]]
+figure = "bench_early_data_latency_cycles"
+max = 12
