@@ -284,6 +284,86 @@ The top's tree allows for the latency in the bank's timing views, so that port r
 The ``hclk`` tree stays in the north end of the spine.
 SRAM clock pins are hung on the register tree.
 
+Spare cells
+-----------
+
+Both levels of both revisions carry spare cells, so that a fix found after the base layers are made can be made in metal alone.
+The spares stand in groups, each of the same mix, and a group is placed on every point of a square grid over the core that has free rows within half a pitch.
+Where rows lie out of reach of the grid (the channels, the edges beside the banks and the rows between the bank's SRAMs), a group is added at the nearest free row.
+
+.. list-table:: Spare group
+   :header-rows: 1
+
+   * - Cell
+     - Bank
+     - Top
+     - Use
+   * - SDFHx1 (RVT)
+     - 2
+     - 2
+     - a new register bit, of the scan flop that the design uses
+   * - NAND2x1, NOR2x1 (LVT)
+     - 2 each
+     - 2 each
+     - general logic
+   * - AO21x1 (LVT)
+     - 5
+     - 3
+     - an AND in front of a register, with the OR input left tied
+   * - AO22x1 (LVT)
+     - 1
+     - 1
+     - a hold or select multiplexer in front of a register
+   * - INVx2 (LVT)
+     - 2
+     - 2
+     - the true output of a register, whose flop has only QN
+   * - BUFx8 (LVT)
+     - 1
+     - 1
+     - fan-out, and a net across the bank or the spine
+   * - TIEHIx1 (RVT)
+     - 1
+     - 1
+     - a constant
+   * - TIELOx1 (RVT)
+     - 3
+     - 3
+     - ties for the group's inputs, up to 13 each
+
+.. list-table:: Spare plan
+   :header-rows: 1
+
+   * - Level
+     - Grid pitch
+     - Groups
+     - Cells
+     - Reach
+   * - Bank
+     - 18 um
+     - 24
+     - 456
+     - 26 um
+   * - Top
+     - 34 um
+     - 54
+     - 918
+     - 45 um
+
+The reach is the largest distance (Manhattan, to the farthest cell of the group) from any free row position to a whole group, that is a group whose cells are all unused.
+The counts are about 1.5% of the bank's cells and 2% of the top's, against a target of 1% to 2%.
+
+The mix is set by the fix that touches every tracker entry, such as a gate in front of each of the 48 early-eligible registers.
+With five AND-OR cells a group, each entry of the bank finds a free one within the reach, each taken once.
+The top holds few registers of that kind, so its groups carry three.
+
+Every input of a spare is tied low through one of its group's ties, and every output is left open.
+The gates, buffers and ties are marked so that repair leaves them alone.
+The spare flops are not marked, because the tree builder stops at a marked register, and their clock pins are tied, so the tree builder does not see them.
+They stay off the scan chains until used.
+The flow creates the groups right after global placement, and legalization places them with the other cells.
+A check reports the count of each cell against the plan and the largest distance from a row position to a whole group, and matches each tracker entry to a free AND-OR cell within the reach.
+
 Early data completion
 ---------------------
 
@@ -390,6 +470,101 @@ A successor's early data completion can be selected only after its predecessor's
 A CONTROL hold stops the bank selecting completions of every kind.
 
 The early data completion takes the base latency path: beat 1 is counted in B2 at cycle 5, the completion is selected in B3 at cycle 6, and its header flit leaves at cycle 9 and its data flit at cycle 10, within the bound of 12.
+
+Early data enable
+~~~~~~~~~~~~~~~~~
+
+Early data completion is enabled by CONTROL bit 4, which is 0 after every reset.
+While the bit is clear no bank selects an early data completion, so every transaction ends with a single completion of kind 0 or 1, no final acknowledgment is sent, and the second revision behaves at its ports as the base revision.
+This holds after power-up and after a core reset alone until software sets the bit, so the block never sends early data that software has not asked for (design review E-2).
+The bit is held in the core domain beside the hold bits, so a register reset alone leaves it as it leaves them.
+
+Every CONTROL write writes bits 4:0 together (design review E-1).
+Software changes one of these bits by reading CONTROL, changing the bit and writing the value back.
+A read of CONTROL returns the bit in bit 4, the hold bits in bits 3:0 and zero above.
+In the base revision bit 4 reads 0 and a write to it has no effect.
+
+.. list-table:: Registers of the early data enable
+   :header-rows: 1
+
+   * - Register
+     - Clock
+     - Reset
+     - Loaded
+   * - ``u_ahb.access_write_data[4]``
+     - ``hclk``
+     - none
+     - from ``hwdata[4]`` with bits 3:0, at the edge that samples the write data of a core register access
+   * - ``u_core_registers.cfg_early``
+     - ``clk``
+     - 0, by the core reset
+     - from ``access_write_data[4]`` by a CONTROL write, in the same cycle as ``cfg_hold``
+   * - ``u_ports.early_enable``, in each bank
+     - ``clk``
+     - none
+     - from the bank's ``cfg_early`` input in every cycle
+   * - ``early_ready``, the early-data ready bit of each entry
+     - ``clk``
+     - 0, by the core reset and at allocation
+     - in B2 in every other cycle, from the entry's next state as before, ANDed with ``early_enable``
+
+The top drives one ``cfg_early`` wire to a new input of that name on each of the four banks.
+No other register is added, and the entry's other state and the completion select do not change, so the metal-only ECO of the layout makes the same change with one spare gate in front of each entry's ready bit (design review E-3).
+The bank's port register has no reset, like the bank's other field registers at its ports.
+It holds no stale 1 after a core reset, because the top's bit is 0 from the edge at which the core reset acts, the port register follows one edge later, and the entries leave their own reset one edge after the top.
+
+A CONTROL write is taken by the core domain at one rising edge of ``clk``, edge 0 below.
+That edge lies 7.5 to 10 ns after the edge of ``hclk`` that samples ``hwdata``, or later when the crossing is still settling from the previous access, and more than 15 ns before the edge of ``hclk`` at which the write's data phase ends with ``hreadyout`` high.
+
+.. list-table:: Edges of ``clk`` after a CONTROL write
+   :header-rows: 1
+
+   * - Edge
+     - Event
+   * - 0
+     - ``cfg_early`` takes the written bit 4
+   * - 1
+     - each bank's port register ``early_enable`` takes it
+   * - 2
+     - every entry's early-data ready bit is written with it
+   * - 3
+     - the first B3 selection that sees it ends, setting the data-sent flag of an entry chosen for early data
+   * - 6
+     - earliest edge at which the header flit of that early data completion is loaded into the output flit register (three cycles after B3, as in the latency table)
+
+Every completion selected after the write's data phase has ended therefore sees the new value of bit 4.
+The hold bits act one edge sooner, on the selection that ends at edge 2, because they reach B3 without passing through the entry's ready bit.
+
+The ready bit is written in every cycle from the entry's state, so it follows the bit and holds no decision of its own.
+A ready bit written at edge 1 or earlier takes the old value of bit 4, and one written at edge 2 or later the new value.
+A transaction becomes eligible at the edge that ends the B2 cycle in which its last condition is met (usually beat 1 of the owner's data, the last acknowledgment from an agent that is not read-only, or the update with ``upd_last``).
+Where the bit changes around that edge the outcome is as follows.
+
+.. list-table:: A change of bit 4 as a transaction becomes eligible
+   :header-rows: 1
+
+   * - Change
+     - Eligible at
+     - Outcome
+   * - set
+     - edge 1 or earlier, and not yet complete at edge 2
+     - The ready bit is set at edge 2, and the early data completion can be selected from the selection that ends at edge 3.
+   * - set
+     - edge 2 or later
+     - As with the bit set long before, the ready bit is set at that edge.
+   * - clear
+     - edge 1 or earlier
+     - The ready bit is set at that edge and cleared at edge 2. Early data is sent only if a selection ending at edge 2 or earlier chose it, as it does for an uncontended entry that is eligible at edge 1. Otherwise the transaction ends with one data completion (kind 1).
+   * - clear
+     - edge 2 or later
+     - The ready bit is never set, and the transaction ends with one data completion (kind 1).
+
+A transaction whose early data completion has been selected before the clear has its data-sent flag set and is not affected by it.
+It ends with its final acknowledgment (kind 2) when it completes.
+A transaction that was ready for early data but not selected by edge 2, because it was held by CONTROL, waited on its chain or found no packer credit, loses the ready bit at edge 2.
+It ends with one data completion (kind 1), unless the bit is set again before it completes, in which case it is ready again at edge 2 of that write.
+
+These counts and outcomes were derived from the RTL and confirmed in a directed simulation of the patched sources, in which the change fell from five edges before to six edges after the transaction became eligible, for a set and for a clear.
 
 Ports and packer
 ~~~~~~~~~~~~~~~~

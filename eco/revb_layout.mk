@@ -53,4 +53,4 @@ own-checks-revb: revb-sources
 	    BANK_SPEF=$(REVB_BUILD)/$(BANK)/11_eco.spef TOP_SPEF=$(REVB_BUILD)/$(TOP)/11_eco.spef \
 	    'collector_bank_RTL=$$(call rtl_sources,$(REVB_BUILD)/src/rtl/lib $(REVB_BUILD)/src/rtl/bank)' \
 	    'zorilla_rsp_RTL=$$(call rtl_sources,$(REVB_BUILD)/src/rtl/lib $(REVB_BUILD)/src/rtl/bank $(REVB_BUILD)/src/rtl/top)' \
-	    own-scan own-reset own-timing own-channels own-slvt own-skew
+	    'SPARE_ENTRIES=*g_entry*.u_entry.early_ready*' own-scan own-reset own-timing own-channels own-slvt own-skew own-spares

@@ -54,3 +54,18 @@ set filler_cells {}
 foreach vt {R L SL} {
     foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} { lappend filler_cells ${cell}_ASAP7_75t_$vt }
 }
+
+# spare cells
+# groups on an 18 um grid keep every row position within 26 um of a whole group; five AND-OR gates a
+# group give each tracker entry a free one within that reach for a one-gate fix in every entry
+set spare_prefix spare_
+set spare_pitch 18
+set spare_reach 26
+set spare_groups 24
+set spare_sample 1.0
+set spare_group {SDFHx1_ASAP7_75t_R 2 NAND2x1_ASAP7_75t_L 2 NOR2x1_ASAP7_75t_L 2 AO21x1_ASAP7_75t_L 5
+    AO22x1_ASAP7_75t_L 1 INVx2_ASAP7_75t_L 2 BUFx8_ASAP7_75t_L 1 TIEHIx1_ASAP7_75t_R 1}
+set spare_tie TIELOx1_ASAP7_75t_R
+set spare_tie_pin L
+set spare_ties 3
+set spare_tie_fanout 13

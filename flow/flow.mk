@@ -101,7 +101,7 @@ $(BUILD)/%/4_scan.odb: $(BUILD)/%/4_scan.sig
 	$(call layout,3_grid,,flow/scan_swap.tcl)
 
 $(BUILD)/%/5_place.sig: $(BUILD)/%/4_scan.odb FORCE
-	@flow/stamp.sh $@ $< flow/place.tcl flow/$*.tcl constraints/$*_func.sdc $(level_inputs)
+	@flow/stamp.sh $@ $< flow/place.tcl flow/spares.tcl flow/$*.tcl constraints/$*_func.sdc $(level_inputs)
 
 $(BUILD)/%/5_place.odb: $(BUILD)/%/5_place.sig
 	$(call layout,4_scan,,flow/place.tcl)

@@ -14,7 +14,11 @@ buffer_ports -buffer_cell $port_buffer
 repair_design
 
 # legal placement
+# the spares are held where legalization puts them, so that later placement passes keep their groups whole
 detailed_placement
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match ${spare_prefix}* [$inst getName]]} { $inst setPlacementStatus FIRM }
+}
 check_placement -verbose
 check_macros
 global_connect

@@ -11,5 +11,6 @@ set_dont_use $dont_use
 
 # global placement
 global_placement -timing_driven -routability_driven -density $place_density -pad_left 1 -pad_right 1
+source flow/spares.tcl
 
 write_db $::env(OUT)

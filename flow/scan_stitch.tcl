@@ -40,6 +40,7 @@ proc port_net {name} {
 set flops {}
 foreach inst [$block getInsts] {
     if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    if {[string match ${spare_prefix}* [$inst getName]]} continue
     set clock [clock_source [$inst findITerm CLK]]
     if {$clock eq ""} { error "[$inst getName] has no clock from a port" }
     dict lappend flops $clock $inst
@@ -94,6 +95,7 @@ while {$removed} {
     set removed 0
     foreach inst [$block getInsts] {
         if {![regexp {^(TIELO|TIEHI|BUF)} [[$inst getMaster] getName]]} continue
+        if {[string match ${spare_prefix}* [$inst getName]]} continue
         set loads 0
         foreach iterm [$inst getITerms] {
             if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue

@@ -224,7 +224,10 @@ foreach {clock bits} $scan_chains {
     }
 }
 set flops 0
-foreach inst [$block getInsts] { if {[string match SDFH* [[$inst getMaster] getName]]} { incr flops } }
+foreach inst [$block getInsts] {
+    if {[string match ${spare_prefix}* [$inst getName]]} continue
+    if {[string match SDFH* [[$inst getMaster] getName]]} { incr flops }
+}
 expect {[dict size $on_chain] == $flops} "every scan flop on a chain ([dict size $on_chain] of $flops)"
 foreach {clock count} [dict get $target chains] {
     set found [expr {[dict exists $lengths $clock] ? [llength [dict get $lengths $clock]] : 0}]

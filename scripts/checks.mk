@@ -41,7 +41,7 @@ bank_out := $(CHECKS)/$(BANK)/$(basename $(notdir $(BANK_DB)))
 top_out := $(CHECKS)/$(TOP)/$(basename $(notdir $(TOP_DB)))
 case_out := $(CHECKS)/cases
 
-.PHONY: compare-revisions own-unbalanced-tree own-checks own-check-cases own-scan own-reset own-timing own-targets own-utilization own-channels own-slvt own-skew
+.PHONY: compare-revisions own-unbalanced-tree own-checks own-check-cases own-scan own-reset own-timing own-targets own-utilization own-channels own-slvt own-skew own-spares
 
 # every check runs, and the target fails after them if any failed
 each = status=0; for target in $(1); do $(MAKE) --no-print-directory -f scripts/checks.mk $$target || status=1; done; exit $$status
@@ -112,7 +112,7 @@ own-timing: $(flat_inputs)
 
 # targets that sign-off does not measure
 own-targets:
-	@$(call each,own-utilization own-channels own-slvt own-skew)
+	@$(call each,own-utilization own-channels own-slvt own-skew own-spares)
 
 own-utilization: $(BANK_DB) $(BANK_SYNTH) scripts/check_utilization.tcl scripts/utilization.tcl
 	mkdir -p $(dir $(bank_out))
@@ -128,6 +128,19 @@ own-slvt: $(BANK_DB) $(TOP_DB) scripts/check_slvt.tcl scripts/slvt_share.tcl
 	@status=0; \
 	$(RUN_CHECK) $(bank_out)_slvt.log env IN=$(BANK_DB) LEVEL=$(BANK) SLVT_LIMIT=$(SLVT_LIMIT) $(CHECK_LAYOUT) scripts/check_slvt.tcl || status=1; \
 	$(RUN_CHECK) $(top_out)_slvt.log env IN=$(TOP_DB) LEVEL=$(TOP) SLVT_LIMIT=$(SLVT_LIMIT) $(CHECK_LAYOUT) scripts/check_slvt.tcl || status=1; \
+	exit $$status
+
+# spare cells of both levels against the plan, and a free spare of the fix's kind within reach of every tracker entry
+SPARE_ENTRIES ?= *g_entry*.u_entry.done*
+SPARE_ENTRY_COUNT := 48
+SPARE_CELL := AO21x1_ASAP7_75t_L
+
+own-spares: $(BANK_DB) $(TOP_DB) scripts/check_spares.tcl
+	mkdir -p $(dir $(bank_out)) $(dir $(top_out))
+	@status=0; \
+	$(RUN_CHECK) $(bank_out)_spares.log env IN=$(BANK_DB) SETTINGS=flow/$(BANK).tcl 'ENTRIES=$(SPARE_ENTRIES)' ENTRY_COUNT=$(SPARE_ENTRY_COUNT) ENTRY_CELL=$(SPARE_CELL) \
+	    $(CHECK_LAYOUT) scripts/check_spares.tcl || status=1; \
+	$(RUN_CHECK) $(top_out)_spares.log env IN=$(TOP_DB) SETTINGS=flow/$(TOP).tcl $(CHECK_LAYOUT) scripts/check_spares.tcl || status=1; \
 	exit $$status
 
 # clock skew and insertion delay at the port registers on both sides of each bank boundary
@@ -214,6 +227,11 @@ own-check-cases: $(CHECKS)/cells.v $(bank_out).v $(bank_out)_chains.txt $(BANK_S
 	    $(CHECKS)/$(BANK)/7_legal_registers.txt $(CHECKS)/$(TOP)/7_legal_registers.txt $(CHECKS)/$(BANK)/7_legal.v $(CHECKS)/$(TOP)/7_legal.v
 	$(EXPECT_FAILURE) $(case_out)/no_tree.log "^FAIL clock skew .*no clock tree" \
 	    $(MAKE) -f scripts/checks.mk BANK_DB=$(BUILD)/$(BANK)/7_legal.odb TOP_DB=$(BUILD)/$(TOP)/7_legal.odb own-skew
+	IN=$(BANK_DB) OUT=$(case_out)/spare_group_removed.odb $(CHECK_LAYOUT) tests/cases/spare_group_removed.tcl \
+	    > $(case_out)/spare_group_removed_build.log 2>&1
+	$(EXPECT_FAILURE) $(case_out)/spare_group_removed.log "^FAIL .*whole groups, as planned" \
+	    $(RUN_CHECK) $(case_out)/spare_group_removed_run.log env IN=$(case_out)/spare_group_removed.odb SETTINGS=flow/$(BANK).tcl \
+	    $(CHECK_LAYOUT) scripts/check_spares.tcl
 	$(MAKE) -f scripts/checks.mk own-unbalanced-tree
 
 # a plain clock tree on copies of both placed levels, whose skew across the boundary must fail
