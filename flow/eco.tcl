@@ -23,7 +23,9 @@ report_figures routed
 unset_case_analysis [get_ports scan_en]
 sta::with_output_to_variable limits {report_check_types -max_slew -max_capacitance -violators}
 puts $limits
-if {[worst_slack -max] >= 0 && [worst_slack -min] >= 0 && [string trim $limits] eq ""} {
+# hold is mended up to the placement stage's margin; a routed hold just above zero took no repair and
+# left the second revision's top 10 ps thinner at sign-off than the base top, whose repair had run
+if {[worst_slack -max] >= 0 && [worst_slack -min] >= $hold_margin && [string trim $limits] eq ""} {
     puts "eco: routed timing is met, nothing to mend"
     write_db $::env(OUT)
     # the extraction of the stage's result is the routed one, under the stage's own name
