@@ -8,7 +8,7 @@ This page lists what the integrator must provide around the block and what the b
 Hand-off views
 --------------
 
-Both revisions are handed off as the views that ``make handoff`` writes from each revision's final, signed-off databases, one folder for each revision and level: ``build/handoff/REVISION/LEVEL/``, with ``base`` or ``revb`` as the revision.
+Both revisions are handed off as the views that ``make handoff`` writes from each revision's final, signed-off databases, one folder for each revision and level: ``build/handoff/REVISION/LEVEL/``, with ``base``, ``revb`` or ``revb_eco`` as the revision.
 The target builds no database, so it stops at a level whose final database or GDS is missing, and ``make handoff REVISIONS=base`` writes the base revision alone.
 The bank is written first, because the top's timing views are made with the bank's of the same revision.
 The timing and drop reports are copied from the level's sign-off run (``build/signoff/NAME``), so the sign-off command must have run on that revision and level first.
@@ -114,9 +114,19 @@ The second revision (early data completion) is handed off beside the base revisi
 Its top has the base revision's outline, pins with their shapes, layers and order, bank places and flit-buffer SRAMs, so ``views/zorilla_rsp_pins.csv`` serves both.
 Its clocks, resets, port budgets, IR-drop shares, supply pins and scan chains are those of the base revision.
 
-At the ports it differs only in what the interface page gives in its section on the second revision: completion headers of kinds 2 (final acknowledgment) and 3 (early data completion), a TID that stays live until its final completion has left, ID 0x5A52_0002, and COMPLETIONS counting each header of a split transaction.
+At the ports it differs only in what the interface page gives in its section on the second revision: completion headers of kinds 2 (final acknowledgment) and 3 (early data completion), a TID that stays live until its final completion has left, ID 0x5A52_0002, COMPLETIONS counting each header of a split transaction, and CONTROL bit 4.
 The link layer must accept the early data completion before the final acknowledgment, which is the ordering rule that the second revision depends on.
 If that rule is not approved, the base revision's views are used.
 
-Inside the top, the bank of the second revision has one more pin (``cmp_split``), and some of its pins may lie elsewhere than in the base revision, so the bank's views of the two revisions must not be mixed.
-The second revision's views are in ``build/handoff/revb/``, written by the same ``make handoff`` from ``build/revb/``.
+Early data completion is off after every reset, and the second revision then behaves at its ports as the base revision, except that ID reads 0x5A52_0002.
+Software turns it on by setting CONTROL bit 4.
+Every CONTROL write writes bits 4:0, the hold bits included, so software sets or clears one of them by reading CONTROL, changing the bit and writing the value back.
+A core reset clears the bit, so software sets it again after each core reset, and a register reset alone leaves it set.
+
+Inside the top, the bank of the second revision has two more pins (``cmp_split`` and the enable's input ``cfg_early``), and some of its pins may lie elsewhere than in the base revision, so the bank's views of the two revisions must not be mixed.
+
+The enable bit is made in the layouts as a metal-only change on the second revision's routed databases, which carry spare cells (``build/revb/``).
+The changed layouts (``build/revb_eco/``) are the second revision's hand-off, and ``make handoff`` writes their views to ``build/handoff/revb_eco/``.
+The views in ``build/handoff/revb/`` are those of the layouts before the change, on which only the base layers of the hand-off are made, and early data there is always on.
+They are kept for that comparison and must not be used for the chip, and neither must the second revision's views of release 1.0, which also have no enable bit and read the same ID.
+At the top's ports the change adds only the use of ``hwdata[4]`` and CONTROL bit 4; the top's pins, outline and bank places stay.

@@ -394,7 +394,7 @@ A write to a read-only register is ignored with an OKAY response.
      - CONTROL
      - RW
      - 0
-     - bits 3:0 hold completions: while bit *k* is set bank *k* selects no completion
+     - bits 3:0 hold completions: while bit *k* is set bank *k* selects no completion; bit 4 reads 0 in this revision (see `Registers in the second revision`_)
    * - 0x00C
      - ERR_HEADER
      - RC
@@ -433,7 +433,9 @@ A write to a read-only register is ignored with an OKAY response.
 
 RC registers are read-only and cleared by a write of any value.
 An event in the cycle of the clearing write is counted after the clear.
-Only bits 3:0 of ``hwdata`` are used (by CONTROL), and ``htrans[0]`` is ignored, since a sequential transfer is served like a non-sequential one.
+Only bits 3:0 of ``hwdata`` are used, by CONTROL, and bits 4:0 in the second revision.
+A CONTROL write writes all of them, so software changes one bit by read, modify and write.
+``htrans[0]`` is ignored, since a sequential transfer is served like a non-sequential one.
 Other bits read as zero.
 Counts are exact in the core domain and are read through the crossing, so a read returns the value of one cycle of ``clk`` during the transfer.
 
@@ -582,11 +584,12 @@ A transaction is eligible for early data while all of these hold:
 - its second count is zero
 - no earlier transaction on its line is still waiting for its final completion
 - it has not sent an early data completion
+- CONTROL bit 4 is set (see `Registers in the second revision`_)
 
 An awaited update holds early data back, because an agent that the update will add may already have answered, and its counted response would then hide in the second count the acknowledgment that another agent still owes (design review DR-17).
 An eligible transaction sends an early data completion (kind 3), followed by its data flit, and a final acknowledgment (kind 2) once it completes.
 A transaction that completes before an early data completion has been sent ends with one completion, as in the base revision.
-A transaction is split unless it completes first, and which of the two endings it gets is free except in the case bounded under `Throughput and latency in the second revision`_.
+While CONTROL bit 4 is set, a transaction is split unless it completes first, and which of the two endings it gets is free except in the case bounded under `Throughput and latency in the second revision`_.
 
 .. list-table:: Completion kinds in the second revision
    :header-rows: 1
@@ -649,7 +652,7 @@ Where events meet
    * - An update, with or without ``upd_last``, taken before or after beat 1 of the owner's data, while the transaction awaits updates
      - No early data completion is sent before the update with ``upd_last`` has been taken. The added agents join both counts, so early data then also waits for those of them that have not answered.
    * - The update with ``upd_last`` reaches a transaction that carries data, with only read-only sharers still owing
-     - The transaction becomes eligible, and its early data completion can be selected from the next cycle.
+     - While CONTROL bit 4 is set, the transaction becomes eligible, and its early data completion can be selected from the next cycle.
    * - An update that adds an agent after the early data completion has left
      - Not possible within the directory's rules, because no update follows the one with ``upd_last`` and early data waits for that one. If it happens, both counts rise and the final acknowledgment waits for the added agents' responses.
    * - A response from an agent counted before the update that names it
@@ -682,20 +685,25 @@ Registers in the second revision
    * - LIVE
      - counts an entry until its transaction's final completion releases it
    * - CONTROL
-     - hold bit *k* stops bank *k* sending completions of every kind, early data completions included
+     - hold bit *k* stops bank *k* sending completions of every kind, early data completions included, and bit 4 enables early data completion
+
+CONTROL bit 4 is 0 after every reset, and a register reset alone leaves it unchanged.
+While it is clear no transaction is eligible, so every transaction ends with one completion of kind 0 or 1 as in the base revision, and the ports behave as the base revision's except that ID reads 0x5A52_0002.
+A CONTROL write writes bit 4 with the hold bits, and a read returns it beside them.
+When a change of the bit takes effect, and what it does to a transaction that is becoming eligible or has already sent its early data, is given in the specification page (Early data enable).
 
 Throughput and latency in the second revision
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The response and flit rates of the base revision hold, and a split transaction takes one more header position but no more data flits.
 A transaction may be eligible as soon as its data is counted and still have a read-only acknowledgment to send when its early data completion's data flit leaves.
-Without contention, that data flit then leaves at most 12 cycles after beat 1 of the owner's data is on its port.
+Without contention and with CONTROL bit 4 set, that data flit then leaves at most 12 cycles after beat 1 of the owner's data is on its port.
 The final completion keeps the base bound of 12 cycles after the transaction's last response beat.
 
 Bank port in the second revision
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``collector_bank`` gains one output.
+``collector_bank`` gains one output and one input.
 
 .. list-table::
    :header-rows: 1
@@ -708,6 +716,10 @@ Bank port in the second revision
      - out
      - 1
      - the completion is one of a split pair; ``{cmp_split, cmp_data_kind}`` is the header kind
+   * - ``cfg_early``
+     - in
+     - 1
+     - CONTROL bit 4, early data completion enabled; the four banks share one wire
 
 ``cmp_split`` is registered like the other completion outputs and is valid only in a cycle in which ``cmp_valid`` is high.
 ``cmp_data`` is valid in a cycle in which ``cmp_valid`` and ``cmp_data_kind`` are high, which is kinds 1 and 3.

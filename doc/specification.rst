@@ -397,7 +397,7 @@ Each tracker entry gains these fields.
    * - early-data ready bit
      - 1
      - cleared at allocation, and written in B2 in every cycle from the next values of the data bit, the second count's zero test, the awaited update and the done bit
-     - the entry carries data, its second count is zero, it awaits no update and it has not completed
+     - the entry carries data, its second count is zero, it awaits no update, it has not completed and CONTROL bit 4 is set
    * - data-sent flag
      - 1
      - cleared at allocation, set in B3 when the entry's early data completion is selected
@@ -416,7 +416,7 @@ Both counts are computed side by side in the one-cycle B2 loop, each with its ow
 Neither count waits for the other.
 As in the base loop, each count sums its outcome with and without the response ahead, and the late duplicate test only selects between them.
 The second count's select is the main count's select gated by the responding agent's bit of the read-only mask, which is read out of the agent mask alongside the duplicate test.
-The loop writes the done bit as before and the early-data ready bit from the next values of both counts' zero tests, the data bit and the awaited update, so the ready bit rises in the cycle after the owner's data is counted.
+The loop writes the done bit as before and the early-data ready bit from the next values of both counts' zero tests, the data bit and the awaited update, so, while CONTROL bit 4 is set, the ready bit rises in the cycle after the owner's data is counted.
 The read-only test is taken from the decoded agent mask beside the duplicate test, so the second count's select adds one gate to the first's, and the second adder adds load on the shared update step.
 Nothing else in the loop waits for the other count.
 The base revision kept 5% of the period (62.5 ps) of slack on the loop for this, and the second revision must still meet timing at sign-off.
@@ -509,7 +509,7 @@ In the base revision bit 4 reads 0 and a write to it has no effect.
      - in B2 in every other cycle, from the entry's next state as before, ANDed with ``early_enable``
 
 The top drives one ``cfg_early`` wire to a new input of that name on each of the four banks.
-No other register is added, and the entry's other state and the completion select do not change, so the metal-only ECO of the layout makes the same change with one spare gate in front of each entry's ready bit (design review E-3).
+No other register is added, and the entry's other state and the completion select do not change. The metal-only ECO of the layout makes the same change from spare cells: at the top two spare flops with their select, reset and read-back gates and five buffers to the banks, and in each bank the pin, a port buffer and two delay buffers, a spare flop, an inverter, four fan-out buffers and one AND-OR spare in front of each entry's ready bit (design review E-3).
 The bank's port register has no reset, like the bank's other field registers at its ports.
 It holds no stale 1 after a core reset, because the top's bit is 0 from the edge at which the core reset acts, the port register follows one edge later, and the entries leave their own reset one edge after the top.
 

@@ -1,6 +1,7 @@
 # early data enable: the second revision's sources with a second patch on top
 eco_copy := $(BUILD)/revb_eco/src
-eco_patches = $(revb_patches) $(wildcard eco/early_enable/rtl.patch eco/early_enable/tb.patch)
+# both patches are named, so that a checkout without one stops here instead of building the second revision
+eco_patches = $(revb_patches) eco/early_enable/rtl.patch eco/early_enable/tb.patch
 eco_inputs = $(revb_inputs) $(eco_patches) eco/early_enable.mk
 
 .PHONY: revb-eco-sources
