@@ -48,6 +48,8 @@ global_route -start_incremental
 repair_design -slew_margin 2
 repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $eco_hold_margin
+# a delay cell from the hold repair can drive its wire beyond the slew limit, which the repair does not look at
+repair_design -slew_margin 2
 detailed_placement
 filler_placement $filler_cells
 global_connect
