@@ -1,5 +1,5 @@
 .DEFAULT_GOAL := all
-SIGNOFF_OWN := signoff-revb own-checks own-checks-revb
+SIGNOFF_OWN := signoff-revb signoff-revb-eco own-checks own-checks-revb own-checks-revb-eco
 
 include flow/flow.mk
 include scripts/checks.mk
@@ -7,6 +7,7 @@ include scripts/handoff.mk
 include eco/revb.mk
 include eco/revb_layout.mk
 include eco/early_enable.mk
+include eco/early_enable_layout.mk
 
 .PHONY: all bench bench-top bench-bank ci model model-faults
 
@@ -40,6 +41,13 @@ bench-top-revb: revb-sources
 bench-bank-revb: revb-sources
 	@$(call bench_run,$(BANK)_revb,$(REVB_BENCH_CHECKS),$(BENCH_BANK_CORES),3)
 
+# the early data enable's testbench on its patched copy, after the second revision's
+bench-top-revb-eco: revb-eco-sources
+	@$(call bench_run,$(TOP)_revb_eco,$(REVB_BENCH_CHECKS),$(BENCH_TOP_CORES),4)
+
+bench-bank-revb-eco: revb-eco-sources
+	@$(call bench_run,$(BANK)_revb_eco,$(REVB_BENCH_CHECKS),$(BENCH_BANK_CORES),3)
+
 bench: bench-top bench-bank
 
 # the same runs in the four-state simulator, outside CI
@@ -51,17 +59,19 @@ bench-sim:
 .NOTPARALLEL: ci-flow
 ci:
 	mkdir -p $(BUILD)
-	$(MAKE) revb-sources
+	$(MAKE) revb-sources revb-eco-sources
 	$(MAKE) -j 3 ci-top ci-bank ci-flow
 
-.PHONY: ci-top ci-bank bench-top-revb bench-bank-revb
+.PHONY: ci-top ci-bank bench-top-revb bench-bank-revb bench-top-revb-eco bench-bank-revb-eco
 ci-top:
 	$(MAKE) bench-top
 	$(MAKE) bench-top-revb
+	$(MAKE) bench-top-revb-eco
 
 ci-bank:
 	$(MAKE) bench-bank
 	$(MAKE) bench-bank-revb
+	$(MAKE) bench-bank-revb-eco
 
 # protocol models, outside CI
 model model-faults:

@@ -166,19 +166,27 @@ BASE_BANK_FINAL ?= $(BUILD)/$(BANK)/final.odb
 BASE_TOP_FINAL ?= $(BUILD)/$(TOP)/final.odb
 REVB_BANK_FINAL ?= $(BUILD)/revb/$(BANK)/final.odb
 REVB_TOP_FINAL ?= $(BUILD)/revb/$(TOP)/final.odb
+ECO_BANK_FINAL ?= $(BUILD)/revb_eco/$(BANK)/final.odb
+ECO_TOP_FINAL ?= $(BUILD)/revb_eco/$(TOP)/final.odb
 revisions_out := $(CHECKS)/revisions
 record = IN=$(2) OUT=$(revisions_out)/$(1).txt $(CHECK_LAYOUT) -log $(revisions_out)/$(1).log scripts/revision_record.tcl > /dev/null \
 	|| (echo "FAIL revisions: cannot read $(2)"; tail -3 $(revisions_out)/$(1).log; exit 1)
 
 compare-revisions: scripts/compare_revisions.tcl scripts/revision_record.tcl scripts/pin_edges.tcl
 	rm -rf $(revisions_out)
-	mkdir -p $(revisions_out)/base $(revisions_out)/revb
+	mkdir -p $(revisions_out)/base $(revisions_out)/revb $(revisions_out)/revb_eco
 	@$(call record,base/$(BANK),$(BASE_BANK_FINAL))
 	@$(call record,base/$(TOP),$(BASE_TOP_FINAL))
 	@$(call record,revb/$(BANK),$(REVB_BANK_FINAL))
 	@$(call record,revb/$(TOP),$(REVB_TOP_FINAL))
+	@$(call record,revb_eco/$(BANK),$(ECO_BANK_FINAL))
+	@$(call record,revb_eco/$(TOP),$(ECO_TOP_FINAL))
+	@status=0; \
 	$(RUN_CHECK) $(revisions_out)/compare.log env BASE=$(revisions_out)/base REVISION=$(revisions_out)/revb BANK=$(BANK) TOP=$(TOP) \
-	    $(CHECK_LAYOUT) scripts/compare_revisions.tcl
+	    $(CHECK_LAYOUT) scripts/compare_revisions.tcl || status=1; \
+	$(RUN_CHECK) $(revisions_out)/compare_eco.log env BASE=$(revisions_out)/base REVISION=$(revisions_out)/revb_eco BANK=$(BANK) TOP=$(TOP) \
+	    $(CHECK_LAYOUT) scripts/compare_revisions.tcl || status=1; \
+	exit $$status
 
 # four-state reset of both levels, on the RTL and the synthesized netlists
 rtl_simulation = $(CHECK_SIMULATE) models/fakeram7_64x256.sv models/ICGx1_ASAP7_75t_R.sv models/INVx1_ASAP7_75t_R.sv models/AO22x1_ASAP7_75t_R.sv

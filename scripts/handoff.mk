@@ -12,13 +12,15 @@ CHECKS := $(BUILD)/checks
 endif
 
 HANDOFF ?= $(BUILD)/handoff
-REVISIONS ?= base revb
+REVISIONS ?= base revb revb_eco
 
 # build folder and sign-off configuration of each revision
 base_BUILD := $(BUILD)
 revb_BUILD := $(BUILD)/revb
+revb_eco_BUILD := $(BUILD)/revb_eco
 base_CONFIG = signoff/$(1).toml
 revb_CONFIG ?= signoff/$(1)_revb.toml
+revb_eco_CONFIG ?= signoff/$(1)_revb_eco.toml
 
 .PHONY: handoff handoff-level pin-order check-pin-order compare-cases
 
@@ -130,7 +132,8 @@ check-pin-order:
 # the comparison and the pin-order check on bad copies of the base databases, where each must fail
 compare_cases := $(CHECKS)/cases/revisions
 compare = $(MAKE) --no-print-directory -f scripts/checks.mk CHECKS=$(compare_cases)/$(1) \
-	BASE_BANK_FINAL=$(BASE_BANK_FINAL) BASE_TOP_FINAL=$(BASE_TOP_FINAL) REVB_BANK_FINAL=$(2) REVB_TOP_FINAL=$(3) compare-revisions
+	BASE_BANK_FINAL=$(BASE_BANK_FINAL) BASE_TOP_FINAL=$(BASE_TOP_FINAL) REVB_BANK_FINAL=$(2) REVB_TOP_FINAL=$(3) \
+	ECO_BANK_FINAL=$(2) ECO_TOP_FINAL=$(3) compare-revisions
 
 compare-cases:
 	mkdir -p $(compare_cases)

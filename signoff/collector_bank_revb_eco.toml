@@ -46,11 +46,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
 
-# the second revision keeps the base revision's outline, SRAMs and taps
+# the early data enable is a metal-only change on the second revision's routed bank with spares
 [frozen]
-start = "build/revb_eco/collector_bank/frozen_start.def"
-keep = ["outline", "placement"]
-reason = "the early data completion is an ECO in the frozen bank outline; the bank's pins may move"
+start = "build/revb/collector_bank/final.def"
+keep = ["base_layers", "outline"]
+reason = "the enable's pin, port register and the gate in front of each entry's early-eligible register are spare cells wired in metal; the bank's pins may move"
 
 [[goal]]
 figure = "bench_early_data_latency_cycles"

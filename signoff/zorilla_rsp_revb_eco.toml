@@ -4,6 +4,8 @@ design = "designs/zorilla_rsp_revb_eco.json"
 # views of the routed bank; early sign-off in CI points this at the placed bank's
 [vars]
 bank_views = "build/revb_eco/collector_bank"
+# the spare register that the change takes for u_ahb.access_write_data[4] (eco/early_enable/top.tcl)
+write_data4 = "spare_48_sdfh1"
 
 [files]
 synth = "build/revb_eco/zorilla_rsp/1_synth.v"
@@ -54,7 +56,7 @@ reason = "test_mode bypasses the reset synchronizers, and the tester changes the
 
 [[crossing]]
 scheme = "other"
-from = ["u_ahb.access_index", "u_ahb.access_write", "u_ahb.access_write_data", "u_ahb.access_request", "u_core_registers.access_acknowledge", "u_core_registers.access_read_data"]
+from = ["u_ahb.access_index", "u_ahb.access_write", "u_ahb.access_write_data", "u_ahb.access_request", "u_core_registers.access_acknowledge", "u_core_registers.access_read_data", "$write_data4"]
 modes = ["shift", "capture"]
 reason = "in the scan modes both clocks come from the tester in one phase at 10 ns"
 
@@ -66,7 +68,7 @@ reason = "request and acknowledge of the register handshake, each through a two-
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_ahb.access_index", "u_ahb.access_write", "u_ahb.access_write_data", "u_core_registers.access_read_data"]
+from = ["u_ahb.access_index", "u_ahb.access_write", "u_ahb.access_write_data", "u_core_registers.access_read_data", "$write_data4"]
 reason = "the access and its read data are held stable while the handshake crosses and are taken only on the synchronized request or acknowledge"
 
 [[crossing]]
@@ -84,14 +86,14 @@ reason = "scan flops are swapped in after the floorplan and stitched by location
 # AHB-Lite inputs that the register map leaves unread
 [[allow]]
 what = "unread_input"
-names = ["htrans[0]", "hwdata[4]", "hwdata[5]", "hwdata[6]", "hwdata[7]", "hwdata[8]", "hwdata[9]", "hwdata[10]", "hwdata[11]", "hwdata[12]", "hwdata[13]", "hwdata[14]", "hwdata[15]", "hwdata[16]", "hwdata[17]", "hwdata[18]", "hwdata[19]", "hwdata[20]", "hwdata[21]", "hwdata[22]", "hwdata[23]", "hwdata[24]", "hwdata[25]", "hwdata[26]", "hwdata[27]", "hwdata[28]", "hwdata[29]", "hwdata[30]", "hwdata[31]"]
-reason = "Zorilla-RSP interface, Registers: only bits 3:0 of hwdata are used (by CONTROL), and htrans[0] is ignored because a sequential transfer is served like a non-sequential one"
+names = ["htrans[0]", "hwdata[5]", "hwdata[6]", "hwdata[7]", "hwdata[8]", "hwdata[9]", "hwdata[10]", "hwdata[11]", "hwdata[12]", "hwdata[13]", "hwdata[14]", "hwdata[15]", "hwdata[16]", "hwdata[17]", "hwdata[18]", "hwdata[19]", "hwdata[20]", "hwdata[21]", "hwdata[22]", "hwdata[23]", "hwdata[24]", "hwdata[25]", "hwdata[26]", "hwdata[27]", "hwdata[28]", "hwdata[29]", "hwdata[30]", "hwdata[31]"]
+reason = "Zorilla-RSP interface, Registers: only bits 4:0 of hwdata are used (by CONTROL) in the second revision with the early data enable, and htrans[0] is ignored because a sequential transfer is served like a non-sequential one"
 
-# the second revision keeps the base revision's outline, pins, banks, SRAMs and taps
+# the early data enable is a metal-only change on the second revision's routed top with spares
 [frozen]
-start = "build/revb_eco/zorilla_rsp/frozen_start.def"
-keep = ["outline", "pins", "pin_order", "placement"]
-reason = "the early data completion is an ECO on the frozen top: outline, pins, partition places and flit-buffer SRAMs stay"
+start = "build/revb/zorilla_rsp/final.def"
+keep = ["base_layers", "outline", "pins", "pin_order"]
+reason = "CONTROL bit 4 is built from spare cells wired in metal: cells, fill, outline, pins and pin order stay as routed before the change"
 
 [[goal]]
 figure = "bench_early_data_latency_cycles"
