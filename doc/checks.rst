@@ -135,12 +135,22 @@ Targets
      - 30 ps from the mean
      - Clock tree, in the specification, and the sign-off limits for ASAP7 (5% of the period, at most 30 ps)
      - flat, at both corners
+   * - spare cells
+     - the plan's count of each cell, 1% to 2% of the level's cells, every row position within the plan's reach of a whole group (26 um in the bank, 45 um at the top), and a free AND-OR spare within that reach of every tracker entry
+     - Spare cells, in the specification
+     - by query of the spare groups, the rows and the entries' registers in the routed database, by ``scripts/check_spares.tcl``
 
 For the skew, ``scripts/port_registers.tcl`` finds by query the bank's registers behind its ports and, for each bank copy, the top's registers that face it.
 The clock arrival at every one of them is taken from flat timing with propagated clocks, and the registers of each boundary must lie within the bound of their mean.
 The insertion delay of each group is printed as well.
 A level has a clock tree once every register is clocked through a buffer and no net of its clock network drives more than 64 pins.
 Until then the check fails with ``no clock tree``.
+
+The spare check counts the cells whose names carry a group number and calls a group whole while it has every planned cell, each input is on a tie and no output is used.
+Row positions are sampled every 1 um in the bank and every 2 um at the top, at each row's middle height, less macros and hard blockages.
+The distance to a group is taken to the farthest corner of the box around its cells' centres, which can only overstate it.
+Each tracker entry (one register of each entry, ``done`` in the base revision and ``early_ready`` in the second) is then matched to its own free AND-OR spare within the reach, nearest pairs first and then by augmenting paths, and the check fails if any entry is left over.
+After the metal-only change the spares it took are no longer whole, so the check runs on the layouts before the change.
 
 Revisions
 ---------
@@ -161,7 +171,8 @@ The second revision must keep the top's outline and pins, the partition outlines
 The order along an edge runs from west to east on the north and south edges and from south to north on the west and east edges (``scripts/pin_edges.tcl``).
 The check prints how many items it compared at each level and one ``difference`` line for every item that is missing, added or changed, with both values in microns.
 It fails on any difference, on a database that cannot be read, and on a base record that has nothing of a kind to compare.
-``make own-checks-revb`` runs the other checks on the second revision's databases and its patched sources: scan shift, the four-state reset check, flat timing, channels, SLVT share and skew.
+``make own-checks-revb`` runs the other checks on the second revision's databases and its patched sources: scan shift, the four-state reset check, flat timing, channels, SLVT share, skew and spares.
+The same comparison is made between the base revision and the second revision after the metal-only change of the early data enable (``build/revb_eco/``), whose other checks ``make own-checks-revb-eco`` runs on its databases and its twice-patched sources.
 The second revision's starting utilization is measured with the same script and recorded, but it is not judged against the base revision's 51%, because its outline is the base revision's and its size follows from the logic it adds.
 
 Bad inputs
@@ -211,6 +222,9 @@ Bad inputs
    * - pin order of the top
      - the top with ``cmp_valid`` moved (``moved_pin.tcl``), against the committed file
      - differs from position 664 of the south edge
+   * - spare cells
+     - the routed bank with spare group 0 removed (``spare_group_removed.tcl``)
+     - 23 whole groups of 24, each cell's count short by one group, and a row position 41.4 um from the nearest whole group
 
 The last four run under ``compare-cases``, which first compares the base databases with themselves and must pass.
 

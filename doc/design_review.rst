@@ -5,6 +5,7 @@ The plan was worked through from the requirements alone, in ordinary operation, 
 Each row gives a failing case that was shown, its severity, the fix taken into the plan or the reason for none, and the bench run or layout run that covers it.
 Bench runs are named by their plusargs (see the verification page).
 The second revision's plan (early data completion) was reviewed in the same way, and its rows are marked so (DR-17 to DR-26, L-8 and L-9).
+The plan of release 1.1 (spare cells, and the early data enable bit as a metal-only ECO) has its own table below: E-1 to E-4 were found in the plan, and E-5 to E-10 in a review of the change as built, by a reviewer with no part in it who worked concrete cases in directed simulations of its own.
 
 .. list-table::
    :header-rows: 1
@@ -190,3 +191,66 @@ The second revision's plan (early data completion) was reviewed in the same way,
      - low
      - The hand-off views give a pin-order file for every level of both revisions. The flow also synthesizes and lays out the top again, for the packer's kind and the new bank port.
      - ``make handoff``
+
+Release 1.1
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E-1
+     - Bit 4 shares CONTROL with the hold bits and a write sets the whole register, so the testbench's CONTROL writes in mid-run (``32'h4``, ``32'h1 << hold_bank``, ``32'h9``, ``32'h0``) turn early data off, and the register run's expected read of ``32'h5`` after writing ``32'hFFFF_FFF5`` becomes ``32'h15``.
+     - high
+     - A CONTROL write writes bits 4:0 together, and software changes one bit by read, modify and write (interface page and integration notes). The testbench carries bit 4 in every CONTROL write of a run that tests early data, and the register run expects it. The sign-off command takes twelve runs per design, so the new sequences go inside the existing runs.
+     - ``test=registers`` and every run that sets the bit, of the early data enable
+   * - E-2
+     - With bit 4 as a disable bit that resets to 0, a core reset alone brings early data back: a data response can be on the pins 25 ``clk`` edges after ``rst_n`` rises and its early data header leave at edge 34, while the first CONTROL write allowed after STATUS bit 0 falls reaches the banks at about edge 30 to 34.
+     - high
+     - Bit 4 enables early data and resets to 0, so every reset leaves the second revision behaving as the base revision until software sets it.
+     - ``test=reset`` of the early data enable (core reset alone with the bit set)
+   * - E-3
+     - Mapping each changed cone onto spares does not fit: gating the decision behind the register changes every register downstream of the 48-way selection, and copying the changed fan-in cones takes hundreds of cells per entry, against about 340 spares at 1% of a bank.
+     - high
+     - The ECO is an explicit netlist edit with one spare gate in front of each entry's early-eligible register and spare buffers for the fan-out, and the RTL patch makes the change at the same place, so the register-by-register equivalence check holds. The spare mix and count are planned so that each entry finds a free spare of its kind within the plan's reach.
+     - spare check (every entry matched within 26 um); the sign-off equivalence check of the changed layouts
+   * - E-4
+     - The bank needs a new input, so its abstract gains a pin; the database refuses to swap in a master with a different number of pins, and recreating the four bank instances would disconnect about 960 routed pins on each.
+     - medium
+     - The top's ECO database is read from the routed top's DEF with the changed bank's abstract, so the instances keep their names and places, and the top's configuration for the change points at the changed bank's views.
+     - the frozen check of the changed top (base layers, outline, pins and pin order)
+   * - E-5
+     - The enable's sources were built with the second revision's testbench unchanged: seven of its twelve runs failed (``CONTROL reads 00000015, expected 00000005``, and no early data within 400 cycles), and the other five passed without a single header of kind 2 or 3.
+     - high
+     - The testbench patch of the enable sets the bit in the runs that test early data, expects bit 4 in the register run, and fails a run that sets the bit and sees no early data header, or leaves it clear and sees one.
+     - the testbench patch of the enable, in CI on both levels
+   * - E-6
+     - ``make revb-eco-sources`` on a clean checkout without the enable's patch built the second revision's sources under the enable's name, with no error.
+     - medium
+     - Both patches of the enable are named in make, so a missing one stops the build.
+     - make, on a checkout without the patch
+   * - E-7
+     - Several sentences of the interface page and the specification read as if early data were always on (a transaction is split unless it completes first, the 12-cycle bound, the ``upd_last`` row of the events table, the ready bit's inputs).
+     - low
+     - Each says "while CONTROL bit 4 is set", and the ready bit's row lists the bit among its conditions.
+     - the runs that leave the bit clear, which fail on any early data header
+   * - E-8
+     - With bit 4 clear the second revision is not exactly the base revision at its ports, because ID reads 0x5A52_0002.
+     - low
+     - The interface page and the integration notes name ID as the exception.
+     - ``test=registers``
+   * - E-9
+     - Release 1.0's second revision has no enable and always sends early data, yet reads the same ID, so software that relies on the bit being off after reset would be wrong on a part built from those views.
+     - low
+     - The integration notes withdraw release 1.0's second-revision views and the views of the second revision before the change, and name the changed layouts as the second revision's hand-off.
+     - integration notes
+   * - E-10
+     - The specification said the metal-only ECO made the change with one spare gate in front of each entry's ready bit, which leaves out the new registers at the top and in each bank.
+     - low
+     - The specification lists every spare cell that the change takes at each level.
+     - the sign-off equivalence check of the changed layouts against the patched sources

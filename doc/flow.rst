@@ -28,13 +28,13 @@ Stages
      - every DFFHQN made an SDFH of the same drive and threshold, with its SE pin on ``scan_en``
    * - ``5_place.odb``
      - ``flow/place.tcl``
-     - timing-driven global placement
+     - timing-driven global placement, then the spare groups (``flow/spares.tcl``)
    * - ``6_stitch.odb``
      - ``flow/scan_stitch.tcl``
      - scan chains stitched by location
    * - ``7_legal.odb``
      - ``flow/legalize.tcl``
-     - port buffers, electrical repair, detailed placement and the flow's checks
+     - port buffers, electrical repair, detailed placement and the flow's checks; the spares are then held (FIRM) where they stand
 
    * - ``8_cts.odb``
      - ``flow/clock_tree.tcl``
@@ -47,7 +47,7 @@ Stages
      - filler and decap cells, detailed route
    * - ``11_eco.odb``
      - ``flow/eco.tcl``
-     - repair on extracted wires, with the changed nets routed again
+     - repair on extracted wires, with the changed nets routed again, unless hold already meets the placement stage's margin
    * - ``final.odb``, ``final.def``
      - ``flow/final.tcl``
      - supply, placement and macro checks of the routed level
@@ -101,6 +101,23 @@ Early sign-off of the top reads views of the placed bank instead (``build/collec
 ``SIGNOFF_OWN`` is empty in the flow and takes the targets of the project's own sign-off scripts (scan shift, four-state reset, flat timing, utilization, channels, SLVT share and skew), for example ``make signoff SIGNOFF_OWN="own-checks"``.
 Under ``make signoff`` those scripts get the routed databases in ``BANK_DB`` and ``TOP_DB``.
 Both sign-off runs take eight jobs (``SIGNOFF_CORES`` and ``SIGNOFF_TOP_CORES``) on the flow's cores. The top's run reads the banks' cells too, about 160,000 in all, and took about 12 GB at twelve jobs, so a machine with less memory needs a lower ``SIGNOFF_TOP_CORES``.
+
+Spare cells
+-----------
+
+The spare groups of the specification (Spare cells) are created right after global placement, on the grid points that have free rows within half a pitch, and on the nearest free row of any row position that the grid leaves out of reach.
+Free rows are the rows less the macros and the hard blockages, and a span narrower than 1 um is left out.
+Each group is set down as a cluster of lines around its site, narrower in a narrow span, and legalization spreads it.
+The scan stitch and its removal of unloaded ties and buffers pass over the spares, and after legalization the spares are held in place, because later placement passes had pulled single cells out of their groups, and the bank's largest distance to a whole group had grown from 23.9 um after legalization to 41.1 um in the routed database.
+The number of groups is part of the plan, so a floorplan change that alters it stops the flow.
+
+Metal-only changes
+------------------
+
+A change after the base layers (``eco/early_enable/``) is a script on the routed database that takes spare cells by name and kind, nearest first, wires them into the netlist and routes only the nets whose pins changed.
+A register to change is found by its RTL name, and the gate that drives its data pin is checked to be of the expected kind before its nets are used.
+Incremental global routing is opened before the edit, the touched nets lose their wires, and detailed routing then routes them, with every cell and filler left where it stands.
+At the top, the database is read from the routed DEF with the changed bank's abstract, because the bank's new pin stops an in-place change of its master, and the banks keep their names and places.
 
 Floorplan
 ---------
