@@ -107,7 +107,7 @@ foreach site $sites {
     set ties {}
     for {set i 0} {$i < $spare_ties} {incr i} {
         set tie [odb::dbInst_create $block [$db findMaster $spare_tie] ${prefix}tie$i]
-        set net [odb::dbNet_create $block ${prefix}tie$i]
+        set net [odb::dbNet_create $block ${prefix}tied$i]
         [$tie findITerm $spare_tie_pin] connect $net
         lappend ties $tie $net
     }
