@@ -406,6 +406,59 @@ and the entry whose final completion is selected in the same cycle, but not an
 entry whose early data completion is selected in that cycle. There are no other
 stalls or bypasses.
 
+Early data enable
+~~~~~~~~~~~~~~~~~
+
+CONTROL bit 4 enables early data completion and is clear after reset. Both
+models of the second revision hold it in ``early_enable``, which only the
+early-ready term reads. An entry that is eligible while the bit is clear is not
+selected for early data. It completes with one data completion, as in the base
+revision, unless the bit is set before it completes. An entry that has sent its
+early data before the bit clears still ends with its final acknowledgment (rule
+22). Every check of the second revision is kept, and one assertion is added: no
+early data completion is selected while the bit is clear.
+
+With ``EARLY_ENABLE_TOGGLES`` the bit starts clear, and a rule inverts it in
+any state in which some entry is eligible apart from the bit. A change at any
+other time is not seen before the next such state, so every sequence of values
+is covered. A rule that could always fire would hide every deadlock, since the
+checker reports a deadlock only where no rule changes the state. In the
+pipeline model the bit stands for the value that the entries' early-ready
+registers take at the clock edge. The delay from the CONTROL write to the banks
+is left out, because software can write at any time and the banks can
+therefore see any sequence of values. Both models also return the bit to clear
+after a step (in the pipeline model, a clock edge) that leaves no entry
+eligible, which keeps the state count close to that of the run without the bit.
+
+The defaults (``EARLY_ENABLE_AT_START`` true and ``EARLY_ENABLE_TOGGLES``
+false) hold the bit set, and the earlier runs keep their state counts.
+
+The message model gains few new orders from the bit, because its early data
+selection could already wait any number of steps or not happen at all. Its
+runs with the bit changing confirm the new assertion and the deadlock check
+under the bit. The pipeline model's B3 selects a ready entry in every cycle in
+which B4 frees, so there the bit adds orders that the runs without it do not
+reach, such as an entry that completes with one data completion although it
+was eligible for early data.
+
+Fault runs show the new checks failing. With ``FINAL_IGNORES_ENABLE`` off,
+the final completion also waits for the bit, as it does for a hold bit. A
+request with no sharers completes at allocation and is never selected while the
+bit stays clear, and the checker reports a deadlock, which shows that the rule
+that changes the bit leaves the deadlock check working. With
+``EARLY_NEEDS_ENABLE`` off, early data is selected while the bit is clear, in
+both models. The message model gives this trace.
+
+.. code-block:: text
+
+   Rule "directory offers a request", t: Tid_1, l: Line_0, r: Agent_1,
+        o: Agent_2, role: 2, with_other: true, ... late: false fired.
+   Rule "request accepted and allocated", t: Tid_1 fired.
+   Rule "owner's data beat 0 reaches the bank", t: Tid_1, a: Agent_2 fired.
+   Rule "data beat 1 reaches the bank" fired.
+   Rule "early data completion selected", e: Entry_1 fired.
+   Assertion failed: early data completion while the enable bit is clear
+
 Sizes and results
 ~~~~~~~~~~~~~~~~~
 
@@ -413,22 +466,33 @@ All runs use three agents and one line. These figures were measured on one
 thread, on a processor core that other jobs were also using, so the times are
 upper bounds.
 
-======================== ======== ==== ======= ====== ======================= ========= ====== ======
-Run                      Model    TIDs Entries Errors Requests                States    Time   Result
-======================== ======== ==== ======= ====== ======================= ========= ====== ======
-protocol_revb            message  2    2       0      all                     1,409,179 174 s  pass
-protocol_revb_full_bank  message  2    1       0      all                     62,099    7 s    pass
-protocol_revb_errors     message  1    1       1      all                     1,513     0 s    pass
-protocol_revb_three      message  3    3       0      no ``dir_late``, no     312,146   53 s   pass
-                                                      requester in sharers
-pipeline_revb            pipeline 2    2       0      no ``dir_late``         68,212    5 s    pass
-pipeline_revb_late       pipeline 2    2       0      one update each, two    1,587,641 133 s  pass
-                                                      in a busy period
-pipeline_revb_errors     pipeline 1    1       1      all                     11,381    1 s    pass
-======================== ======== ==== ======= ====== ======================= ========= ====== ======
+================================ ======== ==== ======= ====== ======================= ========= ====== ======
+Run                              Model    TIDs Entries Errors Requests                States    Time   Result
+================================ ======== ==== ======= ====== ======================= ========= ====== ======
+protocol_revb                    message  2    2       0      all                     1,409,179 174 s  pass
+protocol_revb_full_bank          message  2    1       0      all                     62,099    7 s    pass
+protocol_revb_errors             message  1    1       1      all                     1,513     0 s    pass
+protocol_revb_three              message  3    3       0      no ``dir_late``, no     312,146   53 s   pass
+                                                              requester in sharers
+pipeline_revb                    pipeline 2    2       0      no ``dir_late``         68,212    5 s    pass
+pipeline_revb_late               pipeline 2    2       0      one update each, two    1,587,641 133 s  pass
+                                                              in a busy period
+pipeline_revb_errors             pipeline 1    1       1      all                     11,381    1 s    pass
+protocol_revb_enable             message  2    2       0      all                     1,426,855 165 s  pass
+protocol_revb_enable_full_bank   message  2    1       0      all                     62,879    6 s    pass
+protocol_revb_enable_errors      message  1    1       1      all                     1,533     0 s    pass
+protocol_revb_enable_three       message  3    3       0      no ``dir_late``, no     332,906   57 s   pass
+                                                              requester in sharers
+pipeline_revb_enable             pipeline 2    2       0      no ``dir_late``         72,102    5 s    pass
+pipeline_revb_enable_late        pipeline 2    2       0      one update each, two    1,612,961 138 s  pass
+                                                              in a busy period
+pipeline_revb_enable_errors      pipeline 1    1       1      all                     11,466    1 s    pass
+================================ ======== ==== ======= ====== ======================= ========= ====== ======
 
-The second revision's runs of ``make model`` took 373 s together, not counting
-the generation and compilation of the verifiers. Each run with a fix taken out
+The runs whose names contain ``enable`` change CONTROL bit 4 (see `Early data
+enable`_). The second revision's runs of ``make model`` took 373 s together
+without them and 372 s for them, not counting the generation and compilation
+of the verifiers. Each run with a fix taken out
 stops at its first counterexample, within 20 s on one thread.
 
 ======================== ======== ================================ ========= ==========
@@ -445,6 +509,9 @@ dr15_first_pipeline      pipeline ``EARLY_AFTER_PREDECESSOR``      31,886    ass
 dr15_second_pipeline     pipeline ``SENT_ON_FINAL``                33,181    assertion
 dr15_tail_pipeline       pipeline ``TAIL_KEEPS_EARLY_SELECTED``    36,358    assertion
 second_count_same_cycle  pipeline ``SECOND_COUNT_TAKES_BOTH``      451       invariant
+enable_guard_protocol    message  ``EARLY_NEEDS_ENABLE``           25,427    assertion
+enable_guard_pipeline    pipeline ``EARLY_NEEDS_ENABLE``           10,038    assertion
+enable_holds_final       message  ``FINAL_IGNORES_ENABLE``         8,185     deadlock
 ======================== ======== ================================ ========= ==========
 
 The sizes were cut to keep each run under five minutes on one thread, and the
@@ -477,7 +544,11 @@ following is not checked:
 - The TID map is cleared only by a final completion in the pipeline model, but
   responses there are matched by the tracker alone, so the DR-18 fault cannot
   show.
-- A core reset with an early data completion outstanding (L-8) is not modeled.
+- A core reset with an early data completion outstanding (L-8) is not modeled,
+  nor is the clearing of CONTROL bit 4 by a core reset.
+- The path of CONTROL bit 4 from the AHB-Lite write to the banks, and its
+  latency, are not modeled. The models take any sequence of values of the bit
+  as the entries see it.
 
 Rules for the specification, second revision
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -500,6 +571,11 @@ Rules for the specification, second revision
 21. An agent outside the sharer vector whose response arrives before the
     update that names it is taken as not read-only. Its response lowers the
     second count and the update raises it again.
+22. CONTROL bit 4 gates only the early-ready term. The zero test, the final
+    completion and the chain release do not read it, so an entry that has
+    sent early data ends with its final acknowledgment after the bit clears,
+    and an eligible entry that the bit held back ends with one data
+    completion.
 
 Counterexamples, second revision
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -666,8 +742,12 @@ RACE   Request (requester 1, owner 2, sharers {0, 2}). Data from  Either one kin
 DUPB   As EARLY, with a second data response from agent 2         Counted once in ERR_DUPLICATE.
        carrying a different line between the early data and the   Kind 3 carries the first
        acknowledgment from agent 0.                               line, kind 2 follows.
-CHAIN3 Request A (requester 1, owner 2, sharers {0, 2}) and     A kind 3, A kind 2, B kind 0,
+CHAIN3 Request A (requester 1, owner 2, sharers {0, 2}) and       A kind 3, A kind 2, B kind 0,
        agent 2's data. After A's early data, requests B and C     C kind 0, in this order.
        for the same line (requester 1, no sharers), one cycle
        apart. Acknowledgment from agent 0 for A at n+40.
+ENABLE As EARLY with CONTROL bit 4 clear. Then as EARLY with      First one kind 1 with one data
+       the bit set, clearing it after the kind 3 header has left  flit. Then kind 3 and, after
+       and before agent 0's acknowledgment.                       agent 0's acknowledgment,
+                                                                  kind 2.
 ====== ========================================================== ==============================

@@ -17,7 +17,14 @@ MODEL_CHECKS := \
   protocol_revb_three:protocol_revb:TID_COUNT=3,ENTRY_COUNT=3,FAULT_BUDGET=0,LATE_REQUESTS=false,REQUESTER_IN_SHARERS=false:pass \
   pipeline_revb:pipeline_revb:TID_COUNT=2,ENTRY_COUNT=2,FAULT_BUDGET=0,LATE_REQUESTS=false:pass \
   pipeline_revb_late:pipeline_revb:TID_COUNT=2,ENTRY_COUNT=2,FAULT_BUDGET=0,BUSY_REQUESTS=2,SINGLE_UPDATE=true:pass \
-  pipeline_revb_errors:pipeline_revb:TID_COUNT=1,ENTRY_COUNT=1,FAULT_BUDGET=1:pass
+  pipeline_revb_errors:pipeline_revb:TID_COUNT=1,ENTRY_COUNT=1,FAULT_BUDGET=1:pass \
+  protocol_revb_enable:protocol_revb:TID_COUNT=2,ENTRY_COUNT=2,FAULT_BUDGET=0,EARLY_ENABLE_AT_START=false,EARLY_ENABLE_TOGGLES=true:pass \
+  protocol_revb_enable_full_bank:protocol_revb:TID_COUNT=2,ENTRY_COUNT=1,FAULT_BUDGET=0,EARLY_ENABLE_AT_START=false,EARLY_ENABLE_TOGGLES=true:pass \
+  protocol_revb_enable_errors:protocol_revb:TID_COUNT=1,ENTRY_COUNT=1,FAULT_BUDGET=1,EARLY_ENABLE_AT_START=false,EARLY_ENABLE_TOGGLES=true:pass \
+  protocol_revb_enable_three:protocol_revb:TID_COUNT=3,ENTRY_COUNT=3,FAULT_BUDGET=0,LATE_REQUESTS=false,REQUESTER_IN_SHARERS=false,EARLY_ENABLE_AT_START=false,EARLY_ENABLE_TOGGLES=true:pass \
+  pipeline_revb_enable:pipeline_revb:TID_COUNT=2,ENTRY_COUNT=2,FAULT_BUDGET=0,LATE_REQUESTS=false,EARLY_ENABLE_AT_START=false,EARLY_ENABLE_TOGGLES=true:pass \
+  pipeline_revb_enable_late:pipeline_revb:TID_COUNT=2,ENTRY_COUNT=2,FAULT_BUDGET=0,BUSY_REQUESTS=2,SINGLE_UPDATE=true,EARLY_ENABLE_AT_START=false,EARLY_ENABLE_TOGGLES=true:pass \
+  pipeline_revb_enable_errors:pipeline_revb:TID_COUNT=1,ENTRY_COUNT=1,FAULT_BUDGET=1,EARLY_ENABLE_AT_START=false,EARLY_ENABLE_TOGGLES=true:pass
 
 MODEL_FAULTS := \
   dr1_skid:protocol:TID_COUNT=2,ENTRY_COUNT=1,FAULT_BUDGET=0,CREDIT_BEFORE_ACCEPT=false:dropped_although_expected \
@@ -36,7 +43,10 @@ MODEL_FAULTS := \
   dr15_first_pipeline:pipeline_revb:TID_COUNT=2,ENTRY_COUNT=2,FAULT_BUDGET=0,LATE_REQUESTS=false,EARLY_AFTER_PREDECESSOR=false:completion_overtook_an_older_request \
   dr15_second_pipeline:pipeline_revb:TID_COUNT=2,ENTRY_COUNT=2,FAULT_BUDGET=0,LATE_REQUESTS=false,SENT_ON_FINAL=false:completion_overtook_an_older_request \
   dr15_tail_pipeline:pipeline_revb:TID_COUNT=2,ENTRY_COUNT=2,FAULT_BUDGET=0,LATE_REQUESTS=false,TAIL_KEEPS_EARLY_SELECTED=false:completion_overtook_an_older_request \
-  second_count_same_cycle:pipeline_revb:TID_COUNT=1,ENTRY_COUNT=1,FAULT_BUDGET=0,SECOND_COUNT_TAKES_BOTH=false:second_count_equals
+  second_count_same_cycle:pipeline_revb:TID_COUNT=1,ENTRY_COUNT=1,FAULT_BUDGET=0,SECOND_COUNT_TAKES_BOTH=false:second_count_equals \
+  enable_guard_protocol:protocol_revb:TID_COUNT=2,ENTRY_COUNT=2,FAULT_BUDGET=0,EARLY_ENABLE_AT_START=false,EARLY_ENABLE_TOGGLES=true,EARLY_NEEDS_ENABLE=false:early_data_completion_while_the_enable_bit_is_clear \
+  enable_guard_pipeline:pipeline_revb:TID_COUNT=2,ENTRY_COUNT=2,FAULT_BUDGET=0,LATE_REQUESTS=false,EARLY_ENABLE_AT_START=false,EARLY_ENABLE_TOGGLES=true,EARLY_NEEDS_ENABLE=false:early_data_completion_while_the_enable_bit_is_clear \
+  enable_holds_final:protocol_revb:TID_COUNT=2,ENTRY_COUNT=2,FAULT_BUDGET=0,EARLY_ENABLE_AT_START=false,EARLY_ENABLE_TOGGLES=true,FINAL_IGNORES_ENABLE=false:deadlock
 
 # each run: set the constants, generate the verifier, build it and check the result
 define model_run

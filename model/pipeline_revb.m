@@ -7,12 +7,15 @@ const
   FAULT_BUDGET: 0;
   LATE_REQUESTS: true;
   SINGLE_UPDATE: false;
+  EARLY_ENABLE_AT_START: true;
+  EARLY_ENABLE_TOGGLES: false;
 
   -- design switches, each turned off once by make to show its counterexample
   EARLY_AFTER_PREDECESSOR: true;
   SENT_ON_FINAL: true;
   TAIL_KEEPS_EARLY_SELECTED: true;
   SECOND_COUNT_TAKES_BOTH: true;
+  EARLY_NEEDS_ENABLE: true;
 
 type
   Agent: scalarset(AGENT_COUNT);
@@ -112,6 +115,7 @@ var
   tid_map: array[Tid] of boolean;
   credits: 0..ENTRY_COUNT;
   credit_return: boolean;
+  early_enable: boolean;
 
   -- pipeline registers
   b0_req: Request;
@@ -247,11 +251,16 @@ begin
     & (!SENT_ON_FINAL -> !(b4.valid & b4.entry = e & !b4.early));
 end;
 
-function early_ready(e: Entry): boolean;
+function early_eligible(e: Entry): boolean;
 begin
   return live(e) & entries[e].data_counted & entries[e].other = 0
     & !entries[e].await_update & !entries[e].data_sent
     & (!EARLY_AFTER_PREDECESSOR | isundefined(entries[e].pred));
+end;
+
+function early_ready(e: Entry): boolean;
+begin
+  return early_eligible(e) & (early_enable | !EARLY_NEEDS_ENABLE);
 end;
 
 function selectable(e: Entry): boolean;
@@ -296,6 +305,7 @@ startstate
   endfor;
   credits := ENTRY_COUNT;
   credit_return := false;
+  early_enable := EARLY_ENABLE_AT_START;
   clear_request(b0_req);
   clear_update(b0_upd);
   clear_response(b0_rsp);
@@ -431,6 +441,15 @@ ruleset t: Tid; a: Agent do
   endrule;
 endruleset;
 
+-- CONTROL bit 4 as the entries' early-ready registers take it
+-- The bit changes only while some entry is eligible apart from it, because nothing
+-- else reads it. A change that is always possible would hide every deadlock.
+rule "early data enable changes"
+  EARLY_ENABLE_TOGGLES & exists e: Entry do early_eligible(e) endexists
+==>
+  early_enable := !early_enable;
+endrule;
+
 -- one clock edge; pick stands for the select priority so that it stays free
 -- of entry numbers
 ruleset pick: Entry do
@@ -463,6 +482,7 @@ ruleset pick: Entry do
     endif;
     if !isundefined(selected) & early then
       t := entries[selected].tid;
+      assert early_enable "early data completion while the enable bit is clear";
       assert forall a: Agent do
           (txns[t].snooped[a] & !txns[t].counted[a]) -> read_only_sharer(t, a)
         endforall "early data while an agent that is not read-only still owes";
@@ -656,6 +676,12 @@ ruleset pick: Entry do
       entries[slot].await_update := b1_req.late;
       if !isundefined(tail) then entries[slot].pred := tail; endif;
       entries[slot].data_counted := false;
+    endif;
+
+    -- nothing but an eligible entry reads the bit, so it is taken back to its
+    -- reset value while there is none, to keep the state count down
+    if EARLY_ENABLE_TOGGLES & !(exists e: Entry do early_eligible(e) endexists) then
+      early_enable := false;
     endif;
 
     -- clock edge: shift the registers

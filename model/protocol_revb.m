@@ -7,6 +7,8 @@ const
   FAULT_BUDGET: 0;
   LATE_REQUESTS: true;
   REQUESTER_IN_SHARERS: true;
+  EARLY_ENABLE_AT_START: true;
+  EARLY_ENABLE_TOGGLES: false;
 
   -- design switches, each turned off once by make to show its counterexample
   EARLY_AFTER_PREDECESSOR: true;
@@ -16,6 +18,8 @@ const
   UPDATE_RAISES_SECOND_COUNT: true;
   EARLY_AFTER_LAST_UPDATE: true;
   TAIL_IS_YOUNGEST: true;
+  EARLY_NEEDS_ENABLE: true;
+  FINAL_IGNORES_ENABLE: true;
 
 type
   Agent: scalarset(AGENT_COUNT);
@@ -86,6 +90,7 @@ var
   busy_requests: 0..BUSY_REQUESTS;
   faults_used: 0..FAULT_BUDGET;
   errors_counted: 0..FAULT_BUDGET + 1;
+  early_enable: boolean;
 
 function popcount(s: AgentSet): Count;
 var n: Count;
@@ -178,6 +183,30 @@ begin
       endif;
     endif;
   endfor;
+end;
+
+function early_eligible(e: Entry): boolean;
+begin
+  return entries[e].valid & !entries[e].done & entries[e].data_counted
+    & entries[e].other = 0
+    & (!DATA_SENT_FLAG | !entries[e].data_sent)
+    & (!EARLY_AFTER_PREDECESSOR | isundefined(entries[e].pred))
+    & (!EARLY_AFTER_LAST_UPDATE | !entries[e].await_update);
+end;
+
+-- nothing but an eligible entry reads the bit, so it is taken back to its
+-- reset value while there is none, to keep the state count down
+procedure settle_enable();
+begin
+  if EARLY_ENABLE_TOGGLES & !(exists e: Entry do early_eligible(e) endexists) then
+    early_enable := false;
+  endif;
+end;
+
+procedure end_of_step();
+begin
+  zero_test();
+  settle_enable();
 end;
 
 procedure allocate(t: Tid);
@@ -330,11 +359,7 @@ end;
 
 function early_ready(e: Entry): boolean;
 begin
-  return entries[e].valid & !entries[e].done & entries[e].data_counted
-    & entries[e].other = 0
-    & (!DATA_SENT_FLAG | !entries[e].data_sent)
-    & (!EARLY_AFTER_PREDECESSOR | isundefined(entries[e].pred))
-    & (!EARLY_AFTER_LAST_UPDATE | !entries[e].await_update);
+  return early_eligible(e) & (early_enable | !EARLY_NEEDS_ENABLE);
 end;
 
 procedure legit_response(t: Tid; a: Agent; k: Kind);
@@ -396,6 +421,7 @@ startstate
   busy_requests := 0;
   faults_used := 0;
   errors_counted := 0;
+  early_enable := EARLY_ENABLE_AT_START;
 endstartstate;
 
 -- directory request; role 0 leaves o out, 1 makes it a sharer, 2 the owner
@@ -427,7 +453,7 @@ ruleset t: Tid do
   ==>
     accept_request(t);
     allocate(t);
-    zero_test();
+    end_of_step();
   endrule;
 endruleset;
 
@@ -469,7 +495,7 @@ ruleset t: Tid do
     txns[t].phase = ISSUED & txns[t].update_pending
   ==>
     deliver_update(t);
-    zero_test();
+    end_of_step();
   endrule;
 endruleset;
 
@@ -479,14 +505,14 @@ ruleset t: Tid; a: Agent do
     !beat1.valid & owes(t, a)
   ==>
     legit_response(t, a, ACK);
-    zero_test();
+    end_of_step();
   endrule;
 
   rule "owner's data beat 0 reaches the bank"
     !beat1.valid & owes(t, a) & txns[t].has_owner & txns[t].owner = a
   ==>
     legit_response(t, a, DATA);
-    zero_test();
+    end_of_step();
   endrule;
 endruleset;
 
@@ -494,7 +520,7 @@ rule "data beat 1 reaches the bank"
   beat1.valid
 ==>
   second_beat();
-  zero_test();
+  end_of_step();
 endrule;
 
 -- a response and an update on one entry in one cycle
@@ -504,7 +530,7 @@ ruleset t: Tid; a: Agent do
   ==>
     legit_response(t, a, ACK);
     deliver_update(t);
-    zero_test();
+    end_of_step();
   endrule;
 endruleset;
 
@@ -514,7 +540,7 @@ ruleset t: Tid do
   ==>
     second_beat();
     deliver_update(t);
-    zero_test();
+    end_of_step();
   endrule;
 endruleset;
 
@@ -525,14 +551,14 @@ ruleset t: Tid; a: Agent; k: Kind do
     & txns[t].phase = ISSUED & txns[t].responded[a]
   ==>
     faulty_response(t, a, k);
-    zero_test();
+    end_of_step();
   endrule;
 
   rule "response to an unknown TID"
     faults_used < FAULT_BUDGET & !beat1.valid & txns[t].phase = IDLE
   ==>
     faulty_response(t, a, k);
-    zero_test();
+    end_of_step();
   endrule;
 endruleset;
 
@@ -542,7 +568,7 @@ ruleset t: Tid; a: Agent do
     & !(txns[t].has_owner & txns[t].owner = a)
   ==>
     faulty_response(t, a, DATA);
-    zero_test();
+    end_of_step();
   endrule;
 endruleset;
 
@@ -558,6 +584,15 @@ ruleset t: Tid do
   endrule;
 endruleset;
 
+-- CONTROL bit 4
+-- The bit changes only while some entry is eligible apart from it, because nothing
+-- else reads it. A change that is always possible would hide every deadlock.
+rule "software changes the early data enable"
+  EARLY_ENABLE_TOGGLES & exists e: Entry do early_eligible(e) endexists
+==>
+  early_enable := !early_enable;
+endrule;
+
 -- completion select; each completion leaves the block in the step that selects it
 ruleset e: Entry do
   rule "early data completion selected"
@@ -567,6 +602,7 @@ ruleset e: Entry do
   begin
     t := entries[e].tid;
 
+    assert early_enable "early data completion while the enable bit is clear";
     assert txns[t].phase = ISSUED & txns[t].allocated "completion for a TID that is not outstanding";
     assert forall u: Tid do !txns[t].earlier[u] endforall "completion overtook an older request to its line";
     assert forall a: Agent do owes(t, a) -> read_only_sharer(t, a) endforall "early data while an agent that is not read-only still owes";
@@ -580,10 +616,12 @@ ruleset e: Entry do
       entries[e].sent := true;
       release_successor(e);
     endif;
+    settle_enable();
   endrule;
 
   rule "final completion selected"
     entries[e].valid & entries[e].done & isundefined(entries[e].pred)
+    & (FINAL_IGNORES_ENABLE | early_enable)
   ==>
     var t: Tid;
   begin
@@ -610,6 +648,7 @@ ruleset e: Entry do
     free_entry(e);
     clear_txn(t);
     if quiet() then busy_requests := 0; endif;
+    settle_enable();
   endrule;
 endruleset;
 
