@@ -310,6 +310,96 @@ The workload run prints ``FIGURE early_data_latency_cycles N`` after the base fi
 N is the largest number of edges from beat 1 of the owner's data on its response port to the last flit of the early data completion on ``cmp_flit``, over transactions sent one at a time on every bank and both ports, each holding back a read-only acknowledgment until that flit has left.
 The limit is 12.
 
+Early data enable
+-----------------
+
+The early data enable patch adds CONTROL bit 4 to the second revision.
+Its testbench is the second revision's with one more patch, applied to the same copy after the RTL patches.
+It keeps the twelve runs, so every sequence below lies inside one of them.
+
+The model keeps the bit as last written and the cycles in which the banks may follow it.
+A write that changes the bit may act on the banks from the start of its transfer, and must act on every completion select that ends after the eighth rising edge of ``clk`` after the write's acknowledgment.
+The bench starts no second change of the bit until that edge has passed.
+An early data completion fails the run unless the bit may have been set at a completion select that ended between two edges.
+The first is the latest of three: six edges after the pin cycle in which the transaction became eligible, six edges after its predecessor on the line completed, and the start of the write that ended a CONTROL hold of its bank.
+The last is three edges before its header flit.
+The six and three edges come from the latency table of the specification (B3 at cycle 6, the header flit at cycle 9).
+After a clear, a transaction that becomes eligible three or more edges after the acknowledgment, or whose bank is held until then, must therefore end with one completion.
+In directed sequences without contention, a transaction that stays eligible for more than 12 cycles while the bit must be set has to split, as in the second revision.
+Every early data completion must be followed by its final acknowledgment, whatever the bit is by then.
+
+.. list-table:: Bit 4 in each run
+   :header-rows: 1
+
+   * - Runs
+     - Bit 4
+   * - ``test=traffic,seed=1``, ``test=nocredit``
+     - Never set. No header of kind 2 or 3 may arrive, and every other completion is checked with the base revision's fields. The run counts the transactions that were eligible but for the bit, and fails if there are none.
+   * - ``test=reset``
+     - Clear in every sequence of the base revision, and set only ahead of some core resets and for the register resets (below), so that the traffic after every core reset runs with the bit clear.
+   * - the other nine
+     - Set after power-up and kept in every CONTROL write, as a read, modify and write by software keeps it (design review E-1).
+
+.. list-table:: Sequences for the enable bit
+   :header-rows: 1
+
+   * - Run
+     - Sequences added
+   * - the nine runs that set the bit after power-up
+     - Before the bit is set, a transaction that could split (owner data, and one read-only acknowledgment held until 40 cycles after the data) must end with one data completion. The bit is then set and read back, and a transaction of the same shape must split.
+   * - ``test=traffic``, seeds 2 and 3
+     - In each phase, with even odds drawn from the seed, the bit is cleared in mid-traffic and set again, and each write is read back.
+   * - ``test=registers``
+     - Writes of 0xFFFF_FFF5, 0xA, 0xFFFF_FFE0 and 0x10 must read 0x15, 0xA, 0 and 0x10. The SEQ write and the writes behind another slave's wait states carry bit 4, and refused or untaken writes of 0xF must leave 0x10. In mid-traffic the bit is cleared while each bank has sent early data and owes its final acknowledgment, and while a second transaction in each bank waits for its owner's data: the first must send its final acknowledgment with the bit clear, and the second, whose data comes after the eighth edge, must end with one data completion. The bit is then set again in mid-traffic, and a transaction in each bank must split. In each bank, a transaction that becomes eligible while CONTROL holds the bank, with the bit cleared before the hold is released, must end with one data completion. Last, the owner's data is placed from 56 cycles before to 52 cycles after the start of a write that clears the bit, and of one that sets it, in steps of 6 cycles. Data that comes 8 or more cycles after the acknowledgment must end with one data completion after a clear, and split after a set.
+   * - ``test=reset``
+     - CONTROL is written 0x15 ahead of the second and fourth core resets in mid-traffic. The read crossing as ``rst_n`` falls must return 0x15 or ERROR, the read in the first cycle after the reset must return 0, and the full-rate traffic after it runs with the bit clear. The short core resets write 0x19, the sub-cycle resets write their hold bit with bit 4, and CONTROL must read 0 after each. The register resets alone run with the bit set: the write crossing as ``hresetn`` falls carries it, the read after each reset must return it, and early data must go on through them. In the core reset with early data outstanding the bit is set: CONTROL reads 0 after the reset, the request that reuses a TID must end with one data completion, 300 cycles of traffic follow with the bit clear, and once it is set again a transaction must split. In the register reset with early data outstanding the bit is set too: CONTROL must read 0x10 in the first cycle after it, and a transaction after it must split.
+   * - ``test=workload``
+     - ``early_data_latency_cycles`` is measured with the bit set
+
+Each check was seen to fail on a copy of the patched RTL with one fault, run with all twelve runs in Verilator.
+
+.. list-table:: Faults and the runs that caught them
+   :header-rows: 1
+
+   * - Fault
+     - Runs that fail, and the first message
+   * - Bit 4 ignored by the entries, so that early data is always enabled
+     - all twelve, at the first early data completion (in the nine runs that set the bit, the one sent after power-up): "early data completion for TID 109, selected at edge 432 or later while CONTROL bit 4 was clear in the banks"
+   * - Reset value 1
+     - all twelve, at power-up: "CONTROL reads 00000010, expected 00000000 after power-on"
+   * - Bit 4 not cleared by the core reset
+     - ``test=reset``: "CONTROL reads 00000010 just after the core reset"
+   * - Bit 4 cleared by a register reset
+     - ``test=reset``: "CONTROL reads 00000000 after the register reset, expected 00000010 or 00000016"
+   * - Bit 4 read as 0
+     - the ten runs that set it: "CONTROL reads 00000000, expected 00000010 after bit 4 was written"
+   * - The banks' port register tied to 0
+     - the nine runs that set it after power-up: "the first transaction after bit 4 is set: no early data in 400 cycles". ``test=reset``: "no early data completion through the register resets"
+   * - An entry's ready bit kept once set, so that a clear stops only transactions not yet eligible
+     - ``test=registers``, in the sequence with a held bank, and ``test=traffic,seed=3``: "early data completion for TID 94, selected at edge 14922 or later while CONTROL bit 4 was clear in the banks"
+   * - No final acknowledgment after early data while the bit is clear
+     - ``test=registers``: "TID 25 sent early data before bit 4 was cleared and no final acknowledgment after". ``test=reset``, once the register resets clear the bit: "register resets: not drained (4 live, 0 events pending, 0 data flits due)"
+   * - The bit delayed by 22 more cycles on its way into the banks
+     - ``test=registers``, in the sweep of a clear: "early data completion for TID 150, selected at edge 18856 or later while CONTROL bit 4 was clear in the banks"
+
+Delays of 12 and 16 more cycles pass, since on the patched RTL a write acts on the banks about ten cycles before its acknowledgment.
+In the sweeps, a clear stops early data for owner data that comes 12 cycles or less before the acknowledgment, and data 18 or more cycles before it still splits.
+After a set, every transaction whose read-only acknowledgment was still held when the write acted split.
+
+On the patched RTL all twelve runs pass in Verilator and in the team's simulator in four-state mode.
+In Verilator every run also passes with seeds 2 and 3, the traffic run with seeds 4 to 12, and the registers and reset runs at clock periods of 0.9 and 2.0 ns.
+The registers run grows from 16,626 cycles with the second revision's testbench to 26,854, and the twelve runs took 18.5 s of Verilator time together in the sign-off command's bench check.
+The bit-clear runs counted 324 (``test=traffic,seed=1``) and 164 (``test=nocredit``) transactions that were eligible but for the bit.
+
+The sign-off command's coverage and mutant checks pass at both levels of the patched sources with these sequences.
+At the top every line is reached and 203 of 204 branches, and in the bank every line and 57 of 58 branches.
+At both levels the branch not reached is the saturation of the tracker's backlog of unknown-TID drops (``unknown_backlog``), which no sequence of this patch touches.
+The top caught all 30 mutants of its general draw and 19 of the 20 of control logic, and the bank the same, with one more control mutant proved equivalent.
+Each survivor is one that the mutant survivors above already show not to be visible at the ports: the clock gate of bank 1, entry 44, not opened during reset, at the top, and the bank's ``cmp_tid`` loaded while ``cmp_valid`` is low.
+The bank's draw held the bank's copy of the bit stuck at 1, which ``test=nocredit`` caught because it leaves the bit clear.
+
+Not covered: a write that changes bit 4 while ``hresetn`` falls, which may or may not take effect, and the exact edge at which a change acts, which the model bounds but does not fix.
+
 Resets in test mode
 -------------------
 
