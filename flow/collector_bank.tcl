@@ -45,8 +45,12 @@ set hold_margin 15
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
 # routed timing repair
+# hold is mended to 12 ps on the extracted wires: at 5 ps the second revision's top kept 7.6 ps in the
+# flow and less at sign-off, where the base top, repaired from a negative routed hold, had 14 ps
 set eco_setup_margin 5
-set eco_hold_margin 5
+set eco_hold_margin 12
+# the buffer that takes a net over its limit on the routed wires off its driver
+set limit_buffer BUFx4_ASAP7_75t_R
 
 # fill
 # each threshold has its own implant, so the gaps next to a cell take fillers of its threshold

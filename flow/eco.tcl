@@ -2,6 +2,7 @@ source flow/$::env(LEVEL).tcl
 source flow/checks.tcl
 source $::env(LAYOUT_HOOKS)
 source flow/figures.tcl
+source flow/reroute.tcl
 read_db $::env(IN)
 source flow/corners.tcl
 set ::clock_tree_built 1
@@ -33,15 +34,9 @@ if {[worst_slack -max] >= 0 && [worst_slack -min] >= $hold_margin && [string tri
     exit
 }
 
-# cells as they stand before the repair
-set block [ord::get_db_block]
-set before {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isFiller]} continue
-    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-}
-
 # repair on the extracted wires
+set block [ord::get_db_block]
+set before [placed_cells]
 remove_fillers
 global_route -start_incremental
 # 2% of each slew limit is kept in hand for the difference between this extraction and sign-off's
@@ -53,32 +48,7 @@ repair_design -slew_margin 2
 detailed_placement
 filler_placement $filler_cells
 global_connect
-
-# every net on a new, resized or moved cell is routed again
-set nets {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isFiller]} continue
-    set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} { dict set nets [$net getName] $net }
-    }
-}
-dict for {name net} $nets {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-}
-puts "eco: [dict size $nets] nets to route again"
-global_route -end_incremental
-set violations [file rootname $::env(OUT)]_drc.rpt
-detailed_route -output_drc $violations -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer -verbose 1
-check_placement -verbose
-check_supplies
+route_changed $before
 write_db $::env(OUT)
-
 read_extraction [file rootname $::env(OUT)].spef
 report_figures eco
-set markers [marker_count $violations]
-puts "detailed route violations: $markers"
-if {$markers} { error "the ECO's route leaves $markers violations, see $violations" }

@@ -137,10 +137,12 @@ $(BUILD)/%/10_route.odb: $(BUILD)/%/10_route.sig
 	$(call layout,9_global_route,,flow/detailed_route.tcl)
 
 $(BUILD)/%/11_eco.sig: $(BUILD)/%/10_route.odb FORCE
-	@flow/stamp.sh $@ $< flow/eco.tcl flow/$*.tcl $(corner_inputs)
+	@flow/stamp.sh $@ $< flow/eco.tcl flow/limits.tcl flow/reroute.tcl flow/$*.tcl $(corner_inputs)
 
+# the repair's result is read again in a session of its own for limits on its routed wires
 $(BUILD)/%/11_eco.odb: $(BUILD)/%/11_eco.sig
 	$(call layout,10_route,,flow/eco.tcl)
+	$(call layout,11_eco,,flow/limits.tcl,_limits)
 
 $(BUILD)/%/final.sig: $(BUILD)/%/11_eco.odb FORCE
 	@flow/stamp.sh $@ $< flow/final.tcl flow/$*.tcl $(level_inputs)
