@@ -351,7 +351,7 @@ Where rows lie out of reach of the grid (the channels, the edges beside the bank
      - 45 um
 
 The reach is the largest distance (Manhattan, to the farthest cell of the group) from any free row position to a whole group, that is a group whose cells are all unused.
-The counts are about 1.5% of the bank's cells and 2% of the top's, against a target of 1% to 2%.
+In the routed layouts of release 1.1 the spares are 1.53% of the base bank's cells and 1.31% of the second revision's, and 1.70% and 1.68% of the tops', against a target of 1% to 2% (own spare check).
 
 The mix is set by the fix that touches every tracker entry, such as a gate in front of each of the 48 early-eligible registers.
 With five AND-OR cells a group, each entry of the bank finds a free one within the reach, each taken once.

@@ -44,3 +44,9 @@ fresh_signoff2,both,e1a7fab,make -k signoff from a clean clone,,,,,0,,,,all four
 top_signoff5,zorilla_rsp,3815d4c,signed off,152.8,0.0,14.0,241 over the reserve; 0 short of real tracks,0,7393.8,50126,69.1,SIGNOFF PASS with --record on bank views timed with their extracted wires (commit 7a0786b); IR VDD 1.05% VSS 1.16%; clock slew 39.7 ps; skew 20.5 ps; port-register skew 11.7 ps; own skew across the levels 15.8 ps slow 7.4 ps fast; 37 minutes on 7 cores
 revb_top_signoff2,zorilla_rsp,3815d4c+rtl.patch,signed off,157.4,0.0,4.5,182 over the reserve; 0 short of real tracks,0,7457.5,50410,69.2,SIGNOFF PASS with --record and the final testbench on bank views timed with their extracted wires (commit 7a0786b); frozen outline pins pin order placement 0 changes; IR VDD 1.11% VSS 1.22%; mutants 30 of 30 and 20 of 20; own skew across the levels 20.3 ps slow 12.1 ps fast; 39 minutes on 7 cores
 fresh_release,both,cad8611,make -k signoff SIGNOFF_FLAGS=--release from a clean clone,,,,,0,,,,release 1.0: all four layouts rebuilt byte for byte (final DEF); SIGNOFF PASS with --release on all four configurations within the record; every own check and the comparison of the revisions pass; exit 0 after 4958 s on 15 cores
+spares_bank_record,collector_bank,3815d4c,signed off,120.6,0.0,15.3,,0,4599.6,29732,50.8,SIGNOFF PASS with --record; 24 spare groups (456 cells 1.53%); routed hold repaired to 12 ps; layouts of commit 2a77be6
+spares_top_record,zorilla_rsp,3815d4c,signed off,157.4,0.0,11.6,,0,,53909,,SIGNOFF PASS with --record; 54 spare groups (918 cells 1.70%); IR VDD 1.05% VSS 1.16%; clock slew 36.3 ps; skew 17.2 ps; port-register skew 9.0 ps; own skew across the levels 15.7 ps slow 6.6 ps fast; flat setup +108.7 hold +11.4 ps
+spares_revb_bank_record,collector_bank,3815d4c+rtl.patch,signed off,55.4,0.0,11.1,,0,5408.4,34688,,SIGNOFF PASS with --record; frozen outline and placement 0 changes; spares 1.31%; count loop +133.9 ps
+spares_revb_top_record,zorilla_rsp,3815d4c+rtl.patch,signed off,143.1,0.0,11.1,,0,,54618,,SIGNOFF PASS with --record; frozen outline pins pin order placement 0 changes; IR VDD 1.10% VSS 1.22%; mutants 30 of 30 and 20 of 20; own skew 25.2 ps slow 14.7 ps fast; flat setup +38.4 hold +2.1 ps (shift fast)
+eco_bank_record,collector_bank,3815d4c+rtl.patch+early_enable,signed off,55.2,0.0,10.7,,0,5408.4,34688,,SIGNOFF PASS with --record; metal-only: 0 cells added moved removed or resized; 796 nets rerouted; 57 spares taken; count loop +61.8 ps at early_ready
+eco_top_record,zorilla_rsp,3815d4c+rtl.patch+early_enable,signed off,143.5,0.0,11.2,,0,,54618,,SIGNOFF PASS with --record; metal-only: 0 cells added moved removed or resized; 45 nets rerouted; 18 spares taken; IR VDD 1.10% VSS 1.22%; own skew 25.2 ps slow 14.7 ps fast; flat setup +37.6 hold +1.8 ps (shift fast)
