@@ -155,3 +155,18 @@ In the second revision's bank the worst setup path is a completion-select path (
 
 The three new registers (``u_ahb.access_write_data[4]`` and ``u_core_registers.cfg_early`` at the top, ``u_ports.early_enable`` in each bank) are not on the scan chains.
 Scan can neither set nor observe them, so the stuck-at faults on their pins and on the spare cells between them and scanned registers are lost to scan test: counted from those cells' pins, about 130 in each bank (most on the AND-OR cells' enable inputs) and 80 at the top, against roughly 280,000 in a bank of 35,000 cells, so under 0.1% of coverage. This is a count of pins, not a fault simulation.
+
+Release run
+-----------
+
+A clean clone of commit 2a77be6 with an empty home built every layout (``make gds-top revb-eco-gds-top revb-eco-synth revb-frozen``, 12 minutes), and all six final DEF files and both syntheses of the patched sources came out byte for byte equal to the working build's.
+The clone was then brought forward to c86154b, which added only these records and documents, and ``make -k -j4 signoff SIGNOFF_FLAGS=--release SIGNOFF_CORES=5 SIGNOFF_TOP_CORES=5`` ran the three revisions side by side (fresh_release_1_1)::
+
+    SIGNOFF PASS collector_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS collector_bank_revb: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS collector_bank_revb_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS zorilla_rsp_revb_eco: 31 passed; not applicable: antenna, rebuilt, faults
+    SIGNOFF PASS zorilla_rsp_revb: 31 passed; not applicable: antenna, rebuilt, faults
+    SIGNOFF PASS zorilla_rsp: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Every own check of the three revisions passed with the figures above, as did both comparisons with the base revision; make exited 0 after 101 minutes on 15 cores.

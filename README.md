@@ -10,63 +10,67 @@ It is built on ASAP7 for 800 MHz at the SS corner (0.63 V, 100 C).
 Two revisions are delivered.
 The base revision is the block as first planned.
 The second revision adds early data completion (the data completion leaves as soon as only read-only sharers still owe acknowledgments, and a final acknowledgment follows), built as an ECO on the frozen base revision: the same top outline, pins, bank places and SRAMs, with its RTL and testbench changes as patches in eco/.
+From release 1.1 every layout carries spare cells, and the second revision ships with CONTROL bit 4, which enables early data and is 0 after every reset, made as a metal-only change from those spares on its routed layouts (eco/early_enable/).
+With the bit clear the second revision behaves at its ports as the base revision, except that ID reads 0x5A52_0002.
 The second revision depends on a link ordering rule that awaits approval; without it the base revision ships.
 
 ## Targets and results
 
-**Release 1.0 is commit cad8611** (tag `release-1.0`): `make signoff` with the release bars on a clean clone of it rebuilt both revisions at both levels byte for byte and gave SIGNOFF PASS on all four configurations, with every own check and the comparison of the revisions passing (fresh_release, runs/second_revision.rst). Later commits change only documents and run records.
-Both revisions are signed off at both levels; nothing is open against the targets.
+**Release 1.1 is commit c86154b.** In a clean clone of it, `make -k -j4 signoff SIGNOFF_FLAGS=--release` gave SIGNOFF PASS with the release bars on all six configurations (both revisions at both levels with spares, and the second revision after the metal-only change), and every own check and both comparisons with the base revision passed (fresh_release_1_1, runs/release_1_1.rst). Later commits change only documents and run records.
+Release 1.0 (commit cad8611, tag `release-1.0`) stays buildable from its tag; its second-revision views have no enable bit and must not be used (doc/integration.rst).
 
-The base revision's RTL is that of commit 3815d4c (frozen at dd4d42b, then the reset bypass moved behind a wrapper with its netlist proved equal).
-The second revision is that RTL with eco/revb/rtl.patch.
-Figures come from the sign-off command's runs named in the last column and the project's own checks, on the layouts that the flow of commit 7a0786b builds (records in runs/); the banks' layouts are those of commit 3008e17, unchanged since.
+The base revision's RTL is that of commit 3815d4c, the second revision's adds eco/revb/rtl.patch, and the second revision as it ships adds eco/early_enable/rtl.patch.
+Figures come from the sign-off runs named in the last column (runs/runs.csv, runs/release_1_1.rst) and the project's own checks, on the layouts that the flow of commit 2a77be6 builds; a clean clone of that commit rebuilt all six layouts byte for byte.
 Figures on paths through an SRAM rest on the kit's typical-only SRAM view and are estimates.
 
-| Target | Limit | Base: collector_bank | Base: zorilla_rsp | Second revision: collector_bank | Second revision: zorilla_rsp | Runs |
+| Target | Limit | Base: collector_bank | Base: zorilla_rsp | Second revision as shipped: collector_bank | Second revision as shipped: zorilla_rsp | Runs |
 |---|---|---|---|---|---|---|
-| Setup slack, every mode, slow corner | at least 0 at 1.25 ns | +139.9 ps | +152.8 ps | +126.0 ps | +157.4 ps | bank_signoff3, top_signoff5, revb_bank_signoff2, revb_top_signoff2 |
-| Hold slack, every mode, fast corner | at least 0 | +12.7 ps | +14.0 ps | +13.2 ps | +4.5 ps | the same |
-| Static IR drop per rail | 1.5% per level | 0.15% | 1.05% VDD, 1.16% VSS | 0.15% | 1.11% VDD, 1.22% VSS | the same |
-| Clock slew at the typical corner, skew, port-register skew | 60 ps, 30 ps | 39.6, 14.8, 6.5 ps | 39.7, 20.5, 11.7 ps | 39.5, 26.1, 9.7 ps | 35.9, 15.5, 9.4 ps | the same |
+| Setup slack, every mode, slow corner | at least 0 at 1.25 ns | +120.6 ps | +157.4 ps | +55.2 ps | +143.5 ps | spares_bank_record, spares_top_record, eco_bank_record, eco_top_record |
+| Hold slack, every mode, fast corner | at least 0 | +15.3 ps | +11.6 ps | +10.7 ps | +11.2 ps | the same |
+| Static IR drop per rail | 1.5% per level | 0.15%, 0.16% | 1.05% VDD, 1.16% VSS | 0.14%, 0.16% | 1.10% VDD, 1.22% VSS | the same |
+| Clock slew at the typical corner, skew, port-register skew | 60 ps, 30 ps | 36.1, 14.1, 5.6 ps | 36.3, 17.2, 9.0 ps | 37.2, 23.4, 6.8 ps | 37.3, 16.4, 9.1 ps | the same |
 | Slew, capacitance and fanout; DRC and LVS (no class beyond a stock block's) | Liberty and constraints | pass | pass | pass | pass | the same |
 | Die area (outline frozen at RTL freeze) | 10,450 and 77,170 um2 | 10,449 um2 | 77,170 um2 | 10,449 um2 | 77,170 um2 | the same |
-| Frozen outline, top pins and order, macro and tap placement | unchanged | | | pass | pass | revb runs; `make compare-revisions` |
+| Frozen outline, top pins and order, macro and tap placement | unchanged | | | pass (second revision before the change) | pass | spares_revb_bank_record, spares_revb_top_record; `make compare-revisions` |
+| Metal-only change: base layers, outline (and top pins and order) | unchanged | | | 0 cells added, moved, removed or resized; 796 nets rerouted (134 touched) | 0 cells added, moved, removed or resized; 45 nets rerouted (43 touched) | eco_bank_record, eco_top_record |
+| Equivalence of the changed layout and the patched RTL's synthesis | proved | | | pass | pass | the same |
+| Spare cells: share of cells, reach of a whole group, tracker entries matched | 1% to 2%; 26 and 45 um; all 48 | 1.53%, 23.9 um, 48 | 1.70%, 41.5 um | 1.31%, 24.1 um, 48 (before the change) | 1.68%, 41.5 um (before the change) | own spare check |
 | Responses per cycle | at least 1.98 | 2.000 | 2.000 | 2.000 | 2.000 | testbench workload run |
 | Flits per cycle, also after a credit gap | at least 0.99 | 1.000 | 1.000 | 1.000 | 1.000 | testbench workload and nocredit runs |
 | Completion latency | at most 12 cycles | 10 | 10 | 10 | 10 | testbench workload run |
-| Early data latency (second revision) | at most 12 cycles | | | 10 | 10 | testbench workload run |
+| Early data latency, CONTROL bit 4 set | at most 12 cycles | | | 10 | 10 | testbench workload run |
 | Coverage, lines and branches | 90% | 100%, 98.1% | 100%, 99.5% | 100%, 98.3% | 100%, 99.5% | sign-off runs |
-| Mutants caught, general and control | 85% of 30 and 70% of 20 | 30, 19 | 30, 19 | 28, 19 (30, 19 with the full-bank sequence of the final testbench, revb_bank_release) | 30, 20 | sign-off runs |
-| SLVT share | at most 25% of cells | 0.3% | 0.0% (25 of 50,126) | 1.0% | 0.1% | own checks, final databases |
+| Mutants caught, general and control | 85% of 30 and 70% of 20 | 30, 19 | 30, 19 | 30, 19 | 30, 19 | sign-off runs |
+| SLVT share | at most 25% of cells | 0.3% | 0.6% | 0.5% | 0.0% | own checks, final databases |
 | Partition starting utilization | 51% (second revision: about 55% expected) | 50.8% | | 60.1%, measured, not a limit | | own utilization script |
 | Channels between banks | at most 12 um | | 11.958 um | | 11.958 um | own check |
-| Flat timing across the levels, every mode, both corners | at least 0 | | setup +133.7 ps, hold +13.1 ps | | setup +120.3 ps, hold +1.6 ps | own check, final databases |
-| Clock skew across the levels, slow and fast corner | 30 ps | | 15.8, 7.4 ps | | 20.3, 12.1 ps | own check |
-| Count loop slack, func, slow corner | at least 0 (62.5 ps kept for the second count) | +195.4 ps | | +165.9 ps | | sign-off runs' endpoint slacks |
-| Size | about 22,000 and 16,000 cells (estimates) | 21,986 synthesized | 29,836 synthesized, 117,734 over all levels | 25,814 synthesized | 29,862 synthesized, 133,072 over all levels | sign-off runs, runs/cell_counts.rst |
-| Power in the workload run | none | 16.7 mW | 95.7 mW | 17.7 mW | 99.8 mW | sign-off runs |
+| Flat timing across the levels, every mode, both corners | at least 0 | | setup +108.7 ps, hold +11.4 ps | | setup +37.6 ps, hold +1.8 ps (shift, fast) | own check, final databases |
+| Clock skew across the levels, slow and fast corner | 30 ps | | 15.7, 6.6 ps | | 25.2, 14.7 ps | own check |
+| Count loop slack, func, slow corner | at least 0 (62.5 ps kept for the second count) | +181.9 ps | | +61.8 ps (at ``early_ready``, behind its spare gate) | | `scripts/worst_paths.py --loop` on the sign-off runs |
+| Size | about 22,000 and 16,000 cells (estimates) | 21,986 synthesized, 29,732 placed | 29,836 synthesized, 117,734 over all levels | 25,874 synthesized, 34,688 placed | 29,885 synthesized, 133,335 over all levels | sign-off runs |
+| Power in the workload run | none | 16.8 mW | 97.0 mW | 17.6 mW | 99.6 mW | sign-off runs |
 
 ## Status
 
 Closed:
-- the specification, interface page, review table (with the second revision's review, DR-17 to DR-26), protocol models of both revisions (`make model`, all twelve runs pass) and integration notes;
-- the base revision's RTL, frozen at dd4d42b with the reset bypass then moved behind a wrapper (3815d4c, netlist proved equal), and its layout at both levels;
-- `collector_bank`, base revision: SIGNOFF PASS with `--record` (bank_signoff3) and with `--release` (bank_release), with the frozen outline as a goal;
-- `zorilla_rsp`, base revision: SIGNOFF PASS with `--record` (top_signoff5), on bank views timed with their extracted wires, and with `--release` in the clean-clone run of release 1.0;
-- the own skew check across the levels on both tops (15.8 ps and 20.3 ps against 30 ps at the slow corner): the bank's timing views had been written with no wire delay, so the top's tree balanced the bank pins 45 ps short; from commit 7a0786b they are timed on the extraction, and both tops were laid out again (runs/second_revision.rst, Bank clock pins);
-- the second revision (early data completion) as an ECO: RTL and testbench patches in eco/, a floorplan taken from the frozen databases and checked item by item, SIGNOFF PASS at both levels with `--record` and the frozen checks (revb_bank_signoff2, revb_top_signoff2, the latter with the final testbench), with `--release` on both levels (revb_bank_release, and both levels again in the clean-clone run of release 1.0), every own check passing, and `make compare-revisions` showing identical top pins, outlines, partition places and SRAM placement;
-- the five worst paths of each mode at both levels of both revisions, and the count loop's slack (runs/worst_paths.rst);
-- a second draw of DRC windows at both levels (runs/base_closure.rst);
-- `make handoff`, which writes the hand-off views of both revisions from their sign-off runs, and the committed pin order of the frozen top (views/); run whole for both revisions in the clean clone of release 1.0, on the corrected bank views (those written before commit 7a0786b had no wire delay; doc/integration.rst);
-- release 1.0: `make -k signoff SIGNOFF_FLAGS=--release` on a clean clone of commit cad8611 with an empty home, 83 minutes on 15 cores, exit 0 (fresh_release);
-- `.ci/run` whole on a fresh clone of commit cad8611 with an empty home, the second revision's testbench checks included: passed in 640 s.
+- the specification, interface page, review table (with the second revision's review, DR-17 to DR-26, and release 1.1's, E-1 to E-10), protocol models of both revisions with the enable bit changing between steps (`make model`), and integration notes;
+- the base revision's RTL, frozen at dd4d42b with the reset bypass then moved behind a wrapper (3815d4c, netlist proved equal), and the second revision's patch, both unchanged in release 1.1;
+- spare cells in both revisions at both levels: the plan in the specification (Spare cells), placed by the flow after global placement, and an own check of counts, reach and the tracker entries' matching, seen to fail with a group removed;
+- the second revision's thin hold at the top: the routed repair had been skipped whenever routed hold was not negative; it now runs below the placement margin and mends to 12 ps, and a session of its own mends limits on the rerouted wires, so the second revision's top holds +11.1 ps at sign-off against +11.6 ps on the base top (runs/release_1_1.rst);
+- CONTROL bit 4 (early data enable): specification and interface page, an independent review (E-5 to E-10), the RTL and testbench patches in eco/early_enable/ with every new sequence inside the twelve runs, coverage and mutants at both levels;
+- the metal-only change at both levels of the second revision, from spares, with the bank's new pin and the top read from its DEF with the new bank abstract; frozen base layers, outline, top pins and order, and equivalence with the patched RTL's synthesis, in the sign-off runs;
+- SIGNOFF PASS with `--record` on all six configurations (runs/release_1_1.rst), every own check on the three revisions, and `make compare-revisions` for the second revision before and after the change;
+- `make handoff` on release 1.1's layouts for all three revisions, from the record runs; the changed bank's views carry the new `cfg_early` pin (east edge, M4), and doc/integration.rst names the changed layouts as the second revision's hand-off;
+- release 1.1: in a clean clone of commit c86154b with an empty home, `make -k -j4 signoff SIGNOFF_FLAGS=--release SIGNOFF_CORES=5 SIGNOFF_TOP_CORES=5` passed all six configurations with the release bars, every own check and both comparisons, exit 0 after 101 minutes on 15 cores; its layouts had been built in that clone (below) before it was brought forward from 2a77be6 to c86154b, which changed only run records and documents, so make found them up to date (fresh_release_1_1);
+- a clean clone of commit 2a77be6 (`make gds-top revb-eco-gds-top revb-eco-synth revb-frozen`, empty home) rebuilt all six layouts and both syntheses of the patched sources byte for byte in 12 minutes.
 
 Open:
-- The second revision's top holds with +4.5 ps at the fast corner (flat timing +1.6 ps), at the response data ports into the response ingress; it meets the limit with a thin margin.
-- The second revision's bank starts at 60.1% utilization, against the requirements' estimate of about 55%, because most of what it adds is flops (DR-24); it is measured, not a limit, and routed clean in the frozen outline.
+- The flat timing of the second revision's top holds with +1.8 ps (+2.1 ps before the change) in the scan modes at the fast corner, against +11.4 ps on the base top; it meets the limit with a thin margin, and functional hold is +12.7 ps.
+- The second revision's bank starts at 60.1% utilization, against the requirements' estimate of about 55%, because most of what it adds is flops (DR-24); it is measured, not a limit.
+- The change's three new registers are not on the scan chains, at a cost of under 0.1% of stuck-at coverage (counted from pins, not fault-simulated; runs/release_1_1.rst).
 - Mutant survivors that no port shows: the bank's `cmp_tid` loaded while `cmp_valid` is low, and a field clock gate's reset term (verification page).
+- runs/worst_paths.rst holds release 1.0's paths; the count loop's slack above was taken from release 1.1's runs.
 - The second revision depends on the link ordering rule (DR-15), which awaits approval; without it the base revision ships.
-
 
 ## Building and testing
 
@@ -74,10 +78,10 @@ The test command is
 
     make ci
 
-It runs the sign-off command's design, testbench, coverage and mutant checks on both levels, the second revision's design and testbench checks at both levels, and the bank through placement with its floorplan check, the flow's bad-input cases, the equivalence proof and early sign-off of both levels.
+It runs the sign-off command's design, testbench, coverage and mutant checks on both levels, the design and testbench checks at both levels of the second revision and of the second revision with the enable bit, and the bank through placement with its floorplan check, the flow's bad-input cases, the equivalence proof and early sign-off of both levels.
 `make all` places both levels.
-`make signoff` builds both levels of both revisions to GDS, runs the sign-off command on the four configurations, the project's own checks on both revisions and the comparison of the two revisions (`SIGNOFF_FLAGS=--release` gives the release bars).
-`make revb-TARGET` runs a flow target on the second revision (for example `make revb-gds-top`), `make handoff` writes the hand-off views of both revisions, `make own-checks` runs the own checks alone, `make compare-revisions` and `make compare-cases` compare the revisions and show the comparison failing on bad copies, `make bench-sim` runs the testbench's runs in the four-state simulator, `make route-cases` shows the global-route gate stopping on a bad input, and `make model` runs the protocol models of both revisions (all outside CI; `make model` installs Debian's `rumur`).
+`make signoff` builds both levels of both revisions to GDS with spares, makes the metal-only change of the enable bit on the second revision's, runs the sign-off command on the six configurations, the project's own checks on the three and the comparisons with the base revision (`SIGNOFF_FLAGS=--release` gives the release bars; with `-j4` the three revisions' runs go side by side).
+`make revb-TARGET` runs a flow target on the second revision (for example `make revb-gds-top`), `make revb-eco-gds-top` makes the metal-only change on it, `make handoff` writes the hand-off views of the three, `make own-checks` runs the own checks alone, `make compare-revisions` and `make compare-cases` compare the revisions and show the comparison failing on bad copies, `make bench-sim` runs the testbench's runs in the four-state simulator, `make route-cases` shows the global-route gate stopping on a bad input, and `make model` runs the protocol models of both revisions (all outside CI; `make model` installs Debian's `rumur`).
 
 The project needs the sign-off command `signoff`, OpenROAD, Verilator, KLayout and the ASAP7 platform of the installed flow scripts, and the synthesis, place-and-route, simulation and equivalence tools listed with their versions in tools/README.rst.
 `build/` holds every result and can be a link to a cache folder.
@@ -92,6 +96,6 @@ The project needs the sign-off command `signoff`, OpenROAD, Verilator, KLayout a
 - doc/constraints.rst, doc/flow.rst: constraints and flow
 - doc/checks.rst: the project's own checks
 - doc/integration.rst: integration notes
-- eco/: the second revision's patches and floorplan scripts
+- eco/: the second revision's patches and floorplan scripts, and the enable bit's patches and metal-only change (eco/early_enable/)
 - views/: the frozen top's pin order
-- runs/: the run table, the run records (runs/base_closure.rst, runs/second_revision.rst, runs/worst_paths.rst among them) and the sign-off figures
+- runs/: the run table, the run records (runs/release_1_1.rst, runs/base_closure.rst, runs/second_revision.rst, runs/worst_paths.rst among them) and the sign-off figures
