@@ -17,7 +17,7 @@ The second revision depends on a link ordering rule that awaits approval; withou
 ## Targets and results
 
 **Release 1.1 is commit c86154b.** In a clean clone of it, `make -k -j4 signoff SIGNOFF_FLAGS=--release` gave SIGNOFF PASS with the release bars on all six configurations (both revisions at both levels with spares, and the second revision after the metal-only change), and every own check and both comparisons with the base revision passed (fresh_release_1_1, runs/release_1_1.rst). Later commits change only documents and run records.
-Release 1.0 (commit cad8611, tag `release-1.0`) stays buildable from its tag; its second-revision views have no enable bit and must not be used (doc/integration.rst).
+Release 1.0 (commit cad8611, tag `release-1.0`) keeps its tag, which this release leaves unchanged and did not rebuild; its second-revision views have no enable bit and must not be used (doc/integration.rst).
 
 The base revision's RTL is that of commit 3815d4c, the second revision's adds eco/revb/rtl.patch, and the second revision as it ships adds eco/early_enable/rtl.patch.
 Figures come from the sign-off runs named in the last column (runs/runs.csv, runs/release_1_1.rst) and the project's own checks, on the layouts that the flow of commit 2a77be6 builds; a clean clone of that commit rebuilt all six layouts byte for byte.
