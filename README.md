@@ -62,6 +62,7 @@ Closed:
 - SIGNOFF PASS with `--record` on all six configurations (runs/release_1_1.rst), every own check on the three revisions, and `make compare-revisions` for the second revision before and after the change;
 - `make handoff` on release 1.1's layouts for all three revisions, from the record runs; the changed bank's views carry the new `cfg_early` pin (east edge, M4), and doc/integration.rst names the changed layouts as the second revision's hand-off;
 - release 1.1: in a clean clone of commit c86154b with an empty home, `make -k -j4 signoff SIGNOFF_FLAGS=--release SIGNOFF_CORES=5 SIGNOFF_TOP_CORES=5` passed all six configurations with the release bars, every own check and both comparisons, exit 0 after 101 minutes on 15 cores; its layouts had been built in that clone (below) before it was brought forward from 2a77be6 to c86154b, which changed only run records and documents, so make found them up to date (fresh_release_1_1);
+- `.ci/run` whole on a fresh clone of commit 25809c9 (release 1.1 plus documents) with an empty home, the enable bit's testbench checks included: passed in 605 s.
 - a clean clone of commit 2a77be6 (`make gds-top revb-eco-gds-top revb-eco-synth revb-frozen`, empty home) rebuilt all six layouts and both syntheses of the patched sources byte for byte in 12 minutes.
 
 Open:
