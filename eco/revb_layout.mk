@@ -28,7 +28,7 @@ zorilla_rsp_RTL = $(call sources,$(REVB_SOURCES)/rtl/lib $(REVB_SOURCES)/rtl/ban
 revb_floorplans := $(BUILD)/$(BANK)/2_floorplan.odb $(BUILD)/$(TOP)/2_floorplan.odb
 
 $(revb_floorplans:.odb=.sig): $(BUILD)/%/2_floorplan.sig: $(BUILD)/%/1_synth.v $$($$*_BLOCK_LEFS) $$($$*_BLOCK_LIBS) FORCE
-	@flow/stamp.sh $@ $< $(BUILD)/$*/frozen_floorplan.tcl constraints/$*_func.sdc eco/revb/floorplan.tcl flow/$*.tcl $(level_inputs)
+	@flow/stamp.sh $@ $< $(BUILD)/$*/frozen_floorplan.tcl $(call func_sdc,$*) eco/revb/floorplan.tcl flow/$*.tcl $(level_inputs)
 
 $(revb_floorplans): $(BUILD)/%/2_floorplan.odb: $(BUILD)/%/2_floorplan.sig
 	FROZEN=$(BUILD)/$*/frozen_floorplan.tcl $(call layout,none,,eco/revb/floorplan.tcl)

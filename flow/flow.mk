@@ -5,6 +5,10 @@ BUILD ?= build
 BANK := collector_bank
 TOP := zorilla_rsp
 
+# a speed grade's own constraints, as constraints/LEVEL_1ghz_func.sdc for GRADE=_1ghz
+GRADE ?=
+func_sdc = constraints/$(1)$(GRADE)_func.sdc
+
 # sources
 # an SRAM's simulation model stays out of synthesis, where the SRAM is a library cell
 sram_models := $(shell grep -l -E '^\s*module\s+fakeram7_' rtl/*/*.sv 2>/dev/null)
@@ -37,7 +41,7 @@ FLOW_COMMON := flow/libraries.tcl flow/checks.tcl tools/tools.mk
 # every stage that times the top reads the bank's views, so they are among its inputs
 level_inputs = $(FLOW_COMMON) $($*_BLOCK_LIBS) $($*_BLOCK_LEFS)
 # the stages after placement repair the slow and the fast corner
-corner_inputs = $(level_inputs) flow/corners.tcl flow/figures.tcl constraints/$*_func.sdc $(LAYOUT_HOOKS) \
+corner_inputs = $(level_inputs) flow/corners.tcl flow/figures.tcl $(call func_sdc,$*) $(LAYOUT_HOOKS) \
     $(subst _slow.lib,_fast.lib,$($*_BLOCK_LIBS))
 
 .PHONY: FORCE synth-bank synth-top place-bank place-top route-bank route-top gds-bank gds-top units check-floorplan-bank check-floorplan-top flow-cases route-cases early ci-flow
@@ -55,17 +59,17 @@ units: $(BUILD)/$(BANK)/units.csv $(BUILD)/$(TOP)/units.csv
 
 # synthesis
 $(BUILD)/%/1_synth.sig: FORCE
-	@flow/stamp.sh $@ $($*_RTL) constraints/$*_func.sdc tools/synth.tcl tools/tools.mk
+	@flow/stamp.sh $@ $($*_RTL) $(call func_sdc,$*) tools/synth.tcl tools/tools.mk
 
 $(BUILD)/%/1_synth.v: $(BUILD)/%/1_synth.sig
-	SYNTH_OUT=$(BUILD)/$* SYNTH_TOP=$* SYNTH_FILES="$($*_RTL)" SYNTH_SDC=constraints/$*_func.sdc \
+	SYNTH_OUT=$(BUILD)/$* SYNTH_TOP=$* SYNTH_FILES="$($*_RTL)" SYNTH_SDC=$(call func_sdc,$*) \
 	SYNTH_BLACKBOX="$($*_BLACKBOX)" SYNTH_RESETS="$($*_RESETS)" SYNTH_MACRO_LIBS="$(SRAM_LIB)" SYNTH_LEFS="$(CELL_LEFS) $(SRAM_LEF)" \
 	SYNTH_KEEP_UNITS=0 $(SYNTHESIZE) > $(BUILD)/$*/1_synth.log 2>&1 || (tail -20 $(BUILD)/$*/1_synth.log; exit 1)
 
 # cell count by unit
 # the units keep their borders in a separate build, so that each cell belongs to one of them
 $(BUILD)/%/units/1_synth.v: $(BUILD)/%/1_synth.sig
-	SYNTH_OUT=$(BUILD)/$*/units SYNTH_TOP=$* SYNTH_FILES="$($*_RTL)" SYNTH_SDC=constraints/$*_func.sdc \
+	SYNTH_OUT=$(BUILD)/$*/units SYNTH_TOP=$* SYNTH_FILES="$($*_RTL)" SYNTH_SDC=$(call func_sdc,$*) \
 	SYNTH_BLACKBOX="$($*_BLACKBOX)" SYNTH_RESETS="$($*_RESETS)" SYNTH_MACRO_LIBS="$(SRAM_LIB)" SYNTH_LEFS="$(CELL_LEFS) $(SRAM_LEF)" \
 	SYNTH_KEEP_UNITS=1 $(SYNTHESIZE) > $(BUILD)/$*/units.log 2>&1 || (tail -20 $(BUILD)/$*/units.log; exit 1)
 
@@ -75,7 +79,7 @@ $(BUILD)/%/units.csv: $(BUILD)/%/units/1_synth.v $(BUILD)/%/1_synth.v scripts/co
 
 # layout stages
 # a stage's own output goes to its log, which is shown only when the stage fails
-layout = LEVEL=$(or $(2),$*) NETLIST=$(BUILD)/$(or $(2),$*)/1_synth.v SDC=constraints/$(or $(2),$*)_func.sdc \
+layout = LEVEL=$(or $(2),$*) NETLIST=$(BUILD)/$(or $(2),$*)/1_synth.v SDC=$(call func_sdc,$(or $(2),$*)) \
 	BLOCK_LIBS="$($(or $(2),$*)_BLOCK_LIBS)" BLOCK_LEFS="$($(or $(2),$*)_BLOCK_LEFS)" \
 	IN=$(BUILD)/$(or $(2),$*)/$(1).odb OUT=$@ $(LAYOUT) -log $(basename $@)$(4).log $(3) > /dev/null \
 	|| (tail -20 $(basename $@)$(4).log; exit 1)
@@ -83,7 +87,7 @@ layout = LEVEL=$(or $(2),$*) NETLIST=$(BUILD)/$(or $(2),$*)/1_synth.v SDC=constr
 # the top's floorplan waits for the placed bank's views
 .SECONDEXPANSION:
 $(BUILD)/%/2_floorplan.sig: $(BUILD)/%/1_synth.v $$($$*_BLOCK_LEFS) $$($$*_BLOCK_LIBS) FORCE
-	@flow/stamp.sh $@ $< constraints/$*_func.sdc flow/floorplan_$($*_ROLE).tcl flow/$*.tcl $(level_inputs)
+	@flow/stamp.sh $@ $< $(call func_sdc,$*) flow/floorplan_$($*_ROLE).tcl flow/$*.tcl $(level_inputs)
 
 $(BUILD)/%/2_floorplan.odb: $(BUILD)/%/2_floorplan.sig
 	$(call layout,none,,flow/floorplan_$($*_ROLE).tcl)
@@ -101,7 +105,7 @@ $(BUILD)/%/4_scan.odb: $(BUILD)/%/4_scan.sig
 	$(call layout,3_grid,,flow/scan_swap.tcl)
 
 $(BUILD)/%/5_place.sig: $(BUILD)/%/4_scan.odb FORCE
-	@flow/stamp.sh $@ $< flow/place.tcl flow/spares.tcl flow/$*.tcl constraints/$*_func.sdc $(level_inputs)
+	@flow/stamp.sh $@ $< flow/place.tcl flow/spares.tcl flow/$*.tcl $(call func_sdc,$*) $(level_inputs)
 
 $(BUILD)/%/5_place.odb: $(BUILD)/%/5_place.sig
 	$(call layout,4_scan,,flow/place.tcl)
@@ -113,7 +117,7 @@ $(BUILD)/%/6_stitch.odb: $(BUILD)/%/6_stitch.sig
 	$(call layout,5_place,,flow/scan_stitch.tcl)
 
 $(BUILD)/%/7_legal.sig: $(BUILD)/%/6_stitch.odb FORCE
-	@flow/stamp.sh $@ $< flow/legalize.tcl flow/$*.tcl constraints/$*_func.sdc $(level_inputs)
+	@flow/stamp.sh $@ $< flow/legalize.tcl flow/$*.tcl $(call func_sdc,$*) $(level_inputs)
 
 $(BUILD)/%/7_legal.odb: $(BUILD)/%/7_legal.sig
 	$(call layout,6_stitch,,flow/legalize.tcl)
@@ -161,7 +165,7 @@ $(BUILD)/%/final.gds: $(BUILD)/%/final.def flow/merge_gds.py $$($$*_BLOCK_GDS)
 $(BUILD)/%/7_legal.def: $(BUILD)/%/7_legal.odb flow/write_def.tcl
 	$(call layout,7_legal,,flow/write_def.tcl)
 
-$(BUILD)/%/timing.rpt: $(BUILD)/%/7_legal.odb flow/report.tcl constraints/%_func.sdc $$($$*_BLOCK_LIBS)
+$(BUILD)/%/timing.rpt: $(BUILD)/%/7_legal.odb flow/report.tcl constraints/%$(GRADE)_func.sdc $$($$*_BLOCK_LIBS)
 	$(call layout,7_legal,,flow/report.tcl)
 
 # layout pictures
@@ -189,7 +193,8 @@ $(BUILD)/%/equivalence.txt: $(BUILD)/%/7_legal_proof.v
 
 # views of the routed bank for the top, one corner to a session
 # the views are written without the input drivers, which the timing model would add to every arc
-$(BUILD)/$(BANK)/views.sdc: constraints/$(BANK)_func.sdc
+$(BUILD)/$(BANK)/views.sdc: $(call func_sdc,$(BANK))
+	mkdir -p $(@D)
 	grep -v set_driving_cell $< > $@
 
 bank_views = CORNER=$(1) VIEWS_SDC=$(BUILD)/$(BANK)/views.sdc VIEWS=$(2) $(call layout,$(3),$(BANK),flow/abstract.tcl,_$(4))

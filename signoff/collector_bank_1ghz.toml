@@ -1,0 +1,47 @@
+include = "signoff/collector_bank_1ghz.limits.toml"
+design = "designs/collector_bank_1ghz.json"
+
+[files]
+synth = "build/grade_1ghz/collector_bank/1_synth.v"
+def = "build/grade_1ghz/collector_bank/final.def"
+gds = "build/grade_1ghz/collector_bank/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/collector_bank_1ghz_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/collector_bank_shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/collector_bank_capture.sdc"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["models/fakeram7_64x256.sv"]
+
+# port budgets, registered on both sides of the boundary
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_ns = [0.0, 0.75]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift", "capture"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
