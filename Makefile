@@ -1,5 +1,5 @@
 .DEFAULT_GOAL := all
-SIGNOFF_OWN := signoff-revb signoff-revb-eco own-checks own-checks-revb own-checks-revb-eco
+SIGNOFF_OWN := signoff-revb signoff-revb-eco own-checks-routed own-checks-revb own-checks-revb-eco
 
 include flow/flow.mk
 include scripts/checks.mk
@@ -77,6 +77,10 @@ ci-bank:
 model model-faults:
 	$(MAKE) -f model/model.mk $@
 
-# the project's own checks join the sign-off target, on the routed databases and their extraction
-signoff: export BANK_SPEF = $(BUILD)/$(BANK)/11_eco.spef
-signoff: export TOP_SPEF = $(BUILD)/$(TOP)/11_eco.spef
+# the project's own checks on the base revision's routed databases and their extraction
+# they read every revision's layouts (the comparison reads all three), so make builds those first
+.PHONY: own-checks-routed
+own-checks-routed: gds-top revb-gds-top revb-eco-gds-top
+	$(MAKE) --no-print-directory -f scripts/checks.mk \
+	    BANK_DB=$(BUILD)/$(BANK)/final.odb TOP_DB=$(BUILD)/$(TOP)/final.odb \
+	    BANK_SPEF=$(BUILD)/$(BANK)/11_eco.spef TOP_SPEF=$(BUILD)/$(TOP)/11_eco.spef own-checks

@@ -55,10 +55,11 @@ $(ECO_BUILD)/$(TOP)/final.gds: $(ECO_BUILD)/$(TOP)/final.def flow/merge_gds.py $
 # the second revision's layouts are built in their own make, so here they are taken as they stand
 $(REVB_BUILD)/$(BANK)/final.odb $(REVB_BUILD)/$(TOP)/final.def: ;
 
-revb-eco-gds-bank: revb-gds-bank
+revb-eco-gds-bank: revb-gds-bank $(BUILD)/$(BANK)/views.sdc
 	$(MAKE) --no-print-directory $(ECO_BUILD)/$(BANK)/final.gds $(ECO_BUILD)/$(BANK)/$(BANK).lef
 
-revb-eco-gds-top: revb-gds-top
+# the bank's views of the change are written with the base revision's views.sdc, which the parent make owns
+revb-eco-gds-top: revb-gds-top $(BUILD)/$(BANK)/views.sdc
 	$(MAKE) --no-print-directory $(ECO_BUILD)/$(BANK)/final.gds $(ECO_BUILD)/$(BANK)/$(BANK).lef $(ECO_BUILD)/$(TOP)/final.gds
 
 # sign-off of the metal change, after the second revision's, and its own checks
@@ -74,7 +75,7 @@ signoff-revb-eco: revb-eco-gds-top revb-eco-synth
 
 # the base revision's checks on the changed databases and the patched sources; the spares are
 # counted on the layouts before the change, since the change takes some of them
-own-checks-revb-eco: revb-eco-sources
+own-checks-revb-eco: revb-eco-sources revb-eco-gds-top revb-eco-synth
 	$(MAKE) --no-print-directory -f scripts/checks.mk BUILD=$(ECO_BUILD) \
 	    BANK_DB=$(ECO_BUILD)/$(BANK)/final.odb TOP_DB=$(ECO_BUILD)/$(TOP)/final.odb \
 	    BANK_SPEF=$(ECO_BUILD)/$(BANK)/final.spef TOP_SPEF=$(ECO_BUILD)/$(TOP)/final.spef \

@@ -47,7 +47,7 @@ signoff-revb: revb-gds-top revb-frozen
 
 # the base revision's checks on the second revision's databases and patched sources
 # its utilization is measured and recorded but has no target, because the outline is the base revision's
-own-checks-revb: revb-sources
+own-checks-revb: revb-sources revb-gds-top
 	$(MAKE) --no-print-directory -f scripts/checks.mk BUILD=$(REVB_BUILD) \
 	    BANK_DB=$(REVB_BUILD)/$(BANK)/final.odb TOP_DB=$(REVB_BUILD)/$(TOP)/final.odb \
 	    BANK_SPEF=$(REVB_BUILD)/$(BANK)/11_eco.spef TOP_SPEF=$(REVB_BUILD)/$(TOP)/11_eco.spef \

@@ -280,9 +280,6 @@ SIGNOFF_FLAGS ?=
 
 .PHONY: signoff signoff-bank signoff-top
 
-# the own scripts judge the routed databases
-signoff: export BANK_DB = $(BUILD)/$(BANK)/final.odb
-signoff: export TOP_DB = $(BUILD)/$(TOP)/final.odb
 signoff: signoff-bank signoff-top $(SIGNOFF_OWN)
 
 signoff-bank: $(BUILD)/$(BANK)/final.gds $(BUILD)/$(BANK)/final.def
