@@ -42,9 +42,12 @@ set_output_delay {*}$fabric -min 0 $fabric_outputs
 
 # clock crossings
 # registers cross between clk and hclk by handshake through two-flop synchronizers with the data held
-# stable, so each direction is bounded to one core period and not held. The bound starts at registers
-# only: the tester drives rst_n in the phase of both clocks, and its path through the bypass into the
-# first stage of u_core_state_sync on hclk is timed against the test period
+# stable, so each direction is bounded to one core period. The tester pulses one clock domain in each
+# capture cycle, never clk and hclk in the same one, so no register captures a value that the other
+# domain launched in that cycle, and hold between the domains is not checked. Pulsed together, the clk
+# registers would capture what the same hclk pulse launched, because the clk tree is the longer one.
+# The bound starts at registers only: the tester drives rst_n in the phase of both clocks, and its path
+# through the bypass into the first stage of u_core_state_sync on hclk is timed against the test period
 set_max_delay -ignore_clock_latency 1000 -from [all_registers -clock clk] -to [all_registers -clock hclk]
 set_max_delay -ignore_clock_latency 1000 -from [all_registers -clock hclk] -to [all_registers -clock clk]
 set_false_path -hold -from [all_registers -clock clk] -to [all_registers -clock hclk]

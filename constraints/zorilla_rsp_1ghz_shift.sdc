@@ -42,7 +42,9 @@ set_output_delay {*}$fabric -min 0 $fabric_outputs
 
 # clock crossings
 # registers cross between clk and hclk by handshake through two-flop synchronizers with the data held
-# stable, so each direction is bounded to one core period and not held. The bound starts at registers
+# stable, so each direction is bounded to one core period. In shift both clocks are pulsed together, and
+# every chain stays within one domain (chain 39 on hclk), so no scan flop shifts a value across the
+# domains and hold between them is not checked. The bound starts at registers
 # only: the tester drives rst_n in the phase of both clocks, and its path through the bypass into the
 # first stage of u_core_state_sync on hclk is timed against the test period
 set_max_delay -ignore_clock_latency 1000 -from [all_registers -clock clk] -to [all_registers -clock hclk]

@@ -101,8 +101,8 @@ Exceptions
    * - ``set_max_delay -ignore_clock_latency 1250`` and ``set_false_path -hold`` between ``clk`` and ``hclk``, both ways
      - all (in shift and capture from registers to registers only)
      - 33 endpoints from ``clk`` into ``hclk`` (``u_ahb.hrdata`` and the first stage of ``u_ahb.u_acknowledge_sync``) and 133 from ``hclk`` into ``clk`` (``u_core_registers``, with the first stage of its ``u_request_sync``), the same in every mode
-     - registers cross by handshake through two-flop synchronizers with the data held stable
-     - between clocks: the crossing check, and ``test=registers``
+     - registers cross by handshake through two-flop synchronizers with the data held stable. In shift no chain crosses between the clocks, and in capture the tester pulses one domain per capture cycle.
+     - between clocks: the crossing check, ``test=registers``, and in capture the hold report of both pulse sequences (runs/capture_crossings.rst)
    * - ``set_false_path`` to the clear pins of ``u_core_reset`` and ``u_fabric_reset``
      - shift, capture
      - recovery and removal at ``meta`` and ``settled`` of ``u_core_reset`` (from ``rst_n`` on ``clk``) and of ``u_fabric_reset`` (from ``hresetn`` on ``hclk``)
@@ -128,5 +128,9 @@ The core reset reaches ``dir_ready``, ``upd_ready``, the credit outputs and ``cm
 In the scan modes ``test_mode`` bypasses the reset synchronizers, so both reset pins are timed inputs with the tester's budget.
 The bound between the clocks then starts at registers, because ``rst_n`` carries the tester's 4 ns input delay on ``clk`` through the bypass into the first stage of ``u_core_state_sync`` on ``hclk``, and that path is timed against the 10 ns test period.
 The copy of the core reset on ``hclk`` keeps its recovery check against that period, since the crossing rule asks for a bound on every path between the clocks.
+In capture mode the tester pulses ``clk`` and ``hclk`` in separate capture cycles.
+The ``clk`` tree reaches its registers 180 ps to 210 ps after the ``hclk`` tree reaches its own, so with both pulsed together the 133 ``clk`` registers fed from ``hclk`` registers would capture the value launched by the same pulse (hold misses by up to 171 ps at the fast corner, runs/capture_crossings.rst).
+With one domain per capture cycle a register of one domain captures only what the other launched a test period or more before, so the hold exception between the domains models the procedure, and the pattern generator must be set up to pulse the domains that way.
+In shift both clocks are pulsed together, which is safe because every chain stays within one domain (chain 39 on ``hclk``).
 In capture mode the first stage of ``u_stop_sync``, a scan flop, still takes the value of the core reset's flop pair, whose clear is not timed in that mode.
 A test pattern that moves ``rst_n`` near a capture edge must therefore mask that flop.

@@ -6,6 +6,7 @@ Each row gives a failing case that was shown, its severity, the fix taken into t
 Bench runs are named by their plusargs (see the verification page).
 The second revision's plan (early data completion) was reviewed in the same way, and its rows are marked so (DR-17 to DR-26, L-8 and L-9).
 The plan of release 1.1 (spare cells, and the early data enable bit as a metal-only ECO) has its own table below: E-1 to E-4 were found in the plan, and E-5 to E-10 in a review of the change as built, by a reviewer with no part in it who worked concrete cases in directed simulations of its own.
+The plan of the 1 GHz speed grade has a table of its own (G-1 to G-6 from a review of the draft plan and limits, and one case found by running the released testbench at 1.0 ns).
 
 .. list-table::
    :header-rows: 1
@@ -254,3 +255,46 @@ Release 1.1
      - low
      - The specification lists every spare cell that the change takes at each level.
      - the sign-off equivalence check of the changed layouts against the patched sources
+
+1 GHz speed grade
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G-1
+     - Scaling each port's share of the period would sign the grade off with neighbours 100 to 136 ps faster than the specification's delays. ``pass_in[332]`` to the first pass-through stage takes 412.6 ps at 800 MHz, +43 ps at 1.0 ns under a scaled budget and -93 ps under the specification's 680 ps.
+     - high
+     - The grade's limits keep the specification's port delays in ps, and the grade's plan budgets each port class's deficit.
+     - the grade's locked limits and constraints; the port classes of runs/grade_1ghz.rst
+   * - G-2
+     - The second revision's top drops 1.22% (VSS) at 99.6 mW, and switching power and the SRAMs' figure rise by 1.25 at 1.0 ns, which gives about 1.53% against a 1.5% share with the top's M7 straps fixed as its supply pins.
+     - medium
+     - The grade's limits split the 3% as 0.5% to the bank and 2.5% to the top, from the drops measured at 800 MHz.
+     - the grade's locked limits; the expected drops in runs/grade_1ghz.rst
+   * - G-3
+     - In every released top the capture constraints take hold from ``hclk`` to ``clk`` registers as a false path while both clocks were said to come from the tester in one phase. The ``clk`` tree is 181 to 210 ps longer than the ``hclk`` tree, so ``u_core_registers.u_request_sync.meta`` would capture the ``u_ahb.access_request`` value launched by the same pulse (hold -140.4 ps on the base top, -171.4 ps on the second revision's, 133 endpoints).
+     - high
+     - The capture procedure pulses one clock domain per capture cycle and shift pulses both together, since no chain crosses between the domains. The constraints' reason, the specification, the integration notes and the constraints page say so. No constraint command changed.
+     - the capture-mode hold report of both pulse sequences on all three tops (runs/capture_crossings.rst)
+   * - G-4
+     - A release step that allows no open item made release 1.2 impossible if one grade target were still missed after three attempts, and the testbench was to be locked without having run at 1.0 ns.
+     - medium
+     - Release 1.2 is the six 800 MHz configurations and the grade with the release bars, or, for a missed target, a recorded whole run of the grade that is open on that item alone, with the README saying that the grade is not signed off and what limits it. The testbench runs at 1.0 ns before it is locked (G-6).
+     - the grade's section of the specification
+   * - G-5
+     - A budget taken from the layouts after the metal-only change would read the count loop at ``early_ready`` behind a spare AND-OR up to 23.5 um from its entry (-188 ps at 1.0 ns instead of -116 ps), and a Vt plan would aim at 48 gates that the grade's own synthesis doesn't have.
+     - medium
+     - The budget times the second revision's layouts before the change, and a synthesis and placement of the twice-patched sources at 1.0 ns.
+     - runs/grade_1ghz.rst
+   * - G-6
+     - Run at 1.0 ns with the second revision's sources, the contend run failed at both levels (``TID 184 of bank 3 waited 67 cycles to leave, over the bench's bound of 64``), because the CONTROL write lands on another core cycle and the bound of 64 was the testbench's own.
+     - high
+     - The contend run checks a bound derived from the specification's arbitration for the traffic that it sends (verification page), and every expectation that depended on the clock ratio holds at any ratio.
+     - every run at 1.25 ns and 1.0 ns at both levels for the three revisions (``make bench-periods``), and the grade's testbench checks in CI

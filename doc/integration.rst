@@ -67,7 +67,10 @@ Clocks and resets
 ``clk`` runs at 800 MHz and ``hclk`` at 200 MHz, with no phase relation.
 Both enter on the north edge.
 ``rst_n`` and ``hresetn`` may be asserted at any time, and each is released inside the block through its own synchronizer.
-In the shift and capture modes both clocks come from the tester in one phase at 10 ns, and ``test_mode`` bypasses the reset synchronizers.
+In the shift and capture modes both clocks come from the tester at 10 ns, and ``test_mode`` bypasses the reset synchronizers.
+Shift pulses both clocks together.
+Capture pulses one clock domain per capture cycle, ``clk`` or ``hclk`` and never both, because the ``clk`` tree is about 180 ps longer than the ``hclk`` tree and a ``clk`` register fed from an ``hclk`` register would otherwise capture the value launched by the same pulse.
+The capture constraints time no hold between the domains on that condition.
 
 Port budgets
 ------------
@@ -104,7 +107,7 @@ Scan
 
 ``scan_in[39:0]`` and ``scan_out[39:0]`` carry 40 chains of SDFH flops, which invert.
 Bits 8k to 8k+7 are the chains of bank *k*, bits 32 to 38 the top's chains on ``clk``, and bit 39 its chain on ``hclk``.
-Shift with ``scan_en`` and ``test_mode`` high, capture with ``scan_en`` low and ``test_mode`` high.
+Shift with ``scan_en`` and ``test_mode`` high and both clocks pulsed together, capture with ``scan_en`` low and ``test_mode`` high and one clock domain pulsed per capture cycle.
 The flops of the reset synchronizers that have an asynchronous clear are not on the chains.
 
 Second revision

@@ -182,6 +182,8 @@ After the core reset ends, the block waits 16 cycles before its first response c
      - 1
 
 ``test_mode`` bypasses the reset synchronizers.
+Shift pulses both clocks together, since every chain stays within one clock domain.
+Capture pulses one clock domain per capture cycle, never ``clk`` and ``hclk`` together, because the ``clk`` tree is the longer one and a ``clk`` register fed from an ``hclk`` register would capture the value launched by the same pulse (design review G-3).
 Clock gates are integrated cells behind a wrapper, with their test enable on ``scan_en``.
 Scan uses SDFH flops, whose chains invert.
 Each bank has eight chains and the top eight of its own, seven on ``clk`` and one on ``hclk``.

@@ -110,6 +110,20 @@ own-timing: $(flat_inputs)
 	        $(CHECK_LAYOUT) scripts/flat_timing.tcl || status=1; \
 	done; done; exit $$status
 
+# hold between the clock domains in capture mode, with both clocks in one capture cycle and with one
+# domain a cycle, for the record of the capture procedure (not a check: the first sequence must fail)
+capture_out := $(CHECKS)/capture_hold
+
+.PHONY: capture-hold
+capture-hold: $(flat_inputs) scripts/capture_hold.tcl
+	mkdir -p $(capture_out)
+	@for pulses in together separate; do \
+	    env $(flat) CORNER=FF PULSES=$$pulses SDC=constraints/$(TOP)_capture.sdc OUT_SDC=$(capture_out)/$$pulses.sdc \
+	        REPORT=$(capture_out)/$$pulses.rpt $(CHECK_LAYOUT) scripts/capture_hold.tcl > $(capture_out)/$$pulses.log 2>&1 \
+	        || { tail -5 $(capture_out)/$$pulses.log; exit 1; }; \
+	    grep "^hold " $(capture_out)/$$pulses.log; \
+	done
+
 # targets that sign-off does not measure
 own-targets:
 	@$(call each,own-utilization own-channels own-slvt own-skew own-spares)

@@ -56,7 +56,7 @@ reason = "test_mode bypasses the reset synchronizers, and the tester changes the
 scheme = "other"
 from = ["u_ahb.access_index", "u_ahb.access_write", "u_ahb.access_write_data", "u_ahb.access_request", "u_core_registers.access_acknowledge", "u_core_registers.access_read_data"]
 modes = ["shift", "capture"]
-reason = "in the scan modes both clocks come from the tester in one phase at 10 ns"
+reason = "in the scan modes the tester drives both clocks at 10 ns, together in shift, where every chain stays within one domain, and one domain per capture cycle in capture"
 
 # register handshake between hclk and clk
 [[crossing]]
