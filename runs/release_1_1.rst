@@ -170,3 +170,9 @@ The clone was then brought forward to c86154b, which added only these records an
     SIGNOFF PASS zorilla_rsp: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
 Every own check of the three revisions passed with the figures above, as did both comparisons with the base revision; make exited 0 after 101 minutes on 15 cores.
+
+That run showed the sign-off of all six configurations and every own check on layouts that were already built, since the layouts in that folder came from the earlier sequential command.
+It did not show that the parallel command builds from an empty folder, and it does not.
+Run that way in a clean clone of commit 7b40343, the bank's ``views.sdc`` was written before its folder existed, and the own checks' sub-makes started at once and stopped on databases that they have no rule to build, so only the base bank was built and signed off and make exited 2 after 27 minutes.
+A sequential ``make -k signoff SIGNOFF_FLAGS=--release`` in the same clone then built the rest and passed all six configurations and every own check with the figures above.
+Both faults were in make's dependencies. Commit fa54d12 fixes them, and the README names the run that shows the parallel command building from an empty folder.
