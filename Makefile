@@ -8,6 +8,7 @@ include eco/revb.mk
 include eco/revb_layout.mk
 include eco/early_enable.mk
 include eco/early_enable_layout.mk
+include flow/grade.mk
 
 .PHONY: all bench bench-top bench-bank ci model model-faults
 
@@ -48,6 +49,13 @@ bench-top-revb-eco: revb-eco-sources
 bench-bank-revb-eco: revb-eco-sources
 	@$(call bench_run,$(BANK)_revb_eco,$(REVB_BENCH_CHECKS),$(BENCH_BANK_CORES),3)
 
+# the 1 GHz grade's testbench at a 1.0 ns core clock, on the twice-patched sources
+bench-top-1ghz: revb-eco-sources
+	@$(call bench_run,$(TOP)_1ghz,$(REVB_BENCH_CHECKS),$(BENCH_TOP_CORES),4)
+
+bench-bank-1ghz: revb-eco-sources
+	@$(call bench_run,$(BANK)_1ghz,$(REVB_BENCH_CHECKS),$(BENCH_BANK_CORES),3)
+
 bench: bench-top bench-bank
 
 # the same runs in the four-state simulator, outside CI
@@ -62,16 +70,18 @@ ci:
 	$(MAKE) revb-sources revb-eco-sources
 	$(MAKE) -j 3 ci-top ci-bank ci-flow
 
-.PHONY: ci-top ci-bank bench-top-revb bench-bank-revb bench-top-revb-eco bench-bank-revb-eco
+.PHONY: ci-top ci-bank bench-top-revb bench-bank-revb bench-top-revb-eco bench-bank-revb-eco bench-top-1ghz bench-bank-1ghz
 ci-top:
 	$(MAKE) bench-top
 	$(MAKE) bench-top-revb
 	$(MAKE) bench-top-revb-eco
+	$(MAKE) bench-top-1ghz
 
 ci-bank:
 	$(MAKE) bench-bank
 	$(MAKE) bench-bank-revb
 	$(MAKE) bench-bank-revb-eco
+	$(MAKE) bench-bank-1ghz
 
 # protocol models, outside CI
 model model-faults:

@@ -605,6 +605,306 @@ The bank's pins may move, and ``cmp_split`` adds one.
 The second revision has its own sign-off configuration with the same limits, a table of the frozen items and targets of its own.
 Both revisions are signed off, and a script shows that their top pins, outlines and macro placement are identical.
 
+1 GHz speed grade
+-----------------
+
+The 1 GHz grade is the second revision as it ships, with the early data completion and CONTROL bit 4 from both patches in ``eco/``, synthesized and laid out anew at a 1.0 ns core clock.
+Every layer is new, and the grade keeps release 1.1's outlines, top pins and pin order, bank and SRAM places, 48 entries in each bank, and the function and cycle behaviour of every port, so its throughput and latency goals are those of the 800 MHz grade in cycles.
+The fabric clock, the scan clocks and the uncertainty stay as they are.
+The grade's limits keep the port delays of this specification in ps, take each SRAM at 3.75 mW, and share the static drop of 3% as 0.5% in each bank and 2.5% in the top (design review G-1 and G-2).
+Its constraints are those of the 800 MHz grade with the 1.0 ns period and crossing bounds, and the bank's own port budgets below.
+
+The grade's sign-off configurations (``collector_bank_1ghz`` and ``zorilla_rsp_1ghz``) include the locked limits, and the testbench runs at 1.0 ns under them before the grade is laid out.
+Release 1.2 is the six 800 MHz configurations and the grade, all with the release bars.
+If a grade target is still missed after three attempts, release 1.2 takes instead a recorded whole run of the grade that is open on that item alone, and the README says that the grade is not signed off and what limits it (design review G-4).
+
+Budget
+~~~~~~
+
+Timed at 1.0 ns, the second revision's routed layouts miss by 211.6 ps in the bank and 104.3 ps at the top, with 1,296 and 2,488 endpoints failing, because they were synthesized and repaired for 1.25 ns.
+The same sources synthesized, placed and routed at 1.0 ns by the unchanged flow in the frozen floorplan meet in the bank with 41.7 ps, and at the top miss only on 40 pass-through and response inputs, by up to 11.4 ps.
+The budget is therefore taken from that trial, and the grade is a new layout of both levels at 1.0 ns with the changes below, each for a class that the trial leaves short or thin.
+All figures are from the 1 GHz grade's run record, on the flow's own extraction, which reads the bank about 17 ps worse than sign-off.
+
+.. list-table:: Worst setup slack at 1.0 ns by class, slow corner (ps)
+   :header-rows: 1
+
+   * - Level
+     - Class
+     - Second revision
+     - Trial
+     - Change
+   * - bank
+     - completion select and chain release (B3)
+     - -211.6
+     - +48.6
+     -
+   * - bank
+     - SRAM address of B3 (estimate)
+     - -203.1
+     - +41.7
+     -
+   * - bank
+     - live count
+     - -197.1
+     - +113.7
+     -
+   * - bank
+     - allocation of a request into an entry
+     - -153.7
+     - +68.0
+     -
+   * - bank
+     - count loop (B2)
+     - -134.9
+     - +56.0
+     -
+   * - bank
+     - TID match and update popcount (B1)
+     - -97.4
+     - +81.5
+     -
+   * - top
+     - response inputs
+     - -104.3
+     - -3.2
+     - port cells
+   * - top
+     - response ingress and crossbar
+     - -101.7
+     - +36.1
+     -
+   * - top
+     - packer into the flit register and the flit buffer
+     - -98.0
+     - +77.1
+     -
+   * - top
+     - pass-through inputs
+     - -94.2
+     - -11.4
+     - port cells and stage placement
+   * - top
+     - pass-through outputs
+     - -89.3
+     - +5.8
+     - port cells and stage placement
+   * - top
+     - directory and update inputs
+     - -36.6
+     - +63.8
+     -
+   * - top
+     - response credit outputs
+     - -42.2
+     - +65.3
+     -
+   * - top
+     - completion outputs
+     - -26.8
+     - +66.5
+     -
+
+Count loop
+~~~~~~~~~~
+
+The loop's worst path at 1.0 ns runs from an entry's valid bit through the update step and the adder to the zero test and the done bit.
+
+.. list-table:: Worst count loop path into ``done`` (ps)
+   :header-rows: 1
+
+   * - Stage
+     - Second revision
+     - Trial
+   * - read: the valid bit's clock to output and its fan-out buffers
+     - 259.4
+     - 122.7
+   * - adjustment by a response and an update together: step and adder
+     - 550.9
+     - 518.7
+   * - zero test and select
+     - 169.9
+     - 138.6
+   * - write back: last gate and setup
+     - 81.0
+     - 75.4
+   * - clock skew and uncertainty
+     - 73.6
+     - 82.0
+   * - slack
+     - -134.9
+     - +56.0
+
+The second count costs the loop 6.6 ps in the trial, whose early-data ready bit closes with 56.0 ps against 62.6 ps for the done bit.
+No slack is reserved on the loop for a further change in this grade.
+
+Thresholds
+~~~~~~~~~~
+
+The base bank is about 96% RVT, so faster cells are the first lever.
+LVT has no cap and comes first.
+SLVT is held to 25% of each level's cells, counted by the own SLVT check without fill, decap and taps.
+At the typical corner of the power figures an LVT cell of these layouts leaks 12 to 18 times as much as an RVT cell and an SLVT cell 58 to 116 times, and both are counted in the grade's power.
+Synthesis maps to RVT and LVT, and SLVT is taken only by the repair stages, for paths that a swap to LVT leaves short.
+The repair swaps thresholds before it sizes up or buffers, because a swap keeps the cell's footprint and the bank has no room to grow: after repair the second revision's bank fills 85.4% of the area free of macros on sign-off's measure.
+
+.. list-table:: Thresholds and cells after the routed repair
+   :header-rows: 1
+
+   * - Level
+     - Second revision: RVT, LVT, SLVT
+     - Trial: RVT, LVT, SLVT
+     - Cells' leakage at the typical corner, second revision and trial
+   * - ``collector_bank``
+     - 95.4%, 4.1%, 0.5%
+     - 87.2%, 9.8%, 3.0%
+     - 7.8 uW, 17.1 uW
+   * - ``zorilla_rsp``
+     - 97.4%, 2.6%, 0.0%
+     - 91.1%, 5.6%, 3.2%
+     - 9.1 uW, 32.3 uW
+
+The trial let synthesis use all three thresholds and ended far under the cap with 5,370 um2 of cells in the bank, 0.7% less than the second revision, so the order above trades at most its 3% of SLVT cells for LVT, and the grade's first run checks that the trial's slack holds with that order.
+The bank's utilization in the specification's measure goes from 60.3% in the synthesized netlist to 68.3% after the scan swap, 72.1% placed, 76.8% after the clock tree and its repair, and 77.8% routed, against 60.1% to 78.4% in the second revision, and each run of the grade reports it at every stage.
+
+Port paths
+~~~~~~~~~~
+
+The port delays stay this specification's, so the ports lose 250 ps of their 800 MHz margin.
+In the trial every failing port path holds no logic, only the port cell and hold cells in front of the register.
+The flow buffers each port with a BUFx2, and the hold repair left that cell the weakest delay cell, which then drives the wire to the register (101 ps with a 168 ps slew on ``pass_in[128]``).
+The placer took most pass-through registers to their edges, the first stage 45 um from the west edge on average and the second 34 um from the east edge, but single registers stayed up to 175 um from their pins and fail.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Delay
+     - Second revision
+     - Trial
+     - Plan
+   * - Directory and updates, in and out
+     - 0.50 ns
+     - -36.6 ps
+     - +63.8 ps
+     - none
+   * - Responses, in
+     - 0.625 ns
+     - -104.3 ps
+     - -3.2 ps, headers +2.9 ps
+     - port cells, and the header decode behind the port register if the headers still miss
+   * - Responses, out
+     - 0.625 ns
+     - -42.2 ps
+     - +65.3 ps
+     - none
+   * - Completions, in and out
+     - 0.56 ns
+     - -26.8 ps
+     - +66.5 ps
+     - none
+   * - Pass-through, in
+     - 0.68 ns
+     - -94.2 ps
+     - -11.4 ps
+     - port cells, first stage at the west edge
+   * - Pass-through, out
+     - 0.68 ns
+     - -89.3 ps
+     - +5.8 ps
+     - port cells, second stage at the east edge
+   * - AHB-Lite
+     - 2.0 ns on ``hclk``
+     - +988.7 ps
+     - +971.4 ps
+     - none
+
+The port cells of the response and pass-through ports are LVT BUFx4 cells beside their pins, fixed so that no repair resizes them, and any hold delay that a port path needs is placed after that cell, next to its register, where the wire is short.
+The first pass-through stage is placed in the channel between ``u_bank0`` and ``u_bank1`` and in the margin west of them, and the second stage in the channel and margin east of ``u_bank2`` and ``u_bank3``, so that no port wire crosses a bank and the whole crossing falls to the path between the stages, which has a full cycle (+89.8 ps in the trial with the stages partly apart).
+Both stages keep their registers and the pass-through keeps its two cycles.
+The response headers reach their port registers through the TID decode in front of ``arrived_select`` (+2.9 ps in the trial), and that decode moves behind the port register only if the grade's first routed top still misses on it (see RTL changes below).
+
+Bank port budgets
+~~~~~~~~~~~~~~~~~
+
+Each interface of the bank gets the time that the top leaves it, measured at the top's side of the bank's pins from the mean clock arrival.
+The 800 MHz budgets of 750 ps in and 500 ps out would leave an input 212 ps inside the bank at 1.0 ns, where the second revision's bank needs 393 ps from ``rsp_data`` to its beat register.
+The hold budget of a functional input is 30 ps, because the top's registers reach the bank's inputs no earlier than 35.6 ps after the mean at the fast corner, so the bank no longer pads those inputs for a hold that the top already gives: the trial's bank has about a third as many hold cells on its inputs' worst paths as the second revision's.
+
+.. list-table:: Bank port budgets at 1.0 ns, outside the bank
+   :header-rows: 1
+
+   * - Ports
+     - Setup
+     - Hold
+     - Top's time, second revision and trial
+   * - ``dir_*``, ``upd_*`` in
+     - 690 ps
+     - 30 ps
+     - 671 ps, 618 ps
+   * - ``rsp_*`` in, but for the two below
+     - 600 ps
+     - 30 ps
+     - 571 ps, 506 ps
+   * - ``rsp_valid``, ``rsp_data_kind``
+     - 450 ps
+     - 30 ps
+     - 339 ps, 435 ps
+   * - ``cmp_credit``, ``cfg_*``, ``rst_n``
+     - 650 ps
+     - 30 ps
+     - 624 ps, 548 ps
+   * - ``scan_in``
+     - 690 ps
+     - 0 ps
+     - 654 ps, 643 ps
+   * - every output
+     - 500 ps
+     - 0 ps
+     - 482 ps, 497 ps (chain outputs 828 ps, 729 ps)
+
+``rsp_valid`` and ``rsp_data_kind`` have a budget of their own because they enable the beat register's clock gate, which the tree clocks about 150 ps ahead of the registers.
+The chain ports keep the directory's budget in the functional mode, and the path from a bank's last chain flop to the top's ``scan_out`` is held by the top's own timing (+77.3 ps in the trial).
+
+Power grid
+~~~~~~~~~~
+
+The grid does not change.
+Scaled from the second revision's sign-off runs (internal and switching power by 1.25, leakage unchanged, each SRAM at 3.75 mW), the block takes 124.1 mW at 1.0 ns, and the drops stay inside the grade's shares.
+
+.. list-table:: Workload power and static drop at 1.0 ns (estimates)
+   :header-rows: 1
+
+   * - Level
+     - Power
+     - Drop, VDD and VSS
+     - Share
+   * - ``collector_bank``
+     - 21.9 mW
+     - 0.17%, 0.20%
+     - 0.5%
+   * - ``zorilla_rsp``, with its banks
+     - 124.1 mW
+     - 1.37%, 1.52%
+     - 2.5%
+
+Clock tree
+~~~~~~~~~~
+
+The trees are built as at 800 MHz, with a skew bound of 25 ps in the flow under the 30 ps across the levels within which the port registers on both sides of a bank boundary are held.
+The trial's registers on those paths lie within 18.8 ps of their mean at the slow corner and 10.4 ps at the fast corner.
+The grade uses no useful skew, because no path in the trial calls for it.
+A later run may skew a register only for a path that it names, and the register must stay within the bound if it is on a port path.
+
+RTL changes
+~~~~~~~~~~~
+
+No report of the trial calls for an RTL change: every class inside the levels meets at 1.0 ns, and the port paths that miss hold no logic for an RTL change to take out.
+One change is held for the case that the grade's first routed top still misses on the response headers.
+The TID decode of a response header would then move from in front of the port register ``arrived_select`` to behind ``arrived_header``, in the cycle of the map lookup.
+That moves a register, so it is not proved by the equivalence check.
+It keeps the cycle in which a response is taken at its port and the length of the response path, so no response can overtake its request, and it is held to that by the testbench at 1.0 ns and by flat timing of the cycle that then holds both the decode and the lookup (+36.1 ps on the crossbar class in the trial).
+
 Status
 ------
 
