@@ -42,4 +42,7 @@ set_input_delay {*}$outside -max 690 $chain_inputs
 set_input_delay {*}$outside -min 0 $chain_inputs
 set data_outputs [get_ports {dir_* cmp_* sts_* scan_out*} -filter "direction == output"]
 set_output_delay {*}$outside -max 500 $data_outputs
-set_output_delay {*}$outside -min 0 $data_outputs
+# the top's registers behind the functional outputs are clocked up to 13 ps after the bank's at the fast
+# corner, so those outputs must hold 15 ps; the chain outputs go to the top's own pins
+set_output_delay {*}$outside -min -15 [get_ports {dir_* cmp_* sts_*} -filter "direction == output"]
+set_output_delay {*}$outside -min 0 [get_ports scan_out*]

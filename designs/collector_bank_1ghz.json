@@ -78,7 +78,7 @@
   "flow": {
     "config": "flow/flow.mk",
     "sdc": [
-      "constraints/collector_bank_func.sdc"
+      "constraints/collector_bank_1ghz_func.sdc"
     ]
   },
   "goal": {

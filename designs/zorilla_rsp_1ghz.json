@@ -90,7 +90,7 @@
   "flow": {
     "config": "flow/flow.mk",
     "sdc": [
-      "constraints/zorilla_rsp_func.sdc"
+      "constraints/zorilla_rsp_1ghz_func.sdc"
     ]
   },
   "goal": {

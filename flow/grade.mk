@@ -91,9 +91,10 @@ grade-trial-levels: grade-trial-route-top
 	$(MAKE) --no-print-directory -f scripts/checks.mk BUILD=$(GRADE_BUILD) \
 	    BANK_DB=$(GRADE_BUILD)/$(BANK)/final.odb TOP_DB=$(GRADE_BUILD)/$(TOP)/final.odb \
 	    BANK_SPEF=$(GRADE_BUILD)/$(BANK)/11_eco.spef TOP_SPEF=$(GRADE_BUILD)/$(TOP)/11_eco.spef \
-	    BANK_LIB=$(GRADE_BUILD)/$(BANK)/$(BANK)_slow.lib own-skew
-	@for corner in SS FF; do \
+	    BANK_LIB=$(GRADE_BUILD)/$(BANK)/$(BANK)_slow.lib GRADE=_1ghz own-skew
+	@status=0; for corner in SS FF; do \
 	    env $(grade_flat) CORNER=$$corner REPORT=$(grade_checks)/$(TOP)/flat_1ghz_$$corner.rpt \
 	        $(LAYOUT) scripts/flat_timing.tcl > $(grade_checks)/$(TOP)/flat_1ghz_$$corner.log 2>&1; \
-	    grep "flat timing" $(grade_checks)/$(TOP)/flat_1ghz_$$corner.log || exit 1; \
-	done
+	    grep "flat timing" $(grade_checks)/$(TOP)/flat_1ghz_$$corner.log; \
+	    grep -q "^PASS flat timing" $(grade_checks)/$(TOP)/flat_1ghz_$$corner.log || status=1; \
+	done; exit $$status

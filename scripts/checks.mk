@@ -14,6 +14,8 @@ zorilla_rsp_RTL = $(call rtl_sources,rtl/lib rtl/bank rtl/top)
 endif
 
 CHECKS := $(BUILD)/checks
+# a speed grade's constraints for the timing checks, as constraints/zorilla_rsp_1ghz_func.sdc for GRADE=_1ghz
+GRADE ?=
 RUN_CHECK := scripts/run_check.sh
 EXPECT_FAILURE := scripts/expect_failure.sh
 
@@ -106,7 +108,7 @@ flat = TOP=$(TOP) BANK=$(BANK) BLOCK_LIBS= BANK_NETLIST=$(bank_out).v TOP_NETLIS
 own-timing: $(flat_inputs)
 	@status=0; for mode in $(MODES); do for corner in $(CORNERS); do \
 	    $(RUN_CHECK) $(top_out)_flat_$${mode}_$$corner.log env $(flat) MODE=$$mode CORNER=$$corner \
-	        SDC=constraints/$(TOP)_$$mode.sdc REPORT=$(top_out)_flat_$${mode}_$$corner.rpt \
+	        SDC=constraints/$(TOP)$(GRADE)_$$mode.sdc REPORT=$(top_out)_flat_$${mode}_$$corner.rpt \
 	        $(CHECK_LAYOUT) scripts/flat_timing.tcl || status=1; \
 	done; done; exit $$status
 
@@ -118,7 +120,7 @@ capture_out := $(CHECKS)/capture_hold
 capture-hold: $(flat_inputs) scripts/capture_hold.tcl
 	mkdir -p $(capture_out)
 	@for pulses in together separate; do \
-	    env $(flat) CORNER=FF PULSES=$$pulses SDC=constraints/$(TOP)_capture.sdc OUT_SDC=$(capture_out)/$$pulses.sdc \
+	    env $(flat) CORNER=FF PULSES=$$pulses SDC=constraints/$(TOP)$(GRADE)_capture.sdc OUT_SDC=$(capture_out)/$$pulses.sdc \
 	        REPORT=$(capture_out)/$$pulses.rpt $(CHECK_LAYOUT) scripts/capture_hold.tcl > $(capture_out)/$$pulses.log 2>&1 \
 	        || { tail -5 $(capture_out)/$$pulses.log; exit 1; }; \
 	    grep "^hold " $(capture_out)/$$pulses.log; \
@@ -168,7 +170,7 @@ $(top_out)_registers.txt: $(TOP_DB) scripts/port_registers.tcl
 	IN=$< ROLE=top BANK=$(BANK) OUT=$@ $(CHECK_LAYOUT) -log $(top_out)_registers.log scripts/port_registers.tcl > /dev/null \
 	    || (echo "FAIL port registers of $<"; tail -5 $(top_out)_registers.log; exit 1)
 
-skew = $(flat) BANK_REGISTERS=$(bank_out)_registers.txt TOP_REGISTERS=$(top_out)_registers.txt SDC=constraints/$(TOP)_func.sdc
+skew = $(flat) BANK_REGISTERS=$(bank_out)_registers.txt TOP_REGISTERS=$(top_out)_registers.txt SDC=constraints/$(TOP)$(GRADE)_func.sdc
 
 own-skew: $(flat_inputs) $(bank_out)_registers.txt $(top_out)_registers.txt scripts/check_skew.tcl
 	@status=0; for corner in $(CORNERS); do \

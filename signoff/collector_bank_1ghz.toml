@@ -26,8 +26,33 @@ model = ["models/fakeram7_64x256.sv"]
 [[timing.port]]
 name = ["*"]
 modes = ["func"]
-input_ns = [0.0, 0.75]
+input_ns = [0.03, 0.45]
 output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = ["dir_*", "upd_*"]
+modes = ["func"]
+input_ns = [0.03, 0.69]
+
+[[timing.port]]
+name = ["rsp_tid*", "rsp_agent*", "rsp_data[*]", "rsp_beat", "rsp_dirty", "rsp_shared", "rsp_error*", "rsp_trace"]
+modes = ["func"]
+input_ns = [0.03, 0.6]
+
+[[timing.port]]
+name = ["cmp_credit", "cfg_*", "rst_n"]
+modes = ["func"]
+input_ns = [0.03, 0.65]
+
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 0.69]
+
+[[timing.port]]
+name = ["dir_*", "cmp_*", "sts_*"]
+modes = ["func"]
+output_ns = [-0.015, 0.5]
 
 [[timing.port]]
 name = ["*"]
