@@ -9,6 +9,7 @@ include eco/revb_layout.mk
 include eco/early_enable.mk
 include eco/early_enable_layout.mk
 include flow/grade.mk
+include tests/bench_periods.mk
 
 .PHONY: all bench bench-top bench-bank ci model model-faults
 

@@ -6,7 +6,7 @@ Each row gives a failing case that was shown, its severity, the fix taken into t
 Bench runs are named by their plusargs (see the verification page).
 The second revision's plan (early data completion) was reviewed in the same way, and its rows are marked so (DR-17 to DR-26, L-8 and L-9).
 The plan of release 1.1 (spare cells, and the early data enable bit as a metal-only ECO) has its own table below: E-1 to E-4 were found in the plan, and E-5 to E-10 in a review of the change as built, by a reviewer with no part in it who worked concrete cases in directed simulations of its own.
-The plan of the 1 GHz speed grade has a table of its own (G-1 to G-6 from a review of the draft plan and limits, and one case found by running the released testbench at 1.0 ns).
+The plan of the 1 GHz speed grade has a table of its own: G-1 to G-5 from a review of the draft plan and limits, G-6 found by running the released testbench at 1.0 ns, and G-7 to G-12 from a review of the written plan and its trial layout by a reviewer with no part in it, who timed the trial and the released layouts in sessions of its own.
 
 .. list-table::
    :header-rows: 1
@@ -298,3 +298,33 @@ Release 1.1
      - high
      - The contend run checks a bound derived from the specification's arbitration for the traffic that it sends (verification page), and every expectation that depended on the clock ratio holds at any ratio.
      - every run at 1.25 ns and 1.0 ns at both levels for the three revisions (``make bench-periods``), and the grade's testbench checks in CI
+   * - G-7
+     - The grade's bank configuration still allowed the 800 MHz port budgets ([0.0, 0.75] ns on every input), while the grade's bank constraints give 690, 600, 450 and 650 ps with a 30 ps hold budget, so sign-off would reject the grade's own constraints. An early run on the trial bank gave ``FAIL sdc 31 of 32``.
+     - medium
+     - The bank's configuration carries each interface's budget from its constraints.
+     - early sign-off of the grade's bank configuration on the trial bank: ``PASS sdc 32 of 32`` (grade_bank_early)
+   * - G-8
+     - The plan put the failing port paths down to distance, but in the first trial nine of the 41 failing inputs had their register within 8 um of the pin (``pass_in[420]`` at 2.0 um), the worst already sat in the channel where the plan puts the first stage, and the farthest register (175 um) met with +24.3 ps. Every failing input had 28 to 52 ps of hold slack at the fast corner against the flow's 12 to 15 ps margins (``pass_in[420]`` through five delay cells of 213.4 ps at the slow corner), so moving registers toward the pins would only bring more hold delay.
+     - medium
+     - The plan's port paths section limits the hold delay in front of a port register to what the margin needs and removes the excess after routing.
+     - the port classes of the grade's run record, and the grade's sign-off timing and port budget checks
+   * - G-9
+     - The RTL change held in reserve, the response header's TID decode moved behind the port register, would not reach the failing header paths: the worst header path ends at ``arrived_header[11]``, which has no decode, and the decode takes 57.5 to 99.7 ps already in SLVT cells, against 36.1 and 42.1 ps left in the lookup cycle that would take it. Its cycle behaviour was kept (200,000 random cycles with no mismatch, and a broken copy failing on 199,753).
+     - medium
+     - The change is dropped, and the plan holds no RTL change.
+     - the grade's section of the specification, and the grade's sign-off of the unchanged RTL
+   * - G-10
+     - The grade's checks across the levels could not fail: ``grade-trial-levels`` accepted any line with "flat timing", a FAIL included, and passed with the first trial's flat setup at -9.4 ps, and the own flat timing, skew and capture-hold targets always read the 800 MHz constraints (+240.6 ps on the same trial).
+     - medium
+     - The target needs a PASS line for each corner, and the own timing targets take ``GRADE=_1ghz`` for the grade's constraints.
+     - ``make grade-trial-levels`` on the rebuilt trial (flat setup +3.8 ps at the slow corner against 1.0 ns)
+   * - G-11
+     - The bank's outputs had a hold budget of 0 ps, while the top's registers behind ``cmp_data`` are clocked later, so the top needs those outputs to hold 12.9 ps longer than the budget promises (13.8 ps in release 1.1's second revision). The real path meets with +56.9 ps, so only the budget failed to add up.
+     - low
+     - The bank's functional outputs have a 15 ps hold budget in the grade's bank constraints and configuration, and the chain outputs keep 0 ps.
+     - early sign-off of the grade's bank configuration (sdc), and flat timing of the trial at the fast corner
+   * - G-12
+     - The plan's count loop table did not add up: the trial's stage times gave +62.6 ps for the done bit while the table printed +56.0 ps, the early data ready bit's slack, and the path started at ``update_hit_q[30]``, not at an entry's valid bit.
+     - low
+     - The table gives the stages of the path that it names, with its start as the report gives it.
+     - the count loop report of the grade's run record

@@ -351,7 +351,7 @@ Throughput and latency
 ----------------------
 
 The block takes a response beat in every cycle on each port while the two ports' beats go to different banks.
-Two ports that send to one bank share it, and a data response holds the bank for both beats.
+Two ports that send to one bank at once take it in turn, because a port that wins the bank against the other gives the other priority the next time both send to it, and a data response holds the bank for both beats.
 The block sends a flit in every cycle while it has one and holds a credit.
 Without contention, the last flit of a completion leaves at most 12 cycles after its last response beat is on the port.
 

@@ -26,9 +26,10 @@ Running
 -------
 
 Each run is selected by plusargs and ends with the line ``BENCH PASS``, or prints ``BENCH FAIL`` with the cycle and the reason of the first failed check.
-``clk`` takes its period from ``+period_ns`` (1.25 ns unless given) and ``hclk`` runs at 5.0 ns with a 0.3 ns offset, so the two never share an edge.
+``clk`` takes its period from ``+period_ns`` (1.25 ns unless given) and ``hclk`` runs at 5.0 ns with a 0.3 ns offset.
+At 1.25 ns and at 1.0 ns the two clocks never share an edge, and every expectation that ties one clock to the other holds at any ratio of the two (see `Clock ratios`_).
 Random choices come from the bench's own generator, seeded by ``+seed``, so a seed gives the same traffic in every simulator.
-A run fails at a fixed cycle count of its own (the watchdog), and every drain of traffic has a bound.
+A run fails once it has run past a count of ``clk`` cycles of its own and the time of that count at 1.25 ns (the watchdog), and every drain of traffic has a bound.
 For debugging, ``+max_fail=N`` keeps going to the Nth failure, ``+trace_tid=N`` prints every event of one TID, ``+trace_latency=N`` prints every completion that waited longer than N cycles, ``+trace_from=A +trace_to=B`` prints the response and completion ports cycle by cycle, and ``+trace_short`` prints every register transfer around the short core resets.
 
 The sign-off command builds the bench with Verilator (``--binary --timing``) and runs it from the project's root.
@@ -116,7 +117,7 @@ Checks in every cycle
    * - STATUS bit 0 high
      - in every STATUS read taken from the fourth ``hclk`` edge after ``rst_n`` falls until the fourth after it rises
    * - STATUS bit 0 low
-     - in every STATUS read taken from the fifth ``hclk`` edge after ``rst_n`` rises (the sixth if the rise is less than 0.1 ns ahead of an ``hclk`` edge) until the next fall, in functional mode
+     - in every STATUS read taken from the fifth ``hclk`` edge after ``rst_n`` rises (the sixth if the rise is less than 0.1 ns ahead of an ``hclk`` edge or at the same time as one) until the next fall, in functional mode
    * - ``hreadyout`` high and ``hresp`` low
      - every ``hclk`` edge while ``hresetn`` is low
    * - ERROR takes two cycles, the first with ``hreadyout`` low; an IDLE transfer to the slave gets a zero-wait OKAY
@@ -127,6 +128,9 @@ Checks in every cycle
 Edges are counted from the first edge after ``rst_n`` changes.
 A pulse of ``rst_n`` that falls and rises between two edges of ``clk`` counts as a core reset at the next edge, which is then also the first edge after the rise.
 The 0.1 ns before an ``hclk`` edge stand in for the recovery time of the register side's synchronizer, which a simulation without timing does not have.
+At some clock ratios ``rst_n`` changes at the same time as an ``hclk`` edge, and the simulator may take either first.
+Such an edge is not counted after a fall, and after a rise it counts as the first edge, whose recovery time the rise meets.
+Either order then gives the register side both of the outcomes that the interface specification allows (Core reset alone: STATUS bit 0 rises within three ``hclk`` cycles, and falls at the fourth edge or, within the recovery time, the fifth).
 
 Register values are compared whole when the traffic has drained, because the counts are then exact: ID, STATUS, CONTROL, the four error counts, LIVE, FLITS (buffer empty, link credits as counted) and COMPLETIONS.
 Writes of any value to the RC registers must clear them.
@@ -154,23 +158,58 @@ The runs are named by their plusargs, as the sign-off command names them.
    * - ``test=errors``
      - each rule alone: reserved bits on an acknowledgment, on beat 0 and on beat 1 of the owner's data; unknown TIDs for beats, data and updates; beats and an update for a completed TID, sent and held; a second acknowledgment; responses from the requester; data from non-owners before and after the owner's, and for a transaction without an owner; data from an agent that has acknowledged; a second data response from the owner; on every bank the held-line cases DR-5a and DR-5b, each with the drops that the model must count; then random errors in traffic and a flood of bad headers that saturates ERR_HEADER
    * - ``test=contend``
-     - both ports stream data responses into bank 0, then bank 3: first data alone, faster than a bank completes, then data among acknowledgments with every completion bound to leave within 64 cycles of being ready
+     - both ports stream data responses into bank 0, then bank 3: first data alone, faster than a bank completes, which fills the bank and must show it holding 32 to 64 transactions, then data among acknowledgments with every completion bound to leave within the bound derived below (306 cycles with 48 entries)
    * - ``test=reset``
-     - ``rst_n`` alone four times in mid-traffic, falling at 0.1, 0.35, 0.6 and 0.85 of the period and held for 1, 3, 9 and 96 edges, with a CONTROL read crossing as it falls; AHB-Lite transfers during the longest; a request and a CONTROL access in the first cycle after each; full-rate traffic after each; four core resets shorter than one ``hclk`` cycle under a stream of register reads; the STATUS and sub-cycle sequences below; then ``hresetn`` alone three times at three phases with a CONTROL write crossing as it falls, a write left on the bus during it and a read in the first cycle after; then both resets twice with ``test_mode`` high and ``scan_en`` low (see below), and an ordinary reset of both back to functional mode
+     - ``rst_n`` alone four times in mid-traffic, falling at 0.1, 0.35, 0.6 and 0.85 of the period and held for 1, 3, 9 and 96 edges, with a CONTROL read crossing as it falls; AHB-Lite transfers during the longest; a request and a CONTROL access in the first cycle after each; full-rate traffic after each; four core resets shorter than one ``hclk`` cycle under a stream of register reads, in which a CONTROL read may be served only if it was taken after the edge at which STATUS bit 0 falls; the STATUS and sub-cycle sequences below; then ``hresetn`` alone three times at three phases with a CONTROL write crossing as it falls, a write left on the bus during it and a read in the first cycle after; then both resets twice with ``test_mode`` high and ``scan_en`` low (see below), and an ordinary reset of both back to functional mode
    * - ``test=registers``
      - writes to read-only registers; CONTROL bits; every wrong size, misaligned and unmapped offset for reads and writes; IDLE, BUSY, SEQ and unselected transfers; a write behind another slave's 0 to 3 wait states; back-to-back reads, one behind an ERROR; each hold bit alone with traffic, and all four until the directory stalls; counters read and cleared
    * - ``test=workload``
      - the three figures below, then sustained mixed traffic for the activity of power
    * - ``test=reset``, STATUS sequence
-     - four core resets in mid-traffic, 1, 2, 3 and 4 edges long, whose rises lie in each of the four ``clk`` cycles of an ``hclk`` cycle, with STATUS read at every ``hclk`` edge from before the fall until two edges after bit 0 falls; every read is held to the STATUS checks above, and reads at the fourth and fifth edges after the rise must have been made
+     - one core reset in mid-traffic for each ``clk`` cycle that begins in an ``hclk`` cycle (four at 1.25 ns, five at 1.0 ns), each rising in its own one of those cycles, with STATUS read at every ``hclk`` edge from before the fall until two edges after bit 0 falls; every read is held to the STATUS checks above, and reads at the fourth and fifth edges after the rise must have been made (see `Clock ratios`_)
    * - ``test=reset``, sub-cycle sequence
-     - four pulses of ``rst_n`` between two ``clk`` edges, 0.25, 0.45, 0.2 and 0.05 of the period long, one of them spanning an ``hclk`` edge; each meets traffic with drops counted, a bank held by CONTROL for the last 20 cycles and a link that returns a credit in 40% of cycles, and the bench checks at the pulse that open and completed transactions, pending beats, counted drops and completions are all present. After each pulse the five control outputs must be low at the fourth and fifth edges, ``dir_ready`` and ``upd_ready`` high at the sixth, a request offered for the sixth edge must be taken there, and an acknowledgment waiting on each port must be sent on the first credit and seen at the 24th edge. STATUS is read at every ``hclk`` edge until bit 0 falls, and a CONTROL read taken at the next edge must be served and read zero. The model is cleared at the pulse, so after more traffic and a drain every register must match the transactions taken since
+     - four pulses of ``rst_n`` between two ``clk`` edges, 0.25, 0.45, 0.2 and 0.05 of the period long, the second placed to span an ``hclk`` edge at any clock ratio; each meets traffic with drops counted, a bank held by CONTROL for the last 20 cycles and a link that returns a credit in 40% of cycles, and the bench checks at the pulse that open and completed transactions, pending beats, counted drops and completions are all present. After each pulse the five control outputs must be low at the fourth and fifth edges, ``dir_ready`` and ``upd_ready`` high at the sixth, a request offered for the sixth edge must be taken there, and an acknowledgment waiting on each port must be sent on the first credit and seen at the 24th edge. STATUS is read at every ``hclk`` edge until bit 0 falls, and a CONTROL read taken at the next edge must be served and read zero. The model is cleared at the pulse, so after more traffic and a drain every register must match the transactions taken since
    * - ``test=reset``, release sequence at its end
      - six core resets in mid-traffic, after each of which the two senders start to count credits at edges of their own after ``rst_n`` rises, from the first to the 23rd (both at the 23rd, one at the first and one at the 23rd, one at the 23rd and one at the sixth, then drawn), and the link starts to return credits at the sixth edge or at one drawn up to the 30th; no credit may come before a sender counts, and after full-rate traffic each sender must hold four credits and FLITS must show the link's count
    * - ``test=nocredit``, gap sequence at its start
      - completions with data held in all four banks while the link returns no credit, until the block has spent its credits and the flit buffer is full; then credits return in every cycle, and once the 64 buffered flits have left the flit rate over the next 80 cycles must be at least 0.99
 
 A failing check of the model or the bench itself is found the same way as one of the design, so a failure is first repeated with ``+max_fail`` and a trace before it is called a design fault.
+
+Bound of the contend run
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+In the second half of the contend run one bank takes every request.
+Each transaction has an owner that sends data and two to five agents that acknowledge, and every response goes to either port at random.
+A completion is ready at the pin cycle of its last counted beat or, when it waits behind an earlier transaction on its line, at the cycle in which that transaction's header flit left.
+Its last flit must leave within a bound made of three parts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Cycles
+     - Rule of the specification
+   * - the completion's own path
+     - 12
+     - the uncontended latency (interface, Throughput and latency)
+   * - its last beat held behind the other port
+     - 12
+     - two ports that send to one bank take it in turn, and a data response holds the bank for both beats (interface, Throughput and latency); a sender holds at most four beats of one port (interface, Response beats)
+   * - every other entry of the bank going first
+     - 6 for each
+     - round-robin choice of a ready entry (specification, Levels and units); two packer credits for each bank (interface, Ports of ``collector_bank``)
+
+Before each of the four beats that its port can queue, the other port takes one turn of at most two beats, so the last beat reaches the bank at most 4 x 3 = 12 cycles late.
+
+Ready entries are chosen round-robin, so each other entry of the bank goes first at most once, whether for a final completion or, in the second revision, for early data.
+Each completion takes one of the bank's two packer credits, and, as in the full run, a credit is taken to return within the 12 cycles of an uncontended completion, which is one completion every 6 cycles.
+The traffic can complete a transaction every four beats at one beat a cycle, which is faster than that rate, so every entry of the bank can be ready at once.
+
+With E entries the bound is 12 + 12 + 6 x (E - 1) cycles.
+The run takes E as the most transactions that the bank held in its first half, which fills the bank, and fails unless E lies within the accepted range of 32 to 64.
+With 48 entries the bound is 12 + 12 + 47 x 6 = 306 cycles.
+The full run takes the same bound, 306 cycles with 48 entries.
 
 Design review coverage
 ----------------------
@@ -198,7 +237,7 @@ Design review coverage
      - non-owner and repeated owner data between the owner's data and the completion, also after the transaction has completed and while CONTROL holds its completion; the data flit must hold the owner's line
    * - DR-6
      - ``test=contend``
-     - both ports streaming data into one bank; completions must leave within the bench's bound of 64 cycles while data streams
+     - both ports streaming data into one bank; completions must leave within the bound derived from the specification's arbitration (306 cycles) while data streams
    * - DR-7
      - ``test=workload``
      - every uncontended completion must leave within 12 cycles of its last response beat
@@ -294,7 +333,7 @@ ID must read 0x5A52_0002 and COMPLETIONS must equal the number of headers.
    * - ``test=late``
      - early data with no update, and with ``dir_late`` held back until the update with ``upd_last``; that update taken at offsets from -3 to +3 cycles from beat 1 of the owner's data, which by the latency table of the specification puts it before, in and after the cycle in which early data could first be selected; an update adding an agent that is not read-only and one adding only agents that answer at once; the owner and an added agent each still owing a response, with no early data allowed; an update adding an agent that is not read-only from 3 cycles before the data's second beat to 3 after (model case LATEB), so that both counts take both steps in one cycle; the case of design review DR-17, a response ahead of the update that names it while an agent of an earlier update still owes, with no early data allowed; an update adding an agent after the early data completion has left, against the directory's rules, with the final acknowledgment waiting for that agent; the last read-only acknowledgment from 6 cycles before to 14 cycles after beat 1 of the owner's data, the offsets spread over the four banks, where the ending is free near the data but one answered 6 cycles ahead must end with one data completion and one answered 14 cycles after must be split
    * - ``test=full``
-     - every entry of every bank split, one bank at a time. The bank is filled with as many requests as it has entries, each with an owner, a read-only sharer that answers at once and one whose acknowledgment is held. The owners' data is held until the bank is full, so that no entry is freed and used again before all are in use, whatever order the bank allocates them in, and LIVE is read with the bank full. Each held acknowledgment is released once its transaction's early data flit has left, and every transaction must end split. The 12-cycle bound does not apply, because the bank's 96 completions share its two packer credits, so the wait is bounded by the bank's completion rate instead: ready entries are chosen round-robin, so at most the 47 other entries go first, and each credit is taken to return within the 12 cycles of an uncontended completion, which is one completion every 6 cycles. With 16 cycles for a beat held behind the other port's beats, each early data flit must leave within 12 + 16 + 47 x 6 = 310 cycles of beat 1 of the owner's data, and each final acknowledgment within 310 cycles of the held acknowledgment on its port. On the second revision's RTL each bank sent its 96 completions in 321 cycles, the early data flits at most 89 cycles after the data and the final acknowledgments at most 156 cycles after the last response
+     - every entry of every bank split, one bank at a time. The bank is filled with as many requests as it has entries, each with an owner, a read-only sharer that answers at once and one whose acknowledgment is held. The owners' data is held until the bank is full, so that no entry is freed and used again before all are in use, whatever order the bank allocates them in, and LIVE is read with the bank full. Each held acknowledgment is released once its transaction's early data flit has left, and every transaction must end split. The 12-cycle bound does not apply, because the bank's 96 completions share its two packer credits, so the wait is bounded by the bank's completion rate instead: ready entries are chosen round-robin, so at most the 47 other entries go first, and each credit is taken to return within the 12 cycles of an uncontended completion, which is one completion every 6 cycles. With 12 cycles for a beat held behind the other port's beats (the contend run's derivation below), each early data flit must leave within 12 + 12 + 47 x 6 = 306 cycles of beat 1 of the owner's data, and each final acknowledgment within 306 cycles of the held acknowledgment on its port. On the second revision's RTL each bank sent its 96 completions in 321 cycles, the early data flits at most 89 cycles after the data and the final acknowledgments at most 156 cycles after the last response
    * - ``test=errors``
      - a second acknowledgment and repeated data from the owner after its early data completion, each counted in ERR_DUPLICATE, with the final completion unchanged
    * - ``test=registers``
@@ -350,7 +389,7 @@ Every early data completion must be followed by its final acknowledgment, whatev
    * - ``test=traffic``, seeds 2 and 3
      - In each phase, with even odds drawn from the seed, the bit is cleared in mid-traffic and set again, and each write is read back.
    * - ``test=registers``
-     - Writes of 0xFFFF_FFF5, 0xA, 0xFFFF_FFE0 and 0x10 must read 0x15, 0xA, 0 and 0x10. The SEQ write and the writes behind another slave's wait states carry bit 4, and refused or untaken writes of 0xF must leave 0x10. In mid-traffic the bit is cleared while each bank has sent early data and owes its final acknowledgment, and while a second transaction in each bank waits for its owner's data: the first must send its final acknowledgment with the bit clear, and the second, whose data comes after the eighth edge, must end with one data completion. The bit is then set again in mid-traffic, and a transaction in each bank must split. In each bank, a transaction that becomes eligible while CONTROL holds the bank, with the bit cleared before the hold is released, must end with one data completion. Last, the owner's data is placed from 56 cycles before to 52 cycles after the start of a write that clears the bit, and of one that sets it, in steps of 6 cycles. Data that comes 8 or more cycles after the acknowledgment must end with one data completion after a clear, and split after a set.
+     - Writes of 0xFFFF_FFF5, 0xA, 0xFFFF_FFE0 and 0x10 must read 0x15, 0xA, 0 and 0x10. The SEQ write and the writes behind another slave's wait states carry bit 4, and refused or untaken writes of 0xF must leave 0x10. In mid-traffic the bit is cleared while each bank has sent early data and owes its final acknowledgment, and while a second transaction in each bank waits for its owner's data: the first must send its final acknowledgment with the bit clear, and the second, whose data comes after the eighth edge, must end with one data completion. The bit is then set again in mid-traffic, and a transaction in each bank must split. In each bank, a transaction that becomes eligible while CONTROL holds the bank, with the bit cleared before the hold is released, must end with one data completion. Last, the owner's data is placed from 56 cycles before to 52 cycles after the start of a write that clears the bit, and of one that sets it, in steps of 6 cycles at 1.25 ns and of as much time at a faster clock (see `Clock ratios`_). Data that comes 8 or more cycles after the acknowledgment must end with one data completion after a clear, and split after a set.
    * - ``test=reset``
      - CONTROL is written 0x15 ahead of the second and fourth core resets in mid-traffic. The read crossing as ``rst_n`` falls must return 0x15 or ERROR, the read in the first cycle after the reset must return 0, and the full-rate traffic after it runs with the bit clear. The short core resets write 0x19, the sub-cycle resets write their hold bit with bit 4, and CONTROL must read 0 after each. The register resets alone run with the bit set: the write crossing as ``hresetn`` falls carries it, the read after each reset must return it, and early data must go on through them. In the core reset with early data outstanding the bit is set: CONTROL reads 0 after the reset, the request that reuses a TID must end with one data completion, 300 cycles of traffic follow with the bit clear, and once it is set again a transaction must split. In the register reset with early data outstanding the bit is set too: CONTROL must read 0x10 in the first cycle after it, and a transaction after it must split.
    * - ``test=workload``
@@ -417,6 +456,84 @@ On the current RTL ``dir_ready`` and ``upd_ready`` are first seen high at the se
 The testbench writes ``rst_n``, ``hresetn`` and ``test_mode`` in its runs and copies them to the pins in processes of its own.
 When the runs drove the pins directly, Verilator kept the bypass term of the core reset at its value from time zero, so the core never left reset, while the team's simulator ran it correctly.
 
+Clock ratios
+------------
+
+The specification counts core events in ``clk`` edges and register events in ``hclk`` edges, and leaves the ratio of the two clocks open.
+Every expectation of the bench that ties one clock to the other holds at any ratio, and the twelve runs pass with ``clk`` at 1.25 ns and at 1.0 ns.
+The expectations below were tied to the ratio of 4 to 1 and now follow the periods.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Expectation
+     - At the ratio of 4 to 1
+     - At any ratio
+   * - watchdog
+     - a count of ``clk`` cycles, which a run of register accesses overruns at a fast enough clock, because each access takes its time on ``hclk`` (interface, Registers)
+     - a run fails once past its count of ``clk`` cycles and the time of that count at 1.25 ns
+   * - STATUS sequence of the reset run
+     - four rises, one in each ``clk`` cycle of an ``hclk`` cycle at 1.25 ns, which at 1.0 ns met four of the five
+     - one rise in each ``clk`` cycle that begins in an ``hclk`` cycle, as many as the ``hclk`` period over the ``clk`` period rounded up, placed from the times of the edges; a rise that would fall within the recovery time of an ``hclk`` edge is made a quarter of a period earlier, so that STATUS is held to its exact edge
+   * - sub-cycle pulse across an ``hclk`` edge
+     - the second pulse spanned an ``hclk`` edge only at 1.25 ns, and at 1.0 ns none of the four did
+     - the second pulse is moved within the ``clk`` cycle that holds the next ``hclk`` edge, keeping its length, so that it spans that edge
+   * - ``rst_n`` changing at the same time as an ``hclk`` edge
+     - counted in whichever order the simulator took the two, so that at 3.0 ns a sub-cycle pulse that rose on an ``hclk`` edge failed the first CONTROL read after it
+     - counted as given under `Checks in every cycle`_
+   * - ``hclk`` edge of the first CONTROL read after a sub-cycle pulse
+     - computed from the time of the rise, which disagreed with the STATUS count when the two coincided
+     - the STATUS count at the edge at which the read is taken
+   * - CONTROL read served around a short core reset
+     - taken after the fifth ``clk`` edge after the rise
+     - taken after the edge at which STATUS bit 0 falls (interface, Core reset alone: a transfer to a core register is served once STATUS bit 0 has fallen), which is the stricter of the two unless ``clk`` is so slow that its fifth edge comes after that ``hclk`` edge
+   * - ``hresetn`` rising at power-on
+     - 0.4 of a ``clk`` period after a ``clk`` edge, which at 1.0 ns is 0.1 ns after an ``hclk`` edge
+     - at least 0.5 ns from every ``hclk`` edge, as in the test-mode resets
+   * - ``rst_n`` kept off ``clk`` edges in the short core resets
+     - moved 0.2 ns earlier when within 0.1 ns of an edge
+     - moved 0.16 of a period earlier when within 0.08 of a period, which is the same at 1.25 ns
+   * - owner data around a write of CONTROL bit 4, in the second revision with the enable bit
+     - from 56 ``clk`` cycles before to 52 after the start of the write, which at 0.6 ns ended 13 cycles before the write's acknowledgment, so that no outcome was checked
+     - the same offsets in periods of 1.25 ns, from 70 cycles before to 65 after at 1.0 ns
+   * - bound of the contend run
+     - 64 cycles, the bench's own
+     - derived from the specification (`Bound of the contend run`_)
+
+These were checked and left as they were, since each depends on one clock only or holds at any ratio:
+
+- the edges of the core reset, the credits and the link, counted in ``clk`` edges from ``rst_n``
+- the register reset, counted in ``hclk`` edges from ``hresetn``
+- the test-mode resets, with ``rst_n`` a quarter of a ``clk`` period from every ``clk`` edge and ``hresetn`` 0.5 ns from every ``hclk`` edge
+- the edge by which a write of CONTROL bit 4 must have acted, the eighth ``clk`` edge after its acknowledgment, while the specification puts the action more than 15 ns ahead of the acknowledgment
+- the CONTROL access in the first cycle after each core reset of the reset run, which may end with ERROR or read zero
+- the drains and waits for traffic, counted in ``clk`` cycles, and the waits for register transfers, counted in ``hclk`` cycles
+
+The short core resets stay shorter than one ``hclk`` cycle only while ``clk`` is faster than about 3 ns, and ``hclk`` must stay the slower clock for the reset run's sequences to keep their meaning.
+
+Runs at both periods
+~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - 1.25 ns
+     - 1.0 ns
+   * - base
+     - the configurations of both levels
+     - ``make bench-periods``
+   * - second revision
+     - its configurations of both levels
+     - ``make bench-periods``
+   * - second revision with the enable bit
+     - its configurations of both levels
+     - the 1 GHz grade's configurations of both levels
+
+``make bench-periods`` (``tests/bench_periods.mk``) writes copies of the base and second revision's design descriptions with ``clk`` at 1.0 ns, and configurations that include each level's limits of the 1 GHz grade, which give ``clk`` at 1.0 ns, all under the build folder.
+It then runs the sign-off command's lock, design and bench checks on each, and fails if any fails.
+Before that it runs its copy on a description without a ``clk`` entry (``tests/cases/bench_period_no_clk.json``), which must fail.
+
 Mutant survivors
 ----------------
 
@@ -460,7 +577,7 @@ The full run's sequence of early data from every entry (see the second revision'
      - Answer
    * - Sign bit of entry 18's second count inverted in the sum taken when a response counts (``other_count + counted_step``)
      - bank
-     - Caught by the full run. The owner's data takes that entry's second count to 32 instead of zero, so its transaction never becomes eligible for early data, and the early data flit of the transaction placed there does not leave within the bound of 310 cycles.
+     - Caught by the full run. The owner's data takes that entry's second count to 32 instead of zero, so its transaction never becomes eligible for early data, and the early data flit of the transaction placed there does not leave within the bound of 306 cycles.
    * - Data-sent term of entry 19's early data request inverted (``~data_sent`` taken as ``data_sent``)
      - bank
      - Caught by the full run in the same way, since entry 19 is never eligible for early data.
@@ -597,9 +714,106 @@ The response figure is therefore met only while a credit comes back two edges af
 With the credit at t+3 the same window measured 1.975, and 2.000 with acknowledgments only.
 
 A bank that receives nothing but data responses from both ports completes about a quarter of a transaction per cycle, so its completions queue behind one another in the first half of the contend run.
-The specification sets no rate for one bank, and the run bounds latency only in its second half, where data comes among acknowledgments.
+The specification sets no rate for one bank, and the run bounds the wait only in its second half, where data comes among acknowledgments, by the bound derived under `Bound of the contend run`_.
 
 Over the twelve runs of the testbench before these cases were added, Verilator's coverage of the RTL was 99.4% of lines and 98.3% of branches. The sign-off command measured it again on the RTL of dd4d42b, with the release and gap sequences: 100% of lines and 99.5% of branches at the top (top_signoff3), and 100% and 98.1% in the bank (bank_signoff2).
+
+Results at both clock periods
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Before these changes the released testbench passed every run at 1.25 ns, and at 1.0 ns every run of the base and second revisions, but the second revision with the enable bit failed the contend run at both levels: ``TID 184 of bank 3 waited 67 cycles to leave, over the bench's bound of 64`` (design review G-6).
+In Verilator the same testbench also failed that run at 1.1 ns, with 67 cycles, and the reset run at 3.0 ns, where a sub-cycle pulse rose at the same time as an ``hclk`` edge: ``CONTROL read taken at hclk edge 5 after rst_n rose, not at the first after STATUS bit 0 fell``.
+The traffic of the contend run is unchanged.
+
+With the changes every run passes in the sign-off command's bench check on both levels of all three revisions, at 1.25 ns with the released configurations and at 1.0 ns with ``make bench-periods`` and the 1 GHz grade's configurations.
+At 1.25 ns each run takes the same cycles as before, except the contend run, which only prints more.
+At 1.0 ns the reset run has five resets in its STATUS sequence and takes 33,278 cycles in the base revision (34,828 and 35,548 in the second revision and with the enable bit).
+
+.. list-table:: Longest wait in the second half of the contend run, against the bound of 306 cycles
+   :header-rows: 1
+
+   * - Revision
+     - 1.25 ns, bank 0 and bank 3
+     - 1.0 ns, bank 0 and bank 3
+   * - base
+     - 27, 59
+     - 38, 36
+   * - second revision
+     - 52, 29
+     - 41, 32
+   * - with the enable bit
+     - 40, 37
+     - 24, 101
+
+Both levels run the same top-level testbench and give the same waits.
+In every run the bank held 48 transactions in the first half.
+The wait of 101 cycles came after a burst in which many transactions of bank 3 completed within a few cycles, and their completions left at the rate of the bank's packer credits, about one in 4.5 cycles.
+
+The sign-off command's coverage and mutant checks were run with this testbench on each released configuration at 1.25 ns.
+
+.. list-table:: Coverage and mutants at 1.25 ns
+   :header-rows: 1
+
+   * - Configuration
+     - Lines
+     - Branches
+     - General mutants
+     - Control mutants
+   * - base bank
+     - 231 of 231
+     - 51 of 52 (98.1%)
+     - 30 of 30
+     - 19 of 20, one more proved equivalent
+   * - base top
+     - 671 of 671
+     - 197 of 198 (99.5%)
+     - 30 of 30, one set aside
+     - 19 of 20
+   * - second revision, bank
+     - 245 of 245
+     - 57 of 58 (98.3%)
+     - 30 of 30
+     - 19 of 20, one more proved equivalent
+   * - second revision, top
+     - 688 of 688
+     - 203 of 204 (99.5%)
+     - 30 of 30, one set aside
+     - 20 of 20, one more proved equivalent
+   * - with the enable bit, bank
+     - 246 of 246
+     - 57 of 58 (98.3%)
+     - 30 of 30
+     - 19 of 20, one more proved equivalent
+   * - with the enable bit, top
+     - 691 of 691
+     - 203 of 204 (99.5%)
+     - 30 of 30, one set aside
+     - 19 of 20
+
+The branch not reached is the saturation of the tracker's backlog of unknown-TID drops at every level.
+The survivors are the two already shown above not to be visible at the ports: in the bank, ``cmp_tid`` loaded while ``cmp_valid`` is low, and at the top, the reset term of the field clock gate of bank 1, entry 44, which the second revision's top run proved equivalent instead.
+
+The team's simulator in four-state mode passes the twelve runs of all three revisions at 1.25 ns and at 1.0 ns.
+In Verilator, built as the sign-off command builds the bench, all twelve runs of all three revisions also pass at 0.7, 0.9, 1.1, 1.6, 2.0 and 3.0 ns, and the reset run at 1.23 ns.
+At a ratio just over a whole number the last place of the STATUS sequence comes only in some ``hclk`` cycles, and the reset that rises there is held longer: at 1.6 ns, where it comes in one ``hclk`` cycle of eight, for 17 edges in the second revision with the enable bit, and at 1.23 ns for 38 edges.
+
+Each new or changed check was seen to fail on a copy of the base revision's RTL with one fault, or, for the watchdog, on a copy of the testbench with a lower count.
+
+.. list-table:: Faults and the runs that caught them
+   :header-rows: 1
+
+   * - Fault
+     - Result
+   * - The bank selects a completion in at most one cycle of eight
+     - ``test=contend`` at 1.25 ns: "TID 73 of bank 0 waited 313 cycles to leave, over the bound of 306", and at 1.0 ns 323 cycles
+   * - 24 entries in each bank
+     - ``test=contend``: "bank 0 held at most 24 transactions under data from both ports"
+   * - The first stage of the ``hclk`` copy of the core reset never reset
+     - ``test=reset`` at 1.25, 1.0 and 3.0 ns, at every place of the STATUS sequence (four, five and two of them): "STATUS not read high at hclk edge 4 and low at 5 after rst_n rose", and at 1.0 ns first "CONTROL served before STATUS bit 0 fell" in the short core resets
+   * - The register run's watchdog at 12,000 cycles
+     - ``test=registers`` at 1.0 ns, which takes 15,168 cycles: "watchdog: registers still running after 15001 cycles". At 14,000 cycles the run passes, where a count of ``clk`` cycles alone would have stopped it.
+   * - A design description without a ``clk`` entry
+     - ``make bench-periods`` stops its copy with "no clk entry among its clocks" and passes that case
 
 Not covered
 -----------
@@ -608,6 +822,6 @@ Not covered
 - Scan: ``scan_en`` and ``scan_in`` are held low and ``scan_out`` is not checked, so that the same bench runs on the stitched netlist. ``test_mode`` is high only in the test-mode resets of the reset run.
 - Saturation of ERR_UNKNOWN, ERR_DUPLICATE and ERR_OWNER (only ERR_HEADER is driven to 65,535) and the wrap of COMPLETIONS.
 - LIVE and FLITS while traffic moves. They are compared at rest, and FLITS with a full buffer.
-- Clock ratios other than the functional 4 to 1 beyond the two spot checks above.
+- Clock ratios other than 4 to 1 and 5 to 1 beyond the spot checks under `Results at both clock periods`_.
 - The final drop's early data completion, which is not in this revision.
 - Stale TIDs in entry 0 of each bank, and in any entry if a bank does not allocate its lowest free entry first.

@@ -10,6 +10,9 @@ package zorilla_model_pkg;
   localparam int ENTRIES_MIN = 32;
   localparam int ENTRIES_MAX = 64;
   localparam int COUNTER_MAX = 65535;
+  // the most that a beat can wait for its bank behind the other port's beats: the bank takes the two ports in
+  // turn, so before each of the four beats that its port can hold the other port takes one turn of up to two beats
+  localparam int PORT_WAIT = RESPONSE_CREDITS * 3;
 
   localparam logic [11:0] REG_ID = 12'h000;
   localparam logic [11:0] REG_STATUS = 12'h004;
@@ -41,6 +44,14 @@ package zorilla_model_pkg;
 
   function automatic logic [1:0] bank_of(logic [45:0] addr);
     return addr[1:0] ^ addr[3:2] ^ addr[5:4] ^ addr[7:6];
+  endfunction
+
+  // The longest that a completion can wait to leave a bank that takes every request and every response, counted
+  // from the cycle at which it is ready at the ports. Ready entries are chosen round-robin, so every other entry of
+  // the bank can go first, once each. Each completion takes one of the bank's two packer credits, and a credit is
+  // taken to return within the 12 cycles of an uncontended completion, which is one completion every 6 cycles.
+  function automatic int completion_bound(int entries);
+    return LATENCY_LIMIT + PORT_WAIT + (entries - 1) * LATENCY_LIMIT / 2;
   endfunction
 
   function automatic int ones(logic [15:0] mask);
@@ -346,6 +357,7 @@ package zorilla_model_pkg;
     int timed_completions;
     int bound;
     longint bound_from;
+    int bound_worst;
     longint line_left[logic [45:0]];
 
     function new(zorilla_model model);
@@ -354,6 +366,7 @@ package zorilla_model_pkg;
       timed_completions = 0;
       bound = 0;
       bound_from = 0;
+      bound_worst = 0;
       header_flits = 0;
       data_flits = 0;
       headers = 0;
@@ -372,9 +385,12 @@ package zorilla_model_pkg;
       if (model.trace_latency >= 0 && cycle - t.ready_cycle > model.trace_latency)
         $display("latency cycle %0d TID %0d bank %0d: complete at %0d, ready at %0d, left after %0d", cycle, t.tid,
                  t.bank, t.complete_cycle, t.ready_cycle, cycle - t.ready_cycle);
-      if (bound > 0 && t.complete_cycle >= bound_from && cycle - t.ready_cycle > bound)
-        bench_report::fail($sformatf("TID %0d of bank %0d waited %0d cycles to leave, over the bench's bound of %0d",
-                                     t.tid, t.bank, cycle - t.ready_cycle, bound));
+      if (bound > 0 && t.complete_cycle >= bound_from) begin
+        if (cycle - t.ready_cycle > bound_worst) bound_worst = int'(cycle - t.ready_cycle);
+        if (cycle - t.ready_cycle > bound)
+          bench_report::fail($sformatf("TID %0d of bank %0d waited %0d cycles to leave, over the bound of %0d",
+                                       t.tid, t.bank, cycle - t.ready_cycle, bound));
+      end
       if (!t.timed || t.cause != CAUSE_BEAT) return;
       timed_completions++;
       if (latency > latency_max) latency_max = latency;

@@ -5,7 +5,10 @@ module zorilla_rsp_tb;
   import zorilla_traffic_pkg::*;
   import zorilla_ahb_pkg::*;
 
-  real period_ns = 1.25;
+  // the watchdogs count clk cycles at the functional period
+  localparam real FUNCTIONAL_NS = 1.25;
+
+  real period_ns = FUNCTIONAL_NS;
   real hclk_half_ns = 2.5;
   real hclk_phase_ns = 0.3;
 
@@ -197,6 +200,8 @@ module zorilla_rsp_tb;
   longint first_flit_cycle = -1;
   longint last_flit_cycle = -1;
   realtime last_clk_edge = 0;
+  // the clk period as generated, in whole ps
+  longint clock_ps = 0;
   realtime core_up_time = 0;
   // first transfers after the last core reset, in edges after rst_n rose, and the edges at which the five
   // control outputs were all seen low
@@ -204,6 +209,10 @@ module zorilla_rsp_tb;
   int first_beat_edge[2] = '{0, 0};
   bit ready_at_live = 0;
   bit [15:0] low_edges = '0;
+
+  function automatic longint in_ps(realtime at);
+    return longint'($floor(at * 1000.0 + 0.5));
+  endfunction
 
   // per-cycle checks, the reference model and the drivers
   always @(posedge clk) begin : engine
@@ -218,8 +227,12 @@ module zorilla_rsp_tb;
 
     cycle++;
     bench_report::cycle = cycle;
+    if (cycle > 1) clock_ps = in_ps($realtime) - in_ps(last_clk_edge);
     last_clk_edge = $realtime;
-    if (cycle > watchdog_cycles) bench_report::fail($sformatf("watchdog: %s still running after %0d cycles", test_name, cycle));
+    // register accesses take more clk cycles with a faster clk, so a run also gets the time of its count at the
+    // functional period
+    if (cycle > watchdog_cycles && $realtime > watchdog_cycles * FUNCTIONAL_NS)
+      bench_report::fail($sformatf("watchdog: %s still running after %0d cycles", test_name, cycle));
 
     // pass-through, in reset too
     if (pass_seen >= 2 && pass_out !== pass_history[1])
@@ -417,8 +430,14 @@ module zorilla_rsp_tb;
 
   int hclk_since_fall = 0;
   int hclk_since_rise = 0;
+  realtime hclk_edge_time = -1.0;
+  realtime fall_time = -1.0;
   realtime rise_time = 0;
   bit rise_late = 0;
+  // the edge after the rise of rst_n at which the last core register transfer was taken, and the time of the
+  // edge after the rise at which STATUS bit 0 falls at the earliest
+  int core_access_edge = 0;
+  realtime status_fall_time = 0;
   bit rise_in_test_mode = 0;
   bit status_in_data = 0;
   int status_expected = -1;
@@ -427,14 +446,19 @@ module zorilla_rsp_tb;
   // reads seen at the last edge before the fall of bit 0 and at the first edge after it
   bit [1:0] status_fall_seen = '0;
 
+  // At some clock ratios rst_n changes at the very time of an hclk edge, and the simulator may take either first.
+  // Such an edge is not counted after a fall, and is counted as the first edge after a rise, whose recovery time
+  // the rise then meets, so that either order gives the register side both of its outcomes.
   always @(negedge rst_n) begin
     rst_fell = 1;
+    fall_time = $realtime;
     hclk_since_fall = 0;
   end
 
   always @(posedge rst_n) begin
-    hclk_since_rise = 0;
     rise_time = $realtime;
+    hclk_since_rise = hclk_edge_time == rise_time ? 1 : 0;
+    rise_late = hclk_since_rise == 1;
     rise_in_test_mode = test_mode === 1'b1;
     status_fall_seen = '0;
   end
@@ -450,9 +474,11 @@ module zorilla_rsp_tb;
   endfunction
 
   always @(posedge hclk) begin : status_check
-    if (hclk_since_fall < 1000000) hclk_since_fall++;
+    hclk_edge_time = $realtime;
+    if (hclk_since_fall < 1000000 && fall_time != hclk_edge_time) hclk_since_fall++;
     if (hclk_since_rise < 1000000) hclk_since_rise++;
-    if (hclk_since_rise == 1) rise_late = $realtime - rise_time < RECOVERY_NS;
+    if (hclk_since_rise == 1) rise_late = hclk_edge_time - rise_time < RECOVERY_NS;
+    if (hclk_since_rise == STATUS_FALL_EDGE) status_fall_time = hclk_edge_time;
 
     if (status_in_data && hready === 1'b1) begin
       status_in_data = 0;
@@ -467,6 +493,8 @@ module zorilla_rsp_tb;
       end
     end
 
+    if (hresetn === 1'b1 && hsel && hready === 1'b1 && htrans[1] && haddr != REG_ID && haddr != REG_STATUS)
+      core_access_edge = hclk_since_rise;
     if (hresetn === 1'b1 && hsel && hready === 1'b1 && htrans[1] && !hwrite && haddr == REG_STATUS && hsize == 3'd2) begin
       status_in_data = 1;
       status_expected = status_rule();
@@ -710,7 +738,7 @@ module zorilla_rsp_tb;
       rst_n = 1'b0;
       hresetn = 1'b0;
       cycles(10);
-      #(0.4 * period_ns) hresetn = 1'b1;
+      #(off_hclk_edge($realtime + 0.4 * period_ns) - $realtime) hresetn = 1'b1;
       repeat (4) @(negedge hclk);
       expect_read(REG_ID, ID_VALUE, "with the core in reset");
       expect_read(REG_STATUS, 32'h1, "with the core in reset");
@@ -1451,38 +1479,60 @@ module zorilla_rsp_tb;
     // both ports stream data responses into one bank
     task test_contend();
       longint done;
+      int entries;
       watchdog_cycles = 40000;
       for (int bank = 0; bank < BANKS; bank += 3) begin
-        // nothing but data, more than the bank can complete
+        // nothing but data, more than the bank can complete, so that it fills and holds off the directory
         mix(.requests(100), .sharers(1), .late(0), .owner(100), .data(100), .hot(10), .delay(4), .banks(1 << bank));
         traffic.sharers_min = 1;
         traffic.requester_share_percent = 0;
         new_hot_lines(2, 1 << bank);
         traffic.random_requests = 1;
         done = model.completions;
-        cycles(1500);
-        $display("contend: bank %0d completed %0.3f transactions per cycle under data from both ports", bank,
-                 real'(model.completions - done) / 1500.0);
+        entries = 0;
+        repeat (1500) begin
+          @(negedge clk);
+          if (model.live_in_bank(bank) > entries) entries = model.live_in_bank(bank);
+        end
+        $display("contend: bank %0d completed %0.3f transactions per cycle under data from both ports, holding up to %0d",
+                 bank, real'(model.completions - done) / 1500.0, entries);
+        if (entries < ENTRIES_MIN || entries > ENTRIES_MAX)
+          bench_report::fail($sformatf("bank %0d held at most %0d transactions under data from both ports", bank, entries));
         drain($sformatf("data into bank %0d from both ports", bank));
 
-        // data among acknowledgments, at a rate the bank can complete, so that no line read may starve
+        // data among acknowledgments, at a rate the bank can complete, so that no line read may starve. the bank
+        // can still have every entry ready at once, so the bound counts them all
         mix(.requests(100), .sharers(6), .late(0), .owner(100), .data(100), .hot(10), .delay(4), .banks(1 << bank));
         traffic.sharers_min = 4;
         traffic.requester_share_percent = 0;
-        scoreboard.bound = 64;
+        scoreboard.bound = completion_bound(entries);
         scoreboard.bound_from = cycle;
+        scoreboard.bound_worst = 0;
         traffic.random_requests = 1;
         cycles(1500);
         drain($sformatf("data and acknowledgments into bank %0d", bank));
+        $display("contend: bank %0d completions waited up to %0d cycles to leave, bound %0d", bank,
+                 scoreboard.bound_worst, scoreboard.bound);
         scoreboard.bound = 0;
       end
       check_registers("after one-bank streaming");
     endtask
 
-    // moved 0.2 ns earlier when within 0.1 ns of a clk edge, so that the bench never samples rst_n as it changes
+    // moved 0.16 of a period earlier when within 0.08 of a period of a clk edge (0.2 and 0.1 ns at 1.25 ns), so
+    // that the bench never samples rst_n as it changes
     function realtime off_clock_edge(realtime at);
       real phase = (at - last_clk_edge) - period_ns * $floor((at - last_clk_edge) / period_ns);
-      return (phase < 0.1 || phase > period_ns - 0.1) ? at - 0.2 : at;
+      return (phase < 0.08 * period_ns || phase > 0.92 * period_ns) ? at - 0.16 * period_ns : at;
+    endfunction
+
+    // moved to 0.5 ns after a rising edge of hclk when within 0.5 ns of it, so that the register side never
+    // samples hresetn as it changes
+    function realtime off_hclk_edge(realtime at);
+      longint hclk_ps = in_ps(2.0 * hclk_half_ns);
+      longint phase = (in_ps(at) - in_ps(hclk_phase_ns)) % hclk_ps;
+      if (phase < 500) return at + real'(500 - phase) / 1000.0;
+      if (phase > hclk_ps - 500) return at + real'(hclk_ps - phase + 500) / 1000.0;
+      return at;
     endfunction
 
     // rst_n falls and rises inside one hclk cycle, just ahead of an hclk edge that is still inside the core reset.
@@ -1535,7 +1585,7 @@ module zorilla_rsp_tb;
             if (fallen) bench_report::fail("CONTROL got the ERROR response after STATUS bit 0 had fallen");
             risen = 1;
           end else begin
-            if (t.address_time < core_up_time) bench_report::fail("CONTROL served while the core was in reset");
+            if (t.address_time <= status_fall_time) bench_report::fail("CONTROL served before STATUS bit 0 fell");
             if (t.rdata !== 32'h0) bench_report::fail($sformatf("CONTROL reads %h after a short core reset", t.rdata));
             if (risen) fallen = 1;
           end
@@ -1547,26 +1597,62 @@ module zorilla_rsp_tb;
       end
     endtask
 
-    // rising edges of hclk after one time, up to and including another
-    function int hclk_edges_after(realtime from, realtime at);
-      real hclk_period = 2.0 * hclk_half_ns;
-      return int'($floor((at - hclk_phase_ns) / hclk_period + 1.0e-6)) - int'($floor((from - hclk_phase_ns) / hclk_period + 1.0e-6));
+    // clk cycles that begin in one hclk cycle, four at 1.25 ns and five at 1.0 ns
+    function int clk_positions();
+      longint hclk_ps = in_ps(2.0 * hclk_half_ns);
+      return int'((hclk_ps + clock_ps - 1) / clock_ps);
     endfunction
 
-    // rst_n alone, rising in each clk cycle of an hclk cycle, with STATUS read at every hclk edge from before the
-    // fall until bit 0 has fallen
+    // the place in its hclk cycle of the clk cycle that begins at a rising edge of clk, 0 for the first one that
+    // begins after a rising edge of hclk
+    function int clk_position(longint edge_ps);
+      longint hclk_ps = in_ps(2.0 * hclk_half_ns);
+      return int'(((edge_ps - in_ps(hclk_phase_ns) - 1) % hclk_ps) / clock_ps);
+    endfunction
+
+    // rst_n falls in the first clk cycle from now and rises one edge or more later in the clk cycle at a given
+    // place of its hclk cycle. a rise that would meet the recovery time of an hclk edge is made a quarter of a
+    // period earlier, so that STATUS is held to its exact edge
+    task core_reset_at(int position, real release_phase);
+      longint hclk_ps = in_ps(2.0 * hclk_half_ns);
+      longint edge_ps;
+      longint rise_ps;
+      longint ahead_ps;
+      int edges = 1;
+      @(posedge clk);
+      edge_ps = in_ps($realtime);
+      // at a ratio just over a whole number the last place comes only in one hclk cycle of many
+      while (clk_position(edge_ps + edges * clock_ps) != position) begin
+        if (++edges > 1000) begin
+          bench_report::fail($sformatf("no clk cycle at place %0d of an hclk cycle", position));
+          edges = 1;
+          break;
+        end
+      end
+      rise_ps = edge_ps + edges * clock_ps + longint'(release_phase * real'(clock_ps));
+      ahead_ps = (hclk_ps - (rise_ps - in_ps(hclk_phase_ns)) % hclk_ps) % hclk_ps;
+      if (ahead_ps < in_ps(RECOVERY_NS) + 50) release_phase -= 0.25;
+      #(0.4 * period_ns) rst_n = 1'b0;
+      repeat (edges) @(posedge clk);
+      #(release_phase * period_ns) rst_n = 1'b1;
+    endtask
+
+    // rst_n alone, rising once in each clk cycle that begins in an hclk cycle, with STATUS read at every hclk edge
+    // from before the fall until bit 0 has fallen. the first rise lies in the last place and the others follow in
+    // order
     task status_release();
       real rises[4] = '{0.3, 0.7, 0.45, 0.6};
+      int positions = clk_positions();
       mix(.requests(60), .sharers(4), .late(20), .data(80), .delay(8));
       link(LINK_CREDITS_MAX);
       traffic.random_requests = 1;
       cycles(100);
-      for (int i = 0; i < 4; i++) begin
+      for (int i = 0; i < positions; i++) begin
         ahb_transfer t;
         realtime start = $realtime;
         @(negedge hclk);
         fork
-          core_reset(0.4, 1 + i, rises[i]);
+          core_reset_at((positions - 1 + i) % positions, rises[i % 4]);
         join_none
         do begin
           t = new(0, REG_STATUS);
@@ -1583,6 +1669,33 @@ module zorilla_rsp_tb;
       end
       drain("core resets with STATUS read at every hclk edge");
       check_registers("after the core resets with STATUS read at every hclk edge");
+    endtask
+
+    // Waits for the rising edge of clk that begins the cycle holding the next rising edge of hclk, and moves a pulse
+    // within that cycle, keeping its length, so that it spans the hclk edge. An hclk edge within 0.15 of a period of
+    // a clk edge is passed over for a later one.
+    task span_hclk_edge(inout real fall_phase, inout real rise_phase);
+      longint hclk_ps = in_ps(2.0 * hclk_half_ns);
+      real length = rise_phase - fall_phase;
+      real place = 0.0;
+      for (int waited = 0; ; waited++) begin
+        longint edge_ps;
+        longint ahead_ps;
+        @(posedge clk);
+        edge_ps = in_ps($realtime);
+        ahead_ps = hclk_ps - (edge_ps - in_ps(hclk_phase_ns)) % hclk_ps;
+        place = real'(ahead_ps) / real'(clock_ps);
+        if (place >= 0.15 && place <= 0.85) break;
+        if (waited > 100) begin
+          bench_report::fail("no hclk edge away from the clk edges for a pulse of rst_n to span");
+          return;
+        end
+      end
+      if (fall_phase < place && place < rise_phase) return;
+      fall_phase = place - length / 2.0;
+      if (fall_phase < 0.1) fall_phase = 0.1;
+      if (fall_phase + length > 0.9) fall_phase = 0.9 - length;
+      rise_phase = fall_phase + length;
     endtask
 
     // rst_n low for less than a clk period, between two clk edges, in mid-traffic. the first request, response
@@ -1621,10 +1734,13 @@ module zorilla_rsp_tb;
           bench_report::fail($sformatf("traffic not in flight at sub-cycle core reset %0d", i));
         fork
           begin
-            repeat (1 + clk_cycles[i]) @(posedge clk);
-            #(falls[i] * period_ns) rst_n = 1'b0;
+            real fall_phase = falls[i];
+            real rise_phase = rises[i];
+            if (i == 1) span_hclk_edge(fall_phase, rise_phase);
+            else repeat (1 + clk_cycles[i]) @(posedge clk);
+            #(fall_phase * period_ns) rst_n = 1'b0;
             traffic.random_requests = 0;
-            #((rises[i] - falls[i]) * period_ns) rst_n = 1'b1;
+            #((rise_phase - fall_phase) * period_ns) rst_n = 1'b1;
             while (reset_edges == earlier) @(negedge clk);
             send(plan);
           end
@@ -1642,7 +1758,7 @@ module zorilla_rsp_tb;
         access.pipelined = 1;
         ahb_run(access);
         check_okay(access);
-        access_edge = hclk_edges_after(rise_time, access.address_time);
+        access_edge = core_access_edge;
         if (access_edge != STATUS_FALL_EDGE + 1 + int'(rise_late))
           bench_report::fail($sformatf("CONTROL read taken at hclk edge %0d after rst_n rose, not at the first after STATUS bit 0 fell",
                                        access_edge));

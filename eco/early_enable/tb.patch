@@ -29,8 +29,8 @@ diff -ruN a/tb/zorilla_ahb_pkg.sv b/tb/zorilla_ahb_pkg.sv
 diff -ruN a/tb/zorilla_model_pkg.sv b/tb/zorilla_model_pkg.sv
 --- a/tb/zorilla_model_pkg.sv
 +++ b/tb/zorilla_model_pkg.sv
-@@ -12,10 +12,15 @@
-   localparam int COUNTER_MAX = 65535;
+@@ -15,10 +15,15 @@
+   localparam int PORT_WAIT = RESPONSE_CREDITS * 3;
    // the shortest path from a beat or update on its port to a header flit (Pipeline and latency)
    localparam int HEADER_CYCLES_MIN = 9;
 +  // and to the end of the first completion select that can see it, three edges ahead of the header flit
@@ -45,7 +45,7 @@ diff -ruN a/tb/zorilla_model_pkg.sv b/tb/zorilla_model_pkg.sv
  
    localparam logic [11:0] REG_ID = 12'h000;
    localparam logic [11:0] REG_STATUS = 12'h004;
-@@ -28,6 +33,7 @@
+@@ -31,6 +36,7 @@
    localparam logic [11:0] REG_FLITS = 12'h020;
    localparam logic [11:0] REG_COMPLETIONS = 12'h024;
    localparam logic [31:0] ID_VALUE = 32'h5A52_0002;
@@ -53,7 +53,7 @@ diff -ruN a/tb/zorilla_model_pkg.sv b/tb/zorilla_model_pkg.sv
  
    typedef enum int {
      DROP_HEADER,
-@@ -169,6 +175,8 @@
+@@ -180,6 +186,8 @@
      // first pin cycle from which early data could be chosen, allowing beats of other ports to fall behind
      longint possible_directed;
      longint possible_traffic;
@@ -62,7 +62,7 @@ diff -ruN a/tb/zorilla_model_pkg.sv b/tb/zorilla_model_pkg.sv
  
      function longint possible_from();
        return strict ? possible_directed : possible_traffic;
-@@ -214,6 +222,21 @@
+@@ -225,6 +233,21 @@
      bit strict_phase;
      bit early_timed_phase;
  
@@ -84,7 +84,7 @@ diff -ruN a/tb/zorilla_model_pkg.sv b/tb/zorilla_model_pkg.sv
      // beat 0 kept on each port, for the first half of the line
      bit first_kept[2];
      logic [7:0] first_tid[2];
-@@ -222,6 +245,7 @@
+@@ -233,6 +256,7 @@
      function new();
        trace_tid = -1;
        trace_latency = -1;
@@ -92,7 +92,7 @@ diff -ruN a/tb/zorilla_model_pkg.sv b/tb/zorilla_model_pkg.sv
        reset();
      endfunction
  
-@@ -236,6 +260,82 @@
+@@ -247,6 +271,82 @@
        for (int i = 0; i < 2; i++) first_kept[i] = 0;
        completions = 0;
        control = 0;
@@ -175,7 +175,7 @@ diff -ruN a/tb/zorilla_model_pkg.sv b/tb/zorilla_model_pkg.sv
      endfunction
  
      function void count_error(int kind);
-@@ -271,13 +371,19 @@
+@@ -282,13 +382,19 @@
      endfunction
  
      // eligible for early data: data counted, no agent that is not read-only owes a response, no update awaited,
@@ -198,7 +198,7 @@ diff -ruN a/tb/zorilla_model_pkg.sv b/tb/zorilla_model_pkg.sv
        if (eligible && !open) begin
          t.eligible_start.push_back(cycle);
          t.eligible_end.push_back(-1);
-@@ -330,6 +436,7 @@
+@@ -341,6 +447,7 @@
        t.last_readonly_cycle = -1000;
        t.possible_directed = -1;
        t.possible_traffic = -1;
@@ -206,15 +206,15 @@ diff -ruN a/tb/zorilla_model_pkg.sv b/tb/zorilla_model_pkg.sv
        for (int i = 0; i < AGENTS; i++) begin
          t.counted_cycle[i] = -1;
          t.fields[i] = 0;
-@@ -460,6 +567,7 @@
-     int bound;
+@@ -472,6 +579,7 @@
      longint bound_from;
+     int bound_worst;
      longint line_left[logic [45:0]];
 +    longint line_complete[logic [45:0]];
  
      function new(zorilla_model model);
        this.model = model;
-@@ -603,6 +711,7 @@
+@@ -619,6 +727,7 @@
                                         tid, held));
        end
        line_left[t.addr] = cycle;
@@ -222,7 +222,7 @@ diff -ruN a/tb/zorilla_model_pkg.sv b/tb/zorilla_model_pkg.sv
        t.final_cycle = cycle;
        model.trace(cycle, tid, $sformatf("header of kind %0d at position %0d", kind, position));
        expected = model.header_of(t);
-@@ -635,6 +744,16 @@
+@@ -651,6 +760,16 @@
          if (t.complete) state = {state, ", complete"};
          bench_report::fail($sformatf("early data completion for TID %0d, which was not eligible %0d cycles before (%s)", t.tid,
                                       HEADER_CYCLES_MIN, state));
@@ -242,7 +242,7 @@ diff -ruN a/tb/zorilla_model_pkg.sv b/tb/zorilla_model_pkg.sv
 diff -ruN a/tb/zorilla_rsp_tb.sv b/tb/zorilla_rsp_tb.sv
 --- a/tb/zorilla_rsp_tb.sv
 +++ b/tb/zorilla_rsp_tb.sv
-@@ -279,6 +279,7 @@
+@@ -292,6 +292,7 @@
                 traffic.credits[0], traffic.link_counter, cmp_valid);
  
      // transfers of this cycle
@@ -250,7 +250,7 @@ diff -ruN a/tb/zorilla_rsp_tb.sv b/tb/zorilla_rsp_tb.sv
      if (since_rise >= active_edge) begin
        if (cmp_valid === 1'b1) begin
          if (traffic.link_counter <= 0) bench_report::fail("cmp_valid without a link credit");
-@@ -477,6 +478,11 @@
+@@ -505,6 +506,11 @@
  
    // the runs, as methods so that the simulator keeps each a routine of its own
    class bench_runner;
@@ -262,7 +262,7 @@ diff -ruN a/tb/zorilla_rsp_tb.sv b/tb/zorilla_rsp_tb.sv
  
      // waits
  
-@@ -593,15 +599,47 @@
+@@ -621,15 +627,47 @@
                                       register_name(addr), size));
      endtask
  
@@ -314,7 +314,7 @@ diff -ruN a/tb/zorilla_rsp_tb.sv b/tb/zorilla_rsp_tb.sv
      function logic [31:0] live_expected();
        logic [31:0] value = 0;
        for (int bank = 0; bank < BANKS; bank++) value[8*bank +: 7] = 7'(model.live_in_bank(bank));
-@@ -618,7 +656,7 @@
+@@ -646,7 +684,7 @@
        end
        expect_read(REG_ID, ID_VALUE, where);
        expect_read(REG_STATUS, 32'h0, where);
@@ -323,7 +323,7 @@ diff -ruN a/tb/zorilla_rsp_tb.sv b/tb/zorilla_rsp_tb.sv
        expect_read(REG_ERR_HEADER, 32'(model.errors[DROP_HEADER]), where);
        expect_read(REG_ERR_UNKNOWN, 32'(model.errors[DROP_UNKNOWN]), where);
        expect_read(REG_ERR_DUPLICATE, 32'(model.errors[DROP_DUPLICATE]), where);
-@@ -779,7 +817,16 @@
+@@ -807,7 +845,16 @@
            default: link(pick(8, 64), pick(60, 100));
          endcase
          traffic.random_requests = 1;
@@ -341,7 +341,7 @@ diff -ruN a/tb/zorilla_rsp_tb.sv b/tb/zorilla_rsp_tb.sv
          if (pick(0, 3) == 0) begin
            link(0);
            cycles(pick(100, 400));
-@@ -1506,7 +1553,7 @@
+@@ -1556,7 +1603,7 @@
          realtime rise;
          bit risen = 0;
          bit fallen = 0;
@@ -350,7 +350,7 @@ diff -ruN a/tb/zorilla_rsp_tb.sv b/tb/zorilla_rsp_tb.sv
          @(negedge hclk);
          for (int j = 0; j < 12; j++) begin
            t = new(0, j == i + 1 ? REG_CONTROL : REG_STATUS);
-@@ -1615,7 +1662,7 @@
+@@ -1728,7 +1775,7 @@
          link(24, 40);
          traffic.random_requests = 1;
          cycles(100 + 23 * i);
@@ -359,7 +359,7 @@ diff -ruN a/tb/zorilla_rsp_tb.sv b/tb/zorilla_rsp_tb.sv
          cycles(20);
  
          plan = make_plan(line_in_bank(3 - i), 1, 16'h000C, -1);
-@@ -1776,6 +1823,7 @@
+@@ -1892,6 +1939,7 @@
        realtime fall;
        realtime second_edge;
        longint taken;
@@ -367,7 +367,7 @@ diff -ruN a/tb/zorilla_rsp_tb.sv b/tb/zorilla_rsp_tb.sv
        watchdog_cycles = 60000;
  
        for (int i = 0; i < 4; i++) begin
-@@ -1783,7 +1831,8 @@
+@@ -1899,7 +1947,8 @@
          new_hot_lines(3);
          link(LINK_CREDITS_MAX);
          traffic.random_requests = 1;
@@ -377,7 +377,7 @@ diff -ruN a/tb/zorilla_rsp_tb.sv b/tb/zorilla_rsp_tb.sv
          cycles(200 + 37 * i);
  
          // a core register read still crossing when the reset falls
-@@ -1822,7 +1871,7 @@
+@@ -1938,7 +1987,7 @@
          #(phases[(i + 1) % 4] * period_ns) rst_n = 1'b1;
          second_edge = last_clk_edge + 2.0 * period_ns;
          while (!waiting.done) @(negedge hclk);
@@ -386,7 +386,7 @@ diff -ruN a/tb/zorilla_rsp_tb.sv b/tb/zorilla_rsp_tb.sv
            bench_report::fail($sformatf("CONTROL read across the reset returned %h", waiting.rdata));
  
          // first cycle after the reset: a request, and a register access
-@@ -1855,13 +1904,15 @@
+@@ -1971,13 +2020,15 @@
        status_release();
        sub_cycle_resets();
  
@@ -405,7 +405,7 @@ diff -ruN a/tb/zorilla_rsp_tb.sv b/tb/zorilla_rsp_tb.sv
          waiting = new(1, REG_CONTROL, written);
          fork
            ahb_run(waiting);
-@@ -1889,7 +1940,8 @@
+@@ -2005,7 +2056,8 @@
          expect_read(REG_STATUS, 32'h0, "after the register reset");
          cycles(300);
        end
@@ -415,7 +415,7 @@ diff -ruN a/tb/zorilla_rsp_tb.sv b/tb/zorilla_rsp_tb.sv
        drain("register resets");
        check_registers("after the register resets");
        early_core_reset();
-@@ -1915,12 +1967,15 @@
+@@ -2031,12 +2083,15 @@
        reg_write(REG_FLITS, 32'hFFFF_FFFF);
        check_registers("after writes to read-only registers");
  
@@ -436,7 +436,7 @@ diff -ruN a/tb/zorilla_rsp_tb.sv b/tb/zorilla_rsp_tb.sv
  
        // size, alignment and offset
        for (int size = 0; size < 8; size++)
-@@ -1938,7 +1993,7 @@
+@@ -2054,7 +2109,7 @@
          expect_error(0, unmapped[i]);
          expect_error(1, unmapped[i], 3'd2, 32'hF);
        end
@@ -445,7 +445,7 @@ diff -ruN a/tb/zorilla_rsp_tb.sv b/tb/zorilla_rsp_tb.sv
  
        // transfers that are not taken
        t = new(1, REG_CONTROL, 32'hF);
-@@ -1950,17 +2005,17 @@
+@@ -2066,17 +2121,17 @@
        t = new(1, REG_CONTROL, 32'hF);
        t.sel = 0;
        ahb_run(t);
@@ -466,7 +466,7 @@ diff -ruN a/tb/zorilla_rsp_tb.sv b/tb/zorilla_rsp_tb.sv
        write_control(32'h0);
  
        // another slave's wait states hold the address phase
-@@ -1968,14 +2023,14 @@
+@@ -2084,14 +2139,14 @@
          t = new(1, REG_CONTROL, 32'hF);
          t.sel = 0;
          t.phantom_waits = waits;
@@ -483,7 +483,7 @@ diff -ruN a/tb/zorilla_rsp_tb.sv b/tb/zorilla_rsp_tb.sv
        end
        write_control(32'h0);
  
-@@ -1998,7 +2053,7 @@
+@@ -2114,7 +2169,7 @@
        end
        while (!burst[3].done) @(negedge hclk);
        foreach (burst[i]) check_okay(burst[i]);
@@ -492,7 +492,7 @@ diff -ruN a/tb/zorilla_rsp_tb.sv b/tb/zorilla_rsp_tb.sv
          bench_report::fail("back-to-back reads returned wrong values");
  
        // each hold bit stops its bank alone
-@@ -2027,6 +2082,11 @@
+@@ -2143,6 +2198,11 @@
        early_hold_cases();
        early_live_cases();
        check_registers("after the holds of early data");
@@ -504,7 +504,7 @@ diff -ruN a/tb/zorilla_rsp_tb.sv b/tb/zorilla_rsp_tb.sv
  
        // counters
        mix(.requests(70), .sharers(5), .late(30), .delay(20), .errors(70));
-@@ -2653,8 +2713,9 @@
+@@ -2769,8 +2829,9 @@
        expect_read(REG_COMPLETIONS, 32'(4 * BANKS), "after the split transactions");
      endtask
  
@@ -516,7 +516,7 @@ diff -ruN a/tb/zorilla_rsp_tb.sv b/tb/zorilla_rsp_tb.sv
      task early_core_reset();
        request_plan pending[$];
        request_plan plan;
-@@ -2666,6 +2727,7 @@
+@@ -2782,6 +2843,7 @@
        mix(.requests(50), .sharers(4), .late(20), .data(80), .delay(8));
        link(LINK_CREDITS_MAX);
        traffic.random_requests = 1;
@@ -524,7 +524,7 @@ diff -ruN a/tb/zorilla_rsp_tb.sv b/tb/zorilla_rsp_tb.sv
        cycles(100);
        for (int bank = 0; bank < BANKS; bank++) begin
          plan = make_plan(line_in_bank(bank), 0, 16'h0006, 1);
-@@ -2697,14 +2759,24 @@
+@@ -2813,14 +2875,24 @@
          bench_report::fail($sformatf("request reusing TID %0d taken at edge %0d after rst_n rose, expected %0d", tid,
                                       plan.taken.request_cycle - rise_cycle, LIVE_EDGE));
        wait_core_up("with early data outstanding");
@@ -553,7 +553,7 @@ diff -ruN a/tb/zorilla_rsp_tb.sv b/tb/zorilla_rsp_tb.sv
      task early_register_reset();
        request_plan plans[$];
        request_plan plan;
-@@ -2716,7 +2788,7 @@
+@@ -2832,7 +2904,7 @@
        mix(.requests(40), .sharers(4), .late(20), .data(80), .delay(8));
        traffic.random_requests = 1;
        cycles(100);
@@ -562,7 +562,7 @@ diff -ruN a/tb/zorilla_rsp_tb.sv b/tb/zorilla_rsp_tb.sv
        for (int bank = 0; bank < BANKS; bank++) begin
          plan = make_plan(line_in_bank(bank), 0, 16'h000E, 1);
          void'(add_response(plan, 1, 1, 16, bank & 1));
-@@ -2742,16 +2814,174 @@
+@@ -2858,16 +2930,178 @@
        check_okay(t);
        if (t.address_time > rise + 6.0 * hclk_half_ns)
          bench_report::fail("CONTROL read not taken in the first cycle after the register reset");
@@ -694,14 +694,18 @@ diff -ruN a/tb/zorilla_rsp_tb.sv b/tb/zorilla_rsp_tb.sv
 +
 +    // the owner's data from 56 cycles before to 52 cycles after the start of a CONTROL write that changes bit 4.
 +    // the model holds the banks to the old value until the write starts and to the new one from the eighth edge
-+    // after its acknowledgment, and the read-only acknowledgment is held well past the data
++    // after its acknowledgment, and the read-only acknowledgment is held well past the data. the offsets are
++    // counted at the functional period and grow with a faster clk, which takes more cycles over the write
 +    task enable_edge_sweep(bit enable);
 +      string change = "cleared";
 +      string outcomes = "";
++      real stretch = FUNCTIONAL_NS / period_ns;
++      if (stretch < 1.0) stretch = 1.0;
 +      if (enable) change = "set";
 +      $display("%s: owner data around the write by which bit 4 is %s, from cycle %0d", test_name, change, cycle);
-+      for (int offset = -56; offset <= 52; offset += 6) begin
-+        int bank = ((offset + 56) / 6) % BANKS;
++      for (int nominal = -56; nominal <= 52; nominal += 6) begin
++        int bank = ((nominal + 56) / 6) % BANKS;
++        int offset = int'($floor(real'(nominal) * stretch + 0.5));
 +        request_plan plan = could_split(bank, bank & 1);
 +        longint acknowledged;
 +        longint after;
@@ -738,7 +742,7 @@ diff -ruN a/tb/zorilla_rsp_tb.sv b/tb/zorilla_rsp_tb.sv
      function bit flit_due(transaction t);
        foreach (scoreboard.data_due[i]) if (scoreboard.data_due[i] == t) return 1;
        return 0;
-@@ -2924,6 +3154,11 @@
+@@ -3040,6 +3274,11 @@
      for (int i = 0; i < 2; i++) pass_history[i] = '0;
  
      runner.power_on();
@@ -750,7 +754,7 @@ diff -ruN a/tb/zorilla_rsp_tb.sv b/tb/zorilla_rsp_tb.sv
      case (test_name)
        "traffic": runner.test_traffic();
        "late": runner.test_late();
-@@ -2952,6 +3187,12 @@
+@@ -3068,6 +3307,12 @@
               scoreboard.data_flits, cycle);
      $display("%s: headers of kind 0 to 3: %0d %0d %0d %0d", test_name, scoreboard.kinds[KIND_DATALESS],
               scoreboard.kinds[KIND_DATA], scoreboard.kinds[KIND_FINAL], scoreboard.kinds[KIND_EARLY]);
