@@ -622,9 +622,11 @@ Budget
 ~~~~~~
 
 Timed at 1.0 ns, the second revision's routed layouts miss by 211.6 ps in the bank and 104.3 ps at the top, with 1,296 and 2,488 endpoints failing, because they were synthesized and repaired for 1.25 ns.
-The same sources synthesized, placed and routed at 1.0 ns by the unchanged flow in the frozen floorplan meet in the bank with 41.7 ps, and at the top miss only on 40 pass-through and response inputs, by up to 11.4 ps.
+The same sources synthesized, placed and routed at 1.0 ns by the unchanged flow in the frozen floorplan meet in the bank with 33.5 ps, and at the top miss only on 60 pass-through inputs, by up to 5.9 ps.
 The budget is therefore taken from that trial, and the grade is a new layout of both levels at 1.0 ns with the changes below, each for a class that the trial leaves short or thin.
-All figures are from the 1 GHz grade's run record, on the flow's own extraction, which reads the bank about 17 ps worse than sign-off.
+The trial was rebuilt after the bank's output hold budget below was added.
+Between the previous build and the rebuilt one the port classes moved by up to 35 ps and the directory ingress by 78 ps, so a margin of a few ps in one trial says nothing about the next run, and the plan does not rely on one.
+All figures are from the rebuilt trial in the 1 GHz grade's run record, on the flow's own extraction, which reads the bank about 17 ps worse than sign-off.
 
 .. list-table:: Worst setup slack at 1.0 ns by class, slow corner (ps)
    :header-rows: 1
@@ -637,78 +639,84 @@ All figures are from the 1 GHz grade's run record, on the flow's own extraction,
    * - bank
      - completion select and chain release (B3)
      - -211.6
-     - +48.6
+     - +43.3
      -
    * - bank
      - SRAM address of B3 (estimate)
      - -203.1
-     - +41.7
+     - +33.5
      -
    * - bank
      - live count
      - -197.1
-     - +113.7
+     - +80.4
      -
    * - bank
      - allocation of a request into an entry
      - -153.7
-     - +68.0
+     - +54.7
      -
    * - bank
      - count loop (B2)
      - -134.9
-     - +56.0
+     - +47.0
      -
    * - bank
      - TID match and update popcount (B1)
      - -97.4
-     - +81.5
+     - +77.6
      -
    * - top
      - response inputs
      - -104.3
-     - -3.2
-     - port cells
+     - +1.3
+     - port cells and hold delay
    * - top
      - response ingress and crossbar
      - -101.7
-     - +36.1
+     - +48.7
      -
    * - top
-     - packer into the flit register and the flit buffer
+     - directory ingress and TID map
+     - -61.8
+     - +13.8
+     -
+   * - top
+     - packer into the flit register and the flit buffer (estimate)
      - -98.0
-     - +77.1
+     - +25.7
      -
    * - top
      - pass-through inputs
      - -94.2
-     - -11.4
-     - port cells and stage placement
+     - -5.9
+     - port cells and hold delay
    * - top
      - pass-through outputs
      - -89.3
-     - +5.8
-     - port cells and stage placement
+     - +29.0
+     - port cells
    * - top
      - directory and update inputs
      - -36.6
-     - +63.8
+     - +59.7
      -
    * - top
      - response credit outputs
      - -42.2
-     - +65.3
+     - +55.9
      -
    * - top
      - completion outputs
      - -26.8
-     - +66.5
+     - +65.2
      -
 
 Count loop
 ~~~~~~~~~~
 
-The loop's worst path at 1.0 ns runs from an entry's valid bit through the update step and the adder to the zero test and the done bit.
+The loop's worst path at 1.0 ns runs from an entry's valid bit through the update step and the adder to the zero test and the same entry's done bit (``u_tracker.g_entry[42].u_entry.valid`` in the trial, ``g_entry[28]`` in the second revision).
+Each stage is rounded to 0.1 ps, so a column can differ from its slack by that much.
 
 .. list-table:: Worst count loop path into ``done`` (ps)
    :header-rows: 1
@@ -718,24 +726,25 @@ The loop's worst path at 1.0 ns runs from an entry's valid bit through the updat
      - Trial
    * - read: the valid bit's clock to output and its fan-out buffers
      - 259.4
-     - 122.7
+     - 167.6
    * - adjustment by a response and an update together: step and adder
      - 550.9
-     - 518.7
+     - 511.9
    * - zero test and select
      - 169.9
-     - 138.6
+     - 118.1
    * - write back: last gate and setup
      - 81.0
-     - 75.4
+     - 78.5
    * - clock skew and uncertainty
      - 73.6
-     - 82.0
+     - 76.9
    * - slack
      - -134.9
-     - +56.0
+     - +47.0
 
-The second count costs the loop 6.6 ps in the trial, whose early-data ready bit closes with 56.0 ps against 62.6 ps for the done bit.
+Most of the clock stage is skew inside the entry, because the valid bit is clocked after the done bit (45.2 ps in the trial and 49.2 ps in the second revision).
+The second count's zero test into the early-data ready bit closed with 62.3 ps in the rebuilt trial and 56.0 ps in the previous build, against 47.0 ps and 62.6 ps for the done bit, so its cost lies within the run-to-run spread.
 No slack is reserved on the loop for a further change in this grade.
 
 Thresholds
@@ -757,23 +766,28 @@ The repair swaps thresholds before it sizes up or buffers, because a swap keeps 
      - Cells' leakage at the typical corner, second revision and trial
    * - ``collector_bank``
      - 95.4%, 4.1%, 0.5%
-     - 87.2%, 9.8%, 3.0%
-     - 7.8 uW, 17.1 uW
+     - 88.8%, 9.4%, 1.8%
+     - 7.8 uW, 13.9 uW
    * - ``zorilla_rsp``
      - 97.4%, 2.6%, 0.0%
-     - 91.1%, 5.6%, 3.2%
-     - 9.1 uW, 32.3 uW
+     - 92.2%, 5.7%, 2.1%
+     - 9.1 uW, 26.4 uW
 
-The trial let synthesis use all three thresholds and ended far under the cap with 5,370 um2 of cells in the bank, 0.7% less than the second revision, so the order above trades at most its 3% of SLVT cells for LVT, and the grade's first run checks that the trial's slack holds with that order.
-The bank's utilization in the specification's measure goes from 60.3% in the synthesized netlist to 68.3% after the scan swap, 72.1% placed, 76.8% after the clock tree and its repair, and 77.8% routed, against 60.1% to 78.4% in the second revision, and each run of the grade reports it at every stage.
+The trial let synthesis use all three thresholds and ended far under the cap with 5,404.5 um2 of cells in the bank, 0.1% less than the second revision, so the order above trades at most its 1.8% of SLVT cells for LVT, and the grade's first run checks that the trial's slack holds with that order.
+The bank's utilization in the specification's measure goes from 60.3% in the synthesized netlist to 68.3% after the scan swap, 72.1% placed, 76.9% after the clock tree and its repair, and 78.3% routed, against 60.1% to 78.4% in the second revision, and each run of the grade reports it at every stage.
 
 Port paths
 ~~~~~~~~~~
 
 The port delays stay this specification's, so the ports lose 250 ps of their 800 MHz margin.
-In the trial every failing port path holds no logic, only the port cell and hold cells in front of the register.
-The flow buffers each port with a BUFx2, and the hold repair left that cell the weakest delay cell, which then drives the wire to the register (101 ps with a 168 ps slew on ``pass_in[128]``).
-The placer took most pass-through registers to their edges, the first stage 45 um from the west edge on average and the second 34 um from the east edge, but single registers stayed up to 175 um from their pins and fail.
+In the trial every failing port path holds no logic, only the port cell, the hold repair's delay cells and the wire in front of the register.
+These paths fail on hold delay, not on distance.
+Each of the 60 failing pass-through inputs has 27.2 to 44.8 ps of hold slack at the fast corner, against the flow's hold margins of 15 ps and, after routing, 12 ps, and 59 of them pass through delay cells, which are about 2.5 times slower at the slow corner than at the fast one.
+``pass_in[477]``, for example, has its register 4.0 um from the pin and passes five delay cells that take 217.7 ps at the slow corner, and it misses by 2.3 ps with 31.5 ps of hold slack.
+The failing registers lie 4.0 to 143.0 um from their pins, and the five first-stage registers farthest from the west edge, up to 214 um, meet.
+The hold repair also takes over the port cell.
+On 16 of the failing inputs the port cell has become a delay cell, and on 33 delay cells stand between the pin and the port cell.
+Where the port cell is still the flow's BUFx2, it is slow on a long wire (77.3 ps with a 141.5 ps slew to the register of ``pass_in[570]``, 84 um away), and ``pass_in[132]``, the one failing input without delay cells, reaches its register 123 um away through two BUFx2 cells in 157.5 ps.
 
 .. list-table::
    :header-rows: 1
@@ -786,50 +800,60 @@ The placer took most pass-through registers to their edges, the first stage 45 u
    * - Directory and updates, in and out
      - 0.50 ns
      - -36.6 ps
-     - +63.8 ps
+     - +59.7 ps
      - none
    * - Responses, in
      - 0.625 ns
      - -104.3 ps
-     - -3.2 ps, headers +2.9 ps
-     - port cells, and the header decode behind the port register if the headers still miss
+     - +1.3 ps, headers +3.6 ps
+     - port cells and hold delay
    * - Responses, out
      - 0.625 ns
      - -42.2 ps
-     - +65.3 ps
+     - +55.9 ps
      - none
    * - Completions, in and out
      - 0.56 ns
      - -26.8 ps
-     - +66.5 ps
+     - +65.2 ps
      - none
    * - Pass-through, in
      - 0.68 ns
      - -94.2 ps
-     - -11.4 ps
-     - port cells, first stage at the west edge
+     - -5.9 ps
+     - port cells and hold delay
    * - Pass-through, out
      - 0.68 ns
      - -89.3 ps
-     - +5.8 ps
-     - port cells, second stage at the east edge
+     - +29.0 ps
+     - port cells
    * - AHB-Lite
      - 2.0 ns on ``hclk``
      - +988.7 ps
-     - +971.4 ps
+     - +971.8 ps
      - none
 
-The port cells of the response and pass-through ports are LVT BUFx4 cells beside their pins, fixed so that no repair resizes them, and any hold delay that a port path needs is placed after that cell, next to its register, where the wire is short.
-The first pass-through stage is placed in the channel between ``u_bank0`` and ``u_bank1`` and in the margin west of them, and the second stage in the channel and margin east of ``u_bank2`` and ``u_bank3``, so that no port wire crosses a bank and the whole crossing falls to the path between the stages, which has a full cycle (+89.8 ps in the trial with the stages partly apart).
-Both stages keep their registers and the pass-through keeps its two cycles.
-The response headers reach their port registers through the TID decode in front of ``arrived_select`` (+2.9 ps in the trial), and that decode moves behind the port register only if the grade's first routed top still misses on it (see RTL changes below).
+The grade bounds the hold delay on the path from each core-clock input to its first register:
+
+- Port paths are repaired for hold with the flow's own margins, 15 ps before routing and 12 ps in the routed repair, and never with a larger one.
+- The port cells of the response and pass-through ports are LVT BUFx4 cells beside their pins, fixed so that no repair resizes them or places a cell between them and the pin. Any hold delay that a port path needs is placed after the port cell, next to its register, where the wire that the delay cell drives is short.
+- A scripted step at the start of the routed repair stage removes delay cells from the port paths, the largest first, wherever the path's hold slack at the fast corner stays at or above 12 ps without them. The stage's setup and hold repairs then run as before.
+
+On the failing input with the least excess, 15.2 ps of hold slack above the routed margin is worth about 38 ps at the slow corner, more than six times the trial's worst miss.
+The pass-through stages stay where the placer puts them (in the trial the first stage is 62 um from the west edge on average and the second 41 um from the east edge).
+Distance does not decide which port paths fail, and a register moved to its pin gives up wire delay that the hold repair would put back in slower delay cells.
+Both stages keep their registers and the pass-through keeps its two cycles, with a full cycle between the stages (+83.0 ps in the trial).
+The grade's run records the hold slack at the fast corner of each input class beside its setup slack.
 
 Bank port budgets
 ~~~~~~~~~~~~~~~~~
 
 Each interface of the bank gets the time that the top leaves it, measured at the top's side of the bank's pins from the mean clock arrival.
 The 800 MHz budgets of 750 ps in and 500 ps out would leave an input 212 ps inside the bank at 1.0 ns, where the second revision's bank needs 393 ps from ``rsp_data`` to its beat register.
-The hold budget of a functional input is 30 ps, because the top's registers reach the bank's inputs no earlier than 35.6 ps after the mean at the fast corner, so the bank no longer pads those inputs for a hold that the top already gives: the trial's bank has about a third as many hold cells on its inputs' worst paths as the second revision's.
+The hold budget of a functional input is 30 ps, because the top's registers reach the bank's inputs no earlier than 34.7 ps after the mean at the fast corner, so the bank no longer pads those inputs for a hold that the top already gives: the trial's bank has 221 delay cells on its inputs' worst paths, against 562 in the second revision's.
+The functional outputs have a hold budget of 15 ps (design review G-11).
+At the fast corner the top's registers behind them are clocked after the mean and need the data held up to 13.8 ps longer than the hold uncertainty covers (``cmp_data``, 13.7 ps in the trial), while a budget of 0 ps would promise only the uncertainty.
+The chain ports take no hold budget, since they come from and go to the top's own pins.
 
 .. list-table:: Bank port budgets at 1.0 ns, outside the bank
    :header-rows: 1
@@ -841,30 +865,34 @@ The hold budget of a functional input is 30 ps, because the top's registers reac
    * - ``dir_*``, ``upd_*`` in
      - 690 ps
      - 30 ps
-     - 671 ps, 618 ps
+     - 671 ps, 641 ps
    * - ``rsp_*`` in, but for the two below
      - 600 ps
      - 30 ps
-     - 571 ps, 506 ps
+     - 571 ps, 539 ps
    * - ``rsp_valid``, ``rsp_data_kind``
      - 450 ps
      - 30 ps
-     - 339 ps, 435 ps
+     - 339 ps, 439 ps
    * - ``cmp_credit``, ``cfg_*``, ``rst_n``
      - 650 ps
      - 30 ps
-     - 624 ps, 548 ps
+     - 624 ps, 474 ps
    * - ``scan_in``
      - 690 ps
      - 0 ps
-     - 654 ps, 643 ps
-   * - every output
+     - 654 ps, 634 ps
+   * - ``dir_*``, ``cmp_*``, ``sts_*`` out
+     - 500 ps
+     - 15 ps
+     - 482 ps, 463 ps
+   * - ``scan_out``
      - 500 ps
      - 0 ps
-     - 482 ps, 497 ps (chain outputs 828 ps, 729 ps)
+     - 828 ps, 689 ps
 
 ``rsp_valid`` and ``rsp_data_kind`` have a budget of their own because they enable the beat register's clock gate, which the tree clocks about 150 ps ahead of the registers.
-The chain ports keep the directory's budget in the functional mode, and the path from a bank's last chain flop to the top's ``scan_out`` is held by the top's own timing (+77.3 ps in the trial).
+The chain ports keep the directory's budget in the functional mode, and the path from a bank's last chain flop to the top's ``scan_out`` is held by the top's own timing (+76.2 ps in the trial).
 
 Power grid
 ~~~~~~~~~~
@@ -892,18 +920,19 @@ Clock tree
 ~~~~~~~~~~
 
 The trees are built as at 800 MHz, with a skew bound of 25 ps in the flow under the 30 ps across the levels within which the port registers on both sides of a bank boundary are held.
-The trial's registers on those paths lie within 18.8 ps of their mean at the slow corner and 10.4 ps at the fast corner.
+The trial's registers on those paths lie within 18.3 ps of their mean at the slow corner and 14.8 ps at the fast corner.
 The grade uses no useful skew, because no path in the trial calls for it.
 A later run may skew a register only for a path that it names, and the register must stay within the bound if it is on a port path.
 
 RTL changes
 ~~~~~~~~~~~
 
-No report of the trial calls for an RTL change: every class inside the levels meets at 1.0 ns, and the port paths that miss hold no logic for an RTL change to take out.
-One change is held for the case that the grade's first routed top still misses on the response headers.
-The TID decode of a response header would then move from in front of the port register ``arrived_select`` to behind ``arrived_header``, in the cycle of the map lookup.
-That moves a register, so it is not proved by the equivalence check.
-It keeps the cycle in which a response is taken at its port and the length of the response path, so no response can overtake its request, and it is held to that by the testbench at 1.0 ns and by flat timing of the cycle that then holds both the decode and the lookup (+36.1 ps on the crossbar class in the trial).
+No RTL change is planned for the grade.
+Every class inside the levels meets at 1.0 ns in both trials, and the port paths that miss hold no logic for an RTL change to take out.
+A change had been held in reserve for the response headers, moving the TID decode from in front of the port register ``arrived_select`` to behind ``arrived_header``, and it is dropped for two reasons (design review G-9).
+It does not reach the thinnest header paths, because ``rsp0_header[15]`` (+3.6 ps in the trial) and ``rsp0_header[11]`` (+4.6 ps) end at ``arrived_header`` through delay cells alone, and after the move every TID bit would be a path of that kind.
+It does not fit its new cycle either, because the decode with its fan-out buffer takes 85.9 ps (``rsp1_header[1]``) to 116.6 ps (``rsp0_header[3]``) in LVT and SLVT cells, while the worst path from ``arrived_select`` into the response queue and the crossbar has 60.6 ps.
+The response headers are therefore treated like the other port paths, by the port cells and the bound on hold delay above.
 
 Status
 ------
