@@ -35,6 +35,8 @@ The checks run on three threads (``CHECK_LAYOUT`` and ``CHECK_SIMULATE`` in the 
      - each check on its bad input from ``tests/cases``, which must fail
    * - ``compare-cases`` (in the top Makefile)
      - the revision comparison and the pin-order check on their bad inputs, which must fail
+   * - ``capture-hold``
+     - not a check: hold between ``clk`` and ``hclk`` registers in capture mode at the fast corner, with both clocks pulsed in one capture cycle and with one domain per cycle, for the record of the capture procedure (runs/capture_crossings.rst)
 
 The databases and parasitics are make variables, so that the same checks run on the placed databases now and on the routed ones later.
 
@@ -104,6 +106,7 @@ Flat timing
 
 The top's netlist and the bank's netlist are linked into one design, and the bank's parasitics are read once for each copy (``read_spef -path``).
 Each mode (func, shift, capture) is timed at the slow and the fast corner, one session for each, with the top's constraints of that mode.
+With ``GRADE=_1ghz`` the flat timing and skew checks read the 1 GHz grade's constraints (``constraints/zorilla_rsp_1ghz_MODE.sdc``).
 Clocks are propagated once both levels have a clock tree and are ideal until then.
 The check fails on negative setup or hold slack, and prints WNS and TNS for both.
 Each line says which parasitics were read and whether the clocks were ideal.

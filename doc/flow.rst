@@ -98,8 +98,12 @@ Targets
 
 The top's targets need the views of the routed bank, which ``place-top`` builds first.
 Early sign-off of the top reads views of the placed bank instead (``build/collector_bank/placed``), so that CI does not route the bank.
-``SIGNOFF_OWN`` is empty in the flow and takes the targets of the project's own sign-off scripts (scan shift, four-state reset, flat timing, utilization, channels, SLVT share and skew), for example ``make signoff SIGNOFF_OWN="own-checks"``.
-Under ``make signoff`` those scripts get the routed databases in ``BANK_DB`` and ``TOP_DB``.
+``SIGNOFF_OWN`` is empty in the flow and takes the targets of the project's own sign-off scripts (scan shift, four-state reset, flat timing, utilization, channels, SLVT share and skew).
+The project's make file sets it to the second revision's and the metal change's sign-off and the own checks of all three revisions.
+``own-checks-routed`` runs the own checks on the base revision's routed databases and their extraction, named on the command line of its sub-make, and waits for all three revisions' layouts because the comparison reads them.
+``own-checks-revb`` and ``own-checks-revb-eco`` wait for their revision's layouts and syntheses.
+The own checks' make file alone has no rules for the layouts, so every target that calls it depends on what it reads, and ``make signoff`` builds every result from an empty build folder with or without ``-j``.
+A speed grade's flow takes ``GRADE=_1ghz``, which reads ``constraints/LEVEL_1ghz_func.sdc`` for synthesis and layout, and the own timing checks read the grade's constraints with the same setting.
 Both sign-off runs take eight jobs (``SIGNOFF_CORES`` and ``SIGNOFF_TOP_CORES``) on the flow's cores. The top's run reads the banks' cells too, about 160,000 in all, and took about 12 GB at twelve jobs, so a machine with less memory needs a lower ``SIGNOFF_TOP_CORES``.
 
 Spare cells
