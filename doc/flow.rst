@@ -105,6 +105,7 @@ The project's make file sets it to the second revision's and the metal change's 
 The own checks' make file alone has no rules for the layouts, so every target that calls it depends on what it reads, and ``make signoff`` builds every result from an empty build folder with or without ``-j``.
 A speed grade's flow takes ``GRADE=_1ghz``, which reads ``constraints/LEVEL_1ghz_func.sdc`` for synthesis and layout, and the own timing checks read the grade's constraints with the same setting.
 Both sign-off runs take eight jobs (``SIGNOFF_CORES`` and ``SIGNOFF_TOP_CORES``) on the flow's cores. The top's run reads the banks' cells too, about 160,000 in all, and took about 12 GB at twelve jobs, so a machine with less memory needs a lower ``SIGNOFF_TOP_CORES``.
+With ``-j4`` the three revisions' top runs go side by side: at four jobs each they held about 26 GB together in the parallel release run from an empty folder (runs/empty_folder_release.rst), which leaves a machine of 47 GB little room for further sign-off runs beside them.
 
 Spare cells
 -----------

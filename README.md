@@ -17,6 +17,7 @@ The second revision depends on a link ordering rule that awaits approval; withou
 ## Targets and results
 
 **Release 1.1 is commit c86154b.** In a clean clone of it, `make -k -j4 signoff SIGNOFF_FLAGS=--release` gave SIGNOFF PASS with the release bars on all six configurations (both revisions at both levels with spares, and the second revision after the metal-only change), and every own check and both comparisons with the base revision passed (fresh_release_1_1, runs/release_1_1.rst). Later commits change only documents and run records.
+Release 1.1's run showed sign-off on layouts that an earlier command had built, not the parallel command building from an empty folder, which stopped after the base bank on two faults in make's dependencies (runs/release_1_1.rst). Since commit fa54d12 every target creates what it writes into and depends on what it reads: in a clean clone of commit 05e67c9 with no build folder and an empty home, `make -k -j4 signoff SIGNOFF_FLAGS=--release SIGNOFF_CORES=4 SIGNOFF_TOP_CORES=4` built all six layouts, gave SIGNOFF PASS with the release bars on all six configurations with every figure equal to release 1.1's records, and passed every own check and both comparisons, exit 0 after 2 hours 28 minutes on 15 cores (fresh_release_17, runs/empty_folder_release.rst).
 Release 1.0 (commit cad8611, tag `release-1.0`) keeps its tag, which this release leaves unchanged and did not rebuild; its second-revision views have no enable bit and must not be used (doc/integration.rst).
 
 The base revision's RTL is that of commit 3815d4c, the second revision's adds eco/revb/rtl.patch, and the second revision as it ships adds eco/early_enable/rtl.patch.
@@ -65,12 +66,20 @@ Closed:
 - `.ci/run` whole on a fresh clone of commit 25809c9 (release 1.1 plus documents) with an empty home, the enable bit's testbench checks included: passed in 605 s.
 - a clean clone of commit 2a77be6 (`make gds-top revb-eco-gds-top revb-eco-synth revb-frozen`, empty home) rebuilt all six layouts and both syntheses of the patched sources byte for byte in 12 minutes.
 
+- `make signoff` builds and signs off all six configurations from an empty build folder, also with `-j4` (every target creates its folder and every own check waits for the layouts it reads): the parallel release command in a clean clone of commit 05e67c9 passed all six with the release bars and every own check, exit 0 after 2 hours 28 minutes (fresh_release_17, runs/empty_folder_release.rst);
+- scan capture pulses one clock domain per capture cycle and shift both together (design review G-3): with both clocks in one capture cycle all 133 `clk` registers fed from `hclk` registers would miss hold by up to 171 ps, and the constraints' reasons, the specification, the integration notes and the constraints page now state the procedure; no constraint command changed (runs/capture_crossings.rst, with the hold report of both sequences on all three tops);
+- the testbench at any core clock period: the contend run's bound derived from the arbitration (306 cycles with 48 entries, also the full run's), nine expectations tied to the clock ratio made ratio-free, and the STATUS sweep over every `clk` position in an `hclk` cycle; all twelve runs pass at 1.25 ns and 1.0 ns at both levels for the three revisions (`make bench-periods` for the periods that no configuration sets), with coverage and mutants as in the table (verification page, design review G-6);
+- the 1 GHz grade's configurations (`collector_bank_1ghz`, `zorilla_rsp_1ghz`, with the locked limits) pass the lock, design and testbench checks at 1.0 ns at both levels, in CI too;
+- the grade's budget and plan: the second revision's layouts timed at 1.0 ns, a trial layout of the twice-patched sources at 1.0 ns in the frozen floorplan, the failing classes, count loop by stage, Vt census, utilization by stage, power and expected drop (runs/grade_1ghz.rst), the specification's section "1 GHz speed grade", and an independent review of that plan whose six faults are fixed in it or in the grade's configuration and constraints (design review G-7 to G-12);
+- runs/worst_paths.rst renewed from release 1.1's sign-off runs for all six configurations, with each bank's count loop slack.
+
 Open:
-- The flat timing of the second revision's top holds with +1.8 ps (+2.1 ps before the change) in the scan modes at the fast corner, against +11.4 ps on the base top; it meets the limit with a thin margin, and functional hold is +12.7 ps.
+- The flat timing of the second revision's top holds with +1.8 ps (+2.1 ps before the change) in the scan modes at the fast corner, against +11.4 ps on the base top; it meets the limit with a thin margin, and functional hold is +12.7 ps. The path is `rst_n` through the reset bypass into `u_directory.upd_ready`, whose clock arrives 39.9 ps after the mean from which the port's 0 ps minimum delay counts (29.0 ps on the base top); it lies within `clk`, so the capture procedure of G-3 does not bear on it (runs/capture_crossings.rst).
+- The 1 GHz grade is planned, not laid out or signed off. Its trial meets in the bank and misses at the top only on pass-through inputs, by margins within its run-to-run spread (runs/grade_1ghz.rst).
+- The contend and full runs' bound takes a packer credit to return within the 12 cycles of an uncontended completion, as the full run always did; the specification gives no figure for it, and the bound's form ignores credits already in flight (verification page).
 - The second revision's bank starts at 60.1% utilization, against the requirements' estimate of about 55%, because most of what it adds is flops (DR-24); it is measured, not a limit.
 - The change's three new registers are not on the scan chains, at a cost of under 0.1% of stuck-at coverage (counted from pins, not fault-simulated; runs/release_1_1.rst).
 - Mutant survivors that no port shows: the bank's `cmp_tid` loaded while `cmp_valid` is low, and a field clock gate's reset term (verification page).
-- runs/worst_paths.rst holds release 1.0's paths; the count loop's slack above was taken from release 1.1's runs.
 - The second revision depends on the link ordering rule (DR-15), which awaits approval; without it the base revision ships.
 
 ## Building and testing
@@ -79,10 +88,10 @@ The test command is
 
     make ci
 
-It runs the sign-off command's design, testbench, coverage and mutant checks on both levels, the design and testbench checks at both levels of the second revision and of the second revision with the enable bit, and the bank through placement with its floorplan check, the flow's bad-input cases, the equivalence proof and early sign-off of both levels.
+It runs the sign-off command's design, testbench, coverage and mutant checks on both levels, the design and testbench checks at both levels of the second revision, of the second revision with the enable bit, and of the 1 GHz grade at a 1.0 ns core clock, and the bank through placement with its floorplan check, the flow's bad-input cases, the equivalence proof and early sign-off of both levels.
 `make all` places both levels.
 `make signoff` builds both levels of both revisions to GDS with spares, makes the metal-only change of the enable bit on the second revision's, runs the sign-off command on the six configurations, the project's own checks on the three and the comparisons with the base revision (`SIGNOFF_FLAGS=--release` gives the release bars; with `-j4` the three revisions' runs go side by side).
-`make revb-TARGET` runs a flow target on the second revision (for example `make revb-gds-top`), `make revb-eco-gds-top` makes the metal-only change on it, `make handoff` writes the hand-off views of the three, `make own-checks` runs the own checks alone, `make compare-revisions` and `make compare-cases` compare the revisions and show the comparison failing on bad copies, `make bench-sim` runs the testbench's runs in the four-state simulator, `make route-cases` shows the global-route gate stopping on a bad input, and `make model` runs the protocol models of both revisions (all outside CI; `make model` installs Debian's `rumur`).
+`make revb-TARGET` runs a flow target on the second revision (for example `make revb-gds-top`), `make revb-eco-gds-top` makes the metal-only change on it, `make handoff` writes the hand-off views of the three, `make own-checks` runs the own checks alone, `make compare-revisions` and `make compare-cases` compare the revisions and show the comparison failing on bad copies, `make bench-sim` runs the testbench's runs in the four-state simulator, `make bench-periods` runs the base and second revisions' testbench at 1.0 ns, `make grade-trial-levels` and `make grade-tables` lay out the 1 GHz grade's trial and write its tables, `make -f scripts/checks.mk capture-hold` times hold between the clock domains in capture, `make route-cases` shows the global-route gate stopping on a bad input, and `make model` runs the protocol models of both revisions (all outside CI; `make model` installs Debian's `rumur`).
 
 The project needs the sign-off command `signoff`, OpenROAD, Verilator, KLayout and the ASAP7 platform of the installed flow scripts, and the synthesis, place-and-route, simulation and equivalence tools listed with their versions in tools/README.rst.
 `build/` holds every result and can be a link to a cache folder.
