@@ -39,3 +39,23 @@ At four cores each, the three top runs held about 26 GB of the machine's 47 GB t
 The base top's run took 6,602 s and ended at 12:04; its constraint audit, which runs on one core, started at 11:16 and was the last part to finish, after the mutants and the drawing check on 161 windows.
 
 Not shown by this run: the layouts were not compared byte for byte with another build here, since this machine held no other; the clean clone of commit 2a77be6 showed that before (runs/release_1_1.rst), and the equal figures above are the check made this time.
+
+The CI run (ci_17)
+------------------
+
+``.ci/run`` on a fresh clone of commit 30f3978 (the parallel run's commit plus the first part of this record), with an empty home and nothing of the project beside the clone, passed in 863 s, with the base top's record run below still running on three other cores.
+
+Tops recorded again after the capture reasons
+---------------------------------------------
+
+The capture and shift constraints of the three tops and their configurations' reasons changed for the capture procedure (runs/capture_crossings.rst); no constraint command changed.
+Each top was signed off again with ``--record`` on the layouts that the parallel run built, in a clone of commit 05e67c9 of its own whose build folder was that run's, with the banks' runs of the parallel run beside it for the levels check::
+
+    signoff run -j N --record --out OUT signoff/TOP.toml
+
+    SIGNOFF PASS zorilla_rsp: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    SIGNOFF PASS zorilla_rsp_revb: 30 passed; not applicable: antenna, rebuilt, faults, record
+    SIGNOFF PASS zorilla_rsp_revb_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+Each wrote its figures to runs/signoff.csv (16 for the base top, 17 for each of the others), and the file came out byte for byte as committed, since every figure equals release 1.1's record to the digits that it keeps (top_capture_record, revb_top_capture_record, eco_top_capture_record).
+The banks' constraints did not change, and their runs were not recorded again.

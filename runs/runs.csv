@@ -52,3 +52,6 @@ eco_bank_record,collector_bank,3815d4c+rtl.patch+early_enable,signed off,55.2,0.
 eco_top_record,zorilla_rsp,3815d4c+rtl.patch+early_enable,signed off,143.5,0.0,11.2,,0,,54618,,SIGNOFF PASS with --record; metal-only: 0 cells added moved removed or resized; 45 nets rerouted; 18 spares taken; IR VDD 1.10% VSS 1.22%; own skew 25.2 ps slow 14.7 ps fast; flat setup +37.6 hold +1.8 ps (shift fast)
 fresh_release_1_1,all,c86154b,make -k -j4 signoff SIGNOFF_FLAGS=--release from a clean clone,,,,,0,,,,release 1.1: layouts built in the clone at 2a77be6 (byte for byte equal to the working build) then the clone brought forward to c86154b (records and documents only); SIGNOFF PASS with --release on all six configurations within the record; every own check and both comparisons pass; exit 0 after 101 minutes on 15 cores
 fresh_release_17,all,05e67c9,make -k -j4 signoff SIGNOFF_FLAGS=--release from a clean clone with no build folder,,,,,0,,,,all six layouts built in the clone from nothing; SIGNOFF PASS with --release on all six configurations with every figure equal to the records; every own check and both comparisons pass; exit 0 after 8900 s on 15 cores (SIGNOFF_CORES=4 SIGNOFF_TOP_CORES=4)
+top_capture_record,zorilla_rsp,3815d4c,signed off,157.4,0.0,11.6,,0,,53909,,SIGNOFF PASS with --record after the capture reasons changed; layouts of fresh_release_17; runs/signoff.csv unchanged byte for byte
+revb_top_capture_record,zorilla_rsp,3815d4c+rtl.patch,signed off,143.1,0.0,11.1,,0,,54618,,SIGNOFF PASS with --record after the capture reasons changed; layouts of fresh_release_17; runs/signoff.csv unchanged byte for byte
+eco_top_capture_record,zorilla_rsp,3815d4c+rtl.patch+early_enable,signed off,143.5,0.0,11.2,,0,,54618,,SIGNOFF PASS with --record after the capture reasons changed; layouts of fresh_release_17; runs/signoff.csv unchanged byte for byte

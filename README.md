@@ -16,12 +16,13 @@ The second revision depends on a link ordering rule that awaits approval; withou
 
 ## Targets and results
 
-**Release 1.1 is commit c86154b.** In a clean clone of it, `make -k -j4 signoff SIGNOFF_FLAGS=--release` gave SIGNOFF PASS with the release bars on all six configurations (both revisions at both levels with spares, and the second revision after the metal-only change), and every own check and both comparisons with the base revision passed (fresh_release_1_1, runs/release_1_1.rst). Later commits change only documents and run records.
+**Release 1.1 is commit c86154b.** In a clean clone of it, `make -k -j4 signoff SIGNOFF_FLAGS=--release` gave SIGNOFF PASS with the release bars on all six configurations (both revisions at both levels with spares, and the second revision after the metal-only change), and every own check and both comparisons with the base revision passed (fresh_release_1_1, runs/release_1_1.rst). Later commits leave the 800 MHz layouts as they were: they fix make's dependencies, make the testbench hold at any clock ratio, state the scan capture procedure in the constraints' reasons, and add the 1 GHz grade's configurations and plan.
 Release 1.1's run showed sign-off on layouts that an earlier command had built, not the parallel command building from an empty folder, which stopped after the base bank on two faults in make's dependencies (runs/release_1_1.rst). Since commit fa54d12 every target creates what it writes into and depends on what it reads: in a clean clone of commit 05e67c9 with no build folder and an empty home, `make -k -j4 signoff SIGNOFF_FLAGS=--release SIGNOFF_CORES=4 SIGNOFF_TOP_CORES=4` built all six layouts, gave SIGNOFF PASS with the release bars on all six configurations with every figure equal to release 1.1's records, and passed every own check and both comparisons, exit 0 after 2 hours 28 minutes on 15 cores (fresh_release_17, runs/empty_folder_release.rst).
 Release 1.0 (commit cad8611, tag `release-1.0`) keeps its tag, which this release leaves unchanged and did not rebuild; its second-revision views have no enable bit and must not be used (doc/integration.rst).
 
 The base revision's RTL is that of commit 3815d4c, the second revision's adds eco/revb/rtl.patch, and the second revision as it ships adds eco/early_enable/rtl.patch.
 Figures come from the sign-off runs named in the last column (runs/runs.csv, runs/release_1_1.rst) and the project's own checks, on the layouts that the flow of commit 2a77be6 builds; a clean clone of that commit rebuilt all six layouts byte for byte.
+The parallel release run of commit 05e67c9 (fresh_release_17) and the tops' record runs on its layouts after the capture reasons changed (top_capture_record, revb_top_capture_record, eco_top_capture_record) gave every figure of the table again, unchanged (runs/empty_folder_release.rst).
 Figures on paths through an SRAM rest on the kit's typical-only SRAM view and are estimates.
 
 | Target | Limit | Base: collector_bank | Base: zorilla_rsp | Second revision as shipped: collector_bank | Second revision as shipped: zorilla_rsp | Runs |
@@ -64,10 +65,11 @@ Closed:
 - `make handoff` on release 1.1's layouts for all three revisions, from the record runs; the changed bank's views carry the new `cfg_early` pin (east edge, M4), and doc/integration.rst names the changed layouts as the second revision's hand-off;
 - release 1.1: in a clean clone of commit c86154b with an empty home, `make -k -j4 signoff SIGNOFF_FLAGS=--release SIGNOFF_CORES=5 SIGNOFF_TOP_CORES=5` passed all six configurations with the release bars, every own check and both comparisons, exit 0 after 101 minutes on 15 cores; its layouts had been built in that clone (below) before it was brought forward from 2a77be6 to c86154b, which changed only run records and documents, so make found them up to date (fresh_release_1_1);
 - `.ci/run` whole on a fresh clone of commit 25809c9 (release 1.1 plus documents) with an empty home, the enable bit's testbench checks included: passed in 605 s.
+- `.ci/run` whole on a fresh clone of commit 30f3978 with an empty home, the 1 GHz grade's design and testbench checks included: passed in 863 s (ci_17).
 - a clean clone of commit 2a77be6 (`make gds-top revb-eco-gds-top revb-eco-synth revb-frozen`, empty home) rebuilt all six layouts and both syntheses of the patched sources byte for byte in 12 minutes.
 
 - `make signoff` builds and signs off all six configurations from an empty build folder, also with `-j4` (every target creates its folder and every own check waits for the layouts it reads): the parallel release command in a clean clone of commit 05e67c9 passed all six with the release bars and every own check, exit 0 after 2 hours 28 minutes (fresh_release_17, runs/empty_folder_release.rst);
-- scan capture pulses one clock domain per capture cycle and shift both together (design review G-3): with both clocks in one capture cycle all 133 `clk` registers fed from `hclk` registers would miss hold by up to 171 ps, and the constraints' reasons, the specification, the integration notes and the constraints page now state the procedure; no constraint command changed (runs/capture_crossings.rst, with the hold report of both sequences on all three tops);
+- scan capture pulses one clock domain per capture cycle and shift both together (design review G-3): with both clocks in one capture cycle all 133 `clk` registers fed from `hclk` registers would miss hold by up to 171 ps, and the constraints' reasons, the specification, the integration notes and the constraints page now state the procedure; no constraint command changed, and the three tops, signed off again with `--record` on the same layouts, recorded the same figures (runs/capture_crossings.rst, with the hold report of both sequences on all three tops; runs/empty_folder_release.rst);
 - the testbench at any core clock period: the contend run's bound derived from the arbitration (306 cycles with 48 entries, also the full run's), nine expectations tied to the clock ratio made ratio-free, and the STATUS sweep over every `clk` position in an `hclk` cycle; all twelve runs pass at 1.25 ns and 1.0 ns at both levels for the three revisions (`make bench-periods` for the periods that no configuration sets), with coverage and mutants as in the table (verification page, design review G-6);
 - the 1 GHz grade's configurations (`collector_bank_1ghz`, `zorilla_rsp_1ghz`, with the locked limits) pass the lock, design and testbench checks at 1.0 ns at both levels, in CI too;
 - the grade's budget and plan: the second revision's layouts timed at 1.0 ns, a trial layout of the twice-patched sources at 1.0 ns in the frozen floorplan, the failing classes, count loop by stage, Vt census, utilization by stage, power and expected drop (runs/grade_1ghz.rst), the specification's section "1 GHz speed grade", and an independent review of that plan whose six faults are fixed in it or in the grade's configuration and constraints (design review G-7 to G-12);
