@@ -12,15 +12,19 @@ CHECKS := $(BUILD)/checks
 endif
 
 HANDOFF ?= $(BUILD)/handoff
+
+# the 1 GHz grade is written only when named, as REVISIONS="base revb revb_eco grade_1ghz", so that the default needs no grade layouts
 REVISIONS ?= base revb revb_eco
 
 # build folder and sign-off configuration of each revision
 base_BUILD := $(BUILD)
 revb_BUILD := $(BUILD)/revb
 revb_eco_BUILD := $(BUILD)/revb_eco
+grade_1ghz_BUILD := $(BUILD)/grade_1ghz
 base_CONFIG = signoff/$(1).toml
 revb_CONFIG ?= signoff/$(1)_revb.toml
 revb_eco_CONFIG ?= signoff/$(1)_revb_eco.toml
+grade_1ghz_CONFIG ?= signoff/$(1)_1ghz.toml
 
 .PHONY: handoff handoff-level pin-order check-pin-order compare-cases
 
@@ -90,9 +94,20 @@ $(out)/$(LEVEL)_pins.csv: $(database) scripts/pin_order.tcl scripts/pin_edges.tc
 	IN=$< OUT=$@ $(call session,pins,scripts/pin_order.tcl)
 
 # constraints and timing of each mode
+# the port budgets' reference pins are resolved on the signed-off layout, once with each corner alone as
+# sign-off times them and once with both, which gives the pin that is written
+reference_session = CORNERS="$(2)" IN=$(database) SPEF=$(out)/$(LEVEL).spef SDC="$(mode_sdc_$(1))" BLOCK_LIBS="$(call partition_lib,slow)" \
+	RECORD=$(logs)/references_$(1)_$(3).txt
+
 define mode_rules
-$(out)/$(LEVEL)_$(1).sdc: $(config) $(shell python3 scripts/signoff_config.py $(config) sdc $(1)) | $(logs)
-	cat $$(filter-out $(config),$$^) > $$@
+mode_sdc_$(1) := $(shell python3 scripts/signoff_config.py $(config) sdc $(1))
+
+$(out)/$(LEVEL)_$(1).sdc: $(config) $$(mode_sdc_$(1)) $(database) $(out)/$(LEVEL).spef scripts/handoff_sdc.tcl flow/corners.tcl flow/libraries.tcl \
+	$(call partition_lib,slow) $(call partition_lib,fast) | $(logs)
+	$$(call reference_session,$(1),slow,slow) $$(call session,references_$(1)_slow,scripts/handoff_sdc.tcl)
+	$$(call reference_session,$(1),fast,fast) $$(call session,references_$(1)_fast,scripts/handoff_sdc.tcl)
+	$$(call reference_session,$(1),slow fast,both) ALONE="$(logs)/references_$(1)_slow.txt $(logs)/references_$(1)_fast.txt" \
+	    OUT=$$@ $$(call session,references_$(1)_both,scripts/handoff_sdc.tcl)
 
 $(out)/timing_$(1)_slow_%.rpt: $(signoff_run)/timing/$(1)/SS/%.rpt | $(logs)
 	cp $$< $$@
