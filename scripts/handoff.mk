@@ -12,6 +12,7 @@ CHECKS := $(BUILD)/checks
 endif
 
 HANDOFF ?= $(BUILD)/handoff
+RUN_CHECK ?= scripts/run_check.sh
 
 # the 1 GHz grade is written only when named, as REVISIONS="base revb revb_eco grade_1ghz", so that the default needs no grade layouts
 REVISIONS ?= base revb revb_eco
@@ -26,13 +27,24 @@ revb_CONFIG ?= signoff/$(1)_revb.toml
 revb_eco_CONFIG ?= signoff/$(1)_revb_eco.toml
 grade_1ghz_CONFIG ?= signoff/$(1)_1ghz.toml
 
-.PHONY: handoff handoff-level pin-order check-pin-order compare-cases
+.PHONY: handoff handoff-level pin-order check-pin-order compare-cases check-handoff-sdc handoff-sdc-checks
 
 # the bank first, because the top's timing views and power read the bank's of the same revision
 handoff:
 	@for revision in $(REVISIONS); do for level in $(BANK) $(TOP); do \
 	    $(MAKE) --no-print-directory -f scripts/handoff.mk REVISION=$$revision LEVEL=$$level handoff-level || exit 1; \
 	done; done
+
+# every hand-off SDC read alone with the views beside it, each mode at the slow and fast corner
+check-handoff-sdc:
+	@status=0; for revision in $(REVISIONS); do for level in $(BANK) $(TOP); do \
+	    $(MAKE) --no-print-directory -f scripts/handoff.mk REVISION=$$revision LEVEL=$$level handoff-sdc-checks || status=1; \
+	done; done; exit $$status
+
+# arguments: level, mode, corner, SDC, the level's hand-off folder, its sign-off run, output folder
+check_sdc = env LEVEL=$(1) MODE=$(2) CORNER=$(3) SDC=$(4) NETLIST=$(5)/$(1).v SPEF=$(5)/$(1).spef \
+	BLOCK_LIBS="$(if $(filter $(TOP),$(1)),$(dir $(5))$(BANK)/$(BANK)_$(3).lib)" REPORT=$(6)/report.json OUT=$(7) \
+	$(CHECK_LAYOUT) scripts/check_handoff_sdc.tcl
 
 ifdef REVISION
 database := $($(REVISION)_BUILD)/$(LEVEL)/final.odb
@@ -58,7 +70,10 @@ sdcs := $(foreach mode,$(modes),$(out)/$(LEVEL)_$(mode).sdc)
 timing := $(foreach mode,$(modes),$(foreach corner,slow fast,$(foreach check,setup hold,$(out)/timing_$(mode)_$(corner)_$(check).rpt)))
 ir := $(out)/ir_VDD.rpt $(out)/ir_VSS.rpt
 
-handoff-level: $(out)/$(LEVEL).gds $(views) $(out)/$(LEVEL).v $(out)/$(LEVEL).spef $(sdcs) $(out)/$(LEVEL)_pins.csv $(timing) $(ir)
+check_out := $(CHECKS)/handoff/$(REVISION)/$(LEVEL)
+checked := $(foreach mode,$(modes),$(foreach corner,slow fast,$(check_out)/$(mode)_$(corner).pass))
+
+handoff-level: $(out)/$(LEVEL).gds $(views) $(out)/$(LEVEL).v $(out)/$(LEVEL).spef $(sdcs) $(checked) $(out)/$(LEVEL)_pins.csv $(timing) $(ir)
 	@echo "hand-off views of $(LEVEL), revision $(REVISION), in $(out)"
 
 session = $(LAYOUT) -log $(logs)/$(1).log $(2) > /dev/null || (tail -20 $(logs)/$(1).log; exit 1)
@@ -109,6 +124,10 @@ $(out)/$(LEVEL)_$(1).sdc: $(config) $$(mode_sdc_$(1)) $(database) $(out)/$(LEVEL
 	$$(call reference_session,$(1),slow fast,both) ALONE="$(logs)/references_$(1)_slow.txt $(logs)/references_$(1)_fast.txt" \
 	    OUT=$$@ $$(call session,references_$(1)_both,scripts/handoff_sdc.tcl)
 
+$(check_out)/$(1)_%.pass: $(out)/$(LEVEL)_$(1).sdc $(out)/$(LEVEL).v $(out)/$(LEVEL).spef $(call partition_lib,%) scripts/check_handoff_sdc.tcl
+	@mkdir -p $(check_out)
+	@$(RUN_CHECK) $(check_out)/$(1)_$$*.log $(call check_sdc,$(LEVEL),$(1),$$*,$$<,$(out),$(signoff_run),$(check_out)) && touch $$@
+
 $(out)/timing_$(1)_slow_%.rpt: $(signoff_run)/timing/$(1)/SS/%.rpt | $(logs)
 	cp $$< $$@
 
@@ -116,6 +135,11 @@ $(out)/timing_$(1)_fast_%.rpt: $(signoff_run)/timing/$(1)/FF/%.rpt | $(logs)
 	cp $$< $$@
 endef
 $(foreach mode,$(modes),$(eval $(call mode_rules,$(mode))))
+
+# every check runs again, and the target fails after them if any failed
+handoff-sdc-checks:
+	@rm -f $(checked)
+	@$(MAKE) --no-print-directory -k -f scripts/handoff.mk REVISION=$(REVISION) LEVEL=$(LEVEL) $(checked)
 
 # static drop of each rail
 $(out)/ir_%.rpt: $(signoff_run)/ir/%.log | $(logs)
