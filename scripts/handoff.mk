@@ -13,6 +13,7 @@ endif
 
 HANDOFF ?= $(BUILD)/handoff
 RUN_CHECK ?= scripts/run_check.sh
+EXPECT_FAILURE ?= scripts/expect_failure.sh
 
 # the 1 GHz grade is written only when named, as REVISIONS="base revb revb_eco grade_1ghz", so that the default needs no grade layouts
 REVISIONS ?= base revb revb_eco
@@ -27,7 +28,7 @@ revb_CONFIG ?= signoff/$(1)_revb.toml
 revb_eco_CONFIG ?= signoff/$(1)_revb_eco.toml
 grade_1ghz_CONFIG ?= signoff/$(1)_1ghz.toml
 
-.PHONY: handoff handoff-level pin-order check-pin-order compare-cases check-handoff-sdc handoff-sdc-checks
+.PHONY: handoff handoff-level pin-order check-pin-order compare-cases check-handoff-sdc handoff-sdc-checks handoff-sdc-cases
 
 # the bank first, because the top's timing views and power read the bank's of the same revision
 handoff:
@@ -191,3 +192,18 @@ compare-cases:
 	    $(call compare,unreadable,$(BASE_BANK_FINAL),$(compare_cases)/missing.odb)
 	$(EXPECT_FAILURE) $(compare_cases)/pin_order.log "^FAIL pin order" \
 	    $(MAKE) --no-print-directory -f scripts/handoff.mk CHECKS=$(compare_cases) FROZEN_TOP=$(compare_cases)/moved_pin.odb check-pin-order
+
+# the hand-off SDC check on bad copies of the base bank's functional constraints, where each must fail
+sdc_cases := $(CHECKS)/cases/handoff_sdc
+case_views := $(HANDOFF)/base/$(BANK)
+case_check = $(call check_sdc,$(BANK),func,slow,$(sdc_cases)/$(1).sdc,$(case_views),$(BUILD)/signoff/$(BANK),$(sdc_cases))
+
+handoff-sdc-cases:
+	mkdir -p $(sdc_cases)
+	cat $(shell python3 scripts/signoff_config.py $(call base_CONFIG,$(BANK)) sdc func) > $(sdc_cases)/sourcing.sdc
+	sed -f tests/cases/$(BANK)_missing_reference.sed $(case_views)/$(BANK)_func.sdc > $(sdc_cases)/missing_reference.sdc
+	@grep -q "u_tracker.missing_register/CLK" $(sdc_cases)/missing_reference.sdc || (echo "no reference pin replaced"; exit 1)
+	$(EXPECT_FAILURE) $(sdc_cases)/sourcing.log "source of /opt/signoff/sdc.tcl, outside the hand-off folder" $(call case_check,sourcing)
+	@grep -h -E "^(fault|FAIL)" $(sdc_cases)/sourcing.log
+	$(EXPECT_FAILURE) $(sdc_cases)/missing_reference.log "pin 'u_tracker.missing_register/CLK' not found" $(call case_check,missing_reference)
+	@grep -h -E "^(fault|FAIL)" $(sdc_cases)/missing_reference.log
