@@ -35,6 +35,10 @@ The checks run on three threads (``CHECK_LAYOUT`` and ``CHECK_SIMULATE`` in the 
      - each check on its bad input from ``tests/cases``, which must fail
    * - ``compare-cases`` (in the top Makefile)
      - the revision comparison and the pin-order check on their bad inputs, which must fail
+   * - ``check-handoff-sdc`` (in the top Makefile)
+     - each hand-off SDC read alone with the hand-off views, every mode at the slow and fast corner
+   * - ``handoff-sdc-cases`` (in the top Makefile)
+     - the hand-off SDC check on its bad inputs, which must fail
    * - ``capture-hold``
      - not a check: hold between ``clk`` and ``hclk`` registers in capture mode at the fast corner, with both clocks pulsed in one capture cycle and with one domain per cycle, for the record of the capture procedure (runs/capture_crossings.rst)
 
@@ -178,6 +182,123 @@ It fails on any difference, on a database that cannot be read, and on a base rec
 The same comparison is made between the base revision and the second revision after the metal-only change of the early data enable (``build/revb_eco/``), whose other checks ``make own-checks-revb-eco`` runs on its databases and its twice-patched sources.
 The second revision's starting utilization is measured with the same script and recorded, but it is not judged against the base revision's 51%, because its outline is the base revision's and its size follows from the logic it adds.
 
+Hand-off constraints
+--------------------
+
+``scripts/check_handoff_sdc.tcl`` reads each hand-off SDC in a timing session of its own for each mode at the slow and at the fast corner.
+The session holds only the level's hand-off netlist and SPEF, the kit's cell Liberty of that corner, the SRAM's Liberty and, at the top, the bank's hand-off Liberty of the same revision and corner.
+Before the SDC is read, ``source`` is replaced by a command that fails on any file outside the SDC's own folder, so constraints that still need the sign-off command's procedures cannot load.
+The SDC's text is also searched for ``source`` and for the names of those procedures.
+
+The check fails on any warning or error while the SDC is read (a pin, port or cell not found, an unknown command), on a port delay without a reference pin or with one that the SDC does not name, on an SDC that applies no port delay, and on negative setup or hold slack.
+It prints the worst setup and hold slack beside the sign-off run's figures of the same mode and corner (``build/signoff/NAME/report.json``), with the count of port delays and reference pins.
+The constraints as applied (``write_sdc``) and the five worst setup and hold paths are kept in ``build/checks/handoff/REVISION/LEVEL/``.
+``make handoff`` runs the check for every mode of each level it writes, and ``make check-handoff-sdc`` runs it again on what is there, for the revisions in ``REVISIONS``.
+The kit holds two SIMPLE_RVT_FF files, the later with 56 of the cells again, so the check reads only the first file of each group, as sign-off does.
+
+The slacks are not expected to equal sign-off's, because sign-off extracts its own parasitics with its own via resistances.
+On the layouts of release 1.1 every check passed, with the figures below (check, then sign-off, in ps).
+The capture mode gives the same figures as the shift mode.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Level
+     - Mode
+     - Setup, slow
+     - Hold, slow
+     - Setup, fast
+     - Hold, fast
+   * - ``base``
+     - bank
+     - func
+     - 108.7, 120.6
+     - 47.5, 46.5
+     - 284.6, 285.6
+     - 15.5, 15.3
+   * - ``base``
+     - bank
+     - shift
+     - 5554.6, 5602.4
+     - 47.5, 46.5
+     - 5779.8, 5785.6
+     - 15.5, 15.3
+   * - ``base``
+     - top
+     - func
+     - 154.9, 157.4
+     - 38.3, 37.6
+     - 315.8, 327.0
+     - 15.2, 14.7
+   * - ``base``
+     - top
+     - shift
+     - 560.6, 573.2
+     - 38.3, 37.6
+     - 923.7, 929.1
+     - 12.6, 11.6
+   * - ``revb``
+     - bank
+     - func
+     - 38.4, 55.4
+     - 42.2, 35.9
+     - 264.6, 266.3
+     - 12.4, 11.1
+   * - ``revb``
+     - bank
+     - shift
+     - 5537.9, 5570.8
+     - 42.2, 35.9
+     - 5764.6, 5766.3
+     - 12.4, 11.1
+   * - ``revb``
+     - top
+     - func
+     - 144.8, 143.1
+     - 49.7, 49.3
+     - 310.1, 317.8
+     - 15.7, 15.4
+   * - ``revb``
+     - top
+     - shift
+     - 634.7, 650.3
+     - 36.6, 34.5
+     - 950.0, 956.5
+     - 12.0, 11.1
+   * - ``revb_eco``
+     - bank
+     - func
+     - 37.6, 55.2
+     - 40.2, 37.1
+     - 263.2, 264.6
+     - 12.3, 10.7
+   * - ``revb_eco``
+     - bank
+     - shift
+     - 5537.9, 5568.9
+     - 40.2, 37.1
+     - 5763.2, 5764.6
+     - 12.3, 10.7
+   * - ``revb_eco``
+     - top
+     - func
+     - 144.8, 143.5
+     - 35.6, 34.9
+     - 310.1, 317.9
+     - 14.5, 14.4
+   * - ``revb_eco``
+     - top
+     - shift
+     - 548.7, 559.2
+     - 35.6, 34.9
+     - 911.4, 915.9
+     - 12.0, 11.2
+
+Read by hand with the sign-off run's own SPEF in place of the hand-off SPEF, the functional mode came within 3.3 ps of sign-off in setup and 1.4 ps in hold at every level, corner and revision.
+The bank's scan modes then still read 15 to 28 ps less setup slack at the slow corner.
+Their worst path there is an output (``cmp_data``), whose required time the check's timer takes from the reference register's early clock arrival.
+
 Bad inputs
 ----------
 
@@ -228,8 +349,15 @@ Bad inputs
    * - spare cells
      - the routed bank with spare group 0 removed (``spare_group_removed.tcl``)
      - 23 whole groups of 24, each cell's count short by one group, and a row position 41.4 um from the nearest whole group
+   * - hand-off SDC
+     - the bank's functional constraints as committed, which source ``/opt/signoff/sdc.tcl``
+     - the source refused as outside the hand-off folder, both lines that call the sign-off procedures named, and no port delay applied
+   * - hand-off SDC
+     - the base bank's functional hand-off SDC with its reference pin renamed ``u_tracker.missing_register/CLK`` (``collector_bank_missing_reference.sed``)
+     - pin not found, and ``set_input_delay`` stopped on a reference pin that names nothing
 
-The last four run under ``compare-cases``, which first compares the base databases with themselves and must pass.
+The three revision cases and the pin order run under ``compare-cases``, which first compares the base databases with themselves and must pass.
+The two hand-off SDC cases run under ``handoff-sdc-cases``, on the base revision's hand-off views, at the slow corner.
 
 Results
 -------

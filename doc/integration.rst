@@ -10,6 +10,7 @@ Hand-off views
 
 Both revisions are handed off as the views that ``make handoff`` writes from each revision's final, signed-off databases, one folder for each revision and level: ``build/handoff/REVISION/LEVEL/``, with ``base``, ``revb`` or ``revb_eco`` as the revision.
 The target builds no database, so it stops at a level whose final database or GDS is missing, and ``make handoff REVISIONS=base`` writes the base revision alone.
+The 1 GHz grade (``grade_1ghz``, from ``build/grade_1ghz/`` and its own sign-off configurations) is left out of the default list and is written only when named, as in ``make handoff REVISIONS="base revb revb_eco grade_1ghz"``.
 The bank is written first, because the top's timing views are made with the bank's of the same revision.
 The timing and drop reports are copied from the level's sign-off run (``build/signoff/NAME``), so the sign-off command must have run on that revision and level first.
 Nothing under ``build/handoff`` is committed.
@@ -30,13 +31,104 @@ Nothing under ``build/handoff`` is committed.
    * - ``LEVEL.spef``
      - parasitics extracted from the routed level with the platform's rules; ASAP7 has one set of rules, so this file serves the slow, typical and fast corners alike
    * - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``, ``LEVEL_capture.sdc``
-     - the constraints of each mode, as the level's sign-off configuration lists them; they take the port budgets' clock reference from the sign-off command's SDC procedures (``/opt/signoff/sdc.tcl``)
+     - the constraints of each mode, as the level's sign-off configuration lists them, with the clock reference of the port budgets written out as a register clock pin of the level (see Port budget references below); each file is read alone, with no other file sourced
    * - ``LEVEL_pins.csv``
      - every signal pin by edge, in order along the edge, with its direction, layer, centre and size in microns
    * - ``timing_MODE_CORNER_setup.rpt``, ``timing_MODE_CORNER_hold.rpt``
      - the sign-off run's five worst setup and hold paths of one mode at the slow or fast corner, with the clock paths expanded
    * - ``ir_VDD.rpt``, ``ir_VSS.rpt``
      - the sign-off run's static drop of each rail, at the power of the testbench's workload
+
+Port budget references
+~~~~~~~~~~~~~~~~~~~~~~
+
+The port budgets count from the mean clock arrival at the level's registers.
+In the hand-off SDCs each budget names the clock pin of one register as its reference (``-reference_pin``), the register whose clock arrives nearest that mean, so the files need no procedure or file of the sign-off command.
+``make handoff`` picks the register on the level's final database with its hand-off SPEF, after reading the mode's constraints as sign-off reads them, with the clock tree built and the clocks propagated.
+The slow and fast corners are loaded together, as in the flow's repair stages, and the register written is the one whose larger distance from the two corners' means is least, because one SDC serves both corners.
+A comparison with the committed constraints shows only the removed ``source`` line, the reference lines (``outside`` in the bank, ``core`` and ``fabric`` at the top) and the comments above them.
+
+Sign-off times one corner in each session, so it takes the register nearest that corner's own mean.
+Loaded alone, the slow and the fast corner pick different registers at every level and revision.
+The comment above each reference gives the written register's distance from the mean at both corners and the register that each corner picks alone.
+On the layouts of release 1.1 the registers below were written, the same in all three modes, and the clock of each arrives within 0.14 ps of the mean at both corners.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Level
+     - Clock
+     - Register written (CLK pin)
+     - Off the mean at slow, fast
+     - Slow alone
+     - Fast alone
+   * - ``base``
+     - bank
+     - ``clk``
+     - ``u_tracker.g_entry[31].u_entry.tag[43]$_DFF_P_``
+     - 0.134 ps, 0.065 ps
+     - ``u_tracker.g_entry[19].u_entry.tag[14]$_DFF_P_``
+     - ``u_data_store.pending_low$_SDFF_PP0_``
+   * - ``base``
+     - top
+     - ``clk``
+     - ``u_packer.g_input[0].u_input.second[290]$_DFF_P_``
+     - 0.009 ps, 0.006 ps
+     - ``u_response0.g_entry[0].stored[71]$_DFF_P_``
+     - ``u_packer.g_input[0].u_input.second[143]$_DFF_P_``
+   * - ``base``
+     - top
+     - ``hclk``
+     - ``u_ahb.u_acknowledge_sync.meta$_SDFF_PP0_``
+     - 0.005 ps, 0.000 ps
+     - ``u_core_reset_fabric.settled$_DFF_PN0_``
+     - the register written
+   * - ``revb``
+     - bank
+     - ``clk``
+     - ``u_tracker.g_entry[21].u_entry.count[2]$_SDFF_PP0_``
+     - 0.005 ps, 0.009 ps
+     - ``u_tracker.g_entry[45].u_entry.other_count[2]$_SDFF_PP0_``
+     - ``u_data_store.line_high[2]$_DFF_P_``
+   * - ``revb``
+     - top
+     - ``clk``
+     - ``u_response0.g_entry[2].stored[50]$_DFF_P_``
+     - 0.020 ps, 0.012 ps
+     - ``u_packer.g_input[0].u_input.second[197]$_DFF_P_``
+     - ``u_packer.g_input[2].u_input.head[144]$_DFF_P_``
+   * - ``revb``
+     - top
+     - ``hclk``
+     - ``u_ahb.hrdata[16]$_SDFFE_PP0P_``
+     - 0.026 ps, 0.002 ps
+     - ``u_ahb.hrdata[15]$_SDFFE_PP0P_``
+     - the register written
+   * - ``revb_eco``
+     - bank
+     - ``clk``
+     - ``u_tracker.response_hit_q[36]$_SDFF_PP0_``
+     - 0.031 ps, 0.002 ps
+     - ``u_select.u_arbiter.after_last[46]$_SDFFE_PP0P_``
+     - ``u_tracker.g_entry[44].u_entry.tag[2]$_DFF_P_``
+   * - ``revb_eco``
+     - top
+     - ``clk``
+     - ``u_response0.g_entry[2].stored[50]$_DFF_P_``
+     - 0.016 ps, 0.013 ps
+     - ``u_response1.g_entry[0].stored[135]$_DFF_P_``
+     - ``u_packer.g_input[0].u_input.head[537]$_DFF_P_``
+   * - ``revb_eco``
+     - top
+     - ``hclk``
+     - ``u_ahb.access_index[1]$_DFFE_PP_``
+     - 0.065 ps, 0.067 ps
+     - the register written
+     - ``u_ahb.access_write_data[2]$_DFFE_PP_``
+
+Every SDC is then read alone with the hand-off netlist, SPEF and Liberty at the slow and fast corners (``make check-handoff-sdc``, on the project checks page).
+The worst slacks found there differ from the sign-off run's, mostly because sign-off extracts its own parasitics with its own via resistances, and the checks page gives both.
 
 Chip integration places the block from ``zorilla_rsp.lef``, times it with ``zorilla_rsp_*.lib`` and the mode's SDC, and streams ``zorilla_rsp.gds``, which already holds the banks.
 The bank's folder is for looking into the partition: its own timing, drop and pin order.
