@@ -1,4 +1,6 @@
 source flow/$::env(LEVEL).tcl
+source flow/grade_steps.tcl
+if {[info exists ::env(GRADE_SETTINGS)]} { source $::env(GRADE_SETTINGS) }
 source flow/checks.tcl
 source flow/figures.tcl
 source $::env(LAYOUT_HOOKS)
@@ -88,8 +90,8 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
 # setup, then hold at both corners
-repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_setup $setup_margin
+repair_hold $hold_margin
 repair_design
 detailed_placement
 check_placement -verbose

@@ -1,4 +1,6 @@
 source flow/$::env(LEVEL).tcl
+source flow/grade_steps.tcl
+if {[info exists ::env(GRADE_SETTINGS)]} { source $::env(GRADE_SETTINGS) }
 source flow/checks.tcl
 source $::env(LAYOUT_HOOKS)
 source flow/figures.tcl
@@ -26,7 +28,7 @@ sta::with_output_to_variable limits {report_check_types -max_slew -max_capacitan
 puts $limits
 # hold is mended up to the placement stage's margin; a routed hold just above zero took no repair and
 # left the second revision's top 10 ps thinner at sign-off than the base top, whose repair had run
-if {[worst_slack -max] >= 0 && [worst_slack -min] >= $hold_margin && [string trim $limits] eq ""} {
+if {![info exists port_hold_inputs] && [worst_slack -max] >= 0 && [worst_slack -min] >= $hold_margin && [string trim $limits] eq ""} {
     puts "eco: routed timing is met, nothing to mend"
     write_db $::env(OUT)
     # the extraction of the stage's result is the routed one, under the stage's own name
@@ -35,20 +37,35 @@ if {[worst_slack -max] >= 0 && [worst_slack -min] >= $hold_margin && [string tri
 }
 
 # repair on the extracted wires
+# a round's new cells and nets are timed on estimates until they are routed, so where eco_rounds allows, a
+# round that leaves a miss on the extracted wires is followed by another
 set block [ord::get_db_block]
-set before [placed_cells]
-remove_fillers
-global_route -start_incremental
-# 2% of each slew limit is kept in hand for the difference between this extraction and sign-off's
-repair_design -slew_margin 2
-repair_timing -setup -setup_margin $eco_setup_margin
-repair_timing -hold -hold_margin $eco_hold_margin
-# a delay cell from the hold repair can drive its wire beyond the slew limit, which the repair does not look at
-repair_design -slew_margin 2
-detailed_placement
-filler_placement $filler_cells
-global_connect
-route_changed $before
-write_db $::env(OUT)
-read_extraction [file rootname $::env(OUT)].spef
-report_figures eco
+set rounds [expr {[info exists eco_rounds] ? $eco_rounds : 1}]
+for {set round 1} {$round <= $rounds} {incr round} {
+    set before [placed_cells]
+    remove_fillers
+    global_route -start_incremental
+    # delay cells that the port paths do not need are taken out and their nets routed and extracted again, so
+    # that the repairs see the real wires of those nets
+    if {$round == 1 && [trim_port_hold $eco_hold_margin]} {
+        route_changed $before
+        read_extraction [file rootname $::env(OUT)]_trimmed.spef
+        report_figures trimmed
+        set before [placed_cells]
+        global_route -start_incremental
+    }
+    # 2% of each slew limit is kept in hand for the difference between this extraction and sign-off's
+    repair_design -slew_margin 2
+    repair_setup $eco_setup_margin
+    repair_hold $eco_hold_margin
+    # a delay cell from the hold repair can drive its wire beyond the slew limit, which the repair does not look at
+    repair_design -slew_margin 2
+    detailed_placement
+    filler_placement $filler_cells
+    global_connect
+    route_changed $before
+    write_db $::env(OUT)
+    read_extraction [file rootname $::env(OUT)].spef
+    report_figures [expr {$round == 1 ? "eco" : "eco round $round"}]
+    if {[worst_slack -max] >= 0 && [worst_slack -min] >= 0} break
+}

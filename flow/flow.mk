@@ -9,6 +9,13 @@ TOP := zorilla_rsp
 GRADE ?=
 func_sdc = constraints/$(1)$(GRADE)_func.sdc
 
+# a speed grade's flow settings, in the grade's own build: the layout's, and a make include beside them
+GRADE_SETTINGS ?=
+ifneq ($(GRADE_SETTINGS),)
+include $(GRADE_SETTINGS:.tcl=.mk)
+endif
+grade_inputs = $(if $(GRADE_SETTINGS),$(GRADE_SETTINGS) $(GRADE_SETTINGS:.tcl=.mk))
+
 # sources
 # an SRAM's simulation model stays out of synthesis, where the SRAM is a library cell
 sram_models := $(shell grep -l -E '^\s*module\s+fakeram7_' rtl/*/*.sv 2>/dev/null)
@@ -59,7 +66,7 @@ units: $(BUILD)/$(BANK)/units.csv $(BUILD)/$(TOP)/units.csv
 
 # synthesis
 $(BUILD)/%/1_synth.sig: FORCE
-	@flow/stamp.sh $@ $($*_RTL) $(call func_sdc,$*) tools/synth.tcl tools/tools.mk
+	@flow/stamp.sh $@ $($*_RTL) $(call func_sdc,$*) tools/synth.tcl tools/tools.mk $(grade_inputs)
 
 $(BUILD)/%/1_synth.v: $(BUILD)/%/1_synth.sig
 	SYNTH_OUT=$(BUILD)/$* SYNTH_TOP=$* SYNTH_FILES="$($*_RTL)" SYNTH_SDC=$(call func_sdc,$*) \
@@ -79,7 +86,7 @@ $(BUILD)/%/units.csv: $(BUILD)/%/units/1_synth.v $(BUILD)/%/1_synth.v scripts/co
 
 # layout stages
 # a stage's own output goes to its log, which is shown only when the stage fails
-layout = LEVEL=$(or $(2),$*) NETLIST=$(BUILD)/$(or $(2),$*)/1_synth.v SDC=$(call func_sdc,$(or $(2),$*)) \
+layout = $(if $(GRADE_SETTINGS),GRADE_SETTINGS=$(GRADE_SETTINGS)) LEVEL=$(or $(2),$*) NETLIST=$(BUILD)/$(or $(2),$*)/1_synth.v SDC=$(call func_sdc,$(or $(2),$*)) \
 	BLOCK_LIBS="$($(or $(2),$*)_BLOCK_LIBS)" BLOCK_LEFS="$($(or $(2),$*)_BLOCK_LEFS)" \
 	IN=$(BUILD)/$(or $(2),$*)/$(1).odb OUT=$@ $(LAYOUT) -log $(basename $@)$(4).log $(3) > /dev/null \
 	|| (tail -20 $(basename $@)$(4).log; exit 1)
@@ -117,19 +124,19 @@ $(BUILD)/%/6_stitch.odb: $(BUILD)/%/6_stitch.sig
 	$(call layout,5_place,,flow/scan_stitch.tcl)
 
 $(BUILD)/%/7_legal.sig: $(BUILD)/%/6_stitch.odb FORCE
-	@flow/stamp.sh $@ $< flow/legalize.tcl flow/$*.tcl $(call func_sdc,$*) $(level_inputs)
+	@flow/stamp.sh $@ $< flow/legalize.tcl flow/grade_steps.tcl flow/$*.tcl $(call func_sdc,$*) $(level_inputs) $(grade_inputs)
 
 $(BUILD)/%/7_legal.odb: $(BUILD)/%/7_legal.sig
 	$(call layout,6_stitch,,flow/legalize.tcl)
 
 $(BUILD)/%/8_cts.sig: $(BUILD)/%/7_legal.odb FORCE
-	@flow/stamp.sh $@ $< flow/clock_tree.tcl flow/$*.tcl $(corner_inputs)
+	@flow/stamp.sh $@ $< flow/clock_tree.tcl flow/grade_steps.tcl flow/$*.tcl $(corner_inputs) $(grade_inputs)
 
 $(BUILD)/%/8_cts.odb: $(BUILD)/%/8_cts.sig
 	$(call layout,7_legal,,flow/clock_tree.tcl)
 
 $(BUILD)/%/9_global_route.sig: $(BUILD)/%/8_cts.odb FORCE
-	@flow/stamp.sh $@ $< flow/global_route.tcl flow/$*.tcl $(corner_inputs)
+	@flow/stamp.sh $@ $< flow/global_route.tcl flow/grade_steps.tcl flow/$*.tcl $(corner_inputs) $(grade_inputs)
 
 $(BUILD)/%/9_global_route.odb: $(BUILD)/%/9_global_route.sig
 	$(call layout,8_cts,,flow/global_route.tcl)
@@ -141,7 +148,7 @@ $(BUILD)/%/10_route.odb: $(BUILD)/%/10_route.sig
 	$(call layout,9_global_route,,flow/detailed_route.tcl)
 
 $(BUILD)/%/11_eco.sig: $(BUILD)/%/10_route.odb FORCE
-	@flow/stamp.sh $@ $< flow/eco.tcl flow/limits.tcl flow/reroute.tcl flow/$*.tcl $(corner_inputs)
+	@flow/stamp.sh $@ $< flow/eco.tcl flow/limits.tcl flow/reroute.tcl flow/grade_steps.tcl flow/$*.tcl $(corner_inputs) $(grade_inputs)
 
 # the repair's result is read again in a session of its own for limits on its routed wires
 $(BUILD)/%/11_eco.odb: $(BUILD)/%/11_eco.sig

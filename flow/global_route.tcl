@@ -1,4 +1,6 @@
 source flow/$::env(LEVEL).tcl
+source flow/grade_steps.tcl
+if {[info exists ::env(GRADE_SETTINGS)]} { source $::env(GRADE_SETTINGS) }
 source flow/checks.tcl
 source $::env(LAYOUT_HOOKS)
 source flow/figures.tcl
@@ -26,8 +28,8 @@ report_worst_slack -min -digits 1
 
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_setup $setup_margin
+repair_hold $hold_margin
 repair_design
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion -allow_congestion

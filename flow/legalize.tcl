@@ -1,4 +1,6 @@
 source flow/$::env(LEVEL).tcl
+source flow/grade_steps.tcl
+if {[info exists ::env(GRADE_SETTINGS)]} { source $::env(GRADE_SETTINGS) }
 source flow/checks.tcl
 read_db $::env(IN)
 source flow/libraries.tcl
@@ -11,6 +13,7 @@ check_constrained
 # ports and electrical repair
 estimate_parasitics -placement
 buffer_ports -buffer_cell $port_buffer
+set port_cells [fix_port_cells]
 repair_design
 
 # legal placement
@@ -19,6 +22,7 @@ detailed_placement
 foreach inst [[ord::get_db_block] getInsts] {
     if {[string match ${spare_prefix}* [$inst getName]]} { $inst setPlacementStatus FIRM }
 }
+foreach inst $port_cells { $inst setPlacementStatus FIRM }
 check_placement -verbose
 check_macros
 global_connect

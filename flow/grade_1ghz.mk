@@ -1,0 +1,2 @@
+# synthesis to RVT and LVT alone
+export SYNTH_VT := RVT LVT
