@@ -1,5 +1,5 @@
 .DEFAULT_GOAL := all
-SIGNOFF_OWN := signoff-revb signoff-revb-eco own-checks-routed own-checks-revb own-checks-revb-eco
+SIGNOFF_OWN := signoff-revb signoff-revb-eco signoff-grade own-checks-routed own-checks-revb own-checks-revb-eco own-checks-grade
 
 include flow/flow.mk
 include scripts/checks.mk
@@ -89,9 +89,9 @@ model model-faults:
 	$(MAKE) -f model/model.mk $@
 
 # the project's own checks on the base revision's routed databases and their extraction
-# they read every revision's layouts (the comparison reads all three), so make builds those first
+# they read every revision's layouts (the comparison reads all three and the grade), so make builds those first
 .PHONY: own-checks-routed
-own-checks-routed: gds-top revb-gds-top revb-eco-gds-top
+own-checks-routed: gds-top revb-gds-top revb-eco-gds-top grade-gds-top
 	$(MAKE) --no-print-directory -f scripts/checks.mk \
 	    BANK_DB=$(BUILD)/$(BANK)/final.odb TOP_DB=$(BUILD)/$(TOP)/final.odb \
 	    BANK_SPEF=$(BUILD)/$(BANK)/11_eco.spef TOP_SPEF=$(BUILD)/$(TOP)/11_eco.spef own-checks

@@ -98,3 +98,67 @@ grade-trial-levels: grade-trial-route-top
 	    grep "flat timing" $(grade_checks)/$(TOP)/flat_1ghz_$$corner.log; \
 	    grep -q "^PASS flat timing" $(grade_checks)/$(TOP)/flat_1ghz_$$corner.log || status=1; \
 	done; exit $$status
+
+# the grade as it ships: the twice-patched sources laid out at 1.0 ns with the grade's flow settings in the
+# frozen floorplan, as grade-TARGET (grade-gds-bank, grade-gds-top)
+GRADE_1GHZ_BUILD := $(BUILD)/grade_1ghz
+grade_1ghz_frozen := $(GRADE_1GHZ_BUILD)/$(BANK)/frozen_floorplan.tcl $(GRADE_1GHZ_BUILD)/$(TOP)/frozen_floorplan.tcl
+
+$(GRADE_1GHZ_BUILD)/%/frozen_floorplan.tcl: $(BUILD)/%/2_floorplan.odb eco/revb/frozen_floorplan.tcl
+	mkdir -p $(dir $@)
+	IN=$< OUT=$@ $(LAYOUT) -log $(basename $@).log eco/revb/frozen_floorplan.tcl > /dev/null || (tail -20 $(basename $@).log; exit 1)
+
+grade-%: revb-eco-sources $(grade_1ghz_frozen)
+	$(MAKE) --no-print-directory BUILD=$(GRADE_1GHZ_BUILD) REVB_SOURCES=$(BUILD)/revb_eco/src GRADE=_1ghz \
+	    GRADE_SETTINGS=flow/grade_1ghz.tcl $*
+
+# sign-off of the grade, the bank's run first because the top's check of levels reads it
+# the top's frozen table reads release 1.1's second revision as it ships, and the bank's its frozen start
+.PHONY: signoff-grade own-checks-grade
+
+signoff-grade: grade-gds-top grade-synth-bank grade-synth-top revb-frozen revb-eco-gds-top
+	$(SIGNOFF) run -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) signoff/$(BANK)_1ghz.toml > $(GRADE_1GHZ_BUILD)/$(BANK)/signoff.log 2>&1 \
+	    || (tail -30 $(GRADE_1GHZ_BUILD)/$(BANK)/signoff.log; exit 1)
+	@tail -n 1 $(GRADE_1GHZ_BUILD)/$(BANK)/signoff.log
+	$(SIGNOFF) run -j $(SIGNOFF_TOP_CORES) $(SIGNOFF_FLAGS) signoff/$(TOP)_1ghz.toml > $(GRADE_1GHZ_BUILD)/$(TOP)/signoff.log 2>&1 \
+	    || (tail -30 $(GRADE_1GHZ_BUILD)/$(TOP)/signoff.log; exit 1)
+	@tail -n 1 $(GRADE_1GHZ_BUILD)/$(TOP)/signoff.log
+
+# the own checks on the grade, with the grade's constraints, and the capture-mode hold report between the domains
+own-checks-grade: revb-eco-sources grade-gds-top
+	$(MAKE) --no-print-directory -f scripts/checks.mk BUILD=$(GRADE_1GHZ_BUILD) GRADE=_1ghz \
+	    BANK_DB=$(GRADE_1GHZ_BUILD)/$(BANK)/final.odb TOP_DB=$(GRADE_1GHZ_BUILD)/$(TOP)/final.odb \
+	    BANK_SPEF=$(GRADE_1GHZ_BUILD)/$(BANK)/11_eco.spef TOP_SPEF=$(GRADE_1GHZ_BUILD)/$(TOP)/11_eco.spef \
+	    BANK_SYNTH=$(GRADE_1GHZ_BUILD)/$(BANK)/1_synth.v TOP_SYNTH=$(GRADE_1GHZ_BUILD)/$(TOP)/1_synth.v \
+	    BANK_LIB=$(GRADE_1GHZ_BUILD)/$(BANK)/$(BANK)_slow.lib \
+	    'collector_bank_RTL=$$(call rtl_sources,$(ECO_BUILD)/src/rtl/lib $(ECO_BUILD)/src/rtl/bank)' \
+	    'zorilla_rsp_RTL=$$(call rtl_sources,$(ECO_BUILD)/src/rtl/lib $(ECO_BUILD)/src/rtl/bank $(ECO_BUILD)/src/rtl/top)' \
+	    'SPARE_ENTRIES=*g_entry*.u_entry.early_ready*' own-scan own-reset own-timing own-channels own-slvt own-skew own-spares capture-hold
+
+# the grade's run record: timing by class of the routed grade, hold at the fast corner, the top's time at the bank's
+# ports, and thresholds, area and utilization of every stage, in $(GRADE_STA)/grade, beside the trial's tables
+grade_record := grade
+grade_record_stages := 4_scan 5_place 7_legal 8_cts 9_global_route final
+
+.PHONY: grade-record
+grade-record: grade-gds-top
+	rm -rf $(GRADE_STA)/$(grade_record)
+	mkdir -p $(GRADE_STA)/$(grade_record)
+	$(call grade_time,$(BANK),$(GRADE_1GHZ_BUILD),final,SS,$(grade_record)/bank_setup,$(call grade_loop,$(grade_record)/bank))
+	$(call grade_time,$(BANK),$(GRADE_1GHZ_BUILD),final,FF,$(grade_record)/bank_hold)
+	$(call grade_time,$(TOP),$(GRADE_1GHZ_BUILD),7_legal,SS,$(grade_record)/top_placed_setup)
+	$(call grade_time,$(TOP),$(GRADE_1GHZ_BUILD),final,SS,$(grade_record)/top_setup,PORT_OUT=$(GRADE_STA)/$(grade_record)/top_ports.tsv)
+	$(call grade_time,$(TOP),$(GRADE_1GHZ_BUILD),final,FF,$(grade_record)/top_hold)
+	$(call grade_budget,$(grade_record)/budget_SS,$(GRADE_1GHZ_BUILD),final,SS)
+	$(call grade_budget,$(grade_record)/budget_FF,$(GRADE_1GHZ_BUILD),final,FF)
+	$(foreach stage,$(grade_record_stages),$(call grade_census,$(BANK),$(GRADE_1GHZ_BUILD),$(stage),$(grade_record)/bank_census) &&) true
+	$(foreach stage,7_legal final,$(call grade_census,$(TOP),$(GRADE_1GHZ_BUILD),$(stage),$(grade_record)/top_census) &&) true
+	$(grade_classes) --level bank --paths "grade, routed" --run "grade, routed=$(GRADE_STA)/$(grade_record)/bank_setup.tsv" \
+	    --loop "grade, routed=$(GRADE_STA)/$(grade_record)/bank_loop.tsv" --stages "grade, routed=$(GRADE_STA)/$(grade_record)/bank_loop.rpt" \
+	    --hold "grade, routed=$(GRADE_STA)/$(grade_record)/bank_hold.tsv" --sdc constraints/$(BANK)_1ghz_func.sdc \
+	    --ports "grade=$(GRADE_STA)/$(grade_record)/bank_ports.tsv" --budget "grade=$(GRADE_STA)/$(grade_record)/budget_SS.tsv" \
+	    --census "grade=$(GRADE_STA)/$(grade_record)/bank_census.tsv" > $(GRADE_STA)/$(grade_record)/bank.rst
+	$(grade_classes) --level top --paths "grade, routed" \
+	    --run "grade, placed=$(GRADE_STA)/$(grade_record)/top_placed_setup.tsv" --run "grade, routed=$(GRADE_STA)/$(grade_record)/top_setup.tsv" \
+	    --hold "grade, routed=$(GRADE_STA)/$(grade_record)/top_hold.tsv" \
+	    --census "grade=$(GRADE_STA)/$(grade_record)/top_census.tsv" > $(GRADE_STA)/$(grade_record)/top.rst

@@ -184,23 +184,29 @@ REVB_BANK_FINAL ?= $(BUILD)/revb/$(BANK)/final.odb
 REVB_TOP_FINAL ?= $(BUILD)/revb/$(TOP)/final.odb
 ECO_BANK_FINAL ?= $(BUILD)/revb_eco/$(BANK)/final.odb
 ECO_TOP_FINAL ?= $(BUILD)/revb_eco/$(TOP)/final.odb
+GRADE_BANK_FINAL ?= $(BUILD)/grade_1ghz/$(BANK)/final.odb
+GRADE_TOP_FINAL ?= $(BUILD)/grade_1ghz/$(TOP)/final.odb
 revisions_out := $(CHECKS)/revisions
 record = IN=$(2) OUT=$(revisions_out)/$(1).txt $(CHECK_LAYOUT) -log $(revisions_out)/$(1).log scripts/revision_record.tcl > /dev/null \
 	|| (echo "FAIL revisions: cannot read $(2)"; tail -3 $(revisions_out)/$(1).log; exit 1)
 
 compare-revisions: scripts/compare_revisions.tcl scripts/revision_record.tcl scripts/pin_edges.tcl
 	rm -rf $(revisions_out)
-	mkdir -p $(revisions_out)/base $(revisions_out)/revb $(revisions_out)/revb_eco
+	mkdir -p $(revisions_out)/base $(revisions_out)/revb $(revisions_out)/revb_eco $(revisions_out)/grade_1ghz
 	@$(call record,base/$(BANK),$(BASE_BANK_FINAL))
 	@$(call record,base/$(TOP),$(BASE_TOP_FINAL))
 	@$(call record,revb/$(BANK),$(REVB_BANK_FINAL))
 	@$(call record,revb/$(TOP),$(REVB_TOP_FINAL))
 	@$(call record,revb_eco/$(BANK),$(ECO_BANK_FINAL))
 	@$(call record,revb_eco/$(TOP),$(ECO_TOP_FINAL))
+	@$(call record,grade_1ghz/$(BANK),$(GRADE_BANK_FINAL))
+	@$(call record,grade_1ghz/$(TOP),$(GRADE_TOP_FINAL))
 	@status=0; \
 	$(RUN_CHECK) $(revisions_out)/compare.log env BASE=$(revisions_out)/base REVISION=$(revisions_out)/revb BANK=$(BANK) TOP=$(TOP) \
 	    $(CHECK_LAYOUT) scripts/compare_revisions.tcl || status=1; \
 	$(RUN_CHECK) $(revisions_out)/compare_eco.log env BASE=$(revisions_out)/base REVISION=$(revisions_out)/revb_eco BANK=$(BANK) TOP=$(TOP) \
+	    $(CHECK_LAYOUT) scripts/compare_revisions.tcl || status=1; \
+	$(RUN_CHECK) $(revisions_out)/compare_grade.log env BASE=$(revisions_out)/revb_eco REVISION=$(revisions_out)/grade_1ghz BANK=$(BANK) TOP=$(TOP) \
 	    $(CHECK_LAYOUT) scripts/compare_revisions.tcl || status=1; \
 	exit $$status
 

@@ -15,8 +15,7 @@ HANDOFF ?= $(BUILD)/handoff
 RUN_CHECK ?= scripts/run_check.sh
 EXPECT_FAILURE ?= scripts/expect_failure.sh
 
-# the 1 GHz grade is written only when named, as REVISIONS="base revb revb_eco grade_1ghz", so that the default needs no grade layouts
-REVISIONS ?= base revb revb_eco
+REVISIONS ?= base revb revb_eco grade_1ghz
 
 # build folder and sign-off configuration of each revision
 base_BUILD := $(BUILD)
@@ -173,7 +172,8 @@ check-pin-order:
 compare_cases := $(CHECKS)/cases/revisions
 compare = $(MAKE) --no-print-directory -f scripts/checks.mk CHECKS=$(compare_cases)/$(1) \
 	BASE_BANK_FINAL=$(BASE_BANK_FINAL) BASE_TOP_FINAL=$(BASE_TOP_FINAL) REVB_BANK_FINAL=$(2) REVB_TOP_FINAL=$(3) \
-	ECO_BANK_FINAL=$(2) ECO_TOP_FINAL=$(3) compare-revisions
+	ECO_BANK_FINAL=$(2) ECO_TOP_FINAL=$(3) GRADE_BANK_FINAL=$(or $(4),$(BASE_BANK_FINAL)) GRADE_TOP_FINAL=$(or $(5),$(BASE_TOP_FINAL)) \
+	compare-revisions
 
 compare-cases:
 	mkdir -p $(compare_cases)
@@ -188,6 +188,12 @@ compare-cases:
 	$(EXPECT_FAILURE) $(compare_cases)/moved_sram.log "^FAIL revisions: [0-9]+ difference" \
 	    $(call compare,moved_sram,$(compare_cases)/moved_sram.odb,$(BASE_TOP_FINAL))
 	@grep -h ^difference $(compare_cases)/moved_sram/revisions/compare.log
+	$(EXPECT_FAILURE) $(compare_cases)/grade_moved_pin.log "^FAIL revisions: [0-9]+ difference" \
+	    $(call compare,grade_moved_pin,$(BASE_BANK_FINAL),$(BASE_TOP_FINAL),$(BASE_BANK_FINAL),$(compare_cases)/moved_pin.odb)
+	@grep -h ^difference $(compare_cases)/grade_moved_pin/revisions/compare_grade.log
+	$(EXPECT_FAILURE) $(compare_cases)/grade_moved_sram.log "^FAIL revisions: [0-9]+ difference" \
+	    $(call compare,grade_moved_sram,$(BASE_BANK_FINAL),$(BASE_TOP_FINAL),$(compare_cases)/moved_sram.odb,$(BASE_TOP_FINAL))
+	@grep -h ^difference $(compare_cases)/grade_moved_sram/revisions/compare_grade.log
 	$(EXPECT_FAILURE) $(compare_cases)/unreadable.log "^FAIL revisions: cannot read" \
 	    $(call compare,unreadable,$(BASE_BANK_FINAL),$(compare_cases)/missing.odb)
 	$(EXPECT_FAILURE) $(compare_cases)/pin_order.log "^FAIL pin order" \

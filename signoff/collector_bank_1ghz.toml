@@ -12,11 +12,11 @@ sdc = ["constraints/collector_bank_1ghz_func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/collector_bank_shift.sdc"]
+sdc = ["constraints/collector_bank_1ghz_shift.sdc"]
 
 [[mode]]
 name = "capture"
-sdc = ["constraints/collector_bank_capture.sdc"]
+sdc = ["constraints/collector_bank_1ghz_capture.sdc"]
 
 [[macro]]
 name = "fakeram7_64x256"
@@ -60,6 +60,17 @@ modes = ["shift", "capture"]
 input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 
+# the functional hold budgets hold in the scan modes too, where the top's registers drive and take the same ports
+[[timing.port]]
+name = ["dir_*", "upd_*", "rsp_*", "cmp_credit", "cfg_*"]
+modes = ["shift", "capture"]
+input_ns = [0.03, 4.0]
+
+[[timing.port]]
+name = ["dir_*", "cmp_*", "sts_*"]
+modes = ["shift", "capture"]
+output_ns = [-0.015, 4.0]
+
 [[timing.port]]
 name = ["*"]
 driver = "BUFx4_ASAP7_75t_R"
@@ -70,3 +81,13 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
+
+# the grade is laid out anew in the second revision's bank outline, with its SRAMs where they were; its pins may move
+[frozen]
+start = "build/revb/collector_bank/frozen_start.def"
+keep = ["outline", "placement"]
+reason = "the 1 GHz grade keeps release 1.1's bank outline and SRAM places; every other layer is new and the bank's pins may move"
+
+[[goal]]
+figure = "bench_early_data_latency_cycles"
+max = 12

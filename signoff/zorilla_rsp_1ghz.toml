@@ -81,6 +81,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
 
+# a drop-in for release 1.1's second revision: its top outline, pins and pin order
+[frozen]
+start = "build/revb_eco/zorilla_rsp/final.def"
+keep = ["outline", "pins", "pin_order"]
+reason = "the 1 GHz grade is a drop-in for release 1.1's second revision: outline, pins and pin order stay, every layer is new"
+
 # AHB-Lite inputs that the register map leaves unread
 [[allow]]
 what = "unread_input"
