@@ -31,10 +31,10 @@ proc next_element {net bit depth} {
     foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} continue
         set master [[[$iterm getInst] getMaster] getName]
-        if {![regexp {^(BUF|INV|HB)} $master]} continue
+        if {![regexp {^(BUF|INV|CKINV|HB)} $master]} continue
         set found [next_element [[[$iterm getInst] findITerm Y] getNet] $bit [expr {$depth + 1}]]
         if {$found ne {}} {
-            if {[string match INV* $master]} { lset found 2 [expr {[lindex $found 2] + 1}] }
+            if {[regexp {^(INV|CKINV)} $master]} { lset found 2 [expr {[lindex $found 2] + 1}] }
             return $found
         }
     }
