@@ -6,7 +6,7 @@ Each row gives a failing case that was shown, its severity, the fix taken into t
 Bench runs are named by their plusargs (see the verification page).
 The second revision's plan (early data completion) was reviewed in the same way, and its rows are marked so (DR-17 to DR-26, L-8 and L-9).
 The plan of release 1.1 (spare cells, and the early data enable bit as a metal-only ECO) has its own table below: E-1 to E-4 were found in the plan, and E-5 to E-10 in a review of the change as built, by a reviewer with no part in it who worked concrete cases in directed simulations of its own.
-The plan of the 1 GHz speed grade has a table of its own: G-1 to G-5 from a review of the draft plan and limits, G-6 found by running the released testbench at 1.0 ns, and G-7 to G-12 from a review of the written plan and its trial layout by a reviewer with no part in it, who timed the trial and the released layouts in sessions of its own.
+The plan of the 1 GHz speed grade has a table of its own: G-1 to G-5 from a review of the draft plan and limits, G-6 found by running the released testbench at 1.0 ns, G-7 to G-12 from a review of the written plan and its trial layout by a reviewer with no part in it, who timed the trial and the released layouts in sessions of its own, and G-13 and G-14 found by the first sign-off run of the grade's bank.
 
 .. list-table::
    :header-rows: 1
@@ -328,3 +328,13 @@ Release 1.1
      - low
      - The table gives the stages of the path that it names, with its start as the report gives it.
      - the count loop report of the grade's run record
+   * - G-13
+     - The grade's bank kept the 800 MHz scan constraints, whose inputs have no hold budget, while the functional constraints give them 30 ps and the flow repairs the functional mode alone. The first sign-off of the grade's bank missed hold in the shift and capture modes by 14.4 ps at the fast corner (``rsp_agent[2]`` into ``u_ports.response_agent[2]``, 95 endpoints).
+     - medium
+     - The grade's bank has scan constraints of its own that keep the functional hold budgets (30 ps on the functional inputs, 15 ps on the functional outputs), because the top's registers drive and take those ports on the same tree in every mode; the reset and the chain ports keep 0 ps, since they come from the top's pins. Its configuration carries the same budgets.
+     - the grade's sign-off runs, and flat timing of the grade in the scan modes at the fast corner
+   * - G-14
+     - The routed repair's removal of unneeded hold delay on port paths took out delay cells that the hold repair had made of port cells, and the first sign-off of the grade's bank found five ports meeting logic with no buffer between (``cfg_hold``, ``cmp_credit``, ``dir_valid``, ``rsp_valid``, ``upd_valid``).
+     - medium
+     - A delay cell whose input is a port's net may be swapped for a smaller one but is never taken out.
+     - the grade's sign-off runs (electrical, port buffers)

@@ -193,6 +193,32 @@ Only its floorplan stage differs: ``eco/revb/frozen_floorplan.tcl`` writes the b
 The tap command runs as in the base revision and is checked cell by cell against the frozen taps, the frozen pins are recreated from their exact shapes and locked, and a pin that the base revision lacks (the bank's ``cmp_split``) is placed on the edge of the frozen clock pin.
 ``eco/revb/frozen_start.tcl`` writes the frozen floorplan without its unplaced cells as the start of the sign-off command's frozen check.
 
+1 GHz grade
+-----------
+
+The 1 GHz grade runs the same stages on the twice-patched sources (``make grade-TARGET``, from ``flow/grade.mk``), in ``build/grade_1ghz``, with the second revision's frozen floorplan stage, the grade's constraints (``GRADE=_1ghz``) and the grade's settings (``GRADE_SETTINGS=flow/grade_1ghz.tcl``, with ``flow/grade_1ghz.mk`` beside it).
+Without those settings every stage runs as it does for the 800 MHz layouts, and the steps that they turn on stand in ``flow/grade_steps.tcl``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Grade setting
+   * - ``1_synth.v``
+     - synthesis maps to RVT and LVT alone
+   * - ``7_legal.odb``
+     - SLVT is left out of every repair but the threshold swaps; the response and pass-through ports of the top, and the chain inputs of the bank, get an LVT ``BUFx4`` port cell beside the pin, held in place, with the cell and the net to the pin left alone by later repairs
+   * - ``8_cts.odb``, ``9_global_route.odb``, ``11_eco.odb``
+     - setup repair swaps to LVT first, then to SLVT where LVT leaves a path short, and only then sizes and buffers without SLVT; hold repair pads no end that meets its margin
+   * - ``11_eco.odb``
+     - before the repairs, every delay cell between a functional input and its first registers is taken out, or swapped for a smaller one, where the hold slack behind it stays 3 ps above the routed margin of 12 ps, and the changed nets are routed and extracted again; a delay cell that the hold repair made of a port cell stays; a repair round that leaves a miss on the extracted wires is followed by another, up to three
+
+The swaps come before sizing because a swap keeps the cell's footprint, and the bank fills most of its free area after repair.
+The placement stage reads the level's own settings, so the timing-driven global placement may still swap cells to SLVT: in the grade's layout it swapped 3.1% of the bank's cells, which the later repairs brought to 1.8%. A build that barred SLVT there too met with more setup but left one bank entry 26.5 um from its free spare, beyond the spare plan's reach of 26 um, so it was not kept (runs/grade_1ghz.rst).
+A delay cell is about 2.5 times slower at the slow corner than at the fast one, so each picosecond of hold delay that a port path does not need costs it more than twice as much setup.
+The hold repair's default also pads ends that meet the margin, and on the first build that took 3,621 delay cells in the top's routed repair, most of them on the scan chains and on the response inputs, for 130 ends below the margin.
+The grade's run record gives each build's figures by class (runs/grade_1ghz.rst).
+
 Scan
 ----
 

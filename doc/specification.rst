@@ -854,6 +854,7 @@ The hold budget of a functional input is 30 ps, because the top's registers reac
 The functional outputs have a hold budget of 15 ps (design review G-11).
 At the fast corner the top's registers behind them are clocked after the mean and need the data held up to 13.8 ps longer than the hold uncertainty covers (``cmp_data``, 13.7 ps in the trial), while a budget of 0 ps would promise only the uncertainty.
 The chain ports take no hold budget, since they come from and go to the top's own pins.
+The shift and capture modes keep the same hold budgets, because the same registers of the top drive and take these ports on the same tree in every mode, while the reset, which reaches the bank from the top's pin through the reset bypass in those modes, keeps none (design review G-13).
 
 .. list-table:: Bank port budgets at 1.0 ns, outside the bank
    :header-rows: 1
