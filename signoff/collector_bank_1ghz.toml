@@ -54,17 +54,18 @@ name = ["dir_*", "cmp_*", "sts_*"]
 modes = ["func"]
 output_ns = [-0.015, 0.5]
 
+# the functional hold budgets hold in the scan modes too, where the top's registers drive and take the same
+# ports; the reset and the chain ports come from and go to the top's pins
 [[timing.port]]
 name = ["*"]
 modes = ["shift", "capture"]
-input_ns = [0.0, 4.0]
+input_ns = [0.03, 4.0]
 output_ns = [0.0, 4.0]
 
-# the functional hold budgets hold in the scan modes too, where the top's registers drive and take the same ports
 [[timing.port]]
-name = ["dir_*", "upd_*", "rsp_*", "cmp_credit", "cfg_*"]
+name = ["rst_n", "scan_in*"]
 modes = ["shift", "capture"]
-input_ns = [0.03, 4.0]
+input_ns = [0.0, 4.0]
 
 [[timing.port]]
 name = ["dir_*", "cmp_*", "sts_*"]
