@@ -55,3 +55,4 @@ fresh_release_17,all,05e67c9,make -k -j4 signoff SIGNOFF_FLAGS=--release from a 
 top_capture_record,zorilla_rsp,3815d4c,signed off,157.4,0.0,11.6,,0,,53909,,SIGNOFF PASS with --record after the capture reasons changed; layouts of fresh_release_17; runs/signoff.csv unchanged byte for byte
 revb_top_capture_record,zorilla_rsp,3815d4c+rtl.patch,signed off,143.1,0.0,11.1,,0,,54618,,SIGNOFF PASS with --record after the capture reasons changed; layouts of fresh_release_17; runs/signoff.csv unchanged byte for byte
 eco_top_capture_record,zorilla_rsp,3815d4c+rtl.patch+early_enable,signed off,143.5,0.0,11.2,,0,,54618,,SIGNOFF PASS with --record after the capture reasons changed; layouts of fresh_release_17; runs/signoff.csv unchanged byte for byte
+grade_bank_record,collector_bank,3815d4c+rtl.patch+early_enable,signed off,29.6,0.0,3.5,,0,5321.8,33006,,SIGNOFF PASS with --record at 1.0 ns (collector_bank_1ghz); build 4 of the grade in build/grade_1ghz; hold +3.5 ps in the scan modes on rst_n; IR 0.189%; 21.8 mW; frozen outline and SRAMs 0 changes

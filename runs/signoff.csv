@@ -14,6 +14,22 @@ collector_bank,setup_slack_ns,0.120584
 collector_bank,synth_cells,21986
 collector_bank,timed_endpoints,42105
 collector_bank,wire_length_um,220948
+collector_bank_1ghz,bench_completion_latency_cycles,10
+collector_bank_1ghz,bench_early_data_latency_cycles,10
+collector_bank_1ghz,bench_flits_per_cycle,1
+collector_bank_1ghz,bench_responses_per_cycle,2
+collector_bank_1ghz,cell_area_um2,5321.76
+collector_bank_1ghz,core_area_um2,10012.4
+collector_bank_1ghz,die_area_um2,10449.3
+collector_bank_1ghz,excepted_endpoints,0
+collector_bank_1ghz,exceptions,3
+collector_bank_1ghz,hold_slack_ns,0.003537
+collector_bank_1ghz,period_ns,1
+collector_bank_1ghz,power_mw,21.8071
+collector_bank_1ghz,setup_slack_ns,0.029594
+collector_bank_1ghz,synth_cells,25758
+collector_bank_1ghz,timed_endpoints,49038
+collector_bank_1ghz,wire_length_um,247612
 collector_bank_revb,bench_completion_latency_cycles,10
 collector_bank_revb,bench_early_data_latency_cycles,10
 collector_bank_revb,bench_flits_per_cycle,1
