@@ -181,6 +181,9 @@ It fails on any difference, on a database that cannot be read, and on a base rec
 ``make own-checks-revb`` runs the other checks on the second revision's databases and its patched sources: scan shift, the four-state reset check, flat timing, channels, SLVT share, skew and spares.
 The same comparison is made between the base revision and the second revision after the metal-only change of the early data enable (``build/revb_eco/``), whose other checks ``make own-checks-revb-eco`` runs on its databases and its twice-patched sources.
 The second revision's starting utilization is measured with the same script and recorded, but it is not judged against the base revision's 51%, because its outline is the base revision's and its size follows from the logic it adds.
+The 1 GHz grade's layout (``build/grade_1ghz/``) is compared with release 1.1's second revision as it ships, the layout that it must be able to replace, and ``compare-cases`` shows that comparison failing on a copy with a moved top pin and on one with a moved SRAM.
+``make own-checks-grade`` runs scan shift, the four-state reset check, flat timing, channels, SLVT share, skew, spares and the capture-mode hold report on the grade's databases and its twice-patched sources, with the grade's constraints (``GRADE=_1ghz``).
+The grade's utilization at every stage is written by ``make grade-record`` (runs/grade_1ghz.rst), not judged.
 
 Hand-off constraints
 --------------------

@@ -99,13 +99,15 @@ Targets
 The top's targets need the views of the routed bank, which ``place-top`` builds first.
 Early sign-off of the top reads views of the placed bank instead (``build/collector_bank/placed``), so that CI does not route the bank.
 ``SIGNOFF_OWN`` is empty in the flow and takes the targets of the project's own sign-off scripts (scan shift, four-state reset, flat timing, utilization, channels, SLVT share and skew).
-The project's make file sets it to the second revision's and the metal change's sign-off and the own checks of all three revisions.
+The project's make file sets it to the sign-off of the second revision, the metal change and the 1 GHz grade, and the own checks of all four.
 ``own-checks-routed`` runs the own checks on the base revision's routed databases and their extraction, named on the command line of its sub-make, and waits for all three revisions' layouts because the comparison reads them.
 ``own-checks-revb`` and ``own-checks-revb-eco`` wait for their revision's layouts and syntheses.
+``signoff-grade`` and ``own-checks-grade`` do the same for the 1 GHz grade, whose top's frozen check reads release 1.1's second revision as it ships, so they wait for that layout too.
 The own checks' make file alone has no rules for the layouts, so every target that calls it depends on what it reads, and ``make signoff`` builds every result from an empty build folder with or without ``-j``.
 A speed grade's flow takes ``GRADE=_1ghz``, which reads ``constraints/LEVEL_1ghz_func.sdc`` for synthesis and layout, and the own timing checks read the grade's constraints with the same setting.
 Both sign-off runs take eight jobs (``SIGNOFF_CORES`` and ``SIGNOFF_TOP_CORES``) on the flow's cores. The top's run reads the banks' cells too, about 160,000 in all, and took about 12 GB at twelve jobs, so a machine with less memory needs a lower ``SIGNOFF_TOP_CORES``.
 With ``-j4`` the three revisions' top runs go side by side: at four jobs each they held about 26 GB together in the parallel release run from an empty folder (runs/empty_folder_release.rst), which leaves a machine of 47 GB little room for further sign-off runs beside them.
+With the 1 GHz grade there are four top runs; a top run's memory grows with its jobs (the grade's top at eight jobs held 19 GB, 7.3 GB of it in the sign-off command's own process), so on a machine of 47 GB no other sign-off run should go beside the release command's four.
 
 Spare cells
 -----------
