@@ -1,5 +1,8 @@
 include = "signoff/zorilla_rsp_1ghz.limits.toml"
 design = "designs/zorilla_rsp_1ghz.json"
+# the constraint audit of this top, about 160,000 cells over all levels, had not finished after the
+# default 60 minutes on a machine loaded with four other top runs
+patience = 6
 
 # views of the routed bank; early sign-off in CI points this at the placed bank's
 [vars]
