@@ -1,7 +1,7 @@
 Worst paths of the signed-off levels
 ====================================
 
-The tables below are made by ``scripts/worst_paths.py`` from the timing reports of release 1.1's sign-off runs (fresh_release_1_1, a clean clone of commit c86154b whose layouts the flow of commit 2a77be6 built, runs/release_1_1.rst), one section for each of the six configurations.
+The tables below are made by ``scripts/worst_paths.py`` from the timing reports of release 1.1's sign-off runs (fresh_release_1_1, a clean clone of commit c86154b whose layouts the flow of commit 2a77be6 built, runs/release_1_1.rst), one section for each of the six configurations, and from the 1 GHz grade's record runs (grade_bank_record, grade_top_record, runs/grade_1ghz.rst) for its two.
 Each gives the five worst setup paths at the slow corner and the five worst hold paths at the fast corner of one mode, with extracted parasitics and the sign-off command's derates.
 Cells count the data path from the launching register or port to the capturing one, clock buffers left out.
 Paths that touch an SRAM rest on the kit's typical-only SRAM view and are estimates.
@@ -37,6 +37,14 @@ The count loop's line of each bank (``--loop``) is its worst endpoint among the 
    * - ``zorilla_rsp_revb_eco``
      - +143.5 ps
      - +14.4 ps
+     - in the banks
+   * - ``collector_bank_1ghz``, at 1.0 ns
+     - +29.6 ps
+     - +11.9 ps
+     - +73.3 ps
+   * - ``zorilla_rsp_1ghz``, at 1.0 ns
+     - +20.3 ps
+     - +11.5 ps
      - in the banks
 
 collector_bank
@@ -1318,3 +1326,427 @@ Its new worst func hold path is ``hwdata[4]`` into the spare register that holds
      - ``u_ahb.access_write_data[0]$_DFFE_PP_``
      - 3
      - port to registers (hclk)
+
+collector_bank, 1 GHz grade
+---------------------------
+
+At 1.0 ns the worst setup path is the chain input ``scan_in[0]`` to its first register in the functional mode, through its port cell and the hold repair's delay cells, and the worst inside the bank runs from an entry's data-sent flag through completion select into another entry's chain wait.
+The count loop meets with room, at the second count's zero test into the early-data ready bit:
+
+Count loop, func, slow corner: +73.3 ps, from ``u_tracker.g_entry[22].u_entry.valid$_SDFF_PP0_/QN`` to ``u_tracker.g_entry[22].u_entry.early_ready$_SDFF_PP0_/D``.
+
+The worst hold path of the scan modes is ``rst_n`` into ``bank_rst_n`` (+3.5 ps), which the flow, repairing the functional mode with the reset's budget of 30 ps, leaves with no padding.
+
+.. list-table:: func, setup at the slow corner
+   :header-rows: 1
+
+   * - Slack (ps)
+     - Start
+     - End
+     - Cells
+     - Unit
+   * - +29.6
+     - ``scan_in[0]``
+     - ``u_tracker.g_entry[21].u_entry.tag[29]$_DFF_P_``
+     - 4
+     - port to tracker and count loop
+   * - +53.8
+     - ``u_tracker.g_entry[10].u_entry.data_sent$_SDFF_PP0_``
+     - ``u_tracker.g_entry[0].u_entry.chain_wait$_SDFF_PP0_``
+     - 26
+     - tracker and count loop
+   * - +56.6
+     - ``u_tracker.g_entry[10].u_entry.data_sent$_SDFF_PP0_``
+     - ``u_tracker.g_entry[2].u_entry.chain_wait$_SDFF_PP0_``
+     - 25
+     - tracker and count loop
+   * - +57.1
+     - ``u_tracker.g_entry[13].u_entry.early_ready$_SDFF_PP0_``
+     - ``u_select.slot_header[21]$_DFFE_PP_``
+     - 22
+     - tracker and count loop to completion select
+   * - +58.6
+     - ``u_tracker.g_entry[10].u_entry.data_sent$_SDFF_PP0_``
+     - ``u_tracker.g_entry[8].u_entry.chain_wait$_SDFF_PP0_``
+     - 25
+     - tracker and count loop
+
+.. list-table:: func, hold at the fast corner
+   :header-rows: 1
+
+   * - Slack (ps)
+     - Start
+     - End
+     - Cells
+     - Unit
+   * - +11.9
+     - ``u_data_store.held_beat[201]$_DFF_P_``
+     - ``u_data_store.u_sram1.u_macro``
+     - 4
+     - data store
+   * - +12.0
+     - ``u_data_store.held_beat[186]$_DFF_P_``
+     - ``u_data_store.u_sram1.u_macro``
+     - 4
+     - data store
+   * - +12.1
+     - ``u_tracker.g_entry[7].u_entry.tag[42]$_DFF_P_``
+     - ``u_tracker.g_entry[0].u_entry.tag[42]$_DFF_P_``
+     - 3
+     - tracker and count loop
+   * - +12.2
+     - ``u_data_store.held_beat[139]$_DFF_P_``
+     - ``u_data_store.u_sram1.u_macro``
+     - 4
+     - data store
+   * - +12.2
+     - ``u_ports.beat_data[186]$_DFF_P_``
+     - ``u_tracker.g_entry[31].u_entry.other_count[3]$_SDFF_PP0_``
+     - 3
+     - bank port registers to tracker and count loop
+
+.. list-table:: shift, setup at the slow corner
+   :header-rows: 1
+
+   * - Slack (ps)
+     - Start
+     - End
+     - Cells
+     - Unit
+   * - +5564.5
+     - ``rsp_data_kind``
+     - ``u_ports.u_beat_gate.u_icg``
+     - 3
+     - port to bank port registers
+   * - +5643.7
+     - ``rsp_data_kind``
+     - ``u_ports.beat_present$_SDFF_PP0_``
+     - 3
+     - port to bank port registers
+   * - +5650.2
+     - ``u_data_store.line_high[123]$_DFF_P_``
+     - ``cmp_data[379]``
+     - 3
+     - data store to port
+   * - +5656.5
+     - ``u_data_store.line_high[119]$_DFF_P_``
+     - ``cmp_data[375]``
+     - 3
+     - data store to port
+   * - +5656.7
+     - ``u_data_store.line_high[110]$_DFF_P_``
+     - ``cmp_data[366]``
+     - 3
+     - data store to port
+
+.. list-table:: shift, hold at the fast corner
+   :header-rows: 1
+
+   * - Slack (ps)
+     - Start
+     - End
+     - Cells
+     - Unit
+   * - +3.5
+     - ``rst_n``
+     - ``bank_rst_n$_DFF_P_``
+     - 3
+     - port
+   * - +11.9
+     - ``u_data_store.held_beat[201]$_DFF_P_``
+     - ``u_data_store.u_sram1.u_macro``
+     - 4
+     - data store
+   * - +12.0
+     - ``u_data_store.held_beat[186]$_DFF_P_``
+     - ``u_data_store.u_sram1.u_macro``
+     - 4
+     - data store
+   * - +12.1
+     - ``u_tracker.g_entry[7].u_entry.tag[42]$_DFF_P_``
+     - ``u_tracker.g_entry[0].u_entry.tag[42]$_DFF_P_``
+     - 3
+     - tracker and count loop
+   * - +12.2
+     - ``u_data_store.held_beat[139]$_DFF_P_``
+     - ``u_data_store.u_sram1.u_macro``
+     - 4
+     - data store
+
+.. list-table:: capture, setup at the slow corner
+   :header-rows: 1
+
+   * - Slack (ps)
+     - Start
+     - End
+     - Cells
+     - Unit
+   * - +5564.5
+     - ``rsp_data_kind``
+     - ``u_ports.u_beat_gate.u_icg``
+     - 3
+     - port to bank port registers
+   * - +5643.7
+     - ``rsp_data_kind``
+     - ``u_ports.beat_present$_SDFF_PP0_``
+     - 3
+     - port to bank port registers
+   * - +5650.2
+     - ``u_data_store.line_high[123]$_DFF_P_``
+     - ``cmp_data[379]``
+     - 3
+     - data store to port
+   * - +5656.5
+     - ``u_data_store.line_high[119]$_DFF_P_``
+     - ``cmp_data[375]``
+     - 3
+     - data store to port
+   * - +5656.7
+     - ``u_data_store.line_high[110]$_DFF_P_``
+     - ``cmp_data[366]``
+     - 3
+     - data store to port
+
+.. list-table:: capture, hold at the fast corner
+   :header-rows: 1
+
+   * - Slack (ps)
+     - Start
+     - End
+     - Cells
+     - Unit
+   * - +3.5
+     - ``rst_n``
+     - ``bank_rst_n$_DFF_P_``
+     - 3
+     - port
+   * - +11.9
+     - ``u_data_store.held_beat[201]$_DFF_P_``
+     - ``u_data_store.u_sram1.u_macro``
+     - 4
+     - data store
+   * - +12.0
+     - ``u_data_store.held_beat[186]$_DFF_P_``
+     - ``u_data_store.u_sram1.u_macro``
+     - 4
+     - data store
+   * - +12.1
+     - ``u_tracker.g_entry[7].u_entry.tag[42]$_DFF_P_``
+     - ``u_tracker.g_entry[0].u_entry.tag[42]$_DFF_P_``
+     - 3
+     - tracker and count loop
+   * - +12.2
+     - ``u_data_store.held_beat[139]$_DFF_P_``
+     - ``u_data_store.u_sram1.u_macro``
+     - 4
+     - data store
+
+zorilla_rsp, 1 GHz grade
+------------------------
+
+At 1.0 ns the worst setup paths are the pass-through inputs into the first stage (+20.3 ps), with no logic between the port cell and the register, only the hold delay that the routed repair left them; the response inputs, which failed in the first build, are no longer among the worst.
+The worst hold paths in every mode are a directory input into its port register and short links from the crossbar and the response ingress into the packer (+11.5 ps), where the flow's routed repair, on its own extraction, had left the level at +12.3 ps.
+
+.. list-table:: func, setup at the slow corner
+   :header-rows: 1
+
+   * - Slack (ps)
+     - Start
+     - End
+     - Cells
+     - Unit
+   * - +20.3
+     - ``pass_in[114]``
+     - ``u_pass.first_stage[114]$_DFF_P_``
+     - 5
+     - port to pass-through
+   * - +20.4
+     - ``pass_in[541]``
+     - ``u_pass.first_stage[541]$_DFF_P_``
+     - 4
+     - port to pass-through
+   * - +20.9
+     - ``pass_in[10]``
+     - ``u_pass.first_stage[10]$_DFF_P_``
+     - 5
+     - port to pass-through
+   * - +20.9
+     - ``pass_in[256]``
+     - ``u_pass.first_stage[256]$_DFF_P_``
+     - 4
+     - port to pass-through
+   * - +21.5
+     - ``pass_in[179]``
+     - ``u_pass.first_stage[179]$_DFF_P_``
+     - 5
+     - port to pass-through
+
+.. list-table:: func, hold at the fast corner
+   :header-rows: 1
+
+   * - Slack (ps)
+     - Start
+     - End
+     - Cells
+     - Unit
+   * - +11.5
+     - ``dir_addr[13]``
+     - ``u_directory.request[39]$_DFF_P_``
+     - 3
+     - port to directory ingress
+   * - +11.5
+     - ``u_crossbar.bank_beat_data[155]$_DFF_P_``
+     - ``u_packer.g_input[0].u_input.second[217]$_DFF_P_``
+     - 2
+     - response crossbar to completion packer
+   * - +11.5
+     - ``u_response0.arrived_data[4]$_DFF_P_``
+     - ``u_response0.g_entry[0].stored[47]$_DFF_P_``
+     - 2
+     - response ingress
+   * - +11.6
+     - ``u_crossbar.bank_beat_data[222]$_DFF_P_``
+     - ``u_packer.g_input[0].u_input.second[63]$_DFF_P_``
+     - 2
+     - response crossbar to completion packer
+   * - +11.6
+     - ``u_response0.arrived_header[8]$_DFF_P_``
+     - ``u_response0.g_entry[3].stored[234]$_DFF_P_``
+     - 2
+     - response ingress
+
+.. list-table:: shift, setup at the slow corner
+   :header-rows: 1
+
+   * - Slack (ps)
+     - Start
+     - End
+     - Cells
+     - Unit
+   * - +368.9
+     - ``u_ahb.access_index[1]$_DFFE_PP_``
+     - ``u_core_registers.completions[24]$_SDFF_PP0_``
+     - 9
+     - registers (hclk) to registers (clk)
+   * - +371.6
+     - ``u_ahb.access_index[1]$_DFFE_PP_``
+     - ``u_core_registers.completions[17]$_SDFF_PP0_``
+     - 9
+     - registers (hclk) to registers (clk)
+   * - +381.4
+     - ``u_ahb.access_index[1]$_DFFE_PP_``
+     - ``u_core_registers.completions[23]$_SDFF_PP0_``
+     - 9
+     - registers (hclk) to registers (clk)
+   * - +381.6
+     - ``u_ahb.access_index[1]$_DFFE_PP_``
+     - ``u_core_registers.completions[26]$_SDFF_PP0_``
+     - 9
+     - registers (hclk) to registers (clk)
+   * - +382.0
+     - ``u_ahb.access_index[1]$_DFFE_PP_``
+     - ``u_core_registers.completions[19]$_SDFF_PP0_``
+     - 9
+     - registers (hclk) to registers (clk)
+
+.. list-table:: shift, hold at the fast corner
+   :header-rows: 1
+
+   * - Slack (ps)
+     - Start
+     - End
+     - Cells
+     - Unit
+   * - +11.5
+     - ``dir_addr[13]``
+     - ``u_directory.request[39]$_DFF_P_``
+     - 3
+     - port to directory ingress
+   * - +11.5
+     - ``u_crossbar.bank_beat_data[155]$_DFF_P_``
+     - ``u_packer.g_input[0].u_input.second[217]$_DFF_P_``
+     - 2
+     - response crossbar to completion packer
+   * - +11.5
+     - ``u_response0.arrived_data[4]$_DFF_P_``
+     - ``u_response0.g_entry[0].stored[47]$_DFF_P_``
+     - 2
+     - response ingress
+   * - +11.6
+     - ``u_crossbar.bank_beat_data[222]$_DFF_P_``
+     - ``u_packer.g_input[0].u_input.second[63]$_DFF_P_``
+     - 2
+     - response crossbar to completion packer
+   * - +11.6
+     - ``u_response0.arrived_header[8]$_DFF_P_``
+     - ``u_response0.g_entry[3].stored[234]$_DFF_P_``
+     - 2
+     - response ingress
+
+.. list-table:: capture, setup at the slow corner
+   :header-rows: 1
+
+   * - Slack (ps)
+     - Start
+     - End
+     - Cells
+     - Unit
+   * - +368.9
+     - ``u_ahb.access_index[1]$_DFFE_PP_``
+     - ``u_core_registers.completions[24]$_SDFF_PP0_``
+     - 9
+     - registers (hclk) to registers (clk)
+   * - +371.6
+     - ``u_ahb.access_index[1]$_DFFE_PP_``
+     - ``u_core_registers.completions[17]$_SDFF_PP0_``
+     - 9
+     - registers (hclk) to registers (clk)
+   * - +381.4
+     - ``u_ahb.access_index[1]$_DFFE_PP_``
+     - ``u_core_registers.completions[23]$_SDFF_PP0_``
+     - 9
+     - registers (hclk) to registers (clk)
+   * - +381.6
+     - ``u_ahb.access_index[1]$_DFFE_PP_``
+     - ``u_core_registers.completions[26]$_SDFF_PP0_``
+     - 9
+     - registers (hclk) to registers (clk)
+   * - +382.0
+     - ``u_ahb.access_index[1]$_DFFE_PP_``
+     - ``u_core_registers.completions[19]$_SDFF_PP0_``
+     - 9
+     - registers (hclk) to registers (clk)
+
+.. list-table:: capture, hold at the fast corner
+   :header-rows: 1
+
+   * - Slack (ps)
+     - Start
+     - End
+     - Cells
+     - Unit
+   * - +11.5
+     - ``dir_addr[13]``
+     - ``u_directory.request[39]$_DFF_P_``
+     - 3
+     - port to directory ingress
+   * - +11.5
+     - ``u_crossbar.bank_beat_data[155]$_DFF_P_``
+     - ``u_packer.g_input[0].u_input.second[217]$_DFF_P_``
+     - 2
+     - response crossbar to completion packer
+   * - +11.5
+     - ``u_response0.arrived_data[4]$_DFF_P_``
+     - ``u_response0.g_entry[0].stored[47]$_DFF_P_``
+     - 2
+     - response ingress
+   * - +11.6
+     - ``u_crossbar.bank_beat_data[222]$_DFF_P_``
+     - ``u_packer.g_input[0].u_input.second[63]$_DFF_P_``
+     - 2
+     - response crossbar to completion packer
+   * - +11.6
+     - ``u_response0.arrived_header[8]$_DFF_P_``
+     - ``u_response0.g_entry[3].stored[234]$_DFF_P_``
+     - 2
+     - response ingress
