@@ -56,3 +56,7 @@ top_capture_record,zorilla_rsp,3815d4c,signed off,157.4,0.0,11.6,,0,,53909,,SIGN
 revb_top_capture_record,zorilla_rsp,3815d4c+rtl.patch,signed off,143.1,0.0,11.1,,0,,54618,,SIGNOFF PASS with --record after the capture reasons changed; layouts of fresh_release_17; runs/signoff.csv unchanged byte for byte
 eco_top_capture_record,zorilla_rsp,3815d4c+rtl.patch+early_enable,signed off,143.5,0.0,11.2,,0,,54618,,SIGNOFF PASS with --record after the capture reasons changed; layouts of fresh_release_17; runs/signoff.csv unchanged byte for byte
 grade_bank_record,collector_bank,3815d4c+rtl.patch+early_enable,signed off,29.6,0.0,3.5,,0,5321.8,33006,,SIGNOFF PASS with --record at 1.0 ns (collector_bank_1ghz); build 4 of the grade in build/grade_1ghz; hold +3.5 ps in the scan modes on rst_n; IR 0.189%; 21.8 mW; frozen outline and SRAMs 0 changes
+grade_top_timeout,zorilla_rsp,3815d4c+rtl.patch+early_enable,failed,20.3,0.0,11.5,,0,7729.0,53241,,SIGNOFF FAIL at 1.0 ns (zorilla_rsp_1ghz --record at 8 jobs beside four other top runs): the constraint audit had not finished after 60 minutes so clocks sdc constrained and exceptions could not run; the other 26 checks passed; nothing recorded
+grade_top_record,zorilla_rsp,3815d4c+rtl.patch+early_enable,signed off,20.3,0.0,11.5,,0,7729.0,53241,,SIGNOFF PASS with --record at 1.0 ns (zorilla_rsp_1ghz; patience 6; 4 jobs); build 4 of the grade; IR 1.36% VDD 1.51% VSS; 126.7 mW; frozen outline pins and pin order against release 1.1's second revision 0 changes; 132607 cells over all levels
+ci_12,,9efa5ba,ci passed,,,,,,,,,.ci/run on a fresh clone with an empty home on a loaded machine: passed in 1373 s
+release_12,,a49c52e,7 of 8 signed off,,,,,,,,,make -k -j4 signoff SIGNOFF_FLAGS=--release from an empty folder in a clean clone (brought forward to 9efa5ba for the grade bank's records): SIGNOFF PASS with the release bars on the six 800 MHz configurations and collector_bank_1ghz; the grade top's run was stopped (no record yet); every own check and the three comparisons passed; exit 2 after 13579 s; all eight layouts rebuilt byte for byte

@@ -78,6 +78,23 @@ zorilla_rsp,setup_slack_ns,0.157369
 zorilla_rsp,synth_cells,29836
 zorilla_rsp,timed_endpoints,78571
 zorilla_rsp,wire_length_um,941508
+zorilla_rsp_1ghz,bench_completion_latency_cycles,10
+zorilla_rsp_1ghz,bench_early_data_latency_cycles,10
+zorilla_rsp_1ghz,bench_flits_per_cycle,1
+zorilla_rsp_1ghz,bench_responses_per_cycle,2
+zorilla_rsp_1ghz,cell_area_um2,7729
+zorilla_rsp_1ghz,core_area_um2,75949.4
+zorilla_rsp_1ghz,die_area_um2,77169.6
+zorilla_rsp_1ghz,excepted_endpoints,1026
+zorilla_rsp_1ghz,exceptions,24
+zorilla_rsp_1ghz,hold_slack_ns,0.011507
+zorilla_rsp_1ghz,max_delays_ns,1
+zorilla_rsp_1ghz,period_ns,1
+zorilla_rsp_1ghz,power_mw,126.714
+zorilla_rsp_1ghz,setup_slack_ns,0.020341
+zorilla_rsp_1ghz,synth_cells,29621
+zorilla_rsp_1ghz,timed_endpoints,78643
+zorilla_rsp_1ghz,wire_length_um,978385
 zorilla_rsp_revb,bench_completion_latency_cycles,10
 zorilla_rsp_revb,bench_early_data_latency_cycles,10
 zorilla_rsp_revb,bench_flits_per_cycle,1
