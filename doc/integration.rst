@@ -8,9 +8,9 @@ This page lists what the integrator must provide around the block and what the b
 Hand-off views
 --------------
 
-Both revisions are handed off as the views that ``make handoff`` writes from each revision's final, signed-off databases, one folder for each revision and level: ``build/handoff/REVISION/LEVEL/``, with ``base``, ``revb`` or ``revb_eco`` as the revision.
+Both revisions and the 1 GHz grade are handed off as the views that ``make handoff`` writes from each one's final, signed-off databases, one folder for each revision and level: ``build/handoff/REVISION/LEVEL/``, with ``base``, ``revb``, ``revb_eco`` or ``grade_1ghz`` as the revision.
 The target builds no database, so it stops at a level whose final database or GDS is missing, and ``make handoff REVISIONS=base`` writes the base revision alone.
-The 1 GHz grade (``grade_1ghz``, from ``build/grade_1ghz/`` and its own sign-off configurations) is left out of the default list and is written only when named, as in ``make handoff REVISIONS="base revb revb_eco grade_1ghz"``.
+The grade's views come from ``build/grade_1ghz/`` and its own sign-off configurations.
 The bank is written first, because the top's timing views are made with the bank's of the same revision.
 The timing and drop reports are copied from the level's sign-off run (``build/signoff/NAME``), so the sign-off command must have run on that revision and level first.
 Nothing under ``build/handoff`` is committed.
@@ -225,3 +225,39 @@ The changed layouts (``build/revb_eco/``) are the second revision's hand-off, an
 The views in ``build/handoff/revb/`` are those of the layouts before the change, on which only the base layers of the hand-off are made, and early data there is always on.
 They are kept for that comparison and must not be used for the chip, and neither must the second revision's views of release 1.0, which also have no enable bit and read the same ID.
 At the top's ports the change adds only the use of ``hwdata[4]`` and CONTROL bit 4; the top's pins, outline and bank places stay.
+
+1 GHz grade
+-----------
+
+The 1 GHz grade is the second revision as it ships, synthesized and laid out anew for a 1.0 ns core clock at the slow corner, as a drop-in for a later stepping with every layer new.
+It is handed off as ``grade_1ghz`` (``build/handoff/grade_1ghz/LEVEL/``), with the same views as the other revisions.
+Its footprint, pins with their shapes, layers and order, bank places, flit-buffer SRAMs, port delays in ps, scan chains and supply pins are those of release 1.1's second revision, so ``views/zorilla_rsp_pins.csv`` serves it too, and ``make compare-revisions`` compares its top pins, outline, bank places and SRAM placement with release 1.1's second revision.
+
+.. list-table:: What differs from release 1.1's second revision
+   :header-rows: 1
+
+   * - Item
+     - Second revision, 800 MHz
+     - 1 GHz grade
+   * - ``clk``
+     - 1.25 ns
+     - 1.0 ns; ``hclk`` stays at 5.0 ns and the scan clocks at 10 ns
+   * - Timing views
+     - ``zorilla_rsp_*.lib`` of release 1.1
+     - ``zorilla_rsp_*.lib`` of the grade, written from its own layout; every cell, wire and arc is new
+   * - Power in the testbench's workload
+     - 99.6 mW at the top with four banks of 17.6 mW
+     - 126.7 mW at the top with four banks of 21.8 mW, each SRAM taken at 3.75 mW
+   * - Static drop shares
+     - 1.5% in each bank and 1.5% at the top
+     - 0.5% in each bank and 2.5% at the top, 3% in all as before
+   * - Core cycles from a CONTROL write's address phase to its action
+     - 10 to 11
+     - 12 to 13
+   * - ID
+     - 0x5A52_0002
+     - 0x5A52_0002
+
+A CONTROL write acts at the third rising edge of ``clk`` after its request leaves the AHB side, which is two ``hclk`` edges after the transfer's address phase, at either clock.
+Two ``hclk`` cycles hold eight core cycles at 800 MHz and ten at 1 GHz, so counted in core cycles the write acts two cycles later in the grade, and 0.5 to 0.75 ns sooner.
+Every behaviour that the interface page counts in ``clk`` edges (resets, credits, latencies) is the same number of edges in the grade, and every one counted in ``hclk`` edges is the same number of those.

@@ -935,6 +935,14 @@ It does not reach the thinnest header paths, because ``rsp0_header[15]`` (+3.6 p
 It does not fit its new cycle either, because the decode with its fan-out buffer takes 85.9 ps (``rsp1_header[1]``) to 116.6 ps (``rsp0_header[3]``) in LVT and SLVT cells, while the worst path from ``arrived_select`` into the response queue and the crossbar has 60.6 ps.
 The response headers are therefore treated like the other port paths, by the port cells and the bound on hold delay above.
 
+Result
+~~~~~~
+
+The plan's changes are built into the grade's flow settings, and the fourth build, whose placement stage still lets the timing-driven placer swap cells to SLVT, is the grade's layout (runs/grade_1ghz.rst, The grade's layout).
+Both grade configurations pass sign-off with the locked limits: the bank with +29.6 ps of setup and +3.5 ps of hold (on the reset input in the scan modes), and the top with +20.3 ps of setup and +11.5 ps of hold.
+The bank's share of the static drop is met with 0.19%, the top's with 1.51% (VSS), and the block takes 126.7 mW in the testbench's workload, against the 124.1 mW scaled from the 800 MHz runs above.
+The bank's utilization goes from 60.3% in the synthesized netlist to 77.1% after the routed repair, in the specification's measure.
+
 Status
 ------
 

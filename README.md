@@ -13,8 +13,11 @@ The second revision adds early data completion (the data completion leaves as so
 From release 1.1 every layout carries spare cells, and the second revision ships with CONTROL bit 4, which enables early data and is 0 after every reset, made as a metal-only change from those spares on its routed layouts (eco/early_enable/).
 With the bit clear the second revision behaves at its ports as the base revision, except that ID reads 0x5A52_0002.
 The second revision depends on a link ordering rule that awaits approval; without it the base revision ships.
+The 1 GHz grade is the second revision as it ships, synthesized and laid out anew at a 1.0 ns core clock as a drop-in for a later stepping: release 1.1's top outline, pins and pin order, bank places and SRAMs, with every layer new (flow/grade_1ghz.tcl, runs/grade_1ghz.rst).
 
 ## Targets and results
+
+**Release 1.2 (the 800 MHz configurations and the 1 GHz grade) is not complete.** Both grade configurations pass sign-off with `--record` at 1.0 ns (grade_bank_record, grade_top_record), and in a clean clone of commit a49c52e with no build folder and an empty home the release command `make -k -j4 signoff SIGNOFF_FLAGS=--release SIGNOFF_CORES=4 SIGNOFF_TOP_CORES=4 PINNED="taskset -c 0-11" CHECK_CORES=12-14` rebuilt all eight layouts byte for byte and gave SIGNOFF PASS with the release bars on seven of the eight configurations, with every own check and all three comparisons passing; the grade's top run was stopped in it, because its figures were not yet recorded, so the release command has not yet passed all eight (release_12, runs/release_1_2.rst).
 
 **Release 1.1 is commit c86154b.** In a clean clone of it, `make -k -j4 signoff SIGNOFF_FLAGS=--release` gave SIGNOFF PASS with the release bars on all six configurations (both revisions at both levels with spares, and the second revision after the metal-only change), and every own check and both comparisons with the base revision passed (fresh_release_1_1, runs/release_1_1.rst). Later commits leave the 800 MHz layouts as they were: they fix make's dependencies, make the testbench hold at any clock ratio, state the scan capture procedure in the constraints' reasons, and add the 1 GHz grade's configurations and plan.
 Release 1.1's run showed sign-off on layouts that an earlier command had built, not the parallel command building from an empty folder, which stopped after the base bank on two faults in make's dependencies (runs/release_1_1.rst). Since commit fa54d12 every target creates what it writes into and depends on what it reads: in a clean clone of commit 05e67c9 with no build folder and an empty home, `make -k -j4 signoff SIGNOFF_FLAGS=--release SIGNOFF_CORES=4 SIGNOFF_TOP_CORES=4` built all six layouts, gave SIGNOFF PASS with the release bars on all six configurations with every figure equal to release 1.1's records, and passed every own check and both comparisons, exit 0 after 2 hours 28 minutes on 15 cores (fresh_release_17, runs/empty_folder_release.rst).
@@ -23,34 +26,35 @@ Release 1.0 (commit cad8611, tag `release-1.0`) keeps its tag, which this releas
 The base revision's RTL is that of commit 3815d4c, the second revision's adds eco/revb/rtl.patch, and the second revision as it ships adds eco/early_enable/rtl.patch.
 Figures come from the sign-off runs named in the last column (runs/runs.csv, runs/release_1_1.rst) and the project's own checks, on the layouts that the flow of commit 2a77be6 builds; a clean clone of that commit rebuilt all six layouts byte for byte.
 The parallel release run of commit 05e67c9 (fresh_release_17) and the tops' record runs on its layouts after the capture reasons changed (top_capture_record, revb_top_capture_record, eco_top_capture_record) gave every figure of the table again, unchanged (runs/empty_folder_release.rst).
+The 1 GHz grade's columns come from its record runs (grade_bank_record, grade_top_record) on build 4 of the grade, which the flow of commit b07bdd2 builds (later commits change no layout), and from its own checks on the same databases (runs/grade_1ghz.rst); the grade's limits are the locked 1 GHz limits, with its own IR shares.
 Figures on paths through an SRAM rest on the kit's typical-only SRAM view and are estimates.
 
-| Target | Limit | Base: collector_bank | Base: zorilla_rsp | Second revision as shipped: collector_bank | Second revision as shipped: zorilla_rsp | Runs |
-|---|---|---|---|---|---|---|
-| Setup slack, every mode, slow corner | at least 0 at 1.25 ns | +120.6 ps | +157.4 ps | +55.2 ps | +143.5 ps | spares_bank_record, spares_top_record, eco_bank_record, eco_top_record |
-| Hold slack, every mode, fast corner | at least 0 | +15.3 ps | +11.6 ps | +10.7 ps | +11.2 ps | the same |
-| Static IR drop per rail | 1.5% per level | 0.15%, 0.16% | 1.05% VDD, 1.16% VSS | 0.14%, 0.16% | 1.10% VDD, 1.22% VSS | the same |
-| Clock slew at the typical corner, skew, port-register skew | 60 ps, 30 ps | 36.1, 14.1, 5.6 ps | 36.3, 17.2, 9.0 ps | 37.2, 23.4, 6.8 ps | 37.3, 16.4, 9.1 ps | the same |
-| Slew, capacitance and fanout; DRC and LVS (no class beyond a stock block's) | Liberty and constraints | pass | pass | pass | pass | the same |
-| Die area (outline frozen at RTL freeze) | 10,450 and 77,170 um2 | 10,449 um2 | 77,170 um2 | 10,449 um2 | 77,170 um2 | the same |
-| Frozen outline, top pins and order, macro and tap placement | unchanged | | | pass (second revision before the change) | pass | spares_revb_bank_record, spares_revb_top_record; `make compare-revisions` |
-| Metal-only change: base layers, outline (and top pins and order) | unchanged | | | 0 cells added, moved, removed or resized; 796 nets rerouted (134 touched) | 0 cells added, moved, removed or resized; 45 nets rerouted (43 touched) | eco_bank_record, eco_top_record |
-| Equivalence of the changed layout and the patched RTL's synthesis | proved | | | pass | pass | the same |
-| Spare cells: share of cells, reach of a whole group, tracker entries matched | 1% to 2%; 26 and 45 um; all 48 | 1.53%, 23.9 um, 48 | 1.70%, 41.5 um | 1.31%, 24.1 um, 48 (before the change) | 1.68%, 41.5 um (before the change) | own spare check |
-| Responses per cycle | at least 1.98 | 2.000 | 2.000 | 2.000 | 2.000 | testbench workload run |
-| Flits per cycle, also after a credit gap | at least 0.99 | 1.000 | 1.000 | 1.000 | 1.000 | testbench workload and nocredit runs |
-| Completion latency | at most 12 cycles | 10 | 10 | 10 | 10 | testbench workload run |
-| Early data latency, CONTROL bit 4 set | at most 12 cycles | | | 10 | 10 | testbench workload run |
-| Coverage, lines and branches | 90% | 100%, 98.1% | 100%, 99.5% | 100%, 98.3% | 100%, 99.5% | sign-off runs |
-| Mutants caught, general and control | 85% of 30 and 70% of 20 | 30, 19 | 30, 19 | 30, 19 | 30, 19 | sign-off runs |
-| SLVT share | at most 25% of cells | 0.3% | 0.6% | 0.5% | 0.0% | own checks, final databases |
-| Partition starting utilization | 51% (second revision: about 55% expected) | 50.8% | | 60.1%, measured, not a limit | | own utilization script |
-| Channels between banks | at most 12 um | | 11.958 um | | 11.958 um | own check |
-| Flat timing across the levels, every mode, both corners | at least 0 | | setup +108.7 ps, hold +11.4 ps | | setup +37.6 ps, hold +1.8 ps (shift, fast) | own check, final databases |
-| Clock skew across the levels, slow and fast corner | 30 ps | | 15.7, 6.6 ps | | 25.2, 14.7 ps | own check |
-| Count loop slack, func, slow corner | at least 0 (62.5 ps kept for the second count) | +181.9 ps | | +61.8 ps (at ``early_ready``, behind its spare gate) | | `scripts/worst_paths.py --loop` on the sign-off runs |
-| Size | about 22,000 and 16,000 cells (estimates) | 21,986 synthesized, 29,732 placed | 29,836 synthesized, 117,734 over all levels | 25,874 synthesized, 34,688 placed | 29,885 synthesized, 133,335 over all levels | sign-off runs |
-| Power in the workload run | none | 16.8 mW | 97.0 mW | 17.6 mW | 99.6 mW | sign-off runs |
+| Target | Limit | Base: collector_bank | Base: zorilla_rsp | Second revision as shipped: collector_bank | Second revision as shipped: zorilla_rsp | 1 GHz grade: collector_bank | 1 GHz grade: zorilla_rsp | Runs |
+|---|---|---|---|---|---| --- | --- |---|
+| Setup slack, every mode, slow corner | at least 0 at 1.25 ns (grade: 1.0 ns) | +120.6 ps | +157.4 ps | +55.2 ps | +143.5 ps | +29.6 ps | +20.3 ps | spares_bank_record, spares_top_record, eco_bank_record, eco_top_record, grade_bank_record, grade_top_record |
+| Hold slack, every mode, fast corner | at least 0 | +15.3 ps | +11.6 ps | +10.7 ps | +11.2 ps | +3.5 ps (scan modes; functional +11.9 ps) | +11.5 ps | the same |
+| Static IR drop per rail | 1.5% per level (grade: 0.5% bank, 2.5% top) | 0.15%, 0.16% | 1.05% VDD, 1.16% VSS | 0.14%, 0.16% | 1.10% VDD, 1.22% VSS | 0.17%, 0.19% | 1.36% VDD, 1.51% VSS | the same |
+| Clock slew at the typical corner, skew, port-register skew | 60 ps, 30 ps | 36.1, 14.1, 5.6 ps | 36.3, 17.2, 9.0 ps | 37.2, 23.4, 6.8 ps | 37.3, 16.4, 9.1 ps | 36.1, 22.1, 9.6 ps | 35.9, 18.0, 11.2 ps | the same |
+| Slew, capacitance and fanout; DRC and LVS (no class beyond a stock block's) | Liberty and constraints | pass | pass | pass | pass | pass | pass | the same |
+| Die area (outline frozen at RTL freeze) | 10,450 and 77,170 um2 | 10,449 um2 | 77,170 um2 | 10,449 um2 | 77,170 um2 | 10,449 um2 | 77,170 um2 | the same |
+| Frozen outline, top pins and order, macro and tap placement | unchanged | | | pass (second revision before the change) | pass | pass (outline and SRAMs) | pass (outline, pins and order against release 1.1's second revision) | spares_revb_bank_record, spares_revb_top_record; `make compare-revisions` |
+| Metal-only change: base layers, outline (and top pins and order) | unchanged | | | 0 cells added, moved, removed or resized; 796 nets rerouted (134 touched) | 0 cells added, moved, removed or resized; 45 nets rerouted (43 touched) |  |  | eco_bank_record, eco_top_record |
+| Equivalence of the changed layout and the patched RTL's synthesis | proved | | | pass | pass | pass (layout against its synthesis) | pass (layout against its synthesis) | the same |
+| Spare cells: share of cells, reach of a whole group, tracker entries matched | 1% to 2%; 26 and 45 um; all 48 | 1.53%, 23.9 um, 48 | 1.70%, 41.5 um | 1.31%, 24.1 um, 48 (before the change) | 1.68%, 41.5 um (before the change) | 1.38%, 24.1 um, 48 | 1.72%, 41.9 um | own spare check |
+| Responses per cycle | at least 1.98 | 2.000 | 2.000 | 2.000 | 2.000 | 2.000 | 2.000 | testbench workload run |
+| Flits per cycle, also after a credit gap | at least 0.99 | 1.000 | 1.000 | 1.000 | 1.000 | 1.000 | 1.000 | testbench workload and nocredit runs |
+| Completion latency | at most 12 cycles | 10 | 10 | 10 | 10 | 10 | 10 | testbench workload run |
+| Early data latency, CONTROL bit 4 set | at most 12 cycles | | | 10 | 10 | 10 | 10 | testbench workload run |
+| Coverage, lines and branches | 90% | 100%, 98.1% | 100%, 99.5% | 100%, 98.3% | 100%, 99.5% | 100%, 98.3% | 100%, 99.5% | sign-off runs |
+| Mutants caught, general and control | 85% of 30 and 70% of 20 | 30, 19 | 30, 19 | 30, 19 | 30, 19 | 30, 19 | 30, 19 | sign-off runs |
+| SLVT share | at most 25% of cells | 0.3% | 0.6% | 0.5% | 0.0% | 1.8% | 3.9% | own checks, final databases |
+| Partition starting utilization | 51% (second revision: about 55% expected; grade: measured) | 50.8% | | 60.1%, measured, not a limit | | 60.3%, measured, not a limit |  | own utilization script |
+| Channels between banks | at most 12 um | | 11.958 um | | 11.958 um |  | 11.958 um | own check |
+| Flat timing across the levels, every mode, both corners | at least 0 | | setup +108.7 ps, hold +11.4 ps | | setup +37.6 ps, hold +1.8 ps (shift, fast) |  | setup +22.4 ps, hold +9.9 ps (fast) | own check, final databases |
+| Clock skew across the levels, slow and fast corner | 30 ps | | 15.7, 6.6 ps | | 25.2, 14.7 ps |  | 17.2, 9.4 ps | own check |
+| Count loop slack, func, slow corner | at least 0 (62.5 ps kept for the second count) | +181.9 ps | | +61.8 ps (at ``early_ready``, behind its spare gate) | | +73.3 ps (at ``early_ready``) |  | `scripts/worst_paths.py --loop` on the sign-off runs |
+| Size | about 22,000 and 16,000 cells (estimates) | 21,986 synthesized, 29,732 placed | 29,836 synthesized, 117,734 over all levels | 25,874 synthesized, 34,688 placed | 29,885 synthesized, 133,335 over all levels | 25,758 synthesized, 33,006 placed | 29,621 synthesized, 132,607 over all levels | sign-off runs |
+| Power in the workload run | none | 16.8 mW | 97.0 mW | 17.6 mW | 99.6 mW | 21.8 mW | 126.7 mW | sign-off runs |
 
 ## Status
 
@@ -74,10 +78,18 @@ Closed:
 - the 1 GHz grade's configurations (`collector_bank_1ghz`, `zorilla_rsp_1ghz`, with the locked limits) pass the lock, design and testbench checks at 1.0 ns at both levels, in CI too;
 - the grade's budget and plan: the second revision's layouts timed at 1.0 ns, a trial layout of the twice-patched sources at 1.0 ns in the frozen floorplan, the failing classes, count loop by stage, Vt census, utilization by stage, power and expected drop (runs/grade_1ghz.rst), the specification's section "1 GHz speed grade", and an independent review of that plan whose six faults are fixed in it or in the grade's configuration and constraints (design review G-7 to G-12);
 - runs/worst_paths.rst renewed from release 1.1's sign-off runs for all six configurations, with each bank's count loop slack.
+- the 1 GHz grade laid out: the plan's changes built into the grade's flow settings by stage (flow/grade_1ghz.tcl), five builds recorded by class with what each changed and gained, and build 4 as the grade's layout, rebuilt byte for byte on another thread count and again by the release run from an empty folder (runs/grade_1ghz.rst, The grade's layout);
+- SIGNOFF PASS with `--record` on both grade configurations at 1.0 ns: `collector_bank_1ghz` (grade_bank_record) and `zorilla_rsp_1ghz` (grade_top_record; a first record run failed on its constraint audit's time-out on a loaded machine, and the grade's top now sets `patience = 6`), with the top frozen against release 1.1's second revision as it ships;
+- the own checks on the grade with its constraints (`make own-checks-grade`): scan shift, four-state reset, flat timing in every mode at both corners, channels, SLVT share, skew across the levels, spares and the capture-mode hold report, all passing; `make compare-revisions` shows the grade's top pins, outline, bank places and SRAM placement equal to release 1.1's second revision, and `make compare-cases` shows that comparison failing on its bad copies;
+- hand-off SDCs that stand alone: every hand-off SDC names its port budgets' reference register instead of sourcing the sign-off command's procedures, and `make check-handoff-sdc` reads each in a fresh timing session with only the hand-off views at both corners (36 passing on release 1.1's layouts and 12 on the grade's), seen to fail on an SDC that sources the procedures and on a missing reference pin (`make handoff-sdc-cases`); doc/integration.rst gives the references and what the grade changes for the integrator;
+- `.ci/run` whole on a fresh clone of commit 9efa5ba with an empty home: passed in 1,373 s on a loaded machine (ci_12).
 
 Open:
+- Release 1.2: the grade's top has not yet run with the release bars, and the release command has not yet passed all eight configurations in one run from an empty folder; its run of commit a49c52e passed the other seven and every own check (runs/release_1_2.rst). Both grade configurations are signed off with `--record`.
 - The flat timing of the second revision's top holds with +1.8 ps (+2.1 ps before the change) in the scan modes at the fast corner, against +11.4 ps on the base top; it meets the limit with a thin margin, and functional hold is +12.7 ps. The path is `rst_n` through the reset bypass into `u_directory.upd_ready`, whose clock arrives 39.9 ps after the mean from which the port's 0 ps minimum delay counts (29.0 ps on the base top); it lies within `clk`, so the capture procedure of G-3 does not bear on it (runs/capture_crossings.rst).
-- The 1 GHz grade is planned, not laid out or signed off. Its trial meets in the bank and misses at the top only on pass-through inputs, by margins within its run-to-run spread (runs/grade_1ghz.rst).
+- The 1 GHz grade's bank holds with +3.5 ps in the scan modes at the fast corner, on `rst_n` into `bank_rst_n`: the flow repairs the functional mode, where `rst_n` has a hold budget of 30 ps, and in the scan modes it has none. Flat timing across the levels reads that input's real path from the top's pin through the reset bypass with more room, and the grade's worst flat hold is +9.9 ps, on response and pass-through inputs whose hold delay the routed repair held to 3 ps above its 12 ps margin at the top alone; flat timing counts their budgets from a mean clock arrival that takes in the banks' registers and lies about 4 ps earlier. The path that kept the 800 MHz second revision's top at +1.8 ps (`rst_n` through the reset bypass into `u_directory.upd_ready`) holds with +20.3 ps flat in the grade's scan modes.
+- The grade's timing-driven placement swaps some cells to SLVT before any repair (3.1% of the bank's cells, 1.8% at the end), where the plan leaves SLVT to the repairs; a build that barred it there met with more setup but missed the spare plan's reach for one bank entry by 0.5 um (runs/grade_1ghz.rst, build 5).
+- The flow reads two fast-corner libraries of the kit's simple RVT cells, and the later one gives 56 cells their delays, while sign-off reads only the earlier; the flow's fast-corner hold figures can differ from sign-off's on those cells. The 800 MHz layouts are built that way and were left as they are.
 - The contend and full runs' bound takes a packer credit to return within the 12 cycles of an uncontended completion, as the full run always did; the specification gives no figure for it, and the bound's form ignores credits already in flight (verification page).
 - The second revision's bank starts at 60.1% utilization, against the requirements' estimate of about 55%, because most of what it adds is flops (DR-24); it is measured, not a limit.
 - The change's three new registers are not on the scan chains, at a cost of under 0.1% of stuck-at coverage (counted from pins, not fault-simulated; runs/release_1_1.rst).
@@ -92,8 +104,8 @@ The test command is
 
 It runs the sign-off command's design, testbench, coverage and mutant checks on both levels, the design and testbench checks at both levels of the second revision, of the second revision with the enable bit, and of the 1 GHz grade at a 1.0 ns core clock, and the bank through placement with its floorplan check, the flow's bad-input cases, the equivalence proof and early sign-off of both levels.
 `make all` places both levels.
-`make signoff` builds both levels of both revisions to GDS with spares, makes the metal-only change of the enable bit on the second revision's, runs the sign-off command on the six configurations, the project's own checks on the three and the comparisons with the base revision (`SIGNOFF_FLAGS=--release` gives the release bars; with `-j4` the three revisions' runs go side by side).
-`make revb-TARGET` runs a flow target on the second revision (for example `make revb-gds-top`), `make revb-eco-gds-top` makes the metal-only change on it, `make handoff` writes the hand-off views of the three, `make own-checks` runs the own checks alone, `make compare-revisions` and `make compare-cases` compare the revisions and show the comparison failing on bad copies, `make bench-sim` runs the testbench's runs in the four-state simulator, `make bench-periods` runs the base and second revisions' testbench at 1.0 ns, `make grade-trial-levels` and `make grade-tables` lay out the 1 GHz grade's trial and write its tables, `make -f scripts/checks.mk capture-hold` times hold between the clock domains in capture, `make route-cases` shows the global-route gate stopping on a bad input, and `make model` runs the protocol models of both revisions (all outside CI; `make model` installs Debian's `rumur`).
+`make signoff` builds both levels of both revisions and of the 1 GHz grade to GDS with spares, makes the metal-only change of the enable bit on the second revision's, runs the sign-off command on the eight configurations, the project's own checks on the three revisions and the grade, and the comparisons with the base revision and of the grade with the second revision (`SIGNOFF_FLAGS=--release` gives the release bars; with `-j4` the runs go side by side, and a machine of 47 GB should run nothing else beside them).
+`make revb-TARGET` runs a flow target on the second revision (for example `make revb-gds-top`), `make revb-eco-gds-top` makes the metal-only change on it, `make grade-TARGET` runs a flow target on the 1 GHz grade (for example `make grade-gds-top`), `make grade-record` writes the grade's tables by class and stage, `make handoff` writes the hand-off views of the three revisions and the grade, each with its SDCs checked alone (`make check-handoff-sdc`, and `make handoff-sdc-cases` on bad copies), `make own-checks` runs the own checks alone, `make compare-revisions` and `make compare-cases` compare the revisions and show the comparison failing on bad copies, `make bench-sim` runs the testbench's runs in the four-state simulator, `make bench-periods` runs the base and second revisions' testbench at 1.0 ns, `make grade-trial-levels` and `make grade-tables` lay out the 1 GHz grade's trial and write its tables, `make -f scripts/checks.mk capture-hold` times hold between the clock domains in capture, `make route-cases` shows the global-route gate stopping on a bad input, and `make model` runs the protocol models of both revisions (all outside CI; `make model` installs Debian's `rumur`).
 
 The project needs the sign-off command `signoff`, OpenROAD, Verilator, KLayout and the ASAP7 platform of the installed flow scripts, and the synthesis, place-and-route, simulation and equivalence tools listed with their versions in tools/README.rst.
 `build/` holds every result and can be a link to a cache folder.
