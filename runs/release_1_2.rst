@@ -32,4 +32,14 @@ The grade's top was then signed off with ``--record`` in a clone of its own on b
 Every own check of the four (``own-checks-routed``, ``own-checks-revb``, ``own-checks-revb-eco``, ``own-checks-grade``) printed PASS and no FAIL, the grade's among them (the same figures as in runs/grade_1ghz.rst), and the three comparisons passed, the grade's with release 1.1's second revision included.
 make exited 2 after 3 hours 46 minutes, the one error being the stopped run, so the release command has not yet passed all eight configurations.
 
-Not shown by this run: the grade's top with the release bars, and the release command running all eight from an empty folder without a hand between; the release stays open on that item.
+The grade's top with the release bars (release_12_grade_top)
+-------------------------------------------------------------
+
+After the grade top's record had landed, the same clone was brought forward to commit c0bea62 (records, documents and the grade top's ``patience = 6``, which changes no figure), and the grade top's sign-off ran alone on the release run's layouts with the command that the release command gives it, at twelve jobs on the otherwise idle machine::
+
+    signoff run -j 12 --release signoff/zorilla_rsp_1ghz.toml
+
+    SIGNOFF PASS zorilla_rsp_1ghz: 31 passed; not applicable: antenna, rebuilt, faults
+
+Its record check passed on all 19 figures, so the grade's top, built from the empty folder, times, draws and consumes as its record run did.
+All eight configurations have now passed with the release bars on layouts built from an empty folder by the release command, but in two runs with a hand between, not in one run of the release command; the release stays open on that item.

@@ -60,3 +60,4 @@ grade_top_timeout,zorilla_rsp,3815d4c+rtl.patch+early_enable,failed,20.3,0.0,11.
 grade_top_record,zorilla_rsp,3815d4c+rtl.patch+early_enable,signed off,20.3,0.0,11.5,,0,7729.0,53241,,SIGNOFF PASS with --record at 1.0 ns (zorilla_rsp_1ghz; patience 6; 4 jobs); build 4 of the grade; IR 1.36% VDD 1.51% VSS; 126.7 mW; frozen outline pins and pin order against release 1.1's second revision 0 changes; 132607 cells over all levels
 ci_12,,9efa5ba,ci passed,,,,,,,,,.ci/run on a fresh clone with an empty home on a loaded machine: passed in 1373 s
 release_12,,a49c52e,7 of 8 signed off,,,,,,,,,make -k -j4 signoff SIGNOFF_FLAGS=--release from an empty folder in a clean clone (brought forward to 9efa5ba for the grade bank's records): SIGNOFF PASS with the release bars on the six 800 MHz configurations and collector_bank_1ghz; the grade top's run was stopped (no record yet); every own check and the three comparisons passed; exit 2 after 13579 s; all eight layouts rebuilt byte for byte
+release_12_grade_top,zorilla_rsp,3815d4c+rtl.patch+early_enable,signed off,20.3,0.0,11.5,,0,7729.0,53241,,SIGNOFF PASS with --release (zorilla_rsp_1ghz; 12 jobs; record 19 of 19) on the layouts of release_12 in its clone brought forward to c0bea62

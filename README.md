@@ -17,7 +17,7 @@ The 1 GHz grade is the second revision as it ships, synthesized and laid out ane
 
 ## Targets and results
 
-**Release 1.2 (the 800 MHz configurations and the 1 GHz grade) is not complete.** Both grade configurations pass sign-off with `--record` at 1.0 ns (grade_bank_record, grade_top_record), and in a clean clone of commit a49c52e with no build folder and an empty home the release command `make -k -j4 signoff SIGNOFF_FLAGS=--release SIGNOFF_CORES=4 SIGNOFF_TOP_CORES=4 PINNED="taskset -c 0-11" CHECK_CORES=12-14` rebuilt all eight layouts byte for byte and gave SIGNOFF PASS with the release bars on seven of the eight configurations, with every own check and all three comparisons passing; the grade's top run was stopped in it, because its figures were not yet recorded, so the release command has not yet passed all eight (release_12, runs/release_1_2.rst).
+**Release 1.2 (the 800 MHz configurations and the 1 GHz grade) is not complete.** Both grade configurations pass sign-off with `--record` at 1.0 ns (grade_bank_record, grade_top_record), and in a clean clone of commit a49c52e with no build folder and an empty home the release command `make -k -j4 signoff SIGNOFF_FLAGS=--release SIGNOFF_CORES=4 SIGNOFF_TOP_CORES=4 PINNED="taskset -c 0-11" CHECK_CORES=12-14` rebuilt all eight layouts byte for byte and gave SIGNOFF PASS with the release bars on seven of the eight configurations, with every own check and all three comparisons passing; the grade's top run was stopped in it, because its figures were not yet recorded, and once they were, the grade's top passed with the release bars on that run's layouts in a run of its own (release_12_grade_top), so all eight have passed with the release bars but not yet in one run of the release command (release_12, runs/release_1_2.rst).
 
 **Release 1.1 is commit c86154b.** In a clean clone of it, `make -k -j4 signoff SIGNOFF_FLAGS=--release` gave SIGNOFF PASS with the release bars on all six configurations (both revisions at both levels with spares, and the second revision after the metal-only change), and every own check and both comparisons with the base revision passed (fresh_release_1_1, runs/release_1_1.rst). Later commits leave the 800 MHz layouts as they were: they fix make's dependencies, make the testbench hold at any clock ratio, state the scan capture procedure in the constraints' reasons, and add the 1 GHz grade's configurations and plan.
 Release 1.1's run showed sign-off on layouts that an earlier command had built, not the parallel command building from an empty folder, which stopped after the base bank on two faults in make's dependencies (runs/release_1_1.rst). Since commit fa54d12 every target creates what it writes into and depends on what it reads: in a clean clone of commit 05e67c9 with no build folder and an empty home, `make -k -j4 signoff SIGNOFF_FLAGS=--release SIGNOFF_CORES=4 SIGNOFF_TOP_CORES=4` built all six layouts, gave SIGNOFF PASS with the release bars on all six configurations with every figure equal to release 1.1's records, and passed every own check and both comparisons, exit 0 after 2 hours 28 minutes on 15 cores (fresh_release_17, runs/empty_folder_release.rst).
@@ -85,7 +85,7 @@ Closed:
 - `.ci/run` whole on a fresh clone of commit 9efa5ba with an empty home: passed in 1,373 s on a loaded machine (ci_12).
 
 Open:
-- Release 1.2: the grade's top has not yet run with the release bars, and the release command has not yet passed all eight configurations in one run from an empty folder; its run of commit a49c52e passed the other seven and every own check (runs/release_1_2.rst). Both grade configurations are signed off with `--record`.
+- Release 1.2: the release command has not yet passed all eight configurations in one run from an empty folder; its run of commit a49c52e passed seven and every own check, and the grade's top passed with the release bars on the same layouts in a run of its own afterwards (runs/release_1_2.rst). Both grade configurations are signed off with `--record`.
 - The flat timing of the second revision's top holds with +1.8 ps (+2.1 ps before the change) in the scan modes at the fast corner, against +11.4 ps on the base top; it meets the limit with a thin margin, and functional hold is +12.7 ps. The path is `rst_n` through the reset bypass into `u_directory.upd_ready`, whose clock arrives 39.9 ps after the mean from which the port's 0 ps minimum delay counts (29.0 ps on the base top); it lies within `clk`, so the capture procedure of G-3 does not bear on it (runs/capture_crossings.rst).
 - The 1 GHz grade's bank holds with +3.5 ps in the scan modes at the fast corner, on `rst_n` into `bank_rst_n`: the flow repairs the functional mode, where `rst_n` has a hold budget of 30 ps, and in the scan modes it has none. Flat timing across the levels reads that input's real path from the top's pin through the reset bypass with more room, and the grade's worst flat hold is +9.9 ps, on response and pass-through inputs whose hold delay the routed repair held to 3 ps above its 12 ps margin at the top alone; flat timing counts their budgets from a mean clock arrival that takes in the banks' registers and lies about 4 ps earlier. The path that kept the 800 MHz second revision's top at +1.8 ps (`rst_n` through the reset bypass into `u_directory.upd_ready`) holds with +20.3 ps flat in the grade's scan modes.
 - The grade's timing-driven placement swaps some cells to SLVT before any repair (3.1% of the bank's cells, 1.8% at the end), where the plan leaves SLVT to the repairs; a build that barred it there met with more setup but missed the spare plan's reach for one bank entry by 0.5 um (runs/grade_1ghz.rst, build 5).
