@@ -3,6 +3,7 @@ module core_registers
 (
   input  logic                                     clk,
   input  logic                                     rst_n,
+  input  logic                                     fabric_core_rst_n,
 
   input  logic                                     access_request,
   input  logic [3:0]                               access_index,
@@ -26,6 +27,8 @@ module core_registers
 );
 
   logic                                     request_seen;
+  logic                                     fabric_released;
+  logic                                     request_rst_n;
   logic                                     request_before;
   logic                                     serve;
   logic [BANKS-1:0][ENTRY_COUNT_WIDTH-1:0]  live;
@@ -48,19 +51,34 @@ module core_registers
   logic                                     clear_completions;
   logic [31:0]                              read_value;
 
-  // The synchronizer comes out of reset high, so a request left up across a
-  // core reset gives no rising edge and is never served late.
+  // The register side sees a core reset some hclk cycles after the core
+  // does, and may raise a request in between. Requests are taken only once
+  // its copy of the core reset, synchronized here, has ended, and until then
+  // the request synchronizer stays high. A request raised before the
+  // register side saw the reset, or left up across it, so gives no rising
+  // edge and is never served after the reset.
+  synchronizer #(
+    .RESET_VALUE (1'b0)
+  ) u_fabric_reset_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (fabric_core_rst_n),
+    .q     (fabric_released)
+  );
+
+  assign request_rst_n = rst_n & fabric_released;
+
   synchronizer #(
     .RESET_VALUE (1'b1)
   ) u_request_sync (
     .clk   (clk),
-    .rst_n (rst_n),
+    .rst_n (request_rst_n),
     .d     (access_request),
     .q     (request_seen)
   );
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!request_rst_n) begin
       request_before <= 1'b1;
       access_acknowledge <= 1'b0;
     end else begin

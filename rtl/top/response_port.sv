@@ -16,6 +16,9 @@ module response_port
   input  logic                   lookup_known,
   input  logic [1:0]             lookup_bank,
 
+  input  logic                   map_write,
+  input  logic [7:0]             map_write_tid,
+
   output logic                   head_forward,
   output queued_beat_t           head,
   input  logic                   head_taken,
@@ -32,6 +35,7 @@ module response_port
   logic [BEAT_WIDTH-1:0]                           arrived_data;
   queued_beat_t                                    arrival;
   queued_beat_t                                    queue [RESPONSE_QUEUE_DEPTH];
+  logic [RESPONSE_QUEUE_DEPTH-1:0]                 stale;
   logic [RESPONSE_QUEUE_DEPTH-1:0]                 entry_clock;
   logic [POINTER_WIDTH-1:0]                        write_pointer;
   logic [POINTER_WIDTH-1:0]                        read_pointer;
@@ -75,7 +79,11 @@ module response_port
   // queue, bypassed when empty
   assign queue_empty = queued == '0;
   assign head_valid = arrived | ~queue_empty;
-  assign head = queue_empty ? arrival : queue[read_pointer];
+  always_comb begin
+    head = queue_empty ? arrival : queue[read_pointer];
+    head.unknown = head.unknown | (~queue_empty & stale[read_pointer]);
+  end
+
   assign head_drop = head.bad_header | head.unknown;
   assign head_forward = head_valid & ~head_drop;
   assign head_leaves = head_valid & (head_drop | head_taken);
@@ -99,6 +107,25 @@ module response_port
     end
 
     assign queue[entry] = stored;
+  end
+
+  // A beat is judged on arrival but matched to a tracker entry by TID only
+  // when it reaches its bank. One that waits here while its TID is taken by
+  // a new request is marked stale and dropped as unknown, so that it is
+  // never counted for the new transaction. A beat that leaves in the cycle
+  // of that request reaches the bank ahead of it.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stale <= '0;
+    end else begin
+      for (int entry = 0; entry < RESPONSE_QUEUE_DEPTH; entry++) begin
+        if (arrived & (write_pointer == POINTER_WIDTH'(entry))) begin
+          stale[entry] <= 1'b0;
+        end else if (map_write & (queue[entry].header.tid == map_write_tid)) begin
+          stale[entry] <= 1'b1;
+        end
+      end
+    end
   end
 
   assign queued_with_arrival = queued + (POINTER_WIDTH + 1)'(arrived);

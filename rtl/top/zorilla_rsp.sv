@@ -129,6 +129,7 @@ module zorilla_rsp
   // least a cycle, and the synchronizer after it keeps its asynchronous
   // assertion out of the register state machine. That synchronizer takes no
   // reset, because a register reset alone must not show the core in reset.
+  // The core registers take requests only once this copy has ended.
   reset_synchronizer u_core_reset_fabric (
     .clk         (hclk),
     .rst_async_n (rst_n),
@@ -220,6 +221,8 @@ module zorilla_rsp
     .lookup_select   (map_lookup_select[0]),
     .lookup_known    (map_lookup_known[0]),
     .lookup_bank     (map_lookup_bank[0]),
+    .map_write       (map_write),
+    .map_write_tid   (map_write_tid),
     .head_forward    (head_forward[0]),
     .head            (head[0]),
     .head_taken      (head_taken[0]),
@@ -240,6 +243,8 @@ module zorilla_rsp
     .lookup_select   (map_lookup_select[1]),
     .lookup_known    (map_lookup_known[1]),
     .lookup_bank     (map_lookup_bank[1]),
+    .map_write       (map_write),
+    .map_write_tid   (map_write_tid),
     .head_forward    (head_forward[1]),
     .head            (head[1]),
     .head_taken      (head_taken[1]),
@@ -495,6 +500,7 @@ module zorilla_rsp
   core_registers u_core_registers (
     .clk                  (clk),
     .rst_n                (core_rst_n),
+    .fabric_core_rst_n    (core_rst_n_fabric),
     .access_request       (access_request),
     .access_index         (access_index),
     .access_write         (access_write),
