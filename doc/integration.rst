@@ -159,6 +159,7 @@ Clocks and resets
 ``clk`` runs at 800 MHz and ``hclk`` at 200 MHz, with no phase relation.
 Both enter on the north edge.
 ``rst_n`` and ``hresetn`` may be asserted at any time, and each is released inside the block through its own synchronizer.
+The core does not need ``hclk``: with ``hclk`` stopped, traffic goes on and only the registers wait.
 In the shift and capture modes both clocks come from the tester at 10 ns, and ``test_mode`` bypasses the reset synchronizers.
 Shift pulses both clocks together.
 Capture pulses one clock domain per capture cycle, ``clk`` or ``hclk`` and never both, because the ``clk`` tree is about 180 ps longer than the ``hclk`` tree and a ``clk`` register fed from an ``hclk`` register would otherwise capture the value launched by the same pulse.

@@ -173,15 +173,16 @@ Directory requests
 
 A request is taken in a cycle in which ``dir_valid`` and ``dir_ready`` are high.
 ``dir_ready`` comes from a register.
-It is high only while every one of the four banks has a tracker entry reserved for one more request, so a request that has been taken is never refused later.
+It is high in every cycle in which every one of the four banks has a tracker entry reserved for one more request, and only then, so a request that has been taken is never refused later.
 A request to one nearly full bank therefore also holds back requests to the other banks.
+The directory may change or withdraw a request until it is taken.
 
 The line address is hashed to a bank:
 
 ``bank = dir_addr[1:0] ^ dir_addr[3:2] ^ dir_addr[5:4] ^ dir_addr[7:6]``
 
 The directory must keep these rules.
-The block's behaviour is not specified when one is broken.
+The block's behaviour is not specified when one is broken, except that a beat or update whose TID is not live is dropped and counted in ``ERR_UNKNOWN``.
 
 * The TID of a request is not live. A TID is live from its request transfer until the header flit of its completion has left on ``cmp_flit``.
 * ``dir_sharers`` contains the owner when ``dir_owner_valid`` is high, and the owner is not the requester.
@@ -208,7 +209,7 @@ A response beat is present in a cycle in which ``rspN_valid`` is high.
 The sender holds a credit counter for each port, which is zero while ``rst_n`` is low, grows by one in each cycle in which ``rspN_credit`` is high, and falls by one for each beat sent.
 A beat may be sent only while the counter is above zero, and a credit seen in one cycle may be spent in the next.
 After the core reset ends the block waits 16 cycles, then grants four credits on each port, one a cycle, and then one credit for each beat that leaves its port's queue, whether the beat was used or dropped.
-In functional mode ``rspN_credit`` is first high at the 23rd rising edge of ``clk`` after ``rst_n`` rises, and the four credits are granted by the 30th (in test mode, the 18th and the 25th).
+In functional mode ``rspN_credit`` is first sampled high at the 23rd rising edge of ``clk`` after ``rst_n`` rises, and the fourth credit by the 30th (in test mode, the 18th and the 25th).
 A sender leaves its own reset at an edge of its own, and must count credits from the 23rd rising edge after ``rst_n`` rises at the latest (see `Resets`_).
 It never holds more than four beats of one port.
 
@@ -432,7 +433,8 @@ A write to a read-only register is ignored with an OKAY response.
      - completion headers sent, 32 bits, wrapping
 
 RC registers are read-only and cleared by a write of any value.
-An event in the cycle of the clearing write is counted after the clear.
+A clearing write acts at edge 0, as a CONTROL write does (specification, Early data enable), and a header whose flit is on ``cmp_flit`` at the edge before edge 0 or later is counted after the clear.
+Each count follows the port events that it counts by a few cycles of ``clk``, so a read, or a clear, may or may not include the events of the last few cycles before it.
 Only bits 3:0 of ``hwdata`` are used, by CONTROL, and bits 4:0 in the second revision.
 A CONTROL write writes all of them, so software changes one bit by read, modify and write.
 ``htrans[0]`` is ignored, since a sequential transfer is served like a non-sequential one.
@@ -457,7 +459,11 @@ Each end that grants credits waits 16 cycles after its own reset ends before its
 A sender may thus leave reset as late as the 23rd edge, 17 cycles after the core, and a link end at any edge, and no credit is lost.
 
 ``test_mode`` bypasses the synchronizers: while it is high, each reset pin acts on its domain directly.
-The core and its ports are then in reset at every rising edge of ``clk`` at which ``rst_n`` is low, and out of reset at the first rising edge of ``clk`` after ``rst_n`` rises; the ready outputs may be high from that edge on, and a transfer offered at the first edge after ``rst_n`` falls is lost.
+The core and its ports are then in reset at every rising edge of ``clk`` at which ``rst_n`` is low.
+``rst_n`` must then be low at two or more rising edges of ``clk``, because each bank registers it once.
+The core is out of reset at the first rising edge of ``clk`` after ``rst_n`` rises, the ready outputs rise at that edge, and the first transfer can be taken at the second.
+A transfer offered at the first edge after ``rst_n`` falls is lost.
+STATUS bit 0 then rises at the second rising edge of ``hclk`` after ``rst_n`` falls and falls at the second after it rises.
 The register domain is out of reset at the first rising edge of ``hclk`` after ``hresetn`` rises.
 With ``test_mode`` high and ``scan_en`` low the block otherwise behaves as in functional mode.
 
@@ -482,6 +488,7 @@ While ``hresetn`` is low, ``hreadyout`` is high, ``hresp`` is low and no transfe
 The core domain is not affected: CONTROL and the counts keep their values and traffic goes on.
 A write that was waiting for the crossing when ``hresetn`` fell may or may not take effect.
 In the first cycle after the register reset ends a transfer is taken and served as usual.
+A transfer must not be offered before the third rising edge of ``hclk`` after ``hresetn`` rises; one offered earlier is not taken, and its data phase ends with the OKAY response.
 
 Ports of ``collector_bank``
 ---------------------------
@@ -628,7 +635,7 @@ Order and TIDs
 ~~~~~~~~~~~~~~
 
 Completions to one line leave in the order in which their requests were taken, and a split transaction's two completions keep that place together.
-On ``cmp_flit`` every completion of a transaction comes after the final completion of every earlier transaction on its line, and its early data completion comes before its final acknowledgment, later in the same header flit or in a later one.
+On ``cmp_flit`` every completion of a transaction comes after the final completion of every earlier transaction on its line, and its early data completion comes before its final acknowledgment, in an earlier header flit.
 A request taken while an earlier transaction on its line has sent its early data but not its final acknowledgment waits behind that transaction.
 Completions to different lines may leave in any order.
 
@@ -664,7 +671,7 @@ Where events meet
    * - Beats from the owner after its data has been counted
      - Judged by the rules of `Response beats`_: beat 1 and an acknowledgment are duplicates, and the line is not changed.
    * - CONTROL hold bit *k* set while a transaction in bank *k* is eligible
-     - No completion of any kind is sent from bank *k* while the bit is set. A transaction that completes while held ends with kind 1, or with kind 2 if its early data completion had already been sent.
+     - Bank *k* selects no completion of any kind while the bit is set. A transaction that completes while held ends with kind 1, or with kind 2 if its early data completion had already been sent.
    * - Core reset alone with an early data completion sent and its final acknowledgment outstanding
      - As given under `Core reset alone`_: the transaction is lost with every other and no final acknowledgment follows. The link-layer ends share ``rst_n``, so they are reset with the block and beats in flight are lost. The TID may be used again by a request in the first cycle after the core reset ends, and the directory's rule that every response for a TID arrives before the TID is used again holds across the reset.
    * - Register reset alone with early data completions outstanding
@@ -685,7 +692,7 @@ Registers in the second revision
    * - LIVE
      - counts an entry until its transaction's final completion releases it
    * - CONTROL
-     - hold bit *k* stops bank *k* sending completions of every kind, early data completions included, and bit 4 enables early data completion
+     - hold bit *k* stops bank *k* selecting completions of every kind, early data completions included, and bit 4 enables early data completion
 
 CONTROL bit 4 is 0 after every reset, and a register reset alone leaves it unchanged.
 While it is clear no transaction is eligible, so every transaction ends with one completion of kind 0 or 1 as in the base revision, and the ports behave as the base revision's except that ID reads 0x5A52_0002.
