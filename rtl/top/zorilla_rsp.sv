@@ -60,6 +60,7 @@ module zorilla_rsp
   logic                                     credits_open;
   logic                                     fabric_rst_n;
   logic                                     core_rst_n_fabric;
+  logic                                     core_rst_n_taken;
   logic                                     core_in_reset;
 
   request_t                                 dir_request;
@@ -129,7 +130,6 @@ module zorilla_rsp
   // least a cycle, and the synchronizer after it keeps its asynchronous
   // assertion out of the register state machine. That synchronizer takes no
   // reset, because a register reset alone must not show the core in reset.
-  // The core registers take requests only once this copy has ended.
   reset_synchronizer u_core_reset_fabric (
     .clk         (hclk),
     .rst_async_n (rst_n),
@@ -145,6 +145,19 @@ module zorilla_rsp
     .d     (~core_rst_n_fabric),
     .q     (core_in_reset)
   );
+
+  // The core registers take requests only once this copy is high again. It
+  // is taken one hclk edge after the synchronizer's release, by when
+  // core_in_reset has risen even if its first stage missed the fall, and
+  // cleared with the synchronizer, so it is low before the core leaves even
+  // the shortest reset.
+  always_ff @(posedge hclk or negedge rst_n) begin
+    if (!rst_n) begin
+      core_rst_n_taken <= 1'b0;
+    end else begin
+      core_rst_n_taken <= core_rst_n_fabric;
+    end
+  end
 
   // pass-through
   pass_through #(
@@ -500,7 +513,7 @@ module zorilla_rsp
   core_registers u_core_registers (
     .clk                  (clk),
     .rst_n                (core_rst_n),
-    .fabric_core_rst_n    (core_rst_n_fabric),
+    .fabric_core_rst_n    (core_rst_n_taken),
     .access_request       (access_request),
     .access_index         (access_index),
     .access_write         (access_write),
