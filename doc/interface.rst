@@ -370,7 +370,7 @@ A transfer is taken when ``hsel``, ``hready`` and ``htrans[1]`` are high.
 Only word transfers are served: a transfer with ``hsize`` other than 2, with ``haddr[1:0]`` not zero or to an offset that is not in the table gets the two-cycle ERROR response.
 ID and STATUS answer with no wait state.
 The other registers are in the core domain, and their transfers have wait states while the access crosses to ``clk`` and back.
-While the core is in reset, a transfer to a core register gets the ERROR response, and one that is waiting when the core reset is asserted ends with the ERROR response.
+While STATUS bit 0 is high, a transfer to a core register gets the ERROR response. One that is waiting when ``rst_n`` falls ends with either response, and in neither case acts after the core reset.
 A write to a read-only register is ignored with an OKAY response.
 
 .. list-table::

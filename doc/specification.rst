@@ -84,6 +84,10 @@ Pipeline and latency
 Every bank port other than the clock, reset and scan ports is registered on both sides of the boundary, so the bank and the top exchange credits instead of a ready signal.
 The top holds ``N_ENTRIES`` entry credits for each bank and raises ``dir_ready`` only while every bank has an entry reserved.
 A request that has been taken is therefore allocated a fixed number of cycles later, and updates and response beats, which take paths of the same length, never reach a bank ahead of their request.
+A beat is judged against the TID map in its response port's register, but matched to a tracker entry by its TID only in the bank, and it can wait in the port's queue in between while the two ports take turns at one bank.
+Each queue entry therefore holds a stale bit, set when a new request writes the entry's TID into the map and cleared when the entry is written, and a stale beat is dropped and counted as unknown, so it is never counted for the new transaction.
+A beat that leaves the queue in the cycle of that map write reaches B1 together with the request and is not matched to it.
+Updates are not queued, and one judged before the map write reaches its bank ahead of the request.
 
 .. list-table:: Bank stages
    :header-rows: 1
@@ -161,6 +165,9 @@ Each crossing is bounded to one core period (1.25 ns) by the constraints.
 ``rst_n`` resets the core domain and ``hresetn`` the register domain.
 ``hresetn`` is asserted asynchronously and released through a reset synchronizer.
 ``rst_n`` is caught by a flop pair with an asynchronous clear, so that a pulse of any length resets the core, and released through it; the pair's asynchronous fall is synchronized again by two flops, so that the ports stop at an edge of ``clk`` and the core reset acts one edge later (design review DR-14).
+The register side takes its own copy of the core reset from ``rst_n`` through a reset synchronizer on ``hclk`` and two more flops (STATUS bit 0), so it sees a short core reset only after the core has left it.
+A flop on ``hclk``, cleared with that synchronizer and set one edge after its release, tells the core when STATUS bit 0 has risen even if the first of the two flops missed a short pulse.
+The core serves a register request only once that flop is high, synchronized again on ``clk``, and until then holds its request synchronizer high, so a request that the register side raised before it saw the core reset gives no rising edge and never acts after the reset.
 All other flops take a synchronous reset, because ASAP7 has no scan flop with an asynchronous reset, and every clock gate is enabled while its domain is in reset, so that the reset reaches the flops behind it.
 The ready and credit outputs and ``cmp_valid`` come straight from registers.
 After the core reset ends, the block waits 16 cycles before its first response credit, so that a sender that leaves its own reset later misses none (DR-13).
