@@ -1245,9 +1245,11 @@ module zorilla_rsp_tb;
       return e;
     endfunction
 
+    // a do-while loop whose condition calls a function returned 0 in Verilator, which gave every orphan TID 0, so
+    // the draw is repeated in a plain while loop
     function int unused_tid();
-      int tid;
-      do tid = traffic_random.below(TIDS); while (!traffic.tid_free(tid, cycle));
+      int tid = traffic_random.below(TIDS);
+      while (!traffic.tid_free(tid, cycle)) tid = traffic_random.below(TIDS);
       return tid;
     endfunction
 
