@@ -1317,6 +1317,109 @@ module zorilla_rsp_tb;
       end
     endtask
 
+    function snoop_event add_flagged(request_plan plan, int agent, int delay, int port, bit dirty, bit shared, bit trace);
+      snoop_event e = add_response(plan, agent, 0, delay, port);
+      e.dirty = dirty;
+      e.shared = shared;
+      e.error = 2'd0;
+      e.trace = trace;
+      return e;
+    endfunction
+
+    // One transaction keeps a bank busy from both ports while a second one on that bank completes on a single
+    // acknowledgment. A duplicate of that acknowledgment, sent lead cycles after the second request, waits on port 1
+    // while the second's header flit leaves and its TID is requested again in the next cycle. The duplicate must be
+    // dropped as unknown, and the new transaction must wait for its own acknowledgment. The credit that belongs to
+    // the duplicate is found by counting, which assumes that a port's queue keeps the order of its beats.
+    task stale_beat_case(int bank, int lead, output bit queued_at_reuse);
+      localparam int FILL_CYCLES = 16;
+      request_plan busy;
+      request_plan single;
+      request_plan again;
+      transaction old;
+      transaction reuse;
+      int earlier[4];
+      int repeats = 0;
+      int credit_number = -1;
+      longint sent = -1;
+      longint left = -1;
+      longint credit_back = -1;
+      queued_at_reuse = 0;
+
+      busy = make_plan(line_in_bank(bank), 0, 16'hFFFC, -1);
+      busy.tid = unused_tid();
+      traffic.tid_reserved[busy.tid] = 1;
+      single = make_plan(line_in_bank(bank), 0, 16'h0002, -1, 0, 1);
+      single.tid = unused_tid();
+      traffic.tid_reserved[busy.tid] = 0;
+      again = make_plan(line_in_bank(bank), 0, 16'h0002, -1);
+      again.tid = single.tid;
+
+      // fourteen acknowledgments and then their repeats, two a cycle, which is faster than the bank takes them, so
+      // that both ports stay full. agent 15 answers last, so that every repeat is a duplicate
+      for (int slot = 0; slot < 2 * FILL_CYCLES; slot++) begin
+        int port = slot & 1;
+        int agent = 2 + port + 2 * ((slot / 2) % (port == 0 ? 7 : 6));
+        void'(add_flagged(busy, agent, 4 + slot / 2, port, 0, 0, 0));
+        if (slot >= 13) repeats++;
+      end
+      void'(add_flagged(busy, 15, 4 + 3 * FILL_CYCLES, 1, 0, 0, 0));
+      void'(add_flagged(single, 1, 4, 0, 0, 0, 0));
+      void'(add_flagged(single, 1, lead, 1, 1, 0, 1));
+      void'(add_flagged(again, 1, 16, 0, 0, 1, 0));
+
+      for (int i = 0; i < 4; i++) earlier[i] = model.errors[i];
+      send(busy);
+      send(single);
+      send(again);
+      while (model.live[single.tid] == null) @(negedge clk);
+      old = model.live[single.tid];
+
+      // the duplicate is the last event of its TID, and the TID is offered again once the old header has left
+      for (int waited = 0; waited < 400; waited++) begin
+        @(negedge clk);
+        if (sent < 0 && traffic.tid_events[single.tid] == 0) begin
+          sent = cycle;
+          credit_number = grants[1] + RESPONSE_CREDITS - traffic.credits[1];
+        end
+        if (sent >= 0 && credit_back < 0 && grants[1] >= credit_number) credit_back = cycle;
+        if (left < 0 && model.live[single.tid] != old) left = cycle;
+        if (credit_back >= 0 && model.live[single.tid] != null && model.live[single.tid] != old) break;
+      end
+      reuse = model.live[single.tid];
+      if (reuse == null || reuse == old || credit_back < 0) begin
+        bench_report::fail($sformatf("stale beat in bank %0d: TID %0d not taken again", bank, single.tid));
+      end else if (sent < left) begin
+        if (reuse.request_cycle != left + 1)
+          bench_report::fail($sformatf("stale beat in bank %0d: TID %0d taken again at edge %0d, not in the cycle after its header flit at %0d",
+                                       bank, single.tid, reuse.request_cycle, left));
+        // a credit at edge t + 3 or later is for a beat that left its queue after edge t
+        queued_at_reuse = credit_back >= reuse.request_cycle + 3;
+      end
+      drain($sformatf("stale beat in bank %0d", bank));
+
+      if (model.errors[DROP_UNKNOWN] - earlier[DROP_UNKNOWN] != 1 || model.errors[DROP_DUPLICATE] - earlier[DROP_DUPLICATE] != repeats
+          || model.errors[DROP_HEADER] != earlier[DROP_HEADER] || model.errors[DROP_OWNER] != earlier[DROP_OWNER])
+        bench_report::fail($sformatf("stale beat in bank %0d: the model counted drops %0d %0d %0d %0d", bank,
+                                     model.errors[0] - earlier[0], model.errors[1] - earlier[1],
+                                     model.errors[2] - earlier[2], model.errors[3] - earlier[3]));
+    endtask
+
+    task stale_beat_cases();
+      for (int bank = 0; bank < BANKS; bank++) begin
+        int reached = 0;
+        for (int lead = 6; lead <= 10; lead++) begin
+          bit queued;
+          stale_beat_case(bank, lead, queued);
+          reached += int'(queued);
+        end
+        $display("errors: bank %0d kept the duplicate queued past its TID's new request in %0d of 5 placements", bank, reached);
+        if (reached == 0)
+          bench_report::fail($sformatf("stale beat in bank %0d: no duplicate still queued when its TID was taken again", bank));
+      end
+      check_registers("after the stale beats");
+    endtask
+
     task test_errors();
       request_plan plan;
       request_plan other;
@@ -1461,6 +1564,8 @@ module zorilla_rsp_tb;
       drain("random errors");
       check_registers("after random errors");
 
+      stale_beat_cases();
+
       // the header error count saturates
       tid = unused_tid();
       for (int i = 0; i < 33000; i++) begin
@@ -1536,6 +1641,74 @@ module zorilla_rsp_tb;
       if (phase > hclk_ps - 500) return at + real'(hclk_ps - phase + 500) / 1000.0;
       return at;
     endfunction
+
+    // a pulse of rst_n at or after the given time, moved later in steps of 0.1 of a period until neither of its
+    // edges lies within 0.08 of a period of a clk edge
+    function realtime pulse_fall(realtime at, real length);
+      realtime fall = at;
+      for (int i = 0; i < 10; i++) begin
+        if (off_clock_edge(fall) == fall && off_clock_edge(fall + length) == fall + length) return fall;
+        fall += 0.1 * period_ns;
+      end
+      return fall;
+    endfunction
+
+    // A register write still crossing to the core when a short pulse of rst_n comes, start ns after the write's
+    // address phase. It may end with either response, but must not act after the core reset. CONTROL, read from the
+    // first hclk edge at which it can be served, must be zero, and a clearing write that acted late would lose the
+    // unknown updates and completions counted after the reset.
+    task crossing_write(logic [11:0] target, logic [31:0] value, real start, real length);
+      ahb_transfer write = new(1, target, value);
+      ahb_transfer read = new(0, REG_CONTROL);
+      realtime begun;
+      realtime address;
+      realtime fall;
+      int earlier = reset_edges;
+      string what;
+
+      @(negedge hclk);
+      begun = $realtime;
+      ahb.queue.push_back(write);
+      repeat (2) @(posedge hclk);
+      address = $realtime;
+      fall = pulse_fall(address + start, length);
+      what = $sformatf("%s write taken %0.2f ns ahead of a core reset %0.2f ns long", register_name(target),
+                       fall - address, length);
+      #(fall - $realtime) rst_n = 1'b0;
+      #(length) rst_n = 1'b1;
+      while (reset_edges == earlier || rst_n !== 1'b1) @(negedge clk);
+      if (write.address_time != address) bench_report::fail($sformatf("%s: not taken at the planned hclk edge", what));
+
+      // unknown updates and completions from the first edge at which the core takes them
+      if (target != REG_CONTROL) begin
+        for (int i = 0; i < 16; i++) traffic.inject(orphan(unused_tid(), EVENT_UPDATE, 0, 1 + i), cycle);
+        for (int i = 0; i < 8; i++) send(make_plan(line_in_bank(i % BANKS), i, 16'h0000, -1));
+      end
+
+      while (!(rise_time > begun && hclk_since_rise >= STATUS_FALL_EDGE - 1 + int'(rise_late))) @(negedge hclk);
+      read.pipelined = 1;
+      ahb_run(read);
+      while (!write.done) @(negedge hclk);
+      if (trace_short)
+        $display("crossing write: %s, rst_n low at %0t, write %s, CONTROL %s %h", what, fall,
+                 write.error ? "ERROR" : "OKAY", read.error ? "ERROR" : "OKAY", read.rdata);
+      check_okay(read);
+      if (read.rdata !== 32'h0) bench_report::fail($sformatf("CONTROL reads %h after a %s", read.rdata, what));
+      if (target != REG_CONTROL) begin
+        drain(what);
+        expect_read(REG_ERR_UNKNOWN, 32'(model.errors[DROP_UNKNOWN]), $sformatf("after a %s", what));
+        expect_read(REG_COMPLETIONS, model.completions[31:0], $sformatf("after a %s", what));
+      end
+    endtask
+
+    // CONTROL across the whole hclk cycle after the address phase, the clearing writes mostly across its first half
+    task crossing_write_resets();
+      real lengths[7] = '{0.1, 0.25, 0.5, 0.9, 1.4, 2.0, 3.0};
+      drain("ahead of the writes crossing a core reset");
+      for (int i = 0; i < 14; i++) crossing_write(REG_CONTROL, 32'h1 << (i % BANKS), 0.1 + i * 4.7 / 13.0, lengths[(3 * i) % 7]);
+      for (int i = 0; i < 7; i++) crossing_write(REG_ERR_UNKNOWN, noise.next(), 0.1 + 0.4 * i, lengths[(2 * i) % 7]);
+      for (int i = 0; i < 3; i++) crossing_write(REG_COMPLETIONS, noise.next(), 0.1 + 1.5 * i, lengths[(5 * i) % 7]);
+    endtask
 
     // rst_n falls and rises inside one hclk cycle, just ahead of an hclk edge that is still inside the core reset.
     // the register side may see the reset late, but must refuse core registers while the core is in reset and
@@ -1960,6 +2133,7 @@ module zorilla_rsp_tb;
         drain($sformatf("full rate after core reset %0d", i));
       end
 
+      crossing_write_resets();
       short_core_resets();
       status_release();
       sub_cycle_resets();

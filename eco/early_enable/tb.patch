@@ -341,7 +341,24 @@ diff -ruN a/tb/zorilla_rsp_tb.sv b/tb/zorilla_rsp_tb.sv
          if (pick(0, 3) == 0) begin
            link(0);
            cycles(pick(100, 400));
-@@ -1556,7 +1603,7 @@
+@@ -1710,11 +1757,14 @@
+       end
+     endtask
+ 
+-    // CONTROL across the whole hclk cycle after the address phase, the clearing writes mostly across its first half
++    // CONTROL across the whole hclk cycle after the address phase, with bit 4 alone and with a hold bit, and the
++    // clearing writes mostly across its first half
+     task crossing_write_resets();
+       real lengths[7] = '{0.1, 0.25, 0.5, 0.9, 1.4, 2.0, 3.0};
+       drain("ahead of the writes crossing a core reset");
+-      for (int i = 0; i < 14; i++) crossing_write(REG_CONTROL, 32'h1 << (i % BANKS), 0.1 + i * 4.7 / 13.0, lengths[(3 * i) % 7]);
++      for (int i = 0; i < 14; i++)
++        crossing_write(REG_CONTROL, CONTROL_EARLY | (i % 2 == 1 ? 32'h1 << (i % BANKS) : 32'h0), 0.1 + i * 4.7 / 13.0,
++                       lengths[(3 * i) % 7]);
+       for (int i = 0; i < 7; i++) crossing_write(REG_ERR_UNKNOWN, noise.next(), 0.1 + 0.4 * i, lengths[(2 * i) % 7]);
+       for (int i = 0; i < 3; i++) crossing_write(REG_COMPLETIONS, noise.next(), 0.1 + 1.5 * i, lengths[(5 * i) % 7]);
+     endtask
+@@ -1731,7 +1781,7 @@
          realtime rise;
          bit risen = 0;
          bit fallen = 0;
@@ -350,7 +367,7 @@ diff -ruN a/tb/zorilla_rsp_tb.sv b/tb/zorilla_rsp_tb.sv
          @(negedge hclk);
          for (int j = 0; j < 12; j++) begin
            t = new(0, j == i + 1 ? REG_CONTROL : REG_STATUS);
-@@ -1728,7 +1775,7 @@
+@@ -1903,7 +1953,7 @@
          link(24, 40);
          traffic.random_requests = 1;
          cycles(100 + 23 * i);
@@ -359,7 +376,7 @@ diff -ruN a/tb/zorilla_rsp_tb.sv b/tb/zorilla_rsp_tb.sv
          cycles(20);
  
          plan = make_plan(line_in_bank(3 - i), 1, 16'h000C, -1);
-@@ -1892,6 +1939,7 @@
+@@ -2067,6 +2117,7 @@
        realtime fall;
        realtime second_edge;
        longint taken;
@@ -367,7 +384,7 @@ diff -ruN a/tb/zorilla_rsp_tb.sv b/tb/zorilla_rsp_tb.sv
        watchdog_cycles = 60000;
  
        for (int i = 0; i < 4; i++) begin
-@@ -1899,7 +1947,8 @@
+@@ -2074,7 +2125,8 @@
          new_hot_lines(3);
          link(LINK_CREDITS_MAX);
          traffic.random_requests = 1;
@@ -377,7 +394,7 @@ diff -ruN a/tb/zorilla_rsp_tb.sv b/tb/zorilla_rsp_tb.sv
          cycles(200 + 37 * i);
  
          // a core register read still crossing when the reset falls
-@@ -1938,7 +1987,7 @@
+@@ -2113,7 +2165,7 @@
          #(phases[(i + 1) % 4] * period_ns) rst_n = 1'b1;
          second_edge = last_clk_edge + 2.0 * period_ns;
          while (!waiting.done) @(negedge hclk);
@@ -386,7 +403,7 @@ diff -ruN a/tb/zorilla_rsp_tb.sv b/tb/zorilla_rsp_tb.sv
            bench_report::fail($sformatf("CONTROL read across the reset returned %h", waiting.rdata));
  
          // first cycle after the reset: a request, and a register access
-@@ -1971,13 +2020,15 @@
+@@ -2147,13 +2199,15 @@
        status_release();
        sub_cycle_resets();
  
@@ -405,7 +422,7 @@ diff -ruN a/tb/zorilla_rsp_tb.sv b/tb/zorilla_rsp_tb.sv
          waiting = new(1, REG_CONTROL, written);
          fork
            ahb_run(waiting);
-@@ -2005,7 +2056,8 @@
+@@ -2181,7 +2235,8 @@
          expect_read(REG_STATUS, 32'h0, "after the register reset");
          cycles(300);
        end
@@ -415,7 +432,7 @@ diff -ruN a/tb/zorilla_rsp_tb.sv b/tb/zorilla_rsp_tb.sv
        drain("register resets");
        check_registers("after the register resets");
        early_core_reset();
-@@ -2031,12 +2083,15 @@
+@@ -2207,12 +2262,15 @@
        reg_write(REG_FLITS, 32'hFFFF_FFFF);
        check_registers("after writes to read-only registers");
  
@@ -436,7 +453,7 @@ diff -ruN a/tb/zorilla_rsp_tb.sv b/tb/zorilla_rsp_tb.sv
  
        // size, alignment and offset
        for (int size = 0; size < 8; size++)
-@@ -2054,7 +2109,7 @@
+@@ -2230,7 +2288,7 @@
          expect_error(0, unmapped[i]);
          expect_error(1, unmapped[i], 3'd2, 32'hF);
        end
@@ -445,7 +462,7 @@ diff -ruN a/tb/zorilla_rsp_tb.sv b/tb/zorilla_rsp_tb.sv
  
        // transfers that are not taken
        t = new(1, REG_CONTROL, 32'hF);
-@@ -2066,17 +2121,17 @@
+@@ -2242,17 +2300,17 @@
        t = new(1, REG_CONTROL, 32'hF);
        t.sel = 0;
        ahb_run(t);
@@ -466,7 +483,7 @@ diff -ruN a/tb/zorilla_rsp_tb.sv b/tb/zorilla_rsp_tb.sv
        write_control(32'h0);
  
        // another slave's wait states hold the address phase
-@@ -2084,14 +2139,14 @@
+@@ -2260,14 +2318,14 @@
          t = new(1, REG_CONTROL, 32'hF);
          t.sel = 0;
          t.phantom_waits = waits;
@@ -483,7 +500,7 @@ diff -ruN a/tb/zorilla_rsp_tb.sv b/tb/zorilla_rsp_tb.sv
        end
        write_control(32'h0);
  
-@@ -2114,7 +2169,7 @@
+@@ -2290,7 +2348,7 @@
        end
        while (!burst[3].done) @(negedge hclk);
        foreach (burst[i]) check_okay(burst[i]);
@@ -492,7 +509,7 @@ diff -ruN a/tb/zorilla_rsp_tb.sv b/tb/zorilla_rsp_tb.sv
          bench_report::fail("back-to-back reads returned wrong values");
  
        // each hold bit stops its bank alone
-@@ -2143,6 +2198,11 @@
+@@ -2319,6 +2377,11 @@
        early_hold_cases();
        early_live_cases();
        check_registers("after the holds of early data");
@@ -504,7 +521,7 @@ diff -ruN a/tb/zorilla_rsp_tb.sv b/tb/zorilla_rsp_tb.sv
  
        // counters
        mix(.requests(70), .sharers(5), .late(30), .delay(20), .errors(70));
-@@ -2769,8 +2829,9 @@
+@@ -2945,8 +3008,9 @@
        expect_read(REG_COMPLETIONS, 32'(4 * BANKS), "after the split transactions");
      endtask
  
@@ -516,7 +533,7 @@ diff -ruN a/tb/zorilla_rsp_tb.sv b/tb/zorilla_rsp_tb.sv
      task early_core_reset();
        request_plan pending[$];
        request_plan plan;
-@@ -2782,6 +2843,7 @@
+@@ -2958,6 +3022,7 @@
        mix(.requests(50), .sharers(4), .late(20), .data(80), .delay(8));
        link(LINK_CREDITS_MAX);
        traffic.random_requests = 1;
@@ -524,7 +541,7 @@ diff -ruN a/tb/zorilla_rsp_tb.sv b/tb/zorilla_rsp_tb.sv
        cycles(100);
        for (int bank = 0; bank < BANKS; bank++) begin
          plan = make_plan(line_in_bank(bank), 0, 16'h0006, 1);
-@@ -2813,14 +2875,24 @@
+@@ -2989,14 +3054,24 @@
          bench_report::fail($sformatf("request reusing TID %0d taken at edge %0d after rst_n rose, expected %0d", tid,
                                       plan.taken.request_cycle - rise_cycle, LIVE_EDGE));
        wait_core_up("with early data outstanding");
@@ -553,7 +570,7 @@ diff -ruN a/tb/zorilla_rsp_tb.sv b/tb/zorilla_rsp_tb.sv
      task early_register_reset();
        request_plan plans[$];
        request_plan plan;
-@@ -2832,7 +2904,7 @@
+@@ -3008,7 +3083,7 @@
        mix(.requests(40), .sharers(4), .late(20), .data(80), .delay(8));
        traffic.random_requests = 1;
        cycles(100);
@@ -562,7 +579,7 @@ diff -ruN a/tb/zorilla_rsp_tb.sv b/tb/zorilla_rsp_tb.sv
        for (int bank = 0; bank < BANKS; bank++) begin
          plan = make_plan(line_in_bank(bank), 0, 16'h000E, 1);
          void'(add_response(plan, 1, 1, 16, bank & 1));
-@@ -2858,16 +2930,178 @@
+@@ -3034,16 +3109,178 @@
        check_okay(t);
        if (t.address_time > rise + 6.0 * hclk_half_ns)
          bench_report::fail("CONTROL read not taken in the first cycle after the register reset");
@@ -742,7 +759,7 @@ diff -ruN a/tb/zorilla_rsp_tb.sv b/tb/zorilla_rsp_tb.sv
      function bit flit_due(transaction t);
        foreach (scoreboard.data_due[i]) if (scoreboard.data_due[i] == t) return 1;
        return 0;
-@@ -3040,6 +3274,11 @@
+@@ -3216,6 +3453,11 @@
      for (int i = 0; i < 2; i++) pass_history[i] = '0;
  
      runner.power_on();
@@ -754,7 +771,7 @@ diff -ruN a/tb/zorilla_rsp_tb.sv b/tb/zorilla_rsp_tb.sv
      case (test_name)
        "traffic": runner.test_traffic();
        "late": runner.test_late();
-@@ -3068,6 +3307,12 @@
+@@ -3244,6 +3486,12 @@
               scoreboard.data_flits, cycle);
      $display("%s: headers of kind 0 to 3: %0d %0d %0d %0d", test_name, scoreboard.kinds[KIND_DATALESS],
               scoreboard.kinds[KIND_DATA], scoreboard.kinds[KIND_FINAL], scoreboard.kinds[KIND_EARLY]);
