@@ -54,15 +54,15 @@ reason = "test_mode bypasses the reset synchronizers, and the tester changes the
 
 [[crossing]]
 scheme = "other"
-from = ["u_ahb.access_index", "u_ahb.access_write", "u_ahb.access_write_data", "u_ahb.access_request", "u_core_registers.access_acknowledge", "u_core_registers.access_read_data"]
+from = ["u_ahb.access_index", "u_ahb.access_write", "u_ahb.access_write_data", "u_ahb.access_request", "u_core_registers.access_acknowledge", "u_core_registers.access_read_data", "core_rst_n_taken"]
 modes = ["shift", "capture"]
 reason = "in the scan modes the tester drives both clocks at 10 ns, together in shift, where every chain stays within one domain, and one domain per capture cycle in capture"
 
 # register handshake between hclk and clk
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ahb.access_request", "u_core_registers.access_acknowledge"]
-reason = "request and acknowledge of the register handshake, each through a two-flop synchronizer"
+from = ["u_ahb.access_request", "u_core_registers.access_acknowledge", "core_rst_n_taken"]
+reason = "request and acknowledge of the register handshake, and the register side's copy of the core reset that opens the core to requests, each through a two-flop synchronizer"
 
 [[crossing]]
 scheme = "qualified"
