@@ -156,11 +156,11 @@ The runs are named by their plusargs, as the sign-off command names them.
    * - ``test=nocredit``
      - the link stops while all four banks complete until the directory stalls, with the flit buffer checked full; then single credits now and then, so that the buffer drains while the packer could bypass it, and bursts of credit
    * - ``test=errors``
-     - each rule alone: reserved bits on an acknowledgment, on beat 0 and on beat 1 of the owner's data; unknown TIDs for beats, data and updates; beats and an update for a completed TID, sent and held; a second acknowledgment; responses from the requester; data from non-owners before and after the owner's, and for a transaction without an owner; data from an agent that has acknowledged; a second data response from the owner; on every bank the held-line cases DR-5a and DR-5b, each with the drops that the model must count; then random errors in traffic and a flood of bad headers that saturates ERR_HEADER
+     - each rule alone: reserved bits on an acknowledgment, on beat 0 and on beat 1 of the owner's data; unknown TIDs for beats, data and updates; beats and an update for a completed TID, sent and held; a second acknowledgment; responses from the requester; data from non-owners before and after the owner's, and for a transaction without an owner; data from an agent that has acknowledged; a second data response from the owner; on every bank the held-line cases DR-5a and DR-5b, each with the drops that the model must count; then random errors in traffic, a duplicate acknowledgment still queued when its TID is used again (the stale beat sequence below) and a flood of bad headers that saturates ERR_HEADER
    * - ``test=contend``
      - both ports stream data responses into bank 0, then bank 3: first data alone, faster than a bank completes, which fills the bank and must show it holding 32 to 64 transactions, then data among acknowledgments with every completion bound to leave within the bound derived below (306 cycles with 48 entries)
    * - ``test=reset``
-     - ``rst_n`` alone four times in mid-traffic, falling at 0.1, 0.35, 0.6 and 0.85 of the period and held for 1, 3, 9 and 96 edges, with a CONTROL read crossing as it falls; AHB-Lite transfers during the longest; a request and a CONTROL access in the first cycle after each; full-rate traffic after each; four core resets shorter than one ``hclk`` cycle under a stream of register reads, in which a CONTROL read may be served only if it was taken after the edge at which STATUS bit 0 falls; the STATUS and sub-cycle sequences below; then ``hresetn`` alone three times at three phases with a CONTROL write crossing as it falls, a write left on the bus during it and a read in the first cycle after; then both resets twice with ``test_mode`` high and ``scan_en`` low (see below), and an ordinary reset of both back to functional mode
+     - ``rst_n`` alone four times in mid-traffic, falling at 0.1, 0.35, 0.6 and 0.85 of the period and held for 1, 3, 9 and 96 edges, with a CONTROL read crossing as it falls; AHB-Lite transfers during the longest; a request and a CONTROL access in the first cycle after each; full-rate traffic after each; register writes crossing short pulses of ``rst_n`` (the crossing write sequence below); four core resets shorter than one ``hclk`` cycle under a stream of register reads, in which a CONTROL read may be served only if it was taken after the edge at which STATUS bit 0 falls; the STATUS and sub-cycle sequences below; then ``hresetn`` alone three times at three phases with a CONTROL write crossing as it falls, a write left on the bus during it and a read in the first cycle after; then both resets twice with ``test_mode`` high and ``scan_en`` low (see below), and an ordinary reset of both back to functional mode
    * - ``test=registers``
      - writes to read-only registers; CONTROL bits; every wrong size, misaligned and unmapped offset for reads and writes; IDLE, BUSY, SEQ and unselected transfers; a write behind another slave's 0 to 3 wait states; back-to-back reads, one behind an ERROR; each hold bit alone with traffic, and all four until the directory stalls; counters read and cleared
    * - ``test=workload``
@@ -171,6 +171,10 @@ The runs are named by their plusargs, as the sign-off command names them.
      - four pulses of ``rst_n`` between two ``clk`` edges, 0.25, 0.45, 0.2 and 0.05 of the period long, the second placed to span an ``hclk`` edge at any clock ratio; each meets traffic with drops counted, a bank held by CONTROL for the last 20 cycles and a link that returns a credit in 40% of cycles, and the bench checks at the pulse that open and completed transactions, pending beats, counted drops and completions are all present. After each pulse the five control outputs must be low at the fourth and fifth edges, ``dir_ready`` and ``upd_ready`` high at the sixth, a request offered for the sixth edge must be taken there, and an acknowledgment waiting on each port must be sent on the first credit and seen at the 24th edge. STATUS is read at every ``hclk`` edge until bit 0 falls, and a CONTROL read taken at the next edge must be served and read zero. The model is cleared at the pulse, so after more traffic and a drain every register must match the transactions taken since
    * - ``test=reset``, release sequence at its end
      - six core resets in mid-traffic, after each of which the two senders start to count credits at edges of their own after ``rst_n`` rises, from the first to the 23rd (both at the 23rd, one at the first and one at the 23rd, one at the 23rd and one at the sixth, then drawn), and the link starts to return credits at the sixth edge or at one drawn up to the 30th; no credit may come before a sender counts, and after full-rate traffic each sender must hold four credits and FLITS must show the link's count
+   * - ``test=errors``, stale beat sequence
+     - on every bank, one transaction with fourteen sharers whose acknowledgments and their repeats come two a cycle on both ports for 16 cycles, so that both ports queue for the bank, and a second with one sharer whose acknowledgment completes it; a duplicate of that acknowledgment, with ``dirty`` and ``trace`` set, is sent on port 1 6 to 10 cycles after the second request, and the second's TID is requested again in the cycle after its header flit, with a new acknowledgment 16 cycles later. The duplicate must be dropped and counted in ERR_UNKNOWN, the repeats in ERR_DUPLICATE, and the new transaction must complete only on its own acknowledgment and carry that beat's flags. In at least one of the five placements on each bank the duplicate's credit must come back three or more edges after the new request was taken, so that it was still queued then
+   * - ``test=reset``, crossing write sequence
+     - 24 register writes, each with a pulse of ``rst_n`` 0.1 to 3 ns long that falls 0.1 to 4.8 ns after the write's address phase, moved later where an edge of the pulse would lie within 0.08 of a period of a ``clk`` edge: 14 CONTROL writes of one hold bit, spread over the whole ``hclk`` cycle, and 7 clearing writes to ERR_UNKNOWN and 3 to COMPLETIONS, mostly early in it. The write may end with either response. A CONTROL read taken at the first ``hclk`` edge after STATUS bit 0 falls, or behind the write if that is still waiting, must be served and return zero. After a clearing write, 16 updates with unknown TIDs and 8 requests that complete at once are sent from the first edge at which the core takes them, and after a drain ERR_UNKNOWN and COMPLETIONS must count every one of them
    * - ``test=nocredit``, gap sequence at its start
      - completions with data held in all four banks while the link returns no credit, until the block has spent its credits and the flit buffer is full; then credits return in every cycle, and once the 64 buffered flits have left the flit rate over the next 80 cycles must be at least 0.99
 
@@ -375,7 +379,7 @@ Every early data completion must be followed by its final acknowledgment, whatev
    * - ``test=traffic,seed=1``, ``test=nocredit``
      - Never set. No header of kind 2 or 3 may arrive, and every other completion is checked with the base revision's fields. The run counts the transactions that were eligible but for the bit, and fails if there are none.
    * - ``test=reset``
-     - Clear in every sequence of the base revision, and set only ahead of some core resets and for the register resets (below), so that the traffic after every core reset runs with the bit clear.
+     - Clear in every sequence of the base revision, and set only ahead of some core resets, by the CONTROL writes that cross a short core reset, and for the register resets (below), so that the traffic after every core reset runs with the bit clear.
    * - the other nine
      - Set after power-up and kept in every CONTROL write, as a read, modify and write by software keeps it (design review E-1).
 
@@ -391,7 +395,7 @@ Every early data completion must be followed by its final acknowledgment, whatev
    * - ``test=registers``
      - Writes of 0xFFFF_FFF5, 0xA, 0xFFFF_FFE0 and 0x10 must read 0x15, 0xA, 0 and 0x10. The SEQ write and the writes behind another slave's wait states carry bit 4, and refused or untaken writes of 0xF must leave 0x10. In mid-traffic the bit is cleared while each bank has sent early data and owes its final acknowledgment, and while a second transaction in each bank waits for its owner's data: the first must send its final acknowledgment with the bit clear, and the second, whose data comes after the eighth edge, must end with one data completion. The bit is then set again in mid-traffic, and a transaction in each bank must split. In each bank, a transaction that becomes eligible while CONTROL holds the bank, with the bit cleared before the hold is released, must end with one data completion. Last, the owner's data is placed from 56 cycles before to 52 cycles after the start of a write that clears the bit, and of one that sets it, in steps of 6 cycles at 1.25 ns and of as much time at a faster clock (see `Clock ratios`_). Data that comes 8 or more cycles after the acknowledgment must end with one data completion after a clear, and split after a set.
    * - ``test=reset``
-     - CONTROL is written 0x15 ahead of the second and fourth core resets in mid-traffic. The read crossing as ``rst_n`` falls must return 0x15 or ERROR, the read in the first cycle after the reset must return 0, and the full-rate traffic after it runs with the bit clear. The short core resets write 0x19, the sub-cycle resets write their hold bit with bit 4, and CONTROL must read 0 after each. The register resets alone run with the bit set: the write crossing as ``hresetn`` falls carries it, the read after each reset must return it, and early data must go on through them. In the core reset with early data outstanding the bit is set: CONTROL reads 0 after the reset, the request that reuses a TID must end with one data completion, 300 cycles of traffic follow with the bit clear, and once it is set again a transaction must split. In the register reset with early data outstanding the bit is set too: CONTROL must read 0x10 in the first cycle after it, and a transaction after it must split.
+     - CONTROL is written 0x15 ahead of the second and fourth core resets in mid-traffic. The read crossing as ``rst_n`` falls must return 0x15 or ERROR, the read in the first cycle after the reset must return 0, and the full-rate traffic after it runs with the bit clear. The 14 CONTROL writes of the crossing write sequence carry bit 4, seven alone and seven with a hold bit. The short core resets write 0x19, the sub-cycle resets write their hold bit with bit 4, and CONTROL must read 0 after each. The register resets alone run with the bit set: the write crossing as ``hresetn`` falls carries it, the read after each reset must return it, and early data must go on through them. In the core reset with early data outstanding the bit is set: CONTROL reads 0 after the reset, the request that reuses a TID must end with one data completion, 300 cycles of traffic follow with the bit clear, and once it is set again a transaction must split. In the register reset with early data outstanding the bit is set too: CONTROL must read 0x10 in the first cycle after it, and a transaction after it must split.
    * - ``test=workload``
      - ``early_data_latency_cycles`` is measured with the bit set
 
@@ -565,6 +569,11 @@ Three are now caught, and the other two change nothing that the ports of ``zoril
 Each mutant was run with the sign-off command's own mutant build and all twelve runs of this testbench as it then stood.
 With the STATUS and sub-cycle sequences, the top's mutant run caught all 30 mutants of its general draw and all 20 of control logic. It proved the clock gate mutant of bank 1, entry 44, equivalent, and set aside one that changes only an SRAM's idle pins.
 
+The top's draw changed with the RTL of 9d563ce, and with the stale beat and crossing write sequences one of its mutants survives in every revision: the test-mode input of lane 0 of the core reset's bypass (``A2`` of ``u_core_reset.u_bypass.g_lane[0].u_select``) stuck at 1.
+With ``test_mode`` high the core reset is then the pin ORed with the synchronized reset, which follows a fall of ``rst_n`` only from the third edge, so a test-mode reset with ``rst_n`` low at exactly two edges, which the interface specification allows, would not reset the core.
+The test-mode resets of the reset run hold ``rst_n`` low for longer, and no run makes the shortest test-mode reset yet.
+The one mutant of the draw in the repaired logic, the register side's copy of the core reset stuck at 0 on its way into the core registers, is caught.
+
 The second revision's mutant run on the bank left three survivors.
 No run then required a split from every tracker entry, because the directed cases that must split use a few entries and random traffic accepts either ending.
 The full run's sequence of early data from every entry (see the second revision's test plan above) was added for them.
@@ -693,6 +702,12 @@ They lengthen the reset run in Verilator from 25,742 to 30,734 cycles (about 2.5
 The reset run with them also passes with seeds 2 and 3 and at clock periods of 0.9 and 2.0 ns in both.
 The twelve runs now take about 15 s together in Verilator.
 
+The stale beat and crossing write sequences were added on the RTL of 9d563ce.
+At 1.25 ns they lengthen the errors run from 44,114 to 46,598 cycles and the reset run from 30,734 to 32,938 in the base revision, and at 1.0 ns the reset run from 33,278 to 36,248 (37,328 in the second revision and 39,168 with the enable bit).
+The errors run's count also changed because its unknown TIDs are now drawn from the free ones, where Verilator had given every one of them TID 0.
+In the sign-off command's bench check the twelve runs took 19.1 s of Verilator time together in the base revision, against 23.6 s before the sequences, and 30.7 s in the second revision and 32.8 s with the enable bit, on a machine whose load average was near 27 on 15 cores.
+All twelve runs of the base revision, and the errors and reset runs of the other two at both periods, pass in the team's simulator in four-state mode.
+
 .. list-table:: Figures of the workload run
    :header-rows: 1
 
@@ -798,6 +813,7 @@ In Verilator, built as the sign-off command builds the bench, all twelve runs of
 At a ratio just over a whole number the last place of the STATUS sequence comes only in some ``hclk`` cycles, and the reset that rises there is held longer: at 1.6 ns, where it comes in one ``hclk`` cycle of eight, for 17 edges in the second revision with the enable bit, and at 1.23 ns for 38 edges.
 
 Each new or changed check was seen to fail on a copy of the base revision's RTL with one fault, or, for the watchdog, on a copy of the testbench with a lower count.
+The stale beat and crossing write sequences were seen to fail on the RTL of 4e79c44, before the repair of both faults, and to pass on the repaired RTL of 9d563ce, in Verilator in all three revisions at 1.25 and 1.0 ns.
 
 .. list-table:: Faults and the runs that caught them
    :header-rows: 1
@@ -814,6 +830,10 @@ Each new or changed check was seen to fail on a copy of the base revision's RTL 
      - ``test=registers`` at 1.0 ns, which takes 15,168 cycles: "watchdog: registers still running after 15001 cycles". At 14,000 cycles the run passes, where a count of ``clk`` cycles alone would have stopped it.
    * - A design description without a ``clk`` entry
      - ``make bench-periods`` stops its copy with "no clk entry among its clocks" and passes that case
+   * - RTL of 4e79c44: a response beat still queued at its port when its TID is requested again is counted for the new transaction
+     - ``test=errors`` in all three revisions at both periods, at the first placement of the stale beat sequence that keeps the duplicate queued past the new request: "completion for TID 254, which has not completed (count 1, update in)" (TID 252 at 1.0 ns). The new transaction's header arrives with the duplicate's ``dirty`` and ``trace`` before agent 1 has answered it, and the real acknowledgment is then dropped as unknown
+   * - RTL of 4e79c44: a core register write still crossing when a short core reset comes acts after the reset
+     - ``test=reset`` in all three revisions, at the first CONTROL write of the crossing write sequence: "CONTROL reads 00000001 after a CONTROL write taken 0.10 ns ahead of a core reset 0.10 ns long" (0.30 ns at 1.0 ns, and 00000010 with the enable bit, whose writes carry bit 4). Every such write ended with ERROR. With ``+max_fail`` 4 of the 14 CONTROL writes and 2 of the 7 clearing writes of ERR_UNKNOWN fail at 1.25 ns ("ERR_UNKNOWN reads 0000000e, expected 00000010"), and 9 and 5 at 1.0 ns, the same in each revision. No clearing write of COMPLETIONS fails
 
 Not covered
 -----------
@@ -821,6 +841,8 @@ Not covered
 - STATUS bit 0 in test mode, which the interface specification does not fix, and its fall at the fifth ``hclk`` edge after a rise of ``rst_n`` within the recovery time, which a simulation without timing never shows.
 - Scan: ``scan_en`` and ``scan_in`` are held low and ``scan_out`` is not checked, so that the same bench runs on the stitched netlist. ``test_mode`` is high only in the test-mode resets of the reset run.
 - Saturation of ERR_UNKNOWN, ERR_DUPLICATE and ERR_OWNER (only ERR_HEADER is driven to 65,535) and the wrap of COMPLETIONS.
+- A late clearing write of COMPLETIONS, ERR_HEADER, ERR_DUPLICATE or ERR_OWNER after a short core reset. On the RTL of 4e79c44 a late clear of ERR_UNKNOWN lost at most the first three updates after the reset, and in a sweep of 77 pulses at each period no clear of COMPLETIONS lost a completion, so a late clear lands before the first completion is counted, and long before the first beat can arrive. Only ERR_UNKNOWN shows it.
+- The OKAY ending of a register write that crosses a short core reset. The pulses of the crossing write sequence all fall within 4.8 ns of the write's address phase, early in the crossing, and every write there ends with ERROR.
 - LIVE and FLITS while traffic moves. They are compared at rest, and FLITS with a full buffer.
 - Clock ratios other than 4 to 1 and 5 to 1 beyond the spot checks under `Results at both clock periods`_.
 - The final drop's early data completion, which is not in this revision.
