@@ -180,18 +180,26 @@ connect $gate B [pin_net $read_data4 D]
 connect $gate Y $read_next
 connect $read_data4 D $read_next
 
-# cfg_early to the four banks, a spare buffer by each bank's pin behind one by the register
+# cfg_early to the four banks: a spare buffer by the register, one halfway to each bank's pin and one by the pin
+# with the buffers by the pins alone on the trunk, the far pin's buffer saw a 0.34 ns slew on one layout
 set trunk [take_spare BUFx8_ASAP7_75t_L {*}[center $early]]
 set trunk_net [new_net cfg_early_trunk]
 connect $trunk A $early_q
 connect $trunk Y $trunk_net
+lassign [center $trunk] trunk_x trunk_y
 foreach bank {u_bank0 u_bank1 u_bank2 u_bank3} {
     set pin [[$block findInst $bank] findITerm cfg_early]
     if {$pin eq "NULL"} { error "$bank has no cfg_early pin: the bank abstract is not the ECO's" }
     set box [$pin getBBox]
-    set buffer [take_spare BUFx8_ASAP7_75t_L [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set repeater [take_spare BUFx8_ASAP7_75t_L [expr {($trunk_x + $pin_x) / 2}] [expr {($trunk_y + $pin_y) / 2}]]
+    set branch [new_net cfg_early_${bank}_branch]
+    connect $repeater A $trunk_net
+    connect $repeater Y $branch
+    set buffer [take_spare BUFx8_ASAP7_75t_L $pin_x $pin_y]
     set net [new_net cfg_early_$bank]
-    connect $buffer A $trunk_net
+    connect $buffer A $branch
     connect $buffer Y $net
     connect [$block findInst $bank] cfg_early $net
 }
