@@ -518,7 +518,7 @@ In the base revision bit 4 reads 0 and a write to it has no effect.
      - in B2 in every other cycle, from the entry's next state as before, ANDed with ``early_enable``
 
 The top drives one ``cfg_early`` wire to a new input of that name on each of the four banks.
-No other register is added, and the entry's other state and the completion select do not change. The metal-only ECO of the layout makes the same change from spare cells: at the top two spare flops with their select, reset and read-back gates and five buffers to the banks, and in each bank the pin, a port buffer and two delay buffers, a spare flop, an inverter, four fan-out buffers and one AND-OR spare in front of each entry's ready bit (design review E-3).
+No other register is added, and the entry's other state and the completion select do not change. The metal-only ECO of the layout makes the same change from spare cells: at the top two spare flops with their select, reset and read-back gates and nine buffers to the banks (one by the register, and one halfway to and one by each bank's pin), and in each bank the pin, a port buffer and two delay buffers, a spare flop, an inverter, four fan-out buffers and one AND-OR spare in front of each entry's ready bit (design review E-3).
 The bank's port register has no reset, like the bank's other field registers at its ports.
 It holds no stale 1 after a core reset, because the top's bit is 0 from the edge at which the core reset acts, the port register follows one edge later, and the entries leave their own reset one edge after the top.
 

@@ -1971,6 +1971,7 @@ module zorilla_rsp_tb;
       request_plan plan;
       realtime rise;
       longint taken;
+      int earlier;
 
       for (int i = 0; i < 2; i++) begin
         mix(.requests(60), .sharers(4), .late(20), .data(80), .delay(8));
@@ -2032,6 +2033,28 @@ module zorilla_rsp_tb;
         drain($sformatf("test-mode reset %0d", i));
         check_registers($sformatf("after test-mode reset %0d", i));
       end
+
+      // the shortest core reset that test mode allows, rst_n low at exactly two edges in mid-traffic with banks held
+      mix(.requests(60), .sharers(4), .late(20), .data(80), .delay(8));
+      link(LINK_CREDITS_MAX);
+      traffic.random_requests = 1;
+      cycles(200);
+      write_control(32'h5);
+      cycles(20);
+      if (model.incomplete_count() == 0 || traffic.events_pending == 0)
+        bench_report::fail("traffic not in flight at the two-edge core reset in test mode");
+      earlier = reset_edges;
+      @(posedge clk);
+      #(0.3 * period_ns) rst_n = 1'b0;
+      traffic.random_requests = 0;
+      repeat (2) @(posedge clk);
+      #(0.3 * period_ns) rst_n = 1'b1;
+      if (reset_edges != earlier + 2)
+        bench_report::fail($sformatf("rst_n low at %0d edges, not two, in the two-edge core reset", reset_edges - earlier));
+      wait_core_up("after the two-edge core reset in test mode");
+      expect_read(REG_CONTROL, 32'h0, "after the two-edge core reset in test mode");
+      drain("two-edge core reset in test mode");
+      check_registers("after the two-edge core reset in test mode");
 
       // back to functional mode through an ordinary reset of both domains
       @(posedge clk);
