@@ -1,6 +1,9 @@
 include = "signoff/zorilla_rsp.limits.toml"
 design = "designs/zorilla_rsp.json"
 
+# the constraint audit of a top takes most of an hour on a machine loaded with other top runs
+patience = 3
+
 # views of the routed bank; early sign-off in CI points this at the placed bank's
 [vars]
 bank_views = "build/collector_bank"
