@@ -160,7 +160,7 @@ The runs are named by their plusargs, as the sign-off command names them.
    * - ``test=contend``
      - both ports stream data responses into bank 0, then bank 3: first data alone, faster than a bank completes, which fills the bank and must show it holding 32 to 64 transactions, then data among acknowledgments with every completion bound to leave within the bound derived below (306 cycles with 48 entries)
    * - ``test=reset``
-     - ``rst_n`` alone four times in mid-traffic, falling at 0.1, 0.35, 0.6 and 0.85 of the period and held for 1, 3, 9 and 96 edges, with a CONTROL read crossing as it falls; AHB-Lite transfers during the longest; a request and a CONTROL access in the first cycle after each; full-rate traffic after each; register writes crossing short pulses of ``rst_n`` (the crossing write sequence below); four core resets shorter than one ``hclk`` cycle under a stream of register reads, in which a CONTROL read may be served only if it was taken after the edge at which STATUS bit 0 falls; the STATUS and sub-cycle sequences below; then ``hresetn`` alone three times at three phases with a CONTROL write crossing as it falls, a write left on the bus during it and a read in the first cycle after; then both resets twice with ``test_mode`` high and ``scan_en`` low (see below), and an ordinary reset of both back to functional mode
+     - ``rst_n`` alone four times in mid-traffic, falling at 0.1, 0.35, 0.6 and 0.85 of the period and held for 1, 3, 9 and 96 edges, with a CONTROL read crossing as it falls; AHB-Lite transfers during the longest; a request and a CONTROL access in the first cycle after each; full-rate traffic after each; register writes crossing short pulses of ``rst_n`` (the crossing write sequence below); four core resets shorter than one ``hclk`` cycle under a stream of register reads, in which a CONTROL read may be served only if it was taken after the edge at which STATUS bit 0 falls; the STATUS and sub-cycle sequences below; then ``hresetn`` alone three times at three phases with a CONTROL write crossing as it falls, a write left on the bus during it and a read in the first cycle after; then both resets twice with ``test_mode`` high and ``scan_en`` low (see below), a core reset in test mode with ``rst_n`` low at exactly two edges in mid-traffic with two banks held, and an ordinary reset of both back to functional mode
    * - ``test=registers``
      - writes to read-only registers; CONTROL bits; every wrong size, misaligned and unmapped offset for reads and writes; IDLE, BUSY, SEQ and unselected transfers; a write behind another slave's 0 to 3 wait states; back-to-back reads, one behind an ERROR; each hold bit alone with traffic, and all four until the directory stalls; counters read and cleared
    * - ``test=workload``
@@ -571,7 +571,7 @@ With the STATUS and sub-cycle sequences, the top's mutant run caught all 30 muta
 
 The top's draw changed with the RTL of 9d563ce, and with the stale beat and crossing write sequences one of its mutants survives in every revision: the test-mode input of lane 0 of the core reset's bypass (``A2`` of ``u_core_reset.u_bypass.g_lane[0].u_select``) stuck at 1.
 With ``test_mode`` high the core reset is then the pin ORed with the synchronized reset, which follows a fall of ``rst_n`` only from the third edge, so a test-mode reset with ``rst_n`` low at exactly two edges, which the interface specification allows, would not reset the core.
-The test-mode resets of the reset run hold ``rst_n`` low for longer, and no run makes the shortest test-mode reset yet.
+The test-mode resets of the reset run now end with that shortest reset, in mid-traffic with two banks held, after which CONTROL must read zero and every register must match the traffic taken since, and the mutant is caught.
 The one mutant of the draw in the repaired logic, the register side's copy of the core reset stuck at 0 on its way into the core registers, is caught.
 
 The second revision's mutant run on the bank left three survivors.
@@ -830,6 +830,8 @@ The stale beat and crossing write sequences were seen to fail on the RTL of 4e79
      - ``test=registers`` at 1.0 ns, which takes 15,168 cycles: "watchdog: registers still running after 15001 cycles". At 14,000 cycles the run passes, where a count of ``clk`` cycles alone would have stopped it.
    * - A design description without a ``clk`` entry
      - ``make bench-periods`` stops its copy with "no clk entry among its clocks" and passes that case
+   * - The core reset bypass's test-mode input of lane 0 (``A2`` of ``u_core_reset.u_bypass.g_lane[0].u_select``) stuck at 1
+     - ``test=reset``, at the two-edge core reset in test mode: "a response credit 2 edges after rst_n rose, before the wait of 17 cycles after the core reset"
    * - RTL of 4e79c44: a response beat still queued at its port when its TID is requested again is counted for the new transaction
      - ``test=errors`` in all three revisions at both periods, at the first placement of the stale beat sequence that keeps the duplicate queued past the new request: "completion for TID 254, which has not completed (count 1, update in)" (TID 252 at 1.0 ns). The new transaction's header arrives with the duplicate's ``dirty`` and ``trace`` before agent 1 has answered it, and the real acknowledgment is then dropped as unknown
    * - RTL of 4e79c44: a core register write still crossing when a short core reset comes acts after the reset

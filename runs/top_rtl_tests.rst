@@ -163,7 +163,9 @@ The sign-off command's lock, design, bench, coverage and mutant checks pass on t
 The branch not reached is the saturation of the tracker's backlog of unknown-TID drops, as before.
 The control survivor of the second revision is the field clock gate of bank 1, entry 44, which Verification (Mutant survivors) already shows not to be visible.
 The general survivor, in every configuration, is new with the draw of 9d563ce: the test-mode input of lane 0 of the core reset's bypass stuck at 1.
-It could show only in a test-mode core reset with ``rst_n`` low at exactly two edges, which no run makes (Verification, Mutant survivors).
+It could show only in a test-mode core reset with ``rst_n`` low at exactly two edges, which no run made.
+The reset run's test-mode resets now end with such a reset in mid-traffic (Verification, Mutant survivors), and on a copy of the RTL with that mutation the reset run fails with "a response credit 2 edges after rst_n rose, before the wait of 17 cycles after the core reset".
+The figures of this table are from before that sequence; the record runs of the repaired tops (runs/top_rtl_repair.rst) give them with it.
 The one drawn mutant in the repaired logic, the register side's copy of the core reset stuck at 0 on its way into the core registers, is caught.
 
 The base revision's twelve runs took 23.6 s of Verilator time before the sequences, in a bench check of the same kind, and 19.1 s after, so the load of the machine moved the figure more than the sequences did.
