@@ -17,16 +17,23 @@ The 1 GHz grade is the second revision as it ships, synthesized and laid out ane
 
 ## Targets and results
 
-**Release 1.2 (the 800 MHz configurations and the 1 GHz grade) is not complete.** Both grade configurations pass sign-off with `--record` at 1.0 ns (grade_bank_record, grade_top_record), and in a clean clone of commit a49c52e with no build folder and an empty home the release command `make -k -j4 signoff SIGNOFF_FLAGS=--release SIGNOFF_CORES=4 SIGNOFF_TOP_CORES=4 PINNED="taskset -c 0-11" CHECK_CORES=12-14` rebuilt all eight layouts byte for byte and gave SIGNOFF PASS with the release bars on seven of the eight configurations, with every own check and all three comparisons passing; the grade's top run was stopped in it, because its figures were not yet recorded, and once they were, the grade's top passed with the release bars on that run's layouts in a run of its own (release_12_grade_top), so all eight have passed with the release bars but not yet in one run of the release command (release_12, runs/release_1_2.rst).
+**The top's RTL was repaired after release 1.2's runs, and the four tops were laid out and signed off again.** A response beat still queued at its port when its TID was requested again was counted for the new transaction, and a core-register write that was crossing when a short core reset came could act after the reset; both lay in the top's RTL, so in every shipped top (runs/top_rtl_repair.rst).
+Commits 9d563ce and 8d639f4 repair both at their cause, and the testbench has a sequence for each that fails on the RTL before the repair (runs/top_rtl_tests.rst).
+The base top, the second revision's top before and after its metal-only change, and the 1 GHz grade's top were laid out anew from the repaired sources by the unchanged flow, the metal-only change gained a spare repeater on each bank's branch of ``cfg_early`` (commit d0baead), and the record runs of all four with `--record` (top_repair_record, revb_top_repair_record, eco_top_repair_record, grade_top_repair_record) were started at commit 44a5e4d on these layouts and had not ended when this was written, with every check that had ended passing; the banks' RTL and layouts did not change.
+The own checks and `make compare-revisions` were running on the same layouts when this was written; an earlier pass of them on a build of the same sources, before the spare repeaters of commit d0baead, passed every check (runs/top_rtl_repair.rst).
+The release runs below were made before the repair, on tops that no longer ship.
+
+**Release 1.2 (the 800 MHz configurations and the 1 GHz grade) is not complete.** The release command has not been run on the repaired tops. Before the repair, both grade configurations pass sign-off with `--record` at 1.0 ns (grade_bank_record, grade_top_record), and in a clean clone of commit a49c52e with no build folder and an empty home the release command `make -k -j4 signoff SIGNOFF_FLAGS=--release SIGNOFF_CORES=4 SIGNOFF_TOP_CORES=4 PINNED="taskset -c 0-11" CHECK_CORES=12-14` rebuilt all eight layouts byte for byte and gave SIGNOFF PASS with the release bars on seven of the eight configurations, with every own check and all three comparisons passing; the grade's top run was stopped in it, because its figures were not yet recorded, and once they were, the grade's top passed with the release bars on that run's layouts in a run of its own (release_12_grade_top), so all eight have passed with the release bars but not yet in one run of the release command (release_12, runs/release_1_2.rst).
 
 **Release 1.1 is commit c86154b.** In a clean clone of it, `make -k -j4 signoff SIGNOFF_FLAGS=--release` gave SIGNOFF PASS with the release bars on all six configurations (both revisions at both levels with spares, and the second revision after the metal-only change), and every own check and both comparisons with the base revision passed (fresh_release_1_1, runs/release_1_1.rst). Later commits leave the 800 MHz layouts as they were: they fix make's dependencies, make the testbench hold at any clock ratio, state the scan capture procedure in the constraints' reasons, and add the 1 GHz grade's configurations and plan.
 Release 1.1's run showed sign-off on layouts that an earlier command had built, not the parallel command building from an empty folder, which stopped after the base bank on two faults in make's dependencies (runs/release_1_1.rst). Since commit fa54d12 every target creates what it writes into and depends on what it reads: in a clean clone of commit 05e67c9 with no build folder and an empty home, `make -k -j4 signoff SIGNOFF_FLAGS=--release SIGNOFF_CORES=4 SIGNOFF_TOP_CORES=4` built all six layouts, gave SIGNOFF PASS with the release bars on all six configurations with every figure equal to release 1.1's records, and passed every own check and both comparisons, exit 0 after 2 hours 28 minutes on 15 cores (fresh_release_17, runs/empty_folder_release.rst).
 Release 1.0 (commit cad8611, tag `release-1.0`) keeps its tag, which this release leaves unchanged and did not rebuild; its second-revision views have no enable bit and must not be used (doc/integration.rst).
 
-The base revision's RTL is that of commit 3815d4c, the second revision's adds eco/revb/rtl.patch, and the second revision as it ships adds eco/early_enable/rtl.patch.
-Figures come from the sign-off runs named in the last column (runs/runs.csv, runs/release_1_1.rst) and the project's own checks, on the layouts that the flow of commit 2a77be6 builds; a clean clone of that commit rebuilt all six layouts byte for byte.
-The parallel release run of commit 05e67c9 (fresh_release_17) and the tops' record runs on its layouts after the capture reasons changed (top_capture_record, revb_top_capture_record, eco_top_capture_record) gave every figure of the table again, unchanged (runs/empty_folder_release.rst).
-The 1 GHz grade's columns come from its record runs (grade_bank_record, grade_top_record) on build 4 of the grade, which the flow of commit b07bdd2 builds (later commits change no layout), and from its own checks on the same databases (runs/grade_1ghz.rst); the grade's limits are the locked 1 GHz limits, with its own IR shares.
+The base revision's RTL is that of commit 8d639f4 (the banks' unchanged since 3815d4c), the second revision's adds eco/revb/rtl.patch, and the second revision as it ships adds eco/early_enable/rtl.patch.
+The tops' columns below still give the record runs and own checks of the tops before the repair (release 1.1 and grade_top_record), until the repaired tops' record runs have ended; the repaired tops' own-check figures so far are in runs/top_rtl_repair.rst.
+The banks' columns come from the sign-off runs named in the last column (runs/runs.csv, runs/release_1_1.rst) and the project's own checks, on the layouts that the flow of commit 2a77be6 builds; a clean clone of that commit rebuilt all six layouts byte for byte.
+The parallel release run of commit 05e67c9 (fresh_release_17) gave every figure of the 800 MHz banks' columns again, unchanged (runs/empty_folder_release.rst).
+The 1 GHz grade's bank column comes from its record run (grade_bank_record) on build 4 of the grade, which the flow of commit b07bdd2 builds, and from its own checks on the same databases (runs/grade_1ghz.rst); the grade's limits are the locked 1 GHz limits, with its own IR shares.
 Figures on paths through an SRAM rest on the kit's typical-only SRAM view and are estimates.
 
 | Target | Limit | Base: collector_bank | Base: zorilla_rsp | Second revision as shipped: collector_bank | Second revision as shipped: zorilla_rsp | 1 GHz grade: collector_bank | 1 GHz grade: zorilla_rsp | Runs |
@@ -78,15 +85,18 @@ Closed:
 - the 1 GHz grade's configurations (`collector_bank_1ghz`, `zorilla_rsp_1ghz`, with the locked limits) pass the lock, design and testbench checks at 1.0 ns at both levels, in CI too;
 - the grade's budget and plan: the second revision's layouts timed at 1.0 ns, a trial layout of the twice-patched sources at 1.0 ns in the frozen floorplan, the failing classes, count loop by stage, Vt census, utilization by stage, power and expected drop (runs/grade_1ghz.rst), the specification's section "1 GHz speed grade", and an independent review of that plan whose six faults are fixed in it or in the grade's configuration and constraints (design review G-7 to G-12);
 - runs/worst_paths.rst renewed from release 1.1's sign-off runs for all six configurations, with each bank's count loop slack.
-- the 1 GHz grade laid out: the plan's changes built into the grade's flow settings by stage (flow/grade_1ghz.tcl), five builds recorded by class with what each changed and gained, and build 4 as the grade's layout, rebuilt byte for byte on another thread count and again by the release run from an empty folder (runs/grade_1ghz.rst, The grade's layout);
+- the 1 GHz grade laid out: the plan's changes built into the grade's flow settings by stage (flow/grade_1ghz.tcl), five builds recorded by class with what each changed and gained, and build 4 as the grade's layout, rebuilt byte for byte on another thread count and again by the release run from an empty folder (runs/grade_1ghz.rst, The grade's layout), whose top was laid out again by the same flow after the repair of the top's RTL (below);
 - SIGNOFF PASS with `--record` on both grade configurations at 1.0 ns: `collector_bank_1ghz` (grade_bank_record) and `zorilla_rsp_1ghz` (grade_top_record; a first record run failed on its constraint audit's time-out on a loaded machine, and the grade's top now sets `patience = 6`), with the top frozen against release 1.1's second revision as it ships;
 - the own checks on the grade with its constraints (`make own-checks-grade`): scan shift, four-state reset, flat timing in every mode at both corners, channels, SLVT share, skew across the levels, spares and the capture-mode hold report, all passing; `make compare-revisions` shows the grade's top pins, outline, bank places and SRAM placement equal to release 1.1's second revision, and `make compare-cases` shows that comparison failing on its bad copies;
 - hand-off SDCs that stand alone: every hand-off SDC names its port budgets' reference register instead of sourcing the sign-off command's procedures, and `make check-handoff-sdc` reads each in a fresh timing session with only the hand-off views at both corners (36 passing on release 1.1's layouts and 12 on the grade's), seen to fail on an SDC that sources the procedures and on a missing reference pin (`make handoff-sdc-cases`); doc/integration.rst gives the references and what the grade changes for the integrator;
 - `.ci/run` whole on a fresh clone of commit 9efa5ba with an empty home: passed in 1,373 s on a loaded machine (ci_12).
+- the repair of the top's RTL: a stale bit on each response queue entry, so that a beat queued across the reuse of its TID is dropped and counted in ERR_UNKNOWN, and register requests held in the core after a core reset until the register side has taken the reset in, with a sequence for each in the testbench that fails on the RTL before the repair, and a two-edge core reset in test mode that catches the one mutant that the new draw left; the four tops laid out anew and signed off with `--record`, the own checks and `make compare-revisions` passing, and the base top's placed netlist proved equal to the repaired RTL by the equivalence check (runs/top_rtl_repair.rst).
 
 Open:
-- Release 1.2: the release command has not yet passed all eight configurations in one run from an empty folder; its run of commit a49c52e passed seven and every own check, and the grade's top passed with the release bars on the same layouts in a run of its own afterwards (runs/release_1_2.rst). Both grade configurations are signed off with `--record`.
-- The flat timing of the second revision's top holds with +1.8 ps (+2.1 ps before the change) in the scan modes at the fast corner, against +11.4 ps on the base top; it meets the limit with a thin margin, and functional hold is +12.7 ps. The path is `rst_n` through the reset bypass into `u_directory.upd_ready`, whose clock arrives 39.9 ps after the mean from which the port's 0 ps minimum delay counts (29.0 ps on the base top); it lies within `clk`, so the capture procedure of G-3 does not bear on it (runs/capture_crossings.rst).
+- Release 1.2: the release command has not been run since the tops were repaired. Before the repair its run of commit a49c52e passed seven configurations and every own check, and the grade's top passed with the release bars on the same layouts in a run of its own afterwards (runs/release_1_2.rst).
+- The repaired tops were built once; they were not rebuilt to show them byte for byte equal, and their hand-off views were not written again (`make handoff`).
+- The flat timing of the second revision's top holds with +1.4 ps (+1.3 ps after the change) in the scan modes at the fast corner, against +15.5 ps on the base top; it meets the limit with a thin margin, and functional hold is +12.7 ps. The path is `rst_n` through the reset bypass into `u_directory.upd_ready` (+1.8 ps on release 1.1's layout); it lies within `clk`, so the capture procedure of G-3 does not bear on it (runs/capture_crossings.rst).
+- The grade's flat setup is +3.7 ps, on `pass_out[535]` against its output budget, counted from a bank register's clock as the flat check's reference; it was +22.4 ps on the grade's layout before the repair, and the grade's top is signed off from its own reference (runs/top_rtl_repair.rst).
 - The 1 GHz grade's bank holds with +3.5 ps in the scan modes at the fast corner, on `rst_n` into `bank_rst_n`: the flow repairs the functional mode, where `rst_n` has a hold budget of 30 ps, and in the scan modes it has none. Flat timing across the levels reads that input's real path from the top's pin through the reset bypass with more room, and the grade's worst flat hold is +9.9 ps, on response and pass-through inputs whose hold delay the routed repair held to 3 ps above its 12 ps margin at the top alone; flat timing counts their budgets from a mean clock arrival that takes in the banks' registers and lies about 4 ps earlier. The path that kept the 800 MHz second revision's top at +1.8 ps (`rst_n` through the reset bypass into `u_directory.upd_ready`) holds with +20.3 ps flat in the grade's scan modes.
 - The grade's timing-driven placement swaps some cells to SLVT before any repair (3.1% of the bank's cells, 1.8% at the end), where the plan leaves SLVT to the repairs; a build that barred it there met with more setup but missed the spare plan's reach for one bank entry by 0.5 um (runs/grade_1ghz.rst, build 5).
 - The flow reads two fast-corner libraries of the kit's simple RVT cells, and the later one gives 56 cells their delays, while sign-off reads only the earlier; the flow's fast-corner hold figures can differ from sign-off's on those cells. The 800 MHz layouts are built that way and were left as they are.
