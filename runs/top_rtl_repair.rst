@@ -54,12 +54,12 @@ The machine that held those layouts was then replaced, and its record runs at co
 Sign-off
 --------
 
-The four record runs with ``--record`` (top_repair_record, revb_top_repair_record, eco_top_repair_record, grade_top_repair_record) were started at commit 44a5e4d on the rebuilt layouts and had not ended when this was written; every check that had ended had passed.
+The four record runs with ``--record`` (top_repair_record, revb_top_repair_record, eco_top_repair_record, grade_top_repair_record) ran at commit 44a5e4d on the rebuilt layouts, four side by side at 4 jobs each, and each ended SIGNOFF FAIL on the levels check alone: 'collector_bank: no run of its own has judged this GDS', since the banks' own runs had not been made on this machine. Every other check passed. Their figures (not merged into the sign-off table, since the runs failed): setup +161.1, +142.3, +142.3 and +22.4 ps; hold +15.2, +6.9, +7.1 and +10.6 ps; power 29.7, 30.2, 30.1 and 39.0 mW; synthesized cells 29,969, 30,021 (second revision) and 30,031 (grade), for base, second revision, after the change and grade. The banks' runs and then the tops' runs are still to be made.
 
 Own checks
 ----------
 
-``make own-checks-routed own-checks-revb own-checks-revb-eco own-checks-grade`` and ``make compare-revisions`` on the first build of the repaired tops (own_checks_repair) passed every check. That build's metal-only change predates the spare repeaters of commit d0baead, so the column after the change is from the layout without them. The same checks on the rebuilt layouts were running when this was written.
+``make own-checks-routed own-checks-revb own-checks-revb-eco own-checks-grade`` and ``make compare-revisions`` on the first build of the repaired tops (own_checks_repair) passed every check. That build's metal-only change predates the spare repeaters of commit d0baead, so the column after the change is from the layout without them. The same checks on the rebuilt layouts (own_checks_repair_2) then passed every check: 81 PASS lines, no failure.
 
 .. list-table::
    :header-rows: 1
