@@ -61,3 +61,12 @@ grade_top_record,zorilla_rsp,3815d4c+rtl.patch+early_enable,signed off,20.3,0.0,
 ci_12,,9efa5ba,ci passed,,,,,,,,,.ci/run on a fresh clone with an empty home on a loaded machine: passed in 1373 s
 release_12,,a49c52e,7 of 8 signed off,,,,,,,,,make -k -j4 signoff SIGNOFF_FLAGS=--release from an empty folder in a clean clone (brought forward to 9efa5ba for the grade bank's records): SIGNOFF PASS with the release bars on the six 800 MHz configurations and collector_bank_1ghz; the grade top's run was stopped (no record yet); every own check and the three comparisons passed; exit 2 after 13579 s; all eight layouts rebuilt byte for byte
 release_12_grade_top,zorilla_rsp,3815d4c+rtl.patch+early_enable,signed off,20.3,0.0,11.5,,0,7729.0,53241,,SIGNOFF PASS with --release (zorilla_rsp_1ghz; 12 jobs; record 19 of 19) on the layouts of release_12 in its clone brought forward to c0bea62
+bank_rebuild_record,collector_bank,3815d4c,signed off,120.6,0.0,15.3,,0,4599.6,29732,,SIGNOFF PASS with --record at commit 511404a on the bank rebuilt on a new machine; every recorded figure equal to spares_bank_record; 16.8 mW
+revb_bank_rebuild_record,collector_bank,3815d4c+rtl.patch,signed off,55.4,0.0,11.1,,0,5408.4,34688,,SIGNOFF PASS with --record at commit 511404a (collector_bank_revb) on the rebuilt bank; every recorded figure equal to spares_revb_bank_record; frozen outline and placement 0 changes
+eco_bank_rebuild_record,collector_bank,3815d4c+rtl.patch+early_enable,signed off,55.2,0.0,10.7,,0,5408.4,34688,,SIGNOFF PASS with --record at commit 511404a (collector_bank_revb_eco) on the rebuilt bank; every recorded figure equal to eco_bank_record
+grade_bank_rebuild_record,collector_bank,3815d4c+rtl.patch+early_enable,signed off,29.6,0.0,3.5,,0,5321.8,33006,,SIGNOFF PASS with --record at commit 511404a at 1.0 ns (collector_bank_1ghz) on the rebuilt bank; every recorded figure equal to grade_bank_record
+top_repair_record,zorilla_rsp,8d639f4,signed off,161.1,0.0,15.2,,0,7794.6,54647,,SIGNOFF PASS with --record at commit 511404a on the repaired top; IR 1.05% VDD 1.16% VSS; 96.9 mW; 117867 cells over all levels; mutants 29 of 30 (survivor: core_rst_n_taken never reset) and 20 of 20
+revb_top_repair_record,zorilla_rsp,8d639f4+rtl.patch,signed off,142.3,0.0,6.9,,0,7975.6,56584,,SIGNOFF PASS with --record at commit 511404a (zorilla_rsp_revb); frozen outline pins pin order placement 0 changes; IR 1.10% VDD 1.22% VSS; 100.8 mW; mutants 29 of 30 (survivor: core_rst_n_taken never reset) and 20 of 20
+eco_top_repair_record,zorilla_rsp,8d639f4+rtl.patch+early_enable,signed off,142.3,0.0,7.1,,0,7975.6,56584,,SIGNOFF PASS with --record at commit 511404a (zorilla_rsp_revb_eco); metal-only: frozen base layers outline pins pin order 0 changes; 22 spares and 51 nets; IR 1.10% VDD 1.22% VSS; 100.5 mW; mutants 29 of 30 and 20 of 20
+grade_top_repair_record,zorilla_rsp,8d639f4+rtl.patch+early_enable,signed off,22.4,0.0,10.6,,0,7674.7,52802,,SIGNOFF PASS with --record at commit 511404a at 1.0 ns (zorilla_rsp_1ghz); frozen outline pins pin order 0 changes; IR 1.36% VDD 1.51% VSS; 126.3 mW; mutants 29 of 30 and 20 of 20
+own_checks_repair_3,all,8d639f4,own checks,,,,,,,,,own checks of all four revisions and make compare-revisions on the layouts of the record runs above: 81 PASS and no FAIL; flat setup +108.7/+38.4/+37.6/+3.7 ps and flat hold +15.5/+1.4/+1.3/+9.4 ps (base/revb/after the change/grade)

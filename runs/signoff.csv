@@ -65,67 +65,67 @@ collector_bank_revb_eco,wire_length_um,263761
 zorilla_rsp,bench_completion_latency_cycles,10
 zorilla_rsp,bench_flits_per_cycle,1
 zorilla_rsp,bench_responses_per_cycle,2
-zorilla_rsp,cell_area_um2,7706.16
+zorilla_rsp,cell_area_um2,7794.63
 zorilla_rsp,core_area_um2,75949.4
 zorilla_rsp,die_area_um2,77169.6
-zorilla_rsp,excepted_endpoints,1020
+zorilla_rsp,excepted_endpoints,1028
 zorilla_rsp,exceptions,24
-zorilla_rsp,hold_slack_ns,0.011619
+zorilla_rsp,hold_slack_ns,0.015174
 zorilla_rsp,max_delays_ns,1.25
 zorilla_rsp,period_ns,1.25
-zorilla_rsp,power_mw,96.9642
-zorilla_rsp,setup_slack_ns,0.157369
-zorilla_rsp,synth_cells,29836
-zorilla_rsp,timed_endpoints,78571
-zorilla_rsp,wire_length_um,941508
+zorilla_rsp,power_mw,96.9026
+zorilla_rsp,setup_slack_ns,0.161052
+zorilla_rsp,synth_cells,29969
+zorilla_rsp,timed_endpoints,78637
+zorilla_rsp,wire_length_um,936612
 zorilla_rsp_1ghz,bench_completion_latency_cycles,10
 zorilla_rsp_1ghz,bench_early_data_latency_cycles,10
 zorilla_rsp_1ghz,bench_flits_per_cycle,1
 zorilla_rsp_1ghz,bench_responses_per_cycle,2
-zorilla_rsp_1ghz,cell_area_um2,7729
+zorilla_rsp_1ghz,cell_area_um2,7674.68
 zorilla_rsp_1ghz,core_area_um2,75949.4
 zorilla_rsp_1ghz,die_area_um2,77169.6
-zorilla_rsp_1ghz,excepted_endpoints,1026
+zorilla_rsp_1ghz,excepted_endpoints,1034
 zorilla_rsp_1ghz,exceptions,24
-zorilla_rsp_1ghz,hold_slack_ns,0.011507
+zorilla_rsp_1ghz,hold_slack_ns,0.010622
 zorilla_rsp_1ghz,max_delays_ns,1
 zorilla_rsp_1ghz,period_ns,1
-zorilla_rsp_1ghz,power_mw,126.714
-zorilla_rsp_1ghz,setup_slack_ns,0.020341
-zorilla_rsp_1ghz,synth_cells,29621
-zorilla_rsp_1ghz,timed_endpoints,78643
-zorilla_rsp_1ghz,wire_length_um,978385
+zorilla_rsp_1ghz,power_mw,126.267
+zorilla_rsp_1ghz,setup_slack_ns,0.022421
+zorilla_rsp_1ghz,synth_cells,30031
+zorilla_rsp_1ghz,timed_endpoints,78709
+zorilla_rsp_1ghz,wire_length_um,985361
 zorilla_rsp_revb,bench_completion_latency_cycles,10
 zorilla_rsp_revb,bench_early_data_latency_cycles,10
 zorilla_rsp_revb,bench_flits_per_cycle,1
 zorilla_rsp_revb,bench_responses_per_cycle,2
-zorilla_rsp_revb,cell_area_um2,7793.67
+zorilla_rsp_revb,cell_area_um2,7975.64
 zorilla_rsp_revb,core_area_um2,75949.4
 zorilla_rsp_revb,die_area_um2,77169.6
-zorilla_rsp_revb,excepted_endpoints,1020
+zorilla_rsp_revb,excepted_endpoints,1028
 zorilla_rsp_revb,exceptions,24
-zorilla_rsp_revb,hold_slack_ns,0.011114
+zorilla_rsp_revb,hold_slack_ns,0.006932
 zorilla_rsp_revb,max_delays_ns,1.25
 zorilla_rsp_revb,period_ns,1.25
-zorilla_rsp_revb,power_mw,99.9195
-zorilla_rsp_revb,setup_slack_ns,0.14309
-zorilla_rsp_revb,synth_cells,29862
-zorilla_rsp_revb,timed_endpoints,78619
-zorilla_rsp_revb,wire_length_um,936920
+zorilla_rsp_revb,power_mw,100.81
+zorilla_rsp_revb,setup_slack_ns,0.142338
+zorilla_rsp_revb,synth_cells,30021
+zorilla_rsp_revb,timed_endpoints,78685
+zorilla_rsp_revb,wire_length_um,934182
 zorilla_rsp_revb_eco,bench_completion_latency_cycles,10
 zorilla_rsp_revb_eco,bench_early_data_latency_cycles,10
 zorilla_rsp_revb_eco,bench_flits_per_cycle,1
 zorilla_rsp_revb_eco,bench_responses_per_cycle,2
-zorilla_rsp_revb_eco,cell_area_um2,7793.67
+zorilla_rsp_revb_eco,cell_area_um2,7975.64
 zorilla_rsp_revb_eco,core_area_um2,75949.4
 zorilla_rsp_revb_eco,die_area_um2,77169.6
-zorilla_rsp_revb_eco,excepted_endpoints,1026
+zorilla_rsp_revb_eco,excepted_endpoints,1034
 zorilla_rsp_revb_eco,exceptions,24
-zorilla_rsp_revb_eco,hold_slack_ns,0.011244
+zorilla_rsp_revb_eco,hold_slack_ns,0.007114
 zorilla_rsp_revb_eco,max_delays_ns,1.25
 zorilla_rsp_revb_eco,period_ns,1.25
-zorilla_rsp_revb_eco,power_mw,99.5687
-zorilla_rsp_revb_eco,setup_slack_ns,0.143506
-zorilla_rsp_revb_eco,synth_cells,29885
-zorilla_rsp_revb_eco,timed_endpoints,78637
-zorilla_rsp_revb_eco,wire_length_um,937774
+zorilla_rsp_revb_eco,power_mw,100.455
+zorilla_rsp_revb_eco,setup_slack_ns,0.142335
+zorilla_rsp_revb_eco,synth_cells,30031
+zorilla_rsp_revb_eco,timed_endpoints,78703
+zorilla_rsp_revb_eco,wire_length_um,935075

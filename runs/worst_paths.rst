@@ -6,6 +6,7 @@ Each gives the five worst setup paths at the slow corner and the five worst hold
 Cells count the data path from the launching register or port to the capturing one, clock buffers left out.
 Paths that touch an SRAM rest on the kit's typical-only SRAM view and are estimates.
 The count loop's line of each bank (``--loop``) is its worst endpoint among the run's endpoint slacks.
+The tops' sections below come from tops that no longer ship: the repaired tops' worst paths, from their record runs, are in runs/worst_paths_repaired_tops.rst.
 
 .. list-table:: Worst slack by configuration, func mode
    :header-rows: 1

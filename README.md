@@ -19,8 +19,8 @@ The 1 GHz grade is the second revision as it ships, synthesized and laid out ane
 
 **The top's RTL was repaired after release 1.2's runs, and the four tops were laid out and signed off again.** A response beat still queued at its port when its TID was requested again was counted for the new transaction, and a core-register write that was crossing when a short core reset came could act after the reset; both lay in the top's RTL, so in every shipped top (runs/top_rtl_repair.rst).
 Commits 9d563ce and 8d639f4 repair both at their cause, and the testbench has a sequence for each that fails on the RTL before the repair (runs/top_rtl_tests.rst).
-The base top, the second revision's top before and after its metal-only change, and the 1 GHz grade's top were laid out anew from the repaired sources by the unchanged flow, the metal-only change gained a spare repeater on each bank's branch of ``cfg_early`` (commit d0baead), and the record runs of all four with `--record` (top_repair_record, revb_top_repair_record, eco_top_repair_record, grade_top_repair_record) ran at commit 44a5e4d on these layouts and ended SIGNOFF FAIL on the levels check alone, because no sign-off run of the banks had judged the rebuilt banks' GDS on this machine; every other check passed in all four (setup +161.1, +142.3, +142.3 and +22.4 ps, hold +15.2, +6.9, +7.1 and +10.6 ps), so the repaired tops are not yet signed off; the banks' RTL and layouts did not change.
-The own checks and `make compare-revisions` on the same layouts passed every check (own_checks_repair_2, runs/top_rtl_repair.rst).
+The base top, the second revision's top before and after its metal-only change, and the 1 GHz grade's top were laid out anew from the repaired sources by the unchanged flow, and the metal-only change gained a spare repeater on each bank's branch of ``cfg_early`` (commit d0baead). On a new machine the flow of commit 44a5e4d rebuilt all eight layouts; the four banks' record runs on them gave the same figures as their earlier records (bank_rebuild_record, revb_bank_rebuild_record, eco_bank_rebuild_record, grade_bank_rebuild_record), and the four tops' record runs with `--record` at commit 511404a gave SIGNOFF PASS (top_repair_record, revb_top_repair_record, eco_top_repair_record, grade_top_repair_record: setup +161.1, +142.3, +142.3 and +22.4 ps, hold +15.2, +6.9, +7.1 and +10.6 ps), with the placed and routed netlists proved equal to the repaired RTL's synthesis in each. Each top's mutant check caught 29 of 30 general mutants: the survivor, a `core_rst_n_taken` that is never reset, shows only when `hclk` has no rising edge for longer than the core reset lasts, and the testbench does not yet make that case (runs/top_rtl_repair.rst).
+The own checks and `make compare-revisions` on the same layouts passed every check (own_checks_repair_3, runs/top_rtl_repair.rst).
 The release runs below were made before the repair, on tops that no longer ship.
 
 **Release 1.2 (the 800 MHz configurations and the 1 GHz grade) is not complete.** The release command has not been run on the repaired tops. Before the repair, both grade configurations pass sign-off with `--record` at 1.0 ns (grade_bank_record, grade_top_record), and in a clean clone of commit a49c52e with no build folder and an empty home the release command `make -k -j4 signoff SIGNOFF_FLAGS=--release SIGNOFF_CORES=4 SIGNOFF_TOP_CORES=4 PINNED="taskset -c 0-11" CHECK_CORES=12-14` rebuilt all eight layouts byte for byte and gave SIGNOFF PASS with the release bars on seven of the eight configurations, with every own check and all three comparisons passing; the grade's top run was stopped in it, because its figures were not yet recorded, and once they were, the grade's top passed with the release bars on that run's layouts in a run of its own (release_12_grade_top), so all eight have passed with the release bars but not yet in one run of the release command (release_12, runs/release_1_2.rst).
@@ -93,7 +93,7 @@ Closed:
 - the repair of the top's RTL: a stale bit on each response queue entry, so that a beat queued across the reuse of its TID is dropped and counted in ERR_UNKNOWN, and register requests held in the core after a core reset until the register side has taken the reset in, with a sequence for each in the testbench that fails on the RTL before the repair, and a two-edge core reset in test mode that catches the one mutant that the new draw left; the four tops laid out anew, the own checks and `make compare-revisions` passing on them, and the base top's placed netlist proved equal to the repaired RTL by the equivalence check (runs/top_rtl_repair.rst).
 
 Open:
-- Sign-off of the repaired tops: run the banks' sign-off on the rebuilt banks, then the four tops' record runs again; the last runs failed only the levels check for want of the banks' runs.
+- The repaired tops' mutant draw leaves one survivor in each top: `core_rst_n_taken` never reset. With `hclk` at its 5 ns period the register side's copy of the reset falls before the core leaves even the shortest reset, with or without that reset, so no run of the testbench tells them apart; a test needs an `hclk` cycle longer than the core reset.
 - Release 1.2: the release command has not been run since the tops were repaired. Before the repair its run of commit a49c52e passed seven configurations and every own check, and the grade's top passed with the release bars on the same layouts in a run of its own afterwards (runs/release_1_2.rst).
 - The repaired tops were built once; they were not rebuilt to show them byte for byte equal, and their hand-off views were not written again (`make handoff`).
 - The flat timing of the second revision's top holds with +1.4 ps (+1.3 ps after the change) in the scan modes at the fast corner, against +15.5 ps on the base top; it meets the limit with a thin margin, and functional hold is +12.7 ps. The path is `rst_n` through the reset bypass into `u_directory.upd_ready` (+1.8 ps on release 1.1's layout); it lies within `clk`, so the capture procedure of G-3 does not bear on it (runs/capture_crossings.rst).
