@@ -155,9 +155,17 @@ module zorilla_rsp_tb;
     end
   end
 
+  // rising edges of hclk held back, as a clock gate ahead of the block may do: that low phase lasts a whole
+  // period more for each, so that the edges after it keep their phase
+  int hold_hclk_edges = 0;
+
   initial begin
     #(hclk_phase_ns);
     forever begin
+      while (hold_hclk_edges > 0) begin
+        hold_hclk_edges--;
+        #(2.0 * hclk_half_ns);
+      end
       hclk = 1'b1;
       #(hclk_half_ns) hclk = 1'b0;
       #(hclk_half_ns);
@@ -1710,6 +1718,54 @@ module zorilla_rsp_tb;
       for (int i = 0; i < 3; i++) crossing_write(REG_COMPLETIONS, noise.next(), 0.1 + 1.5 * i, lengths[(5 * i) % 7]);
     endtask
 
+    // A CONTROL write that has reached CORE_WAIT when a short pulse of rst_n comes, with the next two rising edges
+    // of hclk held back. The register side raises its request at the edge after the gap, the first at which it can
+    // see the reset, by when the core has left it. The core must not take that request: the write may end with
+    // either response, and CONTROL, read once STATUS bit 0 has fallen, must be zero.
+    task held_hclk_crossing_writes();
+      real starts[3] = '{0.9, 2.6, 4.3};
+      drain("ahead of the writes crossing a core reset with hclk edges held back");
+      for (int i = 0; i < 3; i++) begin
+        ahb_transfer write = new(1, REG_CONTROL, 32'h1 << i);
+        ahb_transfer read = new(0, REG_CONTROL);
+        realtime begun;
+        realtime waiting;
+        realtime fall;
+        int earlier = reset_edges;
+        string what;
+
+        @(negedge hclk);
+        begun = $realtime;
+        ahb.queue.push_back(write);
+        repeat (3) @(posedge hclk);
+        waiting = $realtime;
+        if (write.address_time != waiting - 2.0 * hclk_half_ns)
+          bench_report::fail("CONTROL write not taken at the planned hclk edge ahead of held hclk edges");
+        fall = pulse_fall(waiting + starts[i], 0.3);
+        what = $sformatf("CONTROL write waiting for the core, rst_n low %0.2f ns after its hclk edge and the next two edges held back",
+                         fall - waiting);
+        #(fall - $realtime) rst_n = 1'b0;
+        hold_hclk_edges = 2;
+        #(0.3) rst_n = 1'b1;
+        @(posedge hclk);
+        if ($realtime - waiting < 6.0 * hclk_half_ns - 0.01)
+          bench_report::fail($sformatf("%s: the hclk edges were not held back", what));
+        while (reset_edges == earlier) @(negedge clk);
+
+        while (!(rise_time > begun && hclk_since_rise >= STATUS_FALL_EDGE - 1 + int'(rise_late))) @(negedge hclk);
+        read.pipelined = 1;
+        ahb_run(read);
+        while (!write.done) @(negedge hclk);
+        if (trace_short)
+          $display("held hclk edges: %s, rst_n low at %0t, write %s, CONTROL %s %h", what, fall,
+                   write.error ? "ERROR" : "OKAY", read.error ? "ERROR" : "OKAY", read.rdata);
+        if (write.aborted) bench_report::fail($sformatf("%s: write abandoned", what));
+        check_okay(read);
+        if (read.rdata !== 32'h0) bench_report::fail($sformatf("CONTROL reads %h after a %s", read.rdata, what));
+        wait_core_up(what);
+      end
+    endtask
+
     // rst_n falls and rises inside one hclk cycle, just ahead of an hclk edge that is still inside the core reset.
     // the register side may see the reset late, but must refuse core registers while the core is in reset and
     // must not see the reset again once it has let go
@@ -2157,6 +2213,7 @@ module zorilla_rsp_tb;
       end
 
       crossing_write_resets();
+      held_hclk_crossing_writes();
       short_core_resets();
       status_release();
       sub_cycle_resets();
