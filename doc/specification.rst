@@ -168,6 +168,7 @@ Each crossing is bounded to one core period (1.25 ns) by the constraints.
 The register side takes its own copy of the core reset from ``rst_n`` through a reset synchronizer on ``hclk`` and two more flops (STATUS bit 0), so it sees a short core reset only after the core has left it.
 A flop on ``hclk``, cleared with that synchronizer and set one edge after its release, tells the core when STATUS bit 0 has risen even if the first of the two flops missed a short pulse.
 The core serves a register request only once that flop is high, synchronized again on ``clk``, and until then holds its request synchronizer high, so a request that the register side raised before it saw the core reset gives no rising edge and never acts after the reset.
+The flop falls with ``rst_n`` itself, not at an edge of ``hclk``, so this holds however long ``hclk`` goes without a rising edge across the reset.
 All other flops take a synchronous reset, because ASAP7 has no scan flop with an asynchronous reset, and every clock gate is enabled while its domain is in reset, so that the reset reaches the flops behind it.
 The ready and credit outputs and ``cmp_valid`` come straight from registers.
 After the core reset ends, the block waits 16 cycles before its first response credit, so that a sender that leaves its own reset later misses none (DR-13).

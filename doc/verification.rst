@@ -160,7 +160,7 @@ The runs are named by their plusargs, as the sign-off command names them.
    * - ``test=contend``
      - both ports stream data responses into bank 0, then bank 3: first data alone, faster than a bank completes, which fills the bank and must show it holding 32 to 64 transactions, then data among acknowledgments with every completion bound to leave within the bound derived below (306 cycles with 48 entries)
    * - ``test=reset``
-     - ``rst_n`` alone four times in mid-traffic, falling at 0.1, 0.35, 0.6 and 0.85 of the period and held for 1, 3, 9 and 96 edges, with a CONTROL read crossing as it falls; AHB-Lite transfers during the longest; a request and a CONTROL access in the first cycle after each; full-rate traffic after each; register writes crossing short pulses of ``rst_n`` (the crossing write sequence below); four core resets shorter than one ``hclk`` cycle under a stream of register reads, in which a CONTROL read may be served only if it was taken after the edge at which STATUS bit 0 falls; the STATUS and sub-cycle sequences below; then ``hresetn`` alone three times at three phases with a CONTROL write crossing as it falls, a write left on the bus during it and a read in the first cycle after; then both resets twice with ``test_mode`` high and ``scan_en`` low (see below), a core reset in test mode with ``rst_n`` low at exactly two edges in mid-traffic with two banks held, and an ordinary reset of both back to functional mode
+     - ``rst_n`` alone four times in mid-traffic, falling at 0.1, 0.35, 0.6 and 0.85 of the period and held for 1, 3, 9 and 96 edges, with a CONTROL read crossing as it falls; AHB-Lite transfers during the longest; a request and a CONTROL access in the first cycle after each; full-rate traffic after each; register writes crossing short pulses of ``rst_n`` (the crossing write sequence below); three CONTROL writes crossing a short pulse with two ``hclk`` edges held back (the held ``hclk`` sequence below); four core resets shorter than one ``hclk`` cycle under a stream of register reads, in which a CONTROL read may be served only if it was taken after the edge at which STATUS bit 0 falls; the STATUS and sub-cycle sequences below; then ``hresetn`` alone three times at three phases with a CONTROL write crossing as it falls, a write left on the bus during it and a read in the first cycle after; then both resets twice with ``test_mode`` high and ``scan_en`` low (see below), a core reset in test mode with ``rst_n`` low at exactly two edges in mid-traffic with two banks held, and an ordinary reset of both back to functional mode
    * - ``test=registers``
      - writes to read-only registers; CONTROL bits; every wrong size, misaligned and unmapped offset for reads and writes; IDLE, BUSY, SEQ and unselected transfers; a write behind another slave's 0 to 3 wait states; back-to-back reads, one behind an ERROR; each hold bit alone with traffic, and all four until the directory stalls; counters read and cleared
    * - ``test=workload``
@@ -175,6 +175,8 @@ The runs are named by their plusargs, as the sign-off command names them.
      - on every bank, one transaction with fourteen sharers whose acknowledgments and their repeats come two a cycle on both ports for 16 cycles, so that both ports queue for the bank, and a second with one sharer whose acknowledgment completes it; a duplicate of that acknowledgment, with ``dirty`` and ``trace`` set, is sent on port 1 6 to 10 cycles after the second request, and the second's TID is requested again in the cycle after its header flit, with a new acknowledgment 16 cycles later. The duplicate must be dropped and counted in ERR_UNKNOWN, the repeats in ERR_DUPLICATE, and the new transaction must complete only on its own acknowledgment and carry that beat's flags. In at least one of the five placements on each bank the duplicate's credit must come back three or more edges after the new request was taken, so that it was still queued then
    * - ``test=reset``, crossing write sequence
      - 24 register writes, each with a pulse of ``rst_n`` 0.1 to 3 ns long that falls 0.1 to 4.8 ns after the write's address phase, moved later where an edge of the pulse would lie within 0.08 of a period of a ``clk`` edge: 14 CONTROL writes of one hold bit, spread over the whole ``hclk`` cycle, and 7 clearing writes to ERR_UNKNOWN and 3 to COMPLETIONS, mostly early in it. The write may end with either response. A CONTROL read taken at the first ``hclk`` edge after STATUS bit 0 falls, or behind the write if that is still waiting, must be served and return zero. After a clearing write, 16 updates with unknown TIDs and 8 requests that complete at once are sent from the first edge at which the core takes them, and after a drain ERR_UNKNOWN and COMPLETIONS must count every one of them
+   * - ``test=reset``, held ``hclk`` sequence
+     - three CONTROL writes of one hold bit, each taken and in its wait for the core when a pulse of ``rst_n`` 0.3 ns long falls 0.9, 2.6 or 4.3 ns after that ``hclk`` edge, with the next two rising edges of ``hclk`` held back, as a clock gate ahead of the block may hold them, so that the low phase lasts 12.5 ns and the edges after it keep their phase. The register side raises its request at the first edge after the gap, the first at which it can see the reset, when the core has already left it. The write may end with either response, must not be abandoned, and a CONTROL read taken at the first ``hclk`` edge after STATUS bit 0 falls must be served and return zero
    * - ``test=nocredit``, gap sequence at its start
      - completions with data held in all four banks while the link returns no credit, until the block has spent its credits and the flit buffer is full; then credits return in every cycle, and once the 64 buffered flits have left the flit rate over the next 80 cycles must be at least 0.99
 
@@ -574,6 +576,12 @@ With ``test_mode`` high the core reset is then the pin ORed with the synchronize
 The test-mode resets of the reset run now end with that shortest reset, in mid-traffic with two banks held, after which CONTROL must read zero and every register must match the traffic taken since, and the mutant is caught.
 The one mutant of the draw in the repaired logic, the register side's copy of the core reset stuck at 0 on its way into the core registers, is caught.
 
+With the two-edge test-mode reset, the record runs of the four repaired tops left one general survivor in each: ``core_rst_n_taken`` never reset, so that it falls only at the first ``hclk`` edge after ``rst_n`` falls instead of with it.
+With ``hclk`` running at its 5 ns period that edge comes before the core leaves even the shortest reset (6.25 ns after the fall at the earliest), so the core sees the copy low in both designs and no sequence at that period tells them apart.
+With ``hclk`` edges held back across the reset, the mutant's copy is still high when the core leaves reset, the core lets its request synchronizer go, and the register side's request, raised at the first edge after the gap, is served after the reset.
+The held ``hclk`` sequence of the reset run makes that case; on a copy of the base revision's RTL with only that flop's reset removed, the reset run fails in Verilator at 1.25 and 1.0 ns at its first write ("CONTROL reads 00000001 after a CONTROL write waiting for the core, rst_n low 0.90 ns after its hclk edge and the next two edges held back", 1.00 ns at 1.0 ns, where the fall was moved off a ``clk`` edge), and the twelve runs of the four top configurations pass on the repaired RTL.
+With one edge held back the same copy passed, because the request then rose 9.1 ns after the fall, a clock edge before the mutant's core let its synchronizer go.
+
 The second revision's mutant run on the bank left three survivors.
 No run then required a split from every tracker entry, because the directed cases that must split use a few entries and random traffic accepts either ending.
 The full run's sequence of early data from every entry (see the second revision's test plan above) was added for them.
@@ -832,6 +840,8 @@ The stale beat and crossing write sequences were seen to fail on the RTL of 4e79
      - ``make bench-periods`` stops its copy with "no clk entry among its clocks" and passes that case
    * - The core reset bypass's test-mode input of lane 0 (``A2`` of ``u_core_reset.u_bypass.g_lane[0].u_select``) stuck at 1
      - ``test=reset``, at the two-edge core reset in test mode: "a response credit 2 edges after rst_n rose, before the wait of 17 cycles after the core reset"
+   * - ``core_rst_n_taken`` never reset (the mutant left by the record runs of the repaired tops)
+     - ``test=reset`` at 1.25 and 1.0 ns, at the first write of the held ``hclk`` sequence: "CONTROL reads 00000001 after a CONTROL write waiting for the core, rst_n low 0.90 ns after its hclk edge and the next two edges held back"; the write ended with ERROR
    * - RTL of 4e79c44: a response beat still queued at its port when its TID is requested again is counted for the new transaction
      - ``test=errors`` in all three revisions at both periods, at the first placement of the stale beat sequence that keeps the duplicate queued past the new request: "completion for TID 254, which has not completed (count 1, update in)" (TID 252 at 1.0 ns). The new transaction's header arrives with the duplicate's ``dirty`` and ``trace`` before agent 1 has answered it, and the real acknowledgment is then dropped as unknown
    * - RTL of 4e79c44: a core register write still crossing when a short core reset comes acts after the reset

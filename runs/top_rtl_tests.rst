@@ -176,6 +176,16 @@ In the team's simulator in four-state mode all twelve runs of the base revision 
 On the RTL of 4e79c44 the same simulator fails the errors runs with "completion for TID ..., which has not completed (count 1, update in)" and the reset runs with the same CONTROL messages as Verilator, in all three revisions at both periods.
 The bank-level configurations, whose bench is this testbench around the whole top, pass the lock, design and bench checks in all four configurations, with the same cycle counts as the top.
 
+The survivor of the repaired tops' record runs
+----------------------------------------------
+
+The record runs of the four repaired tops at commit 511404a (runs/top_rtl_repair.rst) caught 29 of the 30 general mutants in each top; the survivor, the same in all four, was ``core_rst_n_taken`` never reset, which then falls only at the first ``hclk`` edge after ``rst_n`` falls.
+At the 5 ns ``hclk`` period of every run that edge comes before the core leaves even the shortest reset, 6.25 ns after the fall at the earliest, so the core saw the flop low with or without its reset.
+The reset run now has the held ``hclk`` sequence (commit b892beb; Verification, Mutant survivors): three CONTROL writes, each in its wait for the core when a 0.3 ns pulse of ``rst_n`` falls, with the next two rising edges of ``hclk`` held back.
+On a copy of the base revision's RTL with only that flop's reset removed, built as the sign-off command builds the bench, the reset run fails in Verilator at 1.25 ns and at 1.0 ns at the first write: "CONTROL reads 00000001 after a CONTROL write waiting for the core, rst_n low 0.90 ns after its hclk edge and the next two edges held back".
+A first version with one edge held back passed on that copy: the request then rose 9.1 ns after the fall, before the mutant's core had let its request synchronizer go, and gave it no rising edge.
+On the repaired RTL the sign-off command's design and bench checks pass in all four top configurations with the sequence (all twelve runs of the testbench, 10.3 s of Verilator time in the base revision and 15.2 s in the grade, on this machine with four such checks side by side).
+
 Not run
 -------
 
