@@ -1,7 +1,8 @@
 #!/bin/bash
 # The testbench's runs in Poppy, four-state, beside the sign-off command's Verilator runs.
 # usage: tools/bench_sim.sh OUTDIR [JOBS]
-# Reads the design's files, the bench's files and its runs from designs/zorilla_rsp.json.
+# Reads the design's files, the bench's files and its runs from designs/zorilla_rsp.json; BENCH_RUNS, where set,
+# gives the runs instead, one set of plusargs to a line.
 # Each run passes when its log ends in BENCH PASS; the script fails if any run does not.
 set -u
 out=$1
@@ -13,7 +14,9 @@ d = json.load(open('designs/zorilla_rsp.json'))
 files = ['--timescale 1ns/1ps', 'models/fakeram7_64x256.sv', 'models/ICGx1_ASAP7_75t_R.sv',
          'models/INVx1_ASAP7_75t_R.sv', 'models/AO22x1_ASAP7_75t_R.sv'] + d['files'] + d['bench']['files']
 open(sys.argv[1] + '/files.f', 'w').write('\n'.join(files) + '\n')
-open(sys.argv[1] + '/runs.txt', 'w').write('\n'.join(d['bench']['plusargs']) + '\n')
+import os
+runs = os.environ.get('BENCH_RUNS', '').strip().splitlines() or d['bench']['plusargs']
+open(sys.argv[1] + '/runs.txt', 'w').write('\n'.join(runs) + '\n')
 PY
 xargs -P "$jobs" -I{} bash -c '
     args="{}"
