@@ -2128,6 +2128,50 @@ module zorilla_rsp_tb;
       check_registers("after leaving test mode");
     endtask
 
+    // Known miss, outside the sign-off runs (make known-misses): a core reset in test mode with rst_n low at exactly
+    // two clk edges that fall between two hclk edges, with a CONTROL read whose request the register side raises at
+    // the first hclk edge after the reset. The register side never sees such a reset, and the read must still end.
+    task test_mode_gap();
+      ahb_transfer t = new(0, REG_CONTROL);
+      realtime waiting;
+
+      // both resets, test_mode raised inside them
+      @(posedge clk);
+      #(0.3 * period_ns) rst_n = 1'b0;
+      @(posedge hclk);
+      #(0.6 * 2.0 * hclk_half_ns) hresetn = 1'b0;
+      repeat (2) @(posedge clk);
+      #(0.5 * period_ns) test_mode = 1'b1;
+      repeat (3) @(posedge hclk);
+      @(posedge clk);
+      #(0.7 * period_ns) rst_n = 1'b1;
+      @(posedge hclk);
+      #(0.4 * 2.0 * hclk_half_ns) hresetn = 1'b1;
+      wait_core_up("in test mode");
+      expect_read(REG_CONTROL, 32'h0, "in test mode");
+
+      @(negedge hclk);
+      ahb.queue.push_back(t);
+      repeat (3) @(posedge hclk);
+      waiting = $realtime;
+      @(posedge clk);
+      #(0.3 * period_ns) rst_n = 1'b0;
+      repeat (2) @(posedge clk);
+      #(0.3 * period_ns) rst_n = 1'b1;
+      if ($realtime > waiting + 2.0 * hclk_half_ns)
+        bench_report::fail("the two-edge core reset in test mode did not end before the next hclk edge");
+      fork
+        wait (t.done);
+        #(400.0 * 2.0 * hclk_half_ns);
+      join_any
+      disable fork;
+      if (!t.done) begin
+        bench_report::fail("CONTROL read raised at the first hclk edge after a two-edge core reset in test mode not ended after 400 hclk cycles");
+        $fatal(1, "BENCH FAIL after %0d failed checks", bench_report::failures);
+      end
+      check_okay(t);
+    endtask
+
     // rst_n alone, at several phases and lengths, in mid-traffic
     task test_reset();
       real phases[4] = '{0.1, 0.35, 0.6, 0.85};
@@ -2662,6 +2706,7 @@ module zorilla_rsp_tb;
       "reset": runner.test_reset();
       "registers": runner.test_registers();
       "workload": runner.test_workload();
+      "testmode_gap": runner.test_mode_gap();
 
       default: bench_report::fail($sformatf("no test named %s", test_name));
     endcase
