@@ -847,6 +847,16 @@ The stale beat and crossing write sequences were seen to fail on the RTL of 4e79
    * - RTL of 4e79c44: a core register write still crossing when a short core reset comes acts after the reset
      - ``test=reset`` in all three revisions, at the first CONTROL write of the crossing write sequence: "CONTROL reads 00000001 after a CONTROL write taken 0.10 ns ahead of a core reset 0.10 ns long" (0.30 ns at 1.0 ns, and 00000010 with the enable bit, whose writes carry bit 4). Every such write ended with ERROR. With ``+max_fail`` 4 of the 14 CONTROL writes and 2 of the 7 clearing writes of ERR_UNKNOWN fail at 1.25 ns ("ERR_UNKNOWN reads 0000000e, expected 00000010"), and 9 and 5 at 1.0 ns, the same in each revision. No clearing write of COMPLETIONS fails
 
+Known misses
+------------
+
+``test=testmode_gap`` is a run of this testbench outside the twelve that sign-off runs; ``make known-misses`` runs it in the four-state simulator, and it fails.
+With ``test_mode`` high it makes a core reset with ``rst_n`` low at exactly two ``clk`` edges, both between two ``hclk`` edges, while a CONTROL read is in its wait for the core, so that the register side raises the read's request at the first ``hclk`` edge after the reset.
+The read must end within 400 ``hclk`` cycles.
+On the repaired RTL it never ends: the register side never sees a reset that no ``hclk`` edge meets, ``core_rst_n_taken`` falls with ``rst_n`` and rises at that same edge, and the core, which holds its request synchronizer high until it sees the flop high two ``clk`` edges later, then finds the request already high and never serves it.
+The run passes on the RTL before the repair (commit 4e79c44) in Verilator, and fails on the base revision and on the second revision with the enable bit.
+The interface specification allows such a reset in test mode and gives the block functional behaviour there otherwise.
+
 Not covered
 -----------
 

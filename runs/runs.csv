@@ -70,3 +70,7 @@ revb_top_repair_record,zorilla_rsp,8d639f4+rtl.patch,signed off,142.3,0.0,6.9,,0
 eco_top_repair_record,zorilla_rsp,8d639f4+rtl.patch+early_enable,signed off,142.3,0.0,7.1,,0,7975.6,56584,,SIGNOFF PASS with --record at commit 511404a (zorilla_rsp_revb_eco); metal-only: frozen base layers outline pins pin order 0 changes; 22 spares and 51 nets; IR 1.10% VDD 1.22% VSS; 100.5 mW; mutants 29 of 30 and 20 of 20
 grade_top_repair_record,zorilla_rsp,8d639f4+rtl.patch+early_enable,signed off,22.4,0.0,10.6,,0,7674.7,52802,,SIGNOFF PASS with --record at commit 511404a at 1.0 ns (zorilla_rsp_1ghz); frozen outline pins pin order 0 changes; IR 1.36% VDD 1.51% VSS; 126.3 mW; mutants 29 of 30 and 20 of 20
 own_checks_repair_3,all,8d639f4,own checks,,,,,,,,,own checks of all four revisions and make compare-revisions on the layouts of the record runs above: 81 PASS and no FAIL; flat setup +108.7/+38.4/+37.6/+3.7 ps and flat hold +15.5/+1.4/+1.3/+9.4 ps (base/revb/after the change/grade)
+top_mutant_record,zorilla_rsp,8d639f4,signed off,161.1,0.0,15.2,,0,7794.6,54647,,SIGNOFF PASS with --record at commit b892beb (held hclk sequence in the reset run) on the layouts of top_repair_record; every recorded figure equal; mutants 30 of 30 and 19 of 20 (survivor: field clock gate reset term of bank 1 entry 0; proved equivalent in top_repair_record)
+revb_top_mutant_record,zorilla_rsp,8d639f4+rtl.patch,signed off,142.3,0.0,6.9,,0,7975.6,56584,,SIGNOFF PASS with --record at commit b892beb on the layouts of revb_top_repair_record; every recorded figure equal; mutants 30 of 30 and 20 of 20
+eco_top_mutant_record,zorilla_rsp,8d639f4+rtl.patch+early_enable,signed off,142.3,0.0,7.1,,0,7975.6,56584,,SIGNOFF PASS with --record at commit b892beb on the layouts of eco_top_repair_record; every recorded figure equal; mutants 30 of 30 and 20 of 20
+grade_top_mutant_record,zorilla_rsp,8d639f4+rtl.patch+early_enable,signed off,22.4,0.0,10.6,,0,7674.7,52802,,SIGNOFF PASS with --record at commit b892beb at 1.0 ns on the layouts of grade_top_repair_record; every recorded figure equal; mutants 30 of 30 and 20 of 20

@@ -54,12 +54,69 @@ The machine that held those layouts was then replaced, and its record runs at co
 Sign-off
 --------
 
-The four record runs with ``--record`` (top_repair_record, revb_top_repair_record, eco_top_repair_record, grade_top_repair_record) ran at commit 44a5e4d on the rebuilt layouts, four side by side at 4 jobs each, and each ended SIGNOFF FAIL on the levels check alone: 'collector_bank: no run of its own has judged this GDS', since the banks' own runs had not been made on this machine. Every other check passed. Their figures (not merged into the sign-off table, since the runs failed): setup +161.1, +142.3, +142.3 and +22.4 ps; hold +15.2, +6.9, +7.1 and +10.6 ps; power 29.7, 30.2, 30.1 and 39.0 mW; synthesized cells 29,969, 30,021 (second revision) and 30,031 (grade), for base, second revision, after the change and grade. The banks' runs and then the tops' runs are still to be made.
+The first record runs on the rebuilt layouts (at commit 44a5e4d, four side by side at 4 jobs each) each ended SIGNOFF FAIL on the levels check alone, 'collector_bank: no run of its own has judged this GDS', because the banks' own runs had not been made on that machine; every other check passed.
+
+On the next machine the flow of commit 44a5e4d rebuilt all eight layouts again, and the base top's pictures came out byte for byte equal to the committed ones.
+The four banks' record runs at commit 511404a (bank_rebuild_record, revb_bank_rebuild_record, eco_bank_rebuild_record, grade_bank_rebuild_record) gave SIGNOFF PASS and wrote every recorded figure equal to the banks' earlier records, so the sign-off table's bank rows did not change.
+Two of them had first failed for want of inputs that other make targets write (the second revision's frozen floorplan, ``make revb-frozen``, and the synthesis of the twice-patched bank, ``make revb-eco-synth``), and passed once those were made.
+The four tops' record runs at commit 511404a (top_repair_record, revb_top_repair_record, eco_top_repair_record, grade_top_repair_record) then gave SIGNOFF PASS, each caught 29 of 30 general mutants and 20 of 20 of control logic, and left the same survivor: ``core_rst_n_taken`` never reset (runs/top_rtl_tests.rst).
+The testbench gained the held ``hclk`` sequence that catches it (commit b892beb), and the four tops' record runs were made again at that commit on the same layouts (top_mutant_record, revb_top_mutant_record, eco_top_mutant_record, grade_top_mutant_record, four side by side at 4 jobs each): each gave SIGNOFF PASS, wrote every recorded figure equal to the runs at 511404a, and caught all 30 general mutants. The base top's control draw left 19 of 20, the survivor being the reset term of the field clock gate of bank 1, entry 0, which no port shows (Verification, Mutant survivors) and which the run at 511404a had proved equivalent within its time; the other three caught all 20.
+
+The figures of the runs at b892beb, with those of the tops' last record runs before the repair in brackets:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Base
+     - Second revision
+     - After the change
+     - 1 GHz grade
+   * - Setup, every mode, slow corner (before the repair)
+     - +161.1 ps (+157.4)
+     - +142.3 ps (+143.1)
+     - +142.3 ps (+143.5)
+     - +22.4 ps (+20.3)
+   * - Hold, every mode, fast corner (before the repair)
+     - +15.2 ps (+11.6)
+     - +6.9 ps (+11.1)
+     - +7.1 ps (+11.2)
+     - +10.6 ps (+11.5)
+   * - IR drop, VDD and VSS
+     - 1.05%, 1.16%
+     - 1.10%, 1.22%
+     - 1.10%, 1.22%
+     - 1.36%, 1.51%
+   * - Clock slew, skew, port-register skew
+     - 36.0, 18.4, 10.0 ps
+     - 37.7, 17.6, 8.7 ps
+     - 37.7, 17.6, 8.7 ps
+     - 39.8, 19.4, 9.9 ps
+   * - Power in the workload run (before the repair)
+     - 96.9 mW (97.0)
+     - 100.8 mW (99.9)
+     - 100.5 mW (99.6)
+     - 126.3 mW (126.7)
+   * - Cells synthesized, over all levels
+     - 29,969, 117,867
+     - 30,021, 133,231
+     - 30,031, 133,481
+     - 30,031, 133,017
+   * - Mutants, general and control (at 511404a)
+     - 30, 19 (29, 20)
+     - 30, 20 (29, 20)
+     - 30, 20 (29, 20)
+     - 30, 20 (29, 20)
+
+The power figures of the first, failed record runs (29.7 to 39.0 mW) left out the banks: a top counts each bank copy with its own run's power, and no bank run had been made on that machine.
+The second revision's scan-mode hold of +6.9 ps (+7.1 ps after the change) is on ``rst_n`` through the reset bypass into ``u_directory.upd_ready``, as before the repair, 4.2 ps less than on release 1.1's layout; the tops' worst paths are in runs/worst_paths_repaired_tops.rst.
+The metal-only change connects 22 spares and reroutes 51 nets on the repaired top, against 18 spares and 45 nets on release 1.1's, for the repeaters on the banks' ``cfg_early`` branches.
+The placed netlist of the base top was proved equal to the repaired RTL again on this machine (``make build/zorilla_rsp/equivalence.txt``), and each record run proves its routed netlist equal to its synthesis.
 
 Own checks
 ----------
 
-``make own-checks-routed own-checks-revb own-checks-revb-eco own-checks-grade`` and ``make compare-revisions`` on the first build of the repaired tops (own_checks_repair) passed every check. That build's metal-only change predates the spare repeaters of commit d0baead, so the column after the change is from the layout without them. The same checks on the rebuilt layouts (own_checks_repair_2) then passed every check: 81 PASS lines, no failure.
+``make own-checks-routed own-checks-revb own-checks-revb-eco own-checks-grade`` and ``make compare-revisions`` on the first build of the repaired tops (own_checks_repair) passed every check. That build's metal-only change predates the spare repeaters of commit d0baead, so the column after the change is from the layout without them. The same checks on the rebuilt layouts (own_checks_repair_2), and again on the next machine's rebuild that the record runs judged (own_checks_repair_3), passed every check: 81 PASS lines, no failure, with the figures below.
 
 .. list-table::
    :header-rows: 1
@@ -102,8 +159,15 @@ The grade's flat setup of +3.7 ps is on ``pass_out[535]`` against its 0.68 ns ou
 The grade's top is timed at sign-off from its own reference. 
 The second revision's flat scan hold is the known path from ``rst_n`` through the reset bypass into ``u_directory.upd_ready`` (+1.8 ps on release 1.1's layout).
 
+A fault the repair brought
+--------------------------
+
+A probe of the repaired logic in test mode found a transfer that never ends: with ``test_mode`` high, a core reset with ``rst_n`` low at exactly two ``clk`` edges, both between two ``hclk`` edges, which the register side never sees, and a CONTROL read whose request the register side raises at the first ``hclk`` edge after it.
+``core_rst_n_taken`` falls with ``rst_n`` and rises at that same edge, the core lets its request synchronizer go two ``clk`` edges later, finds the request already high, and never serves it.
+The run ``test=testmode_gap`` (commit c7ab9ed, ``make known-misses``, outside the sign-off runs and CI) fails on the repaired RTL of the base revision and of the second revision with the enable bit, and passes on the RTL before the repair (commit 4e79c44).
+Functional mode is not affected; a repair needs a change to the top's RTL and new layouts of every top, and is not made here (README, Open; Verification, Known misses).
+
 Not run
 -------
 
-- The banks were not signed off again: their RTL, constraints and layouts did not change.
 - The release command, CI and ``make handoff`` were not run in this work apart from what is said in the README.

@@ -19,8 +19,10 @@ The 1 GHz grade is the second revision as it ships, synthesized and laid out ane
 
 **The top's RTL was repaired after release 1.2's runs, and the four tops were laid out and signed off again.** A response beat still queued at its port when its TID was requested again was counted for the new transaction, and a core-register write that was crossing when a short core reset came could act after the reset; both lay in the top's RTL, so in every shipped top (runs/top_rtl_repair.rst).
 Commits 9d563ce and 8d639f4 repair both at their cause, and the testbench has a sequence for each that fails on the RTL before the repair (runs/top_rtl_tests.rst).
-The base top, the second revision's top before and after its metal-only change, and the 1 GHz grade's top were laid out anew from the repaired sources by the unchanged flow, and the metal-only change gained a spare repeater on each bank's branch of ``cfg_early`` (commit d0baead). On a new machine the flow of commit 44a5e4d rebuilt all eight layouts; the four banks' record runs on them gave the same figures as their earlier records (bank_rebuild_record, revb_bank_rebuild_record, eco_bank_rebuild_record, grade_bank_rebuild_record), and the four tops' record runs with `--record` at commit 511404a gave SIGNOFF PASS (top_repair_record, revb_top_repair_record, eco_top_repair_record, grade_top_repair_record: setup +161.1, +142.3, +142.3 and +22.4 ps, hold +15.2, +6.9, +7.1 and +10.6 ps), with the placed and routed netlists proved equal to the repaired RTL's synthesis in each. Each top's mutant check caught 29 of 30 general mutants: the survivor, a `core_rst_n_taken` that is never reset, shows only when `hclk` has no rising edge for longer than the core reset lasts, and the testbench does not yet make that case (runs/top_rtl_repair.rst).
-The own checks and `make compare-revisions` on the same layouts passed every check (own_checks_repair_3, runs/top_rtl_repair.rst).
+The base top, the second revision's top before and after its metal-only change, and the 1 GHz grade's top were laid out anew from the repaired sources by the unchanged flow, and the metal-only change gained a spare repeater on each bank's branch of ``cfg_early`` (commit d0baead). On a new machine the flow of commit 44a5e4d rebuilt all eight layouts, and the four banks' record runs on them gave the same figures as their earlier records (bank_rebuild_record, revb_bank_rebuild_record, eco_bank_rebuild_record, grade_bank_rebuild_record, at commit 511404a).
+The four tops' record runs at commit 511404a gave SIGNOFF PASS but left one mutant alive in each, `core_rst_n_taken` never reset, which shows only when `hclk` goes without a rising edge for longer than the core reset lasts; the testbench's reset run gained a sequence with two `hclk` edges held back that catches it (commit b892beb), and the four tops' record runs with `--record` at commit b892beb on the same layouts gave SIGNOFF PASS with every recorded figure unchanged (top_mutant_record, revb_top_mutant_record, eco_top_mutant_record, grade_top_mutant_record: setup +161.1, +142.3, +142.3 and +22.4 ps, hold +15.2, +6.9, +7.1 and +10.6 ps), with all 30 general mutants caught in each, all 20 of control logic in three, and 19 in the base top, whose survivor is the reset term of a field clock gate that no port shows (verification page) and that the run at 511404a proved equivalent.
+The own checks and `make compare-revisions` on the same layouts passed every check (own_checks_repair_3), and the base top's placed netlist was proved equal to the repaired RTL again (runs/top_rtl_repair.rst).
+**The repair brought a new fault in test mode** (Open, below): a register read whose request the register side raises at the first `hclk` edge after a two-edge core reset in test mode that falls between two `hclk` edges never ends; `make known-misses` shows it, and it passes on the RTL before the repair.
 The release runs below were made before the repair, on tops that no longer ship.
 
 **Release 1.2 (the 800 MHz configurations and the 1 GHz grade) is not complete.** The release command has not been run on the repaired tops. Before the repair, both grade configurations pass sign-off with `--record` at 1.0 ns (grade_bank_record, grade_top_record), and in a clean clone of commit a49c52e with no build folder and an empty home the release command `make -k -j4 signoff SIGNOFF_FLAGS=--release SIGNOFF_CORES=4 SIGNOFF_TOP_CORES=4 PINNED="taskset -c 0-11" CHECK_CORES=12-14` rebuilt all eight layouts byte for byte and gave SIGNOFF PASS with the release bars on seven of the eight configurations, with every own check and all three comparisons passing; the grade's top run was stopped in it, because its figures were not yet recorded, and once they were, the grade's top passed with the release bars on that run's layouts in a run of its own (release_12_grade_top), so all eight have passed with the release bars but not yet in one run of the release command (release_12, runs/release_1_2.rst).
@@ -30,7 +32,7 @@ Release 1.1's run showed sign-off on layouts that an earlier command had built, 
 Release 1.0 (commit cad8611, tag `release-1.0`) keeps its tag, which this release leaves unchanged and did not rebuild; its second-revision views have no enable bit and must not be used (doc/integration.rst).
 
 The base revision's RTL is that of commit 8d639f4 (the banks' unchanged since 3815d4c), the second revision's adds eco/revb/rtl.patch, and the second revision as it ships adds eco/early_enable/rtl.patch.
-The tops' columns below still give the record runs and own checks of the tops before the repair (release 1.1 and grade_top_record), until the repaired tops' record runs have ended; the repaired tops' own-check figures so far are in runs/top_rtl_repair.rst.
+The tops' columns below come from the repaired tops' record runs at commit b892beb (top_mutant_record, eco_top_mutant_record, grade_top_mutant_record) and their own checks (own_checks_repair_3), on the layouts that the flow of commit 44a5e4d builds; the figures of the record runs at commit 511404a, on the same layouts, are in runs/top_rtl_repair.rst.
 The banks' columns come from the sign-off runs named in the last column (runs/runs.csv, runs/release_1_1.rst) and the project's own checks, on the layouts that the flow of commit 2a77be6 builds; a clean clone of that commit rebuilt all six layouts byte for byte.
 The parallel release run of commit 05e67c9 (fresh_release_17) gave every figure of the 800 MHz banks' columns again, unchanged (runs/empty_folder_release.rst).
 The 1 GHz grade's bank column comes from its record run (grade_bank_record) on build 4 of the grade, which the flow of commit b07bdd2 builds, and from its own checks on the same databases (runs/grade_1ghz.rst); the grade's limits are the locked 1 GHz limits, with its own IR shares.
@@ -38,30 +40,30 @@ Figures on paths through an SRAM rest on the kit's typical-only SRAM view and ar
 
 | Target | Limit | Base: collector_bank | Base: zorilla_rsp | Second revision as shipped: collector_bank | Second revision as shipped: zorilla_rsp | 1 GHz grade: collector_bank | 1 GHz grade: zorilla_rsp | Runs |
 |---|---|---|---|---|---| --- | --- |---|
-| Setup slack, every mode, slow corner | at least 0 at 1.25 ns (grade: 1.0 ns) | +120.6 ps | +157.4 ps | +55.2 ps | +143.5 ps | +29.6 ps | +20.3 ps | spares_bank_record, spares_top_record, eco_bank_record, eco_top_record, grade_bank_record, grade_top_record |
-| Hold slack, every mode, fast corner | at least 0 | +15.3 ps | +11.6 ps | +10.7 ps | +11.2 ps | +3.5 ps (scan modes; functional +11.9 ps) | +11.5 ps | the same |
+| Setup slack, every mode, slow corner | at least 0 at 1.25 ns (grade: 1.0 ns) | +120.6 ps | +161.1 ps | +55.2 ps | +142.3 ps | +29.6 ps | +22.4 ps | spares_bank_record, top_mutant_record, eco_bank_record, eco_top_mutant_record, grade_bank_record, grade_top_mutant_record |
+| Hold slack, every mode, fast corner | at least 0 | +15.3 ps | +15.2 ps | +10.7 ps | +7.1 ps (scan modes; functional +15.1 ps) | +3.5 ps (scan modes; functional +11.9 ps) | +10.6 ps | the same |
 | Static IR drop per rail | 1.5% per level (grade: 0.5% bank, 2.5% top) | 0.15%, 0.16% | 1.05% VDD, 1.16% VSS | 0.14%, 0.16% | 1.10% VDD, 1.22% VSS | 0.17%, 0.19% | 1.36% VDD, 1.51% VSS | the same |
-| Clock slew at the typical corner, skew, port-register skew | 60 ps, 30 ps | 36.1, 14.1, 5.6 ps | 36.3, 17.2, 9.0 ps | 37.2, 23.4, 6.8 ps | 37.3, 16.4, 9.1 ps | 36.1, 22.1, 9.6 ps | 35.9, 18.0, 11.2 ps | the same |
+| Clock slew at the typical corner, skew, port-register skew | 60 ps, 30 ps | 36.1, 14.1, 5.6 ps | 36.0, 18.4, 10.0 ps | 37.2, 23.4, 6.8 ps | 37.7, 17.6, 8.7 ps | 36.1, 22.1, 9.6 ps | 39.8, 19.4, 9.9 ps | the same |
 | Slew, capacitance and fanout; DRC and LVS (no class beyond a stock block's) | Liberty and constraints | pass | pass | pass | pass | pass | pass | the same |
 | Die area (outline frozen at RTL freeze) | 10,450 and 77,170 um2 | 10,449 um2 | 77,170 um2 | 10,449 um2 | 77,170 um2 | 10,449 um2 | 77,170 um2 | the same |
 | Frozen outline, top pins and order, macro and tap placement | unchanged | | | pass (second revision before the change) | pass | pass (outline and SRAMs) | pass (outline, pins and order against release 1.1's second revision) | spares_revb_bank_record, spares_revb_top_record; `make compare-revisions` |
-| Metal-only change: base layers, outline (and top pins and order) | unchanged | | | 0 cells added, moved, removed or resized; 796 nets rerouted (134 touched) | 0 cells added, moved, removed or resized; 45 nets rerouted (43 touched) |  |  | eco_bank_record, eco_top_record |
+| Metal-only change: base layers, outline (and top pins and order) | unchanged |  |  | 0 cells added, moved, removed or resized; 796 nets rerouted (134 touched) | 0 cells added, moved, removed or resized; 22 spares connected, 51 nets rerouted |  |  | eco_bank_record, eco_top_mutant_record |
 | Equivalence of the changed layout and the patched RTL's synthesis | proved | | | pass | pass | pass (layout against its synthesis) | pass (layout against its synthesis) | the same |
-| Spare cells: share of cells, reach of a whole group, tracker entries matched | 1% to 2%; 26 and 45 um; all 48 | 1.53%, 23.9 um, 48 | 1.70%, 41.5 um | 1.31%, 24.1 um, 48 (before the change) | 1.68%, 41.5 um (before the change) | 1.38%, 24.1 um, 48 | 1.72%, 41.9 um | own spare check |
+| Spare cells: share of cells, reach of a whole group, tracker entries matched | 1% to 2%; 26 and 45 um; all 48 | 1.53%, 23.9 um, 48 | 1.68%, 41.6 um | 1.31%, 24.1 um, 48 (before the change) | 1.62%, 41.9 um (before the change) | 1.38%, 24.1 um, 48 | 1.74%, 41.5 um | own spare check |
 | Responses per cycle | at least 1.98 | 2.000 | 2.000 | 2.000 | 2.000 | 2.000 | 2.000 | testbench workload run |
 | Flits per cycle, also after a credit gap | at least 0.99 | 1.000 | 1.000 | 1.000 | 1.000 | 1.000 | 1.000 | testbench workload and nocredit runs |
 | Completion latency | at most 12 cycles | 10 | 10 | 10 | 10 | 10 | 10 | testbench workload run |
 | Early data latency, CONTROL bit 4 set | at most 12 cycles | | | 10 | 10 | 10 | 10 | testbench workload run |
 | Coverage, lines and branches | 90% | 100%, 98.1% | 100%, 99.5% | 100%, 98.3% | 100%, 99.5% | 100%, 98.3% | 100%, 99.5% | sign-off runs |
-| Mutants caught, general and control | 85% of 30 and 70% of 20 | 30, 19 | 30, 19 | 30, 19 | 30, 19 | 30, 19 | 30, 19 | sign-off runs |
-| SLVT share | at most 25% of cells | 0.3% | 0.6% | 0.5% | 0.0% | 1.8% | 3.9% | own checks, final databases |
+| Mutants caught, general and control | 85% of 30 and 70% of 20 | 30, 19 | 30, 19 | 30, 19 | 30, 20 | 30, 19 | 30, 20 | sign-off runs |
+| SLVT share | at most 25% of cells | 0.3% | 0.1% | 0.5% | 0.4% | 1.8% | 4.9% | own checks, final databases |
 | Partition starting utilization | 51% (second revision: about 55% expected; grade: measured) | 50.8% | | 60.1%, measured, not a limit | | 60.3%, measured, not a limit |  | own utilization script |
 | Channels between banks | at most 12 um | | 11.958 um | | 11.958 um |  | 11.958 um | own check |
-| Flat timing across the levels, every mode, both corners | at least 0 | | setup +108.7 ps, hold +11.4 ps | | setup +37.6 ps, hold +1.8 ps (shift, fast) |  | setup +22.4 ps, hold +9.9 ps (fast) | own check, final databases |
-| Clock skew across the levels, slow and fast corner | 30 ps | | 15.7, 6.6 ps | | 25.2, 14.7 ps |  | 17.2, 9.4 ps | own check |
+| Flat timing across the levels, every mode, both corners | at least 0 |  | setup +108.7 ps, hold +15.5 ps |  | setup +37.6 ps, hold +1.3 ps (shift, fast) |  | setup +3.7 ps, hold +9.4 ps (fast) | own check, final databases |
+| Clock skew across the levels, slow and fast corner | 30 ps |  | 18.4, 9.1 ps |  | 22.0, 11.7 ps |  | 16.3, 12.4 ps | own check |
 | Count loop slack, func, slow corner | at least 0 (62.5 ps kept for the second count) | +181.9 ps | | +61.8 ps (at ``early_ready``, behind its spare gate) | | +73.3 ps (at ``early_ready``) |  | `scripts/worst_paths.py --loop` on the sign-off runs |
-| Size | about 22,000 and 16,000 cells (estimates) | 21,986 synthesized, 29,732 placed | 29,836 synthesized, 117,734 over all levels | 25,874 synthesized, 34,688 placed | 29,885 synthesized, 133,335 over all levels | 25,758 synthesized, 33,006 placed | 29,621 synthesized, 132,607 over all levels | sign-off runs |
-| Power in the workload run | none | 16.8 mW | 97.0 mW | 17.6 mW | 99.6 mW | 21.8 mW | 126.7 mW | sign-off runs |
+| Size | about 22,000 and 16,000 cells (estimates) | 21,986 synthesized, 29,732 placed | 29,969 synthesized, 117,867 over all levels | 25,874 synthesized, 34,688 placed | 30,031 synthesized, 133,481 over all levels | 25,758 synthesized, 33,006 placed | 30,031 synthesized, 133,017 over all levels | sign-off runs |
+| Power in the workload run | none | 16.8 mW | 96.9 mW | 17.6 mW | 100.5 mW | 21.8 mW | 126.3 mW | sign-off runs |
 
 ## Status
 
@@ -93,9 +95,9 @@ Closed:
 - the repair of the top's RTL: a stale bit on each response queue entry, so that a beat queued across the reuse of its TID is dropped and counted in ERR_UNKNOWN, and register requests held in the core after a core reset until the register side has taken the reset in, with a sequence for each in the testbench that fails on the RTL before the repair, and a two-edge core reset in test mode that catches the one mutant that the new draw left; the four tops laid out anew, the own checks and `make compare-revisions` passing on them, and the base top's placed netlist proved equal to the repaired RTL by the equivalence check (runs/top_rtl_repair.rst).
 
 Open:
-- The repaired tops' mutant draw leaves one survivor in each top: `core_rst_n_taken` never reset. With `hclk` at its 5 ns period the register side's copy of the reset falls before the core leaves even the shortest reset, with or without that reset, so no run of the testbench tells them apart; a test needs an `hclk` cycle longer than the core reset.
+- A fault in test mode that the repair of the top's RTL brought: with `test_mode` high, a core reset with `rst_n` low at two `clk` edges that both fall between two `hclk` edges is never seen by the register side, the register-side flop `core_rst_n_taken` falls with `rst_n` and rises at the next `hclk` edge, and a core register request that the register side raises at that edge is already high when the core lets its request synchronizer go two `clk` edges later, so it gives no rising edge, is never served, and the transfer never ends. `make known-misses` runs it (`test=testmode_gap`, outside the sign-off runs) and fails on the repaired RTL of the base revision in the four-state simulator, and of the second revision with the enable bit in Verilator as the sign-off command builds its bench; the same run passes on the RTL before the repair (commit 4e79c44, in Verilator). A transfer already waiting when such a reset comes would also not end, before and after the repair (found by reasoning, not run). It needs a change to the top's RTL and new layouts of every top; functional mode is not affected.
 - Release 1.2: the release command has not been run since the tops were repaired. Before the repair its run of commit a49c52e passed seven configurations and every own check, and the grade's top passed with the release bars on the same layouts in a run of its own afterwards (runs/release_1_2.rst).
-- The repaired tops were built once; they were not rebuilt to show them byte for byte equal, and their hand-off views were not written again (`make handoff`).
+- The repaired tops' layouts were built on two machines, and the base top's pictures came out byte for byte equal; their GDS were not compared between the builds, and their hand-off views were not written again (`make handoff`).
 - The flat timing of the second revision's top holds with +1.4 ps (+1.3 ps after the change) in the scan modes at the fast corner, against +15.5 ps on the base top; it meets the limit with a thin margin, and functional hold is +12.7 ps. The path is `rst_n` through the reset bypass into `u_directory.upd_ready` (+1.8 ps on release 1.1's layout); it lies within `clk`, so the capture procedure of G-3 does not bear on it (runs/capture_crossings.rst).
 - The grade's flat setup is +3.7 ps, on `pass_out[535]` against its output budget, counted from a bank register's clock as the flat check's reference; it was +22.4 ps on the grade's layout before the repair, and the grade's top is signed off from its own reference (runs/top_rtl_repair.rst).
 - The 1 GHz grade's bank holds with +3.5 ps in the scan modes at the fast corner, on `rst_n` into `bank_rst_n`: the flow repairs the functional mode, where `rst_n` has a hold budget of 30 ps, and in the scan modes it has none. Flat timing across the levels reads that input's real path from the top's pin through the reset bypass with more room, and the grade's worst flat hold is +9.9 ps, on response and pass-through inputs whose hold delay the routed repair held to 3 ps above its 12 ps margin at the top alone; flat timing counts their budgets from a mean clock arrival that takes in the banks' registers and lies about 4 ps earlier. The path that kept the 800 MHz second revision's top at +1.8 ps (`rst_n` through the reset bypass into `u_directory.upd_ready`) holds with +20.3 ps flat in the grade's scan modes.
