@@ -170,4 +170,6 @@ Functional mode is not affected; a repair needs a change to the top's RTL and ne
 Not run
 -------
 
-- The release command, CI and ``make handoff`` were not run in this work apart from what is said in the README.
+- The banks' record runs were made again with the testbench of commit c7ab9ed (bank_tb_record and its three companions) and wrote every figure unchanged; the tops' record runs were not made again after commit b892beb, whose successors add to the testbench only the known-miss run, which no sign-off run names.
+- ``.ci/run`` passed on a fresh clone of commit c7ab9ed (ci_repair).
+- The release command and ``make handoff`` were not run on the repaired tops.

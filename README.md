@@ -19,7 +19,7 @@ The 1 GHz grade is the second revision as it ships, synthesized and laid out ane
 
 **The top's RTL was repaired after release 1.2's runs, and the four tops were laid out and signed off again.** A response beat still queued at its port when its TID was requested again was counted for the new transaction, and a core-register write that was crossing when a short core reset came could act after the reset; both lay in the top's RTL, so in every shipped top (runs/top_rtl_repair.rst).
 Commits 9d563ce and 8d639f4 repair both at their cause, and the testbench has a sequence for each that fails on the RTL before the repair (runs/top_rtl_tests.rst).
-The base top, the second revision's top before and after its metal-only change, and the 1 GHz grade's top were laid out anew from the repaired sources by the unchanged flow, and the metal-only change gained a spare repeater on each bank's branch of ``cfg_early`` (commit d0baead). On a new machine the flow of commit 44a5e4d rebuilt all eight layouts, and the four banks' record runs on them gave the same figures as their earlier records (bank_rebuild_record, revb_bank_rebuild_record, eco_bank_rebuild_record, grade_bank_rebuild_record, at commit 511404a).
+The base top, the second revision's top before and after its metal-only change, and the 1 GHz grade's top were laid out anew from the repaired sources by the unchanged flow, and the metal-only change gained a spare repeater on each bank's branch of ``cfg_early`` (commit d0baead). On a new machine the flow of commit 44a5e4d rebuilt all eight layouts, and the four banks' record runs on them gave the same figures as their earlier records (bank_rebuild_record, revb_bank_rebuild_record, eco_bank_rebuild_record, grade_bank_rebuild_record, at commit 511404a), and again with the testbench of commit c7ab9ed (bank_tb_record, revb_bank_tb_record, eco_bank_tb_record, grade_bank_tb_record).
 The four tops' record runs at commit 511404a gave SIGNOFF PASS but left one mutant alive in each, `core_rst_n_taken` never reset, which shows only when `hclk` goes without a rising edge for longer than the core reset lasts; the testbench's reset run gained a sequence with two `hclk` edges held back that catches it (commit b892beb), and the four tops' record runs with `--record` at commit b892beb on the same layouts gave SIGNOFF PASS with every recorded figure unchanged (top_mutant_record, revb_top_mutant_record, eco_top_mutant_record, grade_top_mutant_record: setup +161.1, +142.3, +142.3 and +22.4 ps, hold +15.2, +6.9, +7.1 and +10.6 ps), with all 30 general mutants caught in each, all 20 of control logic in three, and 19 in the base top, whose survivor is the reset term of a field clock gate that no port shows (verification page) and that the run at 511404a proved equivalent.
 The own checks and `make compare-revisions` on the same layouts passed every check (own_checks_repair_3), and the base top's placed netlist was proved equal to the repaired RTL again (runs/top_rtl_repair.rst).
 **The repair brought a new fault in test mode** (Open, below): a register read whose request the register side raises at the first `hclk` edge after a two-edge core reset in test mode that falls between two `hclk` edges never ends; `make known-misses` shows it, and it passes on the RTL before the repair.
@@ -92,7 +92,8 @@ Closed:
 - the own checks on the grade with its constraints (`make own-checks-grade`): scan shift, four-state reset, flat timing in every mode at both corners, channels, SLVT share, skew across the levels, spares and the capture-mode hold report, all passing; `make compare-revisions` shows the grade's top pins, outline, bank places and SRAM placement equal to release 1.1's second revision, and `make compare-cases` shows that comparison failing on its bad copies;
 - hand-off SDCs that stand alone: every hand-off SDC names its port budgets' reference register instead of sourcing the sign-off command's procedures, and `make check-handoff-sdc` reads each in a fresh timing session with only the hand-off views at both corners (36 passing on release 1.1's layouts and 12 on the grade's), seen to fail on an SDC that sources the procedures and on a missing reference pin (`make handoff-sdc-cases`); doc/integration.rst gives the references and what the grade changes for the integrator;
 - `.ci/run` whole on a fresh clone of commit 9efa5ba with an empty home: passed in 1,373 s on a loaded machine (ci_12).
-- the repair of the top's RTL: a stale bit on each response queue entry, so that a beat queued across the reuse of its TID is dropped and counted in ERR_UNKNOWN, and register requests held in the core after a core reset until the register side has taken the reset in, with a sequence for each in the testbench that fails on the RTL before the repair, and a two-edge core reset in test mode that catches the one mutant that the new draw left; the four tops laid out anew, the own checks and `make compare-revisions` passing on them, and the base top's placed netlist proved equal to the repaired RTL by the equivalence check (runs/top_rtl_repair.rst).
+- `.ci/run` whole on a fresh clone of commit c7ab9ed with an empty home: passed in 1,278 s beside four bank sign-off runs (ci_repair).
+- the repair of the top's RTL: a stale bit on each response queue entry, so that a beat queued across the reuse of its TID is dropped and counted in ERR_UNKNOWN, and register requests held in the core after a core reset until the register side has taken the reset in, with a sequence for each in the testbench that fails on the RTL before the repair, and a two-edge core reset in test mode that catches the one mutant that the new draw left; the four tops laid out anew and signed off with `--record` (top_mutant_record, revb_top_mutant_record, eco_top_mutant_record, grade_top_mutant_record), the own checks and `make compare-revisions` passing on them, and the base top's placed netlist proved equal to the repaired RTL by the equivalence check (runs/top_rtl_repair.rst); the held `hclk` sequence of the reset run catches the one mutant that the repaired tops' draw left.
 
 Open:
 - A fault in test mode that the repair of the top's RTL brought: with `test_mode` high, a core reset with `rst_n` low at two `clk` edges that both fall between two `hclk` edges is never seen by the register side, the register-side flop `core_rst_n_taken` falls with `rst_n` and rises at the next `hclk` edge, and a core register request that the register side raises at that edge is already high when the core lets its request synchronizer go two `clk` edges later, so it gives no rising edge, is never served, and the transfer never ends. `make known-misses` runs it (`test=testmode_gap`, outside the sign-off runs) and fails on the repaired RTL of the base revision in the four-state simulator, and of the second revision with the enable bit in Verilator as the sign-off command builds its bench; the same run passes on the RTL before the repair (commit 4e79c44, in Verilator). A transfer already waiting when such a reset comes would also not end, before and after the repair (found by reasoning, not run). It needs a change to the top's RTL and new layouts of every top; functional mode is not affected.
