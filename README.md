@@ -119,7 +119,7 @@ The test command is
 It runs the sign-off command's design, testbench, coverage and mutant checks on both levels, the design and testbench checks at both levels of the second revision, of the second revision with the enable bit, and of the 1 GHz grade at a 1.0 ns core clock, and the bank through placement with its floorplan check, the flow's bad-input cases, the equivalence proof and early sign-off of both levels.
 `make all` places both levels.
 `make signoff` builds both levels of both revisions and of the 1 GHz grade to GDS with spares, makes the metal-only change of the enable bit on the second revision's, runs the sign-off command on the eight configurations, the project's own checks on the three revisions and the grade, and the comparisons with the base revision and of the grade with the second revision (`SIGNOFF_FLAGS=--release` gives the release bars; with `-j4` the runs go side by side, and a machine of 47 GB should run nothing else beside them).
-`make revb-TARGET` runs a flow target on the second revision (for example `make revb-gds-top`), `make revb-eco-gds-top` makes the metal-only change on it, `make grade-TARGET` runs a flow target on the 1 GHz grade (for example `make grade-gds-top`), `make grade-record` writes the grade's tables by class and stage, `make handoff` writes the hand-off views of the three revisions and the grade, each with its SDCs checked alone (`make check-handoff-sdc`, and `make handoff-sdc-cases` on bad copies), `make own-checks` runs the own checks alone, `make compare-revisions` and `make compare-cases` compare the revisions and show the comparison failing on bad copies, `make bench-sim` runs the testbench's runs in the four-state simulator, `make bench-periods` runs the base and second revisions' testbench at 1.0 ns, `make grade-trial-levels` and `make grade-tables` lay out the 1 GHz grade's trial and write its tables, `make -f scripts/checks.mk capture-hold` times hold between the clock domains in capture, `make route-cases` shows the global-route gate stopping on a bad input, and `make model` runs the protocol models of both revisions (all outside CI; `make model` installs Debian's `rumur`).
+`make revb-TARGET` runs a flow target on the second revision (for example `make revb-gds-top`), `make revb-eco-gds-top` makes the metal-only change on it, `make grade-TARGET` runs a flow target on the 1 GHz grade (for example `make grade-gds-top`), `make grade-record` writes the grade's tables by class and stage, `make handoff` writes the hand-off views of the three revisions and the grade, each with its SDCs checked alone (`make check-handoff-sdc`, and `make handoff-sdc-cases` on bad copies), `make own-checks` runs the own checks alone, `make compare-revisions` and `make compare-cases` compare the revisions and show the comparison failing on bad copies, `make bench-sim` runs the testbench's runs in the four-state simulator, `make known-misses` runs the testbench's known-miss run (`test=testmode_gap`), which fails until the test-mode fault under Open is repaired, `make bench-periods` runs the base and second revisions' testbench at 1.0 ns, `make grade-trial-levels` and `make grade-tables` lay out the 1 GHz grade's trial and write its tables, `make -f scripts/checks.mk capture-hold` times hold between the clock domains in capture, `make route-cases` shows the global-route gate stopping on a bad input, and `make model` runs the protocol models of both revisions (all outside CI; `make model` installs Debian's `rumur`).
 
 The project needs the sign-off command `signoff`, OpenROAD, Verilator, KLayout and the ASAP7 platform of the installed flow scripts, and the synthesis, place-and-route, simulation and equivalence tools listed with their versions in tools/README.rst.
 `build/` holds every result and can be a link to a cache folder.
