@@ -460,7 +460,7 @@ A sender may thus leave reset as late as the 23rd edge, 17 cycles after the core
 
 ``test_mode`` bypasses the synchronizers: while it is high, each reset pin acts on its domain directly.
 The core and its ports are then in reset at every rising edge of ``clk`` at which ``rst_n`` is low.
-``rst_n`` must then be low at two or more rising edges of ``clk``, because each bank registers it once.
+``rst_n`` must then be low at two or more rising edges of ``clk`` and at one or more of ``hclk``, because each bank registers it once and the register side samples it on ``hclk``.
 The core is out of reset at the first rising edge of ``clk`` after ``rst_n`` rises, the ready outputs rise at that edge, and the first transfer can be taken at the second.
 A transfer offered at the first edge after ``rst_n`` falls is lost.
 STATUS bit 0 then rises at the second rising edge of ``hclk`` after ``rst_n`` falls and falls at the second after it rises.
