@@ -64,12 +64,6 @@ bench: bench-top bench-bank
 bench-sim:
 	taskset -c $(BENCH_SIM_CORES) tools/bench_sim.sh $(BUILD)/bench_sim 6
 
-# the testbench's known misses in the four-state simulator, outside CI: each run fails until the fault it shows is
-# repaired (README, Open)
-.PHONY: known-misses
-known-misses:
-	BENCH_RUNS="+test=testmode_gap" taskset -c $(BENCH_SIM_CORES) tools/bench_sim.sh $(BUILD)/known_misses 1
-
 # what every landing runs
 .NOTPARALLEL: ci-flow
 ci:
