@@ -160,7 +160,7 @@ The runs are named by their plusargs, as the sign-off command names them.
    * - ``test=contend``
      - both ports stream data responses into bank 0, then bank 3: first data alone, faster than a bank completes, which fills the bank and must show it holding 32 to 64 transactions, then data among acknowledgments with every completion bound to leave within the bound derived below (306 cycles with 48 entries)
    * - ``test=reset``
-     - ``rst_n`` alone four times in mid-traffic, falling at 0.1, 0.35, 0.6 and 0.85 of the period and held for 1, 3, 9 and 96 edges, with a CONTROL read crossing as it falls; AHB-Lite transfers during the longest; a request and a CONTROL access in the first cycle after each; full-rate traffic after each; register writes crossing short pulses of ``rst_n`` (the crossing write sequence below); three CONTROL writes crossing a short pulse with two ``hclk`` edges held back (the held ``hclk`` sequence below); four core resets shorter than one ``hclk`` cycle under a stream of register reads, in which a CONTROL read may be served only if it was taken after the edge at which STATUS bit 0 falls; the STATUS and sub-cycle sequences below; then ``hresetn`` alone three times at three phases with a CONTROL write crossing as it falls, a write left on the bus during it and a read in the first cycle after; then both resets twice with ``test_mode`` high and ``scan_en`` low (see below), a core reset in test mode with ``rst_n`` low at exactly two edges in mid-traffic with two banks held, and an ordinary reset of both back to functional mode
+     - ``rst_n`` alone four times in mid-traffic, falling at 0.1, 0.35, 0.6 and 0.85 of the period and held for 1, 3, 9 and 96 edges, with a CONTROL read crossing as it falls; AHB-Lite transfers during the longest; a request and a CONTROL access in the first cycle after each; full-rate traffic after each; register writes crossing short pulses of ``rst_n`` (the crossing write sequence below); three CONTROL writes crossing a short pulse with two ``hclk`` edges held back (the held ``hclk`` sequence below); four core resets shorter than one ``hclk`` cycle under a stream of register reads, in which a CONTROL read may be served only if it was taken after the edge at which STATUS bit 0 falls; the STATUS and sub-cycle sequences below; then ``hresetn`` alone three times at three phases with a CONTROL write crossing as it falls, a write left on the bus during it and a read in the first cycle after; then both resets twice with ``test_mode`` high and ``scan_en`` low (see below), a core reset in test mode with ``rst_n`` low at exactly two ``clk`` edges and across one ``hclk`` edge in mid-traffic with two banks held, and an ordinary reset of both back to functional mode
    * - ``test=registers``
      - writes to read-only registers; CONTROL bits; every wrong size, misaligned and unmapped offset for reads and writes; IDLE, BUSY, SEQ and unselected transfers; a write behind another slave's 0 to 3 wait states; back-to-back reads, one behind an ERROR; each hold bit alone with traffic, and all four until the directory stalls; counters read and cleared
    * - ``test=workload``
@@ -456,6 +456,8 @@ The core is taken to work from the first edge of ``clk`` after ``rst_n`` rises.
 The ready and credit outputs must be low from the second edge at which ``rst_n`` is low, may be high from the first edge after it rises, and ``dir_ready`` must be high by the third.
 A request waiting at the release must be taken and complete, each port must get its four credits, and STATUS bit 0 must fall, after which CONTROL is read, written and read again and every register is compared with the model.
 The register side is held to the exact edge: an ID read whose address phase is at the second edge of ``hclk`` after ``hresetn`` rises must be served with no wait state.
+The test-mode resets end with the shortest core reset that the interface specification allows in test mode, in mid-traffic with ``hresetn`` high: ``rst_n`` low at exactly two ``clk`` edges and at one ``hclk`` edge, which lies at least a quarter of a ``clk`` period inside the pulse.
+The run fails if the pulse meets another number of ``clk`` edges or no ``hclk`` edge; the second check fails at 1.0 ns with the pulse started at the first ``clk`` edge that comes, as it was before the interface specification asked for the ``hclk`` edge.
 
 On the current RTL ``dir_ready`` and ``upd_ready`` are first seen high at the second edge, since their registers take the pin at the first.
 
@@ -572,7 +574,7 @@ Each mutant was run with the sign-off command's own mutant build and all twelve 
 With the STATUS and sub-cycle sequences, the top's mutant run caught all 30 mutants of its general draw and all 20 of control logic. It proved the clock gate mutant of bank 1, entry 44, equivalent, and set aside one that changes only an SRAM's idle pins.
 
 The top's draw changed with the RTL of 9d563ce, and with the stale beat and crossing write sequences one of its mutants survives in every revision: the test-mode input of lane 0 of the core reset's bypass (``A2`` of ``u_core_reset.u_bypass.g_lane[0].u_select``) stuck at 1.
-With ``test_mode`` high the core reset is then the pin ORed with the synchronized reset, which follows a fall of ``rst_n`` only from the third edge, so a test-mode reset with ``rst_n`` low at exactly two edges, which the interface specification allows, would not reset the core.
+With ``test_mode`` high the core reset is then the pin ORed with the synchronized reset, which follows a fall of ``rst_n`` only from the third edge, so a test-mode reset with ``rst_n`` low at exactly two ``clk`` edges, which the interface specification allows, would not reset the core.
 The test-mode resets of the reset run now end with that shortest reset, in mid-traffic with two banks held, after which CONTROL must read zero and every register must match the traffic taken since, and the mutant is caught.
 The one mutant of the draw in the repaired logic, the register side's copy of the core reset stuck at 0 on its way into the core registers, is caught.
 
@@ -839,7 +841,7 @@ The stale beat and crossing write sequences were seen to fail on the RTL of 4e79
    * - A design description without a ``clk`` entry
      - ``make bench-periods`` stops its copy with "no clk entry among its clocks" and passes that case
    * - The core reset bypass's test-mode input of lane 0 (``A2`` of ``u_core_reset.u_bypass.g_lane[0].u_select``) stuck at 1
-     - ``test=reset``, at the two-edge core reset in test mode: "a response credit 2 edges after rst_n rose, before the wait of 17 cycles after the core reset"
+     - ``test=reset``, at the two-edge core reset in test mode: "a response credit 2 edges after rst_n rose, before the wait of 17 cycles after the core reset" at 1.25 ns; with that reset placed across an ``hclk`` edge, the same at 1.25 ns and "cmp_valid without a link credit" at 1.0 ns (Verilator, a copy of the RTL with that input tied high)
    * - ``core_rst_n_taken`` never reset (the mutant left by the record runs of the repaired tops)
      - ``test=reset`` at 1.25 and 1.0 ns, at the first write of the held ``hclk`` sequence: "CONTROL reads 00000001 after a CONTROL write waiting for the core, rst_n low 0.90 ns after its hclk edge and the next two edges held back"; the write ended with ERROR
    * - RTL of 4e79c44: a response beat still queued at its port when its TID is requested again is counted for the new transaction
@@ -847,20 +849,11 @@ The stale beat and crossing write sequences were seen to fail on the RTL of 4e79
    * - RTL of 4e79c44: a core register write still crossing when a short core reset comes acts after the reset
      - ``test=reset`` in all three revisions, at the first CONTROL write of the crossing write sequence: "CONTROL reads 00000001 after a CONTROL write taken 0.10 ns ahead of a core reset 0.10 ns long" (0.30 ns at 1.0 ns, and 00000010 with the enable bit, whose writes carry bit 4). Every such write ended with ERROR. With ``+max_fail`` 4 of the 14 CONTROL writes and 2 of the 7 clearing writes of ERR_UNKNOWN fail at 1.25 ns ("ERR_UNKNOWN reads 0000000e, expected 00000010"), and 9 and 5 at 1.0 ns, the same in each revision. No clearing write of COMPLETIONS fails
 
-Known misses
-------------
-
-``test=testmode_gap`` is a run of this testbench outside the twelve that sign-off runs; ``make known-misses`` runs it in the four-state simulator, and it fails.
-With ``test_mode`` high it makes a core reset with ``rst_n`` low at exactly two ``clk`` edges, both between two ``hclk`` edges, while a CONTROL read is in its wait for the core, so that the register side raises the read's request at the first ``hclk`` edge after the reset.
-The read must end within 400 ``hclk`` cycles.
-On the repaired RTL it never ends: the register side never sees a reset that no ``hclk`` edge meets, ``core_rst_n_taken`` falls with ``rst_n`` and rises at that same edge, and the core, which holds its request synchronizer high until it sees the flop high two ``clk`` edges later, then finds the request already high and never serves it.
-The run passes on the RTL before the repair (commit 4e79c44) in Verilator, and fails on the base revision and on the second revision with the enable bit.
-The interface specification allows such a reset in test mode and gives the block functional behaviour there otherwise.
-
 Not covered
 -----------
 
-- STATUS bit 0 in test mode, which the interface specification does not fix, and its fall at the fifth ``hclk`` edge after a rise of ``rst_n`` within the recovery time, which a simulation without timing never shows.
+- The fall of STATUS bit 0 at the fifth ``hclk`` edge after a rise of ``rst_n`` within the recovery time, which a simulation without timing never shows.
+- The edges at which STATUS bit 0 rises and falls in test mode, which the interface specification gives: after a test-mode core reset STATUS is read only until bit 0 is low, and no read's value is held to an edge there.
 - Scan: ``scan_en`` and ``scan_in`` are held low and ``scan_out`` is not checked, so that the same bench runs on the stitched netlist. ``test_mode`` is high only in the test-mode resets of the reset run.
 - Saturation of ERR_UNKNOWN, ERR_DUPLICATE and ERR_OWNER (only ERR_HEADER is driven to 65,535) and the wrap of COMPLETIONS.
 - A late clearing write of COMPLETIONS, ERR_HEADER, ERR_DUPLICATE or ERR_OWNER after a short core reset. On the RTL of 4e79c44 a late clear of ERR_UNKNOWN lost at most the first three updates after the reset, and in a sweep of 77 pulses at each period no clear of COMPLETIONS lost a completion, so a late clear lands before the first completion is counted, and long before the first beat can arrive. Only ERR_UNKNOWN shows it.
