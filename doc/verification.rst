@@ -458,6 +458,7 @@ A request waiting at the release must be taken and complete, each port must get 
 The register side is held to the exact edge: an ID read whose address phase is at the second edge of ``hclk`` after ``hresetn`` rises must be served with no wait state.
 The test-mode resets end with the shortest core reset that the interface specification allows in test mode, in mid-traffic with ``hresetn`` high: ``rst_n`` low at exactly two ``clk`` edges and at one ``hclk`` edge, which lies at least a quarter of a ``clk`` period inside the pulse.
 The run fails if the pulse meets another number of ``clk`` edges or no ``hclk`` edge; the second check fails at 1.0 ns with the pulse started at the first ``clk`` edge that comes, as it was before the interface specification asked for the ``hclk`` edge.
+With this placement the reset run passes in all three revisions in Verilator at 0.7, 0.9, 1.0, 1.1, 1.23, 1.25, 1.6, 2.0 and 3.0 ns, and in the four-state simulator at 1.25 and 1.0 ns.
 
 On the current RTL ``dir_ready`` and ``upd_ready`` are first seen high at the second edge, since their registers take the pin at the first.
 
@@ -774,9 +775,9 @@ Both levels run the same top-level testbench and give the same waits.
 In every run the bank held 48 transactions in the first half.
 The wait of 101 cycles came after a burst in which many transactions of bank 3 completed within a few cycles, and their completions left at the rate of the bank's packer credits, about one in 4.5 cycles.
 
-The sign-off command's coverage and mutant checks were run with this testbench on each released configuration at 1.25 ns.
+The sign-off command's coverage and mutant checks were run with the testbench of commit f9f4b58 on each shipped configuration, in the record runs bank_limit_record, top_limit_record and their companions (runs/runs.csv).
 
-.. list-table:: Coverage and mutants at 1.25 ns
+.. list-table:: Coverage and mutants in the record runs at commit f9f4b58
    :header-rows: 1
 
    * - Configuration
@@ -790,33 +791,44 @@ The sign-off command's coverage and mutant checks were run with this testbench o
      - 30 of 30
      - 19 of 20, one more proved equivalent
    * - base top
-     - 671 of 671
-     - 197 of 198 (99.5%)
+     - 687 of 687
+     - 204 of 205 (99.5%)
      - 30 of 30, one set aside
-     - 19 of 20
+     - 20 of 20, one more proved equivalent
    * - second revision, bank
      - 245 of 245
      - 57 of 58 (98.3%)
      - 30 of 30
      - 19 of 20, one more proved equivalent
    * - second revision, top
-     - 688 of 688
-     - 203 of 204 (99.5%)
+     - 704 of 704
+     - 210 of 211 (99.5%)
      - 30 of 30, one set aside
-     - 20 of 20, one more proved equivalent
+     - 20 of 20, one set aside
    * - with the enable bit, bank
      - 246 of 246
      - 57 of 58 (98.3%)
      - 30 of 30
      - 19 of 20, one more proved equivalent
    * - with the enable bit, top
-     - 691 of 691
-     - 203 of 204 (99.5%)
+     - 707 of 707
+     - 210 of 211 (99.5%)
      - 30 of 30, one set aside
-     - 19 of 20
+     - 20 of 20, one more proved equivalent
+   * - 1 GHz grade, bank (1.0 ns)
+     - 246 of 246
+     - 57 of 58 (98.3%)
+     - 30 of 30
+     - 19 of 20, one more proved equivalent
+   * - 1 GHz grade, top (1.0 ns)
+     - 707 of 707
+     - 210 of 211 (99.5%)
+     - 30 of 30, one set aside
+     - 20 of 20, one more proved equivalent
 
 The branch not reached is the saturation of the tracker's backlog of unknown-TID drops at every level.
-The survivors are the two already shown above not to be visible at the ports: in the bank, ``cmp_tid`` loaded while ``cmp_valid`` is low, and at the top, the reset term of the field clock gate of bank 1, entry 44, which the second revision's top run proved equivalent instead.
+The one survivor, in each bank run, is the one already shown above not to be visible at the ports: ``cmp_tid`` loaded while ``cmp_valid`` is low.
+At the top, the reset term of the field clock gate of bank 1, entry 44, was proved equivalent in these runs, and set aside by the command's rule in the second revision's top; the base top's record run at commit b892beb left it unproved and counted it as a survivor.
 
 The team's simulator in four-state mode passes the twelve runs of all three revisions at 1.25 ns and at 1.0 ns.
 In Verilator, built as the sign-off command builds the bench, all twelve runs of all three revisions also pass at 0.7, 0.9, 1.1, 1.6, 2.0 and 3.0 ns, and the reset run at 1.23 ns.

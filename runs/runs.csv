@@ -79,3 +79,11 @@ revb_bank_tb_record,collector_bank,3815d4c+rtl.patch,signed off,55.4,0.0,11.1,,0
 eco_bank_tb_record,collector_bank,3815d4c+rtl.patch+early_enable,signed off,55.2,0.0,10.7,,0,5408.4,34688,,SIGNOFF PASS with --record at commit c7ab9ed (collector_bank_revb_eco); every recorded figure equal to eco_bank_rebuild_record; mutants 30 of 30 and 19 of 20
 grade_bank_tb_record,collector_bank,3815d4c+rtl.patch+early_enable,signed off,29.6,0.0,3.5,,0,5321.8,33006,,SIGNOFF PASS with --record at commit c7ab9ed at 1.0 ns (collector_bank_1ghz); every recorded figure equal to grade_bank_rebuild_record; mutants 30 of 30 and 19 of 20
 ci_repair,,c7ab9ed,ci passed,,,,,,,,,.ci/run on a fresh clone with an empty home beside four bank sign-off runs: passed in 1278 s
+bank_limit_record,collector_bank,3815d4c,signed off,120.6,0.0,15.3,,0,4599.6,29732,,SIGNOFF PASS with --record at commit f9f4b58 (two-edge test-mode core reset across an hclk edge) on the same bank layout; every recorded figure equal to bank_tb_record; mutants 30 of 30 and 19 of 20
+revb_bank_limit_record,collector_bank,3815d4c+rtl.patch,signed off,55.4,0.0,11.1,,0,5408.4,34688,,SIGNOFF PASS with --record at commit f9f4b58 (collector_bank_revb); every recorded figure equal to revb_bank_tb_record; mutants 30 of 30 and 19 of 20
+eco_bank_limit_record,collector_bank,3815d4c+rtl.patch+early_enable,signed off,55.2,0.0,10.7,,0,5408.4,34688,,SIGNOFF PASS with --record at commit f9f4b58 (collector_bank_revb_eco); every recorded figure equal to eco_bank_tb_record; mutants 30 of 30 and 19 of 20
+grade_bank_limit_record,collector_bank,3815d4c+rtl.patch+early_enable,signed off,29.6,0.0,3.5,,0,5321.8,33006,,SIGNOFF PASS with --record at commit f9f4b58 at 1.0 ns (collector_bank_1ghz); every recorded figure equal to grade_bank_tb_record; mutants 30 of 30 and 19 of 20
+top_limit_record,zorilla_rsp,8d639f4,signed off,161.1,0.0,15.2,,0,7794.6,54647,,SIGNOFF PASS with --record at commit f9f4b58 (two-edge test-mode core reset across an hclk edge) on the layouts of top_repair_record; every recorded figure equal to top_mutant_record; mutants 30 of 30 and 20 of 20 (field clock gate reset term proved equivalent)
+revb_top_limit_record,zorilla_rsp,8d639f4+rtl.patch,signed off,142.3,0.0,6.9,,0,7975.6,56584,,SIGNOFF PASS with --record at commit f9f4b58 on the layouts of revb_top_repair_record; every recorded figure equal to revb_top_mutant_record; mutants 30 of 30 and 20 of 20
+eco_top_limit_record,zorilla_rsp,8d639f4+rtl.patch+early_enable,signed off,142.3,0.0,7.1,,0,7975.6,56584,,SIGNOFF PASS with --record at commit f9f4b58 on the layouts of eco_top_repair_record; every recorded figure equal to eco_top_mutant_record; mutants 30 of 30 and 20 of 20
+grade_top_limit_record,zorilla_rsp,8d639f4+rtl.patch+early_enable,signed off,22.4,0.0,10.6,,0,7674.7,52802,,SIGNOFF PASS with --record at commit f9f4b58 at 1.0 ns on the layouts of grade_top_repair_record; every recorded figure equal to grade_top_mutant_record; mutants 30 of 30 and 20 of 20

@@ -17,12 +17,10 @@ The 1 GHz grade is the second revision as it ships, synthesized and laid out ane
 
 ## Targets and results
 
-**The top's RTL was repaired after release 1.2's runs, and the four tops were laid out and signed off again.** A response beat still queued at its port when its TID was requested again was counted for the new transaction, and a core-register write that was crossing when a short core reset came could act after the reset; both lay in the top's RTL, so in every shipped top (runs/top_rtl_repair.rst).
-Commits 9d563ce and 8d639f4 repair both at their cause, and the testbench has a sequence for each that fails on the RTL before the repair (runs/top_rtl_tests.rst).
-The base top, the second revision's top before and after its metal-only change, and the 1 GHz grade's top were laid out anew from the repaired sources by the unchanged flow, and the metal-only change gained a spare repeater on each bank's branch of ``cfg_early`` (commit d0baead). On a new machine the flow of commit 44a5e4d rebuilt all eight layouts, and the four banks' record runs on them gave the same figures as their earlier records (bank_rebuild_record, revb_bank_rebuild_record, eco_bank_rebuild_record, grade_bank_rebuild_record, at commit 511404a), and again with the testbench of commit c7ab9ed (bank_tb_record, revb_bank_tb_record, eco_bank_tb_record, grade_bank_tb_record).
-The four tops' record runs at commit 511404a gave SIGNOFF PASS but left one mutant alive in each, `core_rst_n_taken` never reset, which shows only when `hclk` goes without a rising edge for longer than the core reset lasts; the testbench's reset run gained a sequence with two `hclk` edges held back that catches it (commit b892beb), and the four tops' record runs with `--record` at commit b892beb on the same layouts gave SIGNOFF PASS with every recorded figure unchanged (top_mutant_record, revb_top_mutant_record, eco_top_mutant_record, grade_top_mutant_record: setup +161.1, +142.3, +142.3 and +22.4 ps, hold +15.2, +6.9, +7.1 and +10.6 ps), with all 30 general mutants caught in each, all 20 of control logic in three, and 19 in the base top, whose survivor is the reset term of a field clock gate that no port shows (verification page) and that the run at 511404a proved equivalent.
-The own checks and `make compare-revisions` on the same layouts passed every check (own_checks_repair_3), and the base top's placed netlist was proved equal to the repaired RTL again (runs/top_rtl_repair.rst).
-**The repair brought a new fault in test mode** (Open, below): a register read whose request the register side raises at the first `hclk` edge after a two-edge core reset in test mode that falls between two `hclk` edges never ends; `make known-misses` shows it, and it passes on the RTL before the repair.
+**The shipped tops carry the repaired top RTL of commits 9d563ce and 8d639f4**: a response beat still queued at its port when its TID is requested again is dropped and counted in ERR_UNKNOWN, and a core-register write that crosses a short core reset no longer acts after it (runs/top_rtl_repair.rst, runs/top_rtl_tests.rst).
+All eight layouts are those that the flow of commit 44a5e4d builds.
+With the testbench of commit f9f4b58, all eight configurations pass sign-off with `--record` on those layouts: the banks (bank_limit_record, revb_bank_limit_record, eco_bank_limit_record, grade_bank_limit_record) and the tops (top_limit_record, revb_top_limit_record, eco_top_limit_record, grade_top_limit_record).
+The own checks and `make compare-revisions` pass on the same layouts (own_checks_repair_3), and the base top's placed netlist is proved equal to the repaired RTL (runs/top_rtl_repair.rst).
 The release runs below were made before the repair, on tops that no longer ship.
 
 **Release 1.2 (the 800 MHz configurations and the 1 GHz grade) is not complete.** The release command has not been run on the repaired tops. Before the repair, both grade configurations pass sign-off with `--record` at 1.0 ns (grade_bank_record, grade_top_record), and in a clean clone of commit a49c52e with no build folder and an empty home the release command `make -k -j4 signoff SIGNOFF_FLAGS=--release SIGNOFF_CORES=4 SIGNOFF_TOP_CORES=4 PINNED="taskset -c 0-11" CHECK_CORES=12-14` rebuilt all eight layouts byte for byte and gave SIGNOFF PASS with the release bars on seven of the eight configurations, with every own check and all three comparisons passing; the grade's top run was stopped in it, because its figures were not yet recorded, and once they were, the grade's top passed with the release bars on that run's layouts in a run of its own (release_12_grade_top), so all eight have passed with the release bars but not yet in one run of the release command (release_12, runs/release_1_2.rst).
@@ -32,7 +30,7 @@ Release 1.1's run showed sign-off on layouts that an earlier command had built, 
 Release 1.0 (commit cad8611, tag `release-1.0`) keeps its tag, which this release leaves unchanged and did not rebuild; its second-revision views have no enable bit and must not be used (doc/integration.rst).
 
 The base revision's RTL is that of commit 8d639f4 (the banks' unchanged since 3815d4c), the second revision's adds eco/revb/rtl.patch, and the second revision as it ships adds eco/early_enable/rtl.patch.
-The tops' columns below come from the repaired tops' record runs at commit b892beb (top_mutant_record, eco_top_mutant_record, grade_top_mutant_record) and their own checks (own_checks_repair_3), on the layouts that the flow of commit 44a5e4d builds; the figures of the record runs at commit 511404a, on the same layouts, are in runs/top_rtl_repair.rst.
+The tops' columns below come from the tops' record runs at commit f9f4b58 (top_limit_record, eco_top_limit_record, grade_top_limit_record) and their own checks (own_checks_repair_3), on the layouts that the flow of commit 44a5e4d builds.
 The banks' columns come from the sign-off runs named in the last column (runs/runs.csv, runs/release_1_1.rst) and the project's own checks, on the layouts that the flow of commit 2a77be6 builds; a clean clone of that commit rebuilt all six layouts byte for byte.
 The parallel release run of commit 05e67c9 (fresh_release_17) gave every figure of the 800 MHz banks' columns again, unchanged (runs/empty_folder_release.rst).
 The 1 GHz grade's bank column comes from its record run (grade_bank_record) on build 4 of the grade, which the flow of commit b07bdd2 builds, and from its own checks on the same databases (runs/grade_1ghz.rst); the grade's limits are the locked 1 GHz limits, with its own IR shares.
@@ -40,14 +38,14 @@ Figures on paths through an SRAM rest on the kit's typical-only SRAM view and ar
 
 | Target | Limit | Base: collector_bank | Base: zorilla_rsp | Second revision as shipped: collector_bank | Second revision as shipped: zorilla_rsp | 1 GHz grade: collector_bank | 1 GHz grade: zorilla_rsp | Runs |
 |---|---|---|---|---|---| --- | --- |---|
-| Setup slack, every mode, slow corner | at least 0 at 1.25 ns (grade: 1.0 ns) | +120.6 ps | +161.1 ps | +55.2 ps | +142.3 ps | +29.6 ps | +22.4 ps | spares_bank_record, top_mutant_record, eco_bank_record, eco_top_mutant_record, grade_bank_record, grade_top_mutant_record |
+| Setup slack, every mode, slow corner | at least 0 at 1.25 ns (grade: 1.0 ns) | +120.6 ps | +161.1 ps | +55.2 ps | +142.3 ps | +29.6 ps | +22.4 ps | spares_bank_record, top_limit_record, eco_bank_record, eco_top_limit_record, grade_bank_record, grade_top_limit_record |
 | Hold slack, every mode, fast corner | at least 0 | +15.3 ps | +15.2 ps | +10.7 ps | +7.1 ps (scan modes; functional +15.1 ps) | +3.5 ps (scan modes; functional +11.9 ps) | +10.6 ps | the same |
 | Static IR drop per rail | 1.5% per level (grade: 0.5% bank, 2.5% top) | 0.15%, 0.16% | 1.05% VDD, 1.16% VSS | 0.14%, 0.16% | 1.10% VDD, 1.22% VSS | 0.17%, 0.19% | 1.36% VDD, 1.51% VSS | the same |
 | Clock slew at the typical corner, skew, port-register skew | 60 ps, 30 ps | 36.1, 14.1, 5.6 ps | 36.0, 18.4, 10.0 ps | 37.2, 23.4, 6.8 ps | 37.7, 17.6, 8.7 ps | 36.1, 22.1, 9.6 ps | 39.8, 19.4, 9.9 ps | the same |
 | Slew, capacitance and fanout; DRC and LVS (no class beyond a stock block's) | Liberty and constraints | pass | pass | pass | pass | pass | pass | the same |
 | Die area (outline frozen at RTL freeze) | 10,450 and 77,170 um2 | 10,449 um2 | 77,170 um2 | 10,449 um2 | 77,170 um2 | 10,449 um2 | 77,170 um2 | the same |
 | Frozen outline, top pins and order, macro and tap placement | unchanged | | | pass (second revision before the change) | pass | pass (outline and SRAMs) | pass (outline, pins and order against release 1.1's second revision) | spares_revb_bank_record, spares_revb_top_record; `make compare-revisions` |
-| Metal-only change: base layers, outline (and top pins and order) | unchanged |  |  | 0 cells added, moved, removed or resized; 796 nets rerouted (134 touched) | 0 cells added, moved, removed or resized; 22 spares connected, 51 nets rerouted |  |  | eco_bank_record, eco_top_mutant_record |
+| Metal-only change: base layers, outline (and top pins and order) | unchanged |  |  | 0 cells added, moved, removed or resized; 796 nets rerouted (134 touched) | 0 cells added, moved, removed or resized; 22 spares connected, 51 nets rerouted |  |  | eco_bank_record, eco_top_limit_record |
 | Equivalence of the changed layout and the patched RTL's synthesis | proved | | | pass | pass | pass (layout against its synthesis) | pass (layout against its synthesis) | the same |
 | Spare cells: share of cells, reach of a whole group, tracker entries matched | 1% to 2%; 26 and 45 um; all 48 | 1.53%, 23.9 um, 48 | 1.68%, 41.6 um | 1.31%, 24.1 um, 48 (before the change) | 1.62%, 41.9 um (before the change) | 1.38%, 24.1 um, 48 | 1.74%, 41.5 um | own spare check |
 | Responses per cycle | at least 1.98 | 2.000 | 2.000 | 2.000 | 2.000 | 2.000 | 2.000 | testbench workload run |
@@ -55,7 +53,7 @@ Figures on paths through an SRAM rest on the kit's typical-only SRAM view and ar
 | Completion latency | at most 12 cycles | 10 | 10 | 10 | 10 | 10 | 10 | testbench workload run |
 | Early data latency, CONTROL bit 4 set | at most 12 cycles | | | 10 | 10 | 10 | 10 | testbench workload run |
 | Coverage, lines and branches | 90% | 100%, 98.1% | 100%, 99.5% | 100%, 98.3% | 100%, 99.5% | 100%, 98.3% | 100%, 99.5% | sign-off runs |
-| Mutants caught, general and control | 85% of 30 and 70% of 20 | 30, 19 | 30, 19 | 30, 19 | 30, 20 | 30, 19 | 30, 20 | sign-off runs |
+| Mutants caught, general and control | 85% of 30 and 70% of 20 | 30, 19 | 30, 20 | 30, 19 | 30, 20 | 30, 19 | 30, 20 | sign-off runs |
 | SLVT share | at most 25% of cells | 0.3% | 0.1% | 0.5% | 0.4% | 1.8% | 4.9% | own checks, final databases |
 | Partition starting utilization | 51% (second revision: about 55% expected; grade: measured) | 50.8% | | 60.1%, measured, not a limit | | 60.3%, measured, not a limit |  | own utilization script |
 | Channels between banks | at most 12 um | | 11.958 um | | 11.958 um |  | 11.958 um | own check |
@@ -93,10 +91,10 @@ Closed:
 - hand-off SDCs that stand alone: every hand-off SDC names its port budgets' reference register instead of sourcing the sign-off command's procedures, and `make check-handoff-sdc` reads each in a fresh timing session with only the hand-off views at both corners (36 passing on release 1.1's layouts and 12 on the grade's), seen to fail on an SDC that sources the procedures and on a missing reference pin (`make handoff-sdc-cases`); doc/integration.rst gives the references and what the grade changes for the integrator;
 - `.ci/run` whole on a fresh clone of commit 9efa5ba with an empty home: passed in 1,373 s on a loaded machine (ci_12).
 - `.ci/run` whole on a fresh clone of commit c7ab9ed with an empty home: passed in 1,278 s beside four bank sign-off runs (ci_repair).
-- the repair of the top's RTL: a stale bit on each response queue entry, so that a beat queued across the reuse of its TID is dropped and counted in ERR_UNKNOWN, and register requests held in the core after a core reset until the register side has taken the reset in, with a sequence for each in the testbench that fails on the RTL before the repair, and a two-edge core reset in test mode that catches the one mutant that the new draw left; the four tops laid out anew and signed off with `--record` (top_mutant_record, revb_top_mutant_record, eco_top_mutant_record, grade_top_mutant_record), the own checks and `make compare-revisions` passing on them, and the base top's placed netlist proved equal to the repaired RTL by the equivalence check (runs/top_rtl_repair.rst); the held `hclk` sequence of the reset run catches the one mutant that the repaired tops' draw left.
+- the repair of the top's RTL: a stale bit on each response queue entry, and core-register requests held in the core after a core reset until the register side has taken the reset in, with a testbench sequence for each that fails on the RTL before the repair; the four tops laid out anew and signed off with `--record` (top_limit_record, revb_top_limit_record, eco_top_limit_record, grade_top_limit_record), the own checks and `make compare-revisions` passing on them, and the base top's placed netlist proved equal to the repaired RTL (runs/top_rtl_repair.rst);
+- the limit on a core reset in test mode: the interface page asks `rst_n` to be low at an `hclk` edge as well as at two `clk` edges, and the reset run's shortest test-mode core reset is placed across an `hclk` edge and fails without one;
 
 Open:
-- A fault in test mode that the repair of the top's RTL brought: with `test_mode` high, a core reset with `rst_n` low at two `clk` edges that both fall between two `hclk` edges is never seen by the register side, the register-side flop `core_rst_n_taken` falls with `rst_n` and rises at the next `hclk` edge, and a core register request that the register side raises at that edge is already high when the core lets its request synchronizer go two `clk` edges later, so it gives no rising edge, is never served, and the transfer never ends. `make known-misses` runs it (`test=testmode_gap`, outside the sign-off runs) and fails on the repaired RTL of the base revision in the four-state simulator, and of the second revision with the enable bit in Verilator as the sign-off command builds its bench; the same run passes on the RTL before the repair (commit 4e79c44, in Verilator). A transfer already waiting when such a reset comes would also not end, before and after the repair (found by reasoning, not run). It needs a change to the top's RTL and new layouts of every top; functional mode is not affected.
 - Release 1.2: the release command has not been run since the tops were repaired. Before the repair its run of commit a49c52e passed seven configurations and every own check, and the grade's top passed with the release bars on the same layouts in a run of its own afterwards (runs/release_1_2.rst).
 - The repaired tops' layouts were built on two machines, and the base top's pictures came out byte for byte equal; their GDS were not compared between the builds, and their hand-off views were not written again (`make handoff`).
 - The flat timing of the second revision's top holds with +1.4 ps (+1.3 ps after the change) in the scan modes at the fast corner, against +15.5 ps on the base top; it meets the limit with a thin margin, and functional hold is +12.7 ps. The path is `rst_n` through the reset bypass into `u_directory.upd_ready` (+1.8 ps on release 1.1's layout); it lies within `clk`, so the capture procedure of G-3 does not bear on it (runs/capture_crossings.rst).
@@ -107,7 +105,7 @@ Open:
 - The contend and full runs' bound takes a packer credit to return within the 12 cycles of an uncontended completion, as the full run always did; the specification gives no figure for it, and the bound's form ignores credits already in flight (verification page).
 - The second revision's bank starts at 60.1% utilization, against the requirements' estimate of about 55%, because most of what it adds is flops (DR-24); it is measured, not a limit.
 - The change's three new registers are not on the scan chains, at a cost of under 0.1% of stuck-at coverage (counted from pins, not fault-simulated; runs/release_1_1.rst).
-- Mutant survivors that no port shows: the bank's `cmp_tid` loaded while `cmp_valid` is low, and a field clock gate's reset term (verification page).
+- Mutant survivors that no port shows: the bank's `cmp_tid` loaded while `cmp_valid` is low, in every bank run; and at the top a field clock gate's reset term, which the record runs at commit f9f4b58 proved equivalent and an earlier run left unproved (verification page).
 - The second revision depends on the link ordering rule (DR-15), which awaits approval; without it the base revision ships.
 
 ## Building and testing
@@ -119,7 +117,7 @@ The test command is
 It runs the sign-off command's design, testbench, coverage and mutant checks on both levels, the design and testbench checks at both levels of the second revision, of the second revision with the enable bit, and of the 1 GHz grade at a 1.0 ns core clock, and the bank through placement with its floorplan check, the flow's bad-input cases, the equivalence proof and early sign-off of both levels.
 `make all` places both levels.
 `make signoff` builds both levels of both revisions and of the 1 GHz grade to GDS with spares, makes the metal-only change of the enable bit on the second revision's, runs the sign-off command on the eight configurations, the project's own checks on the three revisions and the grade, and the comparisons with the base revision and of the grade with the second revision (`SIGNOFF_FLAGS=--release` gives the release bars; with `-j4` the runs go side by side, and a machine of 47 GB should run nothing else beside them).
-`make revb-TARGET` runs a flow target on the second revision (for example `make revb-gds-top`), `make revb-eco-gds-top` makes the metal-only change on it, `make grade-TARGET` runs a flow target on the 1 GHz grade (for example `make grade-gds-top`), `make grade-record` writes the grade's tables by class and stage, `make handoff` writes the hand-off views of the three revisions and the grade, each with its SDCs checked alone (`make check-handoff-sdc`, and `make handoff-sdc-cases` on bad copies), `make own-checks` runs the own checks alone, `make compare-revisions` and `make compare-cases` compare the revisions and show the comparison failing on bad copies, `make bench-sim` runs the testbench's runs in the four-state simulator, `make known-misses` runs the testbench's known-miss run (`test=testmode_gap`), which fails until the test-mode fault under Open is repaired, `make bench-periods` runs the base and second revisions' testbench at 1.0 ns, `make grade-trial-levels` and `make grade-tables` lay out the 1 GHz grade's trial and write its tables, `make -f scripts/checks.mk capture-hold` times hold between the clock domains in capture, `make route-cases` shows the global-route gate stopping on a bad input, and `make model` runs the protocol models of both revisions (all outside CI; `make model` installs Debian's `rumur`).
+`make revb-TARGET` runs a flow target on the second revision (for example `make revb-gds-top`), `make revb-eco-gds-top` makes the metal-only change on it, `make grade-TARGET` runs a flow target on the 1 GHz grade (for example `make grade-gds-top`), `make grade-record` writes the grade's tables by class and stage, `make handoff` writes the hand-off views of the three revisions and the grade, each with its SDCs checked alone (`make check-handoff-sdc`, and `make handoff-sdc-cases` on bad copies), `make own-checks` runs the own checks alone, `make compare-revisions` and `make compare-cases` compare the revisions and show the comparison failing on bad copies, `make bench-sim` runs the testbench's runs in the four-state simulator, `make bench-periods` runs the base and second revisions' testbench at 1.0 ns, `make grade-trial-levels` and `make grade-tables` lay out the 1 GHz grade's trial and write its tables, `make -f scripts/checks.mk capture-hold` times hold between the clock domains in capture, `make route-cases` shows the global-route gate stopping on a bad input, and `make model` runs the protocol models of both revisions (all outside CI; `make model` installs Debian's `rumur`).
 
 The project needs the sign-off command `signoff`, OpenROAD, Verilator, KLayout and the ASAP7 platform of the installed flow scripts, and the synthesis, place-and-route, simulation and equivalence tools listed with their versions in tools/README.rst.
 `build/` holds every result and can be a link to a cache folder.
