@@ -87,3 +87,4 @@ top_limit_record,zorilla_rsp,8d639f4,signed off,161.1,0.0,15.2,,0,7794.6,54647,,
 revb_top_limit_record,zorilla_rsp,8d639f4+rtl.patch,signed off,142.3,0.0,6.9,,0,7975.6,56584,,SIGNOFF PASS with --record at commit f9f4b58 on the layouts of revb_top_repair_record; every recorded figure equal to revb_top_mutant_record; mutants 30 of 30 and 20 of 20
 eco_top_limit_record,zorilla_rsp,8d639f4+rtl.patch+early_enable,signed off,142.3,0.0,7.1,,0,7975.6,56584,,SIGNOFF PASS with --record at commit f9f4b58 on the layouts of eco_top_repair_record; every recorded figure equal to eco_top_mutant_record; mutants 30 of 30 and 20 of 20
 grade_top_limit_record,zorilla_rsp,8d639f4+rtl.patch+early_enable,signed off,22.4,0.0,10.6,,0,7674.7,52802,,SIGNOFF PASS with --record at commit f9f4b58 at 1.0 ns on the layouts of grade_top_repair_record; every recorded figure equal to grade_top_mutant_record; mutants 30 of 30 and 20 of 20
+ci_limit,,d79b53d,ci passed,,,,,,,,,.ci/run on a fresh clone with an empty home: passed in 603 s

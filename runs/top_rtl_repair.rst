@@ -229,6 +229,6 @@ The banks' survivor is ``cmp_tid`` loaded while ``cmp_valid`` is low, as before.
 Not run
 -------
 
-- ``.ci/run`` passed on a fresh clone of commit c7ab9ed (ci_repair); its run on the commits of the test-mode limit is in the run table.
+- ``.ci/run`` passed on a fresh clone of commit c7ab9ed (ci_repair, 1,278 s) and of commit d79b53d (ci_limit, 603 s).
 - The own checks and ``make compare-revisions`` were not run again after own_checks_repair_3: the layouts are unchanged and they do not read the testbench.
 - The release command and ``make handoff`` were not run on the repaired tops.
