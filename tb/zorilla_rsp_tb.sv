@@ -1434,6 +1434,10 @@ module zorilla_rsp_tb;
       snoop_event e;
       int tid;
       int counts[4];
+      int earlier[4];
+      request_plan burst[8];
+      int burst_bank;
+      longint burst_start;
       watchdog_cycles = 120000;
 
       // reserved header bits
@@ -1464,6 +1468,44 @@ module zorilla_rsp_tb;
       e.reserved_first = 13'h0010;
       traffic.inject(e, cycle);
       drain("drops in one cycle");
+
+      // Unknown TIDs on both response ports and on the update port in every cycle, for TIDs whose last request went
+      // to one bank. Each must be dropped and counted once, whichever bank the TID was last in.
+      burst_bank = traffic_random.below(BANKS);
+      for (int i = 0; i < 8; i++) begin
+        burst[i] = make_plan(line_in_bank(burst_bank), 0, 16'h0002, -1);
+        void'(add_response(burst[i], 1, 0, 3, i & 1));
+        send(burst[i]);
+      end
+      wait_idle_directory();
+      drain($sformatf("requests to bank %0d ahead of the unknown TIDs", burst_bank));
+      for (int i = 0; i < 4; i++) earlier[i] = model.errors[i];
+      for (int i = 0; i < 48; i++) begin
+        tid = burst[i % 8].tid;
+        e = orphan(tid, EVENT_ACK, 0, 2);
+        e.guarded = 0;
+        traffic.inject(e, cycle);
+        e = orphan(tid, EVENT_ACK, 1, 2);
+        e.guarded = 0;
+        traffic.inject(e, cycle);
+        e = orphan(tid, EVENT_UPDATE, 0, 2);
+        e.guarded = 0;
+        traffic.inject(e, cycle);
+      end
+      burst_start = cycle;
+      while (traffic.busy()) @(negedge clk);
+      burst_start = cycle - burst_start;
+      drain("unknown TIDs on three inputs in every cycle");
+      for (int i = 0; i < 4; i++)
+        if (model.errors[i] - earlier[i] != (i == DROP_UNKNOWN ? 144 : 0))
+          bench_report::fail($sformatf("unknown TIDs in every cycle: the model counted %0d drops of kind %0d",
+                                       model.errors[i] - earlier[i], i));
+      check_registers("after unknown TIDs on three inputs in every cycle");
+      // Four credits a port, each returned as its beat is dropped: the 96 beats go in 48 cycles and a few of
+      // credit return. Slower, and the three inputs were not all busy in every cycle as this case needs.
+      if (burst_start > 60)
+        bench_report::fail($sformatf("144 unknown TIDs took %0d cycles to send, not about one a cycle on each input",
+                                     burst_start));
 
       // a completed TID, sent and held
       plan = make_plan(line_in_bank(1), 3, 16'h0010, -1);
@@ -1554,7 +1596,7 @@ module zorilla_rsp_tb;
       drain("duplicate and non-owner data in one cycle");
 
       for (int i = 0; i < 4; i++) counts[i] = model.errors[i];
-      if (counts[DROP_HEADER] != 6 || counts[DROP_UNKNOWN] != 12 || counts[DROP_DUPLICATE] != 6 || counts[DROP_OWNER] != 5)
+      if (counts[DROP_HEADER] != 6 || counts[DROP_UNKNOWN] != 156 || counts[DROP_DUPLICATE] != 6 || counts[DROP_OWNER] != 5)
         bench_report::fail($sformatf("error cases judged %0d %0d %0d %0d by the model", counts[0], counts[1], counts[2],
                                      counts[3]));
       check_registers("after the error cases");
