@@ -156,7 +156,7 @@ The runs are named by their plusargs, as the sign-off command names them.
    * - ``test=nocredit``
      - the link stops while all four banks complete until the directory stalls, with the flit buffer checked full; then single credits now and then, so that the buffer drains while the packer could bypass it, and bursts of credit
    * - ``test=errors``
-     - each rule alone: reserved bits on an acknowledgment, on beat 0 and on beat 1 of the owner's data; unknown TIDs for beats, data and updates; beats and an update for a completed TID, sent and held; a second acknowledgment; responses from the requester; data from non-owners before and after the owner's, and for a transaction without an owner; data from an agent that has acknowledged; a second data response from the owner; on every bank the held-line cases DR-5a and DR-5b, each with the drops that the model must count; then random errors in traffic, a duplicate acknowledgment still queued when its TID is used again (the stale beat sequence below) and a flood of bad headers that saturates ERR_HEADER
+     - each rule alone: reserved bits on an acknowledgment, on beat 0 and on beat 1 of the owner's data; unknown TIDs for beats, data and updates; 144 unknown TIDs in 48 cycles, an acknowledgment on each port and an update in every cycle, all for TIDs whose last request went to one bank, each of which ERR_UNKNOWN must count, with the burst taking no more than 60 cycles; beats and an update for a completed TID, sent and held; a second acknowledgment; responses from the requester; data from non-owners before and after the owner's, and for a transaction without an owner; data from an agent that has acknowledged; a second data response from the owner; on every bank the held-line cases DR-5a and DR-5b, each with the drops that the model must count; then random errors in traffic, a duplicate acknowledgment still queued when its TID is used again (the stale beat sequence below) and a flood of bad headers that saturates ERR_HEADER
    * - ``test=contend``
      - both ports stream data responses into bank 0, then bank 3: first data alone, faster than a bank completes, which fills the bank and must show it holding 32 to 64 transactions, then data among acknowledgments with every completion bound to leave within the bound derived below (306 cycles with 48 entries)
    * - ``test=reset``
@@ -775,9 +775,9 @@ Both levels run the same top-level testbench and give the same waits.
 In every run the bank held 48 transactions in the first half.
 The wait of 101 cycles came after a burst in which many transactions of bank 3 completed within a few cycles, and their completions left at the rate of the bank's packer credits, about one in 4.5 cycles.
 
-The sign-off command's coverage and mutant checks were run with the testbench of commit f9f4b58 on each shipped configuration, in the record runs bank_limit_record, top_limit_record and their companions (runs/runs.csv).
+The sign-off command's coverage and mutant checks were run with the testbench of commit 7a5d306 on each shipped configuration, in the record runs bank_burst_record, top_burst_record and their companions (runs/runs.csv, runs/unknown_tid_burst.rst).
 
-.. list-table:: Coverage and mutants in the record runs at commit f9f4b58
+.. list-table:: Coverage and mutants in the record runs at commit 7a5d306
    :header-rows: 1
 
    * - Configuration
@@ -794,7 +794,7 @@ The sign-off command's coverage and mutant checks were run with the testbench of
      - 687 of 687
      - 204 of 205 (99.5%)
      - 30 of 30, one set aside
-     - 20 of 20, one more proved equivalent
+     - 19 of 20
    * - second revision, bank
      - 245 of 245
      - 57 of 58 (98.3%)
@@ -828,7 +828,7 @@ The sign-off command's coverage and mutant checks were run with the testbench of
 
 The branch not reached is the saturation of the tracker's backlog of unknown-TID drops at every level.
 The one survivor, in each bank run, is the one already shown above not to be visible at the ports: ``cmp_tid`` loaded while ``cmp_valid`` is low.
-At the top, the reset term of the field clock gate of bank 1, entry 44, was proved equivalent in these runs, and set aside by the command's rule in the second revision's top; the base top's record run at commit b892beb left it unproved and counted it as a survivor.
+In the base top the one survivor is the reset term of the field clock gate of bank 1, entry 44, which the run left unproved, as the run at commit b892beb did; the runs at commit f9f4b58 proved it equivalent, and it is the mutant shown above not to be visible at the ports. The command's rule set it aside in the second revision's top.
 
 The team's simulator in four-state mode passes the twelve runs of all three revisions at 1.25 ns and at 1.0 ns.
 In Verilator, built as the sign-off command builds the bench, all twelve runs of all three revisions also pass at 0.7, 0.9, 1.1, 1.6, 2.0 and 3.0 ns, and the reset run at 1.23 ns.
@@ -860,6 +860,8 @@ The stale beat and crossing write sequences were seen to fail on the RTL of 4e79
      - ``test=errors`` in all three revisions at both periods, at the first placement of the stale beat sequence that keeps the duplicate queued past the new request: "completion for TID 254, which has not completed (count 1, update in)" (TID 252 at 1.0 ns). The new transaction's header arrives with the duplicate's ``dirty`` and ``trace`` before agent 1 has answered it, and the real acknowledgment is then dropped as unknown
    * - RTL of 4e79c44: a core register write still crossing when a short core reset comes acts after the reset
      - ``test=reset`` in all three revisions, at the first CONTROL write of the crossing write sequence: "CONTROL reads 00000001 after a CONTROL write taken 0.10 ns ahead of a core reset 0.10 ns long" (0.30 ns at 1.0 ns, and 00000010 with the enable bit, whose writes carry bit 4). Every such write ended with ERROR. With ``+max_fail`` 4 of the 14 CONTROL writes and 2 of the 7 clearing writes of ERR_UNKNOWN fail at 1.25 ns ("ERR_UNKNOWN reads 0000000e, expected 00000010"), and 9 and 5 at 1.0 ns, the same in each revision. No clearing write of COMPLETIONS fails
+   * - The TID map's known bit taken as the OR of the column select and the row's valid bits, so that every TID is looked up as known and an unknown TID goes to the bank its last request went to (``rtl/top/tid_map.sv``)
+     - ``test=errors`` in all three revisions at 1.25 and 1.0 ns, at the unknown TIDs sent on three inputs in every cycle: "ERR_UNKNOWN reads 00000076, expected 00000097". The bank takes an unknown beat and an unknown update in one cycle but counts one drop a cycle and keeps at most 15 waiting, so 33 of the 144 drops are lost. With ``+max_fail`` the burst's own check fails as well at 1.25 ns: "144 unknown TIDs took 92 cycles to send", since both ports' beats then queue for one bank. With the bound at 0 cycles on the design's RTL, that check fails with 49 cycles (Verilator, seed 1)
 
 Not covered
 -----------

@@ -88,3 +88,11 @@ revb_top_limit_record,zorilla_rsp,8d639f4+rtl.patch,signed off,142.3,0.0,6.9,,0,
 eco_top_limit_record,zorilla_rsp,8d639f4+rtl.patch+early_enable,signed off,142.3,0.0,7.1,,0,7975.6,56584,,SIGNOFF PASS with --record at commit f9f4b58 on the layouts of eco_top_repair_record; every recorded figure equal to eco_top_mutant_record; mutants 30 of 30 and 20 of 20
 grade_top_limit_record,zorilla_rsp,8d639f4+rtl.patch+early_enable,signed off,22.4,0.0,10.6,,0,7674.7,52802,,SIGNOFF PASS with --record at commit f9f4b58 at 1.0 ns on the layouts of grade_top_repair_record; every recorded figure equal to grade_top_mutant_record; mutants 30 of 30 and 20 of 20
 ci_limit,,d79b53d,ci passed,,,,,,,,,.ci/run on a fresh clone with an empty home: passed in 603 s
+bank_burst_record,collector_bank,3815d4c,signed off,120.6,0.0,15.3,,0,4599.6,29732,,SIGNOFF PASS with --record at commit 7a5d306 (unknown TIDs on three inputs in every cycle) (collector_bank) on layouts rebuilt from the committed flow; every recorded figure equal to bank_limit_record; mutants 30 of 30 and 19 of 20
+revb_bank_burst_record,collector_bank,3815d4c+rtl.patch,signed off,55.4,0.0,11.1,,0,5408.4,34688,,SIGNOFF PASS with --record at commit 7a5d306 (unknown TIDs on three inputs in every cycle) (collector_bank_revb) on layouts rebuilt from the committed flow; every recorded figure equal to revb_bank_limit_record; mutants 30 of 30 and 19 of 20
+eco_bank_burst_record,collector_bank,3815d4c+rtl.patch+early_enable,signed off,55.2,0.0,10.7,,0,5408.4,34688,,SIGNOFF PASS with --record at commit 7a5d306 (unknown TIDs on three inputs in every cycle) (collector_bank_revb_eco) on layouts rebuilt from the committed flow; every recorded figure equal to eco_bank_limit_record; mutants 30 of 30 and 19 of 20
+grade_bank_burst_record,collector_bank,3815d4c+rtl.patch+early_enable,signed off,29.6,0.0,3.5,,0,5321.8,33006,,SIGNOFF PASS with --record at commit 7a5d306 (unknown TIDs on three inputs in every cycle) at 1.0 ns (collector_bank_1ghz) on layouts rebuilt from the committed flow; every recorded figure equal to grade_bank_limit_record; mutants 30 of 30 and 19 of 20
+top_burst_record,zorilla_rsp,8d639f4,signed off,161.1,0.0,15.2,,0,7794.6,54647,,SIGNOFF PASS with --record at commit 7a5d306 (unknown TIDs on three inputs in every cycle) (zorilla_rsp) on layouts rebuilt from the committed flow; every recorded figure equal to top_limit_record; mutants 30 of 30 and 19 of 20 (field clock gate reset term left unproved)
+revb_top_burst_record,zorilla_rsp,8d639f4+rtl.patch,signed off,142.3,0.0,6.9,,0,7975.6,56584,,SIGNOFF PASS with --record at commit 7a5d306 (unknown TIDs on three inputs in every cycle) (zorilla_rsp_revb) on layouts rebuilt from the committed flow; every recorded figure equal to revb_top_limit_record; mutants 30 of 30 and 20 of 20
+eco_top_burst_record,zorilla_rsp,8d639f4+rtl.patch+early_enable,signed off,142.3,0.0,7.1,,0,7975.6,56584,,SIGNOFF PASS with --record at commit 7a5d306 (unknown TIDs on three inputs in every cycle) (zorilla_rsp_revb_eco) on layouts rebuilt from the committed flow; every recorded figure equal to eco_top_limit_record; mutants 30 of 30 and 20 of 20
+grade_top_burst_record,zorilla_rsp,8d639f4+rtl.patch+early_enable,signed off,22.4,0.0,10.6,,0,7674.7,52802,,SIGNOFF PASS with --record at commit 7a5d306 (unknown TIDs on three inputs in every cycle) at 1.0 ns (zorilla_rsp_1ghz) on layouts rebuilt from the committed flow; every recorded figure equal to grade_top_limit_record; mutants 30 of 30 and 20 of 20

@@ -19,7 +19,7 @@ The 1 GHz grade is the second revision as it ships, synthesized and laid out ane
 
 **The shipped tops carry the repaired top RTL of commits 9d563ce and 8d639f4**: a response beat still queued at its port when its TID is requested again is dropped and counted in ERR_UNKNOWN, and a core-register write that crosses a short core reset no longer acts after it (runs/top_rtl_repair.rst, runs/top_rtl_tests.rst).
 All eight layouts are those that the flow of commit 44a5e4d builds.
-With the testbench of commit f9f4b58, all eight configurations pass sign-off with `--record` on those layouts: the banks (bank_limit_record, revb_bank_limit_record, eco_bank_limit_record, grade_bank_limit_record) and the tops (top_limit_record, revb_top_limit_record, eco_top_limit_record, grade_top_limit_record).
+With the testbench of commit 7a5d306, all eight configurations pass sign-off with `--record` on those layouts, rebuilt from the committed flow, with every recorded figure as before: the banks (bank_burst_record, revb_bank_burst_record, eco_bank_burst_record, grade_bank_burst_record) and the tops (top_burst_record, revb_top_burst_record, eco_top_burst_record, grade_top_burst_record; runs/unknown_tid_burst.rst).
 The own checks and `make compare-revisions` pass on the same layouts (own_checks_repair_3), and the base top's placed netlist is proved equal to the repaired RTL (runs/top_rtl_repair.rst).
 The release runs below were made before the repair, on tops that no longer ship.
 
@@ -30,7 +30,7 @@ Release 1.1's run showed sign-off on layouts that an earlier command had built, 
 Release 1.0 (commit cad8611, tag `release-1.0`) keeps its tag, which this release leaves unchanged and did not rebuild; its second-revision views have no enable bit and must not be used (doc/integration.rst).
 
 The base revision's RTL is that of commit 8d639f4 (the banks' unchanged since 3815d4c), the second revision's adds eco/revb/rtl.patch, and the second revision as it ships adds eco/early_enable/rtl.patch.
-The tops' columns below come from the tops' record runs at commit f9f4b58 (top_limit_record, eco_top_limit_record, grade_top_limit_record) and their own checks (own_checks_repair_3), on the layouts that the flow of commit 44a5e4d builds.
+The tops' columns below come from the tops' record runs at commit 7a5d306 (top_burst_record, eco_top_burst_record, grade_top_burst_record) and their own checks (own_checks_repair_3), on the layouts that the flow of commit 44a5e4d builds.
 The banks' columns come from the sign-off runs named in the last column (runs/runs.csv, runs/release_1_1.rst) and the project's own checks, on the layouts that the flow of commit 2a77be6 builds; a clean clone of that commit rebuilt all six layouts byte for byte.
 The parallel release run of commit 05e67c9 (fresh_release_17) gave every figure of the 800 MHz banks' columns again, unchanged (runs/empty_folder_release.rst).
 The 1 GHz grade's bank column comes from its record run (grade_bank_record) on build 4 of the grade, which the flow of commit b07bdd2 builds, and from its own checks on the same databases (runs/grade_1ghz.rst); the grade's limits are the locked 1 GHz limits, with its own IR shares.
@@ -38,7 +38,7 @@ Figures on paths through an SRAM rest on the kit's typical-only SRAM view and ar
 
 | Target | Limit | Base: collector_bank | Base: zorilla_rsp | Second revision as shipped: collector_bank | Second revision as shipped: zorilla_rsp | 1 GHz grade: collector_bank | 1 GHz grade: zorilla_rsp | Runs |
 |---|---|---|---|---|---| --- | --- |---|
-| Setup slack, every mode, slow corner | at least 0 at 1.25 ns (grade: 1.0 ns) | +120.6 ps | +161.1 ps | +55.2 ps | +142.3 ps | +29.6 ps | +22.4 ps | spares_bank_record, top_limit_record, eco_bank_record, eco_top_limit_record, grade_bank_record, grade_top_limit_record |
+| Setup slack, every mode, slow corner | at least 0 at 1.25 ns (grade: 1.0 ns) | +120.6 ps | +161.1 ps | +55.2 ps | +142.3 ps | +29.6 ps | +22.4 ps | spares_bank_record, top_burst_record, eco_bank_record, eco_top_burst_record, grade_bank_record, grade_top_burst_record |
 | Hold slack, every mode, fast corner | at least 0 | +15.3 ps | +15.2 ps | +10.7 ps | +7.1 ps (scan modes; functional +15.1 ps) | +3.5 ps (scan modes; functional +11.9 ps) | +10.6 ps | the same |
 | Static IR drop per rail | 1.5% per level (grade: 0.5% bank, 2.5% top) | 0.15%, 0.16% | 1.05% VDD, 1.16% VSS | 0.14%, 0.16% | 1.10% VDD, 1.22% VSS | 0.17%, 0.19% | 1.36% VDD, 1.51% VSS | the same |
 | Clock slew at the typical corner, skew, port-register skew | 60 ps, 30 ps | 36.1, 14.1, 5.6 ps | 36.0, 18.4, 10.0 ps | 37.2, 23.4, 6.8 ps | 37.7, 17.6, 8.7 ps | 36.1, 22.1, 9.6 ps | 39.8, 19.4, 9.9 ps | the same |
@@ -53,7 +53,7 @@ Figures on paths through an SRAM rest on the kit's typical-only SRAM view and ar
 | Completion latency | at most 12 cycles | 10 | 10 | 10 | 10 | 10 | 10 | testbench workload run |
 | Early data latency, CONTROL bit 4 set | at most 12 cycles | | | 10 | 10 | 10 | 10 | testbench workload run |
 | Coverage, lines and branches | 90% | 100%, 98.1% | 100%, 99.5% | 100%, 98.3% | 100%, 99.5% | 100%, 98.3% | 100%, 99.5% | sign-off runs |
-| Mutants caught, general and control | 85% of 30 and 70% of 20 | 30, 19 | 30, 20 | 30, 19 | 30, 20 | 30, 19 | 30, 20 | sign-off runs |
+| Mutants caught, general and control | 85% of 30 and 70% of 20 | 30, 19 | 30, 19 | 30, 19 | 30, 20 | 30, 19 | 30, 20 | sign-off runs |
 | SLVT share | at most 25% of cells | 0.3% | 0.1% | 0.5% | 0.4% | 1.8% | 4.9% | own checks, final databases |
 | Partition starting utilization | 51% (second revision: about 55% expected; grade: measured) | 50.8% | | 60.1%, measured, not a limit | | 60.3%, measured, not a limit |  | own utilization script |
 | Channels between banks | at most 12 um | | 11.958 um | | 11.958 um |  | 11.958 um | own check |
@@ -93,6 +93,7 @@ Closed:
 - `.ci/run` whole on a fresh clone of commit d79b53d with an empty home: passed in 603 s (ci_limit).
 - the repair of the top's RTL: a stale bit on each response queue entry, and core-register requests held in the core after a core reset until the register side has taken the reset in, with a testbench sequence for each that fails on the RTL before the repair; the four tops laid out anew and signed off with `--record` (top_limit_record, revb_top_limit_record, eco_top_limit_record, grade_top_limit_record), the own checks and `make compare-revisions` passing on them, and the base top's placed netlist proved equal to the repaired RTL (runs/top_rtl_repair.rst);
 - the limit on a core reset in test mode: the interface page asks `rst_n` to be low at an `hclk` edge as well as at two `clk` edges, and the reset run's shortest test-mode core reset is placed across an `hclk` edge and fails without one;
+- unknown TIDs on both response ports and the update port in every cycle: the errors run sends 144 of them in 48 cycles for TIDs last requested in one bank, and ERR_UNKNOWN must count each; a copy of the RTL whose TID map looks every TID up as known fails it in all three revisions at 1.25 and 1.0 ns, where the earlier cases passed (runs/unknown_tid_burst.rst);
 
 Open:
 - Release 1.2: the release command has not been run since the tops were repaired. Before the repair its run of commit a49c52e passed seven configurations and every own check, and the grade's top passed with the release bars on the same layouts in a run of its own afterwards (runs/release_1_2.rst).
@@ -105,7 +106,7 @@ Open:
 - The contend and full runs' bound takes a packer credit to return within the 12 cycles of an uncontended completion, as the full run always did; the specification gives no figure for it, and the bound's form ignores credits already in flight (verification page).
 - The second revision's bank starts at 60.1% utilization, against the requirements' estimate of about 55%, because most of what it adds is flops (DR-24); it is measured, not a limit.
 - The change's three new registers are not on the scan chains, at a cost of under 0.1% of stuck-at coverage (counted from pins, not fault-simulated; runs/release_1_1.rst).
-- Mutant survivors that no port shows: the bank's `cmp_tid` loaded while `cmp_valid` is low, in every bank run; and at the top a field clock gate's reset term, which the record runs at commit f9f4b58 proved equivalent and an earlier run left unproved (verification page).
+- Mutant survivors that no port shows: the bank's `cmp_tid` loaded while `cmp_valid` is low, in every bank run; and in the base top a field clock gate's reset term, which the record run at commit 7a5d306 (top_burst_record) left unproved, as the run at b892beb did, while the runs at f9f4b58 proved it equivalent (verification page).
 - The second revision depends on the link ordering rule (DR-15), which awaits approval; without it the base revision ships.
 
 ## Building and testing
