@@ -96,3 +96,4 @@ top_burst_record,zorilla_rsp,8d639f4,signed off,161.1,0.0,15.2,,0,7794.6,54647,,
 revb_top_burst_record,zorilla_rsp,8d639f4+rtl.patch,signed off,142.3,0.0,6.9,,0,7975.6,56584,,SIGNOFF PASS with --record at commit 7a5d306 (unknown TIDs on three inputs in every cycle) (zorilla_rsp_revb) on layouts rebuilt from the committed flow; every recorded figure equal to revb_top_limit_record; mutants 30 of 30 and 20 of 20
 eco_top_burst_record,zorilla_rsp,8d639f4+rtl.patch+early_enable,signed off,142.3,0.0,7.1,,0,7975.6,56584,,SIGNOFF PASS with --record at commit 7a5d306 (unknown TIDs on three inputs in every cycle) (zorilla_rsp_revb_eco) on layouts rebuilt from the committed flow; every recorded figure equal to eco_top_limit_record; mutants 30 of 30 and 20 of 20
 grade_top_burst_record,zorilla_rsp,8d639f4+rtl.patch+early_enable,signed off,22.4,0.0,10.6,,0,7674.7,52802,,SIGNOFF PASS with --record at commit 7a5d306 (unknown TIDs on three inputs in every cycle) at 1.0 ns (zorilla_rsp_1ghz) on layouts rebuilt from the committed flow; every recorded figure equal to grade_top_limit_record; mutants 30 of 30 and 20 of 20
+ci_burst,,bb27a42,ci passed,,,,,,,,,.ci/run on a fresh clone with an empty home: passed in 661 s

@@ -38,6 +38,8 @@ Both ports' beats then queue for that one bank, which takes a beat and an update
 
 ``make ci`` passed on a working tree with the testbench of commit 7a5d306, with the sign-off command's design, testbench, coverage and mutant checks at both levels and the testbench checks of the second revision, of the second revision with the enable bit and of the 1 GHz grade at 1.0 ns.
 ``make bench-sim`` passed all twelve runs in the four-state simulator.
+``make bench-periods`` passed, with the testbench checks of the base and second revisions at both levels at 1.0 ns.
+``.ci/run`` passed on a fresh clone of commit bb27a42 with an empty home in 661 s (ci_burst).
 
 Sign-off
 --------

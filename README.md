@@ -90,7 +90,7 @@ Closed:
 - the own checks on the grade with its constraints (`make own-checks-grade`): scan shift, four-state reset, flat timing in every mode at both corners, channels, SLVT share, skew across the levels, spares and the capture-mode hold report, all passing; `make compare-revisions` shows the grade's top pins, outline, bank places and SRAM placement equal to release 1.1's second revision, and `make compare-cases` shows that comparison failing on its bad copies;
 - hand-off SDCs that stand alone: every hand-off SDC names its port budgets' reference register instead of sourcing the sign-off command's procedures, and `make check-handoff-sdc` reads each in a fresh timing session with only the hand-off views at both corners (36 passing on release 1.1's layouts and 12 on the grade's), seen to fail on an SDC that sources the procedures and on a missing reference pin (`make handoff-sdc-cases`); doc/integration.rst gives the references and what the grade changes for the integrator;
 - `.ci/run` whole on a fresh clone of commit 9efa5ba with an empty home: passed in 1,373 s on a loaded machine (ci_12).
-- `.ci/run` whole on a fresh clone of commit d79b53d with an empty home: passed in 603 s (ci_limit).
+- `.ci/run` whole on a fresh clone of commit bb27a42 with an empty home: passed in 661 s (ci_burst).
 - the repair of the top's RTL: a stale bit on each response queue entry, and core-register requests held in the core after a core reset until the register side has taken the reset in, with a testbench sequence for each that fails on the RTL before the repair; the four tops laid out anew and signed off with `--record` (top_limit_record, revb_top_limit_record, eco_top_limit_record, grade_top_limit_record), the own checks and `make compare-revisions` passing on them, and the base top's placed netlist proved equal to the repaired RTL (runs/top_rtl_repair.rst);
 - the limit on a core reset in test mode: the interface page asks `rst_n` to be low at an `hclk` edge as well as at two `clk` edges, and the reset run's shortest test-mode core reset is placed across an `hclk` edge and fails without one;
 - unknown TIDs on both response ports and the update port in every cycle: the errors run sends 144 of them in 48 cycles for TIDs last requested in one bank, and ERR_UNKNOWN must count each; a copy of the RTL whose TID map looks every TID up as known fails it in all three revisions at 1.25 and 1.0 ns, where the earlier cases passed (runs/unknown_tid_burst.rst);
